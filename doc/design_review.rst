@@ -1,0 +1,180 @@
+knapweed-btu design review
+==========================
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. They worked concrete cases through it
+in three independent readings, each looking for one kind of failure (ordinary
+operation, then limits, errors and mode changes, then the budgets), and
+reported only faults that they could show with a failing case. Every finding
+was checked against the plan, and the plan was changed. DR-1 to DR-11 come from
+that round.
+
+A second round on the memory-ring and reset rules gave DR-12 to DR-16. The
+specification (knapweed-btu specification) already handles each of them as
+stated in the fix column.
+
+No test or run has been made yet. The last column names the test or run that
+covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A cycle that starts at byte 30 with four 9-byte packets completes
+       words 21 and 22 on one edge. A Gray word pointer then steps from 21 to
+       23 and changes two bits, a mesh sample can decode 20, which reads as
+       1,023 words ready, and the spill sends unwritten words.
+     - A published pointer follows the complete-word count one word per
+       clk_core edge. The release pointer is published toward clk_core one
+       word per clk_mesh edge.
+     - bench run with flushes at every byte offset behind full-length cycles
+       (a cycle gives at most 30 bytes, so two words complete on one edge only
+       with a flush), and an RTL assertion that each published Gray pointer
+       changes at most one bit an edge
+   * - DR-2
+     - high
+     - After an idle-timeout flush sends a three-beat burst at offset 0, the
+       16-beat bursts start at 96, 608 and so on. The eighth runs from 3680 to
+       4191, across 4 KB and past the end of a 4 KB memory ring.
+     - Every burst ends at or before the next 512-byte boundary of its offset.
+     - bench run with flushes of every length into a 4 KB memory ring, and an
+       RTL assertion on every AW that the burst stays inside the ring and
+       inside 4 KB
+   * - DR-3
+     - high
+     - The core reset is released asynchronously, so the block's divider and
+       the AXI4-Lite master's can start one core cycle apart. The master then
+       launches on the block's odd core edges, each port path keeps about
+       37 ps, and handshakes are lost or taken twice.
+     - The output ``cfg_phase`` is high in each core cycle that ends in a
+       clk_cfg edge, and the master's clock controller gates its clk_core
+       with it.
+     - every bench run, with the AXI4-Lite master clocked from ``cfg_phase``
+       and reset releases at both phases and after scan shift, and the port
+       timing of ``cfg_phase`` in the functional constraints
+   * - DR-4
+     - high
+     - A burst gets SLVERR after its words were released. At a 496-word
+       watermark the core overwrites them within about 660 core cycles, and
+       a restart skips them.
+     - Separate fetch and release pointers, with release only on OKAY. On an
+       error the outstanding responses are collected, and the fetch pointer
+       and the issue offset go back to the failing burst.
+     - bench run with SLVERR and DECERR on chosen bursts under full load,
+       then a restart, with the decoded trace compared to the reference model
+   * - DR-5
+     - high
+     - A core reset alone clears the Gray write pointer from word 100 to 0,
+       four bits at once. The mesh side can sample 120 and send 16 stale
+       words as trace.
+     - Published pointers and their synchronizer flops are cleared only
+       inside the reset handshake, in a stated order.
+     - bench runs of each reset alone in mid-traffic at the minimum length,
+       checking that no stale word reaches memory
+   * - DR-6
+     - high
+     - A mesh reset alone in mid-burst drops ``m_axi_wvalid`` after 5 of 16
+       beats, and the slave takes the next burst's beats as the rest of the
+       old one.
+     - ``rst_mesh_n`` is the AXI4 port's ARESETn, shared with the mesh stop.
+       A core reset, a flush or a trace disable never cuts a burst.
+     - bench run that resets the mesh side and its AXI4 slave together in
+       mid-burst, and the integration notes, section Resets
+   * - DR-7
+     - medium
+     - M4 is blocked over the ring macros. Over a band the fill bus would have
+       only M6, about 66% of its free tracks for 99 um with no room for
+       repeaters, on the layer where write-side wires jog.
+     - The fill bus runs through the middle region on M4 and M6, about 12% of
+       the tracks. The pin channels route on M3, M5 and M7.
+     - global-route congestion map and layer usage in the record of the first
+       placement run
+   * - DR-8
+     - low
+     - A watermark below 17 words can hold the stall with fewer than 16
+       complete words. No burst starts, and retirement waits for the idle
+       timeout or forever.
+     - The watermark in use is clamped to 32 to 480 words, and a burst also
+       starts while ``retire_stall`` is asserted.
+     - bench run programming watermarks 0, 31, 480 and 511
+   * - DR-9
+     - low
+     - The stack macros are never cleared, so the first return after a reset
+       compares an unwritten entry, which is unknown in a four-state run and
+       a false hit after a discontinuity.
+     - Each thread keeps a depth count in flops. A return at depth 0 is a
+       miss and reads nothing.
+     - four-state reset simulation, and bench run with returns before any
+       call
+   * - DR-10
+     - low
+     - With both spare stages used, 12 cycles of 36 bytes and two partial
+       words make 16 words, which fill the ring exactly at a 496-word clamp.
+     - Upper clamp at 480 words.
+     - ``test=overload``, at the highest watermark with retirement stopping on
+       the third cycle
+   * - DR-11
+     - low
+     - North-band clock pins sit at the far end of a 32 um channel that holds
+       no cells, about 106 ps of slew against the 60 ps limit.
+     - The macros are oriented so that their clock pins face the middle
+       region.
+     - clock-slew script on the routed layout
+   * - DR-12
+     - high
+     - The memory write offset advanced when a burst was issued, so it
+       covered data not yet written. Software could read memory that held no
+       trace yet, and an error then moved the offset back behind the read
+       offset.
+     - Handled. The issue offset is internal. ``MEM_WRITE_OFFSET`` is the
+       committed write offset, which advances only on OKAY and never moves
+       back.
+     - bench run with a slow AXI4 slave and an error response while software
+       reads up to ``MEM_WRITE_OFFSET``
+   * - DR-13
+     - high
+     - Burst length ignored the free space in the memory ring. With a full
+       4 KB ring, software consumes one word and a 16-beat burst overwrites
+       480 bytes of unread trace. Waiting for 512 free bytes instead would
+       make equal offsets mean both full and empty.
+     - Handled. A burst is also limited to the free space less one word and
+       waits at zero, so equal offsets always mean empty.
+     - bench run that fills a 4 KB memory ring and consumes it one word at a
+       time
+   * - DR-14
+     - high
+     - A core reset let new trace overwrite ring words that started bursts had
+       yet to send, and their late responses advanced the release pointer
+       after it was cleared.
+     - Handled. The mesh side acknowledges the handshake only after every
+       started burst has its response. The stall and the block on ring writes
+       hold until the handshake ends.
+     - bench run of a core reset alone with bursts outstanding and delayed
+       responses
+   * - DR-15
+     - high
+     - After a mesh reset alone, the compressor kept encoding against last
+       targets, stacks and a cycle reference that belonged to discarded
+       trace, so the decoder lost track.
+     - Handled. The end of the handshake is a discontinuity. It clears the
+       last targets, the stack depths and the cycle reference, and each
+       thread's first packet after it carries a full target.
+     - bench run of a mesh reset alone in mid-traffic, with the trace after it
+       decoded against the reference model
+   * - DR-16
+     - high
+     - A reset of one domain alone left the two domains with different
+       memory-ring offsets.
+     - Handled. After a mesh reset the base, size, read offset and last
+       committed write offset are reloaded from the registers before any
+       burst. After a core reset the mesh side clears its offsets inside the
+       handshake once the started bursts have finished.
+     - bench runs of each reset alone, checking the offsets and the trace
+       once ``STATUS.mesh_ready`` reads 1

@@ -1,0 +1,836 @@
+knapweed-btu interface
+======================
+
+knapweed-btu takes retired branches from the retire bus on clk_core, writes
+its trace over an AXI4 write master on clk_mesh, and is controlled through an
+AXI4-Lite slave on clk_cfg, the block's own divide-by-2 of clk_core. The L2
+fill bus passes through on clk_mesh. This document gives what is seen at these
+ports and registers, including the outcome wherever two requests meet on one
+address or resource. The design behind it is in the specification
+(knapweed-btu specification).
+
+Ports
+-----
+
+A budget is the delay outside the block, counted from the mean clock arrival
+at the registers. The minimum input and output delays are 0. Lane ``i`` of a
+retire-bus vector sits at the bit range given in the description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 10 10 47
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     -
+     - Core clock, 1.06 GHz (0.943 ns).
+   * - ``clk_mesh``
+     - in
+     - 1
+     -
+     -
+     - Mesh clock, 800 MHz (1.25 ns), asynchronous to clk_core.
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     -
+     - Core reset, active low. Resets the clk_core and clk_cfg logic and stops
+       clk_cfg. Also the reset of the AXI4-Lite port.
+   * - ``rst_mesh_n``
+     - in
+     - 1
+     - async
+     -
+     - Mesh reset, active low. Resets the clk_mesh logic. Also ARESETn of the
+       AXI4 port.
+   * - ``retire_valid``
+     - in
+     - 4
+     - clk_core
+     - 425 in
+     - Lane ``i`` carries a record at bit ``i``.
+   * - ``retire_source``
+     - in
+     - 184
+     - clk_core
+     - 425 in
+     - Branch address of lane ``i`` at ``[46*i +: 46]``.
+   * - ``retire_target``
+     - in
+     - 184
+     - clk_core
+     - 425 in
+     - Target address of lane ``i`` at ``[46*i +: 46]``.
+   * - ``retire_type``
+     - in
+     - 12
+     - clk_core
+     - 425 in
+     - Record type of lane ``i`` at ``[3*i +: 3]``.
+   * - ``retire_thread``
+     - in
+     - 4
+     - clk_core
+     - 425 in
+     - Hardware thread (0 or 1) of lane ``i`` at bit ``i``.
+   * - ``retire_stall``
+     - out
+     - 1
+     - clk_core
+     - 520 out
+     - Stall request to retirement, from a register.
+   * - ``cfg_phase``
+     - out
+     - 1
+     - clk_core
+     - 520 out
+     - High in each core cycle that ends in a clk_cfg edge, from a register.
+   * - ``fill_in``
+     - in
+     - 288
+     - clk_mesh
+     - 500 in
+     - L2 fill bus from the west neighbour.
+   * - ``fill_out``
+     - out
+     - 288
+     - clk_mesh
+     - 500 out
+     - ``fill_in`` delayed by two clk_mesh cycles, toward the mesh stop.
+   * - ``m_axi_awvalid``
+     - out
+     - 1
+     - clk_mesh
+     - 625 out
+     - Write address valid.
+   * - ``m_axi_awready``
+     - in
+     - 1
+     - clk_mesh
+     - 560 in
+     - Write address ready.
+   * - ``m_axi_awaddr``
+     - out
+     - 48
+     - clk_mesh
+     - 625 out
+     - Byte address of the burst, a multiple of 32.
+   * - ``m_axi_awlen``
+     - out
+     - 8
+     - clk_mesh
+     - 625 out
+     - Beats minus one, 0 to 15.
+   * - ``m_axi_wvalid``
+     - out
+     - 1
+     - clk_mesh
+     - 625 out
+     - Write data valid.
+   * - ``m_axi_wready``
+     - in
+     - 1
+     - clk_mesh
+     - 560 in
+     - Write data ready.
+   * - ``m_axi_wdata``
+     - out
+     - 256
+     - clk_mesh
+     - 625 out
+     - One ring word, byte ``k`` at ``[8*k +: 8]``.
+   * - ``m_axi_wlast``
+     - out
+     - 1
+     - clk_mesh
+     - 625 out
+     - Last beat of a burst.
+   * - ``m_axi_bvalid``
+     - in
+     - 1
+     - clk_mesh
+     - 560 in
+     - Write response valid.
+   * - ``m_axi_bready``
+     - out
+     - 1
+     - clk_mesh
+     - 625 out
+     - Write response ready, high whenever the mesh side is out of reset.
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - clk_mesh
+     - 560 in
+     - Write response.
+   * - ``s_axil_awvalid``
+     - in
+     - 1
+     - clk_cfg
+     - 850 in
+     - Write address valid.
+   * - ``s_axil_awready``
+     - out
+     - 1
+     - clk_cfg
+     - 850 out
+     - Write address ready.
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - clk_cfg
+     - 850 in
+     - Byte address. Bits 1:0 are ignored.
+   * - ``s_axil_wvalid``
+     - in
+     - 1
+     - clk_cfg
+     - 850 in
+     - Write data valid.
+   * - ``s_axil_wready``
+     - out
+     - 1
+     - clk_cfg
+     - 850 out
+     - Write data ready.
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - clk_cfg
+     - 850 in
+     - Write data.
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - clk_cfg
+     - 850 in
+     - Byte strobes.
+   * - ``s_axil_bvalid``
+     - out
+     - 1
+     - clk_cfg
+     - 850 out
+     - Write response valid.
+   * - ``s_axil_bready``
+     - in
+     - 1
+     - clk_cfg
+     - 850 in
+     - Write response ready.
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - clk_cfg
+     - 850 out
+     - Always OKAY.
+   * - ``s_axil_arvalid``
+     - in
+     - 1
+     - clk_cfg
+     - 850 in
+     - Read address valid.
+   * - ``s_axil_arready``
+     - out
+     - 1
+     - clk_cfg
+     - 850 out
+     - Read address ready.
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - clk_cfg
+     - 850 in
+     - Byte address. Bits 1:0 are ignored.
+   * - ``s_axil_rvalid``
+     - out
+     - 1
+     - clk_cfg
+     - 850 out
+     - Read data valid.
+   * - ``s_axil_rready``
+     - in
+     - 1
+     - clk_cfg
+     - 850 in
+     - Read data ready.
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - clk_cfg
+     - 850 out
+     - Read data.
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - clk_cfg
+     - 850 out
+     - Always OKAY.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift
+     - Scan shift enable, 0 in functional mode.
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - static
+     - Test mode. Holds the clk_cfg gate open. 0 in functional mode.
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - shift
+     - Chain inputs.
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - shift
+     - Chain outputs, 0 in the RTL and driven by the chains after layout.
+
+Retire bus
+----------
+
+Each core cycle the retire bus carries up to four taken branches in program
+order, lane 0 oldest. Lanes without a record can sit anywhere among the four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Type
+     - Record
+     - Class
+   * - 0
+     - direct jump, conditional or unconditional
+     - jump (0)
+   * - 1
+     - direct call
+     - call (1)
+   * - 2
+     - indirect jump
+     - jump (0)
+   * - 3
+     - indirect call
+     - call (1)
+   * - 4
+     - return
+     - return (2)
+   * - 5
+     - other (exception, interrupt, far transfer)
+     - other (3)
+   * - 6, 7
+     - reserved, handled exactly like 5
+     - other (3)
+
+Instructions are 4 bytes, so the return address of a call is its source plus
+4, modulo 2^46.
+
+A record is accepted in every core cycle in which the core side is tracing
+(``STATUS.tracing``) and neither in reset nor in a reset handshake, whatever
+the state of ``retire_stall``. When ``retire_stall`` is first high in core
+cycle ``n``, retirement may still deliver records in cycles ``n`` to ``n+2``,
+and it delivers none from cycle ``n+3`` until ``retire_stall`` is low again.
+Under that rule no accepted record is ever lost.
+
+Trace format
+------------
+
+Each accepted record gives one packet, a header byte followed by ``D`` delta
+bytes and then ``T`` target bytes, each group least significant byte first.
+The packets of a cycle follow each other in lane order.
+
+.. list-table:: Header byte
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:6
+     - dmode
+     - cycle delta mode, below
+   * - 5
+     - thread
+     - hardware thread of the record
+   * - 4:2
+     - tcode
+     - 0 to 6 is the number of target bytes ``T``. 7 marks a compressed packet
+       with no target bytes.
+   * - 1:0
+     - class
+     - 0 jump, 1 call, 2 return, 3 other
+
+.. list-table:: Cycle delta modes
+   :header-rows: 1
+   :widths: 10 60 10
+
+   * - dmode
+     - Use
+     - ``D``
+   * - 0
+     - later packet of the same core cycle as the previous packet
+     - 0
+   * - 1
+     - first packet of a new cycle, delta 1 to 255
+     - 1
+   * - 2
+     - first packet of a new cycle, any other delta
+     - 2
+   * - 3
+     - first packet after a discontinuity, delta is ``cycle[15:0]``
+     - 2
+
+The length of a packet is ``1 + D + T``, with ``T`` = 0 when tcode is 7.
+
+.. list-table:: Packet lengths
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Packet
+     - Shortest
+     - Longest
+   * - first of a cycle (dmode 1, 2 or 3)
+     - 2
+     - 9
+   * - later in the cycle (dmode 0)
+     - 1
+     - 7
+   * - a whole cycle of four records
+     - 5
+     - 30
+
+The byte 0xFF is a pad byte and is never a header, because a packet with dmode
+3 always carries a full target. A decoder skips pad bytes.
+
+Cycle delta
+~~~~~~~~~~~
+
+``cycle`` is the free-running 32-bit core cycle count, cleared by the core
+reset, and each record carries the count of the edge that sampled it. The
+reference is the cycle of the last earlier cycle that produced packets. The
+delta is ``cycle[15:0] - reference[15:0]`` modulo 2^16. A decoder therefore
+recovers the cycle count modulo 2^16, and gaps of 2^16 cycles or more are not
+told apart.
+
+Target bytes
+~~~~~~~~~~~~
+
+Each thread has a last target, the target of its latest record of any type,
+updated in lane order within a cycle. For a packet that carries target bytes,
+``T`` is the index of the most significant nonzero byte of
+``target ^ last_target`` plus one, and 0 when they are equal. The target is six
+bytes, with bits 45:40 in the top byte. The decoder replaces the low ``T``
+bytes of the last target of the thread.
+
+Compression and the return stack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A compressed packet (tcode 7) is written for
+
+- a direct jump (type 0),
+- a direct call (type 1),
+- a return (type 4) that uses the stack and hits.
+
+Every other record gives a target packet. Each thread's first record after a
+discontinuity is a target packet with tcode 6 (a full target), whatever its
+type, and uses no stack.
+
+Each thread has a return stack of 32 entries and a depth from 0 to 32. The
+first record of class call or return of each thread in each cycle uses the
+stack, and later calls and returns of that thread in the same cycle do not. A
+call that uses the stack pushes its return address. The entry is written at the
+pointer, the pointer advances modulo 32, and the depth grows up to 32, so the
+oldest entry is overwritten when the stack is full. A return that uses the
+stack at depth 0 is a miss and reads nothing. At a depth above 0 it pops (the
+pointer and the depth go down by one), and it hits when the popped entry equals
+its target in all 46 bits. A call that does not use the stack pushes nothing
+and is still compressed when it is direct. A return that does not use the stack
+pops nothing and gives a target packet.
+
+Discontinuity
+~~~~~~~~~~~~~
+
+A discontinuity is marked when trace enable rises and at the end of every
+reset handshake. It clears the last targets of both threads to 0, both stack
+depths and pointers to 0, and the cycle reference to 0. The next packet has
+dmode 3, and each thread's next packet is a full target.
+
+Example
+~~~~~~~
+
+Take a cycle three core cycles after the last cycle with packets, with a
+direct jump of thread 0 in lane 0 and an indirect jump of thread 1 in lane 2,
+whose target differs from thread 1's last target in bytes 0 and 1 only.
+Neither is the first record of its thread after a discontinuity. The cycle
+gives five bytes: 0x5C (dmode 1, thread 0, tcode 7, class 0), the delta 0x03,
+then 0x28 (dmode 0, thread 1, tcode 2, class 0) and the two low target bytes.
+
+Flush and pad
+~~~~~~~~~~~~~
+
+A flush fills the rest of the current partial word with pad bytes and moves
+the stream to the next word boundary. It is requested by writing 1 to
+``CTRL.flush``, by ``CTRL.enable`` falling, and by the idle timeout. The idle
+timeout fires after ``TIMEOUT`` consecutive core cycles without an accepted
+record while a word is partial. A flush at a
+word boundary writes nothing. The packets of a cycle are placed before a flush
+that arrives in the same cycle.
+
+Stream in memory
+~~~~~~~~~~~~~~~~
+
+The byte stream goes to the memory ring in 32-byte words, in order, byte ``k``
+of a word at ``m_axi_wdata[8*k +: 8]`` and at address offset ``k`` in the beat.
+After a core reset the first word goes to offset 0. Software reads the words
+from ``MEM_READ_OFFSET`` up to ``MEM_WRITE_OFFSET``, every one of which has
+been written.
+
+AXI4 write master
+-----------------
+
+The port uses the write channels only. Every burst is INCR with full 32-byte
+beats and every strobe set, which are the AXI4 defaults of the signals that the
+port does not have (the integration notes, section AXI4 write port, list the
+ties). ``m_axi_awaddr`` is ``MEM_BASE`` plus the burst's offset in the memory
+ring, a 48-bit sum. A burst has 1 to 16 beats and never crosses a 512-byte
+boundary of its offset, so it stays inside 4 KB and inside the memory ring.
+The length and start of each burst follow the specification, section Spill
+engine.
+
+The W beats follow the order of the bursts on AW. AW can run several bursts
+ahead of W, and no W beat of a burst is sent before its AW. ``m_axi_wlast``
+marks the last beat of each burst. All transactions have the same (absent) ID,
+so responses return in order. A response with ``m_axi_bresp[1]`` set (SLVERR
+or DECERR) is an error. OKAY and EXOKAY both complete the burst.
+
+While ``rst_mesh_n`` holds the mesh side in reset, ``m_axi_awvalid``,
+``m_axi_wvalid`` and ``m_axi_bready`` are low. After a mesh reset the port
+issues nothing until ``STATUS.mesh_ready`` is 1.
+
+AXI4-Lite slave
+---------------
+
+The port has 12-bit byte addresses and 32-bit data, and runs on clk_cfg. The
+slave takes one transaction at a time. It accepts no new address or data until
+the response of the current transaction has been taken. AW and W may arrive in
+either order or together, and the write takes place when both have arrived.
+When a write (AW and W) and a read (AR) are both valid, the write goes first,
+and the read returns the written value. Bytes whose ``s_axil_wstrb`` bit is 0
+are left unchanged. Reads of unmapped addresses return 0, writes to them are
+ignored, and every response is OKAY. The port has no PROT signals.
+
+While ``cfg_reset`` is asserted every ready and valid output of the port is
+low. ``cfg_reset`` follows the core reset by three clk_core cycles at both
+ends, and clk_cfg stops from the first clk_core edge of the core reset until
+two clk_core edges after it ends. A transaction in progress when
+``rst_core_n`` falls is abandoned, so the master must be reset with it. An
+access that is waiting when the reset ends is accepted once ``cfg_reset`` is
+low, and never earlier.
+
+Registers
+---------
+
+Every register is 32 bits wide, and bits not listed read 0 and ignore writes.
+Settings used on the core side take effect within three core cycles of the
+clk_cfg edge that writes them. Spill settings take effect after they cross to
+clk_mesh, for the first burst whose length is decided after that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 14 14 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4B420001
+     - [31:0] block identifier and version
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] enable, [1] flush, [2] lbr_freeze
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] tracing, [1] stall, [2] error, [3] discontinuity, [4] mesh_ready
+   * - 0x00C
+     - ``WATERMARK``
+     - RW
+     - 384
+     - [8:0] stall watermark in words
+   * - 0x010
+     - ``TIMEOUT``
+     - RW
+     - 4096
+     - [15:0] idle timeout in core cycles, 0 turns it off
+   * - 0x014
+     - ``MEM_BASE_LO``
+     - RW
+     - 0
+     - [31:12] memory-ring base bits 31:12
+   * - 0x018
+     - ``MEM_BASE_HI``
+     - RW
+     - 0
+     - [15:0] memory-ring base bits 47:32
+   * - 0x01C
+     - ``MEM_SIZE``
+     - RW
+     - 12
+     - [4:0] log2 of the memory-ring size in bytes
+   * - 0x020
+     - ``MEM_WRITE_OFFSET``
+     - RO
+     - 0
+     - [31:0] committed write offset in bytes
+   * - 0x024
+     - ``MEM_READ_OFFSET``
+     - RW
+     - 0
+     - [31:5] software read offset in bytes, a multiple of 32
+   * - 0x028
+     - ``ERROR_OFFSET``
+     - RO
+     - 0
+     - [31:0] offset of the failing burst in bytes
+   * - 0x02C
+     - ``ERROR_RESP``
+     - RO
+     - 0
+     - [1:0] response of the failing burst
+   * - 0x030
+     - ``LOST_WORDS``
+     - RO, clear on write
+     - 0
+     - [31:0] ring words discarded by resets of one domain
+   * - 0x034
+     - ``LBR_INFO``
+     - RO
+     - 12
+     - [4:0] ``LBR_DEPTH``
+   * - 0x100 to 0x2FC
+     - LBR window
+     - RO
+     - 0
+     - entry ``e`` word ``k`` at ``0x100 + 32*e + 4*k``, section LBR window
+
+.. list-table:: CTRL
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - enable
+     - Trace records. A rise marks a discontinuity, and a fall requests a
+       flush after the last accepted record.
+   * - 1
+     - flush
+     - Writing 1 requests a flush. Reads 0.
+   * - 2
+     - lbr_freeze
+     - Stops the LBR from taking records.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 8 16 10 66
+
+   * - Bit
+     - Field
+     - Access
+     - Meaning
+   * - 0
+     - tracing
+     - RO
+     - ``CTRL.enable`` as the core side uses it.
+   * - 1
+     - stall
+     - RO
+     - ``retire_stall``.
+   * - 2
+     - error
+     - W1C
+     - Set by an error response. Writing 1 restarts the spill.
+   * - 3
+     - discontinuity
+     - W1C
+     - Set by every discontinuity.
+   * - 4
+     - mesh_ready
+     - RO
+     - The mesh side is out of reset, no reset handshake is running, and it
+       has loaded the memory-ring settings.
+
+The value in use of ``WATERMARK`` is clamped to 32 to 480 words, and that of
+``MEM_SIZE`` to 12 to 30. Both registers read back the value written. The
+memory-ring base must be aligned to the ring size. The spill engine uses
+``MEM_READ_OFFSET`` modulo the ring size. Software changes ``MEM_BASE_LO``,
+``MEM_BASE_HI`` and ``MEM_SIZE`` only while the spill is idle, with tracing
+disabled and ``MEM_WRITE_OFFSET`` equal to ``MEM_READ_OFFSET``, because the
+block does not move trace that is already in memory. ``ERROR_OFFSET`` and
+``ERROR_RESP`` hold the first failing burst until the next error after a
+restart.
+
+``LOST_WORDS`` adds, at the end of each handshake after a reset of one domain
+alone, the complete ring words that had crossed to the mesh side and were
+never released by an OKAY response. Words that complete shortly before the reset, the partial word
+and the records in the pipeline are discarded without being counted. The count
+is exact when no word was completed, sent or released in the 32 core cycles
+before the reset. Any write clears the whole register, whatever its data and
+strobes.
+
+LBR window
+----------
+
+Entry 0 is the newest record. The records of one cycle enter in lane order, so
+the highest valid lane of the latest cycle with records becomes entry 0.
+Entries that hold no record yet read 0, and so do entries at or above
+``LBR_DEPTH``. The LBR takes every record that the capture stage accepts while
+``CTRL.enable`` is 1 and ``CTRL.lbr_freeze`` is 0. The core reset clears it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Word ``k``
+     - Offset
+     - Contents
+   * - 0
+     - 0x00
+     - source[31:0]
+   * - 1
+     - 0x04
+     - [31] thread, [30:28] type, [13:0] source[45:32]
+   * - 2
+     - 0x08
+     - target[31:0]
+   * - 3
+     - 0x0C
+     - [13:0] target[45:32]
+   * - 4
+     - 0x10
+     - cycle[31:0]
+   * - 5 to 7
+     - 0x14 to 0x1C
+     - 0
+
+Fill bus
+--------
+
+``fill_out`` is ``fill_in`` delayed by exactly two clk_mesh cycles, in every
+cycle. The two register stages have no reset and no enable, so a mesh reset
+does not interrupt the bus.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - AXI4-Lite write and read valid together
+     - The write goes first. The read returns the written value.
+   * - AW and W in different cycles
+     - The write takes place when the second arrives. Either order is
+       accepted.
+   * - AR valid while only one of AW and W has arrived
+     - The order is free. The read returns either the old or the new value of
+       the whole register.
+   * - Write to ``CTRL.flush`` while a flush is pending, or with the idle
+       timeout in the same cycle
+     - One flush. A flush at a word boundary writes nothing.
+   * - ``CTRL.enable`` falls with records in the pipeline
+     - Every record accepted before the fall is packed, then the flush pads
+       after the last of them.
+   * - ``CTRL.enable`` written while records arrive
+     - Records that arrive before the new value takes effect (section
+       Registers) may or may not be accepted. The discontinuity at a rise and
+       the flush at a fall bracket exactly the records that were accepted.
+   * - Flush during a burst
+     - The burst is never cut. The pad word enters the ring, and the spill
+       then sends the complete words without waiting for a 512-byte boundary.
+   * - ``MEM_READ_OFFSET`` written while a burst is decided or in flight
+     - A burst whose length was decided on the old value keeps it. Software
+       only moves the offset forward, so the old value gives a shorter burst or
+       a wait, never an overwrite of unread trace.
+   * - Error response while earlier bursts are still outstanding
+     - Those bursts' responses are collected first, in order. The error
+       records the first failing burst.
+   * - Further responses after an error, OKAY or not
+     - No word is released and ``ERROR_OFFSET`` and ``ERROR_RESP`` are kept.
+   * - W1C of ``STATUS.error`` while responses are being collected
+     - The restart is held until the last response is in and the pointers are
+       rewound, then the failing burst is sent again. ``STATUS.error`` reads 1
+       until the restart.
+   * - W1C of ``STATUS.error`` when it is 0
+     - Nothing happens.
+   * - W1C of ``STATUS.discontinuity`` in the cycle of a new discontinuity
+     - The bit stays set.
+   * - Write to ``LOST_WORDS`` in the cycle of an increase
+     - The register holds the increase alone.
+   * - LBR reads while records arrive
+     - Each 32-bit word comes from one record. Words of one entry read in
+       separate transactions can come from different records. Reads are
+       consistent while the LBR is frozen.
+   * - ``CTRL.lbr_freeze`` written while records arrive
+     - Records may enter until the new value takes effect. Every read issued
+       after the write response sees a fixed window.
+   * - ``WATERMARK`` written while the stall is asserted
+     - The stall is recomputed against the new clamped value as soon as it
+       takes effect.
+   * - ``TIMEOUT`` written while the idle count runs
+     - The count is not restarted. The new value applies from the core cycle
+       in which it arrives.
+   * - ``rst_mesh_n`` during a burst
+     - The transaction is abandoned on both sides as AXI4 defines for ARESETn.
+       Its words are not released and count as lost. ``MEM_WRITE_OFFSET``
+       keeps the last committed offset.
+   * - ``rst_core_n`` during a burst
+     - The burst and every other started burst are completed and their
+       responses taken before the ring is emptied.
+   * - ``rst_core_n`` while the spill is stopped by an error
+     - The outstanding responses are collected, then the error state clears
+       with the ring. ``STATUS.error`` reads 0.
+   * - ``rst_core_n`` during an AXI4-Lite transaction
+     - The transaction is abandoned, and the master is reset with it.
+   * - AXI4-Lite access in the first cycle after ``rst_core_n`` rises
+     - Not accepted until ``cfg_reset`` is low. Registers then read their
+       reset values, ``STATUS.stall`` reads 1 and ``STATUS.mesh_ready`` reads 0
+       until the handshake ends.
+   * - AXI4-Lite access in the first cycle after ``rst_mesh_n`` rises
+     - Accepted as usual. ``MEM_WRITE_OFFSET`` reads the last committed
+       offset and ``STATUS.mesh_ready`` reads 0 until the handshake and the
+       reload end.
+   * - Memory-ring settings written while a handshake runs
+     - Kept in the registers and used from the reload or the next burst
+       decision. ``MEM_WRITE_OFFSET`` is defined once ``STATUS.mesh_ready``
+       reads 1.
+   * - Records while a reset or a handshake runs
+     - Not accepted and not in the LBR. A discontinuity follows.
+   * - Flush requested during a handshake
+     - Ignored, because the ring is emptied.
+   * - Two calls or returns of one thread in one cycle
+     - Only the first uses the stack.
+   * - A call and a return of one thread in consecutive cycles
+     - The return reads the entry that the call just pushed.

@@ -1,0 +1,687 @@
+knapweed-btu specification
+==========================
+
+knapweed-btu is the branch-trace unit of one core. Every core cycle it takes up
+to four retired taken branches from the retire bus, compresses each into a
+packet of 1 to 9 bytes, and packs the packets at a running byte offset into
+32-byte words of a 16 KB ring on the block. A spill engine copies complete
+words over an AXI4 write master into a ring in memory, where software reads
+the trace. The core's dynamic translator picks hot regions from this trace, so
+a record must never be dropped. When the on-block ring fills past a watermark
+the unit stalls retirement instead.
+
+The block also keeps the latest records uncompressed in a last-branch record
+(LBR), holds its controls behind an AXI4-Lite port, and carries the 288-bit L2
+fill bus from its west neighbour to the mesh stop in the east through two
+register stages.
+
+The block is built in ASAP7 for 1.06 GHz at SS 0.63 V 100 C and is also signed
+off at FF 0.77 V 0 C, with 5% OCV at both. It is implemented flat as one level,
+``knapweed_btu``, with about 50,000 placed cells and 18 SRAM macros. A
+partition would only add a boundary through the packer-to-ring wiring, which
+is the densest part of the design. The ports, the registers and the exact
+packet encoding are given in the interface document (knapweed-btu interface).
+No figure in this document has been measured yet. Figures that rest on the
+macros' typical-only timing views are marked as estimates.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 40
+
+   * - Unit
+     - Modules
+     - Clock
+     - Contents
+   * - capture
+     - ``btu_capture``
+     - clk_core
+     - retire-bus registers at the west edge, free-running 32-bit cycle
+       counter, trace enable
+   * - compressor
+     - ``btu_compressor``, four ``btu_compress_lane``
+     - clk_core
+     - classification, last target per thread, differing-byte selection,
+       cycle delta, packet assembly
+   * - return stacks
+     - two ``btu_return_stack``, each with ``btu_stack_ram``
+     - clk_core
+     - one ``fakeram_32x46`` per hardware thread, pointer, depth, push, pop,
+       compare
+   * - packer
+     - ``btu_packer``
+     - clk_core
+     - prefix sums, byte pointer, 64-byte placement network, flush, byte
+       enables
+   * - ring
+     - ``btu_ring``, sixteen ``btu_ring_ram``
+     - write clk_core, read clk_mesh
+     - ``fakeregfile_128x64`` macros in four banks, read mux
+   * - ring control
+     - ``btu_ring_ctrl``
+     - both
+     - occupancy, watermark, stall, pointer crossings, reset handshakes
+   * - spill engine
+     - ``btu_spill``
+     - clk_mesh
+     - ring reads, AXI4 write master, memory-ring offsets, error recovery
+   * - last-branch record
+     - ``btu_lbr``
+     - clk_core
+     - latest ``LBR_DEPTH`` records in flops
+   * - control
+     - ``btu_csr``
+     - clk_cfg
+     - AXI4-Lite slave, registers, LBR read window
+   * - configuration crossing
+     - ``btu_cfg_bridge``
+     - clk_cfg and clk_mesh
+     - request and acknowledge handshakes for spill settings and status
+   * - fill pipeline
+     - ``btu_fill_pipe``
+     - clk_mesh
+     - two 288-bit register stages
+   * - clocking
+     - ``btu_clock_divider``, ``btu_clock_gate``, ``btu_sync``,
+       ``btu_reset_sync``
+     - all
+     - divider, wrapper of the ICG cell, synchronizers, reset synchronizers
+
+Pipeline
+--------
+
+The core pipeline is counted in clk_core edges from the edge that samples the
+retire bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Edge
+     - Unit
+     - Work registered at this edge
+   * - 0
+     - capture
+     - retire bus, stamped with the cycle count
+   * - 1
+     - compressor
+     - lanes classified, return-stack address issued, target XOR against the
+       last target of the thread
+   * - 2
+     - compressor
+     - return-stack data compared (46 bits), packets and lengths formed
+   * - 3
+     - packer
+     - prefix sums of the four lengths and the new byte pointer
+   * - 4
+     - packer
+     - bytes placed into the 64-byte window register with byte enables
+   * - 5
+     - ring
+     - masked writes into the ring words that the cycle touches
+
+A record sampled at edge 0 is in the ring at edge 5, five edges against the
+limit of eight core cycles. Two stages can be added where placed timing asks
+for them, and the stall headroom below already allows for both.
+
+At edge 1 each lane also selects the last target of its thread from the lanes
+before it in the same cycle, because the last target is updated in lane order.
+At edge 2 the number of target bytes is taken from the highest nonzero byte
+of the XOR.
+
+The return stack pops on every first return of its thread, hit or miss, so the
+pointer update at edge 1 never waits for the compare at edge 2, and
+back-to-back returns read consecutive entries. A call followed one cycle later
+by a return of the same thread reads the entry just written, which the
+single-port macro allows because the write and the read fall on different
+edges. Each thread also keeps a depth count from 0 to 32 in flops. A return at
+depth 0 is a miss and reads nothing. An entry that was never written is
+therefore never compared, and the stack macros need no clearing.
+
+Packets
+-------
+
+Each record becomes one packet, made of a header byte, then 0 to 2 bytes of
+cycle delta, then 0 to 6 target bytes. Direct jumps and direct calls become a
+bare header, which acts as a taken bit, and so does a return that matches the
+top of its thread's return stack. Every other target keeps only the bytes up to
+the most significant byte that differs from the last target of the same thread.
+Only the first packet of a core cycle carries a delta. The header fields, the
+codes and the rules the decoder follows are in the interface document, section
+Trace format.
+
+A packet is at most 9 bytes (header, two delta bytes, and a 46-bit target in
+six bytes). Later packets of the same cycle have no delta, and a cycle gives
+at most 9 + 3 x 7 = 30 bytes. The packer is sized for four 9-byte packets, 36
+bytes, which leaves room for a format change that keeps packets within 9
+bytes.
+
+A discontinuity (trace enable rising, or the end of a reset handshake) clears
+the compressor's history, which is the last targets, the stack depths and the
+cycle reference. The first packet after it carries the low 16 bits of the
+cycle count, and each thread's first packet after it carries a full target, so
+a decoder can start at any discontinuity.
+
+Packer and ring
+---------------
+
+The ring holds 512 words of 32 bytes in sixteen ``fakeregfile_128x64``
+macros, written on clk_core with a bit mask and read on clk_mesh. Word ``w``
+lives in bank ``w mod 4`` at entry ``w div 4``, and macro ``m`` of a bank holds
+bytes ``8m`` to ``8m+7`` of the word.
+
+The packer keeps a 15-bit byte pointer, 14 bits of byte address and a wrap bit,
+and places the packets of a cycle at consecutive stream positions in lane
+order, skipping lanes without a packet. Stream byte ``p`` lands in ring word
+``p[13:5]`` at byte ``p[4:0]``. The pointer update, a five-operand sum, is
+the packer's tightest loop. We split it so that only one 15-bit add (pointer
+plus the cycle's total length) is in the loop, and the prefix sums for the
+four lanes are formed beside it from the registered pointer.
+
+At edge 4 the placement network steers every byte into a 64-byte window
+register, where window byte ``i`` holds the stream byte ``p`` with
+``p mod 64 = i``. Window bytes 0 to 31 drive the write data of banks 0 and 2,
+and bytes 32 to 63 drive banks 1 and 3. The write data of each macro is
+therefore wired to one fixed half of the window, and no data mux sits in front
+of the macros. Three consecutive words always fall in three different banks,
+so every word that a cycle touches is written at edge 5. Byte enables are
+expanded to each macro's 64-bit mask next to the macro and keep the earlier
+bytes of a partial word. The packer never stalls, and the only back-pressure in
+the unit is the stall to retirement.
+
+For example, with the pointer at byte 60 a cycle of 30 bytes writes bytes 60 to
+63 of word 1 (bank 1, window bytes 60 to 63) and bytes 0 to 25 of word 2 (bank
+2, window bytes 0 to 25). A 30-byte cycle touches at most two words, and the
+write into a third word is reached only at the 36-byte sizing.
+
+A flush pads the partial word with pad bytes (0xFF) and moves the pointer to
+the next word boundary, so that every record reaches memory. It is requested by
+a write to ``CTRL.flush``, by trace enable falling, or by the idle timeout,
+which fires after ``TIMEOUT`` consecutive core cycles without a record while a
+word is partial. A flush at a word boundary does nothing. A flush that reaches
+the packer in a cycle with packets pads after them, so two words can complete
+in one cycle. After a flush the core side tells the spill engine to send the
+complete words without waiting for a 512-byte boundary.
+
+Pointer crossings
+~~~~~~~~~~~~~~~~~
+
+A word is visible to the spill engine only when it is complete. Up to two
+words can complete in one cycle. The pointer that crosses to clk_mesh is
+therefore a separate published pointer, which follows the count of complete words by one
+word per clk_core edge. Its Gray code therefore changes one bit at a time, and
+each bit crosses through a two-flop synchronizer. The spill engine's release
+pointer jumps by a whole burst when a response arrives, and it is published
+toward clk_core one word per clk_mesh edge in the same way. Both published
+pointers are 10 bits, the word index and a wrap bit.
+
+Watermark and stall
+-------------------
+
+Occupancy on the core side counts complete and partial words, from the
+packer's own pointer, against the synchronized release pointer, and runs from
+0 to 512 words. The release pointer arrives late, which can only overstate the
+occupancy. ``retire_stall`` is a register, asserted while occupancy is at or
+above the watermark and while the core side is in reset or in a reset
+handshake.
+
+After ``retire_stall`` rises, retirement still delivers records for up to three
+cycles, and the block accepts them. We count at most 12 cycles of records that
+can reach the ring after the occupancy reaches the watermark: three from
+retirement, seven in the pipeline with both spare stages used, and two for the
+occupancy compare and the stall register. At the packer's sizing of 36 bytes a
+cycle that is 432 bytes, 13.5 words, and the partial words at either end bring
+it to 16 words. The programmed watermark is clamped in hardware to 32 to 480
+words. The upper clamp leaves 512 - 480 = 32 words, twice the headroom, so no
+setting can overrun the ring. The lower clamp keeps at least 32 words in the
+ring whenever the stall holds, which is more than one burst. A burst also
+starts early while the stall is asserted (below), so a low setting can never
+hold the stall with no burst to drain it. The reset value is 384 words.
+
+Spill engine
+------------
+
+The spill engine reads one ring word per clk_mesh cycle and issues INCR bursts
+of 32-byte beats into the memory ring. The memory ring's size is a power of two
+from 4 KB to 1 GB, and its base is aligned to its size. The address of a burst
+is the base plus its byte offset in the memory ring.
+
+The engine keeps two pointers into the on-block ring. The fetch pointer drives
+the reads. The release pointer advances by a burst's length when its OKAY
+response arrives (responses come in order), and only the release pointer frees
+ring space. A word stays in the ring until memory has accepted it.
+
+It also keeps two offsets into the memory ring. The issue offset is internal
+and advances by a burst's length when its address is issued. The committed
+write offset advances only on an OKAY response and never moves back, and it is
+what software reads as ``MEM_WRITE_OFFSET``. Software writes the read offset
+(``MEM_READ_OFFSET``) as it consumes trace. Every byte between the read offset
+and the committed write offset has been written, and equal offsets always mean
+that the memory ring is empty.
+
+The length of the next burst, in words, is the smallest of these:
+
+- 16,
+- the complete words in the on-block ring that have not been fetched,
+- the words up to the next 512-byte boundary of the issue offset,
+- the free words, where the free bytes are
+  ``size - ((issue offset - read offset) mod size) - 32``.
+
+One word is always left free. A full memory ring has its write offset one
+word behind the read offset, and equal offsets never mean full. While the
+length is 0 the engine waits. A burst starts when the words up to the boundary
+are ready and free. It starts earlier, with the length above, while a flush is
+pending or while ``retire_stall`` (synchronized into clk_mesh) is asserted.
+Every burst ends at or before a 512-byte boundary, so a burst after a short one
+realigns, and no burst crosses 4 KB or the end of the memory ring.
+
+For example, take a 4 KB memory ring with the read offset at 0. Full bursts
+fill it up to offset 3584. The next burst would reach the 4 KB boundary with 16
+words, but only 15 are free (4096 - 3584 - 32 = 480 bytes). It waits, or under
+a stall it is sent with 15 words, which leaves the issue offset at 4064 and the
+ring full. When software moves the read offset to 32, one word is free and one
+word is left to the boundary, and a one-word burst goes to offset 4064.
+
+AW runs ahead of W and several bursts can be outstanding. W then carries one
+beat every mesh cycle while the ring has data and the slave is ready. That is 32
+bytes a mesh cycle, or 24.15 bytes a core cycle. A flush, a trace disable or a
+core reset never cuts a burst that has started.
+
+Errors
+------
+
+An SLVERR or DECERR response sets the sticky ``STATUS.error`` and records the
+failing burst's offset in ``ERROR_OFFSET`` and its response in ``ERROR_RESP``.
+No new burst starts. The responses of the bursts already issued are collected,
+and none of their words are released, even on OKAY. The fetch pointer then goes
+back to the release pointer and the issue offset to the committed write offset,
+which are both the start of the failing burst. Writing 1 to ``STATUS.error``
+restarts the spill, and the failing burst is sent again from its words, which
+are still in the ring. Bursts that followed it are sent again too.
+
+While the spill is stopped nothing is released, so the on-block ring fills and
+retirement stalls. No record is lost, however long software takes.
+
+Last-branch record
+------------------
+
+The LBR keeps the latest ``LBR_DEPTH`` records uncompressed in flops, each with
+source, target, type, thread and the 32-bit cycle count (128 bits). The depth
+is 12, within the accepted range of 8 to 16. It moves the cell count more than
+any other parameter and is set after the first synthesis to come nearest
+50,000 placed cells. Up to four records enter each cycle, and each entry
+selects among five sources, itself and the four that can shift into it. The LBR takes
+the records that the capture stage accepts, unless it is frozen by
+``CTRL.lbr_freeze`` or by tracing being disabled. Software reads it through a
+window of the control port, laid out in the interface document, section LBR
+window.
+
+Control
+-------
+
+``btu_csr`` is an AXI4-Lite slave on clk_cfg. The register map is in the
+interface document, section Registers. The core-side settings (enable, flush,
+freeze, watermark and timeout) are clk_cfg registers that clk_core logic reads
+directly, timed as one synchronous pair. The spill settings (memory-ring base,
+size and read offset, and the error restart) cross to clk_mesh through
+``btu_cfg_bridge`` with request and acknowledge handshakes, and the spill
+status (committed write offset, error, error offset and response, and
+readiness) returns the same way.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 16 12 20
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Insertion target
+     - Contents
+   * - clk_core
+     - port ``clk_core``
+     - 0.943 ns
+     - 28.3 / 8 ps
+     - 350 ps
+     - capture, compressor, stacks, packer, ring writes, LBR, stall
+   * - clk_cfg
+     - ``btu_clock_divider``
+     - 1.886 ns
+     - 56.6 / 8 ps
+     - 420 ps
+     - AXI4-Lite, registers
+   * - clk_mesh
+     - port ``clk_mesh``
+     - 1.25 ns
+     - 37.5 / 8 ps
+     - 350 ps
+     - ring reads, spill engine, fill pipeline
+
+clk_cfg is a divide-by-2 of clk_core made by gating. A clk_core register, the
+divider enable, toggles every core cycle and enables an ICG cell
+(``ICGx1_ASAP7_75t_L`` behind the wrapper ``btu_clock_gate``) whose output is
+clk_cfg. Its rising edges are clk_core edges after the gate. The two domains
+are therefore synchronous, and paths between them are timed both ways with one core
+period. The constraints define clk_cfg as a generated clock on the gate's
+output with ``-edges {1 2 5}``, whose high phase is one core half-period. The
+core and cfg trees are balanced as one. The cfg sinks aim at the core
+insertion, and the 70 ps more that the clk_cfg target allows is spare for the
+gate.
+
+The divider enable is cleared by the core reset. clk_cfg stops while the
+core domain is in reset, and its first edge comes two core edges after the
+core reset ends. Which core edges carry a clk_cfg edge depends on when the
+reset ends, and a scan shift can leave either phase. The block gives the
+phase at its boundary. The output ``cfg_phase`` is the divider enable itself,
+high in each core cycle that ends in a clk_cfg edge. The AXI4-Lite master's
+clock controller gates its own clk_core with it, and both sides of the port
+then see the same clk_cfg edges. The test enable of the gate is ``scan_mode``, which
+holds the gate open in test mode.
+
+clk_mesh is asynchronous to both. Every crossing has a two-flop synchronizer
+(``btu_sync``) or a handshake, and its paths are bounded by a maximum delay
+that ignores clock latency and are excluded from hold checks.
+
+Skew within each domain is at most 80 ps, apart from scheduled useful-skew
+offsets of at most 100 ps each. Each offset is listed with its endpoints and
+the slack it bought, and rechecked for hold at FF. Cells are LVT by default.
+RVT is allowed, and SLVT is used only on paths that need it, on at most 25% of
+the cells.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 25 25
+
+   * - Mode
+     - Constraints
+     - Clocks
+     - Held by case analysis
+   * - func
+     - ``constraints/knapweed_btu_func.sdc``
+     - as above
+     - ``scan_mode`` 0, ``scan_en`` 0
+   * - shift
+     - ``constraints/knapweed_btu_shift.sdc``
+     - all 10 ns, uncertainty 300 / 8 ps
+     - ``scan_mode`` 1, ``scan_en`` 1
+
+In shift mode the divider's gate is held open by its test enable, so clk_cfg
+follows clk_core at the scan clock. The flops are scan flops (``SDFHx*``),
+which have no asynchronous reset. The logic uses synchronous resets taken
+from each domain's reset synchronizer. There are eight chains (``scan_in[7:0]``
+to ``scan_out[7:0]``). Each chain stays within one clock domain, is stitched by
+placement after a first global placement, and never ends on the first stage of
+a synchronizer. The reset synchronizers are not on a chain. In the RTL
+``scan_in`` is read by nothing and ``scan_out`` is tied to 0 until the chains
+are stitched.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 50 20
+
+   * - Port
+     - Domains
+     - What it resets
+     - Minimum low time
+   * - ``rst_core_n``
+     - clk_core, clk_cfg
+     - capture, compressor, stacks, packer, ring write side, LBR, registers,
+       divider
+     - 8 clk_core cycles
+   * - ``rst_mesh_n``
+     - clk_mesh
+     - spill engine, ring read side, AXI4 port
+     - 8 clk_mesh cycles
+
+Both resets assert asynchronously at the pin and release through a two-stage
+synchronizer (``btu_reset_sync``) in their domain on its second edge. The
+resulting active-high resets, ``core_reset`` and ``mesh_reset``, are used
+synchronously by every other flop. The cfg domain uses ``cfg_reset``, which is
+``core_reset`` delayed by three more clk_core registers, so that clk_cfg flops
+see it on their first edge after the divider restarts. While ``cfg_reset`` is
+asserted every ready and valid output of the AXI4-Lite port is held low,
+because clk_cfg is stopped and the registers behind them are stale. While
+``mesh_reset`` is asserted ``m_axi_awvalid``, ``m_axi_wvalid`` and
+``m_axi_bready`` are low. The fill pipeline has no reset.
+
+The logic itself would need fewer cycles. A reset of any length sets the
+synchronizer at once and holds the domain reset for two edges after release,
+and every pipeline stage clears on one edge of a synchronous reset. The longest
+chain is ``cfg_reset``, which outlasts ``core_reset`` by three core cycles and
+so covers the first clk_cfg edge, two core edges after release. We specify
+eight cycles of each reset's own clock, which leaves margin over these five
+core edges, and the resets are tested at that length. The handshake that
+follows a reset of one domain alone is not covered by the reset. It runs after
+release, with ``retire_stall`` asserted.
+
+Resets of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain alone empties the ring in both domains through a reset
+handshake, marks a discontinuity in the trace and counts the words lost. The
+published pointers and their synchronizer flops are not cleared by the plain
+domain resets, because a reset would change several Gray bits at once. They
+hold their values through the reset and are cleared only inside the handshake,
+while the other side is not using them.
+
+A core reset alone (``rst_core_n`` pulsed while clk_mesh runs) goes in this
+order:
+
+1. The core and cfg logic and the registers reset. The core side holds
+   ``retire_stall`` asserted, writes nothing into the ring, and raises its
+   clear request, a level that crosses into clk_mesh.
+2. The mesh side stops starting bursts. Every burst that has started is sent
+   in full and its response collected. The ring words it sends cannot be
+   overwritten, because the core side writes nothing.
+3. The mesh side clears its fetch and release pointers, its published release
+   pointer, its synchronized copy of the write pointer, its error state, and
+   the issue and committed write offsets (to 0, matching the reset value of
+   ``MEM_READ_OFFSET``). It counts the complete words it had seen published
+   and that were not released, and raises its acknowledge.
+4. The core side takes the count into ``LOST_WORDS``, clears its published
+   write pointer and its synchronized copy of the release pointer, and drops
+   its request. The mesh side drops its acknowledge when the request falls.
+5. Each side waits three of its own cycles before it uses a synchronized
+   pointer again. The core side then marks a discontinuity and releases the
+   stall.
+
+A mesh reset alone (``rst_mesh_n`` pulsed while clk_core runs) goes in this
+order:
+
+1. The spill engine and the ring read side reset, and the AXI4 port goes idle.
+   ``rst_mesh_n`` is also the port's ARESETn, shared with the mesh stop, so
+   both sides abandon any transaction as AXI4 defines.
+2. On leaving reset the mesh side raises its clear request and starts no
+   burst.
+3. The core side asserts ``retire_stall``, stops writing into the ring, adds
+   the complete words it had published and that were not released to
+   ``LOST_WORDS``, clears its byte pointer, its published write pointer and
+   its synchronized copy of the release pointer, and acknowledges. Packets
+   still in the pipeline and the partial word are dropped.
+4. The mesh side clears its published release pointer and its synchronized
+   copy of the write pointer, and drops its request. The core side drops its
+   acknowledge when the request falls.
+5. Each side waits three of its own cycles. The core side marks a
+   discontinuity and releases the stall. The mesh side reloads the memory-ring
+   base, size and read offset and the last committed write offset from the
+   registers, which keep the last committed write offset that they received.
+   Only then does it report ready in ``STATUS.mesh_ready`` and start bursts,
+   so the memory-ring offsets agree across the reset.
+
+When both resets are asserted together everything clears, both handshakes run
+after release with nothing to send or count, and ``LOST_WORDS`` stays 0.
+
+Records that retire while a reset or a handshake runs are not traced and do
+not enter the LBR. The discontinuity packet that follows tells the decoder.
+``LOST_WORDS`` counts only complete words that had crossed to the mesh side.
+The rules that verification checks are in the interface document, section
+Requests that meet.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.2:1 width to height at a starting utilization of
+52%. The macros take 4,630 um2, sixteen ring macros of 8.36 x 33.6 um (4,494
+um2) and two stack macros of 6.08 x 11.2 um (136 um2). With an estimated 6,000
+um2 of standard cells, the core area is (6,000 + 4,630) / 0.52 = 20,440 um2,
+which gives a height of sqrt(20,440 / 1.2) = 131 um and a width of 157 um. This
+outline is an estimate. It is fixed at RTL freeze from the measured cell area
+of the first synthesis.
+
+::
+
+   north | CSR, AXI4-Lite pins | ring banks 0 and 1 (8 macros)          |       |
+         | LBR                 | facing pairs around 8 um pin channels  | spill |
+         |---------------------+----------------------------------------+ AXI4  |
+   west  | fill stage 1        | compressor, packer, window register    | regs  | east
+   pins  | capture             | under the pin channels                 | fill  | pins
+         | compressor          | fill bus on M4 and M6 ---------------> | stage |
+         |---------------------+----------------------------------------+ 2     |
+   south | return stacks       | ring banks 2 and 3 (8 macros)          |       |
+         x=0                   x~40                                 x~143   x~157
+
+The ring macros have all their pins on the west edge on M4 and obstruct M1 to
+M4. They stand in two bands, flush with the north and south core edges. In
+each band the macros face each other in pairs across a pin channel, and the
+channels are placement blockages routed on M3, M5 and M7. Each macro is
+oriented so that its clock pins, near one corner, face the middle region (R0
+and MY in the south band, MX and R180 in the north), which keeps the clock
+stubs short for the 60 ps clock-slew limit. Channel ``m`` carries byte lane
+``m`` of both banks of its band. The window register's lane ``m`` sits between
+the north and south channel ``m``, and each write-data bit goes to one macro in
+each band. A byte enable reaches the eight mask pins of its macro by wiring
+alone. Read data goes through the 4:1 bank mux below the channels and east to
+the spill engine. With halos each band is about 103 um wide.
+
+The write-side wires run upright on M5 and M7. The fill bus runs across the
+middle region on M4 and M6, where it takes about 12% of the tracks, because M4
+is blocked over the macros and M6 there would be two-thirds full with no room
+for repeaters. Its first stage stands just inside the west edge and its second
+just inside the east edge. The return-stack macros sit in the south-west corner
+with their pins facing the compressor. The pins are placed by side as listed in
+the integration notes, section Port budgets.
+
+Power grid
+----------
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, macro
+grids that join the macros' M4 supply stripes, and an M8 and M9 mesh that
+carries the block's supply pins. The block is flat, and the whole static IR-drop
+limit of 3% per rail applies to it, 18.9 mV at 0.63 V. The macros are assumed
+to draw 1.5 mW per ring macro and 0.5 mW per stack macro, 25 mW or about 40 mA
+in all. The cell power comes from the activity of the workload run of the
+testbench.
+
+Timing at the macros
+--------------------
+
+The ring macros' timing views are typical only and carry a 10% derate. The
+following budgets are therefore estimates. A ring read has 1,250 - 1.1 x 218 - 37.5 =
+973 ps from the clk_mesh edge, less the setup of the capture flop in the spill
+engine, for the 4:1 bank mux and the wire east. A ring write has 943 - 28.3 -
+1.1 x 50 = 860 ps, less the clock-to-output of the window register, for the
+write-data and mask wires. The return-stack read and compare loop rests on the
+same kind of views.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Figure
+     - Derivation
+     - Value
+   * - packet length
+     - header, 2 delta bytes, 6 target bytes
+     - 1 to 9 bytes
+   * - bytes a cycle, format
+     - first packet 9, three more of 7
+     - 30
+   * - bytes a cycle, packer sizing
+     - four packets of 9
+     - 36
+   * - packer throughput
+     - four packets a core cycle, never stalls
+     - 4 branches and at least 32 bytes a core cycle
+   * - drain
+     - one 32-byte beat a mesh cycle, 32 x 800 / 1,060
+     - 24.15 bytes a core cycle
+   * - stall headroom
+     - 12 cycles x 36 bytes plus two partial words
+     - 16 words
+   * - watermark clamp
+     - 512 - 2 x 16 at the top, more than a burst at the bottom
+     - 32 to 480 words
+   * - retire to ring
+     - edges 0 to 5, two spare stages
+     - 5 edges against 8
+   * - core outline (estimate)
+     - (6,000 + 4,630) um2 / 0.52 at 1.2:1
+     - 157 x 131 um
+   * - IR-drop limit
+     - 3% of 0.63 V per rail
+     - 18.9 mV
+
+Retirement stalls only when the compressed trace averages more than 24.15
+bytes a core cycle, because the packer takes 30 bytes a cycle with room to
+spare and the spill drains 24.15. The testbench measures three figures, which
+the design must meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Figure
+     - Condition
+     - Limit
+   * - ``retire_to_ring_cycles``
+     - core cycles from the edge that samples a record to the ring write of
+       its last byte
+     - at most 8 (design 5)
+   * - ``branches_per_cycle``
+     - workload run, four records every cycle, trace averaging below 24.15
+       bytes a core cycle
+     - at least 4.0
+   * - ``drain_bytes_per_mesh_cycle``
+     - while the ring has data and the AXI4 slave is always ready
+     - at least 32.0
+
+The cell estimate is below. Its total sets the outline until RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Cells (estimate)
+   * - LBR, 12 deep
+     - 8,000
+   * - compressor and return stacks
+     - 10,000
+   * - packer placement network
+     - 12,000
+   * - capture, ring control, crossings
+     - 3,000
+   * - spill engine
+     - 4,000
+   * - registers and AXI4-Lite
+     - 3,000
+   * - fill pipeline
+     - 1,000
+   * - clock, hold and repair buffers
+     - 9,000
+   * - total
+     - about 50,000
