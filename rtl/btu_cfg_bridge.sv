@@ -1,0 +1,244 @@
+// Crossing of the spill settings and status between clk_cfg and clk_mesh.
+// Each direction is a four-phase request and acknowledge handshake whose data
+// stays in a holding register while the request is up, and a new transfer
+// starts as soon as the last one ends, so each side keeps getting the other's
+// current values. A side that resets waits for the other's flag to fall and
+// then carries on, which also hands a freshly reset mesh side the settings.
+
+module btu_cfg_bridge (
+  input  logic         clk_cfg,
+  input  logic         cfg_reset,
+  input  logic         clk_mesh,
+  input  logic         mesh_reset,
+
+  // clk_cfg, from the registers
+  input  logic [47:12] mem_base,
+  input  logic [4:0]   mem_size_log2,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  mem_read_offset,
+  input  logic [31:0]  mem_write_offset_saved,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         error_clear,
+
+  // clk_cfg, to the registers
+  output logic [31:0]  mem_write_offset,
+  output logic         spill_error,
+  output logic [31:0]  error_offset,
+  output logic [1:0]   error_resp,
+  output logic         mesh_ready,
+
+  // clk_mesh, to the spill engine
+  output logic         settings_load,
+  output logic [47:12] settings_base,
+  output logic [4:0]   settings_size_log2,
+  output logic [29:5]  settings_read_offset,
+  output logic [29:5]  settings_write_offset,
+  output logic         settings_error_clear,
+
+  // clk_mesh, from the spill engine
+  input  logic [29:5]  status_write_offset,
+  input  logic         status_error,
+  input  logic [29:5]  status_error_offset,
+  input  logic [1:0]   status_error_resp,
+  input  logic         status_ready
+);
+
+  // Settings, clk_cfg side
+  logic         settings_req_q;
+  logic         settings_ack_sync;
+  logic         settings_send;
+  logic         clear_pending_q;
+  logic [47:12] hold_base_q;
+  logic [4:0]   hold_size_log2_q;
+  logic [29:5]  hold_read_offset_q;
+  logic [29:5]  hold_write_offset_q;
+  logic         hold_clear_q;
+
+  // Settings, clk_mesh side
+  logic         settings_req_sync;
+  logic         settings_ack_q;
+  logic         settings_take;
+  logic         settings_load_q;
+  logic         settings_clear_q;
+  logic [47:12] base_q;
+  logic [4:0]   size_log2_q;
+  logic [29:5]  read_offset_q;
+  logic [29:5]  write_offset_q;
+
+  // Status, clk_mesh side
+  logic         status_req_q;
+  logic         status_ack_sync;
+  logic         status_send;
+  logic [29:5]  hold_status_offset_q;
+  logic         hold_status_error_q;
+  logic [29:5]  hold_status_error_offset_q;
+  logic [1:0]   hold_status_resp_q;
+  logic         hold_status_ready_q;
+
+  // Status, clk_cfg side
+  logic         status_req_sync;
+  logic         status_ack_q;
+  logic         status_take;
+  logic         status_seen_q;
+  logic [29:5]  write_offset_cfg_q;
+  logic         error_cfg_q;
+  logic [29:5]  error_offset_cfg_q;
+  logic [1:0]   error_resp_cfg_q;
+  logic         mesh_ready_cfg_q;
+
+  // Handshake crossings
+  btu_sync u_settings_req_sync (
+    .clock    (clk_mesh),
+    .data_in  (settings_req_q),
+    .data_out (settings_req_sync)
+  );
+
+  btu_sync u_settings_ack_sync (
+    .clock    (clk_cfg),
+    .data_in  (settings_ack_q),
+    .data_out (settings_ack_sync)
+  );
+
+  btu_sync u_status_req_sync (
+    .clock    (clk_cfg),
+    .data_in  (status_req_q),
+    .data_out (status_req_sync)
+  );
+
+  btu_sync u_status_ack_sync (
+    .clock    (clk_mesh),
+    .data_in  (status_ack_q),
+    .data_out (status_ack_sync)
+  );
+
+  // Settings request, raised again as soon as the acknowledge has fallen
+  assign settings_send = ~settings_req_q & ~settings_ack_sync;
+
+  always_ff @(posedge clk_cfg) begin
+    if (cfg_reset) begin
+      settings_req_q <= 1'b0;
+      clear_pending_q <= 1'b0;
+    end else begin
+      if (settings_send) begin
+        settings_req_q <= 1'b1;
+      end else if (settings_ack_sync) begin
+        settings_req_q <= 1'b0;
+      end
+      if (settings_send) begin
+        clear_pending_q <= 1'b0;
+      end else if (error_clear) begin
+        clear_pending_q <= 1'b1;
+      end
+    end
+  end
+
+  // An error clear rides in exactly one transfer
+  always_ff @(posedge clk_cfg) begin
+    if (settings_send && !cfg_reset) begin
+      hold_base_q <= mem_base;
+      hold_size_log2_q <= mem_size_log2;
+      hold_read_offset_q <= mem_read_offset[29:5];
+      hold_write_offset_q <= mem_write_offset_saved[29:5];
+      hold_clear_q <= clear_pending_q | error_clear;
+    end
+  end
+
+  // Settings capture on clk_mesh
+  assign settings_take = settings_req_sync & ~settings_ack_q;
+
+  always_ff @(posedge clk_mesh) begin
+    if (mesh_reset) begin
+      settings_ack_q <= 1'b0;
+      settings_load_q <= 1'b0;
+      settings_clear_q <= 1'b0;
+    end else begin
+      settings_load_q <= settings_take;
+      settings_clear_q <= settings_take & hold_clear_q;
+      if (settings_take) begin
+        settings_ack_q <= 1'b1;
+      end else if (!settings_req_sync) begin
+        settings_ack_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_mesh) begin
+    if (settings_take && !mesh_reset) begin
+      base_q <= hold_base_q;
+      size_log2_q <= hold_size_log2_q;
+      read_offset_q <= hold_read_offset_q;
+      write_offset_q <= hold_write_offset_q;
+    end
+  end
+
+  assign settings_load = settings_load_q;
+  assign settings_base = base_q;
+  assign settings_size_log2 = size_log2_q;
+  assign settings_read_offset = read_offset_q;
+  assign settings_write_offset = write_offset_q;
+  assign settings_error_clear = settings_clear_q;
+
+  // Status request. The holding register never loads during a mesh reset,
+  // so a clk_cfg capture that still sees the old request gets stable data.
+  assign status_send = ~status_req_q & ~status_ack_sync;
+
+  always_ff @(posedge clk_mesh) begin
+    if (mesh_reset) begin
+      status_req_q <= 1'b0;
+    end else if (status_send) begin
+      status_req_q <= 1'b1;
+    end else if (status_ack_sync) begin
+      status_req_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_mesh) begin
+    if (status_send && !mesh_reset) begin
+      hold_status_offset_q <= status_write_offset;
+      hold_status_error_q <= status_error;
+      hold_status_error_offset_q <= status_error_offset;
+      hold_status_resp_q <= status_error_resp;
+      hold_status_ready_q <= status_ready;
+    end
+  end
+
+  // Status capture on clk_cfg
+  assign status_take = status_req_sync & ~status_ack_q;
+
+  // The first status after a cfg reset can have been loaded before the mesh
+  // side saw the core-side clear, so it is acknowledged and dropped.
+  always_ff @(posedge clk_cfg) begin
+    if (cfg_reset) begin
+      status_ack_q <= 1'b0;
+      status_seen_q <= 1'b0;
+    end else if (status_take) begin
+      status_ack_q <= 1'b1;
+      status_seen_q <= 1'b1;
+    end else if (!status_req_sync) begin
+      status_ack_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (cfg_reset) begin
+      write_offset_cfg_q <= '0;
+      error_cfg_q <= 1'b0;
+      error_offset_cfg_q <= '0;
+      error_resp_cfg_q <= '0;
+      mesh_ready_cfg_q <= 1'b0;
+    end else if (status_take && status_seen_q) begin
+      write_offset_cfg_q <= hold_status_offset_q;
+      error_cfg_q <= hold_status_error_q;
+      error_offset_cfg_q <= hold_status_error_offset_q;
+      error_resp_cfg_q <= hold_status_resp_q;
+      mesh_ready_cfg_q <= hold_status_ready_q;
+    end
+  end
+
+  assign mem_write_offset = {2'd0, write_offset_cfg_q, 5'd0};
+  assign spill_error = error_cfg_q;
+  assign error_offset = {2'd0, error_offset_cfg_q, 5'd0};
+  assign error_resp = error_resp_cfg_q;
+  assign mesh_ready = mesh_ready_cfg_q;
+
+endmodule

@@ -1,0 +1,200 @@
+// Four-lane branch compressor with the return stacks of both threads.
+// At the first edge we chain each thread's last target through the lanes in
+// order, pick the first call or return of each thread for its stack, and stamp
+// the first packet of the cycle with the cycle delta. A discontinuity resets
+// the trace state at the edge that samples it, and records that reached the
+// lanes before that edge still finish with the old state.
+
+module btu_compressor (
+  input  logic             clk_core,
+  input  logic             core_reset,
+  input  logic             discontinuity,
+  input  logic [3:0]       rec_valid,
+  input  logic [3:0][45:0] rec_source,
+  input  logic [3:0][45:0] rec_target,
+  input  logic [3:0][2:0]  rec_type,
+  input  logic [3:0]       rec_thread,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0]      rec_cycle,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [3:0]       pkt_valid,
+  output logic [3:0][3:0]  pkt_length,
+  output logic [3:0][71:0] pkt_bytes
+);
+
+  localparam logic [1:0] CLASS_CALL = 2'd1;
+  localparam logic [1:0] CLASS_RETURN = 2'd2;
+
+  logic [3:0][1:0]  record_class;
+  logic [3:0]       call_return;
+  logic [3:0]       earlier_thread_record;
+  logic [3:0]       earlier_call_return;
+  logic [3:0][45:0] previous_target;
+  logic [3:0]       full_target;
+  logic [3:0]       stack_use;
+  logic [1:0]       thread_seen;
+  logic [1:0][45:0] thread_last_target;
+
+  logic [1:0]       push;
+  logic [1:0]       pop;
+  logic [1:0][45:0] push_source;
+  logic [1:0][45:0] return_address;
+  logic [1:0]       stack_read_valid;
+  logic [1:0][45:0] stack_read_data;
+
+  logic             any_valid;
+  logic [15:0]      delta;
+  logic [1:0]       cycle_delta_mode;
+  logic             earlier_valid;
+  logic [3:0][1:0]  delta_mode;
+
+  logic [1:0][45:0] last_target;
+  logic [1:0]       full_target_pending;
+  logic             discontinuity_pending;
+  logic [15:0]      reference;
+  logic [15:0]      cycle_delta;
+
+  // lane order within the cycle
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      call_return[i] = rec_valid[i] & ((record_class[i] == CLASS_CALL) || (record_class[i] == CLASS_RETURN));
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      earlier_thread_record[i] = 1'b0;
+      earlier_call_return[i] = 1'b0;
+      previous_target[i] = last_target[rec_thread[i]];
+      for (int j = 0; j < i; j++) begin
+        if (rec_valid[j] && (rec_thread[j] == rec_thread[i])) begin
+          earlier_thread_record[i] = 1'b1;
+          previous_target[i] = rec_target[j];
+        end
+        if (call_return[j] && (rec_thread[j] == rec_thread[i])) begin
+          earlier_call_return[i] = 1'b1;
+        end
+      end
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      full_target[i] = rec_valid[i] & ~earlier_thread_record[i] & full_target_pending[rec_thread[i]];
+      stack_use[i] = call_return[i] & ~earlier_call_return[i] & ~full_target[i];
+    end
+  end
+
+  // latest target of each thread
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      thread_seen[t] = 1'b0;
+      thread_last_target[t] = last_target[t];
+      for (int i = 0; i < 4; i++) begin
+        if (rec_valid[i] && (rec_thread[i] == t[0])) begin
+          thread_seen[t] = 1'b1;
+          thread_last_target[t] = rec_target[i];
+        end
+      end
+    end
+  end
+
+  // stack operations, at most one per thread
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      push[t] = 1'b0;
+      pop[t] = 1'b0;
+      push_source[t] = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (stack_use[i] && (rec_thread[i] == t[0])) begin
+          push[t] = push[t] | (record_class[i] == CLASS_CALL);
+          pop[t] = pop[t] | (record_class[i] == CLASS_RETURN);
+          push_source[t] = push_source[t] | rec_source[i];
+        end
+      end
+      return_address[t] = push_source[t] + 46'd4;
+    end
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_stack
+    btu_return_stack u_return_stack (
+      .clk_core       (clk_core),
+      .core_reset     (core_reset),
+      .clear          (discontinuity),
+      .push           (push[t]),
+      .pop            (pop[t]),
+      .return_address (return_address[t]),
+      .read_valid     (stack_read_valid[t]),
+      .read_data      (stack_read_data[t])
+    );
+  end
+
+  // cycle delta
+  assign any_valid = |rec_valid;
+  assign delta = rec_cycle[15:0] - reference;
+
+  always_comb begin
+    if (discontinuity_pending) begin
+      cycle_delta_mode = 2'd3;
+    end else if ((delta[15:8] == 8'd0) && (delta[7:0] != 8'd0)) begin
+      cycle_delta_mode = 2'd1;
+    end else begin
+      cycle_delta_mode = 2'd2;
+    end
+
+    earlier_valid = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      delta_mode[i] = (rec_valid[i] && !earlier_valid) ? cycle_delta_mode : 2'd0;
+      earlier_valid = earlier_valid | rec_valid[i];
+    end
+  end
+
+  // trace state
+  always_ff @(posedge clk_core) begin
+    if (core_reset || discontinuity) begin
+      reference <= '0;
+      discontinuity_pending <= 1'b1;
+      full_target_pending <= 2'b11;
+    end else begin
+      if (any_valid) begin
+        reference <= rec_cycle[15:0];
+        discontinuity_pending <= 1'b0;
+      end
+      full_target_pending <= full_target_pending & ~thread_seen;
+    end
+  end
+
+  // Last targets are neither reset nor cleared, because the first record of
+  // each thread after a discontinuity carries its full target.
+  always_ff @(posedge clk_core) begin
+    for (int t = 0; t < 2; t++) begin
+      if (thread_seen[t]) begin
+        last_target[t] <= thread_last_target[t];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    cycle_delta <= delta;
+  end
+
+  // lanes
+  for (genvar i = 0; i < 4; i++) begin : g_lane
+    btu_compress_lane u_lane (
+      .clk_core         (clk_core),
+      .core_reset       (core_reset),
+      .record_valid     (rec_valid[i]),
+      .record_target    (rec_target[i]),
+      .record_type      (rec_type[i]),
+      .record_thread    (rec_thread[i]),
+      .previous_target  (previous_target[i]),
+      .full_target      (full_target[i]),
+      .stack_use        (stack_use[i]),
+      .delta_mode       (delta_mode[i]),
+      .record_class     (record_class[i]),
+      .cycle_delta      (cycle_delta),
+      .stack_read_valid (stack_read_valid),
+      .stack_read_data  (stack_read_data),
+      .packet_valid     (pkt_valid[i]),
+      .packet_length    (pkt_length[i]),
+      .packet_bytes     (pkt_bytes[i])
+    );
+  end
+
+endmodule

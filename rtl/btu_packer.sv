@@ -1,0 +1,224 @@
+// Packet packer for the on-block ring.
+// At edge 3 we add the four packet lengths to the 15-bit byte pointer and give
+// each lane its start in the 64-byte window. The lengths are summed outside the
+// pointer loop, so the loop itself is one 15-bit add. At edge 4 every window
+// byte picks its packet byte and loads with its own enable, next to the bank
+// writes, entries and byte enables of the up to three words touched.
+
+module btu_packer (
+  input  logic             clk_core,
+  input  logic             core_reset,
+  input  logic [3:0]       pkt_valid,
+  input  logic [3:0][3:0]  pkt_length,
+  input  logic [3:0][71:0] pkt_bytes,
+  input  logic             flush_request,
+  input  logic             write_block,
+  output logic [511:0]     ring_window,
+  output logic [3:0]       ring_write,
+  output logic [3:0][6:0]  ring_write_entry,
+  output logic [3:0][31:0] ring_byte_enable,
+  output logic [14:0]      write_pointer,
+  output logic             partial_word,
+  output logic             flush_done
+);
+
+  localparam logic [7:0] PAD_BYTE = 8'hFF;
+
+  // Edge 3 inputs
+  logic [3:0][3:0] length;
+  logic [3:0][5:0] prefix;
+  logic [5:0]      total;
+  logic            packets;
+  logic            flush_wanted;
+  logic            flush_apply;
+  logic [5:0]      pad_length;
+  logic [14:0]     pointer_sum;
+  logic [14:0]     pointer_rounded;
+
+  // Edge 3 registers
+  logic [14:0]      byte_pointer;
+  logic             flush_pending;
+  logic [3:0][8:0]  length_mask;
+  logic [3:0][5:0]  lane_start;
+  logic [3:0][71:0] lane_bytes;
+  logic [13:0]      span_base;
+  logic [5:0]       span_length;
+  logic             span_flush;
+
+  // Edge 4 placement
+  logic [3:0][63:0] start_select;
+  logic [63:0]      pad_enable;
+  logic [63:0]      window_enable;
+  logic [63:0][7:0] window_data;
+  logic [63:0]      upper_bank;
+  logic [1:0]       span_extra_words;
+  logic [3:0][1:0]  bank_distance;
+
+  // Edge 4 registers
+  logic [63:0][7:0] window_q;
+  logic [3:0]       bank_write_q;
+  logic [3:0][6:0]  bank_entry_q;
+  logic [3:0][31:0] bank_byte_enable_q;
+  logic [14:0]      write_pointer_q;
+  logic             partial_word_q;
+  logic             flush_done_q;
+
+  // Lane lengths and prefix sums
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      length[l] = pkt_valid[l] ? pkt_length[l] : 4'd0;
+    end
+  end
+
+  assign prefix[0] = 6'd0;
+  assign prefix[1] = {2'b00, length[0]};
+  assign prefix[2] = {2'b00, length[0]} + {2'b00, length[1]};
+  assign prefix[3] = prefix[2] + {2'b00, length[2]};
+  assign total = prefix[2] + ({2'b00, length[2]} + {2'b00, length[3]});
+  assign packets = |pkt_valid;
+
+  // A flush waits for a cycle without packets, because padding next to a full
+  // cycle of packets could span more than the 64-byte window.
+  assign flush_wanted = flush_request | flush_pending;
+  assign flush_apply = flush_wanted & ~packets & ~write_block;
+  assign pad_length = (6'd32 - {1'b0, byte_pointer[4:0]}) & {6{|byte_pointer[4:0]}};
+
+  // Byte pointer loop
+  assign pointer_sum = byte_pointer + {9'd0, total};
+  assign pointer_rounded = {byte_pointer[14:5] + {9'd0, |byte_pointer[4:0]}, 5'd0};
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      byte_pointer <= '0;
+    end else if (write_block) begin
+      byte_pointer <= '0;
+    end else if (flush_apply) begin
+      byte_pointer <= pointer_rounded;
+    end else begin
+      byte_pointer <= pointer_sum;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      flush_pending <= 1'b0;
+    end else begin
+      flush_pending <= flush_wanted & ~flush_apply & ~write_block;
+    end
+  end
+
+  // Edge 3 lane registers, with each lane's length kept as a mask
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      length_mask <= '0;
+      span_length <= '0;
+      span_flush <= 1'b0;
+      span_base <= '0;
+    end else if (write_block) begin
+      length_mask <= '0;
+      span_length <= '0;
+      span_flush <= 1'b0;
+      span_base <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        for (int j = 0; j < 9; j++) begin
+          length_mask[l][j] <= (4'(j) < length[l]);
+        end
+      end
+      span_length <= flush_apply ? pad_length : total;
+      span_flush <= flush_apply;
+      span_base <= byte_pointer[13:0];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int l = 0; l < 4; l++) begin
+      lane_start[l] <= byte_pointer[5:0] + prefix[l];
+    end
+    lane_bytes <= pkt_bytes;
+  end
+
+  // Lane start decode
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      start_select[l] = 64'd1 << lane_start[l];
+    end
+  end
+
+  // Pad bytes run from the pointer to the end of its word
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      pad_enable[i] = span_flush & (|span_base[4:0]) & (1'(i >> 5) == span_base[5]) & (5'(i) >= span_base[4:0]);
+    end
+  end
+
+  // Window byte i takes byte j of lane l when the lane starts at i - j
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      window_enable[i] = pad_enable[i];
+      window_data[i] = pad_enable[i] ? PAD_BYTE : 8'd0;
+      for (int l = 0; l < 4; l++) begin
+        for (int j = 0; j < 9; j++) begin
+          window_enable[i] = window_enable[i] | (start_select[l][(i - j) & 63] & length_mask[l][j]);
+          window_data[i] = window_data[i] | ({8{start_select[l][(i - j) & 63] & length_mask[l][j]}} & lane_bytes[l][8*j +: 8]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < 64; i++) begin
+      if (window_enable[i]) begin
+        window_q[i] <= window_data[i];
+      end
+    end
+  end
+
+  // A window byte below the span's start belongs to the next 64-byte block,
+  // so its word sits in the other bank of its half.
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      upper_bank[i] = span_base[6] ^ (6'(i) < span_base[5:0]);
+    end
+  end
+
+  // Words touched: the first, plus up to two more
+  assign span_extra_words = 2'(({2'b00, span_base[4:0]} + {1'b0, span_length} - 7'd1) >> 5);
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_distance[b] = 2'(b) - span_base[6:5];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      bank_write_q <= '0;
+      bank_entry_q <= '0;
+      bank_byte_enable_q <= '0;
+      write_pointer_q <= '0;
+      partial_word_q <= 1'b0;
+      flush_done_q <= 1'b0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        bank_write_q[b] <= (span_length != 6'd0) & (bank_distance[b] <= span_extra_words);
+        bank_entry_q[b] <= span_base[13:7] + {6'd0, 2'(b) < span_base[6:5]};
+        for (int k = 0; k < 32; k++) begin
+          bank_byte_enable_q[b][k] <= window_enable[32 * (b % 2) + k] & (upper_bank[32 * (b % 2) + k] == b[1]);
+        end
+      end
+      write_pointer_q <= byte_pointer;
+      partial_word_q <= |byte_pointer[4:0];
+      flush_done_q <= span_flush;
+    end
+  end
+
+  assign ring_window = window_q;
+  assign ring_write = bank_write_q;
+  assign ring_write_entry = bank_entry_q;
+  assign ring_byte_enable = bank_byte_enable_q;
+  assign write_pointer = write_pointer_q;
+  assign partial_word = partial_word_q;
+  assign flush_done = flush_done_q;
+
+endmodule

@@ -1,0 +1,67 @@
+// Return stack of one hardware thread, 32 entries in a single-port RAM.
+// A push writes the entry at the pointer and a pop reads the entry below it,
+// both issued at the edge that also moves the pointer, so the pointer never
+// waits for the compare and back-to-back returns read consecutive entries.
+// The depth count saturates at 32, and a pop at depth 0 reads nothing, so an
+// entry that was never written is never compared.
+
+module btu_return_stack (
+  input  logic        clk_core,
+  input  logic        core_reset,
+  input  logic        clear,
+  input  logic        push,
+  input  logic        pop,
+  input  logic [45:0] return_address,
+  output logic        read_valid,
+  output logic [45:0] read_data
+);
+
+  logic [4:0] pointer;
+  logic [5:0] depth;
+  logic       empty;
+  logic       full;
+  logic       read;
+  logic       ram_enable;
+  logic [4:0] ram_address;
+
+  // RAM access
+  assign empty = (depth == 6'd0);
+  assign full = depth[5];
+  assign read = pop & ~empty;
+  assign ram_enable = push | read;
+  assign ram_address = push ? pointer : pointer - 5'd1;
+
+  btu_stack_ram u_stack_ram (
+    .clock      (clk_core),
+    .enable     (ram_enable),
+    .write      (push),
+    .address    (ram_address),
+    .write_data (return_address),
+    .read_data  (read_data)
+  );
+
+  // pointer and depth
+  always_ff @(posedge clk_core) begin
+    if (core_reset || clear) begin
+      pointer <= '0;
+      depth <= '0;
+    end else if (push) begin
+      pointer <= pointer + 5'd1;
+      depth <= full ? depth : depth + 6'd1;
+    end else if (read) begin
+      pointer <= pointer - 5'd1;
+      depth <= depth - 6'd1;
+    end
+  end
+
+  // A discontinuity leaves the read flag alone, because a read issued at that
+  // edge belongs to a record encoded before it.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read;
+    end
+  end
+
+endmodule

@@ -1,0 +1,334 @@
+// Core side of the ring: the published write pointer, occupancy and stall,
+// flush requests, and the clear handshakes with the mesh side.
+// The published pointer follows the count of complete words one word per
+// clk_core edge, so its Gray code crosses one bit at a time. Occupancy counts
+// complete and partial words against the synchronized release pointer. A reset
+// of either domain alone runs a request and acknowledge handshake that clears
+// both published pointers, in which the core side blocks the packer, holds the
+// stall and counts the words that never reached memory.
+
+module btu_ring_ctrl (
+  input  logic        clk_core,
+  input  logic        core_reset,
+
+  // settings and status
+  input  logic        ctrl_enable,
+  input  logic        flush_pulse,
+  input  logic [8:0]  watermark,
+  input  logic [15:0] timeout,
+  output logic        trace_enable,
+  output logic        discontinuity,
+  output logic        retire_stall,
+  output logic [31:0] lost_words,
+
+  // packer
+  input  logic [14:0] write_pointer,
+  input  logic        partial_word,
+  input  logic        flush_done,
+  output logic        flush_request,
+  output logic        write_block,
+
+  // toward the mesh side
+  output logic [9:0]  write_gray,
+  output logic        core_clear_req,
+  output logic        core_clear_ack,
+  output logic        flush_indication,
+
+  // from the mesh side
+  input  logic [9:0]  release_gray,
+  input  logic        mesh_clear_req,
+  input  logic        mesh_clear_ack,
+  input  logic [9:0]  mesh_lost_words
+);
+
+  // Records can still be in the capture, compressor and packer stages when
+  // tracing stops, so the flush that follows a disable waits this many cycles.
+  localparam int DISABLE_FLUSH_DELAY = 8;
+
+  typedef enum logic [1:0] {
+    CLEAR_REQUEST,
+    CLEAR_ACK_LOW,
+    CLEAR_IDLE
+  } clear_state_t;
+
+  function automatic logic [9:0] binary_to_gray(input logic [9:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [9:0] gray_to_binary(input logic [9:0] gray);
+    logic [9:0] binary;
+    binary[9] = gray[9];
+    for (int k = 8; k >= 0; k--) begin
+      binary[k] = binary[k + 1] ^ gray[k];
+    end
+    return binary;
+  endfunction
+
+  // Synchronized mesh signals
+  logic [9:0]   release_gray_sync;
+  logic         mesh_req_sync;
+  logic         mesh_ack_sync;
+  logic [9:0]   mesh_lost_sync;
+
+  // Handshakes
+  clear_state_t clear_state;
+  logic         core_req_q;
+  logic         core_ack_q;
+  logic [1:0]   settle_q;
+  logic         busy;
+  logic         live;
+  logic         quiet;
+  logic         request_acked;
+  logic         request_done;
+  logic         mesh_request_seen;
+  logic         publish_clear;
+
+  // Pointers and occupancy
+  logic [9:0]   release_words_q;
+  logic [9:0]   published_q;
+  logic [9:0]   write_gray_q;
+  logic         publish_step;
+  logic [9:0]   occupancy;
+  logic [9:0]   occupancy_words;
+  logic [9:0]   occupancy_q;
+  logic         partial_q;
+  logic [8:0]   watermark_q;
+  logic [8:0]   watermark_low_q;
+  logic [8:0]   watermark_clamped;
+  logic         over_watermark;
+  logic         retire_stall_q;
+  logic [31:0]  lost_words_q;
+  logic [9:0]   lost_add;
+  logic [9:0]   lost_add_q;
+
+  // Trace enable, flush and timeout
+  logic         trace_enable_q;
+  logic         trace_enable_next;
+  logic         discontinuity_q;
+  logic         settled_now;
+  logic [DISABLE_FLUSH_DELAY-1:0] disable_delay_q;
+  logic         flush_request_q;
+  logic         flush_flag_q;
+  logic [14:0]  last_pointer_q;
+  logic         moved;
+  logic         waiting;
+  logic         count_enable;
+  logic [15:0]  idle_q;
+  logic [15:0]  timeout_last_q;
+  logic         timeout_fire;
+
+  // Crossings in
+  btu_sync #(.WIDTH(10)) u_release_sync (
+    .clock    (clk_core),
+    .data_in  (release_gray),
+    .data_out (release_gray_sync)
+  );
+
+  btu_sync #(.WIDTH(2)) u_handshake_sync (
+    .clock    (clk_core),
+    .data_in  ({mesh_clear_req, mesh_clear_ack}),
+    .data_out ({mesh_req_sync, mesh_ack_sync})
+  );
+
+  // Held stable by the mesh side from before its acknowledge until the next clear
+  btu_sync #(.WIDTH(10)) u_lost_sync (
+    .clock    (clk_core),
+    .data_in  (mesh_lost_words),
+    .data_out (mesh_lost_sync)
+  );
+
+  // Clear handshakes
+  assign busy = (clear_state != CLEAR_IDLE) | mesh_req_sync | core_ack_q;
+  assign live = (clear_state == CLEAR_IDLE) & ~core_ack_q & (settle_q == 2'd0);
+  assign quiet = ~busy & (settle_q == 2'd0);
+  assign request_acked = (clear_state == CLEAR_REQUEST) & mesh_ack_sync;
+  assign request_done = (clear_state == CLEAR_ACK_LOW) & ~mesh_ack_sync;
+  assign mesh_request_seen = mesh_req_sync & ~core_ack_q;
+  assign publish_clear = request_acked | mesh_request_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      clear_state <= CLEAR_REQUEST;
+      core_req_q <= 1'b1;
+    end else if (request_acked) begin
+      clear_state <= CLEAR_ACK_LOW;
+      core_req_q <= 1'b0;
+    end else if (request_done) begin
+      clear_state <= CLEAR_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      core_ack_q <= 1'b0;
+    end else if (mesh_request_seen) begin
+      core_ack_q <= 1'b1;
+    end else if (!mesh_req_sync) begin
+      core_ack_q <= 1'b0;
+    end
+  end
+
+  // Three quiet cycles before the synchronized release pointer is used again
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      settle_q <= 2'd3;
+    end else if (busy) begin
+      settle_q <= 2'd3;
+    end else if (settle_q != 2'd0) begin
+      settle_q <= settle_q - 2'd1;
+    end
+  end
+
+  assign write_block = ~quiet;
+
+  // Release pointer from the mesh side
+  always_ff @(posedge clk_core) begin
+    release_words_q <= gray_to_binary(release_gray_sync);
+  end
+
+  // Published write pointer, cleared only inside a handshake
+  assign publish_step = quiet & (published_q != write_pointer[14:5]);
+
+  always_ff @(posedge clk_core) begin
+    if (publish_clear) begin
+      published_q <= '0;
+      write_gray_q <= '0;
+    end else if (publish_step) begin
+      published_q <= published_q + 10'd1;
+      write_gray_q <= binary_to_gray(published_q + 10'd1);
+    end
+  end
+
+  // Occupancy, stall and lost words
+  assign occupancy = write_pointer[14:5] - release_words_q;
+  assign occupancy_words = occupancy + {9'd0, partial_word};
+
+  always_comb begin
+    if (watermark < 9'd32) begin
+      watermark_clamped = 9'd32;
+    end else if (watermark > 9'd480) begin
+      watermark_clamped = 9'd480;
+    end else begin
+      watermark_clamped = watermark;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      watermark_q <= 9'd384;
+      watermark_low_q <= 9'd383;
+    end else begin
+      watermark_q <= watermark_clamped;
+      watermark_low_q <= watermark_clamped - 9'd1;
+    end
+  end
+
+  // Occupancy is registered before the compare, and a partial word counts as a whole one
+  always_ff @(posedge clk_core) begin
+    occupancy_q <= occupancy;
+    partial_q <= partial_word;
+  end
+
+  assign over_watermark = occupancy_q >= {1'b0, partial_q ? watermark_low_q : watermark_q};
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      retire_stall_q <= 1'b1;
+    end else begin
+      retire_stall_q <= ~quiet | over_watermark;
+    end
+  end
+
+  always_comb begin
+    if (mesh_request_seen && live) begin
+      lost_add = occupancy_words;
+    end else if (request_done) begin
+      lost_add = mesh_lost_sync;
+    end else begin
+      lost_add = '0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      lost_add_q <= '0;
+      lost_words_q <= '0;
+    end else begin
+      lost_add_q <= lost_add;
+      lost_words_q <= lost_words_q + {22'd0, lost_add_q};
+    end
+  end
+
+  // Trace enable and discontinuity
+  assign trace_enable_next = ctrl_enable & quiet;
+  assign settled_now = ~busy & (settle_q == 2'd1);
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      trace_enable_q <= 1'b0;
+      discontinuity_q <= 1'b0;
+    end else begin
+      trace_enable_q <= trace_enable_next;
+      discontinuity_q <= settled_now | (trace_enable_next & ~trace_enable_q);
+    end
+  end
+
+  // Flush requests: control write, trace disable, idle timeout. The timeout
+  // also runs while complete words wait for a 512-byte boundary, since the
+  // spill would otherwise hold them until more trace arrives.
+  assign moved = write_pointer != last_pointer_q;
+  assign waiting = quiet & ~flush_flag_q & (partial_word | (occupancy != 10'd0));
+  assign count_enable = waiting & ~moved & (timeout != 16'd0);
+  assign timeout_fire = count_enable & (idle_q == timeout_last_q);
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      last_pointer_q <= '0;
+      idle_q <= '0;
+      timeout_last_q <= 16'd4095;
+      disable_delay_q <= '0;
+      flush_request_q <= 1'b0;
+    end else begin
+      last_pointer_q <= write_pointer;
+      timeout_last_q <= timeout - 16'd1;
+      disable_delay_q <= {disable_delay_q[DISABLE_FLUSH_DELAY-2:0], trace_enable_q & ~trace_enable_next};
+      flush_request_q <= flush_pulse | disable_delay_q[DISABLE_FLUSH_DELAY-1] | timeout_fire;
+      if (!count_enable) begin
+        idle_q <= '0;
+      end else if (idle_q != timeout) begin
+        idle_q <= idle_q + 16'd1;
+      end
+    end
+  end
+
+  // Flush indication, held until the packer writes again
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      flush_flag_q <= 1'b0;
+    end else if (!quiet) begin
+      flush_flag_q <= 1'b0;
+    end else if (flush_done) begin
+      flush_flag_q <= 1'b1;
+    end else if (moved) begin
+      flush_flag_q <= 1'b0;
+    end
+  end
+
+  assign trace_enable = trace_enable_q;
+  assign discontinuity = discontinuity_q;
+  assign retire_stall = retire_stall_q;
+  assign lost_words = lost_words_q;
+  assign flush_request = flush_request_q;
+  assign write_gray = write_gray_q;
+  assign core_clear_req = core_req_q;
+  assign core_clear_ack = core_ack_q;
+  assign flush_indication = flush_flag_q;
+
+  // Published pointer moves one Gray bit at most, apart from a handshake clear
+  property write_gray_single_step;
+    @(posedge clk_core) disable iff (core_reset) !$isunknown($past(write_gray_q)) && !$past(publish_clear) |-> $onehot0(write_gray_q ^ $past(write_gray_q));
+  endproperty
+
+  assert property (write_gray_single_step);
+
+endmodule
