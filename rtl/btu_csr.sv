@@ -2,8 +2,9 @@
 //
 // The slave latches AW, W and AR independently and then runs one transaction
 // at a time, a complete write ahead of a read. Every output of the port comes
-// from a register and is forced low while cfg_reset is asserted, because
-// clk_cfg is stopped then. Settings reach the core side as plain wires, since
+// from a register. The handshake registers also clear asynchronously with
+// core_reset, because clk_cfg is stopped while the core side is in reset.
+// Settings reach the core side as plain wires, since
 // clk_cfg is a gated copy of clk_core, and reach the mesh side through the
 // configuration crossing.
 
@@ -161,12 +162,12 @@ module btu_csr #(
   logic [11:5] lbr_offset;
   logic        lbr_hit;
 
-  // Outputs, gated while the cfg side is in reset
-  assign s_axil_awready = awready_q & ~cfg_reset;
-  assign s_axil_wready = wready_q & ~cfg_reset;
-  assign s_axil_arready = arready_q & ~cfg_reset;
-  assign s_axil_bvalid = bvalid_q & ~cfg_reset;
-  assign s_axil_rvalid = rvalid_q & ~cfg_reset;
+  // Outputs
+  assign s_axil_awready = awready_q;
+  assign s_axil_wready = wready_q;
+  assign s_axil_arready = arready_q;
+  assign s_axil_bvalid = bvalid_q;
+  assign s_axil_rvalid = rvalid_q;
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
   assign s_axil_rdata = rdata_q;
@@ -231,16 +232,30 @@ module btu_csr #(
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
+    end else begin
+      state <= state_next;
+      aw_held <= aw_held_next;
+      w_held <= w_held_next;
+      ar_held <= ar_held_next;
+    end
+  end
+
+  // Handshake outputs. These few registers stay off the scan chains, since
+  // the kit has no scan flop with an asynchronous reset.
+  always_ff @(posedge clk_cfg or posedge core_reset) begin
+    if (core_reset) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
+    end else if (cfg_reset) begin
       awready_q <= 1'b0;
       wready_q <= 1'b0;
       arready_q <= 1'b0;
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
-      state <= state_next;
-      aw_held <= aw_held_next;
-      w_held <= w_held_next;
-      ar_held <= ar_held_next;
       awready_q <= awready_next;
       wready_q <= wready_next;
       arready_q <= arready_next;

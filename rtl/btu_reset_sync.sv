@@ -7,7 +7,10 @@ module btu_reset_sync (
 );
 
   logic first_stage;
+  // The output also clears the AXI4-Lite handshake registers asynchronously
+  /* verilator lint_off SYNCASYNCNET */
   logic second_stage;
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clock or negedge reset_n_in) begin
     if (!reset_n_in) begin

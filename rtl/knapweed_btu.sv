@@ -1,7 +1,7 @@
 // Branch-trace unit, top level
 
 module knapweed_btu #(
-  parameter int LBR_DEPTH = 12
+  parameter int LBR_DEPTH = 16
 ) (
   input  logic           clk_core,
   input  logic           clk_mesh,
