@@ -1,0 +1,156 @@
+# Placement: scan flops, global placement, chains, repair, legal placement and checks
+
+set sdc $::env(SDC)
+set layout_dir $::env(LAYOUT_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/views.tcl
+
+set_thread_count 8
+
+foreach lib $lib_files {
+  read_liberty $lib
+}
+read_db $layout_dir/1_floorplan.odb
+
+# Constraints. Every object that the SDC names must exist: a message that
+# one is missing or that a constraint does nothing fails the stage.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::sdc
+  set messages [utl::teeStringEnd]
+  set unmatched {}
+  foreach line [split $messages "\n"] {
+    if {[regexp {not found|does nothing} $line]} {
+      lappend unmatched $line
+    }
+  }
+  return $unmatched
+}
+set unmatched [read_constraints]
+
+source $platform_dir/setRC.tcl
+
+# Scan flops
+source $flow_dir/scan_swap.tcl
+global_connect
+
+set_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ*
+  *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL *SDF*_ASAP7_75t_R *SDF*_ASAP7_75t_SL
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Global placement
+global_placement -timing_driven -density 0.6
+
+# Scan chains by location; the SDC then finds the clock of each scan port
+source $flow_dir/scan_stitch.tcl
+global_connect
+lappend unmatched {*}[read_constraints]
+
+# Repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Checks that fail the stage
+set failures {}
+foreach line $unmatched {
+  lappend failures "constraint matches nothing: $line"
+}
+
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints
+set setup_messages [utl::redirectStringEnd]
+if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_messages -> count] && $count > 0} {
+  set endpoints [lmap line [lrange [regexp -all -inline -line {^\s+\S+$} $setup_messages] 0 4] {string trim $line}]
+  lappend failures "$count unconstrained endpoints, first [join $endpoints]"
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set tech [ord::get_db_tech]
+set grid [expr {int(round([$tech getManufacturingGrid]))}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro [$inst getName] lies outside the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    lappend failures "macro [$inst getName] lies off the manufacturing grid"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend failures "macro [$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set a [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+        [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend failures "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+    }
+  }
+}
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  lappend failures "$open_supplies supply pins on no net"
+}
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name} message]} {
+    lappend failures "grid of $net_name: $message"
+  }
+}
+
+# Placed timing at the slow corner, with the SDC's derates
+estimate_parasitics -placement
+report_checks -path_delay max -group_count 20 -fields {slew cap fanout} -digits 1 \
+  > $layout_dir/2_place_timing.rpt
+foreach clock [all_clocks] {
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -to $clock -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set failing [find_timing_paths -path_delay max -to $clock -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set total 0.0
+  foreach path $failing {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  puts [format "placed timing: %-9s WNS %8.1f ps TNS %10.1f ps, %d endpoints failing" \
+    [get_name $clock] $worst $total [llength $failing]]
+}
+report_tns
+report_wns
+
+if {[llength $failures] > 0} {
+  foreach failure $failures {
+    puts "FAIL: $failure"
+  }
+  error "placement checks failed"
+}
+
+write_db $layout_dir/2_place.odb
+write_def $layout_dir/2_place.def
