@@ -1,0 +1,149 @@
+# knapweed_btu build, from RTL to the placed layout and sign-off
+
+TOP := knapweed_btu
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+ifeq ($(wildcard build/.),)
+$(error build/ is missing: link it to a cache folder first, as in ln -s /var/cache/knapweed-btu/build build)
+endif
+
+# Sources
+RTL_FILES := $(shell jq -r '.files[]' design.json 2>/dev/null)
+RTL_FILES := $(or $(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/$(TOP)_func.sdc
+
+# Libraries of the kit
+# The slow list starts with LVT, so that flops and clock buffers are LVT.
+# Macros come last, because the first library sets the units.
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VT_FLAVORS := LVT RVT SLVT
+kit_libs = $(foreach vt,$(VT_FLAVORS),\
+    $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(foreach group,SIMPLE AO OA,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz))
+MACRO_LIB_FILES := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_32x46.lib
+export SLOW_LIB_FILES := $(call kit_libs,SS) $(MACRO_LIB_FILES)
+
+THREADS := 8
+
+include tools/tools.mk
+
+.PHONY: all synth equiv-synth floorplan place layout bench signoff-early signoff clean FORCE
+all: place
+
+# Stage stamps
+# A stamp holds the sha256 sums of a stage's inputs and the versions of its
+# tools. It is rewritten only when that text changes, so a stage is redone
+# when the content of an input changes, never for a newer date alone.
+STAMPS := build/stamps
+define update_stamp
+@mkdir -p $(STAMPS)
+@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Synthesis
+SYNTH_DIR := build/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+synth: $(NETLIST)
+
+$(STAMPS)/synth.sha256: FORCE
+	$(call update_stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIB_FILES),'$(SYNTH_VERSION)')
+
+$(NETLIST): $(STAMPS)/synth.sha256
+	@mkdir -p $(SYNTH_DIR)
+	$(RUN_SYNTH) $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Equivalence of the synthesized netlist with the RTL
+EQUIV_DIR := build/equiv-synth
+equiv-synth: $(EQUIV_DIR)/pass
+
+$(STAMPS)/equiv-synth.sha256: FORCE $(NETLIST)
+	$(call update_stamp,$(RTL_FILES) $(NETLIST) $(EQUIV_JOB) $(SLOW_LIB_FILES),'$(EQUIV_VERSION)' '$(SYNTH_VERSION)')
+
+$(EQUIV_DIR)/pass: $(STAMPS)/equiv-synth.sha256
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call run_equivalence,$(EQUIV_DIR),$(NETLIST),$(SYNTH_DIR)/stages)
+	touch $@
+
+# Layout stages
+# The router runs each script from the project root with the variables of
+# run_layout (tools/tools.mk), which tools/README.rst lists. A stage reads
+# the previous stage's database and writes its own under LAYOUT_DIR.
+LAYOUT_DIR := build/layout
+LAYOUT_COMMON := $(wildcard flow/views.tcl flow/libraries.tcl flow/stage_report.tcl)
+
+# $(1) database, $(2) script, $(3) input design, $(4) further inputs
+define layout_stage
+$(STAMPS)/$(2).sha256: FORCE $(3)
+	$$(call update_stamp,$(3) $(FUNC_SDC) flow/$(2).tcl $(LAYOUT_COMMON) $(4),'$$(LAYOUT_VERSION)')
+
+$(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(2).sha256
+	@mkdir -p $(LAYOUT_DIR)
+	$$(call run_layout,flow/$(2).tcl) 2>&1 | tee $(LAYOUT_DIR)/$(2).log
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST),flow/pdn.tcl))
+$(eval $(call layout_stage,2_place,place,$(LAYOUT_DIR)/1_floorplan.odb,flow/scan_swap.tcl flow/scan_stitch.tcl))
+$(eval $(call layout_stage,3_cts,cts,$(LAYOUT_DIR)/2_place.odb,))
+$(eval $(call layout_stage,4_global_route,global_route,$(LAYOUT_DIR)/3_cts.odb,))
+$(eval $(call layout_stage,5_route,route,$(LAYOUT_DIR)/4_global_route.odb,))
+$(eval $(call layout_stage,6_final,finish,$(LAYOUT_DIR)/5_route.odb,))
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+place: $(LAYOUT_DIR)/2_place.odb
+layout: $(LAYOUT_DIR)/6_final.gds
+
+# The macros have no layout in the kit and stay empty cells.
+$(STAMPS)/gds.sha256: FORCE $(LAYOUT_DIR)/6_final.odb
+	$(call update_stamp,$(LAYOUT_DIR)/6_final.def flow/stream_gds.py,'$(shell python3 -c "import klayout; print(klayout.__version__)" 2>/dev/null)')
+
+$(LAYOUT_DIR)/6_final.gds: $(STAMPS)/gds.sha256
+	python3 flow/stream_gds.py $(LAYOUT_DIR)/6_final.def $@ --platform $(FLOW_HOME)/platforms/asap7 \
+	    --macro fakeregfile_128x64 --macro fakeram_32x46 2>&1 | tee $(LAYOUT_DIR)/gds.log
+
+# Testbench
+# Each run of design.json's bench passes when its last line is BENCH PASS,
+# not counting the simulator's own lines, which begin with a dash.
+BENCH_DIR := build/bench
+BENCH_TOP := $(shell jq -r '.bench.top // empty' design.json 2>/dev/null)
+BENCH_FILES := $(shell jq -r '.bench.files[]?' design.json 2>/dev/null)
+BENCH_TIMESCALE := $(shell jq -r '.bench.timescale // "1ns/1ps"' design.json 2>/dev/null)
+CORE_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns // empty' design.json 2>/dev/null)
+BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+bench: $(BENCH_BINARY)
+	@jq -r '.bench.plusargs[]' design.json | { status=0; index=0; \
+	while read -r plusargs; do \
+	    index=$$((index + 1)); log=$(BENCH_DIR)/run$$index.log; \
+	    timeout 600 $(BENCH_BINARY) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "pass  $$plusargs"; else echo "FAIL  $$plusargs ($$log)"; status=1; fi; \
+	done; exit $$status; }
+
+$(STAMPS)/bench.sha256: FORCE
+	$(call update_stamp,$(BENCH_FILES) $(RTL_FILES) design.json,'$(shell verilator --version)')
+
+$(BENCH_BINARY): $(STAMPS)/bench.sha256
+	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -j 4 --timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) \
+	    -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	    || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+# Sign-off
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def
+
+signoff: synth layout
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BENCH_DIR)
+
+FORCE:
