@@ -31,6 +31,7 @@ THREADS := 8
 
 include tools/tools.mk
 
+.PHONY: picture floorplan-check floorplan-check-cases ci handoff clock-report clock-report-case
 .PHONY: all synth equiv-synth floorplan place layout bench signoff-early signoff clean FORCE
 all: place
 
@@ -105,6 +106,39 @@ $(LAYOUT_DIR)/6_final.gds: $(STAMPS)/gds.sha256
 	python3 flow/stream_gds.py $(LAYOUT_DIR)/6_final.def $@ --platform $(FLOW_HOME)/platforms/asap7 \
 	    --macro fakeregfile_128x64 --macro fakeram_32x46 2>&1 | tee $(LAYOUT_DIR)/gds.log
 
+# Hand-off views, one corner a session
+HANDOFF_DIR := build/handoff
+MODE_SDCS := $(sort $(wildcard constraints/$(TOP)_*.sdc))
+handoff: $(HANDOFF_DIR)/$(TOP).lef
+
+$(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_DIR)/6_final.gds flow/views_out.tcl $(MODE_SDCS)
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in ss ff; do \
+	    log=$(LAYOUT_DIR)/views_out_$$corner.log; \
+	    CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views_out.tcl) > $$log 2>&1 \
+	        || { tail -n 20 $$log; echo "hand-off views failed at $$corner, see $$log"; exit 1; }; \
+	done
+
+# Clock insertion delay and skew of the final layout, at each mode and corner,
+# against the specification's limits and signoff/skew_schedule.tsv
+CLOCK_REPORT_DIR = $(CHECKS_DIR)/clock_report
+clock_report = CORNER=$(2) MODE_SDC=$(1) $(call run_layout,flow/clock_report.tcl)
+
+clock-report: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@status=0; for sdc in $(MODE_SDCS); do for corner in ss ff; do \
+	    log=$(CLOCK_REPORT_DIR)/$$(basename $$sdc .sdc)_$$corner.log; \
+	    $(call clock_report,$$sdc,$$corner) > $$log 2>&1 || status=1; \
+	    grep -E '^(clock|FAIL)' $$log || { echo "FAIL: no clock report in $$log"; status=1; }; \
+	done; done; exit $$status
+
+# The same report with every insertion limit at 1 ps must fail on insertion
+clock-report-case: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@log=$(CLOCK_REPORT_DIR)/limit_1ps.log; \
+	CLOCK_LIMIT_PS=1 $(call clock_report,$(FUNC_SDC),ss) > $$log 2>&1; \
+	$(call judge_case,$$log,^FAIL: clk_core insertion,clock report func ss: pass)
+
 # Testbench
 # Each run of design.json's bench passes when its last line is BENCH PASS,
 # not counting the simulator's own lines, which begin with a dash.
@@ -134,14 +168,57 @@ $(BENCH_BINARY): $(STAMPS)/bench.sha256
 	    -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
+# Picture of a layout, drawn from its DEF
+PICTURE_STAGE ?= 2_place
+picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
+	PICTURE_DEF=$(LAYOUT_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(LAYOUT_DIR)/$(PICTURE_STAGE).png \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -gui flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	@test -s $(LAYOUT_DIR)/$(PICTURE_STAGE).png || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# Floorplan and scan targets on the placed design, and the check's own bad cases
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_check/*.tcl))
+check_floorplan = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CHECK_CASE=$(1) \
+    openroad -no_splash -exit flow/check_floorplan.tcl
+
+floorplan-check: $(LAYOUT_DIR)/2_place.odb
+	$(call check_floorplan,) > $(LAYOUT_DIR)/check_floorplan.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/check_floorplan.log; exit 1; }
+	@grep -E '^(FAIL|check_floorplan)' $(LAYOUT_DIR)/check_floorplan.log || tail -n 3 $(LAYOUT_DIR)/check_floorplan.log
+
+floorplan-check-cases: $(LAYOUT_DIR)/2_place.odb
+	@for case in $(FLOORPLAN_CASES); do \
+	    log=$(LAYOUT_DIR)/check_$$(basename $$case .tcl).log; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if $(call check_floorplan,$$case) > $$log 2>&1; then echo "case $$case passed the check"; exit 1; fi; \
+	    grep -qF "$$expect" $$log || { echo "case $$case failed without: $$expect"; tail -n 5 $$log; exit 1; }; \
+	    echo "failed as expected: $$case"; \
+	done
+
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS := 8
 
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(LAYOUT_DIR)/2_place.def --out build/signoff/early
 
 signoff: synth layout
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks clock-report
+
+# Continuous integration: sign-off's function checks, the flow through
+# placement with its checks, equivalence of the synthesized netlist, the
+# early sign-off on the placed design, and the own checks that need no
+# routed layout, each with its bad cases
+CI_ONLY := lock,design,bench,mutants
+ci:
+	signoff lock
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_ONLY) --out build/signoff/ci
+	$(MAKE) place
+	$(MAKE) equiv-synth floorplan-check floorplan-check-cases reset-check reset-check-cases
+	$(MAKE) signoff-early
+
+include tools/checks.mk
+include signoff/checks/checks.mk
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BENCH_DIR)

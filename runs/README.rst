@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with 5% OCV
+and the SDC's uncertainty, worst over the three clocks; hold at FF where
+the stage repairs it. Area is standard-cell area without taps and fill.
+Each run has a short record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place-1
+     - 8161e49
+     - placement
+     - -57.0 (clk_cfg)
+     - -269.5
+     - not run
+     - 200 tracks (trial global route)
+     - not run
+     - 6,035
+     - place-1.rst
+   * - place-2
+     - dbb9240
+     - placement
+     - +47.3 (clk_core)
+     - 0
+     - not run
+     - not run
+     - not run
+     - see record
+     - place-2.rst
