@@ -1,0 +1,1669 @@
+// Self-checking top-level testbench of knapweed-btu
+
+module knapweed_btu_tb;
+
+  import btu_model_pkg::*;
+  import btu_check_pkg::*;
+  import btu_tb_pkg::*;
+
+  logic         clk_core;
+  logic         clk_mesh;
+  logic         rst_core_n;
+  logic         rst_mesh_n;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  logic [3:0]   retire_valid;
+  logic [183:0] retire_source;
+  logic [183:0] retire_target;
+  logic [11:0]  retire_type;
+  logic [3:0]   retire_thread;
+  logic         retire_stall;
+  logic         cfg_phase;
+
+  logic [287:0] fill_in;
+  logic [287:0] fill_out;
+
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [47:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [255:0] m_axi_wdata;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [1:0]   m_axi_bresp;
+
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+
+  knapweed_btu dut (
+    .clk_core       (clk_core),
+    .clk_mesh       (clk_mesh),
+    .rst_core_n     (rst_core_n),
+    .rst_mesh_n     (rst_mesh_n),
+    .retire_valid   (retire_valid),
+    .retire_source  (retire_source),
+    .retire_target  (retire_target),
+    .retire_type    (retire_type),
+    .retire_thread  (retire_thread),
+    .retire_stall   (retire_stall),
+    .cfg_phase      (cfg_phase),
+    .fill_in        (fill_in),
+    .fill_out       (fill_out),
+    .m_axi_awvalid  (m_axi_awvalid),
+    .m_axi_awready  (m_axi_awready),
+    .m_axi_awaddr   (m_axi_awaddr),
+    .m_axi_awlen    (m_axi_awlen),
+    .m_axi_wvalid   (m_axi_wvalid),
+    .m_axi_wready   (m_axi_wready),
+    .m_axi_wdata    (m_axi_wdata),
+    .m_axi_wlast    (m_axi_wlast),
+    .m_axi_bvalid   (m_axi_bvalid),
+    .m_axi_bready   (m_axi_bready),
+    .m_axi_bresp    (m_axi_bresp),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  btu_retire_driver u_retire (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .retire_stall  (retire_stall),
+    .retire_valid  (retire_valid),
+    .retire_source (retire_source),
+    .retire_target (retire_target),
+    .retire_type   (retire_type),
+    .retire_thread (retire_thread)
+  );
+
+  btu_axi_slave u_memory (
+    .clk_mesh   (clk_mesh),
+    .rst_mesh_n (rst_mesh_n),
+    .awvalid    (m_axi_awvalid),
+    .awready    (m_axi_awready),
+    .awaddr     (m_axi_awaddr),
+    .awlen      (m_axi_awlen),
+    .wvalid     (m_axi_wvalid),
+    .wready     (m_axi_wready),
+    .wdata      (m_axi_wdata),
+    .wlast      (m_axi_wlast),
+    .bvalid     (m_axi_bvalid),
+    .bready     (m_axi_bready),
+    .bresp      (m_axi_bresp)
+  );
+
+  btu_axil_master u_control (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .cfg_phase  (cfg_phase),
+    .awvalid    (s_axil_awvalid),
+    .awready    (s_axil_awready),
+    .awaddr     (s_axil_awaddr),
+    .wvalid     (s_axil_wvalid),
+    .wready     (s_axil_wready),
+    .wdata      (s_axil_wdata),
+    .wstrb      (s_axil_wstrb),
+    .bvalid     (s_axil_bvalid),
+    .bready     (s_axil_bready),
+    .bresp      (s_axil_bresp),
+    .arvalid    (s_axil_arvalid),
+    .arready    (s_axil_arready),
+    .araddr     (s_axil_araddr),
+    .rvalid     (s_axil_rvalid),
+    .rready     (s_axil_rready),
+    .rdata      (s_axil_rdata),
+    .rresp      (s_axil_rresp)
+  );
+
+  // Run settings
+  string   test_name;
+  longint  seed;
+  real     period_ns;
+  realtime core_high;
+  realtime core_low;
+  realtime mesh_half;
+  realtime mesh_start;
+  real     watchdog_ns;
+
+  // Trace and ring settings in force
+  bit [31:0] ctrl_value = '0;
+  int        lbr_depth = 0;
+  int        watermark_in_use = 384;
+  bit        stall_check_on = 1'b0;
+  bit        stall_check_high = 1'b0;
+  longint    stall_seen_edges = 0;
+  longint    epoch_probe_base = 0;
+
+  // Settings the run programs again after a core reset
+  bit [47:0] setting_base = '0;
+  int        setting_size_log2 = 12;
+  int        setting_watermark = 384;
+  int        setting_timeout = 4096;
+
+  // Software model
+  bit        sw_on = 1'b0;
+  bit        sw_busy = 1'b0;
+  int        sw_interval = 6;
+  longint    sw_read = 0;
+  longint    sw_consumed = 0;
+  longint    sw_polls = 0;
+
+  localparam bit [31:0] ID_VALUE = 32'h4b420001;
+
+  function automatic longint probe();
+    return longint'(btu_probe_pkg::ring_bytes_written);
+  endfunction
+
+  function automatic longint words_up(longint bytes);
+    return (bytes + 31) / 32;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks, fill bus, monitors
+
+  task automatic core_clock();
+    clk_core = 1'b0;
+    forever begin
+      #(core_low);
+      core_edge++;
+      clk_core = 1'b1;
+      #(core_high);
+      clk_core = 1'b0;
+    end
+  endtask
+
+  task automatic mesh_clock();
+    clk_mesh = 1'b0;
+    #(mesh_start);
+    forever begin
+      mesh_edge++;
+      clk_mesh = 1'b1;
+      #(mesh_half);
+      clk_mesh = 1'b0;
+      #(mesh_half);
+    end
+  endtask
+
+  // fill_out must be fill_in of two clk_mesh cycles earlier
+  task automatic fill_bus();
+    bit [287:0] history [2];
+    bit [287:0] value;
+    int settled;
+    settled = 0;
+    history[0] = '0;
+    history[1] = '0;
+    forever begin
+      @(posedge clk_mesh);
+      #50ps;
+      if (!rst_mesh_n || scan_mode) begin
+        settled = 0;
+      end else begin
+        settled++;
+      end
+      if (settled >= 4 && fill_out != history[1]) begin
+        report_error("fill_out is not fill_in delayed by two clk_mesh cycles");
+      end
+      for (int k = 0; k < 5; k++) begin
+        value[64*k +: 64] = random.next64();
+      end
+      history[1] = history[0];
+      history[0] = value;
+      fill_in = value;
+    end
+  endtask
+
+  // retire_stall against the ring occupancy that the probe and the memory show
+  task automatic stall_monitor();
+    longint probe_history [3];
+    longint commit_history [3];
+    int filled;
+    filled = 0;
+    forever begin
+      @(posedge clk_core);
+      #50ps;
+      probe_history[2] = probe_history[1];
+      probe_history[1] = probe_history[0];
+      probe_history[0] = probe() - epoch_probe_base;
+      commit_history[2] = commit_history[1];
+      commit_history[1] = commit_history[0];
+      commit_history[0] = commit_total;
+      if (retire_stall) begin
+        stall_seen_edges++;
+      end
+      if (!stall_check_on) begin
+        filled = 0;
+        continue;
+      end
+      filled++;
+      if (filled < 4) begin
+        continue;
+      end
+      begin
+        longint occupancy;
+        occupancy = words_up(probe_history[1]) - commit_history[2] / 32;
+        if (!retire_stall && occupancy >= longint'(watermark_in_use)) begin
+          report_error($sformatf("retire_stall low with %0d words in the ring, watermark %0d", occupancy, watermark_in_use));
+        end
+        if (retire_stall && stall_check_high && occupancy < longint'(watermark_in_use) - 96) begin
+          report_error($sformatf("retire_stall high with %0d words in the ring, watermark %0d", occupancy, watermark_in_use));
+        end
+        occupancy = words_up(probe_history[0]) - commit_history[0] / 32;
+        if (occupancy > 512) begin
+          report_error($sformatf("%0d words written and not yet released: more than the ring holds", occupancy));
+        end
+      end
+    end
+  endtask
+
+  task automatic watchdog();
+    #(watchdog_ns * 1ns);
+    abort_run("watchdog: the run did not finish in time");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register access
+
+  task automatic abort_run(string text);
+    report_error(text);
+    summary();
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic mesh_cycles(int count);
+    repeat (count) @(posedge clk_mesh);
+  endtask
+
+  task automatic lite(int kind, bit [11:0] address, bit [31:0] data, bit [3:0] strb, bit [11:0] read_address,
+                      output bit [31:0] value, output bit ok);
+    int guard;
+    while (lite_lock) begin
+      @(posedge clk_core);
+    end
+    lite_lock = 1'b1;
+    lite_kind = kind;
+    lite_address = address;
+    lite_read_address = read_address;
+    lite_wdata = data;
+    lite_wstrb = strb;
+    lite_order = (kind == 2) ? 0 : random.below(3);
+    lite_done = 1'b0;
+    lite_aborted = 1'b0;
+    lite_request = 1'b1;
+    guard = 0;
+    while (!lite_done) begin
+      @(posedge clk_core);
+      guard++;
+      if (guard > 20000) begin
+        abort_run($sformatf("AXI4-Lite access to %h did not finish", address));
+      end
+    end
+    ok = !lite_aborted;
+    value = lite_rdata;
+    if (ok && kind != 0 && lite_bresp != 2'b00) begin
+      report_error($sformatf("AXI4-Lite write to %h answered BRESP %0d", address, lite_bresp));
+    end
+    if (ok && kind != 1 && lite_rresp != 2'b00) begin
+      report_error($sformatf("AXI4-Lite read of %h answered RRESP %0d", read_address, lite_rresp));
+    end
+    lite_lock = 1'b0;
+  endtask
+
+  task automatic write_reg(bit [11:0] address, bit [31:0] data, bit [3:0] strb = 4'hf);
+    bit [31:0] unused;
+    bit ok;
+    lite(1, address, data, strb, 12'h000, unused, ok);
+  endtask
+
+  task automatic read_reg(bit [11:0] address, output bit [31:0] value);
+    bit ok;
+    lite(0, address, '0, '0, address, value, ok);
+  endtask
+
+  task automatic expect_reg(bit [11:0] address, bit [31:0] want, bit [31:0] mask, string what);
+    bit [31:0] value;
+    read_reg(address, value);
+    if ((value & mask) != (want & mask)) begin
+      report_error($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, want, mask));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Software: follows MEM_WRITE_OFFSET, consumes the memory ring, frees it
+
+  task automatic software_poll();
+    bit [31:0] value;
+    bit ok;
+    longint advance;
+    lite(0, REG_WRITE_OFFSET, '0, '0, REG_WRITE_OFFSET, value, ok);
+    if (!ok || !sw_on) begin
+      return;
+    end
+    sw_polls++;
+    if (value[4:0] != 5'd0 || longint'(value) >= ring_size) begin
+      report_error($sformatf("MEM_WRITE_OFFSET %h is not a word offset inside the ring", value));
+      return;
+    end
+    advance = ((longint'(value) - sw_read) % ring_size + ring_size) % ring_size;
+    if (sw_consumed + advance > commit_total) begin
+      report_error($sformatf("MEM_WRITE_OFFSET %h is ahead of the data committed in memory (%0d bytes read, %0d committed)",
+                             value, sw_consumed, commit_total));
+      return;
+    end
+    for (longint k = 0; k < advance / 32; k++) begin
+      longint word;
+      word = longint'((ring_base + 48'((sw_read + 32 * k) % ring_size)) >> 5);
+      if (!memory.exists(word) || memory[word] == {8{32'hdeadbeef}}) begin
+        report_error($sformatf("memory word at offset %h is below MEM_WRITE_OFFSET but holds no committed data",
+                               (sw_read + 32 * k) % ring_size));
+        break;
+      end
+    end
+    sw_consumed += advance;
+    sw_read = longint'(value);
+    if (advance != 0) begin
+      read_offset_latest = sw_read;
+      write_reg(REG_READ_OFFSET, 32'(sw_read));
+    end
+  endtask
+
+  task automatic software();
+    forever begin
+      @(posedge clk_core);
+      if (sw_on) begin
+        sw_busy = 1'b1;
+        software_poll();
+        sw_busy = 1'b0;
+        cycles(sw_interval);
+      end
+    end
+  endtask
+
+  task automatic software_pause();
+    sw_on = 1'b0;
+    while (sw_busy) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Trace control
+
+  task automatic configure(bit [47:0] base, int size_log2, int watermark, int timeout);
+    int in_use;
+    in_use = size_log2 < 12 ? 12 : (size_log2 > 30 ? 30 : size_log2);
+    ring_base = base;
+    ring_size = longint'(1) << in_use;
+    write_reg(REG_BASE_LO, base[31:0]);
+    write_reg(REG_BASE_HI, {16'd0, base[47:32]});
+    write_reg(REG_SIZE, 32'(size_log2));
+    write_reg(REG_WATERMARK, 32'(watermark));
+    write_reg(REG_TIMEOUT, 32'(timeout));
+    watermark_in_use = watermark < 32 ? 32 : (watermark > 480 ? 480 : watermark);
+    scoreboard.timeout = timeout;
+  endtask
+
+  task automatic wait_mesh_ready();
+    bit [31:0] value;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      read_reg(REG_STATUS, value);
+      if (value[4]) begin
+        return;
+      end
+    end
+    report_error("STATUS.mesh_ready did not rise");
+  endtask
+
+  task automatic trace_on();
+    accept_mode = MAY;
+    lbr_mode = MAY;
+    live_compressor.discontinuity();
+    ctrl_value[0] = 1'b1;
+    write_reg(REG_CTRL, ctrl_value);
+    cycles(4);
+    accept_mode = MUST;
+    lbr_mode = ctrl_value[2] ? MUST_NOT : MUST;
+  endtask
+
+  task automatic trace_off();
+    accept_mode = MAY;
+    lbr_mode = MAY;
+    ctrl_value[0] = 1'b0;
+    write_reg(REG_CTRL, ctrl_value);
+    scoreboard.add_flush(lite_write_edge);
+    void'(live_stream.flush());
+    cycles(4);
+    accept_mode = MUST_NOT;
+    lbr_mode = MUST_NOT;
+  endtask
+
+  task automatic flush_now();
+    write_reg(REG_CTRL, ctrl_value | 32'h2);
+    scoreboard.add_flush(lite_write_edge);
+    void'(live_stream.flush());
+  endtask
+
+  task automatic traffic_stop();
+    traffic_on = 1'b0;
+    traffic_slots = 0;
+    traffic.sized.delete();
+    traffic.target_offset = -1;
+  endtask
+
+  // Retire for a number of cycle slots; stalls stretch it
+  task automatic run_slots(longint count);
+    longint guard;
+    traffic_slots = count;
+    traffic_on = 1'b1;
+    guard = 0;
+    while (traffic_slots > 0) begin
+      @(posedge clk_core);
+      guard++;
+      if (guard > 40 * count + 40000) begin
+        abort_run($sformatf("retirement held back for too long (%0d ring bytes written, %0d committed, software at %h after %0d bytes, last burst at mesh edge %0d of %0d, %0d outstanding)",
+                            probe() - epoch_probe_base, commit_total, sw_read, sw_consumed, last_aw_edge, mesh_edge, outstanding));
+      end
+    end
+    traffic_on = 1'b0;
+  endtask
+
+  // Single records until the stream ends at this byte of a word
+  task automatic reach_offset(int offset);
+    int guard;
+    traffic.target_offset = offset;
+    traffic_slots = 1000000;
+    traffic_on = 1'b1;
+    guard = 0;
+    while (live_stream.offset() != offset) begin
+      cycles(1);
+      guard++;
+      if (guard > 4000) begin
+        abort_run($sformatf("stream offset %0d not reached", offset));
+      end
+    end
+    traffic.target_offset = -1;
+  endtask
+
+  task automatic quiet(int count);
+    traffic_stop();
+    cycles(count);
+  endtask
+
+  task automatic wait_stall_low(string what);
+    int guard;
+    guard = 0;
+    while (retire_stall) begin
+      @(posedge clk_core);
+      guard++;
+      if (guard > 60000) begin
+        abort_run($sformatf("retire_stall stays high after %s", what));
+      end
+    end
+  endtask
+
+  // Every stream byte, PAD bytes included, is written to the ring exactly once
+  task automatic check_ring_bytes(string when);
+    if (probe() - epoch_probe_base != live_stream.position) begin
+      report_error($sformatf("%0d bytes written to the ring %s, the stream holds %0d", probe() - epoch_probe_base, when,
+                             live_stream.position));
+    end
+  endtask
+
+  // Live stream restarts with the design's, from a discontinuity at an aligned pointer
+  task automatic live_restart();
+    live_compressor.discontinuity();
+    live_stream = new();
+    traffic.stream = live_stream;
+    traffic.shadow_compressor = live_compressor;
+  endtask
+
+  task automatic start_trace(bit [47:0] base, int size_log2, int watermark, int timeout);
+    setting_base = base;
+    setting_size_log2 = size_log2;
+    setting_watermark = watermark;
+    setting_timeout = timeout;
+    configure(base, size_log2, watermark, timeout);
+    wait_mesh_ready();
+    live_restart();
+    trace_on();
+    sw_read = 0;
+    sw_consumed = 0;
+    sw_on = 1'b1;
+  endtask
+
+  // Both resets low from time zero for the minimum length, released in a seed-dependent order
+  task automatic power_on(bit shift);
+    int order;
+    int core_offset;
+    int mesh_offset;
+    rst_core_n = 1'b0;
+    rst_mesh_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    if (shift) begin
+      cycles(2);
+      scan_mode = 1'b1;
+      scan_en = 1'b1;
+      cycles(17 + random.below(4));
+      scan_en = 1'b0;
+      cycles(1);
+      scan_mode = 1'b0;
+    end
+    order = random.below(3);
+    core_offset = random.below(900);
+    mesh_offset = random.below(1200);
+    fork
+      begin
+        repeat (order == 1 ? 12 : 8) @(posedge clk_core);
+        #(real'(core_offset) * 1ps);
+        rst_core_n = 1'b1;
+        scoreboard.core_reset_released(core_edge + 1);
+      end
+      begin
+        repeat (order == 2 ? 11 : 8) @(posedge clk_mesh);
+        #(real'(mesh_offset) * 1ps);
+        rst_mesh_n = 1'b1;
+      end
+    join
+    wait_stall_low("power-on reset");
+    epoch_probe_base = probe();
+    read_lbr_depth();
+  endtask
+
+  task automatic read_lbr_depth();
+    bit [31:0] value;
+    read_reg(REG_LBR_INFO, value);
+    lbr_depth = int'(value[4:0]);
+    if (lbr_depth < 8 || lbr_depth > 16 || value[31:5] != '0) begin
+      report_error($sformatf("LBR_INFO reads %h, depth outside 8..16", value));
+      lbr_depth = 8;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets in mid-run
+
+  // New memory epoch after a core reset: every old burst must have finished
+  task automatic epoch_after_core_reset();
+    if (outstanding != 0) begin
+      report_error($sformatf("%0d bursts outstanding after the core reset handshake", outstanding));
+    end
+    scoreboard.end_epoch();
+    commit_next = 0;
+    issue_next = 0;
+    issue_known = 1'b1;
+    commit_total = 0;
+    read_offset_latest = 0;
+    sw_read = 0;
+    sw_consumed = 0;
+    epoch_probe_base = probe();
+    epoch_commit_base = 0;
+    ring_base = '0;
+    ring_size = 4096;
+    watermark_in_use = 384;
+    scoreboard.timeout = 4096;
+  endtask
+
+  // Words written to the ring and never released; a partial word may or may not count, and the
+  // packer's pointer runs up to a few cycles of packets ahead of the ring writes
+  task automatic lost_words_bounds(longint lost, longint written_low, longint written_high, longint committed,
+                                   longint slack, string what);
+    longint low;
+    longint high;
+    low = written_low / 32 - committed / 32;
+    high = words_up(written_high) - committed / 32 + 5 + slack;
+    if (lost < low || lost > high) begin
+      report_error($sformatf("LOST_WORDS counts %0d words after %s, expected %0d..%0d (%0d..%0d bytes written, %0d committed)",
+                             lost, what, low, high, written_low, written_high, committed));
+    end
+  endtask
+
+  task automatic lost_words_check(longint written, longint committed, string what);
+    bit [31:0] value;
+    read_reg(REG_LOST_WORDS, value);
+    lost_words_bounds(longint'(value), written, written, committed, 0, what);
+    write_reg(REG_LOST_WORDS, 32'h0);
+    expect_reg(REG_LOST_WORDS, 32'h0, 32'hffffffff, "LOST_WORDS after a clearing write");
+  endtask
+
+  // Reset pieces: assertion and release at a moment inside the cycle
+  task automatic core_assert();
+    software_pause();
+    accept_mode = MAY;
+    lbr_mode = MAY;
+    @(posedge clk_core);
+    #(real'(random.below(900)) * 1ps);
+    generation++;
+    reset_event = 1'b1;
+    rst_core_n = 1'b0;
+    cycles(2);
+    accept_mode = MUST_NOT;
+    lbr_mode = MUST_NOT;
+    ctrl_value = '0;
+  endtask
+
+  task automatic core_release(int remaining, int release_ps);
+    cycles(remaining);
+    #(real'(release_ps) * 1ps);
+    rst_core_n = 1'b1;
+    scoreboard.core_reset_released(core_edge + 1);
+  endtask
+
+  task automatic mesh_assert();
+    @(posedge clk_mesh);
+    #(real'(100 + random.below(1000)) * 1ps);
+    generation++;
+    reset_event = 1'b1;
+    rst_mesh_n = 1'b0;
+    // the memory slave drops what was not committed at its next edge
+    @(posedge clk_mesh);
+    #100ps;
+    scoreboard.end_epoch();
+    // the spill restarts at the last committed offset that the registers received
+    issue_known = 1'b0;
+  endtask
+
+  task automatic mesh_release(int remaining, int release_ps);
+    mesh_cycles(remaining);
+    #(real'(release_ps) * 1ps);
+    rst_mesh_n = 1'b1;
+    // a register access right as the mesh side leaves reset
+    fork
+      begin
+        bit [31:0] value;
+        read_reg(REG_STATUS, value);
+      end
+    join_none
+  endtask
+
+  // Every handshake of the resets so far has ended
+  task automatic wait_handshake(string what);
+    int guard;
+    guard = 0;
+    cycles(2);
+    while (reset_event || handshake_pending || retire_stall) begin
+      @(posedge clk_core);
+      guard++;
+      if (guard > 60000) begin
+        abort_run($sformatf("the reset handshake after %s does not end", what));
+      end
+    end
+  endtask
+
+  // Core reset alone for length cycles; enable either first (during the handshake) or after programming
+  task automatic core_reset(int length, int release_ps, bit reprogram, bit check_lost);
+    longint written;
+    longint committed;
+    core_assert();
+    written = probe() - epoch_probe_base;
+    core_release(length - 2, release_ps);
+    if (!reprogram) begin
+      fork
+        trace_on();
+      join_none
+    end
+    wait_handshake("a core reset");
+    committed = commit_total - epoch_commit_base;
+    epoch_after_core_reset();
+    while (lite_lock) begin
+      @(posedge clk_core);
+    end
+    if (reprogram) begin
+      configure(setting_base, setting_size_log2, setting_watermark, setting_timeout);
+    end
+    if (check_lost) begin
+      lost_words_check(written, committed, "a core reset");
+    end
+    if (reprogram) begin
+      trace_on();
+    end
+    sw_on = 1'b1;
+  endtask
+
+  // Mesh reset alone, with the memory slave's reset, for length clk_mesh cycles
+  task automatic mesh_reset(int length, int release_ps, bit check_lost);
+    longint written_low;
+    longint written_high;
+    longint committed;
+    bit [31:0] lost_before;
+    bit [31:0] lost;
+    if (check_lost) begin
+      read_reg(REG_LOST_WORDS, lost_before);
+    end
+    mesh_assert();
+    written_low = probe() - epoch_probe_base;
+    committed = commit_total - epoch_commit_base;
+    mesh_release(length - 1, release_ps);
+    wait_handshake("a mesh reset");
+    written_high = probe() - epoch_probe_base;
+    epoch_probe_base = probe();
+    epoch_commit_base = commit_total;
+    if (check_lost) begin
+      read_reg(REG_LOST_WORDS, lost);
+      lost = lost - lost_before;
+      // the core side sees releases late, so words of the last bursts may count although they reached memory
+      lost_words_bounds(longint'(lost), written_low, written_high, committed, 32, "a mesh reset");
+    end
+  endtask
+
+  // Both resets together, from a state in mid-run
+  task automatic both_reset(int core_length, int mesh_length, bit reprogram);
+    software_pause();
+    accept_mode = MAY;
+    lbr_mode = MAY;
+    @(posedge clk_mesh);
+    #(real'(100 + random.below(1000)) * 1ps);
+    generation++;
+    reset_event = 1'b1;
+    rst_core_n = 1'b0;
+    rst_mesh_n = 1'b0;
+    @(posedge clk_mesh);
+    #100ps;
+    accept_mode = MUST_NOT;
+    lbr_mode = MUST_NOT;
+    ctrl_value = '0;
+    scoreboard.end_epoch();
+    fork
+      core_release(core_length, random.below(900));
+      mesh_release(mesh_length, random.below(1200));
+    join
+    if (!reprogram) begin
+      fork
+        trace_on();
+      join_none
+    end
+    wait_handshake("both resets");
+    epoch_after_core_reset();
+    while (lite_lock) begin
+      @(posedge clk_core);
+    end
+    expect_reg(REG_LOST_WORDS, 32'h0, 32'hffffffff, "LOST_WORDS after both resets");
+    if (reprogram) begin
+      configure(setting_base, setting_size_log2, setting_watermark, setting_timeout);
+      trace_on();
+    end
+    sw_on = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // LBR window
+
+  task automatic check_lbr(string when);
+    btu_record_t entries [$];
+    bit sure;
+    bit [31:0] value;
+    bit [31:0] want [8];
+    lbr_mode = MAY;
+    ctrl_value[2] = 1'b1;
+    write_reg(REG_CTRL, ctrl_value);
+    cycles(4);
+    lbr_mode = MUST_NOT;
+    sure = scoreboard.lbr_expected(lbr_depth, entries);
+    if (!sure) begin
+      report_error($sformatf("LBR contents not known %s: records near a mode change", when));
+    end else begin
+      for (int e = 0; e < 16; e++) begin
+        for (int k = 0; k < 8; k++) begin
+          if (e >= lbr_depth && k > 0) begin
+            break;
+          end
+          if (k >= 5 && e > 0) begin
+            break;
+          end
+          want[k] = '0;
+          if (e < entries.size()) begin
+            btu_record_t r;
+            r = entries[e];
+            case (k)
+              0: want[k] = r.source[31:0];
+              1: want[k] = {r.thread, r.kind, 14'd0, r.source[45:32]};
+              2: want[k] = r.target[31:0];
+              3: want[k] = {18'd0, r.target[45:32]};
+              4: want[k] = 32'(r.cycle - scoreboard.offset);
+              default: want[k] = '0;
+            endcase
+          end
+          read_reg(REG_LBR + 12'(32 * e + 4 * k), value);
+          if (k == 4 && e < entries.size() && !scoreboard.offset_known) begin
+            longint candidate;
+            candidate = entries[e].cycle - longint'(value);
+            if (candidate >= scoreboard.offset_low && candidate <= scoreboard.offset_high) begin
+              scoreboard.offset = candidate;
+              scoreboard.offset_known = 1'b1;
+              want[k] = value;
+            end
+          end
+          if (value != want[k]) begin
+            report_error($sformatf("LBR entry %0d word %0d reads %h, expected %h (%s)", e, k, value, want[k], when));
+          end
+        end
+      end
+    end
+    lbr_mode = MAY;
+    ctrl_value[2] = 1'b0;
+    write_reg(REG_CTRL, ctrl_value);
+    cycles(4);
+    lbr_mode = (accept_mode == MUST) ? MUST : MUST_NOT;
+  endtask
+
+  // ------------------------------------------------------------------
+  // End of run
+
+  task automatic summary();
+    $display("summary [%s]: %0d records retired in %0d busy cycles, %0d packets checked, %0d discontinuities, %0d records dropped at resets",
+             run_name, records_driven, busy_cycles, scoreboard.packets_checked, scoreboard.discontinuities, scoreboard.records_skipped);
+    $display("summary [%s]: %0d bursts, %0d beats, %0d bytes committed in this epoch, %0d PAD bytes, %0d error responses, %0d AXI4-Lite transfers",
+             run_name, bursts, beats_total, commit_total, scoreboard.pads_seen, error_count_axi, lite_transactions);
+    $display("summary [%s]: stall seen on %0d core edges, longest %0d, %0d stall windows with records in all %0d allowed cycles, %0d software polls",
+             run_name, stall_seen_edges, stall_run_longest, stall_windows_full, stall_cycles, sw_polls);
+  endtask
+
+  task automatic finish_run();
+    int guard;
+    quiet(30);
+    flush_now();
+    guard = 0;
+    while (!scoreboard.halted && scoreboard.missing() > 0) begin
+      cycles(64);
+      guard += 64;
+      if (guard > 40000) begin
+        break;
+      end
+    end
+    guard = 0;
+    while (sw_on && sw_consumed < commit_total && guard < 20000) begin
+      cycles(16);
+      guard += 16;
+    end
+    if (sw_on && sw_consumed != commit_total) begin
+      report_error($sformatf("software read %0d bytes of %0d committed", sw_consumed, commit_total));
+    end
+    software_pause();
+    scoreboard.final_check();
+    summary();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  task automatic slave_settings(int aw_percent, int w_percent, int delay_low, int delay_high);
+    aw_ready_percent = aw_percent;
+    w_ready_percent = w_percent;
+    b_delay_low = delay_low;
+    b_delay_high = delay_high;
+  endtask
+
+  task automatic profile(int region, int lanes_low, int lanes_high, int busy);
+    traffic.set_region(region);
+    traffic.lanes_low = lanes_low;
+    traffic.lanes_high = lanes_high;
+    traffic.busy_percent = busy;
+  endtask
+
+  // Four branches every core cycle near 22 bytes a cycle; the slave is always ready
+  task automatic test_workload();
+    longint first_edge;
+    longint first_stalls;
+    longint first_records;
+    longint first_bytes;
+    longint cycles_in_window;
+    slave_settings(100, 100, 4, 8);
+    power_on(1'b0);
+    start_trace(48'h0123_4560_0000, 20, 384, 4096);
+    stall_check_on = 1'b1;
+    profile(0, 4, 4, 100);
+    latency_base = probe();
+    latency_on = 1'b1;
+    first_edge = core_edge + 1;
+    first_stalls = stall_seen_edges;
+    first_records = records_driven;
+    first_bytes = live_stream.position;
+    run_slots(24000);
+    cycles_in_window = last_busy_edge - first_edge + 1;
+    quiet(40);
+    check_ring_bytes("after the workload");
+    latency_on = 1'b0;
+    if (latency_ends.size() != 0) begin
+      report_error($sformatf("%0d cycles of records never reached the ring", latency_ends.size()));
+    end
+    $display("FIGURE retire_to_ring_cycles %0d", latency_max);
+    $display("FIGURE branches_per_cycle %0.3f", real'(records_driven - first_records) / real'(cycles_in_window));
+    $display("note [%s]: %0.2f bytes a core cycle over %0d cycles, %0d cycles measured for latency",
+             run_name, real'(live_stream.position - first_bytes) / real'(cycles_in_window), cycles_in_window, latency_count);
+    if (stall_seen_edges != first_stalls) begin
+      $display("note [%s]: retire_stall was high on %0d core edges of the window", run_name, stall_seen_edges - first_stalls);
+    end
+    check_lbr("after the workload");
+  endtask
+
+  // More than 24 bytes a core cycle: the stall holds retirement, the spill drains at full rate
+  task automatic test_overload();
+    int guard;
+    slave_settings(100, 100, 4, 8);
+    power_on(1'b0);
+    start_trace(48'h0000_7650_0000, 20, 384, 4096);
+    stall_check_on = 1'b1;
+    stall_check_high = 1'b1;
+    profile(1, 4, 4, 100);
+    traffic.far_percent = 100;
+    traffic_slots = 1000000;
+    traffic_on = 1'b1;
+    guard = 0;
+    while (!retire_stall) begin
+      cycles(1);
+      guard++;
+      if (guard > 4000) begin
+        abort_run("retire_stall never rose under overload");
+      end
+    end
+    cycles(200);
+    drain_beats = 0;
+    drain_on = 1'b1;
+    cycles(16000);
+    drain_on = 1'b0;
+    quiet(30);
+    $display("FIGURE drain_bytes_per_mesh_cycle %0.3f", 32.0 * real'(drain_beats) / real'(drain_last - drain_first + 1));
+    if (stall_windows_full == 0) begin
+      report_error("retirement never used all three cycles after a stall");
+    end
+    stall_check_high = 1'b0;
+    wait_stall_low("overload");
+    check_ring_bytes("after the overload");
+    check_lbr("after the overload");
+  endtask
+
+  // DR-1: maximum-size cycles at every byte offset of a word
+  task automatic test_dr1();
+    int covered;
+    slave_settings(80, 90, 0, 10);
+    power_on(1'b0);
+    start_trace(48'h0000_0004_0000, 18, 384, 4096);
+    stall_check_on = 1'b1;
+    profile(1, 4, 4, 100);
+    traffic.far_percent = 100;
+    run_slots(2000);
+    traffic.busy_percent = 0;
+    covered = 0;
+    for (int offset = 0; offset < 32; offset++) begin
+      longint start_position;
+      reach_offset(offset);
+      cycles(2);
+      start_position = live_stream.position;
+      if (start_position % 32 != offset) begin
+        continue;
+      end
+      traffic.sized_gap = 300;
+      traffic.sized = '{6, 6, 6, 6};
+      while (traffic.sized.size() > 0) begin
+        cycles(1);
+      end
+      cycles(2);
+      if (live_stream.position - start_position == 30) begin
+        covered++;
+      end
+    end
+    traffic_stop();
+    $display("note [%s]: 30-byte cycles started at %0d of 32 word offsets", run_name, covered);
+    if (covered < 28) begin
+      report_error($sformatf("only %0d word offsets covered with 30-byte cycles", covered));
+    end
+    profile(0, 1, 4, 80);
+    traffic.far_percent = 65;
+    run_slots(6000);
+    quiet(30);
+    check_ring_bytes("after maximum-size cycles");
+    check_lbr("after maximum-size cycles");
+  endtask
+
+  // DR-2: flushes of every length into a 4 KB ring
+  task automatic test_dr2();
+    int lengths;
+    slave_settings(100, 100, 1, 6);
+    sw_interval = 2;
+    power_on(1'b0);
+    start_trace(48'h0000_2345_6000, 5, 384, 200);
+    stall_check_on = 1'b1;
+    profile(0, 1, 4, 100);
+    for (int i = 0; i < 124; i++) begin
+      longint start;
+      int words;
+      int partial;
+      start = live_stream.position;
+      words = i % 17;
+      partial = 1 + (i * 7) % 31;
+      traffic.busy_percent = 100;
+      while (live_stream.position < start + 32 * words + partial - 40) begin
+        run_slots(4);
+      end
+      reach_offset(partial);
+      quiet(30);
+      if (i % 2 == 0) begin
+        flush_now();
+        cycles(30);
+      end else begin
+        cycles(320);
+        void'(live_stream.flush());
+        check_ring_bytes("after an idle timeout");
+        // a second flush finds the pointer aligned and writes nothing
+        flush_now();
+        cycles(30);
+      end
+      check_ring_bytes("after a flush");
+    end
+    profile(0, 4, 4, 100);
+    run_slots(2000);
+    quiet(30);
+
+    // TIMEOUT 0 turns the idle flush off
+    write_reg(REG_TIMEOUT, 32'h0);
+    scoreboard.timeout = 0;
+    reach_offset(17);
+    quiet(5000);
+    check_ring_bytes("after a long idle time with the timeout off");
+    lengths = 0;
+    for (int k = 1; k <= 16; k++) begin
+      if (burst_lengths[k] > 0) begin
+        lengths++;
+      end
+    end
+    $display("note [%s]: %0d of 16 burst lengths seen", run_name, lengths);
+  endtask
+
+  // Register map, reset values and the AXI4-Lite port
+  task automatic register_checks();
+    bit [31:0] value;
+    bit ok;
+    bit [31:0] pattern;
+    expect_reg(REG_ID, ID_VALUE, 32'hffffffff, "ID");
+    expect_reg(REG_CTRL, 32'h0, 32'hffffffff, "CTRL reset value");
+    // the end of the reset marks a discontinuity, so STATUS.discontinuity may already be set
+    expect_reg(REG_STATUS, 32'h0, 32'h00000005, "STATUS reset value");
+    expect_reg(REG_WATERMARK, 32'd384, 32'hffffffff, "WATERMARK reset value");
+    expect_reg(REG_TIMEOUT, 32'd4096, 32'hffffffff, "TIMEOUT reset value");
+    expect_reg(REG_BASE_LO, 32'h0, 32'hffffffff, "MEM_BASE_LO reset value");
+    expect_reg(REG_BASE_HI, 32'h0, 32'hffffffff, "MEM_BASE_HI reset value");
+    expect_reg(REG_SIZE, 32'd12, 32'hffffffff, "MEM_SIZE reset value");
+    expect_reg(REG_WRITE_OFFSET, 32'h0, 32'hffffffff, "MEM_WRITE_OFFSET reset value");
+    expect_reg(REG_READ_OFFSET, 32'h0, 32'hffffffff, "MEM_READ_OFFSET reset value");
+    expect_reg(REG_ERROR_OFFSET, 32'h0, 32'hffffffff, "ERROR_OFFSET reset value");
+    expect_reg(REG_ERROR_RESP, 32'h0, 32'hffffffff, "ERROR_RESP reset value");
+    expect_reg(REG_LOST_WORDS, 32'h0, 32'hffffffff, "LOST_WORDS reset value");
+    for (int e = 0; e < 16; e++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (k == 0 || (e < lbr_depth && k < 5) || e == 0) begin
+          expect_reg(REG_LBR + 12'(32 * e + 4 * k), 32'h0, 32'hffffffff, "LBR after reset");
+        end
+      end
+    end
+    expect_reg(12'h038, 32'h0, 32'hffffffff, "unmapped");
+    expect_reg(12'h0fc, 32'h0, 32'hffffffff, "unmapped");
+    expect_reg(12'h300, 32'h0, 32'hffffffff, "unmapped");
+    expect_reg(12'h804, 32'h0, 32'hffffffff, "unmapped");
+    expect_reg(12'hffc, 32'h0, 32'hffffffff, "unmapped");
+
+    // read and write fields
+    pattern = 32'(random.next64());
+    write_reg(REG_WATERMARK, pattern);
+    expect_reg(REG_WATERMARK, pattern & 32'h1ff, 32'hffffffff, "WATERMARK read back");
+    write_reg(REG_TIMEOUT, pattern);
+    expect_reg(REG_TIMEOUT, pattern & 32'hffff, 32'hffffffff, "TIMEOUT read back");
+    write_reg(REG_BASE_LO, pattern);
+    expect_reg(REG_BASE_LO, pattern & 32'hfffff000, 32'hffffffff, "MEM_BASE_LO read back");
+    write_reg(REG_BASE_HI, pattern);
+    expect_reg(REG_BASE_HI, pattern & 32'hffff, 32'hffffffff, "MEM_BASE_HI read back");
+    write_reg(REG_SIZE, 32'd17);
+    expect_reg(REG_SIZE, 32'd17, 32'hffffffff, "MEM_SIZE read back");
+    write_reg(REG_READ_OFFSET, 32'h0000_0fe0);
+    expect_reg(REG_READ_OFFSET, 32'h0000_0fe0, 32'hffffffff, "MEM_READ_OFFSET read back");
+
+    // byte strobes
+    write_reg(REG_TIMEOUT, 32'h0000_1234);
+    write_reg(REG_TIMEOUT, 32'hffff_ffff, 4'b0010);
+    expect_reg(REG_TIMEOUT, 32'h0000_ff34, 32'hffffffff, "TIMEOUT after a one-byte write");
+    write_reg(REG_WATERMARK, 32'h0000_01ff, 4'b0001);
+    expect_reg(REG_WATERMARK, 32'h0000_01ff & ((pattern & 32'h100) | 32'hff), 32'hffffffff, "WATERMARK after a one-byte write");
+
+    // read-only and unmapped writes change nothing
+    write_reg(REG_ID, 32'h0);
+    expect_reg(REG_ID, ID_VALUE, 32'hffffffff, "ID after a write");
+    write_reg(REG_WRITE_OFFSET, 32'h40);
+    expect_reg(REG_WRITE_OFFSET, 32'h0, 32'hffffffff, "MEM_WRITE_OFFSET after a write");
+    write_reg(REG_ERROR_OFFSET, 32'h40);
+    expect_reg(REG_ERROR_OFFSET, 32'h0, 32'hffffffff, "ERROR_OFFSET after a write");
+    write_reg(12'h038, 32'hffff_ffff);
+    expect_reg(12'h038, 32'h0, 32'hffffffff, "unmapped after a write");
+    write_reg(REG_LBR, 32'hffff_ffff);
+    expect_reg(REG_LBR, 32'h0, 32'hffffffff, "LBR after a write");
+
+    // flush reads 0; freeze holds
+    write_reg(REG_CTRL, 32'h6);
+    expect_reg(REG_CTRL, 32'h4, 32'hffffffff, "CTRL with flush and freeze");
+    write_reg(REG_CTRL, 32'h0);
+    expect_reg(REG_CTRL, 32'h0, 32'hffffffff, "CTRL cleared");
+
+    // a write and a read together: the write goes first
+    for (int k = 0; k < 4; k++) begin
+      pattern = 32'(random.range(1, 511));
+      lite(2, REG_WATERMARK, pattern, 4'hf, REG_WATERMARK, value, ok);
+      if (value != pattern) begin
+        report_error($sformatf("read together with a write returns %h, not the written %h", value, pattern));
+      end
+    end
+    write_reg(REG_LOST_WORDS, 32'h1);
+    expect_reg(REG_LOST_WORDS, 32'h0, 32'hffffffff, "LOST_WORDS after a write");
+
+    // back to reset values
+    write_reg(REG_WATERMARK, 32'd384);
+    write_reg(REG_TIMEOUT, 32'd4096);
+    write_reg(REG_BASE_LO, 32'h0);
+    write_reg(REG_BASE_HI, 32'h0);
+    write_reg(REG_SIZE, 32'd12);
+    write_reg(REG_READ_OFFSET, 32'h0);
+  endtask
+
+  // DR-3: reset release at every cfg phase and after scan shift, AXI4-Lite master following cfg_phase
+  task automatic test_dr3();
+    bit [31:0] value;
+    slave_settings(90, 90, 0, 6);
+    lite_ready_delay = 2;
+    power_on(1'b1);
+    register_checks();
+    start_trace(48'h0000_0abc_4000, 14, 384, 4096);
+    profile(0, 1, 4, 70);
+    run_slots(400);
+    for (int k = 0; k < 32; k++) begin
+      int release_ps;
+      quiet(20);
+      release_ps = (k * 173) % 940;
+      if (k % 8 == 7) begin
+        // scan shift while both resets are low
+        both_reset_with_shift(release_ps);
+      end else begin
+        core_assert();
+        cycles(4 + (k % 2));
+        fork
+          begin
+            // queued during reset: the master starts it on the first clk_cfg edge
+            read_reg(REG_ID, value);
+            if (value != ID_VALUE) begin
+              report_error($sformatf("first read after a core reset returns %h", value));
+            end
+          end
+        join_none
+        core_release(2, release_ps);
+        wait_handshake("a core reset");
+        epoch_after_core_reset();
+        while (lite_lock) begin
+          @(posedge clk_core);
+        end
+      end
+      expect_reg(REG_CTRL, 32'h0, 32'hffffffff, "CTRL after a reset");
+      expect_reg(REG_STATUS, 32'h8, 32'h0000000d, "STATUS.discontinuity after a reset");
+      write_reg(REG_STATUS, 32'h8);
+      expect_reg(REG_STATUS, 32'h0, 32'h0000000d, "STATUS.discontinuity cleared after a reset");
+      configure(setting_base, setting_size_log2, setting_watermark, setting_timeout);
+      write_reg(REG_TIMEOUT, 32'h0000_0abc);
+      expect_reg(REG_TIMEOUT, 32'h0000_0abc, 32'hffffffff, "TIMEOUT after a reset");
+      write_reg(REG_TIMEOUT, 32'd4096);
+      trace_on();
+      sw_on = 1'b1;
+      profile(k % 4, 1, 4, 70);
+      run_slots(300);
+    end
+    quiet(30);
+    check_lbr("after the reset loop");
+  endtask
+
+  task automatic both_reset_with_shift(int release_ps);
+    software_pause();
+    accept_mode = MAY;
+    lbr_mode = MAY;
+    @(posedge clk_core);
+    #300ps;
+    generation++;
+    reset_event = 1'b1;
+    rst_core_n = 1'b0;
+    rst_mesh_n = 1'b0;
+    @(posedge clk_mesh);
+    #100ps;
+    accept_mode = MUST_NOT;
+    lbr_mode = MUST_NOT;
+    ctrl_value = '0;
+    scoreboard.end_epoch();
+    cycles(2);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    cycles(13 + random.below(4));
+    scan_en = 1'b0;
+    cycles(1);
+    scan_mode = 1'b0;
+    mesh_cycles(8);
+    #(real'(release_ps) * 1ps);
+    rst_core_n = 1'b1;
+    scoreboard.core_reset_released(core_edge + 1);
+    #(real'(random.below(600)) * 1ps);
+    rst_mesh_n = 1'b1;
+    wait_handshake("scan shift and both resets");
+    epoch_after_core_reset();
+    expect_reg(REG_ID, ID_VALUE, 32'hffffffff, "ID after scan shift");
+  endtask
+
+  // Software side of an error: checks the error registers, lets the ring fill, restarts
+  task automatic error_service(int hold);
+    bit [31:0] value;
+    // the error comes from the mesh side, a few cycles after the response
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      read_reg(REG_STATUS, value);
+      if (value[2]) begin
+        break;
+      end
+    end
+    if (!value[2]) begin
+      report_error("STATUS.error not set after an error response");
+      restart_count = error_count_axi;
+      return;
+    end
+    expect_reg(REG_ERROR_OFFSET, 32'(error_offset), 32'hffffffff, "ERROR_OFFSET");
+    expect_reg(REG_ERROR_RESP, 32'(error_resp), 32'h3, "ERROR_RESP");
+    cycles(hold);
+    restart_count = error_count_axi;
+    write_reg(REG_STATUS, 32'h4);
+    // the error bit comes back from the mesh side, a few cycles later
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      read_reg(REG_STATUS, value);
+      if (!value[2]) begin
+        return;
+      end
+    end
+    report_error("STATUS.error still set long after a clearing write");
+  endtask
+
+  // DR-4: SLVERR and DECERR under full load, restart, trace compared
+  task automatic test_dr4();
+    longint stall_before;
+    slave_settings(100, 100, 2, 12);
+    inject_after = '{30, 0, 140, 220, 300, 0, 420, 520};
+    inject_resp = '{2'b10, 2'b11, 2'b11, 2'b10, 2'b11, 2'b10, 2'b10, 2'b11};
+    power_on(1'b0);
+    start_trace(48'h0000_00ab_0000, 16, 384, 4096);
+    stall_check_on = 1'b1;
+    profile(1, 4, 4, 100);
+    traffic_slots = 1000000;
+    traffic_on = 1'b1;
+    for (int step = 0; step < 1200 && restart_count < 8; step++) begin
+      cycles(40);
+      if (error_count_axi > restart_count) begin
+        stall_before = stall_seen_edges;
+        error_service(restart_count % 2 == 0 ? 1500 : 900);
+        if (stall_seen_edges == stall_before) begin
+          report_error($sformatf("retirement was not stalled while the spill was in error (%0d records, %0d bytes in the ring, %0d committed)",
+                                 records_driven, probe() - epoch_probe_base, commit_total));
+        end
+      end
+      if (step % 8 == 0) begin
+        profile(step % 16 == 0 ? 1 : 0, 2, 4, 100);
+      end
+      if (step % 24 == 23) begin
+        // a flush sends a short burst
+        quiet(30);
+        flush_now();
+        cycles(30);
+        traffic_slots = 1000000;
+        traffic_on = 1'b1;
+      end
+    end
+    if (inject_after.size() > 0) begin
+      report_error($sformatf("%0d error responses not injected", inject_after.size()));
+    end
+    run_slots(3000);
+    quiet(30);
+    check_ring_bytes("after the error runs");
+    if (error_count_axi != 8) begin
+      report_error($sformatf("%0d error responses seen, 8 injected", error_count_axi));
+    end
+  endtask
+
+  // DR-5: core reset alone in mid-traffic at the minimum length
+  task automatic test_dr5();
+    slave_settings(90, 95, 2, 20);
+    power_on(1'b0);
+    start_trace(48'h0000_0123_8000, 15, 384, 4096);
+    profile(0, 2, 4, 90);
+    run_slots(1500);
+    for (int k = 0; k < 32; k++) begin
+      longint aw;
+      int guard;
+      traffic_slots = 1000000;
+      traffic_on = 1'b1;
+      aw = last_aw_edge;
+      guard = 0;
+      while (last_aw_edge == aw && guard < 20000) begin
+        cycles(1);
+        guard++;
+      end
+      cycles(k % 16);
+      core_reset(8, (k * 211) % 940, k % 2 == 1, 1'b1);
+      profile(k % 3, 1, 4, 90);
+      run_slots(900);
+    end
+    run_slots(500);
+  endtask
+
+  // DR-6: mesh reset with the memory slave's reset in mid-burst
+  task automatic test_dr6();
+    slave_settings(85, 80, 2, 20);
+    power_on(1'b0);
+    start_trace(48'h0000_0456_0000, 16, 384, 4096);
+    profile(0, 2, 4, 90);
+    run_slots(1500);
+    for (int k = 0; k < 32; k++) begin
+      int guard;
+      traffic_slots = 1000000;
+      traffic_on = 1'b1;
+      guard = 0;
+      while (!(beats_in_burst > 0 && beats_in_burst < 8) && guard < 20000) begin
+        @(posedge clk_mesh);
+        #100ps;
+        guard++;
+      end
+      mesh_cycles(k % 4);
+      mesh_reset(8, (k * 307) % 1240, 1'b1);
+      profile(k % 3, 1, 4, 90);
+      run_slots(900);
+    end
+    run_slots(500);
+  endtask
+
+  // DR-8 and DR-10: watermarks 0, 31, 480 and 511
+  task automatic test_dr8();
+    int settings [4];
+    slave_settings(100, 100, 3, 10);
+    settings = '{0, 31, 480, 511};
+    power_on(1'b0);
+    start_trace(48'h0000_0300_0000, 20, 384, 4096);
+    for (int i = 0; i < 4; i++) begin
+      stall_check_on = 1'b0;
+      write_reg(REG_WATERMARK, 32'(settings[i]));
+      expect_reg(REG_WATERMARK, 32'(settings[i]), 32'hffffffff, "WATERMARK read back");
+      watermark_in_use = settings[i] < 32 ? 32 : (settings[i] > 480 ? 480 : settings[i]);
+      cycles(20);
+      stall_check_on = 1'b1;
+      stall_check_high = 1'b1;
+      profile(0, 1, 3, 60);
+      run_slots(1500);
+      profile(1, 4, 4, 100);
+      run_slots(i >= 2 ? 5000 : 1500);
+      stall_check_high = 1'b0;
+      quiet(40);
+      wait_stall_low("watermark overload");
+      check_ring_bytes("after a watermark run");
+    end
+    if (stall_windows_full == 0) begin
+      report_error("retirement never used all three cycles after a stall");
+    end
+  endtask
+
+  // DR-9: returns before any call, LBR window, trace enable and its status
+  task automatic test_dr9();
+    bit [31:0] value;
+    slave_settings(95, 95, 1, 8);
+    power_on(1'b0);
+    start_trace(48'h0000_0000_8000, 15, 384, 4096);
+    traffic.hit_percent = 100;
+    for (int i = 0; i < 16; i++) begin
+      profile(2, 1, 4, 85);
+      traffic.thread_mode = i % 3;
+      run_slots(700);
+      quiet(30);
+      expect_reg(REG_STATUS, 32'h9, 32'h0000000d, "STATUS while tracing");
+      write_reg(REG_STATUS, 32'h8);
+      expect_reg(REG_STATUS, 32'h1, 32'h00000009, "STATUS.discontinuity after a clearing write");
+      if (i % 2 == 0) begin
+        check_lbr("with tracing on");
+      end
+      if (i == 3) begin
+        // records while the LBR is frozen stay out of it
+        lbr_mode = MAY;
+        ctrl_value[2] = 1'b1;
+        write_reg(REG_CTRL, ctrl_value);
+        cycles(4);
+        lbr_mode = MUST_NOT;
+        run_slots(200);
+        quiet(30);
+        check_lbr("after records while frozen");
+      end
+      trace_off();
+      expect_reg(REG_STATUS, 32'h0, 32'h00000001, "STATUS.tracing after disable");
+      profile(2, 1, 4, 85);
+      run_slots(150);
+      quiet(30);
+      check_ring_bytes("with tracing off");
+      check_lbr("with tracing off");
+      expect_reg(REG_STATUS, 32'h0, 32'h00000008, "STATUS.discontinuity with tracing off");
+      trace_on();
+      expect_reg(REG_STATUS, 32'h1, 32'h00000001, "STATUS.tracing after enable");
+    end
+    profile(2, 1, 4, 85);
+    run_slots(600);
+  endtask
+
+  // Each reset alone and both together at the minimum length, the moment moving over a settings handshake
+  task automatic test_resets();
+    slave_settings(90, 90, 1, 10);
+    power_on(1'b0);
+    start_trace(48'h0, 12, 384, 4096);
+    profile(0, 1, 4, 80);
+    run_slots(800);
+    for (int i = 0; i < 144; i++) begin
+      int kind;
+      int moment;
+      // each kind over 16 cycles after a settings write, then overlapping resets over the rest of a reset handshake
+      if (i < 80) begin
+        kind = i % 5;
+        moment = i / 5;
+      end else begin
+        kind = 3 + i % 2;
+        moment = 16 + (i - 80) / 2;
+      end
+      $display("note [%s]: reset %0d of kind %0d, %0d cycles after the handshake start, at %0.3f ns, committed offset %h",
+               run_name, i, kind, moment, $realtime, commit_next);
+      traffic_slots = 1000000;
+      traffic_on = 1'b1;
+      // settings handshake: a read-offset write crosses to the mesh side
+      software_pause();
+      read_offset_latest = sw_read;
+      write_reg(REG_READ_OFFSET, 32'(sw_read));
+      cycles(moment);
+      case (kind)
+        0: core_reset(8, random.below(940), 1'b0, 1'b1);
+        1: begin
+          sw_on = 1'b1;
+          mesh_reset(8, random.below(1240), 1'b1);
+        end
+        2: both_reset(8, 8, 1'b0);
+        3: begin
+          // a mesh reset during the core reset handshake
+          core_assert();
+          core_release(6, random.below(940));
+          cycles(moment);
+          mesh_assert();
+          mesh_release(7, random.below(1240));
+          wait_handshake("overlapping resets");
+          epoch_after_core_reset();
+          trace_on();
+          sw_on = 1'b1;
+        end
+        default: begin
+          // a core reset during the mesh reset handshake
+          mesh_assert();
+          mesh_release(7, random.below(1240));
+          cycles(moment);
+          core_assert();
+          core_release(6, random.below(940));
+          wait_handshake("overlapping resets");
+          epoch_after_core_reset();
+          trace_on();
+          sw_on = 1'b1;
+        end
+      endcase
+      run_slots(500);
+    end
+    run_slots(500);
+  endtask
+
+  // Everything at once: random ready patterns, slow software, small ring, short timeout
+  task automatic test_random();
+    slave_settings(60, 70, 0, 30);
+    w_stall_every = 7;
+    sw_interval = 150;
+    lite_ready_delay = 3;
+    stall_cycles = 1 + random.below(3);
+    power_on(1'b0);
+    start_trace(48'h0000_0000_6000, 13, 200, 300);
+    stall_check_on = 1'b1;
+    for (int i = 0; i < 36; i++) begin
+      if (i % 6 == 0) begin
+        slave_settings(random.range(30, 100), random.range(30, 100), random.range(0, 4), random.range(4, 40));
+        w_stall_every = random.below(2) == 1 ? 0 : random.range(3, 9);
+      end
+      profile(random.below(4), random.range(0, 2), 4, random.range(30, 100));
+      traffic.thread_mode = random.below(3);
+      traffic.far_percent = random.range(10, 100);
+      run_slots(1500);
+      if (i % 4 == 3) begin
+        quiet(40);
+        flush_now();
+        cycles(400);
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+      foreach (test_name[i]) begin
+        seed = seed * 31 + longint'(test_name[i]);
+      end
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    core_high = real'($rtoi(period_ns * 500.0 + 0.5)) * 1ps;
+    core_low = real'($rtoi(period_ns * 1000.0 + 0.5)) * 1ps - core_high;
+    mesh_half = 625ps;
+    watchdog_ns = 400000.0;
+    run_name = test_name;
+
+    image = new(64'(seed) * 64'h9e3779b97f4a7c15);
+    random = new(64'(seed));
+    traffic = new(image, random);
+    scoreboard = new(image);
+    live_compressor = new();
+    live_stream = new();
+    traffic.stream = live_stream;
+    traffic.shadow_compressor = live_compressor;
+    mesh_start = real'(random.below(1250)) * 1ps;
+
+    rst_core_n = 1'b0;
+    rst_mesh_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    fill_in = '0;
+    $display("run %s, seed %0d, clk_core %0.3f ns, clk_mesh 1.250 ns starting at %0.3f ns",
+             test_name, seed, (core_high + core_low) / 1ns, mesh_start / 1ns);
+
+    fork
+      core_clock();
+      mesh_clock();
+      fill_bus();
+      stall_monitor();
+      software();
+      watchdog();
+    join_none
+
+    if (test_name == "workload") begin
+      test_workload();
+    end else if (test_name == "overload") begin
+      test_overload();
+    end else if (test_name == "dr1") begin
+      test_dr1();
+    end else if (test_name == "dr2") begin
+      test_dr2();
+    end else if (test_name == "dr3") begin
+      test_dr3();
+    end else if (test_name == "dr4") begin
+      test_dr4();
+    end else if (test_name == "dr5") begin
+      test_dr5();
+    end else if (test_name == "dr6") begin
+      test_dr6();
+    end else if (test_name == "dr8") begin
+      test_dr8();
+    end else if (test_name == "dr9") begin
+      test_dr9();
+    end else if (test_name == "resets") begin
+      test_resets();
+    end else if (test_name == "random") begin
+      test_random();
+    end else begin
+      abort_run($sformatf("unknown test %s", test_name));
+    end
+    finish_run();
+  end
+
+endmodule
