@@ -9,12 +9,16 @@ reported only faults that they could show with a failing case. Every finding
 was checked against the plan, and the plan was changed. DR-1 to DR-11 come from
 that round.
 
-A second round on the memory-ring and reset rules gave DR-12 to DR-16. The
-specification (knapweed-btu specification) already handles each of them as
-stated in the fix column.
+DR-12 to DR-16 are later findings on the plan's memory-ring and reset rules.
+The specification (knapweed-btu specification) handles each of them as stated
+in the fix column.
 
-No test or run has been made yet. The last column names the test or run that
-covers each row.
+The last column names the testbench run that covers each row (run as
+``test=NAME``) or the layout run or check that does. The testbench's memory
+slave also checks every AW in every run: the burst stays inside the memory
+ring, inside 4 KB and inside its 512-byte block, and it overwrites no unread
+trace. The RTL holds assertions for the Gray pointers and the 512-byte
+blocks, but the testbench's simulation does not run them.
 
 .. list-table::
    :header-rows: 1
@@ -34,19 +38,19 @@ covers each row.
      - A published pointer follows the complete-word count one word per
        clk_core edge. The release pointer is published toward clk_core one
        word per clk_mesh edge.
-     - bench run with flushes at every byte offset behind full-length cycles
-       (a cycle gives at most 30 bytes, so two words complete on one edge only
-       with a flush), and an RTL assertion that each published Gray pointer
-       changes at most one bit an edge
+     - ``test=dr1``, with 29- and 30-byte cycles at all 32 word offsets and a
+       random mix. A cycle gives at most 30 bytes and a flush pads only a
+       cycle without packets, so two words never complete on one edge with
+       this format.
    * - DR-2
      - high
      - After an idle-timeout flush sends a three-beat burst at offset 0, the
        16-beat bursts start at 96, 608 and so on. The eighth runs from 3680 to
        4191, across 4 KB and past the end of a 4 KB memory ring.
      - Every burst ends at or before the next 512-byte boundary of its offset.
-     - bench run with flushes of every length into a 4 KB memory ring, and an
-       RTL assertion on every AW that the burst stays inside the ring and
-       inside 4 KB
+     - ``test=dr2``, with 124 flushes of every pad length into a 4 KB
+       memory ring and all 16 burst lengths, and the slave's check of every
+       AW in every run
    * - DR-3
      - high
      - The core reset is released asynchronously, so the block's divider and
@@ -56,9 +60,10 @@ covers each row.
      - The output ``cfg_phase`` is high in each core cycle that ends in a
        clk_cfg edge, and the master's clock controller gates its clk_core
        with it.
-     - every bench run, with the AXI4-Lite master clocked from ``cfg_phase``
-       and reset releases at both phases and after scan shift, and the port
-       timing of ``cfg_phase`` in the functional constraints
+     - ``test=dr3``, with 32 core-reset releases over both clk_cfg phases and
+       a scan shift under reset, and every run, whose AXI4-Lite master
+       follows ``cfg_phase``. The port timing of ``cfg_phase`` is in the
+       functional constraints.
    * - DR-4
      - high
      - A burst gets SLVERR after its words were released. At a 496-word
@@ -67,8 +72,9 @@ covers each row.
      - Separate fetch and release pointers, with release only on OKAY. On an
        error the outstanding responses are collected, and the fetch pointer
        and the issue offset go back to the failing burst.
-     - bench run with SLVERR and DECERR on chosen bursts under full load,
-       then a restart, with the decoded trace compared to the reference model
+     - ``test=dr4``, with eight SLVERR and DECERR responses under full load,
+       one of them on a burst that was being sent again, and the trace
+       compared to the reference model
    * - DR-5
      - high
      - A core reset alone clears the Gray write pointer from word 100 to 0,
@@ -76,8 +82,9 @@ covers each row.
        words as trace.
      - Published pointers and their synchronizer flops are cleared only
        inside the reset handshake, in a stated order.
-     - bench runs of each reset alone in mid-traffic at the minimum length,
-       checking that no stale word reaches memory
+     - ``test=dr5``, with 32 core resets at the minimum length 0 to 15 cycles
+       after an AW, checking that no stale word reaches memory, and
+       ``test=resets``
    * - DR-6
      - high
      - A mesh reset alone in mid-burst drops ``m_axi_wvalid`` after 5 of 16
@@ -85,7 +92,7 @@ covers each row.
        old one.
      - ``rst_mesh_n`` is the AXI4 port's ARESETn, shared with the mesh stop.
        A core reset, a flush or a trace disable never cuts a burst.
-     - bench run that resets the mesh side and its AXI4 slave together in
+     - ``test=dr6``, with 32 mesh resets together with the slave's reset in
        mid-burst, and the integration notes, section Resets
    * - DR-7
      - medium
@@ -94,8 +101,7 @@ covers each row.
        repeaters, on the layer where write-side wires jog.
      - The fill bus runs through the middle region on M4 and M6, about 12% of
        the tracks. The pin channels route on M3, M5 and M7.
-     - global-route congestion map and layer usage in the record of the first
-       placement run
+     - global-route congestion map and layer use in the run records
    * - DR-8
      - low
      - A watermark below 17 words can hold the stall with fewer than 16
@@ -103,7 +109,8 @@ covers each row.
        timeout or forever.
      - The watermark in use is clamped to 32 to 480 words, and a burst also
        starts while ``retire_stall`` is asserted.
-     - bench run programming watermarks 0, 31, 480 and 511
+     - ``test=dr8``, with watermarks 0, 31, 480 and 511 and an overload at
+       each
    * - DR-9
      - low
      - The stack macros are never cleared, so the first return after a reset
@@ -111,22 +118,23 @@ covers each row.
        a false hit after a discontinuity.
      - Each thread keeps a depth count in flops. A return at depth 0 is a
        miss and reads nothing.
-     - four-state reset simulation, and bench run with returns before any
-       call
+     - the four-state reset simulation, and ``test=dr9`` with returns before
+       any call after each discontinuity
    * - DR-10
      - low
      - With both spare stages used, 12 cycles of 36 bytes and two partial
        words make 16 words, which fill the ring exactly at a 496-word clamp.
      - Upper clamp at 480 words.
-     - ``test=overload``, at the highest watermark with retirement stopping on
-       the third cycle
+     - ``test=dr8`` at watermarks 480 and 511, with retirement using all
+       three cycles after the stall, and ``test=overload``
    * - DR-11
      - low
      - North-band clock pins sit at the far end of a 32 um channel that holds
        no cells, about 106 ps of slew against the 60 ps limit.
      - The macros are oriented so that their clock pins face the middle
        region.
-     - clock-slew script on the routed layout
+     - clock-slew figures of the sign-off's clocks check on the routed
+       layout
    * - DR-12
      - high
      - The memory write offset advanced when a burst was issued, so it
@@ -136,8 +144,9 @@ covers each row.
      - Handled. The issue offset is internal. ``MEM_WRITE_OFFSET`` is the
        committed write offset, which advances only on OKAY and never moves
        back.
-     - bench run with a slow AXI4 slave and an error response while software
-       reads up to ``MEM_WRITE_OFFSET``
+     - ``test=dr4``, in which software reads up to ``MEM_WRITE_OFFSET``
+       through the error responses and checks that every word below it holds
+       trace
    * - DR-13
      - high
      - Burst length ignored the free space in the memory ring. With a full
@@ -146,8 +155,8 @@ covers each row.
        make equal offsets mean both full and empty.
      - Handled. A burst is also limited to the free space less one word and
        waits at zero, so equal offsets always mean empty.
-     - bench run that fills a 4 KB memory ring and consumes it one word at a
-       time
+     - ``test=dr2`` on a 4 KB memory ring, ``test=random`` with slow
+       software on an 8 KB ring, and the slave's check of every AW
    * - DR-14
      - high
      - A core reset let new trace overwrite ring words that started bursts had
@@ -156,7 +165,7 @@ covers each row.
      - Handled. The mesh side acknowledges the handshake only after every
        started burst has its response. The stall and the block on ring writes
        hold until the handshake ends.
-     - bench run of a core reset alone with bursts outstanding and delayed
+     - ``test=dr5``, with core resets 0 to 15 cycles after an AW and delayed
        responses
    * - DR-15
      - high
@@ -166,15 +175,19 @@ covers each row.
      - Handled. The end of the handshake is a discontinuity. It clears the
        last targets, the stack depths and the cycle reference, and each
        thread's first packet after it carries a full target.
-     - bench run of a mesh reset alone in mid-traffic, with the trace after it
-       decoded against the reference model
+     - ``test=dr6``, with the trace after each mesh reset compared to the
+       reference model
    * - DR-16
      - high
      - A reset of one domain alone left the two domains with different
        memory-ring offsets.
      - Handled. After a mesh reset the base, size, read offset and last
-       committed write offset are reloaded from the registers before any
-       burst. After a core reset the mesh side clears its offsets inside the
-       handshake once the started bursts have finished.
-     - bench runs of each reset alone, checking the offsets and the trace
-       once ``STATUS.mesh_ready`` reads 1
+       committed write offset are reloaded from the registers, from the
+       second settings transfer, before any burst. After a core reset the
+       mesh side clears its offsets inside the handshake once the started
+       bursts have finished.
+     - ``test=resets``, ``test=dr5`` and ``test=dr6``, checking the offsets
+       and the trace once ``STATUS.mesh_ready`` reads 1. ``test=resets``
+       finds one fault. A mesh reset followed within a few cycles by a core
+       reset leaves the spill at the old memory offset (0x200 while
+       ``MEM_READ_OFFSET`` is 0). It is being fixed.

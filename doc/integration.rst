@@ -41,8 +41,11 @@ can take beats of an abandoned burst as part of the next one. The block never
 cuts a burst for any other reason.
 
 ``rst_core_n`` is the reset of the AXI4-Lite port, and the master must be
-reset with it. The block abandons a transaction in progress when the core reset
-asserts, and a master that is not reset would wait for its response forever.
+reset with it. The block's ready and valid outputs on that port clear
+asynchronously as soon as ``rst_core_n`` falls, so a transaction in progress
+is abandoned, and a master that is not reset would wait for its response
+forever. The readies rise again one clk_cfg cycle after the block's internal
+cfg reset ends, which is three clk_core cycles after its core reset ends.
 
 Either reset may be pulsed alone. The block then empties its trace ring with a
 handshake between the two domains after release and holds ``retire_stall``
@@ -94,6 +97,14 @@ where it has one.
    * - read channels
      - absent
      - the port never reads
+
+The block starts a new burst on AW at most every four clk_mesh cycles and
+keeps up to eight bursts outstanding. It drops ``m_axi_bready`` for one cycle
+after each response it takes, so it takes at most one response every two
+clk_mesh cycles. With 16-beat bursts this costs no bandwidth, and the drain
+stays at one beat every clk_mesh cycle. The slave may return OKAY or EXOKAY
+for a completed burst. SLVERR and DECERR stop the spill until software clears
+the error.
 
 The AXI4-Lite port has no AWPROT or ARPROT, and the block ignores them.
 

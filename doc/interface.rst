@@ -165,7 +165,8 @@ retire-bus vector sits at the bit range given in the description.
      - 1
      - clk_mesh
      - 625 out
-     - Write response ready, high whenever the mesh side is out of reset.
+     - Write response ready. Low in mesh reset and for one cycle after each
+       response taken, high otherwise.
    * - ``m_axi_bresp``
      - in
      - 2
@@ -417,8 +418,9 @@ The byte 0xFF is a pad byte and is never a header, because a packet with dmode
 Cycle delta
 ~~~~~~~~~~~
 
-``cycle`` is the free-running 32-bit core cycle count, cleared by the core
-reset, and each record carries the count of the edge that sampled it. The
+``cycle`` is the free-running 32-bit core cycle count. It is 0 at the first
+clk_core edge after the block's core reset ends and grows by one every core
+cycle, and each record carries the count of the edge that samples it. The
 reference is the cycle of the last earlier cycle that produced packets. The
 delta is ``cycle[15:0] - reference[15:0]`` modulo 2^16. A decoder therefore
 recovers the cycle count modulo 2^16, and gaps of 2^16 cycles or more are not
@@ -445,7 +447,8 @@ A compressed packet (tcode 7) is written for
 
 Every other record gives a target packet. Each thread's first record after a
 discontinuity is a target packet with tcode 6 (a full target), whatever its
-type, and uses no stack.
+type, and uses no stack. A direct jump or direct call in that position is
+therefore not compressed.
 
 Each thread has a return stack of 32 entries and a depth from 0 to 32. The
 first record of class call or return of each thread in each cycle uses the
@@ -457,15 +460,23 @@ stack at depth 0 is a miss and reads nothing. At a depth above 0 it pops (the
 pointer and the depth go down by one), and it hits when the popped entry equals
 its target in all 46 bits. A call that does not use the stack pushes nothing
 and is still compressed when it is direct. A return that does not use the stack
-pops nothing and gives a target packet.
+pops nothing and gives a target packet. The first call or return of a thread
+in a cycle is chosen by class alone. When it is also the thread's first record
+after a discontinuity it uses no stack, and no later call or return of that
+thread in the cycle uses it either.
 
 Discontinuity
 ~~~~~~~~~~~~~
 
 A discontinuity is marked when trace enable rises and at the end of every
-reset handshake. It clears the last targets of both threads to 0, both stack
-depths and pointers to 0, and the cycle reference to 0. The next packet has
-dmode 3, and each thread's next packet is a full target.
+reset handshake. Trace enable is ``CTRL.enable`` while no reset handshake
+runs, so it also rises at the end of a handshake with ``CTRL.enable`` at 1. A
+discontinuity clears the last targets of both threads to 0, both stack depths
+and pointers to 0, and the cycle reference to 0. The next packet has dmode 3,
+and each thread's next packet is a full target. Every record accepted after
+the discontinuity is encoded against the cleared state, and every record
+accepted before it against the old state. Each discontinuity also sets
+``STATUS.discontinuity``.
 
 Example
 ~~~~~~~
@@ -480,20 +491,29 @@ then 0x28 (dmode 0, thread 1, tcode 2, class 0) and the two low target bytes.
 Flush and pad
 ~~~~~~~~~~~~~
 
-A flush fills the rest of the current partial word with pad bytes and moves
-the stream to the next word boundary. It is requested by writing 1 to
-``CTRL.flush``, by ``CTRL.enable`` falling, and by the idle timeout. The idle
-timeout fires after ``TIMEOUT`` consecutive core cycles without an accepted
-record while a word is partial. A flush at a
-word boundary writes nothing. The packets of a cycle are placed before a flush
-that arrives in the same cycle.
+A flush fills the rest of the current partial word with pad bytes and moves the
+stream to the next word boundary. It is requested by writing 1 to
+``CTRL.flush``, by trace enable falling, and by the idle timeout. A flush waits
+in the packer until the first core cycle in which no packets reach it, and its
+pad bytes follow every packet placed before that cycle. Trace enable falling
+requests its flush eight core cycles after the fall. A flush at a word boundary
+writes nothing. Every flush, padded or not, lets the spill engine send the
+complete words without waiting for a 512-byte boundary, until the stream moves
+again.
+
+The idle timeout counts the core cycles in which the write pointer does not
+move, while the ring holds a partial word or complete words not yet accepted by
+memory, and while no flush has been applied since packets were last placed. Any
+other cycle resets the count. The flush is requested when the count reaches
+``TIMEOUT``. A ``TIMEOUT`` of 0 turns the timeout off.
 
 Stream in memory
 ~~~~~~~~~~~~~~~~
 
 The byte stream goes to the memory ring in 32-byte words, in order, byte ``k``
 of a word at ``m_axi_wdata[8*k +: 8]`` and at address offset ``k`` in the beat.
-After a core reset the first word goes to offset 0. Software reads the words
+After a core reset the first word goes to offset 0, and after a mesh reset the
+stream goes on from the last committed write offset. Software reads the words
 from ``MEM_READ_OFFSET`` up to ``MEM_WRITE_OFFSET``, every one of which has
 been written.
 
@@ -509,11 +529,14 @@ boundary of its offset, so it stays inside 4 KB and inside the memory ring.
 The length and start of each burst follow the specification, section Spill
 engine.
 
-The W beats follow the order of the bursts on AW. AW can run several bursts
-ahead of W, and no W beat of a burst is sent before its AW. ``m_axi_wlast``
-marks the last beat of each burst. All transactions have the same (absent) ID,
-so responses return in order. A response with ``m_axi_bresp[1]`` set (SLVERR
-or DECERR) is an error. OKAY and EXOKAY both complete the burst.
+The W beats follow the order of the bursts on AW. AW can run up to eight
+bursts ahead of their responses, and no W beat of a burst is sent before its
+AW. A new AW follows at most every four clk_mesh cycles. ``m_axi_wlast`` marks
+the last beat of each burst. All transactions have the same (absent) ID, so
+responses return in order. ``m_axi_bready`` is low for one cycle after each
+response that it takes. A response with ``m_axi_bresp[1]`` set (SLVERR or
+DECERR) is an error. OKAY and EXOKAY both complete the burst. The bits of
+``MEM_BASE`` below the ring size are ignored in ``m_axi_awaddr``.
 
 While ``rst_mesh_n`` holds the mesh side in reset, ``m_axi_awvalid``,
 ``m_axi_wvalid`` and ``m_axi_bready`` are low. After a mesh reset the port
@@ -523,21 +546,25 @@ AXI4-Lite slave
 ---------------
 
 The port has 12-bit byte addresses and 32-bit data, and runs on clk_cfg. The
-slave takes one transaction at a time. It accepts no new address or data until
-the response of the current transaction has been taken. AW and W may arrive in
-either order or together, and the write takes place when both have arrived.
-When a write (AW and W) and a read (AR) are both valid, the write goes first,
-and the read returns the written value. Bytes whose ``s_axil_wstrb`` bit is 0
-are left unchanged. Reads of unmapped addresses return 0, writes to them are
-ignored, and every response is OKAY. The port has no PROT signals.
+slave takes one transaction at a time, and every output comes from a register.
+It accepts no new address or data until the response of the current transaction
+has been taken. ``s_axil_bvalid`` rises one clk_cfg cycle after the later of AW
+and W is taken, and ``s_axil_rvalid`` two clk_cfg cycles after AR is taken. AW
+and W may arrive in either order or together, and the write takes place when
+both have arrived. When a write (AW and W) and a read (AR) are both valid, the
+write goes first, and the read returns the written value. Bytes whose
+``s_axil_wstrb`` bit is 0 are left unchanged. Reads of unmapped addresses
+return 0, writes to them are ignored, and every response is OKAY. The port has
+no PROT signals.
 
-While ``cfg_reset`` is asserted every ready and valid output of the port is
-low. ``cfg_reset`` follows the core reset by three clk_core cycles at both
-ends, and clk_cfg stops from the first clk_core edge of the core reset until
-two clk_core edges after it ends. A transaction in progress when
-``rst_core_n`` falls is abandoned, so the master must be reset with it. An
-access that is waiting when the reset ends is accepted once ``cfg_reset`` is
-low, and never earlier.
+Every ready and valid output of the port is cleared asynchronously when
+``rst_core_n`` falls and stays low until one clk_cfg cycle after ``cfg_reset``
+falls, when the readies rise. ``cfg_reset`` follows the core reset by three
+clk_core cycles at both ends, and clk_cfg stops from the first clk_core edge
+of the core reset until two clk_core edges after it ends. A transaction in
+progress when ``rst_core_n`` falls is abandoned, so the master must be reset
+with it. An access that is waiting when the reset ends is accepted once the
+readies rise, and never earlier.
 
 Registers
 ---------
@@ -624,7 +651,7 @@ clk_mesh, for the first burst whose length is decided after that.
    * - 0x034
      - ``LBR_INFO``
      - RO
-     - 12
+     - 16
      - [4:0] ``LBR_DEPTH``
    * - 0x100 to 0x2FC
      - LBR window
@@ -642,7 +669,7 @@ clk_mesh, for the first burst whose length is decided after that.
    * - 0
      - enable
      - Trace records. A rise marks a discontinuity, and a fall requests a
-       flush after the last accepted record.
+       flush eight core cycles later.
    * - 1
      - flush
      - Writing 1 requests a flush. Reads 0.
@@ -661,7 +688,7 @@ clk_mesh, for the first burst whose length is decided after that.
    * - 0
      - tracing
      - RO
-     - ``CTRL.enable`` as the core side uses it.
+     - Trace enable, which is ``CTRL.enable`` while no reset handshake runs.
    * - 1
      - stall
      - RO
@@ -669,7 +696,9 @@ clk_mesh, for the first burst whose length is decided after that.
    * - 2
      - error
      - W1C
-     - Set by an error response. Writing 1 restarts the spill.
+     - Set by an error response. Writing 1 clears it and restarts the spill.
+       The bit can read 1 for tens of nanoseconds after the write, while the
+       clear crosses to clk_mesh and back. Cleared by a core reset.
    * - 3
      - discontinuity
      - W1C
@@ -677,8 +706,8 @@ clk_mesh, for the first burst whose length is decided after that.
    * - 4
      - mesh_ready
      - RO
-     - The mesh side is out of reset, no reset handshake is running, and it
-       has loaded the memory-ring settings.
+     - The mesh side is out of reset, no reset handshake of either side is
+       running, and it has loaded the memory-ring settings.
 
 The value in use of ``WATERMARK`` is clamped to 32 to 480 words, and that of
 ``MEM_SIZE`` to 12 to 30. Both registers read back the value written. The
@@ -690,13 +719,22 @@ block does not move trace that is already in memory. ``ERROR_OFFSET`` and
 ``ERROR_RESP`` hold the first failing burst until the next error after a
 restart.
 
-``LOST_WORDS`` adds, at the end of each handshake after a reset of one domain
-alone, the complete ring words that had crossed to the mesh side and were
-never released by an OKAY response. Words that complete shortly before the reset, the partial word
-and the records in the pipeline are discarded without being counted. The count
-is exact when no word was completed, sent or released in the 32 core cycles
-before the reset. Any write clears the whole register, whatever its data and
-strobes.
+``LOST_WORDS`` counts the ring words discarded by a reset of one domain
+alone. Packets still in the pipeline are discarded without being counted.
+
+- After a core reset, the register (cleared by the reset) takes the complete
+  words that the mesh side had seen published and had not released by an OKAY
+  response, when the acknowledge of the handshake falls. Complete words not
+  yet published to the mesh side and the partial word are not counted.
+- After a mesh reset, the core side adds its occupancy when it acknowledges.
+  That is every complete or partial word that the synchronized release
+  pointer does not show as released. Words released shortly before the reset
+  are still counted, so the figure can be high by up to one burst (16 words).
+- A side that is itself in a handshake, or in the three cycles after one,
+  counts nothing, so overlapping resets leave ``LOST_WORDS`` at 0.
+
+A write with any ``s_axil_wstrb`` bit set clears the whole register, whatever
+its data. A write with no strobe bit set leaves it unchanged.
 
 LBR window
 ----------
@@ -704,8 +742,9 @@ LBR window
 Entry 0 is the newest record. The records of one cycle enter in lane order, so
 the highest valid lane of the latest cycle with records becomes entry 0.
 Entries that hold no record yet read 0, and so do entries at or above
-``LBR_DEPTH``. The LBR takes every record that the capture stage accepts while
-``CTRL.enable`` is 1 and ``CTRL.lbr_freeze`` is 0. The core reset clears it.
+``LBR_DEPTH``. The LBR takes every record that the capture stage accepts
+(which it does only while ``STATUS.tracing`` reads 1), except while
+``CTRL.lbr_freeze`` is set. The core reset clears it.
 
 .. list-table::
    :header-rows: 1
@@ -760,6 +799,9 @@ Requests that meet
    * - Write to ``CTRL.flush`` while a flush is pending, or with the idle
        timeout in the same cycle
      - One flush. A flush at a word boundary writes nothing.
+   * - Flush requested while packets arrive every cycle
+     - The flush stays pending until the first cycle in which no packets
+       reach the packer.
    * - ``CTRL.enable`` falls with records in the pipeline
      - Every record accepted before the fall is packed, then the flush pads
        after the last of them.
@@ -780,9 +822,9 @@ Requests that meet
    * - Further responses after an error, OKAY or not
      - No word is released and ``ERROR_OFFSET`` and ``ERROR_RESP`` are kept.
    * - W1C of ``STATUS.error`` while responses are being collected
-     - The restart is held until the last response is in and the pointers are
-       rewound, then the failing burst is sent again. ``STATUS.error`` reads 1
-       until the restart.
+     - ``STATUS.error`` clears once the write has crossed to clk_mesh and
+       back. The restart is held until the last response is in and the
+       pointers are rewound, then the failing burst is sent again.
    * - W1C of ``STATUS.error`` when it is 0
      - Nothing happens.
    * - W1C of ``STATUS.discontinuity`` in the cycle of a new discontinuity
@@ -800,8 +842,11 @@ Requests that meet
      - The stall is recomputed against the new clamped value as soon as it
        takes effect.
    * - ``TIMEOUT`` written while the idle count runs
-     - The count is not restarted. The new value applies from the core cycle
-       in which it arrives.
+     - The count is not restarted, and the new value applies within three
+       core cycles. A value above the count reached fires when the count
+       reaches it. A value equal to the count reached does not fire until the
+       count restarts, and a lower value fires only after the 16-bit count
+       wraps.
    * - ``rst_mesh_n`` during a burst
      - The transaction is abandoned on both sides as AXI4 defines for ARESETn.
        Its words are not released and count as lost. ``MEM_WRITE_OFFSET``
@@ -811,11 +856,12 @@ Requests that meet
        responses taken before the ring is emptied.
    * - ``rst_core_n`` while the spill is stopped by an error
      - The outstanding responses are collected, then the error state clears
-       with the ring. ``STATUS.error`` reads 0.
+       with the ring. ``STATUS.error``, ``ERROR_OFFSET`` and ``ERROR_RESP``
+       read 0.
    * - ``rst_core_n`` during an AXI4-Lite transaction
      - The transaction is abandoned, and the master is reset with it.
    * - AXI4-Lite access in the first cycle after ``rst_core_n`` rises
-     - Not accepted until ``cfg_reset`` is low. Registers then read their
+     - Not accepted until the readies rise. Registers then read their
        reset values, ``STATUS.stall`` reads 1 and ``STATUS.mesh_ready`` reads 0
        until the handshake ends.
    * - AXI4-Lite access in the first cycle after ``rst_mesh_n`` rises
@@ -826,11 +872,16 @@ Requests that meet
      - Kept in the registers and used from the reload or the next burst
        decision. ``MEM_WRITE_OFFSET`` is defined once ``STATUS.mesh_ready``
        reads 1.
+   * - ``rst_core_n`` during the handshake of a mesh reset, or
+       ``rst_mesh_n`` during the handshake of a core reset
+     - Both handshakes complete. The memory-ring offsets restart at 0, as
+       after a core reset alone, and ``LOST_WORDS`` reads 0.
    * - Records while a reset or a handshake runs
      - Not accepted and not in the LBR. A discontinuity follows.
    * - Flush requested during a handshake
      - Ignored, because the ring is emptied.
    * - Two calls or returns of one thread in one cycle
-     - Only the first uses the stack.
+     - Only the first uses the stack. If the first is the thread's first
+       record after a discontinuity, neither uses it.
    * - A call and a return of one thread in consecutive cycles
      - The return reads the entry that the call just pushed.

@@ -21,8 +21,9 @@ off at FF 0.77 V 0 C, with 5% OCV at both. It is implemented flat as one level,
 partition would only add a boundary through the packer-to-ring wiring, which
 is the densest part of the design. The ports, the registers and the exact
 packet encoding are given in the interface document (knapweed-btu interface).
-No figure in this document has been measured yet. Figures that rest on the
-macros' typical-only timing views are marked as estimates.
+Measured figures name the synthesis, placement or testbench run they come
+from. Figures that rest on the macros' typical-only timing views are marked
+as estimates.
 
 Units
 -----
@@ -198,47 +199,63 @@ write into a third word is reached only at the 36-byte sizing.
 
 A flush pads the partial word with pad bytes (0xFF) and moves the pointer to
 the next word boundary, so that every record reaches memory. It is requested by
-a write to ``CTRL.flush``, by trace enable falling, or by the idle timeout,
-which fires after ``TIMEOUT`` consecutive core cycles without a record while a
-word is partial. A flush at a word boundary does nothing. A flush that reaches
-the packer in a cycle with packets pads after them, so two words can complete
-in one cycle. After a flush the core side tells the spill engine to send the
-complete words without waiting for a 512-byte boundary.
+a write to ``CTRL.flush``, by trace enable falling, or by the idle timeout. The
+packer applies a flush in the first cycle in which no packets reach it and
+holds it pending until then, because padding beside a full cycle of packets
+could run past the 64-byte window. A flush therefore never completes two words
+in one cycle. A flush at a word boundary writes nothing. While a reset
+handshake runs, the packer holds its pointer at 0 and drops its packets and any
+pending flush.
+
+Every flush, padded or not, raises a flush indication. This level crosses to
+clk_mesh and lets the spill engine send the complete words without waiting for
+a 512-byte boundary. It falls when the packer writes again or a reset
+handshake starts.
+
+Trace enable falling requests its flush eight core cycles later, so that the
+records still in the capture, compressor and packer stages are placed first.
+The idle timeout counts core cycles in which the write pointer does not move.
+It also runs with the pointer at a word boundary while the ring holds words
+that memory has not yet accepted, because complete words below a 512-byte
+boundary would otherwise wait for more trace. The exact rules are in the
+interface document, section Flush and pad.
 
 Pointer crossings
 ~~~~~~~~~~~~~~~~~
 
-A word is visible to the spill engine only when it is complete. Up to two
-words can complete in one cycle. The pointer that crosses to clk_mesh is
-therefore a separate published pointer, which follows the count of complete words by one
-word per clk_core edge. Its Gray code therefore changes one bit at a time, and
-each bit crosses through a two-flop synchronizer. The spill engine's release
-pointer jumps by a whole burst when a response arrives, and it is published
-toward clk_core one word per clk_mesh edge in the same way. Both published
-pointers are 10 bits, the word index and a wrap bit.
+A word is visible to the spill engine only when it is complete. At the packer's
+36-byte sizing two words can complete in one cycle. The pointer that crosses to
+clk_mesh is therefore a separate published pointer, which follows the count of
+complete words by one word per clk_core edge. Its Gray code changes one bit at
+a time, and each bit crosses through a two-flop synchronizer. The spill
+engine's release pointer jumps by a whole burst when a response arrives, and it
+is published toward clk_core one word per clk_mesh edge in the same way. Both
+published pointers are 10 bits, the word index and a wrap bit.
 
 Watermark and stall
 -------------------
 
-Occupancy on the core side counts complete and partial words, from the
-packer's own pointer, against the synchronized release pointer, and runs from
-0 to 512 words. The release pointer arrives late, which can only overstate the
-occupancy. ``retire_stall`` is a register, asserted while occupancy is at or
-above the watermark and while the core side is in reset or in a reset
-handshake.
+Occupancy on the core side counts complete and partial words, from the packer's
+own pointer, against the synchronized release pointer, and runs from 0 to 512
+words. The release pointer arrives late, which can only overstate the
+occupancy. The occupancy is taken from the pointer beside the window register
+and registered before the compare, and ``retire_stall`` is a register too, so
+the stall rises two edges after the window register. It is also asserted while
+the core side is in reset or in a reset handshake.
 
 After ``retire_stall`` rises, retirement still delivers records for up to three
-cycles, and the block accepts them. We count at most 12 cycles of records that
-can reach the ring after the occupancy reaches the watermark: three from
-retirement, seven in the pipeline with both spare stages used, and two for the
-occupancy compare and the stall register. At the packer's sizing of 36 bytes a
-cycle that is 432 bytes, 13.5 words, and the partial words at either end bring
-it to 16 words. The programmed watermark is clamped in hardware to 32 to 480
-words. The upper clamp leaves 512 - 480 = 32 words, twice the headroom, so no
-setting can overrun the ring. The lower clamp keeps at least 32 words in the
-ring whenever the stall holds, which is more than one burst. A burst also
-starts early while the stall is asserted (below), so a low setting can never
-hold the stall with no burst to drain it. The reset value is 384 words.
+cycles, and the block accepts them. From the cycle whose records take the
+occupancy to the watermark, we count at most 12 cycles of records that can
+still reach the ring: that cycle, eight more up to the stall register (edges 1
+to 6 and both spare stages), and three from retirement. At the packer's sizing
+of 36 bytes a cycle that is 432 bytes, 13.5 words, and the partial words at
+either end bring it to 16 words. The programmed watermark is clamped in
+hardware to 32 to 480 words. The upper clamp leaves 512 - 480 = 32 words, twice
+the headroom, so no setting can overrun the ring. The lower clamp keeps at
+least 32 words in the ring whenever the stall holds, which is more than one
+burst. A burst also starts early while the stall is asserted (below), so a low
+setting can never hold the stall with no burst to drain it. The reset value is
+384 words.
 
 Spill engine
 ------------
@@ -272,8 +289,8 @@ The length of the next burst, in words, is the smallest of these:
 One word is always left free. A full memory ring has its write offset one
 word behind the read offset, and equal offsets never mean full. While the
 length is 0 the engine waits. A burst starts when the words up to the boundary
-are ready and free. It starts earlier, with the length above, while a flush is
-pending or while ``retire_stall`` (synchronized into clk_mesh) is asserted.
+are ready and free. It starts earlier, with the length above, while the flush
+indication or ``retire_stall`` (both synchronized into clk_mesh) is raised.
 Every burst ends at or before a 512-byte boundary, so a burst after a short one
 realigns, and no burst crosses 4 KB or the end of the memory ring.
 
@@ -284,10 +301,14 @@ a stall it is sent with 15 words, which leaves the issue offset at 4064 and the
 ring full. When software moves the read offset to 32, one word is free and one
 word is left to the boundary, and a one-word burst goes to offset 4064.
 
-AW runs ahead of W and several bursts can be outstanding. W then carries one
-beat every mesh cycle while the ring has data and the slave is ready. That is 32
-bytes a mesh cycle, or 24.15 bytes a core cycle. A flush, a trace disable or a
-core reset never cuts a burst that has started.
+The burst length takes three register stages after each change of the issue
+offset, so a new AW follows at most every four mesh cycles. AW runs ahead of
+W, and up to eight bursts can be outstanding. W then carries one beat every
+mesh cycle while the ring has data and the slave is ready. That is 32 bytes a
+mesh cycle, or 24.15 bytes a core cycle. A response is registered before it
+moves the committed write offset, and ``m_axi_bready`` drops for the mesh
+cycle after each response so that the next offset is ready in its register. A
+flush, a trace disable or a core reset never cuts a burst that has started.
 
 Errors
 ------
@@ -298,8 +319,13 @@ No new burst starts. The responses of the bursts already issued are collected,
 and none of their words are released, even on OKAY. The fetch pointer then goes
 back to the release pointer and the issue offset to the committed write offset,
 which are both the start of the failing burst. Writing 1 to ``STATUS.error``
-restarts the spill, and the failing burst is sent again from its words, which
-are still in the ring. Bursts that followed it are sent again too.
+clears the error, and the spill restarts once the outstanding responses are in
+and the pointers are rewound. The failing burst is sent again from its words,
+which are still in the ring, and the bursts that followed it are sent again
+too. The clear crosses to clk_mesh and the bit returns through the status
+crossing, so ``STATUS.error`` can read 1 for tens of nanoseconds after the
+write. A core reset clears the error state, ``ERROR_OFFSET`` and
+``ERROR_RESP`` inside its handshake.
 
 While the spill is stopped nothing is released, so the on-block ring fills and
 retirement stalls. No record is lost, however long software takes.
@@ -308,27 +334,64 @@ Last-branch record
 ------------------
 
 The LBR keeps the latest ``LBR_DEPTH`` records uncompressed in flops, each with
-source, target, type, thread and the 32-bit cycle count (128 bits). The depth
-is 12, within the accepted range of 8 to 16. It moves the cell count more than
-any other parameter and is set after the first synthesis to come nearest
-50,000 placed cells. Up to four records enter each cycle, and each entry
-selects among five sources, itself and the four that can shift into it. The LBR takes
-the records that the capture stage accepts, unless it is frozen by
-``CTRL.lbr_freeze`` or by tracing being disabled. Software reads it through a
-window of the control port, laid out in the interface document, section LBR
-window.
+source, target, type, thread and the 32-bit cycle count (128 bits). Up to four
+records enter each cycle, at edge 1, and each entry selects among five
+sources, itself and the four that can shift into it. The LBR takes the records
+that the capture stage accepts, unless it is frozen by ``CTRL.lbr_freeze`` or
+by tracing being disabled. The core reset clears a valid bit per entry, and an
+entry that is not valid reads 0. Software reads the LBR through a window of the
+control port, laid out in the interface document, section LBR window.
+
+``LBR_DEPTH`` is 16. The accepted range is 8 to 16. The depth moves the cell
+count more than any other parameter, so it was set after the first synthesis,
+which ran at 12. Placement of that netlist (place-1) gave 41,470 cells without
+taps. Each entry costs about 650 cells, and with clock and hold buffers still
+to come a depth of 16 comes nearest 50,000 placed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``LBR_DEPTH``
+     - Synthesized cells
+     - Registers
+     - Cell area (um2)
+   * - 12
+     - 37,221
+     - 6,363
+     - 5,233.6
+   * - 16
+     - 39,396
+     - 6,879
+     - 5,594.8
 
 Control
 -------
 
-``btu_csr`` is an AXI4-Lite slave on clk_cfg. The register map is in the
-interface document, section Registers. The core-side settings (enable, flush,
-freeze, watermark and timeout) are clk_cfg registers that clk_core logic reads
-directly, timed as one synchronous pair. The spill settings (memory-ring base,
-size and read offset, and the error restart) cross to clk_mesh through
-``btu_cfg_bridge`` with request and acknowledge handshakes, and the spill
-status (committed write offset, error, error offset and response, and
-readiness) returns the same way.
+``btu_csr`` is an AXI4-Lite slave on clk_cfg that takes one transaction at a
+time, with every output from a register. The register map is in the interface
+document, section Registers. The core-side settings (enable, flush, freeze,
+watermark and timeout) are clk_cfg registers that clk_core logic reads
+directly, timed as one synchronous pair. The flush bit lasts one clk_cfg
+cycle, which is two core cycles, so it is ANDed with ``cfg_phase`` to give the
+packer a single pulse. In the other direction a discontinuity is a one-cycle
+clk_core pulse, held in a clk_core flop until the next clk_cfg edge sets the
+sticky ``STATUS.discontinuity``. ``LOST_WORDS`` is counted on the core side
+and never cleared across the clock boundary. A write with any strobe bit set
+saves the current count, and reads return the count less the saved value.
+
+The spill settings (memory-ring base, size and read offset, the last
+committed write offset, and the error clear) cross to clk_mesh through
+``btu_cfg_bridge``, and the spill status (committed write offset, error, error
+offset and response, and readiness) returns the same way. Each direction is a
+request and acknowledge handshake that starts again as soon as the last one
+ends, so each side keeps getting the other's current values. An error clear
+rides in exactly one transfer. The registers keep the committed write offset
+only from transfers that report the mesh side ready, so after a mesh reset
+they still hold the last committed offset. The spill engine takes its settings
+from the second transfer after a mesh reset, because the first can have left
+before the registers held that offset. After a core reset the registers drop
+the first status transfer, which can predate the mesh side's clear.
 
 Clocks
 ------
@@ -366,22 +429,22 @@ clk_cfg is a divide-by-2 of clk_core made by gating. A clk_core register, the
 divider enable, toggles every core cycle and enables an ICG cell
 (``ICGx1_ASAP7_75t_L`` behind the wrapper ``btu_clock_gate``) whose output is
 clk_cfg. Its rising edges are clk_core edges after the gate. The two domains
-are therefore synchronous, and paths between them are timed both ways with one core
-period. The constraints define clk_cfg as a generated clock on the gate's
+are therefore synchronous, and paths between them are timed both ways with one
+core period. The constraints define clk_cfg as a generated clock on the gate's
 output with ``-edges {1 2 5}``, whose high phase is one core half-period. The
 core and cfg trees are balanced as one. The cfg sinks aim at the core
 insertion, and the 70 ps more that the clk_cfg target allows is spare for the
 gate.
 
-The divider enable is cleared by the core reset. clk_cfg stops while the
-core domain is in reset, and its first edge comes two core edges after the
-core reset ends. Which core edges carry a clk_cfg edge depends on when the
-reset ends, and a scan shift can leave either phase. The block gives the
-phase at its boundary. The output ``cfg_phase`` is the divider enable itself,
-high in each core cycle that ends in a clk_cfg edge. The AXI4-Lite master's
-clock controller gates its own clk_core with it, and both sides of the port
-then see the same clk_cfg edges. The test enable of the gate is ``scan_mode``, which
-holds the gate open in test mode.
+The divider enable is cleared by the core reset. clk_cfg stops while the core
+domain is in reset, and its first edge comes two core edges after the core
+reset ends. Which core edges carry a clk_cfg edge depends on when the reset
+ends, and a scan shift can leave either phase. The block gives the phase at its
+boundary. The output ``cfg_phase`` is the divider enable itself, high in each
+core cycle that ends in a clk_cfg edge. The AXI4-Lite master's clock controller
+gates its own clk_core with it, and both sides of the port then see the same
+clk_cfg edges. The test enable of the gate is ``scan_mode``, which holds the
+gate open in test mode.
 
 clk_mesh is asynchronous to both. Every crossing has a two-flop synchronizer
 (``btu_sync``) or a handshake, and its paths are bounded by a maximum delay
@@ -416,12 +479,14 @@ Modes and scan
 In shift mode the divider's gate is held open by its test enable, so clk_cfg
 follows clk_core at the scan clock. The flops are scan flops (``SDFHx*``),
 which have no asynchronous reset. The logic uses synchronous resets taken
-from each domain's reset synchronizer. There are eight chains (``scan_in[7:0]``
-to ``scan_out[7:0]``). Each chain stays within one clock domain, is stitched by
-placement after a first global placement, and never ends on the first stage of
-a synchronizer. The reset synchronizers are not on a chain. In the RTL
-``scan_in`` is read by nothing and ``scan_out`` is tied to 0 until the chains
-are stitched.
+from each domain's reset synchronizer. The exceptions are the reset
+synchronizers and the five AXI4-Lite handshake registers (section Resets),
+which have asynchronous clears and stay off the chains. There are eight
+chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Each chain stays within one
+clock domain, is stitched by placement after a first global placement, and
+never ends on the first stage of a synchronizer. In the RTL ``scan_in`` is
+read by nothing and ``scan_out`` is tied to 0 until the chains are
+stitched.
 
 Resets
 ------
@@ -449,11 +514,18 @@ synchronizer (``btu_reset_sync``) in their domain on its second edge. The
 resulting active-high resets, ``core_reset`` and ``mesh_reset``, are used
 synchronously by every other flop. The cfg domain uses ``cfg_reset``, which is
 ``core_reset`` delayed by three more clk_core registers, so that clk_cfg flops
-see it on their first edge after the divider restarts. While ``cfg_reset`` is
-asserted every ready and valid output of the AXI4-Lite port is held low,
-because clk_cfg is stopped and the registers behind them are stale. While
-``mesh_reset`` is asserted ``m_axi_awvalid``, ``m_axi_wvalid`` and
-``m_axi_bready`` are low. The fill pipeline has no reset.
+see it on their first edge after the divider restarts.
+
+The AXI4-Lite handshake outputs (``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid``) come from
+registers that ``core_reset`` clears asynchronously, because clk_cfg stops
+while the core side is in reset. ``cfg_reset`` also clears them synchronously,
+and the readies rise one clk_cfg cycle after it falls. We first gated these
+outputs with ``cfg_reset``. That put a clk_core register on each port path
+with one core period against the 850 ps budget, and the first placement
+missed it by 57 ps. While ``mesh_reset`` is asserted ``m_axi_awvalid``,
+``m_axi_wvalid`` and ``m_axi_bready`` are low. The fill pipeline has no
+reset.
 
 The logic itself would need fewer cycles. A reset of any length sets the
 synchronizer at once and holds the domain reset for two edges after release,
@@ -470,10 +542,13 @@ Resets of one domain alone
 
 A reset of one domain alone empties the ring in both domains through a reset
 handshake, marks a discontinuity in the trace and counts the words lost. The
-published pointers and their synchronizer flops are not cleared by the plain
-domain resets, because a reset would change several Gray bits at once. They
-hold their values through the reset and are cleared only inside the handshake,
-while the other side is not using them.
+published pointers and their synchronizer flops have no reset, because a reset
+would change several Gray bits at once. Each published pointer is cleared only
+inside the handshake, while the other side is not using it. The side that
+acknowledges clears its own published pointer at the edge that raises the
+acknowledge, and the side that requests clears its own when it sees the
+acknowledge. The synchronizer flops then follow the cleared pointers during
+the three cycles that each side waits after the handshake.
 
 A core reset alone (``rst_core_n`` pulsed while clk_mesh runs) goes in this
 order:
@@ -481,17 +556,18 @@ order:
 1. The core and cfg logic and the registers reset. The core side holds
    ``retire_stall`` asserted, writes nothing into the ring, and raises its
    clear request, a level that crosses into clk_mesh.
-2. The mesh side stops starting bursts. Every burst that has started is sent
-   in full and its response collected. The ring words it sends cannot be
-   overwritten, because the core side writes nothing.
+2. The mesh side stops starting bursts and reports not ready. Every burst that
+   has started is sent in full and its response collected. The ring words it
+   sends cannot be overwritten, because the core side writes nothing.
 3. The mesh side clears its fetch and release pointers, its published release
-   pointer, its synchronized copy of the write pointer, its error state, and
-   the issue and committed write offsets (to 0, matching the reset value of
-   ``MEM_READ_OFFSET``). It counts the complete words it had seen published
-   and that were not released, and raises its acknowledge.
-4. The core side takes the count into ``LOST_WORDS``, clears its published
-   write pointer and its synchronized copy of the release pointer, and drops
-   its request. The mesh side drops its acknowledge when the request falls.
+   pointer, its error state with ``ERROR_OFFSET`` and ``ERROR_RESP``, and the
+   issue and committed write offsets (to 0, matching the reset value of
+   ``MEM_READ_OFFSET``). It holds the count of complete words it had seen
+   published and that were not released, and raises its acknowledge.
+4. On the acknowledge the core side clears its published write pointer and
+   drops its request. The mesh side drops its acknowledge when the request
+   falls, and the core side takes the held count into ``LOST_WORDS`` when it
+   sees the acknowledge fall.
 5. Each side waits three of its own cycles before it uses a synchronized
    pointer again. The core side then marks a discontinuity and releases the
    stall.
@@ -504,95 +580,119 @@ order:
    both sides abandon any transaction as AXI4 defines.
 2. On leaving reset the mesh side raises its clear request and starts no
    burst.
-3. The core side asserts ``retire_stall``, stops writing into the ring, adds
-   the complete words it had published and that were not released to
-   ``LOST_WORDS``, clears its byte pointer, its published write pointer and
-   its synchronized copy of the release pointer, and acknowledges. Packets
-   still in the pipeline and the partial word are dropped.
-4. The mesh side clears its published release pointer and its synchronized
-   copy of the write pointer, and drops its request. The core side drops its
-   acknowledge when the request falls.
+3. The core side asserts ``retire_stall`` and stops writing into the ring. It
+   adds its occupancy (the complete and partial words that its synchronized
+   release pointer does not yet show as released) to ``LOST_WORDS``, clears
+   its published write pointer and acknowledges. The packer's pointer goes to
+   0, and packets still in the pipeline are dropped.
+4. On the acknowledge the mesh side clears its published release pointer and
+   drops its request. The core side drops its acknowledge when the request
+   falls.
 5. Each side waits three of its own cycles. The core side marks a
-   discontinuity and releases the stall. The mesh side reloads the memory-ring
+   discontinuity and releases the stall. The mesh side loads the memory-ring
    base, size and read offset and the last committed write offset from the
-   registers, which keep the last committed write offset that they received.
-   Only then does it report ready in ``STATUS.mesh_ready`` and start bursts,
-   so the memory-ring offsets agree across the reset.
+   second settings transfer after the reset (section Control). Only then does
+   it report ready in ``STATUS.mesh_ready`` and start bursts, so the
+   memory-ring offsets agree across the reset.
 
 When both resets are asserted together everything clears, both handshakes run
-after release with nothing to send or count, and ``LOST_WORDS`` stays 0.
+after release with nothing to send or count, and ``LOST_WORDS`` stays 0. A
+side counts no words while it is itself in a handshake, so a reset of one
+domain during the other's handshake adds nothing either.
 
-Records that retire while a reset or a handshake runs are not traced and do
-not enter the LBR. The discontinuity packet that follows tells the decoder.
-``LOST_WORDS`` counts only complete words that had crossed to the mesh side.
-The rules that verification checks are in the interface document, section
-Requests that meet.
+Records that retire while a reset or a handshake runs are not traced and do not
+enter the LBR. The discontinuity packet that follows tells the decoder.
+``LOST_WORDS`` is not exact. After a mesh reset it includes the partial word
+and can overstate by about one burst, because released words reach the core
+side one word per mesh cycle. After a core reset it leaves out the partial word
+and complete words that had not yet crossed to the mesh side. The rules that
+verification checks are in the interface document, section Requests that meet.
 
 Floorplan
 ---------
 
 The core is a rectangle of 1.2:1 width to height at a starting utilization of
-52%. The macros take 4,630 um2, sixteen ring macros of 8.36 x 33.6 um (4,494
-um2) and two stack macros of 6.08 x 11.2 um (136 um2). With an estimated 6,000
-um2 of standard cells, the core area is (6,000 + 4,630) / 0.52 = 20,440 um2,
-which gives a height of sqrt(20,440 / 1.2) = 131 um and a width of 157 um. This
-outline is an estimate. It is fixed at RTL freeze from the measured cell area
-of the first synthesis.
+52%. The floorplan script adds the cell area of the synthesized netlist to the
+macro area, 4,630.5 um2 (sixteen ring macros of 8.36 x 33.6 um and two stack
+macros of 6.08 x 11.2 um), and divides by 0.52. It rounds the height to a row
+count of the form 8k + 4, so that macros flush with the north and the south
+core edge both have their M4 pins on M4 tracks, and the width to whole sites.
+
+With ``LBR_DEPTH`` at 16 the cells take 5,594.8 um2. The target area is then
+(5,594.8 + 4,630.5) / 0.52 = 19,664 um2, and a height of sqrt(19,664 / 1.2) =
+128.0 um rounds to 476 rows of 0.27 um. The core is 154.224 x 128.520 um (476
+rows of 2,856 sites), 51.6% utilized at the floorplan, and a margin of eight
+rows (2.16 um) on each side gives a die of 158.544 x 132.840 um. These figures
+are from the placement run place-2 at commit dbb9240, which met setup at SS on
+every clock (WNS +47.3 ps on clk_core, +115.1 ps on clk_cfg and +235.0 ps on
+clk_mesh). The outline is fixed at RTL freeze.
 
 ::
 
-   north | CSR, AXI4-Lite pins | ring banks 0 and 1 (8 macros)          |       |
-         | LBR                 | facing pairs around 8 um pin channels  | spill |
-         |---------------------+----------------------------------------+ AXI4  |
-   west  | fill stage 1        | compressor, packer, window register    | regs  | east
-   pins  | capture             | under the pin channels                 | fill  | pins
-         | compressor          | fill bus on M4 and M6 ---------------> | stage |
-         |---------------------+----------------------------------------+ 2     |
-   south | return stacks       | ring banks 2 and 3 (8 macros)          |       |
-         x=0                   x~40                                 x~143   x~157
+           x=0             x~38                                x~141     x~159
+           +---------------+-----------------------------------+---------+
+   north   | s_axil_*,     | 4 pairs: bank 0 | channel | bank 2 |         |
+   band    | cfg_phase     |          R180               MX     | m_axi_* |
+           +---------------+-----------------------------------+         |
+   middle  | clk_core      | standard cells                    |clk_mesh |
+           | fill_in --------------- M4 and M6 ----------------------> fill_out
+           +---------------+-----------------------------------+         |
+   south   | return stacks | 4 pairs: bank 1 | channel | bank 3 | m_axi_* |
+   band    | rst_*, scan_* |          MY                 R0     |         |
+           +---------------+-----------------------------------+---------+
 
-The ring macros have all their pins on the west edge on M4 and obstruct M1 to
-M4. They stand in two bands, flush with the north and south core edges. In
-each band the macros face each other in pairs across a pin channel, and the
-channels are placement blockages routed on M3, M5 and M7. Each macro is
-oriented so that its clock pins, near one corner, face the middle region (R0
-and MY in the south band, MX and R180 in the north), which keeps the clock
-stubs short for the 60 ps clock-slew limit. Channel ``m`` carries byte lane
-``m`` of both banks of its band. The window register's lane ``m`` sits between
-the north and south channel ``m``, and each write-data bit goes to one macro in
-each band. A byte enable reaches the eight mask pins of its macro by wiring
-alone. Read data goes through the 4:1 bank mux below the channels and east to
-the spill engine. With halos each band is about 103 um wide.
+The ring macros have all their signal pins on one edge on M4 and obstruct M1
+to M4. They stand in two bands of four pairs, flush with the north and south
+core edges. The two macros of a pair face each other across a pin channel of
+8.208 um, which lets the 210 signal pins of both leave on M3, M5 and M7 at 80%
+of the tracks. The channels are placement blockages. Pair ``m`` holds macro
+``m`` (bytes ``8m`` to ``8m+7`` of the word) of two banks. Banks 0 and 2, which
+both take window bytes 0 to 31, stand in the north band, and banks 1 and 3,
+which take bytes 32 to 63, in the south band. Each write-data bit therefore
+reaches two facing pins across one channel, and a byte enable reaches the
+eight mask pins of its macro by wiring alone. Read data goes through the 4:1
+bank mux to the spill engine. With halos of 1.08 um between the pairs, each
+band runs from x = 38.1 um to 141.0 um, about 103 um, which leaves an east
+strip wide enough for rows with taps.
 
-The write-side wires run upright on M5 and M7. The fill bus runs across the
-middle region on M4 and M6, where it takes about 12% of the tracks, because M4
-is blocked over the macros and M6 there would be two-thirds full with no room
-for repeaters. Its first stage stands just inside the west edge and its second
-just inside the east edge. The return-stack macros sit in the south-west corner
-with their pins facing the compressor. The pins are placed by side as listed in
-the integration notes, section Port budgets.
+Each macro is oriented so that its signal pins face the channel and its clock
+pins, near one end of the pin edge, face the middle region. That gives MY
+(bank 1) and R0 (bank 3) in the south band and R180 (bank 0) and MX (bank 2)
+in the north band, and keeps the clock stubs short for the 60 ps clock-slew
+limit. The two return-stack macros sit one above the other in the south-west
+corner, oriented MY so that their pins face east toward the compressor.
+
+The write-side wires run upright on M5 and M7. The fill bus pins sit in the
+middle region, with bit ``i`` on the same track at both edges, alternately on
+M4 and M6, because M4 is blocked over the macros and M6 there would be
+two-thirds full with no room for repeaters. clk_core and clk_mesh enter
+halfway up the west and east edges on M4. Both fill stages are left to the
+placer. In place-2 it spread them from x = 43 um to 155 um, and the fill paths
+met their 500 ps budgets with the rest of clk_mesh. The other pins are placed
+by side as listed in the integration notes, section Port budgets.
 
 Power grid
 ----------
 
-Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, macro
-grids that join the macros' M4 supply stripes, and an M8 and M9 mesh that
-carries the block's supply pins. The block is flat, and the whole static IR-drop
-limit of 3% per rail applies to it, 18.9 mV at 0.63 V. The macros are assumed
-to draw 1.5 mW per ring macro and 0.5 mW per stack macro, 25 mW or about 40 mA
-in all. The cell power comes from the activity of the workload run of the
-testbench.
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps at a
+5.4 um pitch, M7 straps at 10.8 um, and an M8 and M9 mesh at 21.6 um whose M9
+stripes carry the block's supply pins. Over the macros, M5 straps at 2.7 um
+cross the macros' M4 supply stripes and join the M6 straps. The block is flat,
+and the whole static IR-drop limit of 3% per rail applies to it, 18.9 mV at
+0.63 V. The macros are assumed to draw 1.5 mW per ring macro and 0.5 mW per
+stack macro, 25 mW or about 40 mA in all. The cell power comes from the
+activity of the workload run of the testbench.
 
 Timing at the macros
 --------------------
 
 The ring macros' timing views are typical only and carry a 10% derate. The
-following budgets are therefore estimates. A ring read has 1,250 - 1.1 x 218 - 37.5 =
-973 ps from the clk_mesh edge, less the setup of the capture flop in the spill
-engine, for the 4:1 bank mux and the wire east. A ring write has 943 - 28.3 -
-1.1 x 50 = 860 ps, less the clock-to-output of the window register, for the
-write-data and mask wires. The return-stack read and compare loop rests on the
-same kind of views.
+following budgets are therefore estimates. A ring read has 1,250 - 1.1 x 218 -
+37.5 = 973 ps from the clk_mesh edge, less the setup of the capture flop in the
+spill engine, for the 4:1 bank mux and the wire east. A ring write has 943 -
+28.3 - 1.1 x 50 = 860 ps, less the clock-to-output of the window register, for
+the write-data and mask wires. The return-stack read and compare loop rests on
+the same kind of views.
 
 Sizes and margins
 -----------------
@@ -628,9 +728,9 @@ Sizes and margins
    * - retire to ring
      - edges 0 to 5, two spare stages
      - 5 edges against 8
-   * - core outline (estimate)
-     - (6,000 + 4,630) um2 / 0.52 at 1.2:1
-     - 157 x 131 um
+   * - core outline (place-2)
+     - (5,594.8 + 4,630.5) um2 / 0.52 at 1.2:1, rounded to rows and sites
+     - 154.224 x 128.520 um
    * - IR-drop limit
      - 3% of 0.63 V per rail
      - 18.9 mV
@@ -638,50 +738,27 @@ Sizes and margins
 Retirement stalls only when the compressed trace averages more than 24.15
 bytes a core cycle, because the packer takes 30 bytes a cycle with room to
 spare and the spill drains 24.15. The testbench measures three figures, which
-the design must meet.
+the design must meet. Its workload run averages 21.95 bytes a core cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 46 20
+   :widths: 28 40 14 18
 
    * - Figure
      - Condition
      - Limit
+     - Measured
    * - ``retire_to_ring_cycles``
      - core cycles from the edge that samples a record to the ring write of
        its last byte
-     - at most 8 (design 5)
+     - at most 8
+     - 5 (workload)
    * - ``branches_per_cycle``
      - workload run, four records every cycle, trace averaging below 24.15
        bytes a core cycle
      - at least 4.0
+     - 4.000 (workload)
    * - ``drain_bytes_per_mesh_cycle``
      - while the ring has data and the AXI4 slave is always ready
      - at least 32.0
-
-The cell estimate is below. Its total sets the outline until RTL freeze.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Part
-     - Cells (estimate)
-   * - LBR, 12 deep
-     - 8,000
-   * - compressor and return stacks
-     - 10,000
-   * - packer placement network
-     - 12,000
-   * - capture, ring control, crossings
-     - 3,000
-   * - spill engine
-     - 4,000
-   * - registers and AXI4-Lite
-     - 3,000
-   * - fill pipeline
-     - 1,000
-   * - clock, hold and repair buffers
-     - 9,000
-   * - total
-     - about 50,000
+     - 32.000 (overload)

@@ -40,6 +40,40 @@ set_dont_use {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Fill-bus stages
+# The neighbours budget 500 ps at each edge, so the first stage stands just
+# inside the west edge and the second just inside the east edge, in strips
+# as tall as the fill pins' span.
+set block [ord::get_db_block]
+set fill_ys {}
+foreach bterm [$block getBTerms] {
+  if {[string match {fill_in*} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend fill_ys [$box yMin] [$box yMax]
+  }
+}
+set fill_ys [lsort -integer $fill_ys]
+set core [$block getCoreArea]
+set fill_strip [expr {int(6.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set fill_stages [list \
+  fill_west u_fill_pipe.west_stage* [$core xMin] [expr {[$core xMin] + $fill_strip}] \
+  fill_east u_fill_pipe.east_stage* [expr {[$core xMax] - $fill_strip}] [$core xMax]]
+foreach {name pattern x1 x2} $fill_stages {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x1 [lindex $fill_ys 0] $x2 [lindex $fill_ys end]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count != 288} {
+    error "fill stage $name has $count registers, not 288"
+  }
+}
+
 # Global placement
 global_placement -timing_driven -density 0.6
 

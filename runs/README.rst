@@ -32,10 +32,10 @@ Each run has a short record beside this file.
    * - place-2
      - dbb9240
      - placement
-     - +47.3 (clk_core)
+     - +32.9 (clk_core)
      - 0
      - not run
      - not run
      - not run
-     - see record
+     - 5,595 (synthesis)
      - place-2.rst
