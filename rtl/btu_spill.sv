@@ -315,7 +315,9 @@ module btu_spill (
   end
 
   // Settings, reloaded from the second transfer after a mesh reset, since the
-  // first one can have been sent before the last committed offset arrived
+  // first one can have been sent before the last committed offset arrived.
+  // A core-side clear restarts the count, because a transfer sent before the
+  // core reset still carries the old offset and can arrive after the clear.
   assign restore_offset = settings_write_offset & size_mask(settings_size_log2);
   assign reload = (load_count_q == 2'd2) & ~configured_q;
 
@@ -329,7 +331,9 @@ module btu_spill (
       load_count_q <= 2'd0;
       configured_q <= 1'b0;
     end else begin
-      if (settings_load && (load_count_q != 2'd2)) begin
+      if (serve_clear) begin
+        load_count_q <= 2'd0;
+      end else if (settings_load && (load_count_q != 2'd2)) begin
         load_count_q <= load_count_q + 2'd1;
       end
       if (reload) begin
