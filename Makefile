@@ -87,7 +87,15 @@ $(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(2).sha256
 	$$(call run_layout,flow/$(2).tcl) 2>&1 | tee $(LAYOUT_DIR)/$(2).log
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST),flow/pdn.tcl))
+# Run-time copy of the ring macro's abstract with its supply stripes ended
+# at the obstruction (flow/views.tcl explains why)
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+TRIMMED_LEF := build/views/fakeregfile_128x64.lef
+$(TRIMMED_LEF): $(KIT_LEF_DIR)/fakeregfile_128x64.lef flow/trim_macro_lef.py
+	@mkdir -p $(dir $@)
+	python3 flow/trim_macro_lef.py $< $@
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST) $(TRIMMED_LEF),flow/pdn.tcl))
 $(eval $(call layout_stage,2_place,place,$(LAYOUT_DIR)/1_floorplan.odb,flow/scan_swap.tcl flow/scan_stitch.tcl))
 $(eval $(call layout_stage,3_cts,cts,$(LAYOUT_DIR)/2_place.odb,))
 $(eval $(call layout_stage,4_global_route,global_route,$(LAYOUT_DIR)/3_cts.odb,))

@@ -203,8 +203,12 @@ set stack_names {}
 foreach inst $stack_insts {
   lappend stack_names [$inst getName]
 }
+# Each stack starts a whole number of 8-row steps above the core edge, which
+# keeps its M4 pins on the M4 tracks
 set y $core_ly
+set stack_step [expr {8 * $row_height}]
 foreach name [lsort $stack_names] {
+  set y [expr {$core_ly + int(ceil(double($y - $core_ly) / $stack_step)) * $stack_step}]
   place_macro -macro_name $name -location [list [um $core_lx] [um $y]] \
     -orientation [orientation $stack_master south west] -exact
   [$block findInst $name] setPlacementStatus FIRM

@@ -34,10 +34,7 @@ source $platform_dir/setRC.tcl
 source $flow_dir/scan_swap.tcl
 global_connect
 
-set_dont_use {
-  *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ*
-  *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL *SDF*_ASAP7_75t_R *SDF*_ASAP7_75t_SL
-}
+set_dont_use $repair_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Fill-bus stages
@@ -81,6 +78,9 @@ global_placement -timing_driven -density 0.6
 source $flow_dir/scan_stitch.tcl
 global_connect
 lappend unmatched {*}[read_constraints]
+
+# Port buffers, so that every port sees one LVT cell of known drive and load
+buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_L
 
 # Repair and legal placement
 estimate_parasitics -placement

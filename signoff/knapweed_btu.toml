@@ -15,8 +15,11 @@ sdc = ["constraints/knapweed_btu_func.sdc"]
 name = "shift"
 sdc = ["constraints/knapweed_btu_shift.sdc"]
 
+# The layout uses a copy of the kit's abstract whose M4 supply stripes end
+# at the obstruction (made by flow/trim_macro_lef.py)
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/views/fakeregfile_128x64.lef"
 model = ["tb/btu_probe_pkg.sv", "rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]

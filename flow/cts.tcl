@@ -1,0 +1,165 @@
+# Clock trees: clk_core with clk_cfg behind the divider's gate, and clk_mesh
+
+set sdc $::env(SDC)
+set layout_dir $::env(LAYOUT_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/views.tcl
+source $flow_dir/stage_report.tcl
+
+set_thread_count 8
+
+source $flow_dir/libraries.tcl
+read_db $layout_dir/2_place.odb
+read_sdc $sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The platform prices clock wires at 51 ohm/um; the tree's long wires run on
+# M5 and above at about 19, so the builder would use too many levels.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# Macro clock pins
+# The builder would put the macros on a tree of their own, balanced apart
+# from the registers. Each pin leaves the clock net now and gets a buffer
+# beside it on the register tree once that is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name {wclk rclk clk} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set clocks [lmap clock [get_property [get_pins [$inst getName]/$pin_name] clocks] {get_name $clock}]
+    if {[llength $clocks] != 1} {
+      error "macro pin [$inst getName]/$pin_name has clocks {$clocks}, expected one"
+    }
+    lappend macro_clock_pins [list $iterm [lindex $clocks 0]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $macro_clock_pins] macro clock pins held back"
+
+# Tree
+# The clock-pin slew limit of 60 ps holds at the typical corner; we aim at
+# 50 ps at the slow one, where the builder times the tree.
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_slew 50 \
+  -max_skew 40
+
+# Port delays count from the registers' mean clock arrival, which the SDC
+# finds once the tree stands
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Leaf drivers of the register tree, by clock
+set leaf_drivers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+    continue
+  }
+  dict set leaf_drivers [get_name [lindex $clocks 0]] [[$driver getInst] getName] [$driver getInst]
+}
+
+# Macro clock buffers, each fed from the same net as the nearest leaf driver
+# of its clock. A macro clock pin loads as much as 40 register clock pins,
+# so its buffer is of the largest size the tree uses.
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach entry $macro_clock_pins {
+  lassign $entry iterm clock
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {!$found} {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {![dict exists $leaf_drivers $clock]} {
+    error "clock $clock has no register tree for [$inst getName]"
+  }
+  set nearest ""
+  set best 0
+  dict for {name driver} [dict get $leaf_drivers $clock] {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $driver
+      set best $distance
+    }
+  }
+  set feed ""
+  foreach driver_iterm [$nearest getITerms] {
+    if {[$driver_iterm isInputSignal] && [$driver_iterm getNet] ne "NULL"} {
+      set feed [$driver_iterm getNet]
+    }
+  }
+  if {$feed eq ""} {
+    error "leaf driver [$nearest getName] has no input net"
+  }
+
+  # At the pin; legal placement moves it to the nearest free site
+  set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$index"]
+  set output [odb::dbNet_create $block "macro_clock_net_$index"]
+  $buffer setLocation [expr {$pin_x - [$macro_buffer_master getWidth] / 2}] \
+    [expr {$pin_y - [$macro_buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  foreach buffer_iterm [$buffer getITerms] {
+    if {[$buffer_iterm isInputSignal]} {
+      $buffer_iterm connect $feed
+    } elseif {[$buffer_iterm isOutputSignal]} {
+      $buffer_iterm connect $output
+    }
+  }
+  $iterm connect $output
+  puts [format "clock tree: %s/%s on %s, beside %s" [$inst getName] [[$iterm getMTerm] getName] \
+    [$buffer getName] [$nearest getName]]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Tree as built
+set tree_report $layout_dir/3_cts_clocks.rpt
+report_cts -out_file $tree_report
+foreach corner {ss ff} {
+  report_clock_latency -scenes $corner -digits 1 >> $tree_report
+  report_clock_skew -scenes $corner -digits 1 >> $tree_report
+}
+report_stage_timing "tree, before repair" $layout_dir/3_cts_unrepaired.rpt
+
+# Timing repair at both corners, setup first
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage_timing tree $layout_dir/3_cts_timing.rpt
+report_hold_buffers tree
+foreach corner {ss ff} {
+  report_clock_latency -scenes $corner -digits 1 >> $tree_report
+  report_clock_skew -scenes $corner -digits 1 >> $tree_report
+}
+
+write_db $layout_dir/3_cts.odb
