@@ -862,21 +862,17 @@ module knapweed_btu_tb;
               1: want[k] = {r.thread, r.kind, 14'd0, r.source[45:32]};
               2: want[k] = r.target[31:0];
               3: want[k] = {18'd0, r.target[45:32]};
-              4: want[k] = 32'(r.cycle - scoreboard.offset);
               default: want[k] = '0;
             endcase
           end
           read_reg(REG_LBR + 12'(32 * e + 4 * k), value);
-          if (k == 4 && e < entries.size() && !scoreboard.offset_known) begin
-            longint candidate;
-            candidate = entries[e].cycle - longint'(value);
-            if (candidate >= scoreboard.offset_low && candidate <= scoreboard.offset_high) begin
-              scoreboard.offset = candidate;
-              scoreboard.offset_known = 1'b1;
-              want[k] = value;
+          if (k == 4 && e < entries.size()) begin
+            string expectation;
+            expectation = scoreboard.lbr_cycle(entries[e].cycle, value);
+            if (expectation != "") begin
+              report_error($sformatf("LBR entry %0d word %0d reads %h, expected %s (%s)", e, k, value, expectation, when));
             end
-          end
-          if (value != want[k]) begin
+          end else if (value != want[k]) begin
             report_error($sformatf("LBR entry %0d word %0d reads %h, expected %h (%s)", e, k, value, want[k], when));
           end
         end
@@ -893,8 +889,9 @@ module knapweed_btu_tb;
   // End of run
 
   task automatic summary();
-    $display("summary [%s]: %0d records retired in %0d busy cycles, %0d packets checked, %0d discontinuities, %0d records dropped at resets",
-             run_name, records_driven, busy_cycles, scoreboard.packets_checked, scoreboard.discontinuities, scoreboard.records_skipped);
+    $display("summary [%s]: %0d records retired in %0d busy cycles, %0d packets checked, %0d discontinuities, %0d records dropped at resets, %0d other starts tried",
+             run_name, records_driven, busy_cycles, scoreboard.packets_checked, scoreboard.discontinuities, scoreboard.records_skipped,
+             scoreboard.alignments_forked);
     $display("summary [%s]: %0d bursts, %0d beats, %0d bytes committed in this epoch, %0d PAD bytes, %0d error responses, %0d AXI4-Lite transfers",
              run_name, bursts, beats_total, commit_total, scoreboard.pads_seen, error_count_axi, lite_transactions);
     $display("summary [%s]: stall seen on %0d core edges, longest %0d, %0d stall windows with records in all %0d allowed cycles, %0d software polls",
