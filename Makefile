@@ -31,7 +31,7 @@ THREADS := 8
 
 include tools/tools.mk
 
-.PHONY: picture floorplan-check floorplan-check-cases ci handoff clock-report clock-report-case
+.PHONY: picture readme-picture floorplan-check floorplan-check-cases ci ci-function ci-flow handoff clock-report clock-report-case
 .PHONY: all synth equiv-synth floorplan place layout bench signoff-early signoff clean FORCE
 all: place
 
@@ -100,7 +100,8 @@ $(eval $(call layout_stage,2_place,place,$(LAYOUT_DIR)/1_floorplan.odb,flow/scan
 $(eval $(call layout_stage,3_cts,cts,$(LAYOUT_DIR)/2_place.odb,))
 $(eval $(call layout_stage,4_global_route,global_route,$(LAYOUT_DIR)/3_cts.odb,))
 $(eval $(call layout_stage,5_route,route,$(LAYOUT_DIR)/4_global_route.odb,))
-$(eval $(call layout_stage,6_final,finish,$(LAYOUT_DIR)/5_route.odb,))
+$(eval $(call layout_stage,5_eco,eco,$(LAYOUT_DIR)/5_route.odb,))
+$(eval $(call layout_stage,6_final,finish,$(LAYOUT_DIR)/5_eco.odb,))
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
@@ -184,6 +185,11 @@ picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
 	    openroad -no_splash -gui flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	@test -s $(LAYOUT_DIR)/$(PICTURE_STAGE).png || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
+# The README's picture of the final layout
+readme-picture: $(LAYOUT_DIR)/6_final.odb
+	$(MAKE) picture PICTURE_STAGE=6_final
+	convert $(LAYOUT_DIR)/6_final.png -resize 480x480 -colors 64 -strip PNG8:doc/layout.png
+
 # Floorplan and scan targets on the placed design, and the check's own bad cases
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_check/*.tcl))
 check_floorplan = LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CHECK_CASE=$(1) \
@@ -217,13 +223,20 @@ signoff: synth layout
 # placement with its checks, equivalence of the synthesized netlist, the
 # early sign-off on the placed design, and the own checks that need no
 # routed layout, each with its bad cases
-CI_ONLY := lock,design,bench,mutants
+CI_ONLY := lock,design,bench,coverage,mutants
+CI_STEPS := function place equiv-synth floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
 ci:
 	signoff lock
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_ONLY) --out build/signoff/ci
+	$(MAKE) -j 2 ci-function ci-flow
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_ONLY) --out build/signoff/ci
+
+ci-flow:
 	$(MAKE) place
 	$(MAKE) equiv-synth floorplan-check floorplan-check-cases reset-check reset-check-cases
-	$(MAKE) signoff-early
+	$(MAKE) signoff-early SIGNOFF_JOBS=6
 
 include tools/checks.mk
 include signoff/checks/checks.mk
