@@ -188,6 +188,9 @@ blocks, but the testbench's simulation does not run them.
        bursts have finished.
      - ``test=resets``, ``test=dr5`` and ``test=dr6``, checking the offsets
        and the trace once ``STATUS.mesh_ready`` reads 1. ``test=resets``
-       finds one fault. A mesh reset followed within a few cycles by a core
-       reset leaves the spill at the old memory offset (0x200 while
-       ``MEM_READ_OFFSET`` is 0). It is being fixed.
+       found one fault. A mesh reset followed within a few cycles by a core
+       reset left the spill at the old memory offset (0x200 while
+       ``MEM_READ_OFFSET`` is 0), because a settings transfer sent before
+       the core reset completed the pending reload after the clear. The
+       clear now restarts the reload count (commit 8ee4517), and
+       ``test=resets`` passes for seeds 1 to 200.

@@ -625,7 +625,10 @@ rows of 2,856 sites), 51.6% utilized at the floorplan, and a margin of eight
 rows (2.16 um) on each side gives a die of 158.544 x 132.840 um. These figures
 are from the placement run place-2 at commit dbb9240, which met setup at SS on
 every clock (WNS +47.3 ps on clk_core, +115.1 ps on clk_cfg and +235.0 ps on
-clk_mesh). The outline is fixed at RTL freeze.
+clk_mesh). The RTL was frozen at commit 8ee4517, after the first whole
+sign-off of the routed block (run signoff-1), so this outline is final. After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test.
 
 ::
 

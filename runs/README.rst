@@ -39,3 +39,13 @@ Each run has a short record beside this file.
      - not run
      - 5,595 (synthesis)
      - place-2.rst
+   * - signoff-1
+     - ce013c5
+     - whole sign-off
+     - +33.8
+     - 0
+     - +5.7 (FF)
+     - 0 real, 48 derated (global route)
+     - 0
+     - 6,879
+     - signoff-1.rst
