@@ -31,7 +31,7 @@ THREADS := 8
 
 include tools/tools.mk
 
-.PHONY: picture readme-picture floorplan-check floorplan-check-cases ci ci-function ci-flow handoff clock-report clock-report-case
+.PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function ci-flow handoff clock-report clock-report-case
 .PHONY: all synth equiv-synth floorplan place layout bench signoff-early signoff clean FORCE
 all: place
 
@@ -189,6 +189,11 @@ picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
 readme-picture: $(LAYOUT_DIR)/6_final.odb
 	$(MAKE) picture PICTURE_STAGE=6_final
 	convert $(LAYOUT_DIR)/6_final.png -resize 480x480 -colors 64 -strip PNG8:doc/layout.png
+
+# Global-route congestion map and the fill bus's share of each layer
+congestion: $(LAYOUT_DIR)/6_final.odb
+	python3 flow/congestion_map.py $(LAYOUT_DIR)/4_congestion.rpt $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/congestion.png
+	python3 flow/fill_bus_layers.py $(LAYOUT_DIR)/6_final.def
 
 # Floorplan and scan targets on the placed design, and the check's own bad cases
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_check/*.tcl))
