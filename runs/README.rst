@@ -49,3 +49,13 @@ Each run has a short record beside this file.
      - 0
      - 6,879
      - signoff-1.rst
+   * - signoff-2
+     - 0f7e8ba
+     - whole sign-off, PASS
+     - +33.8
+     - 0
+     - +6.3 (FF)
+     - 0 real, 48 derated (global route)
+     - 0
+     - 6,879
+     - signoff-2.rst
