@@ -71,3 +71,14 @@ Power and IR drop rest on the macros' Liberty power plus the
 specification's macro figures, and the macros' timing views are typical
 only with a 10% derate, so those figures are estimates. The deck ran on 45
 of the die's 224 windows, as the sign-off draws them.
+
+Two mutants survive, and the bars are met (29 of 30, 19 of 20). Survivor
+27 forces the packer's pad enable on for a flush at a word-aligned
+pointer. A simulation of the mutated RTL gave ring writes identical to the
+real RTL's in all twelve runs (27,884 to 358,404 writes a run): the pad
+length is zero there, so no bank is written, and the stale pad bytes only
+ever reach the macro data pins with their mask off. The bench already
+compares the bytes written into the ring with the model's stream after
+every flush, so no port-level test can catch it. Survivor 104 reads a ring
+bank every mesh cycle, and the read data is taken only when asked for.
+Both stay listed as weaknesses of the bench.
