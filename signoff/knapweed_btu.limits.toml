@@ -83,3 +83,9 @@ min = 4.0
 [[goal]]
 figure = "bench_drain_bytes_per_mesh_cycle"
 min = 32.0
+
+# outline fixed at RTL freeze: 52% starting utilization at 1.2:1,
+# die 158.544 x 132.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 21062
