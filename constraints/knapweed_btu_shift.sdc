@@ -24,8 +24,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk_mesh]
 # Test inputs
 # Test mode holds the divider's clock gate open through its test enable.
 set_case_analysis 1 [get_ports scan_mode]
-# Every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -71,6 +69,15 @@ set_input_delay {*}[at_mean_arrival clk_cfg] -max 850 $control_inputs
 set_input_delay {*}[at_mean_arrival clk_cfg] -min 0 $control_inputs
 set_output_delay {*}[at_mean_arrival clk_cfg] -max 850 $control_outputs
 set_output_delay {*}[at_mean_arrival clk_cfg] -min 0 $control_outputs
+
+# Scan enable
+# The tester changes scan_en between shift and capture cycles, so it is timed
+# from its port into every scan flop, on each clock, within one shift cycle.
+# Shift paths and the capture paths are both timed at the shift clock.
+foreach clock {clk_core clk_cfg clk_mesh} {
+    set_input_delay {*}[at_mean_arrival $clock] -max 425 -add_delay [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports scan_en]
+}
 
 # Scan chains
 # Placement stitches each chain within one clock domain, so each scan port

@@ -474,7 +474,7 @@ Modes and scan
    * - shift
      - ``constraints/knapweed_btu_shift.sdc``
      - all 10 ns, uncertainty 300 / 8 ps
-     - ``scan_mode`` 1, ``scan_en`` 1
+     - ``scan_mode`` 1
 
 In shift mode the divider's gate is held open by its test enable, so clk_cfg
 follows clk_core at the scan clock. The flops are scan flops (``SDFHx*``),
@@ -487,6 +487,14 @@ clock domain, is stitched by placement after a first global placement, and
 never ends on the first stage of a synchronizer. In the RTL ``scan_in`` is
 read by nothing and ``scan_out`` is tied to 0 until the chains are
 stitched.
+
+In shift mode ``scan_en`` is not held. The tester changes it between the
+shift cycles and the capture cycle, so it is timed from its port with the
+shift budget (425 ps input delay) on each of the three clocks, and both the
+shift paths and the capture paths are timed at 10 ns. ``scan_en`` reaches the
+flops through a buffer tree that placement builds, a buffer for each chain
+and a leaf buffer for every 24 flops. It must settle within one shift cycle,
+and no multicycle path is allowed for it.
 
 Resets
 ------
