@@ -128,6 +128,32 @@ $(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_DIR)/6_final.gds flow/views_out.tcl $(MODE_S
 	        || { tail -n 20 $$log; echo "hand-off views failed at $$corner, see $$log"; exit 1; }; \
 	done
 
+SKEW_DIR := build/skew
+
+# Setup slack into and out of every register and macro at the slow corner,
+# and hold at the fast one, from which the useful-skew groups are chosen
+.PHONY: skew-candidates skew-schedule
+skew-candidates: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(SKEW_DIR)
+	@for corner in ss ff; do \
+	    CORNER=$$corner SLACK_TABLE=$(SKEW_DIR)/candidates_$$corner.tsv $(call run_layout,flow/skew_candidates.tcl) \
+	        > $(SKEW_DIR)/candidates_$$corner.log 2>&1 || { tail -n 5 $(SKEW_DIR)/candidates_$$corner.log; exit 1; }; \
+	    tail -n 1 $(SKEW_DIR)/candidates_$$corner.log; \
+	done
+
+# Skew schedule of the final layout, written into signoff/skew_schedule.tsv:
+# offsets and setup slack at the slow corner, then hold at the fast one
+skew_schedule = CORNER=$(1) SCHEDULE_WORK=$(SKEW_DIR)/schedule_ss.tsv SKEW_SCHEDULE=signoff/skew_schedule.tsv \
+    $(call run_layout,flow/skew_schedule.tcl)
+
+skew-schedule: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(SKEW_DIR)
+	@for corner in ss ff; do \
+	    log=$(SKEW_DIR)/schedule_$$corner.log; \
+	    $(call skew_schedule,$$corner) > $$log 2>&1 || { grep -E '^(FAIL|Error)' $$log; tail -n 5 $$log; exit 1; }; \
+	    grep -E "^skew schedule $$corner:" $$log | tail -n 1; \
+	done
+
 # Clock insertion delay and skew of the final layout, at each mode and corner,
 # against the specification's limits and signoff/skew_schedule.tsv
 CLOCK_REPORT_DIR = $(CHECKS_DIR)/clock_report
@@ -222,7 +248,7 @@ signoff-early: place
 
 signoff: synth layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks clock-report
+	$(MAKE) own-checks skew-schedule clock-report
 
 # Continuous integration: sign-off's function checks, the flow through
 # placement with its checks, equivalence of the synthesized netlist, the

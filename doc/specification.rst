@@ -452,7 +452,25 @@ that ignores clock latency and are excluded from hold checks.
 
 Skew within each domain is at most 80 ps, apart from scheduled useful-skew
 offsets of at most 100 ps each. Each offset is listed with its endpoints and
-the slack it bought, and rechecked for hold at FF. Cells are LVT by default.
+the slack it bought, and rechecked for hold at FF.
+
+The schedule follows from the slack on both sides of each register. Two
+clk_core groups end the slowest paths of the block while the paths that
+leave them have slack to spare. The first is the compressor lanes'
+``delta_mode_q`` registers, which take the cycle delta from ``rec_cycle``
+and feed the header and packet length of the next stage (run skew-1: +23
+to +46 ps in, +267 ps or more out). The second is the two return-stack
+macros, whose enable, address and push come from the capture registers
+(+36 and +41 ps in, +89 and +91 ps out). The clock-tree stage puts each group's clock pins behind a chain of
+two buffers on their leaf net, which delays them by about 50 ps (lanes) and
+85 ps (macros) at SS. Hold repair then covers the incoming short paths.
+``signoff/skew_schedule.tsv`` lists every pin with its offset, the setup
+slack it bought at SS and its hold slack at FF after extraction, and the
+clock report measures the remaining skew against it. The setup slack an
+offset buys is its own size, because the capture edge moves by that much
+while the outgoing paths keep more slack than the incoming ones. No clk_cfg
+or clk_mesh register comes within 60 ps of its period, so those clocks have
+no offset. Cells are LVT by default.
 RVT is allowed, and SLVT is used only on paths that need it, on at most 25% of
 the cells.
 

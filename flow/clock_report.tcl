@@ -60,12 +60,19 @@ if {$spef eq ""} {
 
 # Sinks: register clock pins, and every clock pin of a macro
 set block [ord::get_db_block]
+# The timer counts some macro clock pins among the registers' already, and
+# each pin must count once.
 set sinks [all_registers -edge_triggered -clock_pins]
+set sink_names {}
+foreach pin $sinks {
+  dict set sink_names [get_full_name $pin] 1
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      if {[get_property $pin is_clock]} {
+      if {[get_property $pin is_clock] && ![dict exists $sink_names [get_full_name $pin]]} {
         lappend sinks $pin
+        dict set sink_names [get_full_name $pin] 1
       }
     }
   }
@@ -79,7 +86,7 @@ if {![file exists $schedule_file]} {
   fail "skew schedule $schedule_file is missing"
 } else {
   set channel [open $schedule_file]
-  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  set lines [lsearch -all -inline -not [split [string trimright [read $channel] "\n"] "\n"] {#*}]
   close $channel
   set header {clock pin offset_ps setup_gain_ps ff_hold_slack_ps}
   if {[split [lindex $lines 0] "\t"] ne $header} {

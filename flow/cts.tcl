@@ -138,6 +138,41 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Useful skew
+# Each group below ends the slowest setup paths of its clock at the slow
+# corner, while the paths that start from it have hundreds of picoseconds to
+# spare. Its clock pins hang behind a short chain of buffers on their leaf
+# net, which delays their edge and moves slack from the outgoing paths to the
+# incoming ones. Hold repair below then covers the incoming short paths.
+# signoff/skew_schedule.tsv lists every pin, its offset and what it bought.
+proc delay_clock_pins {group pattern buffer_cell stages} {
+  set pins_by_net {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[regexp $pattern $name]} {
+      dict lappend pins_by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  if {[dict size $pins_by_net] == 0} {
+    error "useful skew: no clock pin matches $pattern"
+  }
+  set index 0
+  dict for {net pins} $pins_by_net {
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+        -buffer_name ${group}_skew_${index}_stage${stage}_ -net_name ${group}_skew_net_${index}_stage${stage}_
+    }
+    puts "useful skew: $group, [llength $pins] pins of $net behind $stages x $buffer_cell"
+    incr index
+  }
+}
+delay_clock_pins delta_mode {^u_compressor\.g_lane\[[0-9]\]\.u_lane\.delta_mode_q\[[0-9]+\]\S*/CLK$} \
+  BUFx2_ASAP7_75t_L 2
+delay_clock_pins return_stack {^u_compressor\.g_stack\[[0-9]\]\.u_return_stack\.u_stack_ram\.u_ram/clk$} \
+  BUFx4_ASAP7_75t_L 2
+detailed_placement
+estimate_parasitics -placement
+
 # Tree as built
 set tree_report $layout_dir/3_cts_clocks.rpt
 report_cts -out_file $tree_report

@@ -1,4 +1,4 @@
-# ECO on the routed database: slew and capacitance repairs from extracted wires
+# ECO on the routed database: slew, capacitance and hold repairs from extracted wires
 
 set sdc $::env(SDC)
 set layout_dir $::env(LAYOUT_DIR)
@@ -31,6 +31,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
+
+# Hold on the extracted wires
+# The retire inputs reach their capture registers through short paths whose
+# hold margin at the fast corner moves by a few picoseconds between the
+# estimated and the routed wires. They are repaired again here with the same
+# 10 ps margin as at global route.
+repair_timing -hold -hold_margin 10
 detailed_placement
 
 # Nets of new, resized or moved cells lose their wires and are routed again
