@@ -32,7 +32,7 @@ THREADS := 8
 include tools/tools.mk
 
 .PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function ci-flow handoff clock-report clock-report-case
-.PHONY: all synth equiv-synth floorplan place layout bench signoff-early signoff clean FORCE
+.PHONY: all synth equiv-synth equiv-place equiv-place-case floorplan place layout bench signoff-early signoff clean FORCE
 all: place
 
 # Stage stamps
@@ -114,6 +114,42 @@ $(STAMPS)/gds.sha256: FORCE $(LAYOUT_DIR)/6_final.odb
 $(LAYOUT_DIR)/6_final.gds: $(STAMPS)/gds.sha256
 	python3 flow/stream_gds.py $(LAYOUT_DIR)/6_final.def $@ --platform $(FLOW_HOME)/platforms/asap7 \
 	    --macro fakeregfile_128x64 --macro fakeram_32x46 2>&1 | tee $(LAYOUT_DIR)/gds.log
+
+# Equivalence of the placed netlist with the RTL
+# The netlist comes from the placed database, scan flops and placement's
+# buffers included, without taps and fill.
+PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
+EQUIV_PLACE_DIR := build/equiv-place
+write_placed_netlist = PLACED_NETLIST=$(1) CHECK_CASE=$(2) $(call run_layout,flow/netlist_out.tcl)
+equiv-place: $(EQUIV_PLACE_DIR)/pass
+
+$(STAMPS)/netlist_out.sha256: FORCE $(LAYOUT_DIR)/2_place.odb
+	$(call update_stamp,$(LAYOUT_DIR)/2_place.odb flow/netlist_out.tcl $(LAYOUT_COMMON),'$(LAYOUT_VERSION)')
+
+$(PLACED_NETLIST): $(STAMPS)/netlist_out.sha256
+	$(call write_placed_netlist,$@,) > $(LAYOUT_DIR)/netlist_out.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/netlist_out.log; exit 1; }
+
+$(STAMPS)/equiv-place.sha256: FORCE $(PLACED_NETLIST)
+	$(call update_stamp,$(RTL_FILES) $(PLACED_NETLIST) $(EQUIV_JOB) $(SLOW_LIB_FILES),'$(EQUIV_VERSION)' '$(SYNTH_VERSION)')
+
+$(EQUIV_PLACE_DIR)/pass: $(STAMPS)/equiv-place.sha256
+	rm -rf $(EQUIV_PLACE_DIR) && mkdir -p $(EQUIV_PLACE_DIR)/in
+	$(call run_equivalence,$(EQUIV_PLACE_DIR),$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
+	touch $@
+
+# Each case damages a copy of the placed netlist, which the check must find
+# unequal to the RTL
+EQUIV_PLACE_CASES := $(sort $(wildcard tests/cases/equiv_place/*.tcl))
+equiv-place-case: $(addprefix $(EQUIV_PLACE_DIR)-cases/,$(notdir $(EQUIV_PLACE_CASES:.tcl=)))
+
+$(EQUIV_PLACE_DIR)-cases/%: $(PLACED_NETLIST) FORCE
+	@rm -rf $@ && mkdir -p $@/in
+	@$(call write_placed_netlist,$@/placed.v,tests/cases/equiv_place/$*.tcl) > $@/netlist.log 2>&1 \
+	    || { tail -n 20 $@/netlist.log; exit 1; }
+	@grep '^case:' $@/netlist.log
+	@if cmp -s $(PLACED_NETLIST) $@/placed.v; then echo "case $* changes nothing in the placed netlist"; exit 1; fi
+	$(call run_equivalence_case,$@,$@/placed.v,$(SYNTH_DIR)/stages)
 
 # Hand-off views, one corner a session
 HANDOFF_DIR := build/handoff
@@ -225,11 +261,11 @@ signoff: synth layout
 	$(MAKE) own-checks clock-report
 
 # Continuous integration: sign-off's function checks, the flow through
-# placement with its checks, equivalence of the synthesized netlist, the
-# early sign-off on the placed design, and the own checks that need no
-# routed layout, each with its bad cases
+# placement with its checks, equivalence of the synthesized and placed
+# netlists, the early sign-off on the placed design, and the own checks that
+# need no routed layout, each with its bad cases
 CI_ONLY := lock,design,bench,coverage,mutants
-CI_STEPS := function place equiv-synth floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
+CI_STEPS := function place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
 ci:
 	signoff lock
 	$(MAKE) -j 2 ci-function ci-flow
@@ -238,15 +274,16 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_ONLY) --out build/signoff/ci
 
+CI_SIGNOFF_JOBS := 6
 ci-flow:
 	$(MAKE) place
-	$(MAKE) equiv-synth floorplan-check floorplan-check-cases reset-check reset-check-cases
-	$(MAKE) signoff-early SIGNOFF_JOBS=6
+	$(MAKE) equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases
+	$(MAKE) signoff-early SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
 
 include tools/checks.mk
 include signoff/checks/checks.mk
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(LAYOUT_DIR) $(BENCH_DIR)
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACE_DIR) $(EQUIV_PLACE_DIR)-cases $(LAYOUT_DIR) $(BENCH_DIR)
 
 FORCE:
