@@ -115,18 +115,55 @@ $(LAYOUT_DIR)/6_final.gds: $(STAMPS)/gds.sha256
 	python3 flow/stream_gds.py $(LAYOUT_DIR)/6_final.def $@ --platform $(FLOW_HOME)/platforms/asap7 \
 	    --macro fakeregfile_128x64 --macro fakeram_32x46 2>&1 | tee $(LAYOUT_DIR)/gds.log
 
-# Hand-off views, one corner a session
+# Hand-off views
+# Constraints with the port delays as numbers, and a timing model from them,
+# for each mode and corner in a session of its own; the abstract comes from
+# the first session. Netlist, parasitics and GDS are copies of the layout's.
 HANDOFF_DIR := build/handoff
 MODE_SDCS := $(sort $(wildcard constraints/$(TOP)_*.sdc))
-handoff: $(HANDOFF_DIR)/$(TOP).lef
+HANDOFF_MODES := $(patsubst constraints/$(TOP)_%.sdc,%,$(MODE_SDCS))
+HANDOFF_CORNERS := ss ff
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_COPIES := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+ABSTRACT_VIEW := $(firstword $(HANDOFF_LIBS))
+handoff: $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_COPIES)
 
-$(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_DIR)/6_final.gds flow/views_out.tcl $(MODE_SDCS)
+$(STAMPS)/handoff.sha256: FORCE $(LAYOUT_DIR)/6_final.gds
+	$(call update_stamp,$(LAYOUT_DIR)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).spef) \
+	    $(MODE_SDCS) flow/handoff_sdc.tcl flow/views_out.tcl $(LAYOUT_COMMON),'$(LAYOUT_VERSION)')
+
+# $(1) mode, $(2) corner
+define handoff_view
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc: $(STAMPS)/handoff.sha256
 	@mkdir -p $(HANDOFF_DIR)
-	@for corner in ss ff; do \
-	    log=$(LAYOUT_DIR)/views_out_$$corner.log; \
-	    CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views_out.tcl) > $$log 2>&1 \
-	        || { tail -n 20 $$log; echo "hand-off views failed at $$corner, see $$log"; exit 1; }; \
-	done
+	@log=$(LAYOUT_DIR)/handoff_sdc_$(1)_$(2).log; \
+	MODE_SDC=constraints/$(TOP)_$(1).sdc CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) $$(call run_layout,flow/handoff_sdc.tcl) > $$$$log 2>&1 \
+	    || { tail -n 20 $$$$log; echo "hand-off constraints failed at $(1) $(2), see $$$$log"; exit 1; }; \
+	grep '^handoff sdc' $$$$log
+
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc
+	@log=$(LAYOUT_DIR)/views_out_$(1)_$(2).log; \
+	MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) WRITE_ABSTRACT=$$(if $$(filter $$@,$(ABSTRACT_VIEW)),1,0) \
+	    $$(call run_layout,flow/views_out.tcl) > $$$$log 2>&1 \
+	    || { tail -n 20 $$$$log; echo "hand-off views failed at $(1) $(2), see $$$$log"; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/$(TOP).lef: $(ABSTRACT_VIEW)
+	@test -s $@ || { echo "$@ was not written with $<"; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).v: $(STAMPS)/handoff.sha256
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/6_final.v $@
+
+# The macros have no layout in the kit, so they stay empty cells in the GDS.
+$(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff.sha256
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/6_final.gds $@
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(STAMPS)/handoff.sha256
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/6_final_$*.spef $@
 
 # Clock insertion delay and skew of the final layout, at each mode and corner,
 # against the specification's limits and signoff/skew_schedule.tsv

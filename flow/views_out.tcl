@@ -1,13 +1,13 @@
-# Hand-off views at one corner: abstract, timing model, netlist, parasitics, layout and constraints
+# Timing model of one mode at one corner, and the abstract, from the routed layout
 
-set sdc $::env(SDC)
 set layout_dir $::env(LAYOUT_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/views.tcl
 
-set_thread_count 8
+set_thread_count 4
 
 # One corner a session: with both loaded, the fast model would take the slow
 # clock-to-output times.
@@ -19,12 +19,15 @@ foreach lib $lib_files {
   read_liberty [string map [list _SS_ $corner_tag] $lib]
 }
 read_db $layout_dir/6_final.odb
+read_spef $layout_dir/6_final_$corner.spef
+set design [[ord::get_db_block] getName]
 
-# The timing model would count the driving cell of the clock ports into
-# every arc, so it is timed from a copy of the constraints without them.
-file mkdir $handoff_dir
-set model_sdc $layout_dir/views_[file tail $sdc]
-set source [open $sdc]
+# The model is timed from the hand-off constraints of this mode and corner,
+# less their driving cells, which the model would count into every arc
+# through the clock ports.
+set handoff_sdc $handoff_dir/${design}_${mode}_$corner.sdc
+set model_sdc $layout_dir/views_${design}_${mode}_$corner.sdc
+set source [open $handoff_sdc]
 set target [open $model_sdc w]
 foreach line [split [read $source] "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -33,20 +36,11 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
-
-set ::clock_tree_built 1
 read_sdc $model_sdc
-set_propagated_clock [all_clocks]
-read_spef $layout_dir/6_final_$corner.spef
 
-set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
-write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
+  $handoff_dir/${design}_${mode}_$corner.lib
 
-# Netlist, parasitics, layout and the constraints of every mode
-file copy -force $layout_dir/6_final.v $handoff_dir/$design.v
-file copy -force $layout_dir/6_final_$corner.spef $handoff_dir/${design}_$corner.spef
-file copy -force $layout_dir/6_final.gds $handoff_dir/$design.gds
-foreach mode_sdc [glob [file dirname $sdc]/${design}_*.sdc] {
-  file copy -force $mode_sdc $handoff_dir/
+if {[info exists ::env(WRITE_ABSTRACT)] && $::env(WRITE_ABSTRACT) eq "1"} {
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
 }
