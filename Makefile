@@ -32,6 +32,7 @@ THREADS := 8
 include tools/tools.mk
 
 .PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function ci-flow handoff clock-report clock-report-case
+.PHONY: model-check model-check-case
 .PHONY: all synth equiv-synth floorplan place layout bench signoff-early signoff clean FORCE
 all: place
 
@@ -164,6 +165,46 @@ $(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff.sha256
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(STAMPS)/handoff.sha256
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(LAYOUT_DIR)/6_final_$*.spef $@
+
+# Model check
+# The hand-off Liberty in a wrapper, timed with the hand-off constraints,
+# against the routed block timed flat with the same constraints and with the
+# mode's own; both flat runs of a mode and corner go side by side.
+MODEL_CHECK_DIR = $(CHECKS_DIR)/model_check
+MODEL_CASES := $(sort $(wildcard tests/cases/model_check/*.tcl))
+# $(1) mode, $(2) corner, $(3) role, $(4) folder, $(5) case script or nothing
+model_check = MODE=$(1) CORNER=$(2) MODEL_ROLE=$(3) CHECK_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_CASE=$(5) \
+    $(call run_layout,flow/model_check.tcl) > $(4)/$(3)_$(1)_$(2).log 2>&1
+
+# $(1) mode, $(2) corner, $(3) folder
+define model_check_flat
+$(call model_check,$(1),$(2),reference,$(3)) & reference=$$!; \
+$(call model_check,$(1),$(2),flat,$(3)) || { tail -n 5 $(3)/flat_$(1)_$(2).log; exit 1; }; \
+wait $$reference || { tail -n 5 $(3)/reference_$(1)_$(2).log; exit 1; }
+endef
+
+model-check: handoff
+	@rm -rf $(MODEL_CHECK_DIR) && mkdir -p $(MODEL_CHECK_DIR)
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    $(call model_check_flat,$${mode},$${corner},$(MODEL_CHECK_DIR)); \
+	    $(call model_check,$${mode},$${corner},model,$(MODEL_CHECK_DIR)) || status=1; \
+	    grep -E '^(model check|FAIL|not compared|untimed)' $(MODEL_CHECK_DIR)/model_$${mode}_$${corner}.log \
+	        || { tail -n 5 $(MODEL_CHECK_DIR)/model_$${mode}_$${corner}.log; status=1; }; \
+	done; done; exit $$status
+
+# Each case changes the model of func at SS and must fail the comparison
+model-check-case: handoff
+	@rm -rf $(MODEL_CHECK_DIR)-cases && mkdir -p $(MODEL_CHECK_DIR)-cases
+	@$(call model_check_flat,func,ss,$(MODEL_CHECK_DIR)-cases)
+	@for case in $(MODEL_CASES); do \
+	    folder=$(MODEL_CHECK_DIR)-cases/$$(basename $$case .tcl); mkdir -p $$folder; \
+	    cp $(MODEL_CHECK_DIR)-cases/*.tsv $$folder/; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if $(call model_check,func,ss,model,$$folder,$$case); then echo "case $$case passed the check"; exit 1; fi; \
+	    grep -q -- "$$expect" $$folder/model_func_ss.log && ! grep -qx 'model check func ss: pass' $$folder/model_func_ss.log \
+	        || { tail -n 5 $$folder/model_func_ss.log; echo "case $$case failed without: $$expect"; exit 1; }; \
+	    echo "failed as expected: $$case"; grep -m 3 '^FAIL' $$folder/model_func_ss.log; \
+	done
 
 # Clock insertion delay and skew of the final layout, at each mode and corner,
 # against the specification's limits and signoff/skew_schedule.tsv
