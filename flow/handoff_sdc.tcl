@@ -336,7 +336,11 @@ foreach record $records {
 }
 
 set block_hash [lindex [exec sha256sum $layout_dir/6_final.odb] 0]
-set revision [exec git describe --always --dirty]
+# The commit, marked when the constraints or the flow differ from it
+set revision [exec git rev-parse --short HEAD]
+if {[exec git status --porcelain -- $mode_sdc flow] ne ""} {
+  append revision " with local changes"
+}
 set corner_names {ss "SS 0.63 V 100 C" ff "FF 0.77 V 0 C"}
 set header [list \
   "# $design $mode mode at [dict get $corner_names $corner] (times in ps, loads in fF)" \
