@@ -3,23 +3,215 @@ knapweed-btu integration notes
 
 knapweed-btu sits between the core's retire stage on the west, the mesh stop
 on the east and the control bus on the north, and it carries the L2 fill bus
-from its west neighbour to the mesh stop. These notes give what the
-surrounding logic must do for the block to work as the specification
-(knapweed-btu specification) and the interface document (knapweed-btu
-interface) describe.
+from its west neighbour to the mesh stop. It is one flat hard block of 158.544
+x 132.840 um. These notes give what the surrounding logic and the top level
+must do for the block to work as the specification (knapweed-btu
+specification) and the interface document (knapweed-btu interface) describe.
+
+Figures name the run that made them. Sign-off figures come from run signoff-2,
+the whole sign-off of the layout of commit 0f7e8ba. The hand-off views, the
+clock report at FF and the model check were made from that same layout with
+the scripts of commit 8b1c002 (``make handoff``, ``make clock-report`` and
+``make model-check``). A new layout brings new views, and the figures below
+that come from the views change with it.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff``. They need neither
+this repository nor the sign-off's installation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - File
+     - Contents
+     - Corner
+   * - ``knapweed_btu.lef``
+     - abstract: size, signal pins, supply pins, obstructions
+     - any
+   * - ``knapweed_btu_func_ss.lib``, ``knapweed_btu_shift_ss.lib``
+     - timing model of each mode
+     - SS 0.63 V 100 C
+   * - ``knapweed_btu_func_ff.lib``, ``knapweed_btu_shift_ff.lib``
+     - timing model of each mode
+     - FF 0.77 V 0 C
+   * - ``knapweed_btu_MODE_CORNER.sdc``
+     - constraints of each mode at each corner
+     - as named
+   * - ``knapweed_btu.v``
+     - netlist, without taps, fill and supplies
+     - any
+   * - ``knapweed_btu_ss.spef``, ``knapweed_btu_ff.spef``
+     - parasitics of the routed block
+     - as named
+   * - ``knapweed_btu.gds``
+     - layout
+     - any
+
+Each model is written in a session of its own, with only its corner's
+libraries loaded, so the fast model has the fast clock-to-output times. It is
+timed from that corner's hand-off constraints without their driving cells,
+because a driving cell on a clock port would be counted into every arc. The
+kit's extraction rules hold a single model, so the two SPEF files carry the
+same resistance and capacitance, and the corners differ by their libraries
+only. The ring and stack macros have no layout in the kit and stay empty cells
+in the GDS, so a merge at the top must allow empty cells of those two names.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off constraints are made by ``flow/handoff_sdc.tcl`` from the mode
+constraints, after the layout, and say so in their first lines. Every
+clock, case analysis, driver, load, derate and exception is kept with the
+comment that gives its reason. Only the port delays change. In the mode
+constraints they count from the mean clock arrival at the block's registers,
+which the sign-off finds on the built tree. In the hand-off constraints each is
+a number, the budget plus the arrival at the register nearest that mean, and
+counts from the clock edge at the block's own clock pin. The header of each
+file lists those registers and their early and late arrivals. For example, at
+SS the retire inputs get a late delay of 425 + 221.22 = 646.22 ps.
+
+clk_cfg is generated inside the block, so its port delays carry
+``-source_latency_included`` and ``-network_latency_included``. Without them
+the timer would add the tree up to the clock gate a second time, which cost
+105 ps at the AXI4-Lite inputs in a first trial.
+
+At the inputs the hand-off constraints give the sign-off's slack exactly. At
+the outputs they are more pessimistic, by up to 29.2 ps at SS
+(``scan_out[3]``) and 16.4 ps at FF (``s_axil_rdata``). The
+sign-off credits the part of the clock path that the launching register shares
+with the reference register. A number has no clock path, and the receiving
+register at the top shares nothing of the block's tree anyway, so we keep the
+pessimistic figure. The model check holds every port to this: never better
+than the sign-off's constraints, and never worse by more than the spread
+between early and late arrival at the reference register.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models carry the block's insertion delay inside their arcs, and every arc
+hangs on ``clk_core`` or ``clk_mesh``. The top level uses them as follows.
+
+- The delay arcs carry no derate. The top applies the 5% early and late
+  derates to the block's cell, as the sign-off did inside the block. In a trial
+  without them, the clk_mesh outputs came out about 15 ps better than the flat
+  block.
+- clk_cfg has no pin of its own. The top creates it on the source of
+  ``clk_core`` as an added clock with the block's edges (``-edges {1 2 5}`` in
+  func, ``-divide_by 1`` in shift), and sets false paths between it and
+  clk_core both ways, so that each port is timed on the clock of its budget.
+- The models were written with the macros' 10% derate in place.
+
+The model check (``make model-check``, ``flow/model_check.tcl``) does exactly
+this. It instantiates the model in a wrapper whose ports pass straight through,
+times it with the hand-off constraints, and compares each port's worst setup
+and hold slack with the routed block timed flat with the same constraints,
+in both modes at both corners. The tolerance is derived in the script from
+three parts: the driver delays, which differ because the model lumps each
+port's net into its pin capacitance, the linear interpolation error of the
+model's tables over the slews and loads that occur at the pins, and the
+rounding of the constraints to 0.01 ps. It fails on a model with the
+clock-to-output of ``cfg_phase`` 5% slower and on the fast model in the slow
+check (``make model-check-case``).
+
+.. list-table:: Model check, func mode
+   :header-rows: 1
+
+   * - Corner
+     - Tolerance (drivers + interpolation + rounding)
+     - Largest difference, model against flat
+     - Slacks compared
+   * - SS
+     - 6.93 ps (3.78 + 3.14 + 0.01)
+     - 2.33 ps (``m_axi_awaddr`` setup)
+     - 2,802
+   * - FF
+     - 6.24 ps (3.57 + 2.66 + 0.01)
+     - 2.31 ps (``m_axi_awaddr`` and ``scan_out`` setup)
+     - 2,802
+
+The shift mode gave the same differences, since only the periods change.
+
+Arcs that the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every other port has its setup and hold arcs, or its clock-to-output arcs,
+in both modes and at both corners. The top needs none of the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Why there is no arc
+   * - ``scan_en``
+     - held by case analysis in both modes (0 in func, 1 in shift), so nothing
+       in the block is timed from it, and the top holds it the same way
+   * - ``scan_mode``
+     - held by case analysis in both modes, and changed only while the clocks
+       stand still
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - constant OKAY, driven by tie cells
+   * - ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``
+     - read by nothing, because the registers are 32-bit words
+   * - ``rst_core_n``, ``rst_mesh_n`` (hold)
+     - the resets assert asynchronously and release through a synchronizer,
+       so there is no removal or hold check at the pin
+   * - mesh crossings
+     - the maximum delays from clock to clock bound paths inside the block
+       only; the model check matched every port within its tolerance, so no
+       port path depends on them
+
+The resets keep a setup arc to their clock. Inside the block their paths are
+bounded to one core period without clock latency, with 905.6 ps (rst_core_n)
+and 892.3 ps (rst_mesh_n) to spare at SS in func, in the model check's run with
+the mode constraints. The model's arc has the
+block's insertion delay taken off, so it can't stand for that bound, and the
+model check leaves these two ports and ``scan_mode`` out of the comparison.
 
 Clocks and cfg_phase
 --------------------
 
 The block takes clk_core (1.06 GHz) on its west edge and clk_mesh (800 MHz,
-asynchronous) on its east edge. It makes clk_cfg itself, as a divide-by-2 of
-clk_core through a clock gate, and runs the AXI4-Lite port on it. The AXI4-Lite
-master must run on the same clk_cfg edges. Its clock controller gates its own
-clk_core with ``cfg_phase``, which is high in each core cycle that ends in a
-clk_cfg edge. A master that divides clk_core on its own can start one core
-cycle off the block's phase after a reset or a scan shift. The port's paths
-would then have one core period instead of two, about 37 ps beyond the 850 ps
-budgets, and handshakes would be lost or taken twice.
+asynchronous) on its east edge, both on M4 halfway up the edge. The
+constraints assume no source latency: the port delays count from the edge at
+the block's clock pins, and the top adds its own latency to both sides. The
+trees as built have these insertion delays, as mean, least and greatest
+arrival over every sink, macros included (own clock report).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS mean (min to max)
+     - FF mean (min to max)
+     - Skew SS / FF
+   * - clk_core
+     - 206.3 ps (196.4 to 225.5)
+     - 116.2 ps (109.2 to 126.1)
+     - 29.0 / 16.9 ps
+   * - clk_cfg
+     - 198.3 ps (196.7 to 200.1)
+     - 113.1 ps (111.5 to 115.5)
+     - 3.4 / 4.0 ps
+   * - clk_mesh
+     - 166.0 ps (158.5 to 190.4)
+     - 95.7 ps (90.9 to 111.1)
+     - 31.9 / 20.2 ps
+
+The Liberty models carry the insertion delay as the least and greatest clock
+tree path of each clock pin, so a top-level tree can balance against them.
+
+The block makes clk_cfg itself, as a divide-by-2 of clk_core through a clock
+gate, and runs the AXI4-Lite port on it. The AXI4-Lite master must run on the
+same clk_cfg edges. Its clock controller gates its own clk_core with
+``cfg_phase``, which is high in each core cycle that ends in a clk_cfg edge. A
+master that divides clk_core on its own can start one core cycle off the
+block's phase after a reset or a scan shift. The port's paths would then have
+one core period instead of two, about 37 ps beyond the 850 ps budgets, and
+handshakes would be lost or taken twice.
 
 clk_cfg stops while the core domain is in reset, because ``cfg_phase`` is held
 low then. The master's clock therefore stops with it, and both restart on the
@@ -33,6 +225,17 @@ Resets
 ``rst_core_n`` and ``rst_mesh_n`` are active low, may assert asynchronously,
 and are synchronized inside the block. Each must be held low for at least
 eight cycles of its own clock, and that clock must run during those cycles.
+The two need no order. Asserted together, they clear everything, and the
+handshakes that follow the release have nothing to send or count, so
+``LOST_WORDS`` stays 0.
+
+Either reset may be pulsed alone. The block then empties its trace ring with a
+handshake between the two domains after release and holds ``retire_stall``
+asserted until the handshake ends. The words that the reset costs are counted
+in ``LOST_WORDS``, which is not exact (specification, Resets of one domain
+alone). After a mesh reset alone
+the spill engine starts again only once it has the memory ring's settings from
+the control registers, and ``STATUS.mesh_ready`` tells software when.
 
 ``rst_mesh_n`` is the ARESETn of the AXI4 write port, and the mesh stop must
 take the same signal as the ARESETn of its side of the port. A mesh reset then
@@ -47,9 +250,105 @@ is abandoned, and a master that is not reset would wait for its response
 forever. The readies rise again one clk_cfg cycle after the block's internal
 cfg reset ends, which is three clk_core cycles after its core reset ends.
 
-Either reset may be pulsed alone. The block then empties its trace ring with a
-handshake between the two domains after release and holds ``retire_stall``
-asserted until the handshake ends.
+Scan
+----
+
+The block has eight scan chains of scan flops, stitched by placement, each
+within one clock domain. The reset synchronizers and the five AXI4-Lite
+handshake registers have asynchronous clears and stay off the chains.
+
+.. list-table:: Chains of the signoff-2 layout
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - clk_cfg
+     - 409
+   * - 1 to 5
+     - clk_core
+     - 898 or 899 each
+   * - 6 and 7
+     - clk_mesh
+     - 984 each
+
+A chain runs from ``scan_in[i]`` to ``scan_out[i]``. In shift mode
+``scan_mode`` and ``scan_en`` are 1, every clock runs at 10 ns (100 MHz) with
+300 ps of setup and 8 ps of hold uncertainty, and clk_cfg follows clk_core
+through the open gate. The scan ports take 425 ps on the way in and 520 ps on
+the way out in both modes, counted from the clock of the register at their end
+of the chain. ``scan_mode`` is a static test setting and changes only while
+the clocks stand still.
+
+Supplies and power
+------------------
+
+The block has one supply and one ground, ``VDD`` and ``VSS``. Their pins are
+the grid's M9 stripes: seven of each, 1.6 um wide, running the block's height
+(y = 2.151 to 130.689 um) at a pitch of 21.6 um, with VDD starting at x =
+8.56 um and VSS at x = 5.36 um. The top joins its own grid to these stripes.
+The abstract obstructs M1 to M9 over the whole block, so no top-level wire
+crosses it.
+
+The specification gives the block the whole static IR-drop limit of 3% per
+rail. In signoff-2 the block used 2.94% (20.6 mV), fed at its M9 pins, at the
+typical corner where the sign-off judges drop. That leaves 0.06%, about
+0.4 mV, for the top's grid down to the pins. The figure rests on the macros'
+Liberty power plus the specification's 1.5 mW a ring macro and 0.5 mW a stack
+macro, so it is an estimate, as is the power of 141.7 mW at TT.
+
+Pins
+----
+
+Signal pins sit on the four edges as below, read from the hand-off abstract.
+Positions are the pin centres along the edge, from the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 20 30
+
+   * - Edge
+     - Ports
+     - Layers
+     - Position (um)
+   * - west
+     - ``retire_valid``, ``retire_source``, ``retire_target``,
+       ``retire_type``, ``retire_thread``, ``retire_stall``
+     - M4 and M6
+     - y = 27.4 to 115.4
+   * - west
+     - ``fill_in``
+     - M4 and M6, alternately
+     - y = 39.0 to 93.9
+   * - west
+     - ``clk_core``
+     - M4
+     - y = 66.8
+   * - east
+     - ``fill_out``, bit ``i`` on the track of ``fill_in[i]``
+     - M4 and M6, alternately
+     - y = 39.0 to 93.9
+   * - east
+     - ``m_axi_*``
+     - M4 and M6
+     - y = 18.4 to 115.3
+   * - east
+     - ``clk_mesh``
+     - M4
+     - y = 66.8
+   * - north
+     - ``s_axil_*``, ``cfg_phase``
+     - M5
+     - x = 0.8 to 37.0
+   * - south
+     - ``scan_en``, ``scan_in``
+     - M5
+     - x = 9.3 to 10.1
+   * - south
+     - ``scan_out``, ``scan_mode``, ``rst_core_n``, ``rst_mesh_n``
+     - M5
+     - x = 35.3 to 37.0
 
 AXI4 write port
 ---------------
@@ -112,7 +411,8 @@ Port budgets
 ------------
 
 The budgets are the delays outside the block, counted from the mean clock
-arrival at the registers. The minimum input and output delays are 0.
+arrival at the registers. The minimum input and output delays are 0. The
+hand-off constraints hold them as numbers (section Constraints).
 
 .. list-table::
    :header-rows: 1
@@ -160,13 +460,23 @@ arrival at the registers. The minimum input and output delays are 0.
      - clk_core
      - output 520 ps
    * - south
-     - ``rst_core_n``, ``rst_mesh_n``, ``scan_en``, ``scan_mode``,
-       ``scan_in``, ``scan_out``
+     - ``scan_in``, ``scan_out``
+     - chain's clock
+     - section Scan
+   * - south
+     - ``rst_core_n``, ``rst_mesh_n``, ``scan_mode``
      -
-     - asynchronous or shift only
+     - asynchronous or static
 
 The retire stage must stop delivering records within three core cycles of
 ``retire_stall``, as the interface document states in section Retire bus.
+
+Hold at FF is the tightest point of the boundary. The retire inputs had
+6.3 ps of hold slack at FF in signoff-2 (``retire_target[148]``). The model
+check's flat run with the mode constraints found 2.6 ps on the same bus, and
+13.5 to 21.8 ps on the fill and AXI4 inputs, all with a minimum input delay of
+0, so a retire input must not change before the clock's mean arrival at the
+block's registers.
 
 Fill bus
 --------
@@ -174,6 +484,23 @@ Fill bus
 The block passes the 288-bit L2 fill bus from ``fill_in`` on the west edge to
 ``fill_out`` on the east edge through two clk_mesh register stages, so
 ``fill_out`` is ``fill_in`` two clk_mesh cycles later. The stages have no reset
-and no enable. The neighbours budget 500 ps at each edge, and the whole
-crossing adds exactly two cycles to the fill latency between the west
-neighbour and the mesh stop.
+and no enable, so a mesh reset does not interrupt the bus. The whole crossing
+adds exactly two cycles to the fill latency between the west neighbour and the
+mesh stop.
+
+The neighbours budget 500 ps at each edge. Inside the block the first stage
+met its input with 550.6 ps of setup slack at SS and 13.5 ps of hold slack at
+FF, and the second stage its output with 531.3 ps of setup slack at SS and
+32.0 ps of hold slack at FF (model check, flat run with the hand-off
+constraints).
+
+Macro views
+-----------
+
+The ring macros (``fakeregfile_128x64``) and the return-stack macros
+(``fakeram_32x46``) have a typical timing view only, the same at SS and FF.
+The constraints give their cells a 10% derate either way, and the hand-off
+models carry it. Timing through the macros, the ring read and write budgets of
+the specification, and the power and IR-drop figures that use the macros'
+power are therefore estimates. Real memories would need the block's timing
+closed again with their own views.
