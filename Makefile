@@ -32,6 +32,7 @@ THREADS := 8
 include tools/tools.mk
 
 .PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function ci-flow handoff clock-report clock-report-case
+.PHONY: model-check model-check-case
 .PHONY: all synth equiv-synth equiv-place equiv-place-case floorplan place layout bench signoff-early signoff clean FORCE
 all: place
 
@@ -151,17 +152,94 @@ $(EQUIV_PLACE_DIR)-cases/%: $(PLACED_NETLIST) FORCE
 	@if cmp -s $(PLACED_NETLIST) $@/placed.v; then echo "case $* changes nothing in the placed netlist"; exit 1; fi
 	$(call run_equivalence_case,$@,$@/placed.v,$(SYNTH_DIR)/stages)
 
-# Hand-off views, one corner a session
+# Hand-off views
+# Constraints with the port delays as numbers, and a timing model from them,
+# for each mode and corner in a session of its own; the abstract comes from
+# the first session. Netlist, parasitics and GDS are copies of the layout's.
 HANDOFF_DIR := build/handoff
 MODE_SDCS := $(sort $(wildcard constraints/$(TOP)_*.sdc))
-handoff: $(HANDOFF_DIR)/$(TOP).lef
+HANDOFF_MODES := $(patsubst constraints/$(TOP)_%.sdc,%,$(MODE_SDCS))
+HANDOFF_CORNERS := ss ff
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_COPIES := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+ABSTRACT_VIEW := $(firstword $(HANDOFF_LIBS))
+handoff: $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_COPIES)
 
-$(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_DIR)/6_final.gds flow/views_out.tcl $(MODE_SDCS)
+$(STAMPS)/handoff.sha256: FORCE $(LAYOUT_DIR)/6_final.gds
+	$(call update_stamp,$(LAYOUT_DIR)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).spef) \
+	    $(MODE_SDCS) flow/handoff_sdc.tcl flow/views_out.tcl $(LAYOUT_COMMON),'$(LAYOUT_VERSION)')
+
+# $(1) mode, $(2) corner
+define handoff_view
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc: $(STAMPS)/handoff.sha256
 	@mkdir -p $(HANDOFF_DIR)
-	@for corner in ss ff; do \
-	    log=$(LAYOUT_DIR)/views_out_$$corner.log; \
-	    CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/views_out.tcl) > $$log 2>&1 \
-	        || { tail -n 20 $$log; echo "hand-off views failed at $$corner, see $$log"; exit 1; }; \
+	@log=$(LAYOUT_DIR)/handoff_sdc_$(1)_$(2).log; \
+	MODE_SDC=constraints/$(TOP)_$(1).sdc CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) $$(call run_layout,flow/handoff_sdc.tcl) > $$$$log 2>&1 \
+	    || { tail -n 20 $$$$log; echo "hand-off constraints failed at $(1) $(2), see $$$$log"; exit 1; }; \
+	grep '^handoff sdc' $$$$log
+
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc
+	@log=$(LAYOUT_DIR)/views_out_$(1)_$(2).log; \
+	MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) WRITE_ABSTRACT=$$(if $$(filter $$@,$(ABSTRACT_VIEW)),1,0) \
+	    $$(call run_layout,flow/views_out.tcl) > $$$$log 2>&1 \
+	    || { tail -n 20 $$$$log; echo "hand-off views failed at $(1) $(2), see $$$$log"; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/$(TOP).lef: $(ABSTRACT_VIEW)
+	@test -s $@ || { echo "$@ was not written with $<"; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).v: $(STAMPS)/handoff.sha256
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/6_final.v $@
+
+# The macros have no layout in the kit, so they stay empty cells in the GDS.
+$(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff.sha256
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/6_final.gds $@
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(STAMPS)/handoff.sha256
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/6_final_$*.spef $@
+
+# Model check
+# The hand-off Liberty in a wrapper, timed with the hand-off constraints,
+# against the routed block timed flat with the same constraints and with the
+# mode's own; both flat runs of a mode and corner go side by side.
+MODEL_CHECK_DIR = $(CHECKS_DIR)/model_check
+MODEL_CASES := $(sort $(wildcard tests/cases/model_check/*.tcl))
+# $(1) mode, $(2) corner, $(3) role, $(4) folder, $(5) case script or nothing
+model_check = MODE=$(1) CORNER=$(2) MODEL_ROLE=$(3) CHECK_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_CASE=$(5) \
+    $(call run_layout,flow/model_check.tcl) > $(4)/$(3)_$(1)_$(2).log 2>&1
+
+# $(1) mode, $(2) corner, $(3) folder
+define model_check_flat
+$(call model_check,$(1),$(2),reference,$(3)) & reference=$$!; \
+$(call model_check,$(1),$(2),flat,$(3)) || { tail -n 5 $(3)/flat_$(1)_$(2).log; exit 1; }; \
+wait $$reference || { tail -n 5 $(3)/reference_$(1)_$(2).log; exit 1; }
+endef
+
+model-check: handoff
+	@rm -rf $(MODEL_CHECK_DIR) && mkdir -p $(MODEL_CHECK_DIR)
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    $(call model_check_flat,$${mode},$${corner},$(MODEL_CHECK_DIR)); \
+	    $(call model_check,$${mode},$${corner},model,$(MODEL_CHECK_DIR)) || status=1; \
+	    grep -E '^(model check|FAIL|not compared|untimed)' $(MODEL_CHECK_DIR)/model_$${mode}_$${corner}.log \
+	        || { tail -n 5 $(MODEL_CHECK_DIR)/model_$${mode}_$${corner}.log; status=1; }; \
+	done; done; exit $$status
+
+# Each case changes the model of func at SS and must fail the comparison
+model-check-case: handoff
+	@rm -rf $(MODEL_CHECK_DIR)-cases && mkdir -p $(MODEL_CHECK_DIR)-cases
+	@$(call model_check_flat,func,ss,$(MODEL_CHECK_DIR)-cases)
+	@for case in $(MODEL_CASES); do \
+	    folder=$(MODEL_CHECK_DIR)-cases/$$(basename $$case .tcl); mkdir -p $$folder; \
+	    cp $(MODEL_CHECK_DIR)-cases/*.tsv $$folder/; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if $(call model_check,func,ss,model,$$folder,$$case); then echo "case $$case passed the check"; exit 1; fi; \
+	    grep -q -- "$$expect" $$folder/model_func_ss.log && ! grep -qx 'model check func ss: pass' $$folder/model_func_ss.log \
+	        || { tail -n 5 $$folder/model_func_ss.log; echo "case $$case failed without: $$expect"; exit 1; }; \
+	    echo "failed as expected: $$case"; grep -m 3 '^FAIL' $$folder/model_func_ss.log; \
 	done
 
 SKEW_DIR := build/skew
