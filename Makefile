@@ -362,7 +362,7 @@ signoff-early: place
 
 signoff: synth layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks skew-schedule clock-report
+	$(MAKE) own-checks skew-schedule clock-report model-check
 
 # Continuous integration: sign-off's function checks, the flow through
 # placement with its checks, equivalence of the synthesized and placed
