@@ -146,9 +146,9 @@ in both modes and at both corners. The top needs none of the following.
 
    * - Ports
      - Why there is no arc
-   * - ``scan_en``
-     - held by case analysis in both modes (0 in func, 1 in shift), so nothing
-       in the block is timed from it, and the top holds it the same way
+   * - ``scan_en`` (func mode)
+     - held at 0 by case analysis in func mode, and the top holds it the same
+       way. In shift mode it has setup and hold arcs like any other input.
    * - ``scan_mode``
      - held by case analysis in both modes, and changed only while the clocks
        stand still
@@ -274,9 +274,12 @@ handshake registers have asynchronous clears and stay off the chains.
      - 984 each
 
 A chain runs from ``scan_in[i]`` to ``scan_out[i]``. In shift mode
-``scan_mode`` and ``scan_en`` are 1, every clock runs at 10 ns (100 MHz) with
-300 ps of setup and 8 ps of hold uncertainty, and clk_cfg follows clk_core
-through the open gate. The scan ports take 425 ps on the way in and 520 ps on
+``scan_mode`` is 1, every clock runs at 10 ns (100 MHz) with 300 ps of setup
+and 8 ps of hold uncertainty, and clk_cfg follows clk_core through the open
+gate. ``scan_en`` is not held in shift mode, because the tester changes it
+between the shift cycles and the capture cycle. It is timed from its port
+with a 425 ps input delay on each of the three clocks and must settle within
+one shift cycle, so the top needs no multicycle path for it. The scan ports take 425 ps on the way in and 520 ps on
 the way out in both modes, counted from the clock of the register at their end
 of the chain. ``scan_mode`` is a static test setting and changes only while
 the clocks stand still.
