@@ -187,6 +187,11 @@ module knapweed_btu_tb;
   longint    sw_consumed = 0;
   longint    sw_polls = 0;
 
+  // Ring reads against the beats of the bursts presented on AW
+  longint    ring_words_read = 0;
+  longint    ring_words_due = 0;
+  longint    ring_words_dropped = 0;
+
   localparam bit [31:0] ID_VALUE = 32'h4b420001;
 
   function automatic longint probe();
@@ -290,6 +295,49 @@ module knapweed_btu_tb;
         if (occupancy > 512) begin
           report_error($sformatf("%0d words written and not yet released: more than the ring holds", occupancy));
         end
+      end
+    end
+  endtask
+
+  // The spill engine reads a ring word only for a beat of a burst it has
+  // presented on AW, one bank at a time. Its fetch pointer moves at the edge
+  // that raises AWVALID, so a beat counts from the first edge after that. We
+  // sample 20 ps after the edge, before the slave changes AWREADY, and start
+  // the count again while the mesh side is in reset, which drops its bursts.
+  task automatic ring_read_monitor();
+    longint macro_reads;
+    longint reads;
+    bit aw_open;
+    macro_reads = 0;
+    aw_open = 1'b0;
+    forever begin
+      @(posedge clk_mesh);
+      #20ps;
+      reads = longint'(btu_probe_pkg::ring_macro_reads) - macro_reads;
+      macro_reads = longint'(btu_probe_pkg::ring_macro_reads);
+      if (!rst_mesh_n) begin
+        aw_open = 1'b0;
+        ring_words_dropped += ring_words_due - ring_words_read;
+        ring_words_due = ring_words_read;
+        continue;
+      end
+      if (reads != 0 && reads != 4) begin
+        report_error($sformatf("%0d ring macros read at one clk_mesh edge, not the four of one bank", reads));
+      end
+      if (reads != 0) begin
+        ring_words_read++;
+        if (ring_words_read > ring_words_due) begin
+          report_error($sformatf("ring read with no beat due: %0d words read, %0d beats presented on AW",
+                                 ring_words_read, ring_words_due));
+          ring_words_due = ring_words_read;
+        end
+      end
+      if (aw_open && m_axi_awready) begin
+        aw_open = 1'b0;
+      end
+      if (m_axi_awvalid && !aw_open) begin
+        aw_open = 1'b1;
+        ring_words_due += longint'(m_axi_awlen) + 1;
       end
     end
   endtask
@@ -894,6 +942,8 @@ module knapweed_btu_tb;
              scoreboard.alignments_forked);
     $display("summary [%s]: %0d bursts, %0d beats, %0d bytes committed in this epoch, %0d PAD bytes, %0d error responses, %0d AXI4-Lite transfers",
              run_name, bursts, beats_total, commit_total, scoreboard.pads_seen, error_count_axi, lite_transactions);
+    $display("summary [%s]: %0d ring words read, %0d beats presented on AW, %0d beats dropped at mesh resets",
+             run_name, ring_words_read, ring_words_due + ring_words_dropped, ring_words_dropped);
     $display("summary [%s]: stall seen on %0d core edges, longest %0d, %0d stall windows with records in all %0d allowed cycles, %0d software polls",
              run_name, stall_seen_edges, stall_run_longest, stall_windows_full, stall_cycles, sw_polls);
   endtask
@@ -919,6 +969,10 @@ module knapweed_btu_tb;
       report_error($sformatf("software read %0d bytes of %0d committed", sw_consumed, commit_total));
     end
     software_pause();
+    if (ring_words_read != ring_words_due) begin
+      report_error($sformatf("%0d ring words read for %0d beats presented on AW and not dropped at a mesh reset",
+                             ring_words_read, ring_words_due));
+    end
     scoreboard.final_check();
     summary();
     if (error_count == 0) begin
@@ -1629,6 +1683,7 @@ module knapweed_btu_tb;
       mesh_clock();
       fill_bus();
       stall_monitor();
+      ring_read_monitor();
       software();
       watchdog();
     join_none

@@ -30,10 +30,13 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Read port
+  // Read port, counted by the probe
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+      /* verilator lint_off BLKSEQ */
+      btu_probe_pkg::ring_macro_reads += 1;
+      /* verilator lint_on BLKSEQ */
     end
   end
 
