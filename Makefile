@@ -32,7 +32,7 @@ THREADS := 8
 include tools/tools.mk
 
 .PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function ci-flow handoff clock-report clock-report-case
-.PHONY: all synth equiv-synth floorplan place layout bench signoff-early signoff clean FORCE
+.PHONY: all synth equiv-synth floorplan place layout bench assertion-cases signoff-early signoff clean FORCE
 all: place
 
 # Stage stamps
@@ -158,6 +158,10 @@ BENCH_TIMESCALE := $(shell jq -r '.bench.timescale // "1ns/1ps"' design.json 2>/
 CORE_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns // empty' design.json 2>/dev/null)
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
+# The RTL's own assertions are on in every run, as they are not in the
+# sign-off's build of the same bench.
+BENCH_FLAGS := --binary --timing --assert -Wno-fatal -j 4 --timescale $(BENCH_TIMESCALE)
+
 bench: $(BENCH_BINARY)
 	@jq -r '.bench.plusargs[]' design.json | { status=0; index=0; \
 	while read -r plusargs; do \
@@ -168,14 +172,48 @@ bench: $(BENCH_BINARY)
 	done; exit $$status; }
 
 $(STAMPS)/bench.sha256: FORCE
-	$(call update_stamp,$(BENCH_FILES) $(RTL_FILES) design.json,'$(shell verilator --version)')
+	$(call update_stamp,$(BENCH_FILES) $(RTL_FILES) design.json,'$(shell verilator --version)' '$(BENCH_FLAGS)')
 
 $(BENCH_BINARY): $(STAMPS)/bench.sha256
 	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -j 4 --timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) \
+	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) \
 	    -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+# RTL assertions and the bench's own checks, each seen to fail a run on a
+# mutated copy of an RTL file. A case is a sed script with the file in its
+# "file:" line and the run's plusargs in its "run:" line. A case named after
+# an assertion must stop its run at that assertion, which the simulator names
+# by file and line only, so the line is looked up in the mutated copy. Any
+# other case gives the bench's error text in an "expect:" line.
+ASSERTION_DIR := build/assertion-cases
+ASSERTION_CASES := $(sort $(wildcard tests/cases/assertions/*.sed))
+
+assertion-cases: $(addprefix $(ASSERTION_DIR)/,$(notdir $(ASSERTION_CASES:.sed=)))
+
+$(ASSERTION_DIR)/%: FORCE
+	@rm -rf $@ && mkdir -p $@
+	@case=tests/cases/assertions/$*.sed; \
+	file=$$(sed -n 's/^# file: //p' $$case); plusargs=$$(sed -n 's/^# run: //p' $$case); \
+	pattern=$$(sed -n 's/^# expect: //p' $$case); copy=$@/$$(basename "$$file"); \
+	[ -f "$$file" ] && [ -n "$$plusargs" ] || { echo "case $* names no RTL file or no run"; exit 1; }; \
+	sed -f $$case $$file > $$copy; \
+	if cmp -s $$file $$copy; then echo "case $* changes nothing in $$file"; exit 1; fi; \
+	if [ -z "$$pattern" ]; then \
+	    line=$$(grep -n "assert property ($*);" $$copy | cut -d: -f1); \
+	    [ -n "$$line" ] || { echo "case $*: $$file holds no assertion $* and the case expects no text"; exit 1; }; \
+	    pattern="%Error: ([^ ]*/)?$$(basename $$copy):$$line: Assertion failed"; \
+	fi; \
+	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $@/obj $(BENCH_FILES) \
+	    $$(printf '%s\n' $(RTL_FILES) | sed "s|^$$file\$$|$$copy|") > $@/build.log 2>&1 \
+	    || { tail -n 20 $@/build.log; echo "case $*: the bench did not build"; exit 1; }; \
+	timeout 600 $@/obj/V$(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $@/run.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $@/run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $@/run.log; then \
+	    echo "case $*: the run passed, see $@/run.log"; exit 1; fi; \
+	grep -m 1 -E "$$pattern" $@/run.log || { tail -n 5 $@/run.log; \
+	    echo "case $*: the run failed (exit status $$status) without: $$pattern"; exit 1; }; \
+	echo "failed as expected: $* ($$plusargs)"
 
 # Picture of a layout, drawn from its DEF
 PICTURE_STAGE ?= 2_place
