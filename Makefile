@@ -31,7 +31,7 @@ THREADS := 8
 
 include tools/tools.mk
 
-.PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function ci-flow handoff clock-report clock-report-case
+.PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function ci-assertions ci-flow handoff clock-report clock-report-case
 .PHONY: all synth equiv-synth floorplan place layout bench assertion-cases signoff-early signoff clean FORCE
 all: place
 
@@ -186,7 +186,9 @@ $(BENCH_BINARY): $(STAMPS)/bench.sha256
 # "file:" line and the run's plusargs in its "run:" line. A case named after
 # an assertion must stop its run at that assertion, which the simulator names
 # by file and line only, so the line is looked up in the mutated copy. Any
-# other case gives the bench's error text in an "expect:" line.
+# other case gives the bench's error text in an "expect:" line. Case builds
+# skip the C++ optimizer, which cuts their build time to about a third, and
+# each case runs only one short run.
 ASSERTION_DIR := build/assertion-cases
 ASSERTION_CASES := $(sort $(wildcard tests/cases/assertions/*.sed))
 
@@ -205,7 +207,7 @@ $(ASSERTION_DIR)/%: FORCE
 	    [ -n "$$line" ] || { echo "case $*: $$file holds no assertion $* and the case expects no text"; exit 1; }; \
 	    pattern="%Error: ([^ ]*/)?$$(basename $$copy):$$line: Assertion failed"; \
 	fi; \
-	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $@/obj $(BENCH_FILES) \
+	verilator $(BENCH_FLAGS) -CFLAGS -O0 --top-module $(BENCH_TOP) -Mdir $@/obj $(BENCH_FILES) \
 	    $$(printf '%s\n' $(RTL_FILES) | sed "s|^$$file\$$|$$copy|") > $@/build.log 2>&1 \
 	    || { tail -n 20 $@/build.log; echo "case $*: the bench did not build"; exit 1; }; \
 	timeout 600 $@/obj/V$(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $@/run.log 2>&1; status=$$?; \
@@ -262,19 +264,24 @@ signoff: synth layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks clock-report
 
-# Continuous integration: sign-off's function checks, the flow through
-# placement with its checks, equivalence of the synthesized netlist, the
-# early sign-off on the placed design, and the own checks that need no
-# routed layout, each with its bad cases
+# Continuous integration: sign-off's function checks, the bench with the
+# RTL's assertions and their cases, the flow through placement with its
+# checks, equivalence of the synthesized netlist, the early sign-off on the
+# placed design, and the own checks that need no routed layout, each with
+# its bad cases
 CI_ONLY := lock,design,bench,coverage,mutants
-CI_STEPS := function place equiv-synth floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
+CI_STEPS := function bench assertion-cases place equiv-synth floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
 ci:
 	signoff lock
-	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) -j 3 ci-function ci-assertions ci-flow
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_ONLY) --out build/signoff/ci
+
+ci-assertions:
+	$(MAKE) bench
+	$(MAKE) assertion-cases
 
 ci-flow:
 	$(MAKE) place
