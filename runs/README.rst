@@ -59,3 +59,13 @@ Each run has a short record beside this file.
      - 0
      - 6,879
      - signoff-2.rst
+   * - assertions
+     - d2bfa7a
+     - bench, coverage and mutants (sign-off, each alone)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - assertions.rst
