@@ -32,7 +32,7 @@ THREADS := 8
 include tools/tools.mk
 
 .PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function ci-assertions ci-flow handoff clock-report clock-report-case
-.PHONY: all synth equiv-synth floorplan place layout bench assertion-cases signoff-early signoff clean FORCE
+.PHONY: all synth equiv-synth floorplan place layout bench assertion-cases assertion-proofs assertion-proof-cases signoff-early signoff clean FORCE
 all: place
 
 # Stage stamps
@@ -217,6 +217,51 @@ $(ASSERTION_DIR)/%: FORCE
 	    echo "case $*: the run failed (exit status $$status) without: $$pattern"; exit 1; }; \
 	echo "failed as expected: $* ($$plusargs)"
 
+# Proofs of the RTL's assertions
+# The formal front end reads no concurrent assertions, so each one is stated
+# again in tests/formal/NAME.sv, bound into its module, and the module's own
+# are stripped from the copy that the proof reads. A proof passes only when
+# it ends PASS. Every case of assertion-cases that has a proof must make it
+# end FAIL, and an undecided proof or a time-out fails either target.
+PROOF_DIR := build/assertion-proofs
+PROOF_MODULES := $(wildcard tests/formal/*_proof.sv)
+PROOF_NAMES := $(sort $(basename $(notdir $(filter-out $(PROOF_MODULES),$(wildcard tests/formal/*.sv)))))
+PROOF_CASES := $(filter $(PROOF_NAMES),$(notdir $(ASSERTION_CASES:.sed=)))
+
+# $(1) work folder, $(2) assertion, $(3) RTL file of its module
+define run_proof
+rm -rf $(1) && mkdir -p $(1); \
+module=$$(sed -n 's/^bind \([a-z_0-9]*\) .*/\1/p' tests/formal/$(2).sv); \
+[ -n "$$module" ] || { echo "tests/formal/$(2).sv binds into no module"; exit 1; }; \
+sed '/^  property /,/^  assert property/d' $(3) > $(1)/$$module.sv; \
+others=$$(printf '%s\n' $(abspath $(RTL_FILES)) | grep -v "/$$module\.sv$$"); \
+printf '%s\n' '[options]' 'mode prove' '' '[engines]' 'abc pdr' '' '[script]' \
+    "read_slang $$(for f in $$others $(PROOF_MODULES); do printf '%s ' $$(basename $$f); done)$$module.sv $(2).sv --top $$module" \
+    "prep -top $$module" '' '[files]' $$others $(abspath $(PROOF_MODULES) tests/formal/$(2).sv) \
+    $$(realpath $(1))/$$module.sv > $(1)/proof.sby; \
+( cd $(1) && timeout 900 sby -f proof.sby > proof.log 2>&1 ); status=$$?; \
+grep -E 'DONE|failed assertion' $(1)/proof.log
+endef
+
+assertion-proofs: $(addprefix $(PROOF_DIR)/,$(PROOF_NAMES))
+
+$(PROOF_DIR)/%: FORCE
+	@module=$$(sed -n 's/^bind \([a-z_0-9]*\) .*/\1/p' tests/formal/$*.sv); \
+	$(call run_proof,$@,$*,rtl/$$module.sv); \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $@/proof.log; then echo "proved: $*"; \
+	else tail -n 5 $@/proof.log; echo "$* not proved (exit status $$status), see $@/proof.log"; exit 1; fi
+
+assertion-proof-cases: $(addprefix $(PROOF_DIR)-cases/,$(PROOF_CASES))
+
+$(PROOF_DIR)-cases/%: FORCE
+	@mkdir -p $(dir $@)
+	@file=$$(sed -n 's/^# file: //p' tests/cases/assertions/$*.sed); \
+	sed -f tests/cases/assertions/$*.sed $$file > $@.sv; \
+	$(call run_proof,$@,$*,$@.sv); \
+	if [ $$status -ne 0 ] && grep -q 'DONE (FAIL' $@/proof.log && grep -q 'failed assertion' $@/proof.log; then \
+	    echo "failed as expected: proof of $*"; \
+	else tail -n 5 $@/proof.log; echo "case $*: the proof did not fail (exit status $$status), see $@/proof.log"; exit 1; fi
+
 # Picture of a layout, drawn from its DEF
 PICTURE_STAGE ?= 2_place
 picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
@@ -265,12 +310,12 @@ signoff: synth layout
 	$(MAKE) own-checks clock-report
 
 # Continuous integration: sign-off's function checks, the bench with the
-# RTL's assertions and their cases, the flow through placement with its
+# RTL's assertions, their proofs and their cases, the flow through placement with its
 # checks, equivalence of the synthesized netlist, the early sign-off on the
 # placed design, and the own checks that need no routed layout, each with
 # its bad cases
 CI_ONLY := lock,design,bench,coverage,mutants
-CI_STEPS := function bench assertion-cases place equiv-synth floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
+CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases place equiv-synth floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
 ci:
 	signoff lock
 	$(MAKE) -j 3 ci-function ci-assertions ci-flow
@@ -280,6 +325,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_ONLY) --out build/signoff/ci
 
 ci-assertions:
+	$(MAKE) assertion-proofs assertion-proof-cases
 	$(MAKE) bench
 	$(MAKE) assertion-cases
 
