@@ -46,12 +46,35 @@ the mutation of survivor 27 (below) given as a case, and the target failed
 with "the run passed". That case was not kept.
 
 The target is part of ``make ci``, in a third job beside the sign-off's
-function checks and the flow, after ``make bench``. The case builds skip the
-C++ optimizer, because each case runs one short run. That took one case build
-from 160 s to 49 s at the same load, and the four cases from 9 to 12 minutes
-on a busy machine to 3 min 7 s (load average about 4). The bench build itself
-took 2.5 to 3 minutes on the busy machine, so the job should end well before
-the flow does. The whole ``make ci`` was not timed.
+function checks and the flow, after the proofs below and ``make bench``. The
+case builds skip the C++ optimizer, because each case runs one short run.
+That took one case build from 160 s to 49 s at the same load, and the four
+cases from 9 to 12 minutes on a busy machine to 3 min 7 s (load average
+about 4). The whole job (``make ci-assertions``, with the bench built from
+scratch) took 5 min 15 s at a load average of 2 to 9, so it should end
+before the flow does. The whole ``make ci`` was not timed.
+
+Proofs
+------
+
+``make assertion-proofs`` proves each assertion on its module alone with abc
+pdr. The formal front end reads no concurrent assertions, so each property is
+stated again as an immediate assertion under ``tests/formal`` and bound into
+the module, and the module's own are stripped from the copy that the proof
+reads. The proof assumes a reset in the first cycle, because the published
+pointers have no reset, and leaves every other input free from then on, so it
+also covers requests and settings that the other side would never send. All
+three were decided (a8666b8, about 10 s together):
+
+::
+
+    SBY [proof] DONE (PASS, rc=0)    proved: burst_inside_block
+    SBY [proof] DONE (PASS, rc=0)    proved: release_gray_single_step
+    SBY [proof] DONE (PASS, rc=0)    proved: write_gray_single_step
+
+``make assertion-proof-cases`` applies the same three sed cases, and each
+proof then ends FAIL with a counterexample (burst_inside_block at step 9,
+release_gray_single_step at step 9, write_gray_single_step at step 8).
 
 Ring reads
 ----------
@@ -174,8 +197,6 @@ Not run
 Gate-level simulation with the new check was not run, because this build
 folder holds no netlist. The bench reads only the probe and the ports, and
 starts its count again while the mesh reset is low, so random start states
-should not upset it. A formal proof of the Gray step was not made. Yosys's
-Verilog front end stops at the ``property`` block, and its slang front end
-reports the properties as unsupported SVA, so a proof would need a harness
-that states the property again. The whole ``make ci`` was not run here, only
-its new job.
+should not upset it. The proofs check the restated properties, not the
+text of the RTL's own, which only the simulator reads. The whole ``make ci``
+was not run here, only its new job.
