@@ -31,9 +31,9 @@ THREADS := 8
 
 include tools/tools.mk
 
-.PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function ci-flow handoff clock-report clock-report-case
+.PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function ci-assertions ci-flow handoff clock-report clock-report-case
 .PHONY: model-check model-check-case
-.PHONY: all synth equiv-synth equiv-place equiv-place-case floorplan place layout bench signoff-early signoff clean FORCE
+.PHONY: all synth equiv-synth equiv-place equiv-place-case floorplan place layout bench assertion-cases assertion-proofs assertion-proof-cases signoff-early signoff clean FORCE
 all: place
 
 # Stage stamps
@@ -298,6 +298,10 @@ BENCH_TIMESCALE := $(shell jq -r '.bench.timescale // "1ns/1ps"' design.json 2>/
 CORE_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns // empty' design.json 2>/dev/null)
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
+# The RTL's own assertions are on in every run, as they are not in the
+# sign-off's build of the same bench.
+BENCH_FLAGS := --binary --timing --assert -Wno-fatal -j 4 --timescale $(BENCH_TIMESCALE)
+
 bench: $(BENCH_BINARY)
 	@jq -r '.bench.plusargs[]' design.json | { status=0; index=0; \
 	while read -r plusargs; do \
@@ -308,14 +312,95 @@ bench: $(BENCH_BINARY)
 	done; exit $$status; }
 
 $(STAMPS)/bench.sha256: FORCE
-	$(call update_stamp,$(BENCH_FILES) $(RTL_FILES) design.json,'$(shell verilator --version)')
+	$(call update_stamp,$(BENCH_FILES) $(RTL_FILES) design.json,'$(shell verilator --version)' '$(BENCH_FLAGS)')
 
 $(BENCH_BINARY): $(STAMPS)/bench.sha256
 	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -j 4 --timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) \
+	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) \
 	    -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+# RTL assertions and the bench's own checks, each seen to fail a run on a
+# mutated copy of an RTL file. A case is a sed script with the file in its
+# "file:" line and the run's plusargs in its "run:" line. A case named after
+# an assertion must stop its run at that assertion, which the simulator names
+# by file and line only, so the line is looked up in the mutated copy. Any
+# other case gives the bench's error text in an "expect:" line. Case builds
+# skip the C++ optimizer, which cuts their build time to about a third, and
+# each case runs only one short run.
+ASSERTION_DIR := build/assertion-cases
+ASSERTION_CASES := $(sort $(wildcard tests/cases/assertions/*.sed))
+
+assertion-cases: $(addprefix $(ASSERTION_DIR)/,$(notdir $(ASSERTION_CASES:.sed=)))
+
+$(ASSERTION_DIR)/%: FORCE
+	@rm -rf $@ && mkdir -p $@
+	@case=tests/cases/assertions/$*.sed; \
+	file=$$(sed -n 's/^# file: //p' $$case); plusargs=$$(sed -n 's/^# run: //p' $$case); \
+	pattern=$$(sed -n 's/^# expect: //p' $$case); copy=$@/$$(basename "$$file"); \
+	[ -f "$$file" ] && [ -n "$$plusargs" ] || { echo "case $* names no RTL file or no run"; exit 1; }; \
+	sed -f $$case $$file > $$copy; \
+	if cmp -s $$file $$copy; then echo "case $* changes nothing in $$file"; exit 1; fi; \
+	if [ -z "$$pattern" ]; then \
+	    line=$$(grep -n "assert property ($*);" $$copy | cut -d: -f1); \
+	    [ -n "$$line" ] || { echo "case $*: $$file holds no assertion $* and the case expects no text"; exit 1; }; \
+	    pattern="%Error: ([^ ]*/)?$$(basename $$copy):$$line: Assertion failed"; \
+	fi; \
+	verilator $(BENCH_FLAGS) -CFLAGS -O0 --top-module $(BENCH_TOP) -Mdir $@/obj $(BENCH_FILES) \
+	    $$(printf '%s\n' $(RTL_FILES) | sed "s|^$$file\$$|$$copy|") > $@/build.log 2>&1 \
+	    || { tail -n 20 $@/build.log; echo "case $*: the bench did not build"; exit 1; }; \
+	timeout 600 $@/obj/V$(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $@/run.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $@/run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $@/run.log; then \
+	    echo "case $*: the run passed, see $@/run.log"; exit 1; fi; \
+	grep -m 1 -E "$$pattern" $@/run.log || { tail -n 5 $@/run.log; \
+	    echo "case $*: the run failed (exit status $$status) without: $$pattern"; exit 1; }; \
+	echo "failed as expected: $* ($$plusargs)"
+
+# Proofs of the RTL's assertions
+# The formal front end reads no concurrent assertions, so each one is stated
+# again in tests/formal/NAME.sv, bound into its module, and the module's own
+# are stripped from the copy that the proof reads. A proof passes only when
+# it ends PASS. Every case of assertion-cases that has a proof must make it
+# end FAIL, and an undecided proof or a time-out fails either target.
+PROOF_DIR := build/assertion-proofs
+PROOF_MODULES := $(wildcard tests/formal/*_proof.sv)
+PROOF_NAMES := $(sort $(basename $(notdir $(filter-out $(PROOF_MODULES),$(wildcard tests/formal/*.sv)))))
+PROOF_CASES := $(filter $(PROOF_NAMES),$(notdir $(ASSERTION_CASES:.sed=)))
+
+# $(1) work folder, $(2) assertion, $(3) RTL file of its module
+define run_proof
+rm -rf $(1) && mkdir -p $(1); \
+module=$$(sed -n 's/^bind \([a-z_0-9]*\) .*/\1/p' tests/formal/$(2).sv); \
+[ -n "$$module" ] || { echo "tests/formal/$(2).sv binds into no module"; exit 1; }; \
+sed '/^  property /,/^  assert property/d' $(3) > $(1)/$$module.sv; \
+others=$$(printf '%s\n' $(abspath $(RTL_FILES)) | grep -v "/$$module\.sv$$"); \
+printf '%s\n' '[options]' 'mode prove' '' '[engines]' 'abc pdr' '' '[script]' \
+    "read_slang $$(for f in $$others $(PROOF_MODULES); do printf '%s ' $$(basename $$f); done)$$module.sv $(2).sv --top $$module" \
+    "prep -top $$module" '' '[files]' $$others $(abspath $(PROOF_MODULES) tests/formal/$(2).sv) \
+    $$(realpath $(1))/$$module.sv > $(1)/proof.sby; \
+( cd $(1) && timeout 900 sby -f proof.sby > proof.log 2>&1 ); status=$$?; \
+grep -E 'DONE|failed assertion' $(1)/proof.log
+endef
+
+assertion-proofs: $(addprefix $(PROOF_DIR)/,$(PROOF_NAMES))
+
+$(PROOF_DIR)/%: FORCE
+	@module=$$(sed -n 's/^bind \([a-z_0-9]*\) .*/\1/p' tests/formal/$*.sv); \
+	$(call run_proof,$@,$*,rtl/$$module.sv); \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $@/proof.log; then echo "proved: $*"; \
+	else tail -n 5 $@/proof.log; echo "$* not proved (exit status $$status), see $@/proof.log"; exit 1; fi
+
+assertion-proof-cases: $(addprefix $(PROOF_DIR)-cases/,$(PROOF_CASES))
+
+$(PROOF_DIR)-cases/%: FORCE
+	@mkdir -p $(dir $@)
+	@file=$$(sed -n 's/^# file: //p' tests/cases/assertions/$*.sed); \
+	sed -f tests/cases/assertions/$*.sed $$file > $@.sv; \
+	$(call run_proof,$@,$*,$@.sv); \
+	if [ $$status -ne 0 ] && grep -q 'DONE (FAIL' $@/proof.log && grep -q 'failed assertion' $@/proof.log; then \
+	    echo "failed as expected: proof of $*"; \
+	else tail -n 5 $@/proof.log; echo "case $*: the proof did not fail (exit status $$status), see $@/proof.log"; exit 1; fi
 
 # Picture of a layout, drawn from its DEF
 PICTURE_STAGE ?= 2_place
@@ -364,19 +449,25 @@ signoff: synth layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks skew-schedule clock-report model-check
 
-# Continuous integration: sign-off's function checks, the flow through
-# placement with its checks, equivalence of the synthesized and placed
-# netlists, the early sign-off on the placed design, and the own checks that
-# need no routed layout, each with its bad cases
+# Continuous integration: sign-off's function checks, the bench with the
+# RTL's assertions, their proofs and their cases, the flow through placement
+# with its checks, equivalence of the synthesized and placed netlists, the
+# early sign-off on the placed design, and the own checks that need no routed
+# layout, each with its bad cases
 CI_ONLY := lock,design,bench,coverage,mutants
-CI_STEPS := function place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
+CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
 ci:
 	signoff lock
-	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) -j 3 ci-function ci-assertions ci-flow
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_ONLY) --out build/signoff/ci
+
+ci-assertions:
+	$(MAKE) assertion-proofs assertion-proof-cases
+	$(MAKE) bench
+	$(MAKE) assertion-cases
 
 CI_SIGNOFF_JOBS := 6
 ci-flow:
