@@ -59,3 +59,13 @@ Each run has a short record beside this file.
      - 0
      - 6,879
      - signoff-2.rst
+   * - ir-grid
+     - 7025e9d
+     - layout and the sign-off's ir, grid, slack, electrical, routing and drc
+     - +58.4
+     - 0
+     - +7.4 (FF)
+     - 0 real, 72 derated (global route)
+     - 0
+     - 6,919
+     - ir-grid.rst
