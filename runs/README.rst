@@ -69,3 +69,23 @@ Each run has a short record beside this file.
      - not run
      - not run
      - assertions.rst
+   * - ir-grid
+     - 7025e9d
+     - layout and the sign-off's ir, grid, slack, electrical, routing and drc
+     - +58.4
+     - 0
+     - +7.4 (FF)
+     - 0 real, 72 derated (global route)
+     - 0
+     - 6,919
+     - ir-grid.rst
+   * - skew-1
+     - 7b79f43
+     - useful-skew trials at global route; layout and the sign-off's slack, electrical and clocks
+     - +66.6
+     - 0
+     - +7.8 (FF)
+     - not read
+     - not run
+     - 6,921
+     - skew-1.rst
