@@ -704,9 +704,13 @@ Power grid
 ----------
 
 Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps at a
-5.4 um pitch, M7 straps at 10.8 um, and an M8 and M9 mesh at 21.6 um whose M9
-stripes carry the block's supply pins. Over the macros, M5 straps at 2.7 um
-cross the macros' M4 supply stripes and join the M6 straps. The block is flat,
+5.4 um pitch, M7 straps at 10.8 um, M8 straps at 10.8 um and M9 straps at
+21.6 um, whose stripes carry the block's supply pins. Over the ring macros,
+M5 straps at 2.7 um cross the macros' M4 supply stripes and join the M6
+straps. The return-stack macros draw about twice the ring macros' current
+per area, so their M5 straps are at 1.35 um. M8 runs at half the M9 pitch
+because at 21.6 um the top 13 um of the north macro band hung on M7 alone
+(run ir-grid). M8 carries no signal, so the denser M8 costs no routing. The block is flat,
 and the whole static IR-drop limit of 3% per rail applies to it, 18.9 mV at
 0.63 V. The macros are assumed to draw 1.5 mW per ring macro and 0.5 mW per
 stack macro, 25 mW or about 40 mA in all. The cell power comes from the

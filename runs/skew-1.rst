@@ -82,3 +82,15 @@ among the registers a second time. A scheduled macro pin then kept its raw
 arrival in the skew, and clk_core read 85.6 ps. Each pin now counts once,
 and the ring macros' read clocks no longer inflate the clk_mesh count
 (2,002 became 1,986 sinks).
+
+The sign-off's ``slack``, ``electrical`` and ``clocks`` checks passed on
+this layout (commit 7b79f43, before the power-grid change of ir-grid):
+setup +66.6 ps at SS in func mode, hold +7.8 ps at FF, both modes timed with
+``scan_en`` free in shift mode.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 703 s
+    PASS  slack        48 of 48 items passed, 704 s
+    PASS  clocks       22 of 22 items passed, 1794 s
+    figures: period_ns=0.943 setup_slack_ns=0.066586 hold_slack_ns=0.007802
