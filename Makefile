@@ -445,8 +445,11 @@ SIGNOFF_JOBS := 8
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(LAYOUT_DIR)/2_place.def --out build/signoff/early
 
+# SIGNOFF_FLAGS takes --record after a change that moves the main figures,
+# and --release for a release
+SIGNOFF_FLAGS ?=
 signoff: synth layout
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks skew-schedule clock-report model-check
 
 # Continuous integration: sign-off's function checks, the bench with the
