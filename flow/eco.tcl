@@ -16,53 +16,7 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Drivers near their limits
-# Repair at global route works on estimated wires. Sign-off extracts the
-# routed ones, and a few hold buffers in front of the ring macros' mask pins
-# came out a fraction of a picosecond over the slew limit. The ECO repairs
-# every driver within 5% of a limit on the extracted wires.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set block [ord::get_db_block]
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-
-# Hold on the extracted wires
-# The retire inputs reach their capture registers through short paths whose
-# hold margin at the fast corner moves by a few picoseconds between the
-# estimated and the routed wires. They are repaired again here with the same
-# 10 ps margin as at global route.
-repair_timing -hold -hold_margin 10
-detailed_placement
-
-# Nets of new, resized or moved cells lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-
-# Fill again, then the router
 set fill_masters {}
 foreach vt {L R SL} {
   foreach size {10 6 4 2 1} {
@@ -70,23 +24,84 @@ foreach vt {L R SL} {
   }
   lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-
 set drc_report $layout_dir/5_eco_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
+
+# One round: repairs on the extracted wires, then the nets of new, resized
+# or moved cells lose their wires and are routed again. Returns the router's
+# violation count.
+proc eco_round {round} {
+  global block fill_masters drc_report platform_dir
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-  close $channel
+  puts "eco round $round: [dict size $touched] nets rerouted"
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $channel
+  }
+  puts "eco round $round detailed route: $violations violations"
+  return $violations
 }
-puts "eco detailed route: $violations violations"
+
+# Rounds until hold holds on the routed wires
+# Repair at global route works on estimated wires, and on the routed ones a
+# few hold buffers in front of the ring macros' mask pins came out a fraction
+# of a picosecond over the slew limit, and scan_in[6] missed hold by 5.2 ps
+# at FF. The extraction must go to the timer (-for_timing), or the repairs
+# still see the estimates. A round is repeated while the routed result has
+# less than 2 ps of hold, up to three rounds.
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  set violations [eco_round $round]
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  puts [format "eco round %d: worst hold %.1f ps" $round $worst_hold]
+  if {$violations == 0 && $worst_hold >= 2.0} {
+    break
+  }
+}
 
 write_db $layout_dir/5_eco.odb
 
