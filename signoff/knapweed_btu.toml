@@ -83,6 +83,22 @@ from = ["rst_mesh_n"]
 to = ["u_mesh_reset_sync.first_stage", "u_mesh_reset_sync.second_stage"]
 reason = "mesh reset, asynchronous at the pin, released through a two-stage synchronizer"
 
+# In shift mode scan_en is free, so a capture cycle can see a reset released
+# through the same synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+reason = "core reset in test mode, released through the core domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_mesh_n"]
+to = ["u_mesh_reset_sync.first_stage", "u_mesh_reset_sync.second_stage"]
+reason = "mesh reset in test mode, released through the mesh domain's two-stage synchronizer"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_ctrl.write_gray_q", "u_spill.release_gray_q"]
