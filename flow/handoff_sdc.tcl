@@ -110,7 +110,7 @@ set source_lines [split $source_text "\n"]
 check_commands $source_text
 
 # Record each command of the file as the session runs it, leaving out those
-# that the sign-off's helper runs for itself
+# that the sign-off's SDC procedures run for themselves
 set records {}
 foreach command $sdc_commands {
   if {[info commands $command] ne ""} {
