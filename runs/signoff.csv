@@ -2,16 +2,16 @@ name,figure,value
 knapweed_btu,bench_branches_per_cycle,4
 knapweed_btu,bench_drain_bytes_per_mesh_cycle,32
 knapweed_btu,bench_retire_to_ring_cycles,5
-knapweed_btu,cell_area_um2,6878.61
+knapweed_btu,cell_area_um2,7018.81
 knapweed_btu,core_area_um2,19820.9
 knapweed_btu,die_area_um2,21061
-knapweed_btu,excepted_endpoints,760
-knapweed_btu,exceptions,16
-knapweed_btu,hold_slack_ns,0.006319
+knapweed_btu,excepted_endpoints,14500
+knapweed_btu,exceptions,15
+knapweed_btu,hold_slack_ns,0.008873
 knapweed_btu,max_delays_ns,10.943
 knapweed_btu,period_ns,0.943
-knapweed_btu,power_mw,141.656
-knapweed_btu,setup_slack_ns,0.033841
+knapweed_btu,power_mw,142.134
+knapweed_btu,setup_slack_ns,0.037565
 knapweed_btu,synth_cells,39274
-knapweed_btu,timed_endpoints,33620
-knapweed_btu,wire_length_um,540055
+knapweed_btu,timed_endpoints,40490
+knapweed_btu,wire_length_um,547092
