@@ -8,10 +8,10 @@ x 132.840 um. These notes give what the surrounding logic and the top level
 must do for the block to work as the specification (knapweed-btu
 specification) and the interface document (knapweed-btu interface) describe.
 
-Figures name the run that made them. Sign-off figures come from run signoff-2,
-the whole sign-off of the layout of commit 0f7e8ba. The hand-off views, the
-clock report at FF and the model check were made from that same layout with
-the scripts of commit 8b1c002 (``make handoff``, ``make clock-report`` and
+Figures name the run that made them. Sign-off figures come from run signoff-3,
+the whole sign-off of a layout built from a clean checkout of commit 85942da.
+The hand-off views, the clock report and the model check were made from that
+same layout in the same run (``make handoff``, ``make clock-report`` and
 ``make model-check``). A new layout brings new views, and the figures below
 that come from the views change with it.
 
@@ -71,7 +71,7 @@ which the sign-off finds on the built tree. In the hand-off constraints each is
 a number, the budget plus the arrival at the register nearest that mean, and
 counts from the clock edge at the block's own clock pin. The header of each
 file lists those registers and their early and late arrivals. For example, at
-SS the retire inputs get a late delay of 425 + 221.22 = 646.22 ps.
+SS the retire inputs get a late delay of 425 + 200.86 = 625.86 ps.
 
 clk_cfg is generated inside the block, so its port delays carry
 ``-source_latency_included`` and ``-network_latency_included``. Without them
@@ -79,14 +79,14 @@ the timer would add the tree up to the clock gate a second time, which cost
 105 ps at the AXI4-Lite inputs in a first trial.
 
 At the inputs the hand-off constraints give the sign-off's slack exactly. At
-the outputs they are more pessimistic, by up to 29.2 ps at SS
-(``scan_out[3]``) and 16.4 ps at FF (``s_axil_rdata``). The
-sign-off credits the part of the clock path that the launching register shares
-with the reference register. A number has no clock path, and the receiving
-register at the top shares nothing of the block's tree anyway, so we keep the
-pessimistic figure. The model check holds every port to this: never better
-than the sign-off's constraints, and never worse by more than the spread
-between early and late arrival at the reference register.
+the outputs they are more pessimistic, by up to 25.0 ps at SS
+(``m_axi_wdata``) and 15.6 ps at FF (``s_axil_rdata``) in the model check of
+signoff-3. The sign-off credits the part of the clock path that the launching
+register shares with the reference register. A number has no clock path, and
+the receiving register at the top shares nothing of the block's tree anyway,
+so we keep the pessimistic figure. The model check holds every port to this:
+never better than the sign-off's constraints, and never worse by more than the
+spread between early and late arrival at the reference register.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -105,34 +105,44 @@ hangs on ``clk_core`` or ``clk_mesh``. The top level uses them as follows.
 - The models were written with the macros' 10% derate in place.
 
 The model check (``make model-check``, ``flow/model_check.tcl``) does exactly
-this. It instantiates the model in a wrapper whose ports pass straight through,
-times it with the hand-off constraints, and compares each port's worst setup
-and hold slack with the routed block timed flat with the same constraints,
-in both modes at both corners. The tolerance is derived in the script from
-three parts: the driver delays, which differ because the model lumps each
-port's net into its pin capacitance, the linear interpolation error of the
-model's tables over the slews and loads that occur at the pins, and the
-rounding of the constraints to 0.01 ps. It fails on a model with the
-clock-to-output of ``cfg_phase`` 5% slower and on the fast model in the slow
-check (``make model-check-case``).
+this. It instantiates the model in a wrapper whose ports pass straight
+through, times it with the hand-off constraints, and compares each port's
+worst setup and hold slack with the routed block timed flat with the same
+constraints, in both modes at both corners. The tolerance is derived in the
+script from three parts: the driver delays at the data inputs and at the clock
+ports, which differ because the model lumps each port's net into its pin
+capacitance, the linear interpolation error of the model's tables over the
+slews and loads that occur at the pins, and the rounding of the constraints to
+0.01 ps. It fails on a model with the clock-to-output of ``cfg_phase`` 5%
+slower and on the fast model in the slow check (``make model-check-case``).
 
-.. list-table:: Model check, func mode
+.. list-table:: Model check of signoff-3
    :header-rows: 1
 
-   * - Corner
-     - Tolerance (drivers + interpolation + rounding)
+   * - Mode and corner
+     - Tolerance (data drivers + clock drivers + interpolation + rounding)
      - Largest difference, model against flat
      - Slacks compared
-   * - SS
-     - 6.93 ps (3.78 + 3.14 + 0.01)
-     - 2.33 ps (``m_axi_awaddr`` setup)
+   * - func SS
+     - 9.16 ps (0.47 + 2.71 + 5.96 + 0.01)
+     - 2.09 ps (``m_axi_awaddr`` setup)
      - 2,802
-   * - FF
-     - 6.24 ps (3.57 + 2.66 + 0.01)
-     - 2.31 ps (``m_axi_awaddr`` and ``scan_out`` setup)
+   * - func FF
+     - 5.70 ps (0.50 + 2.52 + 2.67 + 0.01)
+     - 1.63 ps (``m_axi_awaddr`` setup)
      - 2,802
+   * - shift SS
+     - 11.06 ps (2.37 + 2.71 + 5.96 + 0.01)
+     - 2.09 ps (``m_axi_awaddr`` setup)
+     - 2,804
+   * - shift FF
+     - 7.58 ps (2.38 + 2.52 + 2.67 + 0.01)
+     - 1.63 ps (``m_axi_awaddr`` setup)
+     - 2,804
 
-The shift mode gave the same differences, since only the periods change.
+In shift mode ``scan_en`` is timed and adds its setup and hold slack to the
+comparison. The model lumps its buffer tree into one pin capacitance, and that
+sets the larger data-driver part in shift mode.
 
 Arcs that the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,11 +175,11 @@ in both modes and at both corners. The top needs none of the following.
        port path depends on them
 
 The resets keep a setup arc to their clock. Inside the block their paths are
-bounded to one core period without clock latency, with 905.6 ps (rst_core_n)
-and 892.3 ps (rst_mesh_n) to spare at SS in func, in the model check's run with
-the mode constraints. The model's arc has the
-block's insertion delay taken off, so it can't stand for that bound, and the
-model check leaves these two ports and ``scan_mode`` out of the comparison.
+bounded to one core period without clock latency, with 866.5 ps (rst_core_n)
+and 731.3 ps (rst_mesh_n) to spare at SS in func, in the model check of
+signoff-3 with the mode constraints. The model's arc has the block's insertion
+delay taken off, so it can't stand for that bound, and the model check leaves
+these two ports and ``scan_mode`` out of the comparison.
 
 Clocks and cfg_phase
 --------------------
@@ -179,7 +189,7 @@ asynchronous) on its east edge, both on M4 halfway up the edge. The
 constraints assume no source latency: the port delays count from the edge at
 the block's clock pins, and the top adds its own latency to both sides. The
 trees as built have these insertion delays, as mean, least and greatest
-arrival over every sink, macros included (own clock report).
+arrival over every sink, macros included (clock report of run signoff-3).
 
 .. list-table::
    :header-rows: 1
@@ -189,20 +199,28 @@ arrival over every sink, macros included (own clock report).
      - FF mean (min to max)
      - Skew SS / FF
    * - clk_core
-     - 206.3 ps (196.4 to 225.5)
-     - 116.2 ps (109.2 to 126.1)
-     - 29.0 / 16.9 ps
+     - 186.7 ps (177.7 to 252.5)
+     - 107.8 ps (101.9 to 143.9)
+     - 38.1 / 63.3 ps
    * - clk_cfg
-     - 198.3 ps (196.7 to 200.1)
-     - 113.1 ps (111.5 to 115.5)
-     - 3.4 / 4.0 ps
+     - 188.9 ps (184.3 to 192.3)
+     - 107.1 ps (103.2 to 109.9)
+     - 8.0 / 6.7 ps
    * - clk_mesh
-     - 166.0 ps (158.5 to 190.4)
-     - 95.7 ps (90.9 to 111.1)
-     - 31.9 / 20.2 ps
+     - 170.3 ps (158.5 to 200.2)
+     - 99.6 ps (91.6 to 118.8)
+     - 41.7 / 27.2 ps
+
+Some clk_core pins arrive late on purpose. The useful-skew schedule
+(``signoff/skew_schedule.tsv``) delays the clock of the eight ``delta_mode_q``
+registers of the compressor lanes by 45.8 to 52.5 ps and that of the two
+return-stack macros by 84.2 and 84.4 ps at SS. The greatest clk_core arrival,
+252.5 ps at SS, is therefore a return-stack macro, about 66 ps after the mean.
+The skew column counts each scheduled pin at its arrival less its offset.
 
 The Liberty models carry the insertion delay as the least and greatest clock
 tree path of each clock pin, so a top-level tree can balance against them.
+The greatest clk_core path includes the scheduled offsets.
 
 The block makes clk_cfg itself, as a divide-by-2 of clk_core through a clock
 gate, and runs the AXI4-Lite port on it. The AXI4-Lite master must run on the
@@ -257,7 +275,7 @@ The block has eight scan chains of scan flops, stitched by placement, each
 within one clock domain. The reset synchronizers and the five AXI4-Lite
 handshake registers have asynchronous clears and stay off the chains.
 
-.. list-table:: Chains of the signoff-2 layout
+.. list-table:: Chains of the signoff-3 layout
    :header-rows: 1
 
    * - Chain
@@ -277,12 +295,15 @@ A chain runs from ``scan_in[i]`` to ``scan_out[i]``. In shift mode
 ``scan_mode`` is 1, every clock runs at 10 ns (100 MHz) with 300 ps of setup
 and 8 ps of hold uncertainty, and clk_cfg follows clk_core through the open
 gate. ``scan_en`` is not held in shift mode, because the tester changes it
-between the shift cycles and the capture cycle. It is timed from its port
-with a 425 ps input delay on each of the three clocks and must settle within
-one shift cycle, so the top needs no multicycle path for it. The scan ports take 425 ps on the way in and 520 ps on
-the way out in both modes, counted from the clock of the register at their end
-of the chain. ``scan_mode`` is a static test setting and changes only while
-the clocks stand still.
+between the shift cycles and the capture cycle. It is timed from its port with
+a 425 ps input delay on each of the three clocks and must settle within one
+shift cycle, so the top needs no multicycle path for it. In signoff-3 it
+reaches every scan flop within one 10 ns shift cycle. The model check of
+signoff-3, with the mode constraints, found 8.42 ns of setup slack on it at SS
+and 83.0 ps of hold slack at FF. The scan ports take 425 ps on the way in and
+520 ps on the way out in both modes, counted from the clock of the register at
+their end of the chain. ``scan_mode`` is a static test setting and changes
+only while the clocks stand still.
 
 Supplies and power
 ------------------
@@ -295,11 +316,13 @@ The abstract obstructs M1 to M9 over the whole block, so no top-level wire
 crosses it.
 
 The specification gives the block the whole static IR-drop limit of 3% per
-rail. In signoff-2 the block used 2.94% (20.6 mV), fed at its M9 pins, at the
-typical corner where the sign-off judges drop. That leaves 0.06%, about
-0.4 mV, for the top's grid down to the pins. The figure rests on the macros'
-Liberty power plus the specification's 1.5 mW a ring macro and 0.5 mW a stack
-macro, so it is an estimate, as is the power of 141.7 mW at TT.
+rail. In signoff-3 the block used 1.60% on VDD (11.2 mV, at return stack 0)
+and 1.44% on VSS (10.1 mV, at ring bank 2, macro 1), fed at its M9 pins, at
+the typical corner where the sign-off judges drop. That leaves 1.40% of the
+0.7 V supply, about 9.8 mV, for the top's grid down to the VDD pins, and 1.56%
+(10.9 mV) on VSS. The figures rest on the macros' Liberty power plus the
+specification's 1.5 mW a ring macro and 0.5 mW a stack macro, so they are
+estimates, as is the power of 142.1 mW at TT (workload).
 
 Pins
 ----
@@ -474,12 +497,12 @@ hand-off constraints hold them as numbers (section Constraints).
 The retire stage must stop delivering records within three core cycles of
 ``retire_stall``, as the interface document states in section Retire bus.
 
-Hold at FF is the tightest point of the boundary. The retire inputs had
-6.3 ps of hold slack at FF in signoff-2 (``retire_target[148]``). The model
-check's flat run with the mode constraints found 2.6 ps on the same bus, and
-13.5 to 21.8 ps on the fill and AXI4 inputs, all with a minimum input delay of
-0, so a retire input must not change before the clock's mean arrival at the
-block's registers.
+Hold at FF is the tightest point of the boundary. The worst hold slack of the
+whole block in signoff-3 is +8.9 ps at FF. The model check of signoff-3, timing
+the block flat with the mode constraints, found 11.4 ps on the retire inputs
+(``retire_source``), and 14.7 ps (``fill_in``) to 33.0 ps on the fill and AXI4
+inputs, all with a minimum input delay of 0. A retire input must therefore not
+change before the clock's mean arrival at the block's registers.
 
 Fill bus
 --------
@@ -492,10 +515,10 @@ adds exactly two cycles to the fill latency between the west neighbour and the
 mesh stop.
 
 The neighbours budget 500 ps at each edge. Inside the block the first stage
-met its input with 550.6 ps of setup slack at SS and 13.5 ps of hold slack at
-FF, and the second stage its output with 531.3 ps of setup slack at SS and
-32.0 ps of hold slack at FF (model check, flat run with the hand-off
-constraints).
+met its input with 493.8 ps of setup slack at SS and 14.7 ps of hold slack at
+FF, and the second stage its output with 514.6 ps of setup slack at SS and
+29.4 ps of hold slack at FF (model check of signoff-3, flat run with the
+hand-off constraints).
 
 Macro views
 -----------
