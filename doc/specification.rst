@@ -21,9 +21,9 @@ off at FF 0.77 V 0 C, with 5% OCV at both. It is implemented flat as one level,
 partition would only add a boundary through the packer-to-ring wiring, which
 is the densest part of the design. The ports, the registers and the exact
 packet encoding are given in the interface document (knapweed-btu interface).
-Measured figures name the synthesis, placement or testbench run they come
-from. Figures that rest on the macros' typical-only timing views are marked
-as estimates.
+Measured figures name the synthesis, placement, sign-off or testbench run
+they come from. Figures that rest on the macros' typical-only timing views are
+marked as estimates.
 
 Units
 -----
@@ -461,9 +461,10 @@ leave them have slack to spare. The first is the compressor lanes'
 and feed the header and packet length of the next stage (run skew-1: +23
 to +46 ps in, +267 ps or more out). The second is the two return-stack
 macros, whose enable, address and push come from the capture registers
-(+36 and +41 ps in, +89 and +91 ps out). The clock-tree stage puts each group's clock pins behind a chain of
-two buffers on their leaf net, which delays them by about 50 ps (lanes) and
-85 ps (macros) at SS. Hold repair then covers the incoming short paths.
+(+36 and +41 ps in, +89 and +91 ps out). The clock-tree stage puts each
+group's clock pins behind a chain of two buffers on their leaf net. In run
+signoff-3 that delays them by 45.8 to 52.5 ps (lanes) and by 84.2 and 84.4 ps
+(macros) at SS. Hold repair then covers the incoming short paths.
 ``signoff/skew_schedule.tsv`` lists every pin with its offset, the setup
 slack it bought at SS and its hold slack at FF after extraction, and the
 clock report measures the remaining skew against it. The setup slack an
