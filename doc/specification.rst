@@ -688,8 +688,8 @@ strip wide enough for rows with taps.
 Each macro is oriented so that its signal pins face the channel and its clock
 pins, near one end of the pin edge, face the middle region. That gives MY
 (bank 1) and R0 (bank 3) in the south band and R180 (bank 0) and MX (bank 2)
-in the north band, and keeps the clock stubs short for the 60 ps clock-slew
-limit. The two return-stack macros sit one above the other in the south-west
+in the north band, and keeps the clock stubs short for the clock-pin slew
+limit of 60 ps at TT. The two return-stack macros sit one above the other in the south-west
 corner, oriented MY so that their pins face east toward the compressor.
 
 The write-side wires run upright on M5 and M7. The fill bus pins sit in the

@@ -89,3 +89,13 @@ Each run has a short record beside this file.
      - not run
      - 6,921
      - skew-1.rst
+   * - signoff-3
+     - 85942da
+     - make signoff from a clean checkout, PASS
+     - +37.6
+     - 0
+     - +8.9 (FF)
+     - 0 real, 72 derated (global route)
+     - 0
+     - 7,019
+     - signoff-3.rst

@@ -20,45 +20,55 @@ macros in the south-west corner, and the logic in between (drawn by
 
 ## Targets and results
 
-Figures come from the run named in the last column; `signoff-2` is the whole
-sign-off on commit 0f7e8ba, recorded in [runs/](runs/README.rst).
+Figures come from the run named in the last column, recorded in
+[runs/](runs/README.rst). `signoff-3` is `make signoff` from a clean checkout
+of commit 85942da with an empty build folder: the whole flow, the whole
+sign-off (SIGNOFF PASS) and the project's own checks. `release-1.0` is the
+sign-off with the release bars on the same layout.
 
 | target | limit (specification) | measured | run |
 |---|---|---|---|
-| setup, both modes, SS and FF, 5% OCV | met | +33.8 ps (func, SS) | signoff-2 |
-| hold, both modes, SS and FF, 5% OCV | met | +6.3 ps (FF) | signoff-2 |
-| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 206.3 / 198.3 / 166.0 ps (SS mean) | own clock report, signoff-2 layout |
-| skew per domain | 80 ps, offsets at most 100 ps | 29.0 / 3.4 / 31.9 ps, no offset used | own clock report, signoff-2 layout |
-| hold buffers | under 10% of standard-cell area | 3.41% | own check, signoff-2 layout |
-| SLVT cells | at most 25% | 0.86% | own check, signoff-2 layout |
-| retire to ring write | at most 8 core cycles | 5 | bench test=workload, signoff-2 |
-| branches accepted a core cycle | 4.0 | 4.000 | bench test=workload, signoff-2 |
-| spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | bench test=overload, signoff-2 |
-| static IR drop per rail | 3% | 2.94% (estimate, see below) | signoff-2 |
-| starting utilization, outline | 52%, 1.2:1 | 51.6%, core 154.224 x 128.520 um | place-2 |
-| placed cells | about 50,000 | 48,297 | signoff-2 |
-| line and branch coverage | 90% | 99.1% and 98.6% | signoff-2 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff-2 |
-| DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | signoff-2 |
+| setup, both modes, SS and FF, 5% OCV | met | +37.6 ps (func, SS) | signoff-3 |
+| hold, both modes, SS and FF, 5% OCV | met | +8.9 ps (FF) | signoff-3 |
+| scan_en settling in shift mode | one 10 ns shift cycle | 8.4 ns to spare | signoff-3 |
+| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 186.7 / 188.9 / 170.3 ps (SS mean) | own clock report, signoff-3 |
+| skew per domain | 80 ps, offsets at most 100 ps | 38.1 / 8.0 / 41.7 ps at SS against the schedule; 10 offsets of 45.8 to 84.4 ps | own clock report and skew schedule, signoff-3 |
+| hold buffers | under 10% of standard-cell area | 4.81% | own check, signoff-3 |
+| SLVT cells | at most 25% | 1.51% | own check, signoff-3 |
+| retire to ring write | at most 8 core cycles | 5 | bench test=workload, signoff-3 |
+| branches accepted a core cycle | 4.0 | 4.000 | bench test=workload, signoff-3 |
+| spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | bench test=overload, signoff-3 |
+| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate, see below) | signoff-3 |
+| die area (outline fixed at RTL freeze) | at most 21,062 um2 | 21,061 um2, core 154.224 x 128.520 um | signoff-3 |
+| starting utilization | 52%, 1.2:1 | 51.6% | own check, signoff-3 |
+| standard cells | about 50,000 | 49,889 | own check, signoff-3 |
+| line and branch coverage | 90% | 99.1% and 98.6% | signoff-3 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff-3 |
+| DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | signoff-3 |
+| hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | own model check, signoff-3 |
 
 ## Status
 
-The block is signed off: the whole sign-off gave SIGNOFF PASS on the layout
-of commit 0f7e8ba (run signoff-2), in both modes at SS, TT and FF, and the
-project's own checks pass on that layout (scan flush through all eight
-chains, four-state reset check, hold-buffer and SLVT shares, clock insertion
-and skew). The RTL is frozen at commit 8ee4517.
+Release 1.0 is signed off. The whole sign-off passed from a clean checkout
+(run signoff-3, layout of commit 85942da, recorded by 605e405), in both modes
+at SS, TT and FF, and so did the project's own checks on that layout: scan
+flush through all eight chains, four-state reset check, hold-buffer and SLVT
+shares, the skew schedule and clock report, and the hand-off models against
+the flat block. The release bars passed on the same layout (run release-1.0).
+CI (`make ci`) proves the synthesized and the placed netlists equal to the
+RTL, runs the RTL's assertions in every bench run and proves them formally.
+The RTL is frozen at commit 8ee4517.
 
-Caveats: the macros have typical-only timing views with a 10% derate, and
-their power is their Liberty figure plus the specification's 1.5 mW and
-0.5 mW, so power (141.7 mW at TT) and IR drop are estimates. The kit has no
-sign-off DRC deck of its own; the sign-off runs the flow's deck on 45 of 224
-windows. Hold at FF has 6.3 ps of margin. Two mutants survive (a pad enable
-that ring control never drives and an idle ring read) that change no output
-a test can see. `make lvs` of the stock flow is not used; the sign-off's own
-LVS passed. No useful-skew offset is used, so the skew schedule
-(signoff/skew_schedule.tsv) lists none, and the constraints set no clock-path
-slew limit of their own, which the sign-off's 60 ps clock-pin limit covers.
+What stays open: the macros have typical-only timing views with a 10%
+derate, and their power is their Liberty figure plus the specification's
+1.5 mW and 0.5 mW, so power (142.1 mW at TT) and IR drop are estimates. The
+kit has no sign-off DRC deck of its own, and the sign-off runs the flow's deck
+on 45 of 224 windows. Hold at FF has 8.9 ps of margin, and a top level that
+reads the block flat may see a few picoseconds less. One mutant survives
+(the packer's pad enable at a word-aligned flush), which changes no output a
+test can see. The sign-off's own bench build does not enable the RTL's
+assertions, which the project's bench and proofs run. `make lvs` of the stock
+flow is not used; the sign-off's own LVS passed.
 
 ## Using it
 
@@ -72,11 +82,13 @@ notes. Run records are in [runs/](runs/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 16 minutes): sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the synthesized netlist, the floorplan and reset checks with their bad cases, and the early sign-off on the placed design |
-| `make bench` | the twelve testbench runs in Verilator |
+| `make ci` | the test command (about 15 minutes): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; and the early sign-off on the placed design |
+| `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions |
 | `make layout` | synthesis, floorplan, placement, clock tree, routing, finishing and the GDS |
-| `make signoff` | the whole sign-off and the project's own checks on the final layout |
-| `make handoff` | LEF, Liberty per corner, netlist, SPEF and SDC for integration |
+| `make signoff` | the whole layout, the whole sign-off and the project's own checks on the final layout (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make handoff` | GDS, LEF, Liberty and standalone SDC per mode and corner, netlist and SPEF for integration |
+| `make model-check` | the hand-off Liberty timed in a wrapper against the flat routed block, at SS and FF |
+| `make skew-schedule` | signoff/skew_schedule.tsv from the final layout |
 
 The project needs the installed `signoff` command (the project's sign-off),
 Verilator, Yosys, OpenROAD, KLayout and the ASAP7 kit in `$FLOW_HOME`, plus the
