@@ -99,3 +99,13 @@ Each run has a short record beside this file.
      - 0
      - 7,019
      - signoff-3.rst
+   * - release-1.0
+     - 605e405 (layout of signoff-3)
+     - whole sign-off with the release bars, PASS
+     - +37.6
+     - 0
+     - +8.9 (FF)
+     - as signoff-3
+     - 0
+     - 7,019
+     - release-1.0.rst

@@ -24,7 +24,9 @@ Figures come from the run named in the last column, recorded in
 [runs/](runs/README.rst). `signoff-3` is `make signoff` from a clean checkout
 of commit 85942da with an empty build folder: the whole flow, the whole
 sign-off (SIGNOFF PASS) and the project's own checks. `release-1.0` is the
-sign-off with the release bars on the same layout.
+sign-off with the release bars on the same layout (29 checks passed, nothing
+open). Release 1.0 is the commit that adds the record of that run,
+[runs/release-1.0.rst](runs/release-1.0.rst), and carries the tag `release-1.0`.
 
 | target | limit (specification) | measured | run |
 |---|---|---|---|
