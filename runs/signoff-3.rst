@@ -65,7 +65,7 @@ What changed since signoff-2
   stacks (run ir-grid).
 * The ECO stage extracted the routed wires without handing them to the
   timer, so its repairs still worked on the estimates. A first clean rebuild
-  (aed52bd) showed it: the flow's routed report had scan_in[6] 5.2 ps short
+  (bc118a3) showed it: the flow's routed report had scan_in[6] 5.2 ps short
   of hold at FF. With the extraction given to the timer, the ECO found 24
   endpoints short of hold and inserted 931 hold buffers (0.6% of the cell
   area) to bring every endpoint to its 10 ps margin. The routed result has
