@@ -504,8 +504,22 @@ again.
 The idle timeout counts the core cycles in which the write pointer does not
 move, while the ring holds a partial word or complete words not yet accepted by
 memory, and while no flush has been applied since packets were last placed. Any
-other cycle resets the count. The flush is requested when the count reaches
-``TIMEOUT``. A ``TIMEOUT`` of 0 turns the timeout off.
+other cycle resets the count, and a ``TIMEOUT`` of 0 turns the timeout off and
+holds the count at 0. The count is 1 in the first counting cycle, the first
+core cycle after the one in which the pointer last moved. The flush is
+requested in the first counting cycle in which the count is at or above
+``TIMEOUT``, and once for each idle period: after the request no other comes
+until the count restarts. With ``TIMEOUT`` steady, the request comes in the
+counting cycle in which the count equals ``TIMEOUT``; with no packets
+arriving, the packer applies it in the next core cycle, and its pad bytes are
+written into the ring macros at the third core clock edge after the
+requesting cycle. A new ``TIMEOUT`` takes effect as section Registers says,
+and is compared with the running count within three core cycles of taking
+effect (the row on ``TIMEOUT`` in section Requests that meet).
+
+Release 1.0 requested the flush only when the count reached ``TIMEOUT``
+exactly, so that a value written at or below a running count fired late
+(the same row).
 
 Stream in memory
 ~~~~~~~~~~~~~~~~
@@ -842,11 +856,18 @@ Requests that meet
      - The stall is recomputed against the new clamped value as soon as it
        takes effect.
    * - ``TIMEOUT`` written while the idle count runs
-     - The count is not restarted, and the new value applies within three
-       core cycles. A value above the count reached fires when the count
-       reaches it. A value equal to the count reached does not fire until the
-       count restarts, and a lower value fires only after the 16-bit count
-       wraps.
+     - The count is not restarted, and the new value is compared with it
+       within three core cycles of taking effect. A value at or below the
+       count reached requests the flush in the first counting cycle in which
+       the new value is compared, so within three core cycles of the value
+       taking effect. A value above the count reached requests it in the
+       cycle in which the count reaches the value. A value of 0 turns the
+       timeout off and restarts the count, which begins again at 1 once a
+       nonzero value takes effect. An idle period never sees a second
+       request, whatever is written after the first. In release 1.0 a value
+       equal to the count reached did not fire until the count restarted,
+       and a lower value fired only after the 16-bit count wrapped, up to
+       65,536 core cycles late.
    * - ``rst_mesh_n`` during a burst
      - The transaction is abandoned on both sides as AXI4 defines for ARESETn.
        Its words are not released and count as lost. ``MEM_WRITE_OFFSET``
