@@ -50,6 +50,6 @@ endef
 # Layout
 LAYOUT_VERSION := $(shell laypnr --version)
 
-# $(1) script, run from the project root
-run_layout = NETLIST=$(NETLIST) SDC=$(FUNC_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
+# $(1) script, run from the project root, $(2) layout folder if not LAYOUT_DIR
+run_layout = NETLIST=$(NETLIST) SDC=$(FUNC_SDC) LAYOUT_DIR=$(or $(2),$(LAYOUT_DIR)) \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 laypnr -exit $(1)
