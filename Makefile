@@ -478,6 +478,86 @@ ci-flow:
 	$(MAKE) equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases
 	$(MAKE) signoff-early SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
 
+# Release 1.1: functional ECO on the routed release 1.0 layout
+# The RTL, model and bench changes are one patch, applied to a copy of the
+# sources under ECO_DIR; its design.json names the copied files. Release 1.0
+# keeps building from the sources as they are.
+ECO_DIR := build/eco
+ECO_PATCH := eco/timeout_lower.patch
+ECO_SOURCE_DIR := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv))
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+
+.PHONY: eco-source eco-synth eco-layout
+eco-source: $(ECO_DESIGN)
+
+$(STAMPS)/eco-source.sha256: FORCE
+	$(call update_stamp,$(ECO_SOURCES) $(ECO_PATCH),'$(shell patch --version | head -n 1)')
+
+$(ECO_DESIGN): $(STAMPS)/eco-source.sha256
+	@rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
+	@cp --parents $(ECO_SOURCES) $(ECO_SOURCE_DIR)/
+	patch -p1 --forward --no-backup-if-mismatch -r - -d $(ECO_SOURCE_DIR) < $(ECO_PATCH)
+	@jq --arg dir $(ECO_SOURCE_DIR)/ '.files |= map($$dir + .) | .bench.files |= map($$dir + .) | .model = $$dir + .model' \
+	    $(ECO_SOURCE_DIR)/design.json > $@.new && mv $@.new $@
+
+$(STAMPS)/eco-synth.sha256: FORCE $(ECO_DESIGN)
+	$(call update_stamp,$(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIB_FILES),'$(SYNTH_VERSION)')
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(STAMPS)/eco-synth.sha256
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(RUN_SYNTH) $(ECO_SYNTH_DIR) $(ECO_RTL_FILES) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+
+# The patch: the new cone of every register whose next state changes, cut
+# at nets of the release layout with the same function, and the cells left
+# without loads. Only the named registers may change; the script proves the
+# patched netlist equal to the new one at each of them.
+ECO_REGISTERS := u_ring_ctrl.idle_q* u_ring_ctrl.timeout_last_q* u_ring_ctrl.flush_request_q*
+ECO_PATCH_FILE := $(ECO_DIR)/patch.txt
+eco_patch = python3 flow/eco_patch.py --old $(LAYOUT_DIR)/6_final.v --new $(ECO_NETLIST) \
+    $(addprefix --lib ,$(SLOW_LIB_FILES)) --hold scan_en=0 $(foreach register,$(ECO_REGISTERS),--registers '$(register)') \
+    --prefix eco1_ --patch $(1) $(if $(2),--check-case $(2))
+
+$(STAMPS)/eco-patch.sha256: FORCE $(ECO_NETLIST) $(LAYOUT_DIR)/6_final.odb
+	$(call update_stamp,$(LAYOUT_DIR)/6_final.v $(ECO_NETLIST) flow/eco_patch.py $(SLOW_LIB_FILES),'$(shell z3 --version)')
+
+$(ECO_PATCH_FILE): $(STAMPS)/eco-patch.sha256
+	$(call eco_patch,$@,) 2>&1 | tee $(ECO_DIR)/patch.log
+
+# The patch on the release's final database, then the usual finish and GDS
+$(STAMPS)/eco-change.sha256: FORCE $(ECO_PATCH_FILE)
+	$(call update_stamp,$(LAYOUT_DIR)/6_final.odb $(ECO_PATCH_FILE) $(FUNC_SDC) flow/eco_change.tcl $(LAYOUT_COMMON),'$(LAYOUT_VERSION)')
+
+$(ECO_LAYOUT_DIR)/5_eco.odb: $(STAMPS)/eco-change.sha256
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	ECO_LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_PATCH=$(ECO_PATCH_FILE) ECO_REGISTERS='$(ECO_REGISTERS)' \
+	    $(call run_layout,flow/eco_change.tcl) 2>&1 | tee $(ECO_LAYOUT_DIR)/eco_change.log
+
+$(STAMPS)/eco-finish.sha256: FORCE $(ECO_LAYOUT_DIR)/5_eco.odb
+	$(call update_stamp,$(ECO_LAYOUT_DIR)/5_eco.odb $(FUNC_SDC) flow/finish.tcl $(LAYOUT_COMMON),'$(LAYOUT_VERSION)')
+
+$(ECO_LAYOUT_DIR)/6_final.odb: $(STAMPS)/eco-finish.sha256
+	$(call run_layout,flow/finish.tcl,$(ECO_LAYOUT_DIR)) 2>&1 | tee $(ECO_LAYOUT_DIR)/finish.log
+
+$(STAMPS)/eco-gds.sha256: FORCE $(ECO_LAYOUT_DIR)/6_final.odb
+	$(call update_stamp,$(ECO_LAYOUT_DIR)/6_final.def flow/stream_gds.py,'$(shell python3 -c "import klayout; print(klayout.__version__)" 2>/dev/null)')
+
+$(ECO_LAYOUT_DIR)/6_final.gds: $(STAMPS)/eco-gds.sha256
+	python3 flow/stream_gds.py $(ECO_LAYOUT_DIR)/6_final.def $@ --platform $(FLOW_HOME)/platforms/asap7 \
+	    --macro fakeregfile_128x64 --macro fakeram_32x46 2>&1 | tee $(ECO_LAYOUT_DIR)/gds.log
+
+# The ECO adds and removes no register, so the chains stay as stitched
+$(ECO_LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT_DIR)/6_final.odb
+	cp $< $@
+
+eco-layout: $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_LAYOUT_DIR)/scan_chains.txt
+
 include tools/checks.mk
 include signoff/checks/checks.mk
 
