@@ -242,11 +242,25 @@ model-check-case: handoff
 	    echo "failed as expected: $$case"; grep -m 3 '^FAIL' $$folder/model_func_ss.log; \
 	done
 
+# Layout and schedule under check
+# The final layout and signoff/skew_schedule.tsv by default. Another routed
+# layout with the same file names can be checked against its own schedule,
+# as in make skew-schedule clock-report CHECK_LAYOUT_DIR=build/eco/layout
+# SKEW_SCHEDULE=signoff/skew_schedule_eco.tsv. Only the default folder is
+# built when out of date, and logs of another schedule go to folders named
+# after it.
+CHECK_LAYOUT_DIR ?= $(LAYOUT_DIR)
+SKEW_SCHEDULE ?= signoff/skew_schedule.tsv
+CHECKED_LAYOUT := $(if $(filter $(abspath $(LAYOUT_DIR)),$(abspath $(CHECK_LAYOUT_DIR))),$(LAYOUT_DIR)/6_final.odb)
+SCHEDULE_TAG := $(if $(filter-out signoff/skew_schedule.tsv,$(SKEW_SCHEDULE)),_$(basename $(notdir $(SKEW_SCHEDULE))))
+SCHEDULE_COMMAND := $(strip make skew-schedule $(if $(CHECKED_LAYOUT),,CHECK_LAYOUT_DIR=$(CHECK_LAYOUT_DIR)) \
+    $(if $(SCHEDULE_TAG),SKEW_SCHEDULE=$(SKEW_SCHEDULE)))
+
 SKEW_DIR := build/skew
 
 # Setup slack into and out of every register and macro at the slow corner,
 # and hold at the fast one, from which the useful-skew groups are chosen
-.PHONY: skew-candidates skew-schedule
+.PHONY: skew-candidates skew-schedule skew-schedule-case
 skew-candidates: $(LAYOUT_DIR)/6_final.odb
 	@mkdir -p $(SKEW_DIR)
 	@for corner in ss ff; do \
@@ -255,38 +269,70 @@ skew-candidates: $(LAYOUT_DIR)/6_final.odb
 	    tail -n 1 $(SKEW_DIR)/candidates_$$corner.log; \
 	done
 
-# Skew schedule of the final layout, written into signoff/skew_schedule.tsv:
-# offsets and setup slack at the slow corner, then hold at the fast one
-skew_schedule = CORNER=$(1) SCHEDULE_WORK=$(SKEW_DIR)/schedule_ss.tsv SKEW_SCHEDULE=signoff/skew_schedule.tsv \
+# Skew schedule of a routed layout: offsets and setup slack at the slow
+# corner, then offsets and hold at the fast one, which writes the schedule
+SKEW_SCHEDULE_DIR := $(SKEW_DIR)$(SCHEDULE_TAG)
+# $(1) corner, $(2) work folder, $(3) case script or nothing
+skew_schedule = CORNER=$(1) CHECK_LAYOUT_DIR=$(CHECK_LAYOUT_DIR) SCHEDULE_WORK=$(2)/schedule_ss.tsv \
+    SKEW_SCHEDULE=$(SKEW_SCHEDULE) SCHEDULE_COMMAND='$(SCHEDULE_COMMAND)' CHECK_CASE=$(3) \
     $(call run_layout,flow/skew_schedule.tcl)
 
-skew-schedule: $(LAYOUT_DIR)/6_final.odb
-	@mkdir -p $(SKEW_DIR)
+skew-schedule: $(CHECKED_LAYOUT)
+	@mkdir -p $(SKEW_SCHEDULE_DIR) && rm -f $(SKEW_SCHEDULE_DIR)/schedule_ss.tsv
 	@for corner in ss ff; do \
-	    log=$(SKEW_DIR)/schedule_$$corner.log; \
-	    $(call skew_schedule,$$corner) > $$log 2>&1 || { grep -E '^(FAIL|Error)' $$log; tail -n 5 $$log; exit 1; }; \
+	    log=$(SKEW_SCHEDULE_DIR)/schedule_$$corner.log; \
+	    $(call skew_schedule,$$corner,$(SKEW_SCHEDULE_DIR),) > $$log 2>&1 \
+	        || { grep -E '^(FAIL|Error)' $$log; tail -n 5 $$log; exit 1; }; \
 	    grep -E "^skew schedule $$corner:" $$log | tail -n 1; \
 	done
 
-# Clock insertion delay and skew of the final layout, at each mode and corner,
-# against the specification's limits and signoff/skew_schedule.tsv
-CLOCK_REPORT_DIR = $(CHECKS_DIR)/clock_report
-clock_report = CORNER=$(2) MODE_SDC=$(1) $(call run_layout,flow/clock_report.tcl)
+# Each case changes the timing of the slow session, which must then fail
+SKEW_CASES := $(sort $(wildcard tests/cases/skew_schedule/*.tcl))
+skew-schedule-case: $(CHECKED_LAYOUT)
+	@for case in $(SKEW_CASES); do \
+	    folder=$(SKEW_SCHEDULE_DIR)-cases/$$(basename $$case .tcl); \
+	    rm -rf $$folder && mkdir -p $$folder; \
+	    log=$$folder/schedule_ss.log; expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if $(call skew_schedule,ss,$$folder,$$case) > $$log 2>&1; then echo "case $$case passed the check"; exit 1; fi; \
+	    grep -q -- "$$expect" $$log && ! grep -q '^skew schedule ss: [0-9]* pins$$' $$log \
+	        || { tail -n 5 $$log; echo "case $$case failed without: $$expect"; exit 1; }; \
+	    echo "failed as expected: $$case"; grep -m 3 '^FAIL' $$log; \
+	done
 
-clock-report: $(LAYOUT_DIR)/6_final.odb
+# Clock insertion delay and skew of a routed layout, at each mode and corner,
+# against the specification's limits and its skew schedule
+CLOCK_REPORT_DIR = $(CHECKS_DIR)/clock_report$(SCHEDULE_TAG)
+# $(1) constraints, $(2) corner, $(3) schedule
+clock_report = CORNER=$(2) MODE_SDC=$(1) CHECK_LAYOUT_DIR=$(CHECK_LAYOUT_DIR) SKEW_SCHEDULE=$(3) \
+    $(call run_layout,flow/clock_report.tcl)
+
+clock-report: $(CHECKED_LAYOUT)
 	@mkdir -p $(CLOCK_REPORT_DIR)
 	@status=0; for sdc in $(MODE_SDCS); do for corner in ss ff; do \
 	    log=$(CLOCK_REPORT_DIR)/$$(basename $$sdc .sdc)_$$corner.log; \
-	    $(call clock_report,$$sdc,$$corner) > $$log 2>&1 || status=1; \
+	    $(call clock_report,$$sdc,$$corner,$(SKEW_SCHEDULE)) > $$log 2>&1 || status=1; \
 	    grep -E '^(clock|FAIL)' $$log || { echo "FAIL: no clock report in $$log"; status=1; }; \
 	done; done; exit $$status
 
-# The same report with every insertion limit at 1 ps must fail on insertion
-clock-report-case: $(LAYOUT_DIR)/6_final.odb
+# The same report with every insertion limit at 1 ps must fail on insertion.
+# Each case under tests/cases/clock_report edits a copy of the schedule with
+# sed, and the report at SS must fail for the reason its expect line names.
+CLOCK_CASES := $(sort $(wildcard tests/cases/clock_report/*.sed))
+clock-report-case: $(CHECKED_LAYOUT)
 	@mkdir -p $(CLOCK_REPORT_DIR)
 	@log=$(CLOCK_REPORT_DIR)/limit_1ps.log; \
-	CLOCK_LIMIT_PS=1 $(call clock_report,$(FUNC_SDC),ss) > $$log 2>&1; \
+	CLOCK_LIMIT_PS=1 $(call clock_report,$(FUNC_SDC),ss,$(SKEW_SCHEDULE)) > $$log 2>&1; \
 	$(call judge_case,$$log,^FAIL: clk_core insertion,clock report func ss: pass)
+	@for case in $(CLOCK_CASES); do \
+	    name=$(CLOCK_REPORT_DIR)/$$(basename $$case .sed); \
+	    sed -f $$case $(SKEW_SCHEDULE) > $$name.tsv; \
+	    if cmp -s $(SKEW_SCHEDULE) $$name.tsv; then echo "case $$case changes nothing in $(SKEW_SCHEDULE)"; exit 1; fi; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if $(call clock_report,$(FUNC_SDC),ss,$$name.tsv) > $$name.log 2>&1; then echo "case $$case passed the check"; exit 1; fi; \
+	    grep -q -- "$$expect" $$name.log && ! grep -qx 'clock report func ss: pass' $$name.log \
+	        || { tail -n 5 $$name.log; echo "case $$case failed without: $$expect"; exit 1; }; \
+	    echo "failed as expected: $$case"; grep -m 3 '^FAIL' $$name.log; \
+	done
 
 # Testbench
 # Each run of design.json's bench passes when its last line is BENCH PASS,

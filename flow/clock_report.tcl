@@ -1,6 +1,6 @@
 # Clock insertion delay and skew per domain, at one corner and mode
 
-set layout_dir $::env(LAYOUT_DIR)
+set layout_dir $::env(CHECK_LAYOUT_DIR)
 set corner $::env(CORNER)
 set mode_sdc $::env(MODE_SDC)
 set mode [lindex [split [file rootname [file tail $mode_sdc]] _] end]
@@ -78,9 +78,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Skew schedule: clock, pin, offset in ps, setup slack it gained and hold
-# slack at the fast corner. A pin's arrival less its offset counts for skew,
-# its plain arrival for insertion delay.
+# Skew schedule: offsets at SS and FF, setup slack either side at SS with
+# and without the offset, and hold at FF. A pin's arrival less its offset at
+# this corner counts for skew, its plain arrival for insertion delay.
 set offsets {}
 if {![file exists $schedule_file]} {
   fail "skew schedule $schedule_file is missing"
@@ -88,20 +88,29 @@ if {![file exists $schedule_file]} {
   set channel [open $schedule_file]
   set lines [lsearch -all -inline -not [split [string trimright [read $channel] "\n"] "\n"] {#*}]
   close $channel
-  set header {clock pin offset_ps setup_gain_ps ff_hold_slack_ps}
+  set header [list clock pin offset_ss_ps offset_ff_ps ss_setup_in_ps ss_setup_in_no_offset_ps \
+    ss_setup_out_ps ss_setup_out_no_offset_ps ff_hold_slack_ps]
   if {[split [lindex $lines 0] "\t"] ne $header} {
     fail "skew schedule header is not [join $header {, }]: [lindex $lines 0]"
+    set lines {}
   }
+  set offset_column [lsearch -exact $header offset_${corner}_ps]
   foreach line [lrange $lines 1 end] {
     set fields [split $line "\t"]
-    lassign $fields clock pin_name offset gain hold
-    if {[llength $fields] != 5 || ![string is double -strict $offset] || ![string is double -strict $gain]
-        || ![string is double -strict $hold] || [get_pins -quiet $pin_name] eq ""} {
+    lassign $fields clock pin_name
+    set understood [expr {[llength $fields] == [llength $header] && [get_pins -quiet $pin_name] ne ""}]
+    foreach value [lrange $fields 2 end] {
+      if {![string is double -strict $value]} {
+        set understood 0
+      }
+    }
+    if {!$understood} {
       fail "skew schedule line not understood: $line"
       continue
     }
+    set offset [lindex $fields $offset_column]
     if {abs($offset) > $offset_limit} {
-      fail "skew schedule offset $offset ps at $pin_name is over $offset_limit ps"
+      fail "skew schedule offset $offset ps at $pin_name is over $offset_limit ps at $corner"
     }
     dict set offsets $clock $pin_name $offset
   }
