@@ -189,7 +189,8 @@ asynchronous) on its east edge, both on M4 halfway up the edge. The
 constraints assume no source latency: the port delays count from the edge at
 the block's clock pins, and the top adds its own latency to both sides. The
 trees as built have these insertion delays, as mean, least and greatest
-arrival over every sink, macros included (clock report of run signoff-3).
+arrival over every sink, macros included (clock report on the layout of run
+signoff-3).
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +202,7 @@ arrival over every sink, macros included (clock report of run signoff-3).
    * - clk_core
      - 186.7 ps (177.7 to 252.5)
      - 107.8 ps (101.9 to 143.9)
-     - 38.1 / 63.3 ps
+     - 38.1 / 24.5 ps
    * - clk_cfg
      - 188.9 ps (184.3 to 192.3)
      - 107.1 ps (103.2 to 109.9)
@@ -214,9 +215,10 @@ arrival over every sink, macros included (clock report of run signoff-3).
 Some clk_core pins arrive late on purpose. The useful-skew schedule
 (``signoff/skew_schedule.tsv``) delays the clock of the eight ``delta_mode_q``
 registers of the compressor lanes by 45.8 to 52.5 ps and that of the two
-return-stack macros by 84.2 and 84.4 ps at SS. The greatest clk_core arrival,
-252.5 ps at SS, is therefore a return-stack macro, about 66 ps after the mean.
-The skew column counts each scheduled pin at its arrival less its offset.
+return-stack macros by 84.2 and 84.4 ps at SS (24.6 to 28.2 ps and 45.5 and
+45.6 ps at FF). The greatest clk_core arrival, 252.5 ps at SS, is therefore a
+return-stack macro, about 66 ps after the mean. The skew column counts each
+scheduled pin at its arrival less its offset at the same corner.
 
 The Liberty models carry the insertion delay as the least and greatest clock
 tree path of each clock pin, so a top-level tree can balance against them.

@@ -464,14 +464,48 @@ macros, whose enable, address and push come from the capture registers
 (+36 and +41 ps in, +89 and +91 ps out). The clock-tree stage puts each
 group's clock pins behind a chain of two buffers on their leaf net. In run
 signoff-3 that delays them by 45.8 to 52.5 ps (lanes) and by 84.2 and 84.4 ps
-(macros) at SS. Hold repair then covers the incoming short paths.
-``signoff/skew_schedule.tsv`` lists every pin with its offset, the setup
-slack it bought at SS and its hold slack at FF after extraction, and the
-clock report measures the remaining skew against it. The setup slack an
-offset buys is its own size, because the capture edge moves by that much
-while the outgoing paths keep more slack than the incoming ones. No clk_cfg
-or clk_mesh register comes within 60 ps of its period, so those clocks have
-no offset. Cells are LVT by default.
+(macros) at SS, and by 24.6 to 28.2 ps and 45.5 and 45.6 ps at FF. Hold
+repair then covers the incoming short paths. No clk_cfg or clk_mesh register
+comes within 60 ps of its period, so those clocks have no offset.
+
+``make skew-schedule`` measures the schedule on the routed layout after
+extraction and writes it to ``signoff/skew_schedule.tsv``, one line per
+delayed clock pin. An offset is the delay from the input of the pin's chain
+to the pin, each taken midway between its early and late arrival, and it is
+measured at each corner in a session of its own. The delayed edge captures
+the incoming paths later and launches the outgoing ones later, so without
+the offset the slack in would be smaller by the offset and the slack out
+larger by as much.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Column
+     - Content
+   * - ``clock``, ``pin``
+     - the clock and the delayed clock pin
+   * - ``offset_ss_ps``, ``offset_ff_ps``
+     - the offset at SS and at FF
+   * - ``ss_setup_in_ps``
+     - the worst setup slack into the pin's register or macro at SS
+   * - ``ss_setup_in_no_offset_ps``
+     - the same less the SS offset
+   * - ``ss_setup_out_ps``
+     - the worst setup slack out of the register or macro at SS
+   * - ``ss_setup_out_no_offset_ps``
+     - the same plus the SS offset
+   * - ``ff_hold_slack_ps``
+     - the worst hold slack into the register or macro at FF
+
+For example, the offset of 84.4 ps on the second return stack raises its
+slack in from -53.8 to +30.6 ps and lowers its slack out from +130.0 to
++45.6 ps. An offset overshoots when the slack out ends below the slack in,
+and the schedule then fails, as it does on a negative hold slack. The clock
+report reads the offset of its own corner and counts each scheduled pin at
+its arrival less that offset when it measures skew.
+
+Cells are LVT by default.
 RVT is allowed, and SLVT is used only on paths that need it, on at most 25% of
 the cells.
 
