@@ -152,65 +152,89 @@ $(EQUIV_PLACE_DIR)-cases/%: $(PLACED_NETLIST) FORCE
 	@if cmp -s $(PLACED_NETLIST) $@/placed.v; then echo "case $* changes nothing in the placed netlist"; exit 1; fi
 	$(call run_equivalence_case,$@,$@/placed.v,$(SYNTH_DIR)/stages)
 
+# Release 1.1 folders (the ECO's rules follow further down)
+ECO_DIR := build/eco
+ECO_PATCH := eco/timeout_lower.patch
+ECO_SOURCE_DIR := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv))
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+
 # Hand-off views
 # Constraints with the port delays as numbers, and a timing model from them,
 # for each mode and corner in a session of its own; the abstract comes from
 # the first session. Netlist, parasitics and GDS are copies of the layout's.
+# Each release has a set: 1.0 from build/layout, 1.1 from the ECO's layout.
 HANDOFF_DIR := build/handoff
 MODE_SDCS := $(sort $(wildcard constraints/$(TOP)_*.sdc))
 HANDOFF_MODES := $(patsubst constraints/$(TOP)_%.sdc,%,$(MODE_SDCS))
 HANDOFF_CORNERS := ss ff
-HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
-HANDOFF_COPIES := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
-ABSTRACT_VIEW := $(firstword $(HANDOFF_LIBS))
-handoff: $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_COPIES)
+handoff_libs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(TOP)_$(mode)_$(corner).lib))
+handoff_copies = $(1)/$(TOP).v $(1)/$(TOP).gds $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(TOP)_$(corner).spef)
 
-$(STAMPS)/handoff.sha256: FORCE $(LAYOUT_DIR)/6_final.gds
-	$(call update_stamp,$(LAYOUT_DIR)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(LAYOUT_DIR)/6_final_$(corner).spef) \
-	    $(MODE_SDCS) flow/handoff_sdc.tcl flow/views_out.tcl $(LAYOUT_COMMON),'$(LAYOUT_VERSION)')
+# $(1) target, $(2) layout folder, $(3) hand-off folder, $(4) stamp
+define handoff_set
+$(1): $(call handoff_libs,$(3)) $(3)/$(TOP).lef $(call handoff_copies,$(3))
 
-# $(1) mode, $(2) corner
+$(STAMPS)/$(4).sha256: FORCE $(2)/6_final.gds
+	$$(call update_stamp,$(2)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(2)/6_final_$(corner).spef) \
+	    $(MODE_SDCS) flow/handoff_sdc.tcl flow/views_out.tcl $(LAYOUT_COMMON),'$$(LAYOUT_VERSION)')
+
+$(3)/$(TOP).lef: $(firstword $(call handoff_libs,$(3)))
+	@test -s $$@ || { echo "$$@ was not written with $$<"; exit 1; }
+
+$(3)/$(TOP).v: $(STAMPS)/$(4).sha256
+	@mkdir -p $(3)
+	cp $(2)/6_final.v $$@
+
+# The macros have no layout in the kit, so they stay empty cells in the GDS.
+$(3)/$(TOP).gds: $(STAMPS)/$(4).sha256
+	@mkdir -p $(3)
+	cp $(2)/6_final.gds $$@
+
+$(3)/$(TOP)_%.spef: $(STAMPS)/$(4).sha256
+	@mkdir -p $(3)
+	cp $(2)/6_final_$$*.spef $$@
+endef
+
+# $(1) mode, $(2) corner, $(3) layout folder, $(4) hand-off folder, $(5) stamp
 define handoff_view
-$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc: $(STAMPS)/handoff.sha256
-	@mkdir -p $(HANDOFF_DIR)
-	@log=$(LAYOUT_DIR)/handoff_sdc_$(1)_$(2).log; \
-	MODE_SDC=constraints/$(TOP)_$(1).sdc CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) $$(call run_layout,flow/handoff_sdc.tcl) > $$$$log 2>&1 \
+$(4)/$(TOP)_$(1)_$(2).sdc: $(STAMPS)/$(5).sha256
+	@mkdir -p $(4)
+	@log=$(3)/handoff_sdc_$(1)_$(2).log; \
+	MODE_SDC=constraints/$(TOP)_$(1).sdc CORNER=$(2) HANDOFF_DIR=$(4) $$(call run_layout,flow/handoff_sdc.tcl,$(3)) > $$$$log 2>&1 \
 	    || { tail -n 20 $$$$log; echo "hand-off constraints failed at $(1) $(2), see $$$$log"; exit 1; }; \
 	grep '^handoff sdc' $$$$log
 
-$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc
-	@log=$(LAYOUT_DIR)/views_out_$(1)_$(2).log; \
-	MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) WRITE_ABSTRACT=$$(if $$(filter $$@,$(ABSTRACT_VIEW)),1,0) \
-	    $$(call run_layout,flow/views_out.tcl) > $$$$log 2>&1 \
+$(4)/$(TOP)_$(1)_$(2).lib: $(4)/$(TOP)_$(1)_$(2).sdc
+	@log=$(3)/views_out_$(1)_$(2).log; \
+	MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(4) WRITE_ABSTRACT=$$(if $$(filter $$@,$(firstword $(call handoff_libs,$(4)))),1,0) \
+	    $$(call run_layout,flow/views_out.tcl,$(3)) > $$$$log 2>&1 \
 	    || { tail -n 20 $$$$log; echo "hand-off views failed at $(1) $(2), see $$$$log"; exit 1; }
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
 
-$(HANDOFF_DIR)/$(TOP).lef: $(ABSTRACT_VIEW)
-	@test -s $@ || { echo "$@ was not written with $<"; exit 1; }
-
-$(HANDOFF_DIR)/$(TOP).v: $(STAMPS)/handoff.sha256
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_DIR)/6_final.v $@
-
-# The macros have no layout in the kit, so they stay empty cells in the GDS.
-$(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff.sha256
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_DIR)/6_final.gds $@
-
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(STAMPS)/handoff.sha256
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_DIR)/6_final_$*.spef $@
+$(eval $(call handoff_set,handoff,$(LAYOUT_DIR),$(HANDOFF_DIR),handoff))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_view,$(mode),$(corner),$(LAYOUT_DIR),$(HANDOFF_DIR),handoff))))
 
 # Model check
 # The hand-off Liberty in a wrapper, timed with the hand-off constraints,
 # against the routed block timed flat with the same constraints and with the
 # mode's own; both flat runs of a mode and corner go side by side.
-MODEL_CHECK_DIR = $(CHECKS_DIR)/model_check
+# Release 1.1 is checked with MODEL_RELEASE=eco.
+MODEL_RELEASE ?=
+MODEL_HANDOFF := $(if $(MODEL_RELEASE),handoff-eco,handoff)
+MODEL_HANDOFF_DIR := $(if $(MODEL_RELEASE),$(ECO_HANDOFF_DIR),$(HANDOFF_DIR))
+MODEL_LAYOUT_DIR := $(if $(MODEL_RELEASE),$(ECO_LAYOUT_DIR),$(LAYOUT_DIR))
+MODEL_CHECK_DIR = $(CHECKS_DIR)/model_check$(if $(MODEL_RELEASE),_$(MODEL_RELEASE))
 MODEL_CASES := $(sort $(wildcard tests/cases/model_check/*.tcl))
 # $(1) mode, $(2) corner, $(3) role, $(4) folder, $(5) case script or nothing
-model_check = MODE=$(1) CORNER=$(2) MODEL_ROLE=$(3) CHECK_DIR=$(4) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_CASE=$(5) \
-    $(call run_layout,flow/model_check.tcl) > $(4)/$(3)_$(1)_$(2).log 2>&1
+model_check = MODE=$(1) CORNER=$(2) MODEL_ROLE=$(3) CHECK_DIR=$(4) HANDOFF_DIR=$(MODEL_HANDOFF_DIR) CHECK_CASE=$(5) \
+    $(call run_layout,flow/model_check.tcl,$(MODEL_LAYOUT_DIR)) > $(4)/$(3)_$(1)_$(2).log 2>&1
 
 # $(1) mode, $(2) corner, $(3) folder
 define model_check_flat
@@ -219,7 +243,7 @@ $(call model_check,$(1),$(2),flat,$(3)) || { tail -n 5 $(3)/flat_$(1)_$(2).log; 
 wait $$reference || { tail -n 5 $(3)/reference_$(1)_$(2).log; exit 1; }
 endef
 
-model-check: handoff
+model-check: $(MODEL_HANDOFF)
 	@rm -rf $(MODEL_CHECK_DIR) && mkdir -p $(MODEL_CHECK_DIR)
 	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    $(call model_check_flat,$${mode},$${corner},$(MODEL_CHECK_DIR)); \
@@ -229,7 +253,7 @@ model-check: handoff
 	done; done; exit $$status
 
 # Each case changes the model of func at SS and must fail the comparison
-model-check-case: handoff
+model-check-case: $(MODEL_HANDOFF)
 	@rm -rf $(MODEL_CHECK_DIR)-cases && mkdir -p $(MODEL_CHECK_DIR)-cases
 	@$(call model_check_flat,func,ss,$(MODEL_CHECK_DIR)-cases)
 	@for case in $(MODEL_CASES); do \
@@ -498,6 +522,17 @@ signoff: synth layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks skew-schedule clock-report model-check
 
+# Release 1.1: the ECO's sign-off on its layout, with the frozen table
+# checked against the patch, then the own checks on that layout and its RTL
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_CHECKS := CHECKS_DIR=build/checks-eco CHECK_LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
+    CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def RTL_FILES='$(ECO_RTL_FILES)'
+signoff-eco: synth layout eco-layout eco-frozen-check
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks $(ECO_CHECKS)
+	$(MAKE) skew-schedule clock-report $(ECO_CHECKS) SKEW_SCHEDULE=signoff/skew_schedule_eco.tsv
+	$(MAKE) model-check MODEL_RELEASE=eco
+
 # Continuous integration: sign-off's function checks, the bench with the
 # RTL's assertions, their proofs and their cases, the flow through placement
 # with its checks, equivalence of the synthesized and placed netlists, the
@@ -528,17 +563,8 @@ ci-flow:
 # The RTL, model and bench changes are one patch, applied to a copy of the
 # sources under ECO_DIR; its design.json names the copied files. Release 1.0
 # keeps building from the sources as they are.
-ECO_DIR := build/eco
-ECO_PATCH := eco/timeout_lower.patch
-ECO_SOURCE_DIR := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv))
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_FILES))
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 
-.PHONY: eco-source eco-synth eco-layout
+.PHONY: eco-source eco-synth eco-layout eco-frozen eco-frozen-check handoff-eco signoff-eco
 eco-source: $(ECO_DESIGN)
 
 $(STAMPS)/eco-source.sha256: FORCE
@@ -576,6 +602,17 @@ $(STAMPS)/eco-patch.sha256: FORCE $(ECO_NETLIST) $(LAYOUT_DIR)/6_final.odb
 $(ECO_PATCH_FILE): $(STAMPS)/eco-patch.sha256
 	$(call eco_patch,$@,) 2>&1 | tee $(ECO_DIR)/patch.log
 
+# Each case damages the patch before its proof, which must then fail
+ECO_PATCH_CASES := $(sort $(wildcard tests/cases/eco_patch/*.py))
+.PHONY: eco-patch-case
+eco-patch-case: $(ECO_NETLIST) $(LAYOUT_DIR)/6_final.odb
+	@for case in $(ECO_PATCH_CASES); do \
+	    log=$(ECO_DIR)/case_$$(basename $$case .py).log; expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if $(call eco_patch,$(ECO_DIR)/case.txt,$$case) > $$log 2>&1; then echo "case $$case passed the proof"; exit 1; fi; \
+	    grep -q "$$expect" $$log || { tail -n 5 $$log; echo "case $$case failed without: $$expect"; exit 1; }; \
+	    grep -E '^(case|FAIL)' $$log; echo "failed as expected: $$case"; \
+	done
+
 # The patch on the release's final database, then the usual finish and GDS
 $(STAMPS)/eco-change.sha256: FORCE $(ECO_PATCH_FILE)
 	$(call update_stamp,$(LAYOUT_DIR)/6_final.odb $(ECO_PATCH_FILE) $(FUNC_SDC) flow/eco_change.tcl $(LAYOUT_COMMON),'$(LAYOUT_VERSION)')
@@ -598,11 +635,34 @@ $(ECO_LAYOUT_DIR)/6_final.gds: $(STAMPS)/eco-gds.sha256
 	python3 flow/stream_gds.py $(ECO_LAYOUT_DIR)/6_final.def $@ --platform $(FLOW_HOME)/platforms/asap7 \
 	    --macro fakeregfile_128x64 --macro fakeram_32x46 2>&1 | tee $(ECO_LAYOUT_DIR)/gds.log
 
+# The hand-off views of release 1.1
+$(eval $(call handoff_set,handoff-eco,$(ECO_LAYOUT_DIR),$(ECO_HANDOFF_DIR),handoff-eco))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_view,$(mode),$(corner),$(ECO_LAYOUT_DIR),$(ECO_HANDOFF_DIR),handoff-eco))))
+
 # The ECO adds and removes no register, so the chains stay as stitched
 $(ECO_LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT_DIR)/6_final.odb
 	cp $< $@
 
 eco-layout: $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_LAYOUT_DIR)/scan_chains.txt
+
+# The sign-off's frozen table: the start database, what it keeps, and the
+# cells that the patch removes, written from the patch
+ECO_FROZEN := signoff/$(TOP)_eco.frozen.toml
+eco_frozen = { echo "\# Generated by make eco-frozen from the ECO patch (flow/eco_patch.py)"; \
+    echo "[frozen]"; echo 'start = "$(LAYOUT_DIR)/6_final.def"'; \
+    echo 'keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]'; \
+    echo "except = ["; sed -n 's/^remove {\(.*\)}$$/    "\1",/p' $(1); echo "]"; \
+    echo 'reason = "the cells that the patch replaces, in the fan-in of the idle count and the flush request"'; }
+
+eco-frozen: $(ECO_PATCH_FILE)
+	@$(call eco_frozen,$<) > $(ECO_FROZEN)
+	@echo "wrote $(ECO_FROZEN), $$(grep -c '^    "' $(ECO_FROZEN)) removed cells"
+
+eco-frozen-check: $(ECO_PATCH_FILE)
+	@$(call eco_frozen,$<) > $(ECO_DIR)/frozen.toml
+	@cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || { diff $(ECO_FROZEN) $(ECO_DIR)/frozen.toml | head; \
+	    echo "FAIL: $(ECO_FROZEN) does not match the patch; make eco-frozen"; exit 1; }
 
 include tools/checks.mk
 include signoff/checks/checks.mk

@@ -231,40 +231,55 @@ global_connect
 puts "eco change: [llength $removed] cells removed, [dict size $new_insts] added, [llength $reconnects] register inputs moved, $emptied nets emptied"
 
 # Placement
-# New cells start at the middle of the cells they connect to and are
-# legalized with every other cell locked. The removed cells' sites are
-# free, and fill is taken out only where the new cells land.
+# New cells start at the middle of the named registers and then move, a
+# few times over, to the middle of the cells they share a net with. Nets
+# with more than eight pins pull no cell, since a long net would draw the
+# cone away from its registers. Legalization follows with every other cell
+# locked; the removed cells' sites are free, and fill comes out only where
+# the new cells find no room.
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+set x 0
+set y 0
+foreach inst [dict values $named] {
+  lassign [$inst getLocation] register_x register_y
+  incr x $register_x
+  incr y $register_y
+}
+set start_x [expr {$x / [dict size $named]}]
+set start_y [expr {$y / [dict size $named]}]
 foreach inst [dict values $new_insts] {
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {[dict exists $new_insts [$other_inst getName]]} {
+  $inst setLocation $start_x $start_y
+  $inst setPlacementStatus PLACED
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst [dict values $new_insts] {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} {
         continue
       }
-      lassign [$other_inst getLocation] other_x other_y
-      incr x $other_x
-      incr y $other_y
-      incr count
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        lassign [$other_inst getLocation] other_x other_y
+        incr x $other_x
+        incr y $other_y
+        incr count
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
     }
   }
-  if {$count == 0} {
-    lassign [lindex $freed 0] x y
-    set count 1
-  }
-  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $inst setPlacementStatus PLACED
 }
 
 set fill_masters {}
@@ -365,6 +380,7 @@ proc repair_touched {kind} {
   global_route -start_incremental
   if {$kind eq "design"} {
     repair_design -slew_margin 5 -cap_margin 5
+    repair_timing -setup -setup_margin 10
   } else {
     repair_timing -hold -hold_margin 10
   }

@@ -1,0 +1,9 @@
+include = ["signoff/knapweed_btu.limits.toml", "signoff/knapweed_btu.common.toml", "signoff/knapweed_btu_eco.frozen.toml"]
+name = "knapweed_btu_eco"
+design = "build/eco/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/synth/knapweed_btu.v"
+def = "build/eco/layout/6_final.def"
+gds = "build/eco/layout/6_final.gds"
