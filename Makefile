@@ -539,7 +539,8 @@ signoff-eco: synth layout eco-layout eco-frozen-check
 # early sign-off on the placed design, and the own checks that need no routed
 # layout, each with its bad cases
 CI_ONLY := lock,design,bench,coverage,mutants
-CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
+CI_ECO_ONLY := design,bench
+CI_STEPS := function eco-function bench assertion-cases assertion-proofs assertion-proof-cases place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
 ci:
 	signoff lock
 	$(MAKE) -j 3 ci-function ci-assertions ci-flow
@@ -547,6 +548,8 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_ONLY) --out build/signoff/ci
+	$(MAKE) eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --only $(CI_ECO_ONLY) --out build/signoff/ci-eco
 
 ci-assertions:
 	$(MAKE) assertion-proofs assertion-proof-cases

@@ -7,3 +7,12 @@ patience = 3
 synth = "build/eco/synth/knapweed_btu.v"
 def = "build/eco/layout/6_final.def"
 gds = "build/eco/layout/6_final.gds"
+
+# Size of the ECO, derived in the run record of the ECO
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
