@@ -11,7 +11,9 @@ $(error build/ is missing: link it to a cache folder first, as in ln -s /var/cac
 endif
 
 # Sources
-RTL_FILES := $(shell jq -r '.files[]' design.json 2>/dev/null)
+# Release 1.1's bench runs with DESIGN_JSON naming the ECO's copy
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 RTL_FILES := $(or $(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/$(TOP)_func.sdc
 
@@ -361,11 +363,11 @@ clock-report-case: $(CHECKED_LAYOUT)
 # Testbench
 # Each run of design.json's bench passes when its last line is BENCH PASS,
 # not counting the simulator's own lines, which begin with a dash.
-BENCH_DIR := build/bench
-BENCH_TOP := $(shell jq -r '.bench.top // empty' design.json 2>/dev/null)
-BENCH_FILES := $(shell jq -r '.bench.files[]?' design.json 2>/dev/null)
-BENCH_TIMESCALE := $(shell jq -r '.bench.timescale // "1ns/1ps"' design.json 2>/dev/null)
-CORE_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns // empty' design.json 2>/dev/null)
+BENCH_DIR ?= build/bench
+BENCH_TOP := $(shell jq -r '.bench.top // empty' $(DESIGN_JSON) 2>/dev/null)
+BENCH_FILES := $(shell jq -r '.bench.files[]?' $(DESIGN_JSON) 2>/dev/null)
+BENCH_TIMESCALE := $(shell jq -r '.bench.timescale // "1ns/1ps"' $(DESIGN_JSON) 2>/dev/null)
+CORE_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns // empty' $(DESIGN_JSON) 2>/dev/null)
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 # The RTL's own assertions are on in every run, as they are not in the
@@ -373,7 +375,7 @@ BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_FLAGS := --binary --timing --assert -Wno-fatal -j 4 --timescale $(BENCH_TIMESCALE)
 
 bench: $(BENCH_BINARY)
-	@jq -r '.bench.plusargs[]' design.json | { status=0; index=0; \
+	@jq -r '.bench.plusargs[]' $(DESIGN_JSON) | { status=0; index=0; \
 	while read -r plusargs; do \
 	    index=$$((index + 1)); log=$(BENCH_DIR)/run$$index.log; \
 	    timeout 600 $(BENCH_BINARY) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
@@ -382,7 +384,7 @@ bench: $(BENCH_BINARY)
 	done; exit $$status; }
 
 $(STAMPS)/bench.sha256: FORCE
-	$(call update_stamp,$(BENCH_FILES) $(RTL_FILES) design.json,'$(shell verilator --version)' '$(BENCH_FLAGS)')
+	$(call update_stamp,$(BENCH_FILES) $(RTL_FILES) $(DESIGN_JSON),'$(shell verilator --version)' '$(BENCH_FLAGS)')
 
 $(BENCH_BINARY): $(STAMPS)/bench.sha256
 	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
@@ -648,6 +650,26 @@ $(ECO_LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT_DI
 	cp $< $@
 
 eco-layout: $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_LAYOUT_DIR)/scan_chains.txt
+
+# The bench of release 1.1 on its RTL, and its new run on the 1.0 RTL, which
+# must fail there
+.PHONY: eco-bench eco-bench-case
+eco-bench: eco-source
+	$(MAKE) bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench STAMPS=$(ECO_DIR)/stamps
+
+ECO_CASE_DIR := $(ECO_DIR)/bench-case
+ECO_CASE_RUN := +test=timeout_lower
+eco-bench-case: eco-source
+	@rm -rf $(ECO_CASE_DIR) && mkdir -p $(ECO_CASE_DIR)
+	@bench_files=$$(jq -r '.bench.files[]' $(ECO_DESIGN)); \
+	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $(ECO_CASE_DIR)/obj $$bench_files $(RTL_FILES) \
+	    > $(ECO_CASE_DIR)/build.log 2>&1 || { tail -n 20 $(ECO_CASE_DIR)/build.log; echo "the bench did not build"; exit 1; }
+	@timeout 600 $(ECO_CASE_DIR)/obj/V$(BENCH_TOP) $(ECO_CASE_RUN) +period_ns=$(CORE_PERIOD_NS) > $(ECO_CASE_DIR)/run.log 2>&1; \
+	if [ "$$(grep -v '^- ' $(ECO_CASE_DIR)/run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(ECO_CASE_DIR)/run.log; then \
+	    echo "$(ECO_CASE_RUN) passed on the release 1.0 RTL"; exit 1; fi; \
+	grep -m 3 'BENCH ERROR \[timeout_lower\]' $(ECO_CASE_DIR)/run.log \
+	    || { tail -n 5 $(ECO_CASE_DIR)/run.log; echo "$(ECO_CASE_RUN) failed on the 1.0 RTL without a timeout_lower error"; exit 1; }; \
+	echo "failed as expected: $(ECO_CASE_RUN) on the release 1.0 RTL"
 
 # The sign-off's frozen table: the start database, what it keeps, and the
 # cells that the patch removes, written from the patch

@@ -505,17 +505,19 @@ The idle timeout counts the core cycles in which the write pointer does not
 move, while the ring holds a partial word or complete words not yet accepted by
 memory, and while no flush has been applied since packets were last placed. Any
 other cycle resets the count, and a ``TIMEOUT`` of 0 turns the timeout off and
-holds the count at 0. The count is 1 in the first counting cycle, the first
-core cycle after the one in which the pointer last moved. The flush is
+holds the count at 0. The write pointer moves at the clock edge that writes
+the packet's last bytes into the ring macros, and the core cycle that begins
+at that edge is the first counting cycle, with a count of 1. The flush is
 requested in the first counting cycle in which the count is at or above
 ``TIMEOUT``, and once for each idle period: after the request no other comes
 until the count restarts. With ``TIMEOUT`` steady, the request comes in the
-counting cycle in which the count equals ``TIMEOUT``; with no packets
+counting cycle in which the count equals ``TIMEOUT``. With no packets
 arriving, the packer applies it in the next core cycle, and its pad bytes are
-written into the ring macros at the third core clock edge after the
-requesting cycle. A new ``TIMEOUT`` takes effect as section Registers says,
-and is compared with the running count within three core cycles of taking
-effect (the row on ``TIMEOUT`` in section Requests that meet).
+written into the ring macros three core clock edges after the edge that ends
+the requesting cycle, so ``TIMEOUT`` plus 3 edges after the packet's own
+write. A new ``TIMEOUT`` takes effect as section Registers says, and is
+compared with the running count within three core cycles of taking effect
+(the row on ``TIMEOUT`` in section Requests that meet).
 
 Release 1.0 requested the flush only when the count reached ``TIMEOUT``
 exactly, so that a value written at or below a running count fired late
