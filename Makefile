@@ -542,7 +542,7 @@ signoff-eco: synth layout eco-layout eco-frozen-check
 # layout, each with its bad cases
 CI_ONLY := lock,design,bench,coverage,mutants
 CI_ECO_ONLY := design,bench
-CI_STEPS := function eco-function bench assertion-cases assertion-proofs assertion-proof-cases place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
+CI_STEPS := function eco-function bench assertion-cases eco-bench-case assertion-proofs assertion-proof-cases place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
 ci:
 	signoff lock
 	$(MAKE) -j 3 ci-function ci-assertions ci-flow
@@ -557,6 +557,7 @@ ci-assertions:
 	$(MAKE) assertion-proofs assertion-proof-cases
 	$(MAKE) bench
 	$(MAKE) assertion-cases
+	$(MAKE) eco-bench-case
 
 CI_SIGNOFF_JOBS := 6
 ci-flow:
