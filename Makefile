@@ -605,6 +605,9 @@ eco_patch = python3 flow/eco_patch.py --old $(LAYOUT_DIR)/6_final.v --new $(ECO_
 $(STAMPS)/eco-patch.sha256: FORCE $(ECO_NETLIST) $(LAYOUT_DIR)/6_final.odb
 	$(call update_stamp,$(LAYOUT_DIR)/6_final.v $(ECO_NETLIST) flow/eco_patch.py $(SLOW_LIB_FILES),'$(shell z3 --version)')
 
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH_FILE)
+
 $(ECO_PATCH_FILE): $(STAMPS)/eco-patch.sha256
 	$(call eco_patch,$@,) 2>&1 | tee $(ECO_DIR)/patch.log
 
