@@ -357,10 +357,12 @@ proc reroute_touched {} {
 }
 reroute_touched
 
-# Slew, capacitance and hold repairs, on the touched nets alone
-# Every other net is marked do-not-touch for the repairs. New buffers and
-# resized drivers join the touched nets, and are legalized with every
-# other cell locked.
+# Repairs on the touched nets alone
+# Every other net is marked do-not-touch for the repairs. Slew and
+# capacitance come first, then setup, because the new compare is a ripple
+# chain that the 1.0 equality tree was not; hold follows on the extracted
+# wires. New buffers and resized drivers join the touched nets, and are
+# legalized with every other cell locked.
 proc snapshot {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -370,7 +372,7 @@ proc snapshot {} {
 }
 
 proc repair_touched {kind} {
-  global block touched fill_masters fill_insts
+  global block touched
   foreach net [$block getNets] {
     if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
       $net setDoNotTouch 1
@@ -461,7 +463,7 @@ puts "eco change: [dict size $touched] nets rerouted"
 
 write_db $eco_dir/5_eco.odb
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage_timing "eco change" $eco_dir/6_eco_timing.rpt
+report_stage_timing "eco change" $eco_dir/5_eco_timing.rpt
 puts "eco change: [expr {[clock seconds] - $stage_start}] s"
 if {$violations > 0} {
   error "the ECO's detailed route left $violations violations, see $eco_dir/5_eco_drc.rpt"
