@@ -534,6 +534,7 @@ signoff-eco: synth layout eco-layout eco-frozen-check
 	$(MAKE) own-checks $(ECO_CHECKS)
 	$(MAKE) skew-schedule clock-report $(ECO_CHECKS) SKEW_SCHEDULE=signoff/skew_schedule_eco.tsv
 	$(MAKE) model-check MODEL_RELEASE=eco
+	$(MAKE) compare-views
 
 # Continuous integration: sign-off's function checks, the bench with the
 # RTL's assertions, their proofs and their cases, the flow through placement
@@ -648,6 +649,11 @@ $(ECO_LAYOUT_DIR)/6_final.gds: $(STAMPS)/eco-gds.sha256
 $(eval $(call handoff_set,handoff-eco,$(ECO_LAYOUT_DIR),$(ECO_HANDOFF_DIR),handoff-eco))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_view,$(mode),$(corner),$(ECO_LAYOUT_DIR),$(ECO_HANDOFF_DIR),handoff-eco))))
+
+# What the ECO changed in each hand-off view
+.PHONY: compare-views
+compare-views: handoff handoff-eco
+	python3 flow/compare_views.py $(HANDOFF_DIR) $(ECO_HANDOFF_DIR)
 
 # The ECO adds and removes no register, so the chains stay as stitched
 $(ECO_LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT_DIR)/6_final.odb
