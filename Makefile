@@ -668,18 +668,21 @@ eco-bench: eco-source
 	$(MAKE) bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench STAMPS=$(ECO_DIR)/stamps
 
 ECO_CASE_DIR := $(ECO_DIR)/bench-case
-ECO_CASE_RUN := +test=timeout_lower
+ECO_CASE_RUNS := +test=timeout_lower,+test=dr2 +then=timeout_lower
 eco-bench-case: eco-source
 	@rm -rf $(ECO_CASE_DIR) && mkdir -p $(ECO_CASE_DIR)
 	@bench_files=$$(jq -r '.bench.files[]' $(ECO_DESIGN)); \
 	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $(ECO_CASE_DIR)/obj $$bench_files $(RTL_FILES) \
 	    > $(ECO_CASE_DIR)/build.log 2>&1 || { tail -n 20 $(ECO_CASE_DIR)/build.log; echo "the bench did not build"; exit 1; }
-	@timeout 600 $(ECO_CASE_DIR)/obj/V$(BENCH_TOP) $(ECO_CASE_RUN) +period_ns=$(CORE_PERIOD_NS) > $(ECO_CASE_DIR)/run.log 2>&1; \
-	if [ "$$(grep -v '^- ' $(ECO_CASE_DIR)/run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(ECO_CASE_DIR)/run.log; then \
-	    echo "$(ECO_CASE_RUN) passed on the release 1.0 RTL"; exit 1; fi; \
-	grep -m 3 'BENCH ERROR \[timeout_lower\]' $(ECO_CASE_DIR)/run.log \
-	    || { tail -n 5 $(ECO_CASE_DIR)/run.log; echo "$(ECO_CASE_RUN) failed on the 1.0 RTL without a timeout_lower error"; exit 1; }; \
-	echo "failed as expected: $(ECO_CASE_RUN) on the release 1.0 RTL"
+	@IFS=,; index=0; for plusargs in $(ECO_CASE_RUNS); do \
+	    index=$$((index + 1)); log=$(ECO_CASE_DIR)/run$$index.log; \
+	    IFS=' '; timeout 600 $(ECO_CASE_DIR)/obj/V$(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "$$plusargs passed on the release 1.0 RTL"; exit 1; fi; \
+	    grep -m 2 'BENCH ERROR \[timeout_lower\]' $$log \
+	        || { tail -n 5 $$log; echo "$$plusargs failed on the 1.0 RTL without a timeout_lower error"; exit 1; }; \
+	    echo "failed as expected: $$plusargs on the release 1.0 RTL"; IFS=,; \
+	done
 
 # The sign-off's frozen table: the start database, what it keeps, and the
 # cells that the patch removes, written from the patch

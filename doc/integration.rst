@@ -59,6 +59,40 @@ same resistance and capacitance, and the corners differ by their libraries
 only. The ring and stack macros have no layout in the kit and stay empty cells
 in the GDS, so a merge at the top must allow empty cells of those two names.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is release 1.0 with one functional ECO: the idle timeout now
+requests its flush as soon as the count is at or above ``TIMEOUT`` (the
+interface document, section Flush and pad). The change was made on the
+routed 1.0 database, so ports, pins, outline, clock tree and the placement of
+every cell the ECO did not replace are those of 1.0. ``make handoff-eco``
+writes the 1.1 views into ``build/eco/handoff``, and ``make compare-views``
+lists what changed against the 1.0 views. In run eco-1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - Change from 1.0
+   * - ``knapweed_btu.lef``
+     - none
+   * - ``knapweed_btu_MODE_CORNER.sdc``
+     - the same commands; port budgets move by at most 0.49 ps at SS and
+       0.27 ps at FF, because the clock latencies are read again on the new
+       parasitics
+   * - ``knapweed_btu_MODE_CORNER.lib``
+     - the same pins and arcs; the largest change is 10.51 ps at SS (5.10 ps
+       at FF) on the clock-to-output arc of ``scan_out[4]``, whose chain ends
+       on a register of the changed logic that now drives more load, and
+       every other arc moves by at most 3.21 ps (``cfg_phase``)
+   * - ``knapweed_btu.v``, SPEF, GDS
+     - the new cells and wires of the ECO
+
+A top level that was closed on the 1.0 views needs the new Liberty, netlist,
+SPEF and GDS; its floorplan and pin assignment stay as they are.
+
 Constraints
 ~~~~~~~~~~~
 

@@ -1,16 +1,15 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -59,7 +59,8 @@
-       "+test=dr8",
-       "+test=dr9",
-       "+test=resets",
--      "+test=random"
-+      "+test=random",
-+      "+test=timeout_lower"
-     ]
-   },
-   "spec": "doc/specification.rst",
+@@ -51,7 +51,7 @@
+       "+test=workload",
+       "+test=overload",
+       "+test=dr1",
+-      "+test=dr2",
++      "+test=dr2 +then=timeout_lower",
+       "+test=dr3",
+       "+test=dr4",
+       "+test=dr5",
 diff -ruN a/model/btu_model_pkg.sv b/model/btu_model_pkg.sv
 --- a/model/btu_model_pkg.sv
 +++ b/model/btu_model_pkg.sv
@@ -277,7 +276,16 @@ diff -ruN a/tb/btu_axil_master.sv b/tb/btu_axil_master.sv
 diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
 --- a/tb/knapweed_btu_tb.sv
 +++ b/tb/knapweed_btu_tb.sv
-@@ -187,6 +187,22 @@
+@@ -156,6 +156,8 @@
+ 
+   // Run settings
+   string   test_name;
++  string   then_name;
++  bit      second_part = 1'b0;
+   longint  seed;
+   real     period_ns;
+   realtime core_high;
+@@ -187,6 +189,22 @@
    longint    sw_consumed = 0;
    longint    sw_polls = 0;
  
@@ -300,7 +308,7 @@ diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
    // Ring reads against the beats of the bursts presented on AW
    longint    ring_words_read = 0;
    longint    ring_words_due = 0;
-@@ -342,6 +358,58 @@
+@@ -342,6 +360,58 @@
      end
    endtask
  
@@ -359,7 +367,95 @@ diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
    task automatic watchdog();
      #(watchdog_ns * 1ns);
      abort_run("watchdog: the run did not finish in time");
-@@ -1639,6 +1707,231 @@
+@@ -837,8 +907,8 @@
+     end
+   endtask
+ 
+-  // Both resets together, from a state in mid-run
+-  task automatic both_reset(int core_length, int mesh_length, bit reprogram);
++  // Both resets together, from a state in mid-run. Tracing starts again unless restart_trace is 0.
++  task automatic both_reset(int core_length, int mesh_length, bit reprogram, bit restart_trace = 1'b1);
+     software_pause();
+     accept_mode = MAY;
+     lbr_mode = MAY;
+@@ -858,7 +928,7 @@
+       core_release(core_length, random.below(900));
+       mesh_release(mesh_length, random.below(1200));
+     join
+-    if (!reprogram) begin
++    if (restart_trace && !reprogram) begin
+       fork
+         trace_on();
+       join_none
+@@ -871,6 +941,8 @@
+     expect_reg(REG_LOST_WORDS, 32'h0, 32'hffffffff, "LOST_WORDS after both resets");
+     if (reprogram) begin
+       configure(setting_base, setting_size_log2, setting_watermark, setting_timeout);
++    end
++    if (restart_trace && reprogram) begin
+       trace_on();
+     end
+     sw_on = 1'b1;
+@@ -948,7 +1020,8 @@
+              run_name, stall_seen_edges, stall_run_longest, stall_windows_full, stall_cycles, sw_polls);
+   endtask
+ 
+-  task automatic finish_run();
++  // Everything retired so far reaches memory, the checker and software
++  task automatic drain_run();
+     int guard;
+     quiet(30);
+     flush_now();
+@@ -973,6 +1046,10 @@
+       report_error($sformatf("%0d ring words read for %0d beats presented on AW and not dropped at a mesh reset",
+                              ring_words_read, ring_words_due));
+     end
++  endtask
++
++  task automatic finish_run();
++    drain_run();
+     scoreboard.final_check();
+     summary();
+     if (error_count == 0) begin
+@@ -983,6 +1060,37 @@
+     $finish;
+   endtask
+ 
++  // Bench settings that the runs change, back at their initial values
++  task automatic bench_defaults();
++    slave_settings(100, 100, 2, 2);
++    w_stall_every = 0;
++    lite_ready_delay = 0;
++    stall_cycles = 3;
++    sw_interval = 6;
++    stall_check_on = 1'b0;
++    stall_check_high = 1'b0;
++    traffic_stop();
++    profile(0, 4, 4, 100);
++    traffic.far_percent = 65;
++    traffic.hit_percent = 90;
++    traffic.thread_mode = 0;
++    traffic.sized_gap = 0;
++  endtask
++
++  // Start of a second part in the same run. The first part is drained and
++  // checked to its end before both resets, so a second part that changes the
++  // checker's settings (its idle-timeout allowance) never judges an older
++  // record. The resets open a new epoch of the checker and leave tracing off.
++  task automatic clean_start();
++    drain_run();
++    scoreboard.final_check();
++    summary();
++    bench_defaults();
++    both_reset(8, 8, 1'b0, 1'b0);
++    software_pause();
++    memory.delete();
++  endtask
++
+   // ------------------------------------------------------------------
+   // Runs
+ 
+@@ -1639,11 +1747,274 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -500,7 +596,10 @@ diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
 +  task automatic test_timeout_lower();
 +    longint at;
 +    slave_settings(100, 100, 1, 6);
-+    power_on(1'b0);
++    // a second part starts from the resets of clean_start
++    if (!second_part) begin
++      power_on(1'b0);
++    end
 +    start_trace(48'h0000_0051_0000, 16, 384, 1000);
 +    // Every pad in this run must follow a flush that the idle model predicts,
 +    // so the checker's idle-timeout allowance is off.
@@ -588,10 +687,66 @@ diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
 +  endtask
 +
 +  // ------------------------------------------------------------------
++
++  task automatic run_test(string name);
++    if (name == "workload") begin
++      test_workload();
++    end else if (name == "overload") begin
++      test_overload();
++    end else if (name == "dr1") begin
++      test_dr1();
++    end else if (name == "dr2") begin
++      test_dr2();
++    end else if (name == "dr3") begin
++      test_dr3();
++    end else if (name == "dr4") begin
++      test_dr4();
++    end else if (name == "dr5") begin
++      test_dr5();
++    end else if (name == "dr6") begin
++      test_dr6();
++    end else if (name == "dr8") begin
++      test_dr8();
++    end else if (name == "dr9") begin
++      test_dr9();
++    end else if (name == "resets") begin
++      test_resets();
++    end else if (name == "random") begin
++      test_random();
++    end else if (name == "timeout_lower") begin
++      test_timeout_lower();
++    end else begin
++      abort_run($sformatf("unknown test %s", name));
++    end
++  endtask
  
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -1684,6 +1977,8 @@
+       test_name = "workload";
+     end
++    if (!$value$plusargs("then=%s", then_name)) begin
++      then_name = "";
++    end
+     if (!$value$plusargs("seed=%d", seed)) begin
+       seed = 1;
+       foreach (test_name[i]) begin
+@@ -1675,8 +2046,13 @@
+     scan_mode = 1'b0;
+     scan_in = '0;
+     fill_in = '0;
+-    $display("run %s, seed %0d, clk_core %0.3f ns, clk_mesh 1.250 ns starting at %0.3f ns",
+-             test_name, seed, (core_high + core_low) / 1ns, mesh_start / 1ns);
++    $display("run %s%s, seed %0d, clk_core %0.3f ns, clk_mesh 1.250 ns starting at %0.3f ns",
++             test_name, then_name == "" ? "" : {" then ", then_name}, seed, (core_high + core_low) / 1ns,
++             mesh_start / 1ns);
++    // only a run that starts from clean_start's resets can be a second part
++    if (then_name != "" && then_name != "timeout_lower") begin
++      abort_run($sformatf("test %s cannot run as a second part", then_name));
++    end
+ 
+     fork
+       core_clock();
+@@ -1684,36 +2060,18 @@
        fill_bus();
        stall_monitor();
        ring_read_monitor();
@@ -600,12 +755,39 @@ diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
        software();
        watchdog();
      join_none
-@@ -1712,6 +2007,8 @@
-       test_resets();
-     end else if (test_name == "random") begin
-       test_random();
-+    end else if (test_name == "timeout_lower") begin
-+      test_timeout_lower();
-     end else begin
-       abort_run($sformatf("unknown test %s", test_name));
+ 
+-    if (test_name == "workload") begin
+-      test_workload();
+-    end else if (test_name == "overload") begin
+-      test_overload();
+-    end else if (test_name == "dr1") begin
+-      test_dr1();
+-    end else if (test_name == "dr2") begin
+-      test_dr2();
+-    end else if (test_name == "dr3") begin
+-      test_dr3();
+-    end else if (test_name == "dr4") begin
+-      test_dr4();
+-    end else if (test_name == "dr5") begin
+-      test_dr5();
+-    end else if (test_name == "dr6") begin
+-      test_dr6();
+-    end else if (test_name == "dr8") begin
+-      test_dr8();
+-    end else if (test_name == "dr9") begin
+-      test_dr9();
+-    end else if (test_name == "resets") begin
+-      test_resets();
+-    end else if (test_name == "random") begin
+-      test_random();
+-    end else begin
+-      abort_run($sformatf("unknown test %s", test_name));
++    run_test(test_name);
++    if (then_name != "") begin
++      clean_start();
++      run_name = then_name;
++      second_part = 1'b1;
++      run_test(then_name);
      end
+     finish_run();
+   end
