@@ -674,7 +674,7 @@ eco-bench-case: eco-source
 	@bench_files=$$(jq -r '.bench.files[]' $(ECO_DESIGN)); \
 	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $(ECO_CASE_DIR)/obj $$bench_files $(RTL_FILES) \
 	    > $(ECO_CASE_DIR)/build.log 2>&1 || { tail -n 20 $(ECO_CASE_DIR)/build.log; echo "the bench did not build"; exit 1; }
-	@IFS=,; index=0; for plusargs in $(ECO_CASE_RUNS); do \
+	@runs='$(ECO_CASE_RUNS)'; IFS=,; index=0; for plusargs in $$runs; do \
 	    index=$$((index + 1)); log=$(ECO_CASE_DIR)/run$$index.log; \
 	    IFS=' '; timeout 600 $(ECO_CASE_DIR)/obj/V$(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
 	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
