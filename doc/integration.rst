@@ -79,19 +79,19 @@ lists what changed against the 1.0 views. In run eco-1:
    * - ``knapweed_btu.lef``
      - none
    * - ``knapweed_btu_MODE_CORNER.sdc``
-     - the same commands; port budgets move by at most 0.49 ps at SS and
+     - the same commands. Port budgets move by at most 0.05 ps at SS and
        0.27 ps at FF, because the clock latencies are read again on the new
-       parasitics
+       parasitics.
    * - ``knapweed_btu_MODE_CORNER.lib``
-     - the same pins and arcs; the largest change is 10.51 ps at SS (5.10 ps
-       at FF) on the clock-to-output arc of ``scan_out[4]``, whose chain ends
-       on a register of the changed logic that now drives more load, and
-       every other arc moves by at most 3.21 ps (``cfg_phase``)
+     - the same pins and arcs. The clock-to-output arc of ``scan_out[4]``
+       is up to 20.77 ps slower at SS (9.85 ps at FF), because its chain
+       ends on ``timeout_last_q[4]``, which now drives the new compare.
+       Every other arc moves by at most 5.08 ps at SS (``cfg_phase``).
    * - ``knapweed_btu.v``, SPEF, GDS
      - the new cells and wires of the ECO
 
 A top level that was closed on the 1.0 views needs the new Liberty, netlist,
-SPEF and GDS; its floorplan and pin assignment stay as they are.
+SPEF and GDS. Its floorplan and pin assignment stay as they are.
 
 Constraints
 ~~~~~~~~~~~

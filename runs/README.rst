@@ -109,3 +109,23 @@ Each run has a short record beside this file.
      - 0
      - 7,019
      - release-1.0.rst
+   * - signoff-4
+     - de49efd
+     - make signoff of release 1.0 from a clean checkout beside release 1.1, PASS
+     - +37.6
+     - 0
+     - +8.9 (FF)
+     - as signoff-3
+     - 0
+     - 7,019
+     - signoff-4.rst
+   * - eco-1
+     - 502c31c
+     - make signoff-eco with --record from a clean checkout: the release 1.1 ECO on the 1.0 database, PASS
+     - +37.3
+     - 0
+     - +8.9 (FF)
+     - not read (incremental route of the touched nets)
+     - 0
+     - 7,024
+     - eco-1.rst

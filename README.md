@@ -18,59 +18,83 @@ bands along the north and south edges with their pin channels, the return-stack
 macros in the south-west corner, and the logic in between (drawn by
 `make readme-picture`).
 
+## Releases
+
+| release | what | how to build and sign it off | record |
+|---|---|---|---|
+| 1.0 | the block as specified; commit 14fbafb, tag `release-1.0` | `make signoff` | [signoff-3](runs/signoff-3.rst), [release-1.0](runs/release-1.0.rst), rebuilt in [signoff-4](runs/signoff-4.rst) |
+| 1.1 | 1.0 with one functional ECO on its routed database: the idle timeout fires at or above a lowered `TIMEOUT` (interface document, section Flush and pad) | `make signoff-eco` | [eco-1](runs/eco-1.rst), [release-1.1](runs/release-1.1.rst) |
+
+Release 1.1 keeps 1.0's sources as they are. Its RTL, model and bench changes
+are one patch, [eco/timeout_lower.patch](eco/timeout_lower.patch), which the
+Makefile applies to a copy under `build/eco/src`. The ECO stage works on 1.0's
+final database, so `make signoff-eco` first builds 1.0 (`make layout`), then
+the patch netlist, the ECO layout and its sign-off
+([signoff/knapweed_btu_eco.toml](signoff/knapweed_btu_eco.toml), with the same
+locked limits and a frozen table against 1.0). The hand-off views of 1.1 come
+from `make handoff-eco`, and the integration notes list what changed in them.
+
 ## Targets and results
 
-Figures come from the run named in the last column, recorded in
+Figures come from the run named in each column, recorded in
 [runs/](runs/README.rst). `signoff-3` is `make signoff` from a clean checkout
 of commit 85942da with an empty build folder: the whole flow, the whole
-sign-off (SIGNOFF PASS) and the project's own checks. `release-1.0` is the
-sign-off with the release bars on the same layout (29 checks passed, nothing
-open). Release 1.0 is the commit that adds the record of that run,
-[runs/release-1.0.rst](runs/release-1.0.rst), and carries the tag `release-1.0`.
+sign-off (SIGNOFF PASS) and the project's own checks; `signoff-4` repeated it
+beside release 1.1 with the same layout and figures. `eco-1` is `make
+signoff-eco` with `--record` from a clean checkout of commit 502c31c:
+1.0 rebuilt, the ECO and its whole sign-off (SIGNOFF PASS) with the own checks
+on the ECO layout.
 
-| target | limit (specification) | measured | run |
+| target | limit (specification) | 1.0 (signoff-3) | 1.1 (eco-1) |
 |---|---|---|---|
-| setup, both modes, SS and FF, 5% OCV | met | +37.6 ps (func, SS) | signoff-3 |
-| hold, both modes, SS and FF, 5% OCV | met | +8.9 ps (FF) | signoff-3 |
-| scan_en settling in shift mode | one 10 ns shift cycle | 8.4 ns to spare | signoff-3 |
-| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 186.7 / 188.9 / 170.3 ps (SS mean) | own clock report, signoff-3 |
-| skew per domain | 80 ps, offsets at most 100 ps | 38.1 / 8.0 / 41.7 ps at SS against the schedule; 10 offsets of 45.8 to 84.4 ps | own clock report and skew schedule, signoff-3 |
-| hold buffers | under 10% of standard-cell area | 4.81% | own check, signoff-3 |
-| SLVT cells | at most 25% | 1.51% | own check, signoff-3 |
-| retire to ring write | at most 8 core cycles | 5 | bench test=workload, signoff-3 |
-| branches accepted a core cycle | 4.0 | 4.000 | bench test=workload, signoff-3 |
-| spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | bench test=overload, signoff-3 |
-| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate, see below) | signoff-3 |
-| die area (outline fixed at RTL freeze) | at most 21,062 um2 | 21,061 um2, core 154.224 x 128.520 um | signoff-3 |
-| starting utilization | 52%, 1.2:1 | 51.6% | own check, signoff-3 |
-| standard cells | about 50,000 | 49,889 | own check, signoff-3 |
-| line and branch coverage | 90% | 99.1% and 98.6% | signoff-3 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff-3 |
-| DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | signoff-3 |
-| hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | own model check, signoff-3 |
+| setup, both modes, SS and FF, 5% OCV | met | +37.6 ps (func, SS) | +37.3 ps (func, SS) |
+| hold, both modes, SS and FF, 5% OCV | met | +8.9 ps (FF) | +8.9 ps (FF) |
+| scan_en settling in shift mode | one 10 ns shift cycle | 8.4 ns to spare | 8.4 ns to spare |
+| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 186.7 / 188.9 / 170.3 ps (SS mean) | 186.7 / 188.9 / 170.3 ps (SS mean) |
+| skew per domain, against the skew schedule | 80 ps, offsets at most 100 ps | 38.1 / 8.0 / 41.7 ps at SS, 24.5 / 6.7 / 27.2 ps at FF (signoff-4) | 38.3 / 8.1 / 41.8 ps at SS, 24.6 / 6.7 / 27.3 ps at FF |
+| hold buffers | under 10% of standard-cell area | 4.81% | 4.81% |
+| SLVT cells | at most 25% | 1.51% | 1.66% |
+| retire to ring write | at most 8 core cycles | 5 | 5 |
+| branches accepted a core cycle | 4.0 | 4.000 | 4.000 |
+| spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | 32.000 |
+| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate) | 1.60% VDD, 1.44% VSS (estimate) |
+| die area (outline fixed at RTL freeze) | at most 21,062 um2 | 21,061 um2 | 21,061 um2 (frozen) |
+| starting utilization | 52%, 1.2:1 | 51.6% | 51.6% (1.0 floorplan) |
+| standard cells | about 50,000 | 49,889 | 49,947 |
+| line and branch coverage | 90% | 99.1% and 98.6% | 99.1% and 98.6% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) |
+| hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | all ports within 5.69 to 11.07 ps |
+| ECO: frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | not applicable | unchanged but for the 79 replaced cells |
+| ECO: cells added (goal) | at most 200 | not applicable | 137 (87 from the patch, 50 from repairs) |
+| ECO: nets rerouted (goal) | at most 600 | not applicable | 464 |
 
 ## Status
 
-Release 1.0 is signed off. The whole sign-off passed from a clean checkout
-(run signoff-3, layout of commit 85942da, recorded by 605e405), in both modes
-at SS, TT and FF, and so did the project's own checks on that layout: scan
-flush through all eight chains, four-state reset check, hold-buffer and SLVT
+Releases 1.0 and 1.1 are signed off. Release 1.0 passed the whole sign-off
+from a clean checkout (signoff-3, again in signoff-4) and the release bars
+(release-1.0). Release 1.1 passed its whole sign-off, frozen against 1.0's
+database included, from a clean checkout (eco-1) and the release bars
+(release-1.1). The project's own checks passed on both layouts: scan flush
+through all eight chains, four-state reset check, hold-buffer and SLVT
 shares, the skew schedule and clock report, and the hand-off models against
-the flat block. The release bars passed on the same layout (run release-1.0).
-CI (`make ci`) proves the synthesized and the placed netlists equal to the
-RTL, runs the RTL's assertions in every bench run and proves them formally.
-The RTL is frozen at commit 8ee4517.
+the flat block. CI (`make ci`) proves the synthesized and the placed 1.0
+netlists equal to the RTL, runs the RTL's assertions in every bench run and
+proves them formally, runs release 1.1's design and bench checks on the
+patched copy, and shows the new bench run failing on the 1.0 RTL.
 
 What stays open: the macros have typical-only timing views with a 10%
 derate, and their power is their Liberty figure plus the specification's
-1.5 mW and 0.5 mW, so power (142.1 mW at TT) and IR drop are estimates. The
-kit has no sign-off DRC deck of its own, and the sign-off runs the flow's deck
-on 45 of 224 windows. Hold at FF has 8.9 ps of margin, and a top level that
-reads the block flat may see a few picoseconds less. One mutant survives
-(the packer's pad enable at a word-aligned flush), which changes no output a
-test can see. The sign-off's own bench build does not enable the RTL's
-assertions, which the project's bench and proofs run. `make lvs` of the stock
-flow is not used; the sign-off's own LVS passed.
+1.5 mW and 0.5 mW, so power and IR drop are estimates. The kit has no
+sign-off DRC deck of its own, and the sign-off runs the flow's deck on 45 of
+224 windows. Hold at FF has 8.9 ps of margin in both releases, and a top
+level that reads the block flat may see a few picoseconds less. One mutant
+survives (the packer's pad enable at a word-aligned flush), which changes no
+output a test can see. The sign-off's own bench build does not enable the
+RTL's assertions, which the project's bench and proofs run. The sign-off
+allows twelve bench runs, so 1.1's new test runs as the second part of the
+dr2 run. `make lvs` of the stock flow is not used; the sign-off's own LVS
+passed.
 
 ## Using it
 
@@ -84,15 +108,20 @@ notes. Run records are in [runs/](runs/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; and the early sign-off on the placed design |
+| `make ci` | the test command (about 15 minutes): sign-off's lock, design, bench, coverage and mutant checks, and release 1.1's design and bench checks on the patched copy, with its new run failing on the 1.0 RTL; the bench with the RTL's assertions, their proofs and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; and the early sign-off on the placed design |
 | `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions |
 | `make layout` | synthesis, floorplan, placement, clock tree, routing, finishing and the GDS |
 | `make signoff` | the whole layout, the whole sign-off and the project's own checks on the final layout (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make handoff` | GDS, LEF, Liberty and standalone SDC per mode and corner, netlist and SPEF for integration |
 | `make model-check` | the hand-off Liberty timed in a wrapper against the flat routed block, at SS and FF |
+| `make eco-bench` | release 1.1's twelve bench runs on the patched copy (`make eco-bench-case`: its new run on the 1.0 RTL, which must fail) |
+| `make eco-layout` | release 1.1's patch netlist, proved against the changed RTL, and its ECO on 1.0's final database, to the GDS |
+| `make signoff-eco` | 1.0's layout, the ECO, the sign-off of `knapweed_btu_eco` and the own checks on the ECO layout (`SIGNOFF_FLAGS` as above) |
+| `make handoff-eco`, `make compare-views` | release 1.1's hand-off views, and what changed in each against 1.0's |
 | `make skew-schedule` | signoff/skew_schedule.tsv from the final layout; `CHECK_LAYOUT_DIR` and `SKEW_SCHEDULE` name another routed layout and schedule, for it and `make clock-report` |
 
 The project needs the installed `signoff` command (the project's sign-off),
 Verilator, Yosys, OpenROAD, KLayout and the ASAP7 kit in `$FLOW_HOME`, plus the
 team's synthesis, place-and-route, simulation and equivalence tools, which
 [tools/](tools/README.rst) names with their versions and the step each one runs.
+Release 1.1 also needs GNU patch, which applies its patch, and Z3, which proves the patch netlist.
