@@ -667,12 +667,13 @@ eco-layout: $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_LAYOUT_DIR)/scan_chains.txt
 eco-bench: eco-source
 	$(MAKE) bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench STAMPS=$(ECO_DIR)/stamps
 
+# The case build skips the C++ optimizer, as the assertion cases do.
 ECO_CASE_DIR := $(ECO_DIR)/bench-case
 ECO_CASE_RUNS := +test=timeout_lower,+test=dr2 +then=timeout_lower
 eco-bench-case: eco-source
 	@rm -rf $(ECO_CASE_DIR) && mkdir -p $(ECO_CASE_DIR)
 	@bench_files=$$(jq -r '.bench.files[]' $(ECO_DESIGN)); \
-	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $(ECO_CASE_DIR)/obj $$bench_files $(RTL_FILES) \
+	verilator $(BENCH_FLAGS) -CFLAGS -O0 --top-module $(BENCH_TOP) -Mdir $(ECO_CASE_DIR)/obj $$bench_files $(RTL_FILES) \
 	    > $(ECO_CASE_DIR)/build.log 2>&1 || { tail -n 20 $(ECO_CASE_DIR)/build.log; echo "the bench did not build"; exit 1; }
 	@runs='$(ECO_CASE_RUNS)'; IFS=,; index=0; for plusargs in $$runs; do \
 	    index=$$((index + 1)); log=$(ECO_CASE_DIR)/run$$index.log; \
