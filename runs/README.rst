@@ -129,3 +129,13 @@ Each run has a short record beside this file.
      - 0
      - 7,024
      - eco-1.rst
+   * - release-1.1
+     - 21b2ad5 (layout of eco-1)
+     - sign-off of knapweed_btu_eco with the release bars, PASS
+     - +37.3
+     - 0
+     - +8.9 (FF)
+     - as eco-1
+     - 0
+     - 7,024
+     - release-1.1.rst

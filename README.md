@@ -23,7 +23,7 @@ macros in the south-west corner, and the logic in between (drawn by
 | release | what | how to build and sign it off | record |
 |---|---|---|---|
 | 1.0 | the block as specified; commit 14fbafb, tag `release-1.0` | `make signoff` | [signoff-3](runs/signoff-3.rst), [release-1.0](runs/release-1.0.rst), rebuilt in [signoff-4](runs/signoff-4.rst) |
-| 1.1 | 1.0 with one functional ECO on its routed database: the idle timeout fires at or above a lowered `TIMEOUT` (interface document, section Flush and pad) | `make signoff-eco` | [eco-1](runs/eco-1.rst), [release-1.1](runs/release-1.1.rst) |
+| 1.1 | 1.0 with one functional ECO on its routed database: the idle timeout fires at or above a lowered `TIMEOUT` (interface document, section Flush and pad); the commit that adds the record release-1.1, tag `release-1.1` | `make signoff-eco` | [eco-1](runs/eco-1.rst), [release-1.1](runs/release-1.1.rst) |
 
 Release 1.1 keeps 1.0's sources as they are. Its RTL, model and bench changes
 are one patch, [eco/timeout_lower.patch](eco/timeout_lower.patch), which the
