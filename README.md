@@ -81,7 +81,9 @@ shares, the skew schedule and clock report, and the hand-off models against
 the flat block. CI (`make ci`) proves the synthesized and the placed 1.0
 netlists equal to the RTL, runs the RTL's assertions in every bench run and
 proves them formally, runs release 1.1's design and bench checks on the
-patched copy, and shows the new bench run failing on the 1.0 RTL.
+patched copy, and shows the new bench run failing on the 1.0 RTL. A trial of
+`.ci/run` in a fresh clone of the release 1.1 commit with an empty HOME
+passed 16 steps in 20 min 3 s.
 
 What stays open: the macros have typical-only timing views with a 10%
 derate, and their power is their Liberty figure plus the specification's
@@ -108,7 +110,7 @@ notes. Run records are in [runs/](runs/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes): sign-off's lock, design, bench, coverage and mutant checks, and release 1.1's design and bench checks on the patched copy, with its new run failing on the 1.0 RTL; the bench with the RTL's assertions, their proofs and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; and the early sign-off on the placed design |
+| `make ci` | the test command (about 20 minutes): sign-off's lock, design, bench, coverage and mutant checks, and release 1.1's design and bench checks on the patched copy, with its new run failing on the 1.0 RTL; the bench with the RTL's assertions, their proofs and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; and the early sign-off on the placed design |
 | `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions |
 | `make layout` | synthesis, floorplan, placement, clock tree, routing, finishing and the GDS |
 | `make signoff` | the whole layout, the whole sign-off and the project's own checks on the final layout (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
