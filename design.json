@@ -51,7 +51,7 @@
       "+test=workload",
       "+test=overload",
       "+test=dr1",
-      "+test=dr2",
+      "+test=dr2 +then=timeout_lower",
       "+test=dr3",
       "+test=dr4",
       "+test=dr5",

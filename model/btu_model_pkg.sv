@@ -334,6 +334,211 @@ package btu_model_pkg;
     endfunction
   endclass
 
+  // Idle timeout under one schedule of TIMEOUT writes. A cycle is named by the
+  // core edge that ends it. The caller gives, for each cycle, whether packets
+  // moved the pointer, whether packets reach the packer and whether the ring
+  // holds a partial word or words that memory has not accepted. The timer keeps
+  // the cycles that request a flush and the cycles in which the packer applies it.
+  class btu_idle_timer;
+    bit [15:0]   in_force;
+    bit [15:0]   compared;
+    int unsigned count;
+    bit          requested;
+    bit          pending;
+    bit          applied;
+
+    // writes: value, first cycle in force, first cycle compared
+    bit [15:0]   write_values [$];
+    longint      write_force [$];
+    longint      write_compare [$];
+    int          next_force;
+    int          next_compare;
+
+    longint      request_edges [$];
+    longint      apply_edges [$];
+
+    // Starts after a flush, so the first idle period begins with the next packets
+    function new(bit [15:0] value);
+      in_force = value;
+      compared = value;
+      count = 0;
+      requested = 1'b0;
+      pending = 1'b0;
+      applied = 1'b1;
+      next_force = 0;
+      next_compare = 0;
+    endfunction
+
+    function btu_idle_timer copy();
+      btu_idle_timer other;
+      other = new(in_force);
+      other.compared = compared;
+      other.count = count;
+      other.requested = requested;
+      other.pending = pending;
+      other.applied = applied;
+      other.write_values = write_values;
+      other.write_force = write_force;
+      other.write_compare = write_compare;
+      other.next_force = next_force;
+      other.next_compare = next_compare;
+      other.request_edges = request_edges;
+      other.apply_edges = apply_edges;
+      return other;
+    endfunction
+
+    // A later write never takes effect or is compared before an earlier one
+    function void write(bit [15:0] value, longint force_at, longint compare_at);
+      if (write_force.size() > 0) begin
+        if (force_at < write_force[$]) begin
+          force_at = write_force[$];
+        end
+        if (compare_at < write_compare[$]) begin
+          compare_at = write_compare[$];
+        end
+      end
+      write_values.push_back(value);
+      write_force.push_back(force_at);
+      write_compare.push_back(compare_at);
+    endfunction
+
+    function void step(longint at, bit placed, bit packets, bit holding);
+      bit counting;
+
+      // settings
+      while (next_force < write_force.size() && write_force[next_force] <= at) begin
+        in_force = write_values[next_force];
+        next_force++;
+      end
+      while (next_compare < write_compare.size() && write_compare[next_compare] <= at) begin
+        compared = write_values[next_compare];
+        next_compare++;
+      end
+
+      // flush: waits for a cycle in which no packets reach the packer
+      if (placed) begin
+        applied = 1'b0;
+      end
+      if (pending && !packets) begin
+        pending = 1'b0;
+        applied = 1'b1;
+        apply_edges.push_back(at);
+      end
+
+      // count and request, once an idle period
+      counting = !placed && holding && !applied;
+      if (!counting) begin
+        count = 0;
+        requested = 1'b0;
+        return;
+      end
+      if (in_force == 16'd0) begin
+        count = 0;
+        return;
+      end
+      count++;
+      if (!requested && compared != 16'd0 && count >= int'(compared)) begin
+        requested = 1'b1;
+        pending = 1'b1;
+        request_edges.push_back(at);
+      end
+    endfunction
+  endclass
+
+  // Idle timeout within what the interface allows. A TIMEOUT write is in force
+  // one to three cycles after the clk_cfg edge that writes it and is compared
+  // zero to three cycles after that, so each write splits every schedule into
+  // twelve. A design is right when its flushes follow one of the schedules.
+  class btu_idle_timeout;
+    btu_idle_timer schedules [$];
+
+    function new(bit [15:0] value);
+      btu_idle_timer first;
+      first = new(value);
+      schedules.push_back(first);
+    endfunction
+
+    // Write taken at this core edge
+    function void write(bit [15:0] value, longint at);
+      btu_idle_timer split [$];
+      foreach (schedules[i]) begin
+        for (int in_force = 1; in_force <= 3; in_force++) begin
+          for (int compare = 0; compare <= 3; compare++) begin
+            btu_idle_timer other;
+            other = schedules[i].copy();
+            other.write(value, at + in_force, at + in_force + compare);
+            split.push_back(other);
+          end
+        end
+      end
+      schedules = split;
+    endfunction
+
+    function void step(longint at, bit placed, bit packets, bit holding);
+      foreach (schedules[i]) begin
+        schedules[i].step(at, placed, packets, holding);
+      end
+    endfunction
+
+    // Pad bytes reach the ring two edges after the cycle that applies the flush
+    function void pad_edges(int index, output longint edges [$]);
+      edges.delete();
+      foreach (schedules[index].apply_edges[k]) begin
+        edges.push_back(schedules[index].apply_edges[k] + 2);
+      end
+    endfunction
+
+    // First schedule whose pad edges are these, or -1
+    function int match(longint seen [$]);
+      foreach (schedules[i]) begin
+        longint edges [$];
+        bit same;
+        pad_edges(i, edges);
+        same = (edges.size() == seen.size());
+        foreach (edges[k]) begin
+          if (same && edges[k] != seen[k]) begin
+            same = 1'b0;
+          end
+        end
+        if (same) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Every distinct list of pad edges, relative to an edge
+    function string allowed(longint origin);
+      string lists [$];
+      string text;
+      foreach (schedules[i]) begin
+        longint edges [$];
+        string one;
+        bit known;
+        pad_edges(i, edges);
+        one = "(";
+        foreach (edges[k]) begin
+          one = {one, k > 0 ? " " : "", edges[k] >= origin ? "+" : "", $sformatf("%0d", edges[k] - origin)};
+        end
+        one = {one, ")"};
+        known = 1'b0;
+        foreach (lists[k]) begin
+          if (lists[k] == one) begin
+            known = 1'b1;
+          end
+        end
+        if (!known) begin
+          lists.push_back(one);
+        end
+      end
+      text = "";
+      foreach (lists[k]) begin
+        text = {text, k > 0 ? " or " : "", lists[k]};
+      end
+      return text;
+    endfunction
+  endclass
+
   // Decoder: rebuilds records from the stream and the program image, the way
   // a trace decoder follows the binary. Direct branches and return-stack hits
   // carry no target, so it keeps its own return stacks and last targets.

@@ -6,6 +6,7 @@
 // then carries on, which also hands a freshly reset mesh side the settings.
 
 module btu_cfg_bridge (
+  input  logic        scan_en,
   input  logic         clk_cfg,
   input  logic         cfg_reset,
   input  logic         clk_mesh,

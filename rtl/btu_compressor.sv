@@ -6,6 +6,7 @@
 // lanes before that edge still finish with the old state.
 
 module btu_compressor (
+  input  logic        scan_en,
   input  logic             clk_core,
   input  logic             core_reset,
   input  logic             discontinuity,
@@ -114,6 +115,7 @@ module btu_compressor (
 
   for (genvar t = 0; t < 2; t++) begin : g_stack
     btu_return_stack u_return_stack (
+      .scan_en        (scan_en),
       .clk_core       (clk_core),
       .core_reset     (core_reset),
       .clear          (discontinuity),

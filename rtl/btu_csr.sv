@@ -11,6 +11,7 @@
 module btu_csr #(
   parameter int LBR_DEPTH = 12
 ) (
+  input  logic        scan_en,
   input  logic        clk_core,
   input  logic        core_reset,
   input  logic        clk_cfg,

@@ -7,6 +7,7 @@
 module btu_lbr #(
   parameter int LBR_DEPTH = 12
 ) (
+  input  logic        scan_en,
   input  logic             clk_core,
   input  logic             core_reset,
   input  logic             lbr_freeze,

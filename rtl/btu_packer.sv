@@ -6,6 +6,7 @@
 // writes, entries and byte enables of the up to three words touched.
 
 module btu_packer (
+  input  logic        scan_en,
   input  logic             clk_core,
   input  logic             core_reset,
   input  logic [3:0]       pkt_valid,

@@ -6,6 +6,7 @@
 // entry that was never written is never compared.
 
 module btu_return_stack (
+  input  logic        scan_en,
   input  logic        clk_core,
   input  logic        core_reset,
   input  logic        clear,

@@ -8,6 +8,7 @@
 // clears the error.
 
 module btu_spill (
+  input  logic        scan_en,
   input  logic          clk_mesh,
   input  logic          mesh_reset,
 

@@ -120,6 +120,7 @@ module knapweed_btu #(
   btu_csr #(
     .LBR_DEPTH(LBR_DEPTH)
   ) u_csr (
+    .scan_en(scan_en),
     .clk_core(clk_core),
     .core_reset(core_reset),
     .clk_cfg(clk_cfg),
@@ -197,6 +198,7 @@ module knapweed_btu #(
   logic [3:0][71:0] pkt_bytes;
 
   btu_compressor u_compressor (
+    .scan_en(scan_en),
     .clk_core(clk_core),
     .core_reset(core_reset),
     .discontinuity(discontinuity),
@@ -215,6 +217,7 @@ module knapweed_btu #(
   btu_lbr #(
     .LBR_DEPTH(LBR_DEPTH)
   ) u_lbr (
+    .scan_en(scan_en),
     .clk_core(clk_core),
     .core_reset(core_reset),
     .lbr_freeze(lbr_freeze),
@@ -241,6 +244,7 @@ module knapweed_btu #(
   logic              flush_done;
 
   btu_packer u_packer (
+    .scan_en(scan_en),
     .clk_core(clk_core),
     .core_reset(core_reset),
     .pkt_valid(pkt_valid),
@@ -285,6 +289,7 @@ module knapweed_btu #(
   logic [9:0]  mesh_lost_words;
 
   btu_ring_ctrl u_ring_ctrl (
+    .scan_en(scan_en),
     .clk_core(clk_core),
     .core_reset(core_reset),
     .ctrl_enable(ctrl_enable),
@@ -323,6 +328,7 @@ module knapweed_btu #(
   logic          status_ready;
 
   btu_spill u_spill (
+    .scan_en(scan_en),
     .clk_mesh(clk_mesh),
     .mesh_reset(mesh_reset),
     .write_gray(write_gray),
@@ -363,6 +369,7 @@ module knapweed_btu #(
 
   // Configuration crossing
   btu_cfg_bridge u_cfg_bridge (
+    .scan_en(scan_en),
     .clk_cfg(clk_cfg),
     .cfg_reset(cfg_reset),
     .clk_mesh(clk_mesh),

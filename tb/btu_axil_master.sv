@@ -80,9 +80,11 @@ module btu_axil_master
 
   // One clk_cfg edge of the master
   task automatic cfg_edge();
+    // the write takes place at the edge that takes the later of AW and W
     if (awvalid && s_awready) begin
       aw_done = 1'b1;
       awvalid = 1'b0;
+      lite_write_edge = core_edge;
     end
     if (wvalid && s_wready) begin
       w_done = 1'b1;
