@@ -11,7 +11,7 @@ $(error build/ is missing: link it to a cache folder first, as in ln -s /var/cac
 endif
 
 # Sources
-# Release 1.1's bench runs with DESIGN_JSON naming the ECO's copy
+# An ECO's bench runs with DESIGN_JSON naming its patched copy
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 RTL_FILES := $(or $(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
@@ -154,9 +154,8 @@ $(EQUIV_PLACE_DIR)-cases/%: $(PLACED_NETLIST) FORCE
 	@if cmp -s $(PLACED_NETLIST) $@/placed.v; then echo "case $* changes nothing in the placed netlist"; exit 1; fi
 	$(call run_equivalence_case,$@,$@/placed.v,$(SYNTH_DIR)/stages)
 
-# Release 1.1 folders (the ECO's rules follow further down)
+# Folders of a functional ECO (its rules follow further down)
 ECO_DIR := build/eco
-ECO_PATCH := eco/timeout_lower.patch
 ECO_SOURCE_DIR := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv))
@@ -170,7 +169,7 @@ ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 # Constraints with the port delays as numbers, and a timing model from them,
 # for each mode and corner in a session of its own; the abstract comes from
 # the first session. Netlist, parasitics and GDS are copies of the layout's.
-# Each release has a set: 1.0 from build/layout, 1.1 from the ECO's layout.
+# The release has a set from build/layout, and an ECO one from its own layout.
 HANDOFF_DIR := build/handoff
 MODE_SDCS := $(sort $(wildcard constraints/$(TOP)_*.sdc))
 HANDOFF_MODES := $(patsubst constraints/$(TOP)_%.sdc,%,$(MODE_SDCS))
@@ -227,7 +226,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 # The hand-off Liberty in a wrapper, timed with the hand-off constraints,
 # against the routed block timed flat with the same constraints and with the
 # mode's own; both flat runs of a mode and corner go side by side.
-# Release 1.1 is checked with MODEL_RELEASE=eco.
+# An ECO's layout is checked with MODEL_RELEASE=eco.
 MODEL_RELEASE ?=
 MODEL_HANDOFF := $(if $(MODEL_RELEASE),handoff-eco,handoff)
 MODEL_HANDOFF_DIR := $(if $(MODEL_RELEASE),$(ECO_HANDOFF_DIR),$(HANDOFF_DIR))
@@ -524,15 +523,15 @@ signoff: synth layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks skew-schedule clock-report model-check
 
-# Release 1.1: the ECO's sign-off on its layout, with the frozen table
-# checked against the patch, then the own checks on that layout and its RTL
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+# An ECO's sign-off on its layout, with the frozen table checked against
+# the patch, then the own checks on that layout and its RTL
 ECO_CHECKS := CHECKS_DIR=build/checks-eco CHECK_LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
     CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def RTL_FILES='$(ECO_RTL_FILES)'
 signoff-eco: synth layout eco-layout eco-frozen-check
+	@[ -n '$(ECO_SIGNOFF_CONFIG)' ] || { echo "ECO_SIGNOFF_CONFIG names no sign-off configuration"; exit 1; }
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks $(ECO_CHECKS)
-	$(MAKE) skew-schedule clock-report $(ECO_CHECKS) SKEW_SCHEDULE=signoff/skew_schedule_eco.tsv
+	$(MAKE) skew-schedule clock-report $(ECO_CHECKS) SKEW_SCHEDULE=$(ECO_SKEW_SCHEDULE)
 	$(MAKE) model-check MODEL_RELEASE=eco
 	$(MAKE) compare-views
 
@@ -542,8 +541,7 @@ signoff-eco: synth layout eco-layout eco-frozen-check
 # early sign-off on the placed design, and the own checks that need no routed
 # layout, each with its bad cases
 CI_ONLY := lock,design,bench,coverage,mutants
-CI_ECO_ONLY := design,bench
-CI_STEPS := function eco-function bench assertion-cases eco-bench-case assertion-proofs assertion-proof-cases place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
+CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
 ci:
 	signoff lock
 	$(MAKE) -j 3 ci-function ci-assertions ci-flow
@@ -551,14 +549,11 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_ONLY) --out build/signoff/ci
-	$(MAKE) eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --only $(CI_ECO_ONLY) --out build/signoff/ci-eco
 
 ci-assertions:
 	$(MAKE) assertion-proofs assertion-proof-cases
 	$(MAKE) bench
 	$(MAKE) assertion-cases
-	$(MAKE) eco-bench-case
 
 CI_SIGNOFF_JOBS := 6
 ci-flow:
@@ -566,10 +561,28 @@ ci-flow:
 	$(MAKE) equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases
 	$(MAKE) signoff-early SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
 
-# Release 1.1: functional ECO on the routed release 1.0 layout
+# Functional ECO on the routed layout of the release
 # The RTL, model and bench changes are one patch, applied to a copy of the
-# sources under ECO_DIR; its design.json names the copied files. Release 1.0
-# keeps building from the sources as they are.
+# sources under ECO_DIR; its design.json names the copied files. The release
+# keeps building from the sources as they are. An ECO names its patch, the
+# registers whose next state it may change, its sign-off configuration (which
+# includes the generated frozen table) and its skew schedule, as in
+#   make signoff-eco ECO_PATCH=eco/NAME.patch ECO_REGISTERS='u_unit.reg_q*' \
+#       ECO_SIGNOFF_CONFIG=signoff/knapweed_btu_NAME.toml
+ECO_PATCH ?=
+ECO_REGISTERS ?=
+ECO_SIGNOFF_CONFIG ?=
+ECO_PREFIX ?= eco_
+ECO_SKEW_SCHEDULE ?= signoff/skew_schedule_eco.tsv
+ECO_FROZEN ?= signoff/$(TOP)_eco.frozen.toml
+ECO_FROZEN_REASON ?= the cells that the patch replaces, in the fan-in of the changed registers
+ECO_TARGETS := eco-source eco-synth eco-patch eco-patch-case eco-layout eco-frozen eco-frozen-check handoff-eco \
+    signoff-eco eco-bench eco-bench-case compare-views
+ifneq ($(filter $(ECO_TARGETS),$(MAKECMDGOALS)),)
+ifeq ($(ECO_PATCH),)
+$(error ECO_PATCH names no patch: an ECO target needs ECO_PATCH=eco/NAME.patch and ECO_REGISTERS)
+endif
+endif
 
 .PHONY: eco-source eco-synth eco-layout eco-frozen eco-frozen-check handoff-eco signoff-eco
 eco-source: $(ECO_DESIGN)
@@ -597,11 +610,10 @@ $(ECO_NETLIST): $(STAMPS)/eco-synth.sha256
 # at nets of the release layout with the same function, and the cells left
 # without loads. Only the named registers may change; the script proves the
 # patched netlist equal to the new one at each of them.
-ECO_REGISTERS := u_ring_ctrl.idle_q* u_ring_ctrl.timeout_last_q* u_ring_ctrl.flush_request_q*
 ECO_PATCH_FILE := $(ECO_DIR)/patch.txt
 eco_patch = python3 flow/eco_patch.py --old $(LAYOUT_DIR)/6_final.v --new $(ECO_NETLIST) \
     $(addprefix --lib ,$(SLOW_LIB_FILES)) --hold scan_en=0 $(foreach register,$(ECO_REGISTERS),--registers '$(register)') \
-    --prefix eco1_ --patch $(1) $(if $(2),--check-case $(2))
+    --prefix $(ECO_PREFIX) --patch $(1) $(if $(2),--check-case $(2))
 
 $(STAMPS)/eco-patch.sha256: FORCE $(ECO_NETLIST) $(LAYOUT_DIR)/6_final.odb
 	$(call update_stamp,$(LAYOUT_DIR)/6_final.v $(ECO_NETLIST) flow/eco_patch.py $(SLOW_LIB_FILES),'$(shell z3 --version)')
@@ -645,7 +657,7 @@ $(ECO_LAYOUT_DIR)/6_final.gds: $(STAMPS)/eco-gds.sha256
 	python3 flow/stream_gds.py $(ECO_LAYOUT_DIR)/6_final.def $@ --platform $(FLOW_HOME)/platforms/asap7 \
 	    --macro fakeregfile_128x64 --macro fakeram_32x46 2>&1 | tee $(ECO_LAYOUT_DIR)/gds.log
 
-# The hand-off views of release 1.1
+# The hand-off views of the ECO's layout
 $(eval $(call handoff_set,handoff-eco,$(ECO_LAYOUT_DIR),$(ECO_HANDOFF_DIR),handoff-eco))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_view,$(mode),$(corner),$(ECO_LAYOUT_DIR),$(ECO_HANDOFF_DIR),handoff-eco))))
@@ -661,16 +673,18 @@ $(ECO_LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT_DI
 
 eco-layout: $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_LAYOUT_DIR)/scan_chains.txt
 
-# The bench of release 1.1 on its RTL, and its new run on the 1.0 RTL, which
-# must fail there
+# The bench on the ECO's RTL, and its new runs on the release RTL, which must
+# fail there with the given error text
 .PHONY: eco-bench eco-bench-case
 eco-bench: eco-source
 	$(MAKE) bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench STAMPS=$(ECO_DIR)/stamps
 
 # The case build skips the C++ optimizer, as the assertion cases do.
 ECO_CASE_DIR := $(ECO_DIR)/bench-case
-ECO_CASE_RUNS := +test=timeout_lower,+test=dr2 +then=timeout_lower
+ECO_CASE_RUNS ?=
+ECO_CASE_ERROR ?=
 eco-bench-case: eco-source
+	@[ -n '$(ECO_CASE_RUNS)' ] && [ -n '$(ECO_CASE_ERROR)' ] || { echo "ECO_CASE_RUNS and ECO_CASE_ERROR name no run"; exit 1; }
 	@rm -rf $(ECO_CASE_DIR) && mkdir -p $(ECO_CASE_DIR)
 	@bench_files=$$(jq -r '.bench.files[]' $(ECO_DESIGN)); \
 	verilator $(BENCH_FLAGS) -CFLAGS -O0 --top-module $(BENCH_TOP) -Mdir $(ECO_CASE_DIR)/obj $$bench_files $(RTL_FILES) \
@@ -679,20 +693,19 @@ eco-bench-case: eco-source
 	    index=$$((index + 1)); log=$(ECO_CASE_DIR)/run$$index.log; \
 	    IFS=' '; timeout 600 $(ECO_CASE_DIR)/obj/V$(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
 	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	        echo "$$plusargs passed on the release 1.0 RTL"; exit 1; fi; \
-	    grep -m 2 'BENCH ERROR \[timeout_lower\]' $$log \
-	        || { tail -n 5 $$log; echo "$$plusargs failed on the 1.0 RTL without a timeout_lower error"; exit 1; }; \
-	    echo "failed as expected: $$plusargs on the release 1.0 RTL"; IFS=,; \
+	        echo "$$plusargs passed on the release RTL"; exit 1; fi; \
+	    grep -m 2 -e '$(ECO_CASE_ERROR)' $$log \
+	        || { tail -n 5 $$log; echo "$$plusargs failed on the release RTL without: $(ECO_CASE_ERROR)"; exit 1; }; \
+	    echo "failed as expected: $$plusargs on the release RTL"; IFS=,; \
 	done
 
 # The sign-off's frozen table: the start database, what it keeps, and the
 # cells that the patch removes, written from the patch
-ECO_FROZEN := signoff/$(TOP)_eco.frozen.toml
 eco_frozen = { echo "\# Generated by make eco-frozen from the ECO patch (flow/eco_patch.py)"; \
     echo "[frozen]"; echo 'start = "$(LAYOUT_DIR)/6_final.def"'; \
     echo 'keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]'; \
     echo "except = ["; sed -n 's/^remove {\(.*\)}$$/    "\1",/p' $(1); echo "]"; \
-    echo 'reason = "the cells that the patch replaces, in the fan-in of the idle count and the flush request"'; }
+    echo 'reason = "$(ECO_FROZEN_REASON)"'; }
 
 eco-frozen: $(ECO_PATCH_FILE)
 	@$(call eco_frozen,$<) > $(ECO_FROZEN)
