@@ -723,3 +723,34 @@ clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACE_DIR) $(EQUIV_PLACE_DIR)-cases $(LAYOUT_DIR) $(BENCH_DIR)
 
 FORCE:
+
+# Power breakdown
+# By class, unit, register bank and clock gate, from a sign-off run folder and
+# the final netlist of its layout, by default the release's.
+.PHONY: power-breakdown power-breakdown-case
+POWER_RUN_DIR ?= build/signoff/$(TOP)
+POWER_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+POWER_CONFIG ?= $(SIGNOFF_CONFIG)
+POWER_DIR := build/power
+power_breakdown = python3 flow/power_breakdown.py $(1) $(POWER_NETLIST) --config $(POWER_CONFIG) $(2)
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	$(call power_breakdown,$(POWER_RUN_DIR),--out $(POWER_DIR)) 2>&1 | tee $(POWER_DIR)/breakdown.log
+
+# Each case edits a copy of the run's power table with sed, beside links to
+# the run's other inputs, and the breakdown must fail as its expect line says.
+POWER_CASES := $(sort $(wildcard tests/cases/power_breakdown/*.sed))
+power-breakdown-case:
+	@[ -n "$(POWER_CASES)" ] || { echo "no case under tests/cases/power_breakdown"; exit 1; }
+	@for case in $(POWER_CASES); do \
+	    run=$(POWER_DIR)-cases/$$(basename $$case .sed); rm -rf $$run && mkdir -p $$run/power || exit 1; \
+	    ln -s $(abspath $(POWER_RUN_DIR))/report.json $(abspath $(POWER_RUN_DIR))/activity $$run/ || exit 1; \
+	    ln -s $(abspath $(POWER_RUN_DIR))/power/power.tcl $$run/power/ || exit 1; \
+	    sed -f $$case $(POWER_RUN_DIR)/power/instances.tsv > $$run/power/instances.tsv || exit 1; \
+	    if cmp -s $(POWER_RUN_DIR)/power/instances.tsv $$run/power/instances.tsv; then echo "case $$case changes nothing"; exit 1; fi; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if $(call power_breakdown,$$run,) > $$run.log 2>&1; then echo "case $$case passed the breakdown"; exit 1; fi; \
+	    grep -q -- "$$expect" $$run.log || { tail -n 5 $$run.log; echo "case $$case failed without: $$expect"; exit 1; }; \
+	    grep 'FAIL' $$run.log; echo "failed as expected: $$case"; \
+	done

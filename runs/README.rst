@@ -139,3 +139,13 @@ Each run has a short record beside this file.
      - 0
      - 7,024
      - release-1.1.rst
+   * - power-1
+     - e681e1a (reads the release-1.1 run folder)
+     - power breakdown of release 1.1 by class, unit, register bank and clock gate
+     - as eco-1
+     - 0
+     - as eco-1
+     - as eco-1
+     - 0
+     - 7,024
+     - power-1.rst
