@@ -1,13 +1,14 @@
-// Last-branch record: the latest LBR_DEPTH records in flops, entry 0 newest.
-// Up to four records enter a cycle, newest lane first, and each entry takes
-// one of five sources: a lane of its rank among the valid lanes, or the entry
-// that the record count shifts into it. Entries are cleared through their
-// valid bits, and an invalid entry reads as zero.
+// Last-branch record: the latest LBR_DEPTH records in a circular buffer of
+// flops. We write the records of a cycle oldest first into the entries from
+// the write pointer on, through four bank buses, so each record bit drives
+// only the four entries of one bank and only written entries get a clock.
+// A read registers the entry index first and the read word one core cycle
+// later, which keeps the pointer arithmetic off the control port's path.
 
 module btu_lbr #(
-  parameter int LBR_DEPTH = 12
+  parameter int LBR_DEPTH = 16
 ) (
-  input  logic        scan_en,
+  input  logic             scan_en,
   input  logic             clk_core,
   input  logic             core_reset,
   input  logic             lbr_freeze,
@@ -22,6 +23,8 @@ module btu_lbr #(
   output logic [31:0]      lbr_read_data
 );
 
+  localparam int INDEX_WIDTH = $clog2(LBR_DEPTH);
+
   typedef struct packed {
     logic [31:0] cycle;
     logic        thread;
@@ -30,23 +33,36 @@ module btu_lbr #(
     logic [45:0] source;
   } lbr_record_t;
 
+  typedef logic [INDEX_WIDTH-1:0] lbr_index_t;
+
   logic [3:0]                   take;
   logic [2:0]                   count;
-  logic [3:0][2:0]              newer_count;
-  logic [3:0][3:0]              lane_rank;
-  logic [4:0]                   shift;
+  logic [3:0][1:0]              older_count;
   lbr_record_t [3:0]            lane_record;
+  lbr_index_t                   pointer;
+  lbr_index_t                   pointer_next;
+  logic [3:0][3:0]              lane_bank;
+  lbr_record_t [3:0]            bank;
 
   lbr_record_t [LBR_DEPTH-1:0]  entry;
-  logic [LBR_DEPTH-1:0]         entry_valid;
   lbr_record_t [LBR_DEPTH-1:0]  entry_next;
-  logic [LBR_DEPTH-1:0]         entry_valid_next;
+  logic [LBR_DEPTH-1:0]         entry_load;
+  logic [LBR_DEPTH-1:0]         entry_clock;
+  logic [LBR_DEPTH-1:0]         entry_changed;
 
+  logic [LBR_DEPTH-1:0]         valid;
+  logic [LBR_DEPTH-1:0]         valid_next;
+  logic                         valid_load;
+  logic                         valid_clock;
+
+  lbr_index_t                   read_index_q;
+  logic [2:0]                   read_word_q;
+  logic                         read_in_range;
   lbr_record_t                  read_record;
-  logic                         read_valid;
   logic [31:0]                  read_word;
+  logic [31:0]                  read_data_q;
 
-  // records taken this cycle
+  // Records taken this cycle
   assign take = rec_valid & {4{~lbr_freeze}};
 
   always_comb begin
@@ -59,86 +75,121 @@ module btu_lbr #(
     end
   end
 
-  // rank of each lane, 0 for the newest taken
+  // Place of each lane among the taken records, 0 for the oldest
   always_comb begin
     count = 3'd0;
-    for (int l = 3; l >= 0; l--) begin
-      newer_count[l] = count;
+    for (int l = 0; l < 4; l++) begin
+      older_count[l] = count[1:0];
       count = count + {2'b00, take[l]};
     end
-
-    for (int r = 0; r < 4; r++) begin
-      for (int l = 0; l < 4; l++) begin
-        lane_rank[r][l] = take[l] & (newer_count[l] == r[2:0]);
-      end
-    end
-
-    for (int k = 0; k < 5; k++) begin
-      shift[k] = (count == k[2:0]);
-    end
   end
 
-  // five sources for each entry
-  for (genvar e = 0; e < LBR_DEPTH; e++) begin : g_entry
-    localparam int OLDEST_SHIFT = (e < 4) ? e : 4;
-
-    lbr_record_t [4:0] shifted;
-    logic [4:0]        shifted_valid;
-    lbr_record_t       new_record;
-    logic              new_valid;
-
-    if (e < 4) begin : g_new
-      always_comb begin
-        new_record = '0;
-        for (int l = 0; l < 4 - e; l++) begin
-          new_record = new_record | ({128{lane_rank[e][l]}} & lane_record[l]);
-        end
-      end
-
-      assign new_valid = (count > e);
-    end else begin : g_no_new
-      assign new_record = '0;
-      assign new_valid = 1'b0;
-    end
-
-    for (genvar k = 0; k < 5; k++) begin : g_shift
-      if (k <= OLDEST_SHIFT) begin : g_source
-        assign shifted[k] = {128{shift[k]}} & entry[e-k];
-        assign shifted_valid[k] = shift[k] & entry_valid[e-k];
-      end else begin : g_none
-        assign shifted[k] = '0;
-        assign shifted_valid[k] = 1'b0;
-      end
-    end
-
-    assign entry_next[e] = new_record | shifted[0] | shifted[1] | shifted[2] | shifted[3] | shifted[4];
-    assign entry_valid_next[e] = new_valid | (|shifted_valid);
-  end
+  // Write pointer
+  assign pointer_next = core_reset ? '0 : pointer + INDEX_WIDTH'(count);
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      entry_valid <= '0;
-    end else begin
-      entry_valid <= entry_valid_next;
-    end
+    pointer <= pointer_next;
   end
 
-  always_ff @(posedge clk_core) begin
-    entry <= entry_next;
-  end
-
-  // read window
+  // Bank buses
+  // A taken lane goes to entry pointer + older_count, whose bank is that sum
+  // mod 4. This is the compaction by age and the rotation by the pointer in
+  // one step, and a bank that takes no record this cycle carries zero.
   always_comb begin
-    read_record = '0;
-    read_valid = 1'b0;
-    for (int e = 0; e < LBR_DEPTH; e++) begin
-      if (lbr_read_entry == e[3:0]) begin
-        read_record = entry[e];
-        read_valid = entry_valid[e];
+    for (int b = 0; b < 4; b++) begin
+      bank[b] = '0;
+      for (int l = 0; l < 4; l++) begin
+        lane_bank[b][l] = take[l] & (pointer[1:0] + older_count[l] == 2'(b));
+        bank[b] = bank[b] | ({128{lane_bank[b][l]}} & lane_record[l]);
+      end
+    end
+  end
+
+  // Entries
+  for (genvar e = 0; e < LBR_DEPTH; e++) begin : g_entry
+    lbr_index_t  offset;
+    lbr_record_t record_q;
+
+    assign offset = lbr_index_t'(e) - pointer;
+    assign entry_load[e] = {3'b000, offset} < {lbr_index_t'(0), count};
+
+    btu_clock_gate u_entry_gate (
+      .clock(clk_core),
+      .enable(entry_load[e]),
+      .test_enable(scan_en),
+      .gated_clock(entry_clock[e])
+    );
+
+    always_ff @(posedge entry_clock[e]) begin
+      if (entry_load[e]) begin
+        record_q <= bank[e % 4];
       end
     end
 
-    case (lbr_read_word)
+    assign entry[e] = record_q;
+  end
+
+  // Next state of an ungated buffer, which only the gate assertion reads
+  always_comb begin
+    entry_next = entry;
+    for (int l = 0; l < 4; l++) begin
+      if (take[l]) begin
+        entry_next[pointer + lbr_index_t'(older_count[l])] = lane_record[l];
+      end
+    end
+
+    // An entry that was never written is unknown in a four-state run, and
+    // the case inequality lets it count as unchanged there.
+    for (int e = 0; e < LBR_DEPTH; e++) begin
+      entry_changed[e] = (entry_next[e] !== entry[e]);
+    end
+  end
+
+  // Valid bits
+  // A core reset must clear them while the LBR is frozen, so the reset opens
+  // the gate on its own.
+  assign valid_load = core_reset | (count != 3'd0);
+  assign valid_next = core_reset ? '0 : valid | entry_load;
+
+  btu_clock_gate u_valid_gate (
+    .clock(clk_core),
+    .enable(valid_load),
+    .test_enable(scan_en),
+    .gated_clock(valid_clock)
+  );
+
+  always_ff @(posedge valid_clock) begin
+    if (valid_load) begin
+      valid <= valid_next;
+    end
+  end
+
+  // Read index and word
+  // The index follows the pointer value of this same edge, so the read word
+  // of the next edge shows the buffer as it stands after this one.
+  always_ff @(posedge clk_core) begin
+    read_index_q <= pointer_next - lbr_index_t'(1) - lbr_index_t'(lbr_read_entry);
+    read_word_q <= lbr_read_word;
+  end
+
+  // A short LBR reads zero beyond its depth, as the shifting one did
+  if (LBR_DEPTH < 16) begin : g_short
+    logic read_in_range_q;
+
+    always_ff @(posedge clk_core) begin
+      read_in_range_q <= (lbr_read_entry < 4'(LBR_DEPTH));
+    end
+
+    assign read_in_range = read_in_range_q;
+  end else begin : g_full
+    assign read_in_range = 1'b1;
+  end
+
+  // Read data
+  assign read_record = entry[read_index_q];
+
+  always_comb begin
+    case (read_word_q)
       3'd0: read_word = read_record.source[31:0];
       3'd1: read_word = {read_record.thread, read_record.branch_type, 14'd0, read_record.source[45:32]};
       3'd2: read_word = read_record.target[31:0];
@@ -148,6 +199,24 @@ module btu_lbr #(
     endcase
   end
 
-  assign lbr_read_data = read_valid ? read_word : 32'd0;
+  always_ff @(posedge clk_core) begin
+    read_data_q <= (read_in_range && valid[read_index_q]) ? read_word : 32'd0;
+  end
+
+  assign lbr_read_data = read_data_q;
+
+  // Gate of each entry open whenever the entry changes
+  property lbr_entry_gate_open;
+    @(posedge clk_core) (entry_changed & ~entry_load) == '0;
+  endproperty
+
+  assert property (lbr_entry_gate_open);
+
+  // Gate of the valid bits open whenever they change
+  property lbr_valid_gate_open;
+    @(posedge clk_core) (valid_next != valid) |-> valid_load;
+  endproperty
+
+  assert property (lbr_valid_gate_open);
 
 endmodule
