@@ -87,6 +87,35 @@ module btu_cfg_bridge (
   logic [1:0]   error_resp_cfg_q;
   logic         mesh_ready_cfg_q;
 
+  // Next values, load enables and gated clocks of the gated banks
+  logic [47:12] hold_base_next;
+  logic [4:0]   hold_size_log2_next;
+  logic [29:5]  hold_read_offset_next;
+  logic [29:5]  hold_write_offset_next;
+  logic         hold_clear_next;
+  logic         hold_settings_load;
+  logic         hold_settings_clock;
+  logic [47:12] base_next;
+  logic [4:0]   size_log2_next;
+  logic [29:5]  read_offset_next;
+  logic [29:5]  write_offset_next;
+  logic         mesh_settings_load;
+  logic         mesh_settings_clock;
+  logic [29:5]  hold_status_offset_next;
+  logic         hold_status_error_next;
+  logic [29:5]  hold_status_error_offset_next;
+  logic [1:0]   hold_status_resp_next;
+  logic         hold_status_ready_next;
+  logic         hold_status_load;
+  logic         hold_status_clock;
+  logic [29:5]  write_offset_cfg_next;
+  logic         error_cfg_next;
+  logic [29:5]  error_offset_cfg_next;
+  logic [1:0]   error_resp_cfg_next;
+  logic         mesh_ready_cfg_next;
+  logic         cfg_status_load;
+  logic         cfg_status_clock;
+
   // Handshake crossings
   btu_sync u_settings_req_sync (
     .clock    (clk_mesh),
@@ -134,13 +163,37 @@ module btu_cfg_bridge (
   end
 
   // An error clear rides in exactly one transfer
-  always_ff @(posedge clk_cfg) begin
+  always_comb begin
+    hold_base_next = hold_base_q;
+    hold_size_log2_next = hold_size_log2_q;
+    hold_read_offset_next = hold_read_offset_q;
+    hold_write_offset_next = hold_write_offset_q;
+    hold_clear_next = hold_clear_q;
     if (settings_send && !cfg_reset) begin
-      hold_base_q <= mem_base;
-      hold_size_log2_q <= mem_size_log2;
-      hold_read_offset_q <= mem_read_offset[29:5];
-      hold_write_offset_q <= mem_write_offset_saved[29:5];
-      hold_clear_q <= clear_pending_q | error_clear;
+      hold_base_next = mem_base;
+      hold_size_log2_next = mem_size_log2;
+      hold_read_offset_next = mem_read_offset[29:5];
+      hold_write_offset_next = mem_write_offset_saved[29:5];
+      hold_clear_next = clear_pending_q | error_clear;
+    end
+  end
+
+  assign hold_settings_load = settings_send & ~cfg_reset;
+
+  btu_clock_gate u_hold_settings_gate (
+    .clock       (clk_cfg),
+    .enable      (hold_settings_load),
+    .test_enable (scan_en),
+    .gated_clock (hold_settings_clock)
+  );
+
+  always_ff @(posedge hold_settings_clock) begin
+    if (hold_settings_load) begin
+      hold_base_q <= hold_base_next;
+      hold_size_log2_q <= hold_size_log2_next;
+      hold_read_offset_q <= hold_read_offset_next;
+      hold_write_offset_q <= hold_write_offset_next;
+      hold_clear_q <= hold_clear_next;
     end
   end
 
@@ -163,12 +216,34 @@ module btu_cfg_bridge (
     end
   end
 
-  always_ff @(posedge clk_mesh) begin
+  always_comb begin
+    base_next = base_q;
+    size_log2_next = size_log2_q;
+    read_offset_next = read_offset_q;
+    write_offset_next = write_offset_q;
     if (settings_take && !mesh_reset) begin
-      base_q <= hold_base_q;
-      size_log2_q <= hold_size_log2_q;
-      read_offset_q <= hold_read_offset_q;
-      write_offset_q <= hold_write_offset_q;
+      base_next = hold_base_q;
+      size_log2_next = hold_size_log2_q;
+      read_offset_next = hold_read_offset_q;
+      write_offset_next = hold_write_offset_q;
+    end
+  end
+
+  assign mesh_settings_load = settings_take & ~mesh_reset;
+
+  btu_clock_gate u_mesh_settings_gate (
+    .clock       (clk_mesh),
+    .enable      (mesh_settings_load),
+    .test_enable (scan_en),
+    .gated_clock (mesh_settings_clock)
+  );
+
+  always_ff @(posedge mesh_settings_clock) begin
+    if (mesh_settings_load) begin
+      base_q <= base_next;
+      size_log2_q <= size_log2_next;
+      read_offset_q <= read_offset_next;
+      write_offset_q <= write_offset_next;
     end
   end
 
@@ -193,13 +268,37 @@ module btu_cfg_bridge (
     end
   end
 
-  always_ff @(posedge clk_mesh) begin
+  always_comb begin
+    hold_status_offset_next = hold_status_offset_q;
+    hold_status_error_next = hold_status_error_q;
+    hold_status_error_offset_next = hold_status_error_offset_q;
+    hold_status_resp_next = hold_status_resp_q;
+    hold_status_ready_next = hold_status_ready_q;
     if (status_send && !mesh_reset) begin
-      hold_status_offset_q <= status_write_offset;
-      hold_status_error_q <= status_error;
-      hold_status_error_offset_q <= status_error_offset;
-      hold_status_resp_q <= status_error_resp;
-      hold_status_ready_q <= status_ready;
+      hold_status_offset_next = status_write_offset;
+      hold_status_error_next = status_error;
+      hold_status_error_offset_next = status_error_offset;
+      hold_status_resp_next = status_error_resp;
+      hold_status_ready_next = status_ready;
+    end
+  end
+
+  assign hold_status_load = status_send & ~mesh_reset;
+
+  btu_clock_gate u_hold_status_gate (
+    .clock       (clk_mesh),
+    .enable      (hold_status_load),
+    .test_enable (scan_en),
+    .gated_clock (hold_status_clock)
+  );
+
+  always_ff @(posedge hold_status_clock) begin
+    if (hold_status_load) begin
+      hold_status_offset_q <= hold_status_offset_next;
+      hold_status_error_q <= hold_status_error_next;
+      hold_status_error_offset_q <= hold_status_error_offset_next;
+      hold_status_resp_q <= hold_status_resp_next;
+      hold_status_ready_q <= hold_status_ready_next;
     end
   end
 
@@ -220,19 +319,43 @@ module btu_cfg_bridge (
     end
   end
 
-  always_ff @(posedge clk_cfg) begin
+  always_comb begin
+    write_offset_cfg_next = write_offset_cfg_q;
+    error_cfg_next = error_cfg_q;
+    error_offset_cfg_next = error_offset_cfg_q;
+    error_resp_cfg_next = error_resp_cfg_q;
+    mesh_ready_cfg_next = mesh_ready_cfg_q;
     if (cfg_reset) begin
-      write_offset_cfg_q <= '0;
-      error_cfg_q <= 1'b0;
-      error_offset_cfg_q <= '0;
-      error_resp_cfg_q <= '0;
-      mesh_ready_cfg_q <= 1'b0;
+      write_offset_cfg_next = '0;
+      error_cfg_next = 1'b0;
+      error_offset_cfg_next = '0;
+      error_resp_cfg_next = '0;
+      mesh_ready_cfg_next = 1'b0;
     end else if (status_take && status_seen_q) begin
-      write_offset_cfg_q <= hold_status_offset_q;
-      error_cfg_q <= hold_status_error_q;
-      error_offset_cfg_q <= hold_status_error_offset_q;
-      error_resp_cfg_q <= hold_status_resp_q;
-      mesh_ready_cfg_q <= hold_status_ready_q;
+      write_offset_cfg_next = hold_status_offset_q;
+      error_cfg_next = hold_status_error_q;
+      error_offset_cfg_next = hold_status_error_offset_q;
+      error_resp_cfg_next = hold_status_resp_q;
+      mesh_ready_cfg_next = hold_status_ready_q;
+    end
+  end
+
+  assign cfg_status_load = cfg_reset | (status_take & status_seen_q);
+
+  btu_clock_gate u_cfg_status_gate (
+    .clock       (clk_cfg),
+    .enable      (cfg_status_load),
+    .test_enable (scan_en),
+    .gated_clock (cfg_status_clock)
+  );
+
+  always_ff @(posedge cfg_status_clock) begin
+    if (cfg_status_load) begin
+      write_offset_cfg_q <= write_offset_cfg_next;
+      error_cfg_q <= error_cfg_next;
+      error_offset_cfg_q <= error_offset_cfg_next;
+      error_resp_cfg_q <= error_resp_cfg_next;
+      mesh_ready_cfg_q <= mesh_ready_cfg_next;
     end
   end
 
@@ -241,5 +364,38 @@ module btu_cfg_bridge (
   assign error_offset = {2'd0, error_offset_cfg_q, 5'd0};
   assign error_resp = error_resp_cfg_q;
   assign mesh_ready = mesh_ready_cfg_q;
+
+  // Each gate is open whenever its bank would change
+  property bridge_hold_settings_gate_open;
+    @(posedge clk_cfg)
+      ({hold_base_next, hold_size_log2_next, hold_read_offset_next, hold_write_offset_next, hold_clear_next}
+       != {hold_base_q, hold_size_log2_q, hold_read_offset_q, hold_write_offset_q, hold_clear_q}) |-> hold_settings_load;
+  endproperty
+
+  assert property (bridge_hold_settings_gate_open);
+
+  property bridge_cfg_status_gate_open;
+    @(posedge clk_cfg)
+      ({write_offset_cfg_next, error_cfg_next, error_offset_cfg_next, error_resp_cfg_next, mesh_ready_cfg_next}
+       != {write_offset_cfg_q, error_cfg_q, error_offset_cfg_q, error_resp_cfg_q, mesh_ready_cfg_q}) |-> cfg_status_load;
+  endproperty
+
+  assert property (bridge_cfg_status_gate_open);
+
+  property bridge_mesh_settings_gate_open;
+    @(posedge clk_mesh)
+      ({base_next, size_log2_next, read_offset_next, write_offset_next}
+       != {base_q, size_log2_q, read_offset_q, write_offset_q}) |-> mesh_settings_load;
+  endproperty
+
+  assert property (bridge_mesh_settings_gate_open);
+
+  property bridge_hold_status_gate_open;
+    @(posedge clk_mesh)
+      ({hold_status_offset_next, hold_status_error_next, hold_status_error_offset_next, hold_status_resp_next, hold_status_ready_next}
+       != {hold_status_offset_q, hold_status_error_q, hold_status_error_offset_q, hold_status_resp_q, hold_status_ready_q}) |-> hold_status_load;
+  endproperty
+
+  assert property (bridge_hold_status_gate_open);
 
 endmodule

@@ -153,8 +153,51 @@ module btu_csr #(
   logic [31:0] mem_write_offset_q;
   logic [31:0] lost_words_base;
 
+  // Next values, load enables and gated clocks of the gated banks
+  logic [11:2] write_address_next;
+  logic        write_address_load;
+  logic        write_address_clock;
+  logic [31:0] write_data_next;
+  logic [3:0]  write_strobe_next;
+  logic        write_data_load;
+  logic        write_data_clock;
+  logic [11:2] read_address_next;
+  logic        read_address_load;
+  logic        read_address_clock;
+  logic [8:0]  watermark_next;
+  logic        watermark_load;
+  logic        watermark_clock;
+  logic [15:0] timeout_next;
+  logic        timeout_load;
+  logic        timeout_clock;
+  logic [31:12] mem_base_low_next;
+  logic        mem_base_low_load;
+  logic        mem_base_low_clock;
+  logic [15:0] mem_base_high_next;
+  logic        mem_base_high_load;
+  logic        mem_base_high_clock;
+  logic [31:5] mem_read_offset_next;
+  logic        mem_read_offset_load;
+  logic        mem_read_offset_clock;
+  logic [31:0] lost_words_base_next;
+  logic        lost_words_base_load;
+  logic        lost_words_base_clock;
+  logic [31:0] mem_write_offset_next;
+  logic        mem_write_offset_load;
+  logic        mem_write_offset_clock;
+  logic [31:0] rdata_next;
+  logic        rdata_load;
+  logic        rdata_clock;
+
   logic        write_ctrl;
   logic        write_status;
+  logic        write_watermark;
+  logic        write_timeout;
+  logic        write_mem_base_low;
+  logic        write_mem_base_high;
+  logic        write_mem_size;
+  logic        write_mem_read_offset;
+  logic        write_lost_words;
   logic        discontinuity_held;
   logic        discontinuity_event;
   logic        discontinuity_clear;
@@ -266,16 +309,53 @@ module btu_csr #(
   end
 
   // Address and data capture
-  always_ff @(posedge clk_cfg) begin
-    if (aw_take) begin
-      write_address <= s_axil_awaddr[11:2];
+  assign write_address_next = aw_take ? s_axil_awaddr[11:2] : write_address;
+  assign write_address_load = aw_take;
+
+  btu_clock_gate u_write_address_gate (
+    .clock       (clk_cfg),
+    .enable      (write_address_load),
+    .test_enable (scan_en),
+    .gated_clock (write_address_clock)
+  );
+
+  always_ff @(posedge write_address_clock) begin
+    if (write_address_load) begin
+      write_address <= write_address_next;
     end
-    if (w_take) begin
-      write_data <= s_axil_wdata;
-      write_strobe <= s_axil_wstrb;
+  end
+
+  assign write_data_next = w_take ? s_axil_wdata : write_data;
+  assign write_strobe_next = w_take ? s_axil_wstrb : write_strobe;
+  assign write_data_load = w_take;
+
+  btu_clock_gate u_write_data_gate (
+    .clock       (clk_cfg),
+    .enable      (write_data_load),
+    .test_enable (scan_en),
+    .gated_clock (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
+    if (write_data_load) begin
+      write_data <= write_data_next;
+      write_strobe <= write_strobe_next;
     end
-    if (ar_take) begin
-      read_address <= s_axil_araddr[11:2];
+  end
+
+  assign read_address_next = ar_take ? s_axil_araddr[11:2] : read_address;
+  assign read_address_load = ar_take;
+
+  btu_clock_gate u_read_address_gate (
+    .clock       (clk_cfg),
+    .enable      (read_address_load),
+    .test_enable (scan_en),
+    .gated_clock (read_address_clock)
+  );
+
+  always_ff @(posedge read_address_clock) begin
+    if (read_address_load) begin
+      read_address <= read_address_next;
     end
   end
 
@@ -310,20 +390,22 @@ module btu_csr #(
   assign write_merged = merge_bytes(write_current, write_data, write_strobe);
   assign write_ctrl = write_commit & (write_address == ADDR_CTRL) & write_strobe[0];
   assign write_status = write_commit & (write_address == ADDR_STATUS) & write_strobe[0];
+  assign write_watermark = write_commit & (write_address == ADDR_WATERMARK);
+  assign write_timeout = write_commit & (write_address == ADDR_TIMEOUT);
+  assign write_mem_base_low = write_commit & (write_address == ADDR_MEM_BASE_LO);
+  assign write_mem_base_high = write_commit & (write_address == ADDR_MEM_BASE_HI);
+  assign write_mem_size = write_commit & (write_address == ADDR_MEM_SIZE);
+  assign write_mem_read_offset = write_commit & (write_address == ADDR_MEM_READ_OFFSET);
+  assign write_lost_words = write_commit & (write_address == ADDR_LOST_WORDS) & (|write_strobe);
 
+  // Single-bit and short registers
   always_ff @(posedge clk_cfg) begin
     if (cfg_reset) begin
       ctrl_enable_q <= 1'b0;
       ctrl_freeze_q <= 1'b0;
       flush_request_q <= 1'b0;
       error_clear_q <= 1'b0;
-      watermark_q <= 9'd384;
-      timeout_q <= 16'd4096;
-      mem_base_low_q <= '0;
-      mem_base_high_q <= '0;
       mem_size_q <= 5'd12;
-      mem_read_offset_q <= '0;
-      lost_words_base <= '0;
     end else begin
       flush_request_q <= write_ctrl & write_data[1];
       error_clear_q <= write_status & write_data[2];
@@ -333,35 +415,140 @@ module btu_csr #(
         ctrl_freeze_q <= write_data[2];
       end
 
-      if (write_commit) begin
-        case (write_address)
-          ADDR_WATERMARK: begin
-            watermark_q <= write_merged[8:0];
-          end
-          ADDR_TIMEOUT: begin
-            timeout_q <= write_merged[15:0];
-          end
-          ADDR_MEM_BASE_LO: begin
-            mem_base_low_q <= write_merged[31:12];
-          end
-          ADDR_MEM_BASE_HI: begin
-            mem_base_high_q <= write_merged[15:0];
-          end
-          ADDR_MEM_SIZE: begin
-            mem_size_q <= write_merged[4:0];
-          end
-          ADDR_MEM_READ_OFFSET: begin
-            mem_read_offset_q <= write_merged[31:5];
-          end
-          ADDR_LOST_WORDS: begin
-            if (|write_strobe) begin
-              lost_words_base <= lost_words;
-            end
-          end
-          default: begin
-          end
-        endcase
+      if (write_mem_size) begin
+        mem_size_q <= write_merged[4:0];
       end
+    end
+  end
+
+  // Next values of the gated settings
+  always_comb begin
+    watermark_next = watermark_q;
+    timeout_next = timeout_q;
+    mem_base_low_next = mem_base_low_q;
+    mem_base_high_next = mem_base_high_q;
+    mem_read_offset_next = mem_read_offset_q;
+    lost_words_base_next = lost_words_base;
+
+    if (cfg_reset) begin
+      watermark_next = 9'd384;
+      timeout_next = 16'd4096;
+      mem_base_low_next = '0;
+      mem_base_high_next = '0;
+      mem_read_offset_next = '0;
+      lost_words_base_next = '0;
+    end else if (write_commit) begin
+      case (write_address)
+        ADDR_WATERMARK: begin
+          watermark_next = write_merged[8:0];
+        end
+        ADDR_TIMEOUT: begin
+          timeout_next = write_merged[15:0];
+        end
+        ADDR_MEM_BASE_LO: begin
+          mem_base_low_next = write_merged[31:12];
+        end
+        ADDR_MEM_BASE_HI: begin
+          mem_base_high_next = write_merged[15:0];
+        end
+        ADDR_MEM_READ_OFFSET: begin
+          mem_read_offset_next = write_merged[31:5];
+        end
+        ADDR_LOST_WORDS: begin
+          if (|write_strobe) begin
+            lost_words_base_next = lost_words;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // cfg_reset is seen on one clk_cfg edge only, and each gate must open for
+  // it as well as for its register's write.
+  assign watermark_load = cfg_reset | write_watermark;
+  assign timeout_load = cfg_reset | write_timeout;
+  assign mem_base_low_load = cfg_reset | write_mem_base_low;
+  assign mem_base_high_load = cfg_reset | write_mem_base_high;
+  assign mem_read_offset_load = cfg_reset | write_mem_read_offset;
+  assign lost_words_base_load = cfg_reset | write_lost_words;
+
+  btu_clock_gate u_watermark_gate (
+    .clock       (clk_cfg),
+    .enable      (watermark_load),
+    .test_enable (scan_en),
+    .gated_clock (watermark_clock)
+  );
+
+  always_ff @(posedge watermark_clock) begin
+    if (watermark_load) begin
+      watermark_q <= watermark_next;
+    end
+  end
+
+  btu_clock_gate u_timeout_gate (
+    .clock       (clk_cfg),
+    .enable      (timeout_load),
+    .test_enable (scan_en),
+    .gated_clock (timeout_clock)
+  );
+
+  always_ff @(posedge timeout_clock) begin
+    if (timeout_load) begin
+      timeout_q <= timeout_next;
+    end
+  end
+
+  btu_clock_gate u_mem_base_low_gate (
+    .clock       (clk_cfg),
+    .enable      (mem_base_low_load),
+    .test_enable (scan_en),
+    .gated_clock (mem_base_low_clock)
+  );
+
+  always_ff @(posedge mem_base_low_clock) begin
+    if (mem_base_low_load) begin
+      mem_base_low_q <= mem_base_low_next;
+    end
+  end
+
+  btu_clock_gate u_mem_base_high_gate (
+    .clock       (clk_cfg),
+    .enable      (mem_base_high_load),
+    .test_enable (scan_en),
+    .gated_clock (mem_base_high_clock)
+  );
+
+  always_ff @(posedge mem_base_high_clock) begin
+    if (mem_base_high_load) begin
+      mem_base_high_q <= mem_base_high_next;
+    end
+  end
+
+  btu_clock_gate u_mem_read_offset_gate (
+    .clock       (clk_cfg),
+    .enable      (mem_read_offset_load),
+    .test_enable (scan_en),
+    .gated_clock (mem_read_offset_clock)
+  );
+
+  always_ff @(posedge mem_read_offset_clock) begin
+    if (mem_read_offset_load) begin
+      mem_read_offset_q <= mem_read_offset_next;
+    end
+  end
+
+  btu_clock_gate u_lost_words_base_gate (
+    .clock       (clk_cfg),
+    .enable      (lost_words_base_load),
+    .test_enable (scan_en),
+    .gated_clock (lost_words_base_clock)
+  );
+
+  always_ff @(posedge lost_words_base_clock) begin
+    if (lost_words_base_load) begin
+      lost_words_base <= lost_words_base_next;
     end
   end
 
@@ -391,11 +578,27 @@ module btu_csr #(
   end
 
   // Committed write offset, kept across mesh resets
-  always_ff @(posedge clk_cfg) begin
+  always_comb begin
+    mem_write_offset_next = mem_write_offset_q;
     if (cfg_reset) begin
-      mem_write_offset_q <= '0;
+      mem_write_offset_next = '0;
     end else if (mesh_ready) begin
-      mem_write_offset_q <= mem_write_offset;
+      mem_write_offset_next = mem_write_offset;
+    end
+  end
+
+  assign mem_write_offset_load = cfg_reset | mesh_ready;
+
+  btu_clock_gate u_mem_write_offset_gate (
+    .clock       (clk_cfg),
+    .enable      (mem_write_offset_load),
+    .test_enable (scan_en),
+    .gated_clock (mem_write_offset_clock)
+  );
+
+  always_ff @(posedge mem_write_offset_clock) begin
+    if (mem_write_offset_load) begin
+      mem_write_offset_q <= mem_write_offset_next;
     end
   end
 
@@ -459,11 +662,27 @@ module btu_csr #(
     endcase
   end
 
-  always_ff @(posedge clk_cfg) begin
+  always_comb begin
+    rdata_next = rdata_q;
     if (cfg_reset) begin
-      rdata_q <= '0;
+      rdata_next = '0;
     end else if (state == READ_LOOKUP) begin
-      rdata_q <= read_value;
+      rdata_next = read_value;
+    end
+  end
+
+  assign rdata_load = cfg_reset | (state == READ_LOOKUP);
+
+  btu_clock_gate u_rdata_gate (
+    .clock       (clk_cfg),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clock (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
+    if (rdata_load) begin
+      rdata_q <= rdata_next;
     end
   end
 
@@ -501,5 +720,72 @@ module btu_csr #(
       mem_size_log2 = mem_size_q;
     end
   end
+
+  // Each gate is open whenever its bank would change
+  property csr_write_address_gate_open;
+    @(posedge clk_cfg) (write_address_next != write_address) |-> write_address_load;
+  endproperty
+
+  assert property (csr_write_address_gate_open);
+
+  property csr_write_data_gate_open;
+    @(posedge clk_cfg) ({write_data_next, write_strobe_next} != {write_data, write_strobe}) |-> write_data_load;
+  endproperty
+
+  assert property (csr_write_data_gate_open);
+
+  property csr_read_address_gate_open;
+    @(posedge clk_cfg) (read_address_next != read_address) |-> read_address_load;
+  endproperty
+
+  assert property (csr_read_address_gate_open);
+
+  property csr_watermark_gate_open;
+    @(posedge clk_cfg) (watermark_next != watermark_q) |-> watermark_load;
+  endproperty
+
+  assert property (csr_watermark_gate_open);
+
+  property csr_timeout_gate_open;
+    @(posedge clk_cfg) (timeout_next != timeout_q) |-> timeout_load;
+  endproperty
+
+  assert property (csr_timeout_gate_open);
+
+  property csr_mem_base_low_gate_open;
+    @(posedge clk_cfg) (mem_base_low_next != mem_base_low_q) |-> mem_base_low_load;
+  endproperty
+
+  assert property (csr_mem_base_low_gate_open);
+
+  property csr_mem_base_high_gate_open;
+    @(posedge clk_cfg) (mem_base_high_next != mem_base_high_q) |-> mem_base_high_load;
+  endproperty
+
+  assert property (csr_mem_base_high_gate_open);
+
+  property csr_mem_read_offset_gate_open;
+    @(posedge clk_cfg) (mem_read_offset_next != mem_read_offset_q) |-> mem_read_offset_load;
+  endproperty
+
+  assert property (csr_mem_read_offset_gate_open);
+
+  property csr_lost_words_base_gate_open;
+    @(posedge clk_cfg) (lost_words_base_next != lost_words_base) |-> lost_words_base_load;
+  endproperty
+
+  assert property (csr_lost_words_base_gate_open);
+
+  property csr_mem_write_offset_gate_open;
+    @(posedge clk_cfg) (mem_write_offset_next != mem_write_offset_q) |-> mem_write_offset_load;
+  endproperty
+
+  assert property (csr_mem_write_offset_gate_open);
+
+  property csr_rdata_gate_open;
+    @(posedge clk_cfg) (rdata_next != rdata_q) |-> rdata_load;
+  endproperty
+
+  assert property (csr_rdata_gate_open);
 
 endmodule

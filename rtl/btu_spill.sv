@@ -200,8 +200,11 @@ module btu_spill (
   logic         output_free;
   logic         skid_push;
   logic         skid_pop;
+  // Each skid entry is written on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][255:0] skid_data_q;
   logic [1:0]   skid_last_q;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]   skid_count_q;
   logic         skid_head_q;
   logic         skid_tail_q;
@@ -216,6 +219,53 @@ module btu_spill (
   logic         release_now;
   logic         error_now;
   logic         rewind_done;
+
+  // Next values, load enables and gated clocks of the gated banks
+  logic [9:0]   mesh_lost_next;
+  logic         mesh_lost_load;
+  logic         mesh_lost_clock;
+  logic [9:0]   published_next;
+  logic         published_load;
+  logic         published_clock;
+  logic [7:0]   awlen_next;
+  logic         awlen_load;
+  logic         awlen_clock;
+  logic [47:0]  awaddr_next;
+  logic [BURSTS-1:0][3:0] burst_last_next;
+  logic         burst_load;
+  logic         burst_clock;
+  logic [3:0]   beat_next;
+  logic [3:0]   fetch_burst_next;
+  logic         read_last_next;
+  logic         beat_load;
+  logic         beat_clock;
+  logic [255:0] wdata_next;
+  logic         wdata_load;
+  logic         wdata_clock;
+  logic [1:0][255:0] skid_data_next;
+  logic [1:0]   skid_last_next;
+  logic [1:0]   skid_load;
+  logic [1:0]   skid_clock;
+  logic         state_clear;
+  logic [9:0]   issue_word_next;
+  logic         issue_word_load;
+  logic         issue_word_clock;
+  logic [9:0]   fetch_next;
+  logic         fetch_load;
+  logic         fetch_clock;
+  logic [9:0]   release_next;
+  logic         release_load;
+  logic         release_clock;
+  logic [24:0]  issue_offset_next;
+  logic         issue_offset_load;
+  logic         issue_offset_clock;
+  logic [24:0]  write_offset_next;
+  logic         write_offset_load;
+  logic         write_offset_clock;
+  logic [24:0]  error_offset_next;
+  logic [1:0]   error_resp_next;
+  logic         error_offset_load;
+  logic         error_offset_clock;
 
   // Crossings in
   btu_sync #(.WIDTH(10)) u_write_sync (
@@ -244,7 +294,6 @@ module btu_spill (
       serve_state <= SERVE_IDLE;
       serve_counted_q <= 1'b0;
       mesh_ack_q <= 1'b0;
-      mesh_lost_q <= '0;
     end else begin
       case (serve_state)
         SERVE_IDLE: begin
@@ -257,7 +306,6 @@ module btu_spill (
           if (outstanding_zero) begin
             serve_state <= SERVE_ACKED;
             mesh_ack_q <= 1'b1;
-            mesh_lost_q <= serve_counted_q ? write_words_q - release_q : 10'd0;
           end
         end
         SERVE_ACKED: begin
@@ -270,6 +318,31 @@ module btu_spill (
           serve_state <= SERVE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Words lost to a core-side reset, counted when the drain ends
+  always_comb begin
+    mesh_lost_next = mesh_lost_q;
+    if (mesh_reset) begin
+      mesh_lost_next = '0;
+    end else if (serve_clear) begin
+      mesh_lost_next = serve_counted_q ? write_words_q - release_q : 10'd0;
+    end
+  end
+
+  assign mesh_lost_load = mesh_reset | serve_clear;
+
+  btu_clock_gate u_mesh_lost_gate (
+    .clock       (clk_mesh),
+    .enable      (mesh_lost_load),
+    .test_enable (scan_en),
+    .gated_clock (mesh_lost_clock)
+  );
+
+  always_ff @(posedge mesh_lost_clock) begin
+    if (mesh_lost_load) begin
+      mesh_lost_q <= mesh_lost_next;
     end
   end
 
@@ -305,13 +378,33 @@ module btu_spill (
   // Published release pointer, cleared only inside a handshake
   assign publish_step = pointer_live & (published_q != release_q);
 
-  always_ff @(posedge clk_mesh) begin
+  always_comb begin
+    published_next = published_q;
     if (publish_clear) begin
-      published_q <= '0;
-      release_gray_q <= '0;
+      published_next = '0;
     end else if (publish_step) begin
-      published_q <= published_q + 10'd1;
-      release_gray_q <= binary_to_gray(published_q + 10'd1);
+      published_next = published_q + 10'd1;
+    end
+  end
+
+  assign published_load = publish_clear | publish_step;
+
+  btu_clock_gate u_published_gate (
+    .clock       (clk_mesh),
+    .enable      (published_load),
+    .test_enable (scan_en),
+    .gated_clock (published_clock)
+  );
+
+  // The Gray copy loads with the binary pointer
+  always_ff @(posedge published_clock) begin
+    if (published_load) begin
+      published_q <= published_next;
+      if (publish_clear) begin
+        release_gray_q <= '0;
+      end else begin
+        release_gray_q <= binary_to_gray(published_q + 10'd1);
+      end
     end
   end
 
@@ -383,24 +476,60 @@ module btu_spill (
   always_ff @(posedge clk_mesh) begin
     if (mesh_reset) begin
       awvalid_q <= 1'b0;
-      awlen_q <= '0;
     end else if (start_burst) begin
       awvalid_q <= 1'b1;
-      awlen_q <= {3'd0, length_q - 5'd1};
     end else if (m_axi_awready) begin
       awvalid_q <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk_mesh) begin
-    if (start_burst) begin
-      awaddr_q <= {settings_base[47:30], ({settings_base[29:12], 7'd0} & ~size_mask_q) | issue_offset_q, 5'd0};
+  always_comb begin
+    awlen_next = awlen_q;
+    if (mesh_reset) begin
+      awlen_next = '0;
+    end else if (start_burst) begin
+      awlen_next = {3'd0, length_q - 5'd1};
     end
   end
 
-  always_ff @(posedge clk_mesh) begin
+  assign awlen_load = mesh_reset | start_burst;
+
+  btu_clock_gate u_awlen_gate (
+    .clock       (clk_mesh),
+    .enable      (awlen_load),
+    .test_enable (scan_en),
+    .gated_clock (awlen_clock)
+  );
+
+  always_ff @(posedge awlen_clock) begin
+    if (awlen_load) begin
+      awlen_q <= awlen_next;
+    end
+  end
+
+  // The address and the burst queue load together on each new burst
+  always_comb begin
+    awaddr_next = awaddr_q;
+    burst_last_next = burst_last_q;
     if (start_burst) begin
-      burst_last_q[push_q[2:0]] <= 4'(length_q - 5'd1);
+      awaddr_next = {settings_base[47:30], ({settings_base[29:12], 7'd0} & ~size_mask_q) | issue_offset_q, 5'd0};
+      burst_last_next[push_q[2:0]] = 4'(length_q - 5'd1);
+    end
+  end
+
+  assign burst_load = start_burst;
+
+  btu_clock_gate u_burst_gate (
+    .clock       (clk_mesh),
+    .enable      (burst_load),
+    .test_enable (scan_en),
+    .gated_clock (burst_clock)
+  );
+
+  always_ff @(posedge burst_clock) begin
+    if (burst_load) begin
+      awaddr_q <= awaddr_next;
+      burst_last_q <= burst_last_next;
     end
   end
 
@@ -413,17 +542,41 @@ module btu_spill (
 
   always_ff @(posedge clk_mesh) begin
     if (mesh_reset) begin
-      beat_q <= '0;
-      fetch_burst_q <= '0;
       read_inflight_q <= 1'b0;
-      read_last_q <= 1'b0;
     end else begin
       read_inflight_q <= ring_read;
-      if (ring_read) begin
-        read_last_q <= fetch_last;
-        beat_q <= fetch_last ? 4'd0 : beat_q + 4'd1;
-        fetch_burst_q <= fetch_burst_q + {3'd0, fetch_last};
-      end
+    end
+  end
+
+  always_comb begin
+    beat_next = beat_q;
+    fetch_burst_next = fetch_burst_q;
+    read_last_next = read_last_q;
+    if (mesh_reset) begin
+      beat_next = '0;
+      fetch_burst_next = '0;
+      read_last_next = 1'b0;
+    end else if (ring_read) begin
+      read_last_next = fetch_last;
+      beat_next = fetch_last ? 4'd0 : beat_q + 4'd1;
+      fetch_burst_next = fetch_burst_q + {3'd0, fetch_last};
+    end
+  end
+
+  assign beat_load = mesh_reset | ring_read;
+
+  btu_clock_gate u_beat_gate (
+    .clock       (clk_mesh),
+    .enable      (beat_load),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    if (beat_load) begin
+      beat_q <= beat_next;
+      fetch_burst_q <= fetch_burst_next;
+      read_last_q <= read_last_next;
     end
   end
 
@@ -447,13 +600,53 @@ module btu_spill (
     end
   end
 
-  always_ff @(posedge clk_mesh) begin
+  always_comb begin
+    wdata_next = wdata_q;
     if (output_free) begin
-      wdata_q <= (skid_count_q != 2'd0) ? skid_data_q[skid_head_q] : ring_read_data;
+      wdata_next = (skid_count_q != 2'd0) ? skid_data_q[skid_head_q] : ring_read_data;
     end
-    if (skid_push) begin
-      skid_data_q[skid_tail_q] <= ring_read_data;
-      skid_last_q[skid_tail_q] <= read_last_q;
+  end
+
+  assign wdata_load = output_free;
+
+  btu_clock_gate u_wdata_gate (
+    .clock       (clk_mesh),
+    .enable      (wdata_load),
+    .test_enable (scan_en),
+    .gated_clock (wdata_clock)
+  );
+
+  always_ff @(posedge wdata_clock) begin
+    if (wdata_load) begin
+      wdata_q <= wdata_next;
+    end
+  end
+
+  // Skid buffer entries
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    always_comb begin
+      skid_data_next[e] = skid_data_q[e];
+      skid_last_next[e] = skid_last_q[e];
+      if (skid_push && (skid_tail_q == 1'(e))) begin
+        skid_data_next[e] = ring_read_data;
+        skid_last_next[e] = read_last_q;
+      end
+    end
+
+    assign skid_load[e] = skid_push & (skid_tail_q == 1'(e));
+
+    btu_clock_gate u_skid_gate (
+      .clock       (clk_mesh),
+      .enable      (skid_load[e]),
+      .test_enable (scan_en),
+      .gated_clock (skid_clock[e])
+    );
+
+    always_ff @(posedge skid_clock[e]) begin
+      if (skid_load[e]) begin
+        skid_data_q[e] <= skid_data_next[e];
+        skid_last_q[e] <= skid_last_next[e];
+      end
     end
   end
 
@@ -518,48 +711,125 @@ module btu_spill (
   assign issue_block_next = (issue_low_full_q ? {issue_high_next_q, 9'd0} : {issue_offset_q[24:13], issue_low_next_q}) & size_mask_q[24:4];
   assign write_block_next = (write_low_full_q ? {write_high_next_q, 9'd0} : {write_offset_q[24:13], write_low_next_q}) & size_mask_q[24:4];
 
-  always_ff @(posedge clk_mesh) begin
-    if (mesh_reset || serve_clear) begin
-      issue_word_q <= '0;
-      fetch_q <= '0;
-      release_q <= '0;
-      issue_offset_q <= '0;
-      write_offset_q <= '0;
+  assign state_clear = mesh_reset | serve_clear;
+
+  always_comb begin
+    issue_word_next = issue_word_q;
+    fetch_next = fetch_q;
+    release_next = release_q;
+    issue_offset_next = issue_offset_q;
+    write_offset_next = write_offset_q;
+    if (state_clear) begin
+      issue_word_next = '0;
+      fetch_next = '0;
+      release_next = '0;
+      issue_offset_next = '0;
+      write_offset_next = '0;
     end else if (reload) begin
-      issue_offset_q <= restore_offset;
-      write_offset_q <= restore_offset;
+      issue_offset_next = restore_offset;
+      write_offset_next = restore_offset;
     end else if (rewind_done) begin
-      issue_word_q <= release_q;
-      fetch_q <= release_q;
-      issue_offset_q <= write_offset_q;
+      issue_word_next = release_q;
+      fetch_next = release_q;
+      issue_offset_next = write_offset_q;
     end else begin
       if (start_burst) begin
-        issue_word_q <= issue_word_q + {5'd0, length_q};
-        issue_offset_q <= issue_word_sum[4] ? {issue_block_next, 4'd0} : {issue_offset_q[24:4], issue_word_sum[3:0]};
+        issue_word_next = issue_word_q + {5'd0, length_q};
+        issue_offset_next = issue_word_sum[4] ? {issue_block_next, 4'd0} : {issue_offset_q[24:4], issue_word_sum[3:0]};
       end
       if (ring_read) begin
-        fetch_q <= fetch_q + 10'd1;
+        fetch_next = fetch_q + 10'd1;
       end
       if (release_now) begin
-        release_q <= release_q + {5'd0, response_words};
-        write_offset_q <= write_word_sum[4] ? {write_block_next, 4'd0} : {write_offset_q[24:4], write_word_sum[3:0]};
+        release_next = release_q + {5'd0, response_words};
+        write_offset_next = write_word_sum[4] ? {write_block_next, 4'd0} : {write_offset_q[24:4], write_word_sum[3:0]};
       end
+    end
+  end
+
+  // An error rewind moves the issue word, the fetch pointer and the issue
+  // offset back without a burst or a ring read, and their gates must open
+  // for rewind_done as well.
+  assign issue_word_load = state_clear | (~reload & (rewind_done | start_burst));
+  assign fetch_load = state_clear | (~reload & (rewind_done | ring_read));
+  assign release_load = state_clear | (~reload & ~rewind_done & release_now);
+  assign issue_offset_load = state_clear | reload | rewind_done | start_burst;
+  assign write_offset_load = state_clear | reload | (~rewind_done & release_now);
+
+  btu_clock_gate u_issue_word_gate (
+    .clock       (clk_mesh),
+    .enable      (issue_word_load),
+    .test_enable (scan_en),
+    .gated_clock (issue_word_clock)
+  );
+
+  always_ff @(posedge issue_word_clock) begin
+    if (issue_word_load) begin
+      issue_word_q <= issue_word_next;
+    end
+  end
+
+  btu_clock_gate u_fetch_gate (
+    .clock       (clk_mesh),
+    .enable      (fetch_load),
+    .test_enable (scan_en),
+    .gated_clock (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    if (fetch_load) begin
+      fetch_q <= fetch_next;
+    end
+  end
+
+  btu_clock_gate u_release_gate (
+    .clock       (clk_mesh),
+    .enable      (release_load),
+    .test_enable (scan_en),
+    .gated_clock (release_clock)
+  );
+
+  always_ff @(posedge release_clock) begin
+    if (release_load) begin
+      release_q <= release_next;
+    end
+  end
+
+  btu_clock_gate u_issue_offset_gate (
+    .clock       (clk_mesh),
+    .enable      (issue_offset_load),
+    .test_enable (scan_en),
+    .gated_clock (issue_offset_clock)
+  );
+
+  always_ff @(posedge issue_offset_clock) begin
+    if (issue_offset_load) begin
+      issue_offset_q <= issue_offset_next;
+    end
+  end
+
+  btu_clock_gate u_write_offset_gate (
+    .clock       (clk_mesh),
+    .enable      (write_offset_load),
+    .test_enable (scan_en),
+    .gated_clock (write_offset_clock)
+  );
+
+  always_ff @(posedge write_offset_clock) begin
+    if (write_offset_load) begin
+      write_offset_q <= write_offset_next;
     end
   end
 
   // Error state
   always_ff @(posedge clk_mesh) begin
-    if (mesh_reset || serve_clear) begin
+    if (state_clear) begin
       error_q <= 1'b0;
       rewind_q <= 1'b0;
-      error_offset_q <= '0;
-      error_resp_q <= '0;
     end else begin
       if (error_now) begin
         error_q <= 1'b1;
         rewind_q <= 1'b1;
-        error_offset_q <= write_offset_q;
-        error_resp_q <= response_resp_q;
       end else begin
         if (settings_error_clear) begin
           error_q <= 1'b0;
@@ -568,6 +838,34 @@ module btu_spill (
           rewind_q <= 1'b0;
         end
       end
+    end
+  end
+
+  always_comb begin
+    error_offset_next = error_offset_q;
+    error_resp_next = error_resp_q;
+    if (state_clear) begin
+      error_offset_next = '0;
+      error_resp_next = '0;
+    end else if (error_now) begin
+      error_offset_next = write_offset_q;
+      error_resp_next = response_resp_q;
+    end
+  end
+
+  assign error_offset_load = state_clear | error_now;
+
+  btu_clock_gate u_error_offset_gate (
+    .clock       (clk_mesh),
+    .enable      (error_offset_load),
+    .test_enable (scan_en),
+    .gated_clock (error_offset_clock)
+  );
+
+  always_ff @(posedge error_offset_clock) begin
+    if (error_offset_load) begin
+      error_offset_q <= error_offset_next;
+      error_resp_q <= error_resp_next;
     end
   end
 
@@ -604,5 +902,92 @@ module btu_spill (
   endproperty
 
   assert property (burst_inside_block);
+
+  // Each gate is open whenever its bank would change
+  property spill_mesh_lost_gate_open;
+    @(posedge clk_mesh) (mesh_lost_next != mesh_lost_q) |-> mesh_lost_load;
+  endproperty
+
+  assert property (spill_mesh_lost_gate_open);
+
+  property spill_published_gate_open;
+    @(posedge clk_mesh) (published_next != published_q) |-> published_load;
+  endproperty
+
+  assert property (spill_published_gate_open);
+
+  property spill_awlen_gate_open;
+    @(posedge clk_mesh) (awlen_next != awlen_q) |-> awlen_load;
+  endproperty
+
+  assert property (spill_awlen_gate_open);
+
+  property spill_burst_gate_open;
+    @(posedge clk_mesh) ({awaddr_next, burst_last_next} != {awaddr_q, burst_last_q}) |-> burst_load;
+  endproperty
+
+  assert property (spill_burst_gate_open);
+
+  property spill_beat_gate_open;
+    @(posedge clk_mesh)
+      ({beat_next, fetch_burst_next, read_last_next}
+       != {beat_q, fetch_burst_q, read_last_q}) |-> beat_load;
+  endproperty
+
+  assert property (spill_beat_gate_open);
+
+  property spill_wdata_gate_open;
+    @(posedge clk_mesh) (wdata_next != wdata_q) |-> wdata_load;
+  endproperty
+
+  assert property (spill_wdata_gate_open);
+
+  property spill_skid_0_gate_open;
+    @(posedge clk_mesh) ({skid_data_next[0], skid_last_next[0]} != {skid_data_q[0], skid_last_q[0]}) |-> skid_load[0];
+  endproperty
+
+  assert property (spill_skid_0_gate_open);
+
+  property spill_skid_1_gate_open;
+    @(posedge clk_mesh) ({skid_data_next[1], skid_last_next[1]} != {skid_data_q[1], skid_last_q[1]}) |-> skid_load[1];
+  endproperty
+
+  assert property (spill_skid_1_gate_open);
+
+  property spill_issue_word_gate_open;
+    @(posedge clk_mesh) (issue_word_next != issue_word_q) |-> issue_word_load;
+  endproperty
+
+  assert property (spill_issue_word_gate_open);
+
+  property spill_fetch_gate_open;
+    @(posedge clk_mesh) (fetch_next != fetch_q) |-> fetch_load;
+  endproperty
+
+  assert property (spill_fetch_gate_open);
+
+  property spill_release_gate_open;
+    @(posedge clk_mesh) (release_next != release_q) |-> release_load;
+  endproperty
+
+  assert property (spill_release_gate_open);
+
+  property spill_issue_offset_gate_open;
+    @(posedge clk_mesh) (issue_offset_next != issue_offset_q) |-> issue_offset_load;
+  endproperty
+
+  assert property (spill_issue_offset_gate_open);
+
+  property spill_write_offset_gate_open;
+    @(posedge clk_mesh) (write_offset_next != write_offset_q) |-> write_offset_load;
+  endproperty
+
+  assert property (spill_write_offset_gate_open);
+
+  property spill_error_offset_gate_open;
+    @(posedge clk_mesh) ({error_offset_next, error_resp_next} != {error_offset_q, error_resp_q}) |-> error_offset_load;
+  endproperty
+
+  assert property (spill_error_offset_gate_open);
 
 endmodule
