@@ -103,7 +103,8 @@ $(eval $(call layout_stage,2_place,place,$(LAYOUT_DIR)/1_floorplan.odb,flow/scan
 $(eval $(call layout_stage,3_cts,cts,$(LAYOUT_DIR)/2_place.odb,))
 $(eval $(call layout_stage,4_global_route,global_route,$(LAYOUT_DIR)/3_cts.odb,))
 $(eval $(call layout_stage,5_route,route,$(LAYOUT_DIR)/4_global_route.odb,))
-$(eval $(call layout_stage,5_eco,eco,$(LAYOUT_DIR)/5_route.odb,))
+$(eval $(call layout_stage,5_power,power_recovery,$(LAYOUT_DIR)/5_route.odb,))
+$(eval $(call layout_stage,5_eco,eco,$(LAYOUT_DIR)/5_power.odb,))
 $(eval $(call layout_stage,6_final,finish,$(LAYOUT_DIR)/5_eco.odb,))
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -340,9 +341,12 @@ clock-report: $(CHECKED_LAYOUT)
 	done; done; exit $$status
 
 # The same report with every insertion limit at 1 ps must fail on insertion.
-# Each case under tests/cases/clock_report edits a copy of the schedule with
-# sed, and the report at SS must fail for the reason its expect line names.
+# Each sed case under tests/cases/clock_report edits a copy of the schedule,
+# and each Tcl case edits the design in the report's own session, leaving the
+# database as it is. The report at SS must fail for the reason that the
+# case's expect line names, as plain text.
 CLOCK_CASES := $(sort $(wildcard tests/cases/clock_report/*.sed))
+CLOCK_DESIGN_CASES := $(sort $(wildcard tests/cases/clock_report/*.tcl))
 clock-report-case: $(CHECKED_LAYOUT)
 	@mkdir -p $(CLOCK_REPORT_DIR)
 	@log=$(CLOCK_REPORT_DIR)/limit_1ps.log; \
@@ -355,6 +359,15 @@ clock-report-case: $(CHECKED_LAYOUT)
 	    expect=$$(sed -n 's/^# expect: //p' $$case); \
 	    if $(call clock_report,$(FUNC_SDC),ss,$$name.tsv) > $$name.log 2>&1; then echo "case $$case passed the check"; exit 1; fi; \
 	    grep -q -- "$$expect" $$name.log && ! grep -qx 'clock report func ss: pass' $$name.log \
+	        || { tail -n 5 $$name.log; echo "case $$case failed without: $$expect"; exit 1; }; \
+	    echo "failed as expected: $$case"; grep -m 3 '^FAIL' $$name.log; \
+	done
+	@for case in $(CLOCK_DESIGN_CASES); do \
+	    name=$(CLOCK_REPORT_DIR)/$$(basename $$case .tcl); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expect" ] || { echo "case $$case has no expect line"; exit 1; }; \
+	    if CHECK_CASE=$$case $(call clock_report,$(FUNC_SDC),ss,$(SKEW_SCHEDULE)) > $$name.log 2>&1; then \
+	        echo "case $$case passed the check"; exit 1; fi; \
+	    grep -q '^case: ' $$name.log && grep -qF -- "$$expect" $$name.log && ! grep -qx 'clock report func ss: pass' $$name.log \
 	        || { tail -n 5 $$name.log; echo "case $$case failed without: $$expect"; exit 1; }; \
 	    echo "failed as expected: $$case"; grep -m 3 '^FAIL' $$name.log; \
 	done

@@ -26,6 +26,7 @@ if {[info exists ::env(SKEW_SCHEDULE)]} {
 set insertion_limits {clk_core 350 clk_cfg 420 clk_mesh 350}
 set skew_limit 80
 set offset_limit 100
+set macro_slew_limit 60
 if {[info exists ::env(CLOCK_LIMIT_PS)]} {
   dict for {clock limit} $insertion_limits {
     dict set insertion_limits $clock $::env(CLOCK_LIMIT_PS)
@@ -56,6 +57,11 @@ if {$spef eq ""} {
   estimate_parasitics -placement
 } else {
   read_spef $spef
+}
+
+# A bad case edits the design here, after its parasitics are read
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  source $::env(CHECK_CASE)
 }
 
 # Sinks: register clock pins, and every clock pin of a macro
@@ -198,6 +204,92 @@ foreach clock [all_clocks] {
   if {$skew > $skew_limit} {
     fail [format "%s skew %.1f ps is over %s ps (%s, %s)" $name $skew $skew_limit $mode $corner]
   }
+}
+
+# Macro clock pins, the cells between each and its clock port, and slew
+# A macro clock pin hangs on buffers alone. A clock gate on the way, such as
+# a window byte's or a stack pointer's, would clock the macro only while that
+# bank loads, and clk_cfg comes from the divider's gate, so no macro may sit
+# on it either. The slew limit at these pins holds at every corner, the slow
+# one included.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_name $clock] [get_full_name $source] 1
+  }
+}
+set macro_pins 0
+set macro_depths {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {![get_property $pin is_clock]} {
+      continue
+    }
+    incr macro_pins
+    set name [get_full_name $pin]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set depth 0
+    set port ""
+    set blocker ""
+    while {$net ne "NULL" && $depth < 100} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        foreach bterm [$net getBTerms] {
+          set port [$bterm getName]
+        }
+        break
+      }
+      set driver_inst [$driver getInst]
+      set master [[$driver_inst getMaster] getName]
+      set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+      if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} {
+        set blocker $driver_inst
+        break
+      }
+      incr depth
+      set net "NULL"
+      foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$blocker ne ""} {
+      set blocker_name [string map {\\ {}} [$blocker getName]]
+      set master [[$blocker getMaster] getName]
+      set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+      if {$lib_cell ne "" && [get_property $lib_cell is_clock_gate]} {
+        fail "macro clock pin $name ($clocks) is behind clock gate $blocker_name ($master)"
+      } else {
+        fail "macro clock pin $name ($clocks) is behind $blocker_name ($master), which is no buffer"
+      }
+      continue
+    }
+    if {$port eq ""} {
+      fail "macro clock pin $name ($clocks) reaches no port through its buffers"
+      continue
+    }
+    if {[llength $clocks] != 1 || ![dict exists $clock_ports [lindex $clocks 0] $port]} {
+      fail "macro clock pin $name ($clocks) hangs on port $port, which is not its clock's source"
+      continue
+    }
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    puts [format "macro clock pin %s (%s): %d buffers from port %s, slew %.1f ps" $name $clocks $depth $port $slew]
+    lappend macro_depths $depth
+    if {$slew > $macro_slew_limit} {
+      fail [format "macro clock pin %s slew %.1f ps is over %s ps (%s, %s)" $name $slew $macro_slew_limit $mode $corner]
+    }
+  }
+}
+if {$macro_pins == 0} {
+  fail "no macro clock pin found"
+} elseif {[llength $macro_depths] > 0} {
+  puts [format "clock macros %s %s: %d pins, %d on buffers alone, %d to %d buffers from the port" $mode $corner \
+    $macro_pins [llength $macro_depths] [tcl::mathfunc::min {*}$macro_depths] [tcl::mathfunc::max {*}$macro_depths]]
 }
 
 if {[llength $failures] > 0} {

@@ -20,6 +20,85 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
+# Cells of the kit by master, for the Liberty view of a database cell
+proc lib_cell_of {inst} {
+  return [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+}
+
+# Clock gates beside their registers
+# A gate sees the clock earlier than its registers by the delay of the tree
+# below it, and that tree grows with the gate's distance from them. The
+# placer also pulls a gate toward its enable logic, so a gate that stands
+# further than gate_pull_um from the centre of its registers is moved there
+# and legalized before the tree is built.
+proc gate_distances {block} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set distances {}
+  foreach inst [$block getInsts] {
+    set lib_cell [lib_cell_of $inst]
+    if {$lib_cell eq "" || ![get_property $lib_cell is_clock_gate]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    if {$output ne ""} {
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          set box [[$iterm getInst] getBBox]
+          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+          incr sinks
+        }
+      }
+    }
+    if {$sinks == 0} {
+      error "clock gate [$inst getName] drives no register"
+    }
+    set box [$inst getBBox]
+    set centre_x [expr {$sum_x / $sinks}]
+    set centre_y [expr {$sum_y / $sinks}]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x)
+      + abs(([$box yMin] + [$box yMax]) / 2.0 - $centre_y)) / $dbu}]
+    lappend distances [list $distance $inst $sinks $centre_x $centre_y]
+  }
+  if {[llength $distances] == 0} {
+    error "clock tree: no clock gate found"
+  }
+  return [lsort -real -index 0 $distances]
+}
+
+proc report_gate_distances {when distances} {
+  lassign [lindex $distances end] farthest inst sinks
+  puts [format "clock gates %s: %d gates, %.1f um median and %.1f um most (%s, %d sinks) from their registers' centre" \
+    $when [llength $distances] [lindex $distances [expr {[llength $distances] / 2}] 0] $farthest \
+    [string map {\\ {}} [$inst getName]] $sinks]
+}
+
+set gate_pull_um 10.0
+set distances [gate_distances $block]
+report_gate_distances placed $distances
+set gates_moved 0
+foreach entry $distances {
+  lassign $entry distance inst sinks centre_x centre_y
+  if {$distance > $gate_pull_um && ![$inst isFixed]} {
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($centre_x - [$box dx] / 2.0)}] [expr {round($centre_y - [$box dy] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    incr gates_moved
+  }
+}
+if {$gates_moved > 0} {
+  detailed_placement
+  report_gate_distances "with $gates_moved moved" [gate_distances $block]
+}
+
 # Macro clock pins
 # The builder would put the macros on a tree of their own, balanced apart
 # from the registers. Each pin leaves the clock net now and gets a buffer
@@ -46,10 +125,12 @@ puts "clock tree: [llength $macro_clock_pins] macro clock pins held back"
 
 # Tree
 # The clock-pin slew limit of 60 ps holds at the typical corner; we aim at
-# 50 ps at the slow one, where the builder times the tree.
+# 50 ps at the slow one, where the builder times the tree. Every gate gets a
+# tree of its own below it, balanced against the ungated branches.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -balance_levels \
   -max_slew 50 \
   -max_skew 40
 
@@ -60,13 +141,48 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Leaf drivers of the register tree, by clock
+# Nets that reach their clock's port through buffers alone
+# A macro must not hang below a clock gate, or it would be clocked only
+# while that gate's bank loads. clk_cfg starts at the divider's gate, so it
+# has no such net.
+set ungated_nets {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  dict set ungated_nets $name {}
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set pending [list [$bterm getNet]]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending net]
+      if {[dict exists $ungated_nets $name [$net getName]]} {
+        continue
+      }
+      dict set ungated_nets $name [$net getName] $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set lib_cell [lib_cell_of [$iterm getInst]]
+        if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
+# Leaf drivers of the register tree: the cell on each register clock net,
+# a buffer or a clock gate
 set leaf_drivers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1} {
-    continue
-  }
   set inst [$block findInst [get_full_name [get_property $pin instance]]]
   set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
   if {$net eq "NULL"} {
@@ -76,12 +192,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
     continue
   }
-  dict set leaf_drivers [get_name [lindex $clocks 0]] [[$driver getInst] getName] [$driver getInst]
+  dict set leaf_drivers [[$driver getInst] getName] [$driver getInst]
 }
 
-# Macro clock buffers, each fed from the same net as the nearest leaf driver
-# of its clock. A macro clock pin loads as much as 40 register clock pins,
-# so its buffer is of the largest size the tree uses.
+# Macro clock buffers, each fed from the clock input net of the nearest leaf
+# driver whose input net has no gate between it and the port. A macro clock
+# pin loads as much as 40 register clock pins, so its buffer is of the
+# largest size the tree uses.
 set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
 foreach entry $macro_clock_pins {
@@ -93,27 +210,30 @@ foreach entry $macro_clock_pins {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  if {![dict exists $leaf_drivers $clock]} {
-    error "clock $clock has no register tree for [$inst getName]"
-  }
   set nearest ""
+  set feed ""
   set best 0
-  dict for {name driver} [dict get $leaf_drivers $clock] {
+  dict for {name driver} $leaf_drivers {
+    set driver_feed ""
+    foreach driver_iterm [$driver getITerms] {
+      set net [$driver_iterm getNet]
+      if {[$driver_iterm isInputSignal] && $net ne "NULL" && [dict exists $ungated_nets $clock [$net getName]]} {
+        set driver_feed $net
+      }
+    }
+    if {$driver_feed eq ""} {
+      continue
+    }
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $distance < $best} {
       set nearest $driver
+      set feed $driver_feed
       set best $distance
     }
   }
-  set feed ""
-  foreach driver_iterm [$nearest getITerms] {
-    if {[$driver_iterm isInputSignal] && [$driver_iterm getNet] ne "NULL"} {
-      set feed [$driver_iterm getNet]
-    }
-  }
-  if {$feed eq ""} {
-    error "leaf driver [$nearest getName] has no input net"
+  if {$nearest eq ""} {
+    error "clock $clock has no leaf driver without a clock gate before it for [$inst getName]"
   }
 
   # At the pin; legal placement moves it to the nearest free site
@@ -130,8 +250,8 @@ foreach entry $macro_clock_pins {
     }
   }
   $iterm connect $output
-  puts [format "clock tree: %s/%s on %s, beside %s" [$inst getName] [[$iterm getMTerm] getName] \
-    [$buffer getName] [$nearest getName]]
+  puts [format "clock tree: %s/%s on %s, fed from %s beside %s" [$inst getName] [[$iterm getMTerm] getName] \
+    [$buffer getName] [$feed getName] [$nearest getName]]
   incr index
 }
 global_connect
@@ -145,7 +265,8 @@ estimate_parasitics -placement
 # net, which delays their edge and moves slack from the outgoing paths to the
 # incoming ones. Hold repair below then covers the incoming short paths.
 # signoff/skew_schedule.tsv lists every pin, its offset and what it bought.
-proc delay_clock_pins {group pattern buffer_cell stages} {
+# The chain is given as its cells, the one at the pins last.
+proc delay_clock_pins {group pattern buffer_cells} {
   set pins_by_net {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
@@ -158,18 +279,22 @@ proc delay_clock_pins {group pattern buffer_cell stages} {
   }
   set index 0
   dict for {net pins} $pins_by_net {
-    for {set stage 1} {$stage <= $stages} {incr stage} {
+    set stage 1
+    foreach buffer_cell $buffer_cells {
       insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
         -buffer_name ${group}_skew_${index}_stage${stage}_ -net_name ${group}_skew_net_${index}_stage${stage}_
+      incr stage
     }
-    puts "useful skew: $group, [llength $pins] pins of $net behind $stages x $buffer_cell"
+    puts "useful skew: $group, [llength $pins] pins of $net behind [join $buffer_cells {, }]"
     incr index
   }
 }
 delay_clock_pins delta_mode {^u_compressor\.g_lane\[[0-9]\]\.u_lane\.delta_mode_q\[[0-9]+\]\S*/CLK$} \
-  BUFx2_ASAP7_75t_L 2
+  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# A return-stack clock pin must keep under 60 ps of slew at the slow corner.
+# Behind a BUFx4 it had 63 ps, behind a BUFx5 51 ps, for 10 ps less offset.
 delay_clock_pins return_stack {^u_compressor\.g_stack\[[0-9]\]\.u_return_stack\.u_stack_ram\.u_ram/clk$} \
-  BUFx4_ASAP7_75t_L 2
+  {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
 detailed_placement
 estimate_parasitics -placement
 

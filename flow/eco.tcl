@@ -9,7 +9,7 @@ source $flow_dir/stage_report.tcl
 set_thread_count 8
 
 source $flow_dir/libraries.tcl
-read_db $layout_dir/5_route.odb
+read_db $layout_dir/5_power.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -24,6 +24,8 @@ proc report_stage_timing {stage report_file} {
         $stage $corner $check $worst $total [llength $failing]]
     }
   }
+  lassign [gate_enable_timing $stage] gate_lines worst_enable
+  lappend lines {*}$gate_lines
   set channel [open $report_file w]
   foreach line $lines {
     puts $line
@@ -31,12 +33,58 @@ proc report_stage_timing {stage report_file} {
   }
   close $channel
   report_check_types -max_slew -max_capacitance -violators >> $report_file
+  report_checks -path_delay max -scenes ss -to $worst_enable -fields {slew cap fanout} -digits 1 >> $report_file
   foreach corner {ss ff} {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
       >> $report_file
     report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
       >> $report_file
   }
+}
+
+# Clock gate enables at the slow corner, as a class of their own
+# An integrated gate samples its enable against the clock at its own input,
+# which comes earlier than at its registers, so these paths can fail while
+# the rest meet. The divider's gate counts among them.
+proc gate_enable_timing {stage} {
+  set gates [get_cells -quiet -filter "is_clock_gate == 1" *]
+  set enable_pins [get_pins -quiet -of_objects $gates -filter "lib_pin_name == ENA"]
+  if {[llength $enable_pins] == 0} {
+    error "$stage: no clock gate enable pin found"
+  }
+  set paths [find_timing_paths -path_delay max -scenes ss -to $enable_pins -group_path_count 100000 \
+    -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    error "$stage: none of [llength $enable_pins] clock gate enables is timed at ss"
+  }
+  # An enable can be timed from more than one clock, and counts once
+  set worst ""
+  set endpoint_slacks {}
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set name [get_full_name [get_property $path endpoint]]
+    if {$worst eq "" || $slack < [get_property $worst slack]} {
+      set worst $path
+    }
+    if {![dict exists $endpoint_slacks $name] || $slack < [dict get $endpoint_slacks $name]} {
+      dict set endpoint_slacks $name $slack
+    }
+  }
+  set total 0.0
+  set failing 0
+  dict for {name slack} $endpoint_slacks {
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  set endpoint [get_property $worst endpoint]
+  set lines [list \
+    [format "%s timing: ss gate-enable WNS %8.1f ps TNS %10.1f ps, %d endpoints failing, %d of %d gates timed" \
+      $stage [get_property $worst slack] $total $failing [dict size $endpoint_slacks] [llength $enable_pins]] \
+    [format "%s timing: ss gate-enable worst from %s to %s" \
+      $stage [get_full_name [get_property $worst startpoint]] [get_full_name $endpoint]]]
+  return [list $lines $endpoint]
 }
 
 # Hold buffers against the cell area, which the specification holds under 10%
