@@ -486,6 +486,52 @@ $(PROOF_DIR)-cases/%: FORCE
 	    echo "failed as expected: proof of $*"; \
 	else tail -n 5 $@/proof.log; echo "case $*: the proof did not fail (exit status $$status), see $@/proof.log"; exit 1; fi
 
+# LBR window against release 1.1
+# The circular LBR and a copy of release 1.1's shifting LBR take the same
+# records, and the circular one must read one edge later what the shifting one
+# reads. Every clock gate becomes a clock enable on clk_core (formalff
+# -declockgate in the proof's script), which is what the kit's latch gate does
+# with scan_en at 0. A gate that is not recognized leaves a derived clock,
+# which stops the proof with an error. The front end reads no concurrent
+# assertions, so they are stripped from the copy that the proof reads. The
+# proof passes only when every task ends PASS. Each case damages a copy of the
+# circular LBR, whose proof must then end FAIL with a counterexample in which
+# a read differs. A time-out or an undecided proof fails either target.
+.PHONY: lbr-window-proof lbr-window-proof-case
+LBR_WINDOW_DIR := build/lbr-window-proof
+LBR_WINDOW_FILES := rtl/models/ICGx1_ASAP7_75t_L.sv rtl/btu_clock_gate.sv \
+    $(wildcard tests/formal/lbr_window/*.sv) tests/formal/lbr_window/lbr_window.sby
+LBR_WINDOW_CASES := $(sort $(wildcard tests/cases/lbr_window/*.sed))
+LBR_WINDOW_SVA := ^[[:space:]]*((assert|assume|cover) )?property
+
+# $(1) work folder, $(2) circular LBR source
+define run_lbr_window
+rm -rf $(1) && mkdir -p $(1); \
+cp $(LBR_WINDOW_FILES) $(1)/; \
+sed -E '/^[[:space:]]*property /,/^[[:space:]]*assert property/d' $(2) > $(1)/btu_lbr.sv; \
+if grep -qE '$(LBR_WINDOW_SVA)' $(1)/btu_lbr.sv; then echo "a concurrent assertion is left in $(1)/btu_lbr.sv"; exit 1; fi; \
+( cd $(1) && timeout 900 sby -j 2 -f lbr_window.sby > proof.log 2>&1 ); status=$$?; \
+grep -E 'DONE|failed assertion' $(1)/proof.log
+endef
+
+lbr-window-proof:
+	@$(call run_lbr_window,$(LBR_WINDOW_DIR),rtl/btu_lbr.sv); \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(LBR_WINDOW_DIR)/proof.log && ! grep 'DONE (' $(LBR_WINDOW_DIR)/proof.log | grep -qv 'DONE (PASS'; then \
+	    echo "proved: LBR window against release 1.1"; \
+	else tail -n 5 $(LBR_WINDOW_DIR)/proof.log; echo "LBR window not proved (exit status $$status), see $(LBR_WINDOW_DIR)/proof.log"; exit 1; fi
+
+lbr-window-proof-case: $(addprefix $(LBR_WINDOW_DIR)-cases/,$(notdir $(LBR_WINDOW_CASES:.sed=)))
+	@[ -n "$(LBR_WINDOW_CASES)" ] || { echo "no case in tests/cases/lbr_window"; exit 1; }
+
+$(LBR_WINDOW_DIR)-cases/%: FORCE
+	@mkdir -p $(dir $@)
+	@sed -f tests/cases/lbr_window/$*.sed rtl/btu_lbr.sv > $@.sv; \
+	if cmp -s rtl/btu_lbr.sv $@.sv; then echo "case $* changes nothing in rtl/btu_lbr.sv"; exit 1; fi; \
+	$(call run_lbr_window,$@,$@.sv); \
+	if [ $$status -ne 0 ] && grep -q 'DONE (FAIL' $@/proof.log && grep -q 'failed assertion .*read_equal' $@/proof.log; then \
+	    echo "failed as expected: LBR window proof with $*"; \
+	else tail -n 5 $@/proof.log; echo "case $*: the proof did not fail (exit status $$status), see $@/proof.log"; exit 1; fi
+
 # Picture of a layout, drawn from its DEF
 PICTURE_STAGE ?= 2_place
 picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
@@ -554,7 +600,7 @@ signoff-eco: synth layout eco-layout eco-frozen-check
 # early sign-off on the placed design, and the own checks that need no routed
 # layout, each with its bad cases
 CI_ONLY := lock,design,bench,coverage,mutants
-CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
+CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases lbr-window-proof lbr-window-proof-case place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
 ci:
 	signoff lock
 	$(MAKE) -j 3 ci-function ci-assertions ci-flow
@@ -565,6 +611,7 @@ ci-function:
 
 ci-assertions:
 	$(MAKE) assertion-proofs assertion-proof-cases
+	$(MAKE) lbr-window-proof lbr-window-proof-case
 	$(MAKE) bench
 	$(MAKE) assertion-cases
 
