@@ -458,7 +458,8 @@ rm -rf $(1) && mkdir -p $(1); \
 module=$$(sed -n 's/^bind \([a-z_0-9]*\) .*/\1/p' tests/formal/$(2).sv); \
 [ -n "$$module" ] || { echo "tests/formal/$(2).sv binds into no module"; exit 1; }; \
 sed '/^  property /,/^  assert property/d' $(3) > $(1)/$$module.sv; \
-others=$$(printf '%s\n' $(abspath $(RTL_FILES)) | grep -v "/$$module\.sv$$"); \
+others=$$(for file in $(abspath $(RTL_FILES)); do [ "$$(basename $$file)" = "$$module.sv" ] && continue; \
+    sed '/^  property /,/^  assert property/d' $$file > $(1)/$$(basename $$file) && realpath $(1)/$$(basename $$file); done); \
 printf '%s\n' '[options]' 'mode prove' '' '[engines]' 'abc pdr' '' '[script]' \
     "read_slang $$(for f in $$others $(PROOF_MODULES); do printf '%s ' $$(basename $$f); done)$$module.sv $(2).sv --top $$module" \
     "prep -top $$module" '' '[files]' $$others $(abspath $(PROOF_MODULES) tests/formal/$(2).sv) \

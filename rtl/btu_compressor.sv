@@ -34,7 +34,6 @@ module btu_compressor (
   logic [3:0]       full_target;
   logic [3:0]       stack_use;
   logic [1:0]       thread_seen;
-  logic [1:0][45:0] thread_last_target;
 
   logic [1:0]       push;
   logic [1:0]       pop;
@@ -49,10 +48,19 @@ module btu_compressor (
   logic             earlier_valid;
   logic [3:0][1:0]  delta_mode;
 
+  // verilator lint_off MULTIDRIVEN
   logic [1:0][45:0] last_target;
+  // verilator lint_on MULTIDRIVEN
+  logic [1:0][45:0] last_target_next;
+  logic [1:0]       last_target_load;
+  logic [1:0]       last_target_clock;
   logic [1:0]       full_target_pending;
   logic             discontinuity_pending;
+  logic             discontinuity_pending_next;
   logic [15:0]      reference;
+  logic [15:0]      reference_next;
+  logic             reference_load;
+  logic             reference_clock;
   logic [15:0]      cycle_delta;
 
   // lane order within the cycle
@@ -86,11 +94,11 @@ module btu_compressor (
   always_comb begin
     for (int t = 0; t < 2; t++) begin
       thread_seen[t] = 1'b0;
-      thread_last_target[t] = last_target[t];
+      last_target_next[t] = last_target[t];
       for (int i = 0; i < 4; i++) begin
         if (rec_valid[i] && (rec_thread[i] == t[0])) begin
           thread_seen[t] = 1'b1;
-          thread_last_target[t] = rec_target[i];
+          last_target_next[t] = rec_target[i];
         end
       end
     end
@@ -148,26 +156,57 @@ module btu_compressor (
   end
 
   // trace state
+  assign reference_load = core_reset | discontinuity | any_valid;
+
+  always_comb begin
+    reference_next = reference;
+    discontinuity_pending_next = discontinuity_pending;
+    if (core_reset || discontinuity) begin
+      reference_next = '0;
+      discontinuity_pending_next = 1'b1;
+    end else if (any_valid) begin
+      reference_next = rec_cycle[15:0];
+      discontinuity_pending_next = 1'b0;
+    end
+  end
+
+  btu_clock_gate u_reference_gate (
+    .clock       (clk_core),
+    .enable      (reference_load),
+    .test_enable (scan_en),
+    .gated_clock (reference_clock)
+  );
+
+  always_ff @(posedge reference_clock) begin
+    if (reference_load) begin
+      reference <= reference_next;
+      discontinuity_pending <= discontinuity_pending_next;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (core_reset || discontinuity) begin
-      reference <= '0;
-      discontinuity_pending <= 1'b1;
       full_target_pending <= 2'b11;
     end else begin
-      if (any_valid) begin
-        reference <= rec_cycle[15:0];
-        discontinuity_pending <= 1'b0;
-      end
       full_target_pending <= full_target_pending & ~thread_seen;
     end
   end
 
   // Last targets are neither reset nor cleared, because the first record of
   // each thread after a discontinuity carries its full target.
-  always_ff @(posedge clk_core) begin
-    for (int t = 0; t < 2; t++) begin
-      if (thread_seen[t]) begin
-        last_target[t] <= thread_last_target[t];
+  assign last_target_load = thread_seen;
+
+  for (genvar t = 0; t < 2; t++) begin : g_last_target
+    btu_clock_gate u_last_target_gate (
+      .clock       (clk_core),
+      .enable      (last_target_load[t]),
+      .test_enable (scan_en),
+      .gated_clock (last_target_clock[t])
+    );
+
+    always_ff @(posedge last_target_clock[t]) begin
+      if (last_target_load[t]) begin
+        last_target[t] <= last_target_next[t];
       end
     end
   end
@@ -198,5 +237,21 @@ module btu_compressor (
       .packet_bytes     (pkt_bytes[i])
     );
   end
+
+  // Reference cycle and pending discontinuity
+  property reference_gate_open;
+    @(posedge clk_core) ({reference_next, discontinuity_pending_next} != {reference, discontinuity_pending}) |-> reference_load;
+  endproperty
+
+  assert property (reference_gate_open);
+
+  // A thread whose gate is closed keeps its target. The targets have no
+  // reset, so they are compared with === and an unknown one counts as kept.
+  property last_target_gate_open;
+    @(posedge clk_core) (last_target_next != last_target) |->
+      (last_target_load[0] || (last_target_next[0] === last_target[0])) && (last_target_load[1] || (last_target_next[1] === last_target[1]));
+  endproperty
+
+  assert property (last_target_gate_open);
 
 endmodule

@@ -56,7 +56,13 @@ module btu_packer (
   logic [3:0][1:0]  bank_distance;
 
   // Edge 4 registers
+  // verilator lint_off MULTIDRIVEN
   logic [63:0][7:0] window_q;
+  // verilator lint_on MULTIDRIVEN
+  logic [63:0][7:0] window_next;
+  logic [63:0]      window_load;
+  logic [63:0]      window_clock;
+  logic [63:0][7:0] window_hold_mask;
   logic [3:0]       bank_write_q;
   logic [3:0][6:0]  bank_entry_q;
   logic [3:0][31:0] bank_byte_enable_q;
@@ -167,10 +173,26 @@ module btu_packer (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // One gate per window byte
+  assign window_load = window_enable;
+
+  always_comb begin
     for (int i = 0; i < 64; i++) begin
-      if (window_enable[i]) begin
-        window_q[i] <= window_data[i];
+      window_next[i] = window_enable[i] ? window_data[i] : window_q[i];
+    end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_window
+    btu_clock_gate u_window_gate (
+      .clock       (clk_core),
+      .enable      (window_load[i]),
+      .test_enable (scan_en),
+      .gated_clock (window_clock[i])
+    );
+
+    always_ff @(posedge window_clock[i]) begin
+      if (window_load[i]) begin
+        window_q[i] <= window_next[i];
       end
     end
   end
@@ -221,5 +243,28 @@ module btu_packer (
   assign write_pointer = write_pointer_q;
   assign partial_word = partial_word_q;
   assign flush_done = flush_done_q;
+
+  // The window bytes have no reset. The closed bytes are compared with ===,
+  // so that a byte still unknown in a four-state run counts as held.
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      window_hold_mask[i] = {8{~window_load[i]}};
+    end
+  end
+
+  property window_byte_gate_open;
+    @(posedge clk_core) (window_next != window_q) |-> ((window_next & window_hold_mask) === (window_q & window_hold_mask));
+  endproperty
+
+  assert property (window_byte_gate_open);
+
+  // A bank gets byte enables only in a cycle in which it writes. The check
+  // waits out the reset, before which both registers are unknown.
+  property byte_enable_with_write;
+    @(posedge clk_core) disable iff (core_reset)
+      ({|bank_byte_enable_q[3], |bank_byte_enable_q[2], |bank_byte_enable_q[1], |bank_byte_enable_q[0]} & ~bank_write_q) == 4'd0;
+  endproperty
+
+  assert property (byte_enable_with_write);
 
 endmodule

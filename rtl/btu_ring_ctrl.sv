@@ -87,7 +87,11 @@ module btu_ring_ctrl (
   // Pointers and occupancy
   logic [9:0]   release_words_q;
   logic [9:0]   published_q;
+  logic [9:0]   published_next;
   logic [9:0]   write_gray_q;
+  logic [9:0]   write_gray_next;
+  logic         write_published_load;
+  logic         write_published_clock;
   logic         publish_step;
   logic [9:0]   occupancy;
   logic [9:0]   occupancy_words;
@@ -115,6 +119,9 @@ module btu_ring_ctrl (
   logic         waiting;
   logic         count_enable;
   logic [15:0]  idle_q;
+  logic [15:0]  idle_next;
+  logic         idle_load;
+  logic         idle_clock;
   logic [15:0]  timeout_last_q;
   logic         timeout_fire;
 
@@ -190,13 +197,31 @@ module btu_ring_ctrl (
   // Published write pointer, cleared only inside a handshake
   assign publish_step = quiet & (published_q != write_pointer[14:5]);
 
-  always_ff @(posedge clk_core) begin
+  assign write_published_load = publish_clear | publish_step;
+
+  always_comb begin
+    published_next = published_q;
+    write_gray_next = write_gray_q;
     if (publish_clear) begin
-      published_q <= '0;
-      write_gray_q <= '0;
+      published_next = '0;
+      write_gray_next = '0;
     end else if (publish_step) begin
-      published_q <= published_q + 10'd1;
-      write_gray_q <= binary_to_gray(published_q + 10'd1);
+      published_next = published_q + 10'd1;
+      write_gray_next = binary_to_gray(published_q + 10'd1);
+    end
+  end
+
+  btu_clock_gate u_write_published_gate (
+    .clock       (clk_core),
+    .enable      (write_published_load),
+    .test_enable (scan_en),
+    .gated_clock (write_published_clock)
+  );
+
+  always_ff @(posedge write_published_clock) begin
+    if (write_published_load) begin
+      published_q <= published_next;
+      write_gray_q <= write_gray_next;
     end
   end
 
@@ -290,7 +315,6 @@ module btu_ring_ctrl (
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       last_pointer_q <= '0;
-      idle_q <= '0;
       timeout_last_q <= 16'd4095;
       disable_delay_q <= '0;
       flush_request_q <= 1'b0;
@@ -299,13 +323,33 @@ module btu_ring_ctrl (
       timeout_last_q <= timeout - 16'd1;
       disable_delay_q <= {disable_delay_q[DISABLE_FLUSH_DELAY-2:0], trace_enable_q & ~trace_enable_next};
       flush_request_q <= flush_pulse | disable_delay_q[DISABLE_FLUSH_DELAY-1] | timeout_fire;
-      if (!count_enable) begin
-        idle_q <= '0;
-      end else if (timeout_fire) begin
-        idle_q <= 16'hffff;
-      end else if ((idle_q != timeout) && (idle_q != 16'hffff)) begin
-        idle_q <= idle_q + 16'd1;
-      end
+    end
+  end
+
+  // Idle count, held at TIMEOUT or all ones while counting
+  assign idle_load = core_reset | ~count_enable | timeout_fire | ((idle_q != timeout) & (idle_q != 16'hffff));
+
+  always_comb begin
+    idle_next = idle_q;
+    if (core_reset || !count_enable) begin
+      idle_next = '0;
+    end else if (timeout_fire) begin
+      idle_next = 16'hffff;
+    end else if ((idle_q != timeout) && (idle_q != 16'hffff)) begin
+      idle_next = idle_q + 16'd1;
+    end
+  end
+
+  btu_clock_gate u_idle_gate (
+    .clock       (clk_core),
+    .enable      (idle_load),
+    .test_enable (scan_en),
+    .gated_clock (idle_clock)
+  );
+
+  always_ff @(posedge idle_clock) begin
+    if (idle_load) begin
+      idle_q <= idle_next;
     end
   end
 
@@ -338,5 +382,19 @@ module btu_ring_ctrl (
   endproperty
 
   assert property (write_gray_single_step);
+
+  // Published write pointer and its Gray code
+  property write_published_gate_open;
+    @(posedge clk_core) ({published_next, write_gray_next} != {published_q, write_gray_q}) |-> write_published_load;
+  endproperty
+
+  assert property (write_published_gate_open);
+
+  // Idle count
+  property idle_gate_open;
+    @(posedge clk_core) (idle_next != idle_q) |-> idle_load;
+  endproperty
+
+  assert property (idle_gate_open);
 
 endmodule
