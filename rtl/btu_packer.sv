@@ -41,7 +41,13 @@ module btu_packer (
   logic             flush_pending;
   logic [3:0][8:0]  length_mask;
   logic [3:0][5:0]  lane_start;
+  // verilator lint_off MULTIDRIVEN
   logic [3:0][71:0] lane_bytes;
+  // verilator lint_on MULTIDRIVEN
+  logic [3:0][71:0] lane_bytes_next;
+  logic [3:0][8:0]  lane_byte_load;
+  logic [3:0][8:0]  lane_byte_clock;
+  logic [3:0][71:0] lane_hold_mask;
   logic [13:0]      span_base;
   logic [5:0]       span_length;
   logic             span_flush;
@@ -142,7 +148,36 @@ module btu_packer (
     for (int l = 0; l < 4; l++) begin
       lane_start[l] <= byte_pointer[5:0] + prefix[l];
     end
-    lane_bytes <= pkt_bytes;
+  end
+
+  // Lane bytes, one gate per byte
+  // A byte beyond its packet's length is masked off at edge 4, so it keeps
+  // its old value instead of loading, and the placement network's inputs for
+  // it stay still.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      for (int j = 0; j < 9; j++) begin
+        lane_byte_load[l][j] = (4'(j) < length[l]);
+        lane_bytes_next[l][8*j +: 8] = (4'(j) < length[l]) ? pkt_bytes[l][8*j +: 8] : lane_bytes[l][8*j +: 8];
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    for (genvar j = 0; j < 9; j++) begin : g_byte
+      btu_clock_gate u_lane_byte_gate (
+        .clock       (clk_core),
+        .enable      (lane_byte_load[l][j]),
+        .test_enable (scan_en),
+        .gated_clock (lane_byte_clock[l][j])
+      );
+
+      always_ff @(posedge lane_byte_clock[l][j]) begin
+        if (lane_byte_load[l][j]) begin
+          lane_bytes[l][8*j +: 8] <= lane_bytes_next[l][8*j +: 8];
+        end
+      end
+    end
   end
 
   // Lane start decode
@@ -251,6 +286,21 @@ module btu_packer (
       window_hold_mask[i] = {8{~window_load[i]}};
     end
   end
+
+  // The lane bytes have no reset either, and are compared the same way
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      for (int j = 0; j < 9; j++) begin
+        lane_hold_mask[l][8*j +: 8] = {8{~lane_byte_load[l][j]}};
+      end
+    end
+  end
+
+  property lane_byte_gate_open;
+    @(posedge clk_core) (lane_bytes_next & lane_hold_mask) === (lane_bytes & lane_hold_mask);
+  endproperty
+
+  assert property (lane_byte_gate_open);
 
   property window_byte_gate_open;
     @(posedge clk_core) (window_next != window_q) |-> ((window_next & window_hold_mask) === (window_q & window_hold_mask));
