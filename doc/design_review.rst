@@ -13,12 +13,17 @@ DR-12 to DR-16 are later findings on the plan's memory-ring and reset rules.
 The specification (knapweed-btu specification) handles each of them as stated
 in the fix column.
 
+DR-17 to DR-23 are findings on the plan of release 2.0, the circular LBR and
+the clock gates. The specification handles them in its sections Last-branch
+record, Clock gates and Modes and scan.
+
 The last column names the testbench run that covers each row (run as
 ``test=NAME``) or the layout run or check that does. The testbench's memory
 slave also checks every AW in every run: the burst stays inside the memory
 ring, inside 4 KB and inside its 512-byte block, and it overwrites no unread
-trace. The RTL holds assertions for the Gray pointers and the 512-byte
-blocks, but the testbench's simulation does not run them.
+trace. The RTL's assertions (the Gray pointers, the 512-byte blocks and,
+since release 2.0, one for each clock gate) run in every testbench run and
+are proved by ``make assertion-proofs``.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +199,81 @@ blocks, but the testbench's simulation does not run them.
        the core reset completed the pending reload after the clear. The
        clear now restarts the reload count (commit 8ee4517), and
        ``test=resets`` passes for seeds 1 to 200.
+   * - DR-17
+     - high
+     - Every flop has a synchronous reset. A core reset while the LBR is
+       frozen kept every entry gate closed, so the valid bits never cleared.
+       A watermark register gated only by its write decode kept its value
+       through ``cfg_reset``. The return-stack pointers clear on a
+       discontinuity, and the spill's fetch pointer and write offset rewind on
+       an error response, neither of which is a write.
+     - Handled. A gate's enable is the OR of every condition under which the
+       RTL assigns the bank, reset first and never masked by freeze, and the
+       same signal loads the bank. The LBR valid bits are a bank of their own
+       whose gate a core reset opens.
+     - An assertion per gated bank that its gate is open whenever the bank
+       changes, run in every testbench run and proved (``make
+       assertion-proofs``), with cases that drop the core reset from the LBR
+       valid bits, ``cfg_reset`` from the watermark and the crossing's
+       status, the error rewind from the fetch pointer and the discontinuity
+       from the return-stack pointers and the cycle reference. ``test=resets``,
+       ``test=dr4``, ``test=dr6``, the sign-off's gate-level runs from three
+       random starts and all ones, and the four-state reset check
+   * - DR-18
+     - high
+     - The circular LBR's read selects entry ``(pointer - 1 - k) mod 16``
+       while the pointer moves every core cycle. The subtraction, decode and
+       select would land on the core-to-cfg path into the control port's read
+       data, which had the smallest slack of 1.0.
+     - Handled. The selected index and the read word are registered on
+       clk_core, and the control port reads that register.
+     - Setup at SS in the stage reports and the sign-off, with the LBR's
+       read path listed in run signoff-5
+   * - DR-19
+     - high
+     - The clock tree fed each macro clock pin from the net of the nearest
+       leaf driver of its clock, which with gates in the tree can sit behind
+       a gate. A trial layout put a return-stack macro behind an LBR entry
+       gate, and the workload failed on the final netlist.
+     - Handled. Macro clock buffers are fed only from nets that reach the
+       clock port through buffers alone, and the clock report fails a macro
+       clock pin behind a gate.
+     - ``make clock-report`` on every layout, and ``make
+       clock-report-case``, which moves a ring macro's clock pin onto a
+       clk_cfg leaf net and must fail. The sign-off's gate-level runs on the
+       final netlist
+   * - DR-20
+     - high
+     - With four records every cycle the capture, compressor, packer,
+       pointers and W path load every cycle. The first target of 128 mW (10%
+       below 1.1) needed 14.1 mW and was not supported.
+     - Handled. The breakdown was measured on 1.1 first, the records reach
+       the LBR over four bank buses, and the target is 132.0 mW.
+     - Run power-1 (the 1.1 breakdown) and the savings of each change in it,
+       and the sign-off's power figure against the goal in run signoff-5
+   * - DR-21
+     - medium
+     - A circular write that put lane 0 at the pointer reversed the order of
+       the records of one cycle.
+     - Handled. Records are written oldest first from the pointer.
+     - The testbench's LBR checks, and ``make lbr-window-proof``, which proves
+       the circular LBR's reads equal to 1.1's for every sequence of records,
+       freezes, resets and reads, with a case that writes newest first
+   * - DR-22
+     - medium
+     - A gate needs about 40 ps of enable setup at SS and sees the clock
+       before its registers. Gates on the capture registers gain nothing on
+       the workload and would sit on the worst hold path of 1.0.
+     - Handled. The capture registers stay ungated, and gate enables are
+       reported as a class of their own.
+     - The gate-enable class in every stage report, and the sign-off's
+       setup, hold and gating checks at SS and FF in run signoff-5
+   * - DR-23
+     - low
+     - The plan's mode table said shift holds ``scan_en`` at 1, while the
+       shift constraints time it from its port. A test enable held at 1
+       would also hide the gated paths.
+     - Handled. ``scan_en`` is timed from its port in shift, and it is the
+       test enable of every new gate.
+     - The shift constraints, the sign-off's shift-mode timing and the scan
+       flush through all eight chains

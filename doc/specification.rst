@@ -334,36 +334,64 @@ Last-branch record
 ------------------
 
 The LBR keeps the latest ``LBR_DEPTH`` records uncompressed in flops, each with
-source, target, type, thread and the 32-bit cycle count (128 bits). Up to four
-records enter each cycle, at edge 1, and each entry selects among five
-sources, itself and the four that can shift into it. The LBR takes the records
-that the capture stage accepts, unless it is frozen by ``CTRL.lbr_freeze`` or
-by tracing being disabled. The core reset clears a valid bit per entry, and an
-entry that is not valid reads 0. Software reads the LBR through a window of the
-control port, laid out in the interface document, section LBR window.
+source, target, type, thread and the 32-bit cycle count (128 bits). It takes
+the records that the capture stage accepts, up to four a cycle at edge 1,
+unless it is frozen by ``CTRL.lbr_freeze`` or by tracing being disabled.
+Software reads it through a window of the control port, laid out in the
+interface document, section LBR window, where entry 0 is the latest record.
 
-``LBR_DEPTH`` is 16. The accepted range is 8 to 16. The depth moves the cell
-count more than any other parameter, so it was set after the first synthesis,
-which ran at 12. Placement of that netlist (place-1) gave 41,470 cells without
-taps. Each entry costs about 650 cells, and with clock and hold buffers still
-to come a depth of 16 comes nearest 50,000 placed cells.
+Since release 2.0 the LBR is a circular buffer. A write pointer moves on by
+the number of records taken in the cycle, 0 to 4, and the records are written
+into the entries from the pointer on, oldest first, so that the order within
+a cycle is that of the retire lanes (lane 0 is the oldest). Entry ``e`` sits
+in bank ``e mod 4``. The taken records are compacted by age and rotated by
+the pointer mod 4 onto four bank buses, so each record bit drives four
+entries, one of each bank. Each entry has its own clock gate, open when a
+record is written into it, so with four records a cycle four of the sixteen
+entries get a clock edge. The valid bits are a bank of their own, whose gate
+opens for a written record and for a core reset, frozen or not. The core
+reset clears the valid bits and the pointer, and an entry that is not valid
+reads 0.
+
+A read of window entry ``k`` selects entry ``(pointer - 1 - k) mod
+LBR_DEPTH``. The pointer moves every core cycle, so the selection is kept off
+the clk_core to clk_cfg path into the control port's read data. On every
+clk_core edge the LBR registers the selected index, from the pointer value
+that the same edge writes, together with the word number, and on the next
+edge it registers the read word. The control port looks the word up two
+clk_cfg cycles after it takes the address, so the pipeline is full by then.
+A read therefore returns the window as it stood one core cycle earlier than
+in release 1.1, which software cannot tell apart, and a frozen LBR reads the
+same in both. The proof ``make lbr-window-proof`` shows that the read word
+equals release 1.1's one edge later for every sequence of records, freezes,
+resets and reads.
+
+``LBR_DEPTH`` is 16. It must be a power of two, because the pointer wraps at
+the depth, so 8 and 16 are the depths the block accepts. The depth moves the
+cell count more than any other parameter, so it was set after the first
+synthesis, which ran at 12 with the shifting LBR of release 1.0. Placement of
+that netlist (place-1) gave 41,470 cells without taps.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - ``LBR_DEPTH``
+   * - LBR
      - Synthesized cells
      - Registers
      - Cell area (um2)
-   * - 12
+   * - shifting, depth 12 (1.0)
      - 37,221
      - 6,363
      - 5,233.6
-   * - 16
+   * - shifting, depth 16 (1.0)
      - 39,396
      - 6,879
      - 5,594.8
+   * - circular, depth 16 (2.0)
+     - 37,655
+     - 6,922
+     - (synthesis area differs in scale, see the run record)
 
 Control
 -------
@@ -509,6 +537,311 @@ Cells are LVT by default.
 RVT is allowed, and SLVT is used only on paths that need it, on at most 25% of
 the cells.
 
+Clock gates
+-----------
+
+Since release 2.0 every register bank of eight bits or more whose load is not
+always on has a clock gate, the kit's ``ICGx1_ASAP7_75t_L`` behind
+``btu_clock_gate``, one for each enable and clock. A bank's enable is the OR
+of every condition under which the RTL assigns it: writes, synchronous
+resets, clears, flush, discontinuity, error rewinds and handshake clears.
+Reset comes first, and freeze or any other hold never masks it. The same
+signal opens the gate and loads the bank, so a bank holds exactly what it
+would hold without its gate. Each bank has an RTL assertion, named
+``<bank>_gate_open``, that its gate is open in every cycle in which its next
+value differs from the value it holds. The testbench runs every assertion,
+and ``make assertion-proofs`` proves each one.
+
+The test enable of every gate is ``scan_en``, so a shift clocks every flop
+and a capture cycle keeps the functional enables. The divider keeps its own
+gate, whose test enable is ``scan_mode``. The capture registers stay
+ungated: they load every cycle, and their paths hold the smallest hold
+margin of the block. The fill pipeline has no valid signal and stays
+ungated, and so do the compressor's lanes, the packer's edge-3 registers
+other than the lane bytes, the ring pointers and the AXI4 write address and
+response paths, which load every cycle by construction.
+
+A gate sees the clock earlier than its registers by the delay of the tree
+below it, and it needs about 40 ps of enable setup at SS. Gates are placed
+at the centre of their registers, and the enable paths are reported as a
+class of their own in every stage report. Macro clock pins are fed only from
+nets with no gate between them and the clock port.
+
+The table gives each gate with its bank, its width, the conditions of its
+enable and the share of core, configuration or mesh cycles in which it was
+open on the workload run (the share of time the enable is high, from the power breakdown of run signoff-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 23 7 9 18 8
+
+   * - Gate
+     - Count
+     - Bank
+     - Bits
+     - Clock
+     - Enable (OR of)
+     - Open (%)
+   * - ``u_lbr.g_entry[i].u_entry_gate``
+     - 16
+     - entry ``i`` of the LBR
+     - 128
+     - clk_core
+     - a record is written into the entry
+     - 23.9
+   * - ``u_lbr.u_valid_gate``
+     - 1
+     - LBR valid bits
+     - 16
+     - clk_core
+     - core reset, any record taken
+     - 95.5
+   * - ``u_packer.g_lane[i].g_byte[i].u_lane_byte_gate``
+     - 36
+     - byte ``j`` of lane ``l``'s packet bytes
+     - 8
+     - clk_core
+     - the lane's packet has byte ``j``
+     - 0.0 to 95.5
+   * - ``u_packer.g_window[i].u_window_gate``
+     - 64
+     - window byte ``i``
+     - 8
+     - clk_core
+     - a packet byte or a pad byte is placed at ``i``
+     - 32.8
+   * - ``u_compressor.g_last_target[i].u_last_target_gate``
+     - 2
+     - last target of thread ``t``
+     - 46
+     - clk_core
+     - a valid record of thread ``t``
+     - 89.6 to 89.7
+   * - ``u_compressor.u_reference_gate``
+     - 1
+     - cycle reference and pending discontinuity
+     - 17
+     - clk_core
+     - core reset, discontinuity, any valid record
+     - 95.5
+   * - ``u_compressor.g_stack[i].u_return_stack.u_pointer_gate``
+     - 2
+     - return-stack pointer and depth of thread ``t``
+     - 11
+     - clk_core
+     - core reset, discontinuity, push, a pop at a depth above 0
+     - 47.6 to 48.2
+   * - ``u_ring_ctrl.u_write_published_gate``
+     - 1
+     - published write pointer, binary and Gray
+     - 20
+     - clk_core
+     - handshake clear, publish step
+     - 65.7
+   * - ``u_ring_ctrl.u_idle_gate``
+     - 1
+     - idle count
+     - 16
+     - clk_core
+     - core reset, not counting, timeout request, count below TIMEOUT and not all ones
+     - 100.0
+   * - ``u_csr.u_write_address_gate``
+     - 1
+     - write address
+     - 10
+     - clk_cfg
+     - AW handshake
+     - 6.7
+   * - ``u_csr.u_write_data_gate``
+     - 1
+     - write data and strobes
+     - 36
+     - clk_cfg
+     - W handshake
+     - 6.7
+   * - ``u_csr.u_read_address_gate``
+     - 1
+     - read address
+     - 10
+     - clk_cfg
+     - AR handshake
+     - 8.2
+   * - ``u_csr.u_watermark_gate``
+     - 1
+     - ``WATERMARK``
+     - 9
+     - clk_cfg
+     - cfg_reset, register write
+     - 0.1
+   * - ``u_csr.u_timeout_gate``
+     - 1
+     - ``TIMEOUT``
+     - 16
+     - clk_cfg
+     - cfg_reset, register write
+     - 0.1
+   * - ``u_csr.u_mem_base_low_gate``
+     - 1
+     - ``MEM_BASE_LO``
+     - 20
+     - clk_cfg
+     - cfg_reset, register write
+     - 0.1
+   * - ``u_csr.u_mem_base_high_gate``
+     - 1
+     - ``MEM_BASE_HI``
+     - 16
+     - clk_cfg
+     - cfg_reset, register write
+     - 0.1
+   * - ``u_csr.u_mem_read_offset_gate``
+     - 1
+     - ``MEM_READ_OFFSET``
+     - 27
+     - clk_cfg
+     - cfg_reset, register write
+     - 6.8
+   * - ``u_csr.u_lost_words_base_gate``
+     - 1
+     - saved ``LOST_WORDS`` count
+     - 32
+     - clk_cfg
+     - cfg_reset, a write with any strobe
+     - 0.0
+   * - ``u_csr.u_mem_write_offset_gate``
+     - 1
+     - committed write offset
+     - 32
+     - clk_cfg
+     - cfg_reset, a transfer from a ready mesh side
+     - 99.8
+   * - ``u_csr.u_rdata_gate``
+     - 1
+     - read data
+     - 32
+     - clk_cfg
+     - cfg_reset, read lookup
+     - 8.5
+   * - ``u_cfg_bridge.u_hold_settings_gate``
+     - 1
+     - settings held for the crossing
+     - 92
+     - clk_cfg
+     - a settings transfer starts, outside cfg_reset
+     - 12.5
+   * - ``u_cfg_bridge.u_cfg_status_gate``
+     - 1
+     - status taken from the crossing
+     - 54
+     - clk_cfg
+     - cfg_reset, a status transfer taken
+     - 12.5
+   * - ``u_cfg_bridge.u_mesh_settings_gate``
+     - 1
+     - settings taken from the crossing
+     - 91
+     - clk_mesh
+     - a settings transfer taken, outside the mesh reset
+     - 8.3
+   * - ``u_cfg_bridge.u_hold_status_gate``
+     - 1
+     - status held for the crossing
+     - 54
+     - clk_mesh
+     - a status transfer starts, outside the mesh reset
+     - 8.3
+   * - ``u_spill.u_mesh_lost_gate``
+     - 1
+     - lost-word count of the mesh side
+     - 10
+     - clk_mesh
+     - mesh reset, serve clear
+     - 0.1
+   * - ``u_spill.u_published_gate``
+     - 1
+     - published release pointer, binary and Gray
+     - 20
+     - clk_mesh
+     - handshake clear, publish step
+     - 87.0
+   * - ``u_spill.u_awlen_gate``
+     - 1
+     - burst length
+     - 8
+     - clk_mesh
+     - mesh reset, burst start
+     - 5.5
+   * - ``u_spill.u_burst_gate``
+     - 1
+     - burst address and last-beat words
+     - 80
+     - clk_mesh
+     - burst start
+     - 5.5
+   * - ``u_spill.u_beat_gate``
+     - 1
+     - beat count and fetch state
+     - 8
+     - clk_mesh
+     - mesh reset, ring read
+     - 87.1
+   * - ``u_spill.u_wdata_gate``
+     - 1
+     - W data
+     - 256
+     - clk_mesh
+     - the W register is free
+     - 100.0
+   * - ``u_spill.g_skid[i].u_skid_gate``
+     - 2
+     - skid entry ``s``
+     - 257
+     - clk_mesh
+     - a push into entry ``s``
+     - 0.0
+   * - ``u_spill.u_issue_word_gate``
+     - 1
+     - issue word pointer
+     - 10
+     - clk_mesh
+     - mesh reset, serve clear, rewind, burst start
+     - 5.5
+   * - ``u_spill.u_fetch_gate``
+     - 1
+     - fetch pointer
+     - 10
+     - clk_mesh
+     - mesh reset, serve clear, rewind, ring read
+     - 87.1
+   * - ``u_spill.u_release_gate``
+     - 1
+     - release pointer
+     - 10
+     - clk_mesh
+     - mesh reset, serve clear, release
+     - 5.5
+   * - ``u_spill.u_issue_offset_gate``
+     - 1
+     - issue offset
+     - 25
+     - clk_mesh
+     - mesh reset, serve clear, reload, rewind, burst start
+     - 5.5
+   * - ``u_spill.u_write_offset_gate``
+     - 1
+     - write offset
+     - 25
+     - clk_mesh
+     - mesh reset, serve clear, reload, release
+     - 5.5
+   * - ``u_spill.u_error_offset_gate``
+     - 1
+     - error offset and response
+     - 27
+     - clk_mesh
+     - mesh reset, serve clear, error response
+     - 0.1
+
 Modes and scan
 --------------
 
@@ -530,7 +863,9 @@ Modes and scan
      - ``scan_mode`` 1
 
 In shift mode the divider's gate is held open by its test enable, so clk_cfg
-follows clk_core at the scan clock. The flops are scan flops (``SDFHx*``),
+follows clk_core at the scan clock. The gates of the register banks take
+``scan_en`` as their test enable, so every flop gets the shift clock, and in
+the capture cycle each bank loads under its own enable. The flops are scan flops (``SDFHx*``),
 which have no asynchronous reset. The logic uses synchronous resets taken
 from each domain's reset synchronizer. The exceptions are the reset
 synchronizers and the five AXI4-Lite handshake registers (section Resets),

@@ -22,17 +22,18 @@ macros in the south-west corner, and the logic in between (drawn by
 
 | release | what | how to build and sign it off | record |
 |---|---|---|---|
-| 1.0 | the block as specified; commit 14fbafb, tag `release-1.0` | `make signoff` | [signoff-3](runs/signoff-3.rst), [release-1.0](runs/release-1.0.rst), rebuilt in [signoff-4](runs/signoff-4.rst) |
-| 1.1 | 1.0 with one functional ECO on its routed database: the idle timeout fires at or above a lowered `TIMEOUT` (interface document, section Flush and pad); the commit that adds the record release-1.1, tag `release-1.1` | `make signoff-eco` | [eco-1](runs/eco-1.rst), [release-1.1](runs/release-1.1.rst) |
+| 1.0 | the block as specified | commit 14fbafb, `make signoff` | [signoff-3](runs/signoff-3.rst), [release-1.0](runs/release-1.0.rst), rebuilt in [signoff-4](runs/signoff-4.rst) |
+| 1.1 | 1.0 with one functional ECO on its routed database: the idle timeout fires at or above a lowered `TIMEOUT` (interface document, section Flush and pad) | commit d6ac150, `make signoff-eco` | [eco-1](runs/eco-1.rst), [release-1.1](runs/release-1.1.rst) |
+| 2.0 | 1.1's function re-implemented from RTL for power: a circular LBR and clock gates on the register banks that idle, with a power-recovery stage after routing | the tip, `make signoff` | see Status |
 
-Release 1.1 keeps 1.0's sources as they are. Its RTL, model and bench changes
-are one patch, [eco/timeout_lower.patch](eco/timeout_lower.patch), which the
-Makefile applies to a copy under `build/eco/src`. The ECO stage works on 1.0's
-final database, so `make signoff-eco` first builds 1.0 (`make layout`), then
-the patch netlist, the ECO layout and its sign-off
-([signoff/knapweed_btu_eco.toml](signoff/knapweed_btu_eco.toml), with the same
-locked limits and a frozen table against 1.0). The hand-off views of 1.1 come
-from `make handoff-eco`, and the integration notes list what changed in them.
+Each release is rebuilt from its own commit in a clean checkout with an empty
+build folder. Release 1.1 was an ECO: its RTL, model and bench changes were one
+patch, applied by the Makefile to a copy of 1.0's sources, and its layout an
+ECO stage on 1.0's final database, signed off with a frozen table against it.
+The idle-timeout change is part of the sources since 2.0. The ECO rules stay
+for the next change on the release database: `make signoff-eco` takes the
+patch, the registers it may change and its sign-off configuration as
+`ECO_PATCH`, `ECO_REGISTERS` and `ECO_SIGNOFF_CONFIG`.
 
 ## Targets and results
 
