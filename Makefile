@@ -33,7 +33,7 @@ THREADS := 8
 
 include tools/tools.mk
 
-.PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function ci-assertions ci-flow handoff clock-report clock-report-case
+.PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function ci-assertions ci-proofs ci-bench-cases ci-flow handoff clock-report clock-report-case
 .PHONY: model-check model-check-case
 .PHONY: all synth equiv-synth equiv-place equiv-place-case floorplan place layout bench assertion-cases assertion-proofs assertion-proof-cases signoff-early signoff clean FORCE
 all: place
@@ -611,10 +611,15 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_ONLY) --out build/signoff/ci
 
 ci-assertions:
+	$(MAKE) -j 2 ci-proofs ci-bench-cases
+
+ci-proofs:
 	$(MAKE) assertion-proofs assertion-proof-cases
 	$(MAKE) lbr-window-proof lbr-window-proof-case
+
+ci-bench-cases:
 	$(MAKE) bench
-	$(MAKE) assertion-cases
+	$(MAKE) -j 2 assertion-cases
 
 CI_SIGNOFF_JOBS := 6
 ci-flow:
