@@ -340,6 +340,20 @@ clock-report: $(CHECKED_LAYOUT)
 	    grep -E '^(clock|FAIL)' $$log || { echo "FAIL: no clock report in $$log"; status=1; }; \
 	done; done; exit $$status
 
+# Worst setup path between two groups of pins on the final layout, by
+# default the LBR's read word into the control port's read data
+.PHONY: path-report
+PATH_FROM ?= u_lbr.read_data_q*/CLK
+PATH_TO ?= u_csr.rdata_q*/D
+path-report: $(CHECKED_LAYOUT)
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in ss ff; do \
+	    log=$(CHECKS_DIR)/path_report_$$corner.log; \
+	    PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' CORNER=$$corner MODE_SDC=$(FUNC_SDC) CHECK_LAYOUT_DIR=$(CHECK_LAYOUT_DIR) \
+	        $(call run_layout,flow/path_report.tcl) > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	    grep '^path report' $$log; \
+	done
+
 # The same report with every insertion limit at 1 ps must fail on insertion.
 # Each sed case under tests/cases/clock_report edits a copy of the schedule,
 # and each Tcl case edits the design in the report's own session, leaving the

@@ -1,0 +1,32 @@
+# Worst setup path between two groups of pins at one corner, on the final layout
+
+set layout_dir $::env(CHECK_LAYOUT_DIR)
+set corner $::env(CORNER)
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/views.tcl
+
+if {$corner ni {ss ff}} {
+  error "CORNER is $corner, not ss or ff"
+}
+set corner_tag _[string toupper $corner]_
+foreach lib $lib_files {
+  read_liberty [string map [list _SS_ $corner_tag] $lib]
+}
+read_db $layout_dir/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+read_spef $layout_dir/6_final_$corner.spef
+
+set from_pins [get_pins -quiet $::env(PATH_FROM)]
+set to_pins [get_pins -quiet $::env(PATH_TO)]
+if {[llength $from_pins] == 0 || [llength $to_pins] == 0} {
+  error "path report: no pin matches $::env(PATH_FROM) or $::env(PATH_TO)"
+}
+set paths [find_timing_paths -from $from_pins -to $to_pins -path_delay max -group_path_count 1]
+if {[llength $paths] == 0} {
+  error "path report: no timed path from $::env(PATH_FROM) to $::env(PATH_TO)"
+}
+puts [format "path report %s: worst setup slack %.1f ps from %s to %s" $corner \
+  [get_property [lindex $paths 0] slack] $::env(PATH_FROM) $::env(PATH_TO)]
+report_checks -from $from_pins -to $to_pins -path_delay max -fields {slew cap fanout} -digits 1
