@@ -35,8 +35,14 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 puts [format "floorplan: utilization %.2f%%, width to height %.3f" $utilization $aspect]
-check {abs($utilization - 52.0) <= 1.0} [format "utilization %.2f%% at the floorplan, target 52%%" $utilization]
+check {$utilization <= 53.0} [format "utilization %.2f%% at the floorplan, above the 52%% of the frozen outline" $utilization]
 check {abs($aspect - 1.2) <= 0.01} [format "core width to height %.3f, target 1.2" $aspect]
+
+# Outline frozen at RTL freeze: core 154.224 x 128.520 um, die 158.544 x 132.840 um
+set die [$block getDieArea]
+set outline [format "%.3f %.3f %.3f %.3f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] \
+  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+check {$outline eq "154.224 128.520 158.544 132.840"} "core and die $outline um, not the frozen 154.224 x 128.520 and 158.544 x 132.840"
 
 odb::dbChip_destroy [[ord::get_db] getChip]
 read_def $layout_dir/2_place.def

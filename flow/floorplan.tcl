@@ -52,16 +52,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.52
-set aspect 1.2
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set height_target [expr {sqrt($core_target / $aspect)}]
-
-# The row count is a multiple of 8 plus 4, so that macros flush with the
-# north and south core edges both have their M4 pins on M4 tracks.
-set rows [expr {int(round(($height_target / [um $row_height] - 4) / 8.0)) * 8 + 4}]
+# The outline was fixed at RTL freeze from release 1.0's netlist, at 52%
+# and 1.2:1 (476 rows of 2,856 sites), and stays so that macros, pins and
+# grid keep their places. The row count is a multiple of 8 plus 4, so that
+# macros flush with the north and south core edges both have their M4 pins
+# on M4 tracks.
+set rows 476
+set sites 2856
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($aspect * $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
 # Margin of 2.16 um: a whole number of rows and of M4 pitches
