@@ -274,32 +274,12 @@ place_pin -pin_name clk_core -layer M4 -location [list [expr {$pin_depth / 2}] $
 place_pin -pin_name clk_mesh -layer M4 -location [list [expr {[um $die_ux] - $pin_depth / 2}] $clock_y] \
   -pin_size [list $pin_depth $m4_width]
 
-# Other pins by edge and interface
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
-  }
-  return $names
-}
-
-set band_west_um [um [expr {$band_west - $halo}]]
-set_io_pin_constraint -pin_names [ports_matching {retire_*}] -region left:*
-set_io_pin_constraint -pin_names [ports_matching {m_axi_*}] -region right:*
-set_io_pin_constraint -pin_names [ports_matching {s_axil_* cfg_phase}] \
-  -region top:0-$band_west_um
-set_io_pin_constraint -pin_names [ports_matching {rst_* scan_*}] \
-  -region bottom:[um [expr {$core_lx + $stack_width + $halo}]]-$band_west_um
-place_pins -hor_layers {M4 M6} -ver_layers {M5} \
-  -exclude left:[um [expr {$middle_lo - $halo}]]-[um [expr {$middle_hi + $halo}]] \
-  -exclude right:[um [expr {$middle_lo - $halo}]]-[um [expr {$middle_hi + $halo}]] \
-  -exclude left:0-[um [expr {$stack_top + $halo}]]
+# Other pins where release 1.0 had them
+# The pin placer put them by edge and interface near the logic they serve,
+# which moves them with the netlist. The outline was frozen with them, so
+# they are now placed from the list that flow/pin_places.py wrote from 1.0's
+# final DEF.
+source $flow_dir/pins_frozen.tcl
 
 # Power grid
 source $flow_dir/pdn.tcl
