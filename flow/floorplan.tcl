@@ -279,6 +279,24 @@ place_pin -pin_name clk_mesh -layer M4 -location [list [expr {[um $die_ux] - $pi
 # which moves them with the netlist. The outline was frozen with them, so
 # they are now placed from the list that flow/pin_places.py wrote from 1.0's
 # final DEF.
+# place_pin centres a pin on a whole database unit, which would move a pin of
+# odd width by one unit, so each rectangle is drawn as it was.
+proc place_frozen_pin {name layer x0 y0 x1 y1} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "frozen pins: the netlist has no port $name"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set box {}
+  foreach value [list $x0 $y0 $x1 $y1] {
+    lappend box [expr {round($value * $::dbu)}]
+  }
+  odb::dbBox_create $bpin [$::tech findLayer $layer] {*}$box
+  $bpin setPlacementStatus PLACED
+}
 source $flow_dir/pins_frozen.tcl
 
 # Power grid
