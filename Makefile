@@ -510,8 +510,9 @@ $(PROOF_DIR)-cases/%: FORCE
 # which stops the proof with an error. The front end reads no concurrent
 # assertions, so they are stripped from the copy that the proof reads. The
 # proof passes only when every task ends PASS. Each case damages a copy of the
-# circular LBR, whose proof must then end FAIL with a counterexample in which
-# a read differs. A time-out or an undecided proof fails either target.
+# circular LBR, whose bounded task must then end FAIL with a counterexample
+# in which a read differs; the inductive tasks would go on long after it. A
+# time-out or an undecided proof fails either target.
 .PHONY: lbr-window-proof lbr-window-proof-case
 LBR_WINDOW_DIR := build/lbr-window-proof
 LBR_WINDOW_FILES := rtl/models/ICGx1_ASAP7_75t_L.sv rtl/btu_clock_gate.sv \
@@ -519,18 +520,18 @@ LBR_WINDOW_FILES := rtl/models/ICGx1_ASAP7_75t_L.sv rtl/btu_clock_gate.sv \
 LBR_WINDOW_CASES := $(sort $(wildcard tests/cases/lbr_window/*.sed))
 LBR_WINDOW_SVA := ^[[:space:]]*((assert|assume|cover) )?property
 
-# $(1) work folder, $(2) circular LBR source
+# $(1) work folder, $(2) circular LBR source, $(3) tasks of the proof (all if empty)
 define run_lbr_window
 rm -rf $(1) && mkdir -p $(1); \
 cp $(LBR_WINDOW_FILES) $(1)/; \
 sed -E '/^[[:space:]]*property /,/^[[:space:]]*assert property/d' $(2) > $(1)/btu_lbr.sv; \
 if grep -qE '$(LBR_WINDOW_SVA)' $(1)/btu_lbr.sv; then echo "a concurrent assertion is left in $(1)/btu_lbr.sv"; exit 1; fi; \
-( cd $(1) && timeout 900 sby -j 2 -f lbr_window.sby > proof.log 2>&1 ); status=$$?; \
+( cd $(1) && timeout 900 sby -j 2 -f lbr_window.sby $(3) > proof.log 2>&1 ); status=$$?; \
 grep -E 'DONE|failed assertion' $(1)/proof.log
 endef
 
 lbr-window-proof:
-	@$(call run_lbr_window,$(LBR_WINDOW_DIR),rtl/btu_lbr.sv); \
+	@$(call run_lbr_window,$(LBR_WINDOW_DIR),rtl/btu_lbr.sv,); \
 	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(LBR_WINDOW_DIR)/proof.log && ! grep 'DONE (' $(LBR_WINDOW_DIR)/proof.log | grep -qv 'DONE (PASS'; then \
 	    echo "proved: LBR window against release 1.1"; \
 	else tail -n 5 $(LBR_WINDOW_DIR)/proof.log; echo "LBR window not proved (exit status $$status), see $(LBR_WINDOW_DIR)/proof.log"; exit 1; fi
@@ -542,7 +543,7 @@ $(LBR_WINDOW_DIR)-cases/%: FORCE
 	@mkdir -p $(dir $@)
 	@sed -f tests/cases/lbr_window/$*.sed rtl/btu_lbr.sv > $@.sv; \
 	if cmp -s rtl/btu_lbr.sv $@.sv; then echo "case $* changes nothing in rtl/btu_lbr.sv"; exit 1; fi; \
-	$(call run_lbr_window,$@,$@.sv); \
+	$(call run_lbr_window,$@,$@.sv,bounded); \
 	if [ $$status -ne 0 ] && grep -q 'DONE (FAIL' $@/proof.log && grep -q 'failed assertion .*read_equal' $@/proof.log; then \
 	    echo "failed as expected: LBR window proof with $*"; \
 	else tail -n 5 $@/proof.log; echo "case $*: the proof did not fail (exit status $$status), see $@/proof.log"; exit 1; fi

@@ -72,14 +72,36 @@ proc slack_around {cell} {
   return $worst
 }
 
-# Slowest edge at the outputs of a cell, in ps
-proc output_slew {cell} {
+# Slowest edge on the nets that a cell drives, at every pin of them, in ps.
+# The far loads of a long net see a much slower edge than its driver, and a
+# smaller driver also slows the cells it drives, so their nets count too.
+proc net_slew {cell} {
   set slew 0.0
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-    foreach property {slew_max_rise slew_max_fall} {
-      set value [get_property $pin $property]
-      if {[string is double -strict $value] && $value > $slew} {
-        set slew $value
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach other [get_pins -quiet -of_objects $net] {
+        foreach property {slew_max_rise slew_max_fall} {
+          set value [get_property $other $property]
+          if {[string is double -strict $value] && $value > $slew} {
+            set slew $value
+          }
+        }
+      }
+    }
+  }
+  return $slew
+}
+
+proc output_slew {cell} {
+  set slew [net_slew $cell]
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set load_cell [get_cells -quiet -of_objects $load]
+        if {$load_cell eq "" || [get_property $load_cell is_sequential] || [get_property $load_cell is_macro]} {
+          continue
+        }
+        set slew [expr {max($slew, [net_slew $load_cell])}]
       }
     }
   }
@@ -130,8 +152,10 @@ foreach cell [get_cells *] {
   if {$on_clock || $outputs == 0} {
     continue
   }
+  # A cell on no timed path, such as the scan_en tree under the case
+  # analysis of func, has no slack to give: shift times it, not this view.
   set slack [slack_around $cell]
-  if {$slack > $setup_keep} {
+  if {$slack > $setup_keep && $slack < 1e29} {
     lappend candidates [list $slack [get_full_name $cell] $cell]
   }
 }
@@ -181,6 +205,7 @@ set downsized 0
 set swapped 0
 set tried 0
 set changed {}
+set changed_cell {}
 foreach candidate [lsort -real -decreasing -index 0 [lsort -index 1 $candidates]] {
   set cell [lindex $candidate 2]
   set master [get_property $cell ref_name]
@@ -192,6 +217,7 @@ foreach candidate [lsort -real -decreasing -index 0 [lsort -index 1 $candidates]
     replace_cell $cell $option
     if {[slack_around $cell] >= $setup_keep && [output_slew $cell] <= $slew_keep} {
       dict set changed [lindex $candidate 1] [list $master $option]
+      dict set changed_cell [lindex $candidate 1] $cell
       if {[regsub {_ASAP7_75t_.*$} $master {}] ne [regsub {_ASAP7_75t_.*$} $option {}]} {
         incr downsized
       }
@@ -203,6 +229,24 @@ foreach candidate [lsort -real -decreasing -index 0 [lsort -index 1 $candidates]
     replace_cell $cell $master
   }
 }
+# A change that another change made too slow goes back
+set returned 0
+foreach name [lreverse [dict keys $changed]] {
+  set cell [dict get $changed_cell $name]
+  if {[output_slew $cell] > $slew_keep} {
+    lassign [dict get $changed $name] master option
+    replace_cell $cell $master
+    dict unset changed $name
+    incr returned
+    if {[regsub {_ASAP7_75t_.*$} $master {}] ne [regsub {_ASAP7_75t_.*$} $option {}]} {
+      incr downsized -1
+    }
+    if {[string match *_75t_SL $master] && [string match *_75t_L $option]} {
+      incr swapped -1
+    }
+  }
+}
+puts "power recovery: $returned changes taken back for the edges they slowed"
 puts [format "power recovery: %d of %d cells with over %.0f ps changed, %d downsized, %d from SLVT to LVT, %d trials" \
   [dict size $changed] [llength $candidates] $setup_keep $downsized $swapped $tried]
 
