@@ -93,6 +93,43 @@ lists what changed against the 1.0 views. In run eco-1:
 A top level that was closed on the 1.0 views needs the new Liberty, netlist,
 SPEF and GDS. Its floorplan and pin assignment stay as they are.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 has the function of 1.1, re-implemented from the RTL to draw less
+power: the LBR is a circular buffer, and register banks that do not load
+every cycle sit behind clock gates (the specification, sections Last-branch
+record and Clock gates). The outline, the macros' places, every port's layer
+and rectangle and the power grid are those of 1.0, so the abstract and the
+top's floorplan and pin assignment stay as they are. ``make handoff`` writes
+the 2.0 views into ``build/handoff``. Against 1.1's views, with the 2.0 views
+written from the layout of commit 47c9acc (the layout of run signoff-5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - Change from 1.1
+   * - ``knapweed_btu.lef``
+     - none: outline, ports, layers and obstructions equal 1.1's
+   * - ``knapweed_btu_MODE_CORNER.sdc``
+     - the same commands, with port budgets moved by up to 33.77 ps at SS
+       and 21.14 ps at FF, because the clock latencies differ on the new
+       tree
+   * - ``knapweed_btu_MODE_CORNER.lib``
+     - the same pins, with new timing tables, because the layout is new
+   * - ``knapweed_btu.v``, SPEF, GDS
+     - a new netlist and layout
+
+The clock gates are inside the block and need nothing from the top: their
+test enable is ``scan_en``, which the top already drives in shift and holds
+at 0 in func. The eight scan chains are stitched by placement as before, so
+their order of flops is new. The block's
+power on the workload was about 137.3 mW at TT on the trial layouts of
+record power-1, against 142.1 mW for 1.1, of which the macros draw 113.6 mW
+as before. The figure of the final layout is in run signoff-5.
+
 Constraints
 ~~~~~~~~~~~
 

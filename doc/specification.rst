@@ -370,7 +370,10 @@ resets and reads.
 the depth, so 8 and 16 are the depths the block accepts. The depth moves the
 cell count more than any other parameter, so it was set after the first
 synthesis, which ran at 12 with the shifting LBR of release 1.0. Placement of
-that netlist (place-1) gave 41,470 cells without taps.
+that netlist (place-1) gave 41,470 cells without taps. The 2.0 figures are of
+the synthesis of run signoff-5, with the area of its netlist at the
+floorplan; the circular LBR needs no five-way select, and the register count
+adds the pointer and the read registers.
 
 .. list-table::
    :header-rows: 1
@@ -388,10 +391,10 @@ that netlist (place-1) gave 41,470 cells without taps.
      - 39,396
      - 6,879
      - 5,594.8
-   * - circular, depth 16 (2.0)
-     - 37,655
+   * - circular, depth 16, with every clock gate (2.0)
+     - 36,729
      - 6,922
-     - (synthesis area differs in scale, see the run record)
+     - 5,373.9
 
 Control
 -------
@@ -569,7 +572,8 @@ nets with no gate between them and the clock port.
 
 The table gives each gate with its bank, its width, the conditions of its
 enable and the share of core, configuration or mesh cycles in which it was
-open on the workload run (the share of time the enable is high, from the power breakdown of run signoff-5).
+open on the workload run (the share of time the enable is high, from the power breakdown of trial
+power-2d in record power-1, whose netlist has the same gates and function).
 
 .. list-table::
    :header-rows: 1

@@ -149,3 +149,23 @@ Each run has a short record beside this file.
      - 0
      - 7,024
      - power-1.rst
+   * - power-2a to power-2e
+     - 232a2dd, 0aeda81, d323301 (trials)
+     - routed trials with ``signoff run --only power``, on the outline derived from the netlist
+     - +28.2 to +56.3
+     - 0
+     - +9.8 to +11.2 (FF)
+     - not read
+     - 0
+     - not read
+     - power-1.rst
+   * - signoff-5
+     - 47c9acc
+     - make signoff with --record from a clean checkout: release 2.0
+     - +28.2 (flow)
+     - 0
+     - +10.6 (FF, flow)
+     - not read
+     - see record
+     - see record
+     - signoff-5.rst

@@ -243,28 +243,78 @@ can take out, and the record of each trial should be read against this table.
 Savings by change
 -----------------
 
-Each change is measured on the same workload run, at TT, against 142.137 mW,
-and gets its own row here with its run.
+Each change was measured by ``signoff run --only power`` on a routed trial
+of the whole flow, on the same workload run at TT. The trials are named
+power-2a to power-2e, and each builds on the one it names. These trials ran
+before the floorplan kept 1.0's outline and ports: their die was sized from
+the netlist (155.952 x 130.680 um) and the pin placer put the ports, so their
+figures compare with each other and not exactly with the final layout's
+(run signoff-5).
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 40 12 12 24
 
-   * - Change
-     - Plan's estimate
-     - Measured in
-     - Saving
-   * - Circular LBR with a clock gate for each entry
-     - 7 mW (clock 4, toggling 3)
-     - not yet measured
-     - not yet measured
-   * - Other clock gates
-     - 2 mW
-     - not yet measured
-     - not yet measured
-   * - Power recovery after routing
-     - about 2 mW
-     - not yet measured
-     - not yet measured
+   * - Trial
+     - Change
+     - Power (mW)
+     - Against 1.1
+     - Where it moved (mW)
+   * - power-2a
+     - commit 232a2dd: circular LBR with a gate per entry, 29 gates on the
+       control registers, the crossing and the spill engine, and the
+       power-recovery stage
+     - 137.45
+     - -4.69
+     - LBR 6.15 to 2.79, clock tree 3.65 to 2.99, spill 2.33 to 1.66,
+       control registers and crossing 0.48 to 0.19
+   * - power-2b
+     - commit 0aeda81: 2a with the other gates of the plan, 64 window bytes,
+       last targets, reference, return-stack pointers, published pointer and
+       idle count (every gate of the plan)
+     - 138.13
+     - -4.00
+     - packer sequential 2.23 to 1.67, packer logic 4.72 to 5.43, clock
+       tree 2.99 to 3.23, repair buffers 5.15 to 5.93
+   * - power-2c
+     - 2b with the tree's buffers cut to BUFx4 and BUFx6f and the macro
+       clock buffers to BUFx6f (not kept)
+     - 138.13
+     - -4.00
+     - clock class 3.38 to 3.22, logic 13.40 to 13.52
+   * - power-2d
+     - commit d323301: 2b with a gate for each of the packer's 36 lane
+       bytes, which now keep their value beyond the packet's length
+     - 137.31
+     - -4.83
+     - packer 7.20 to 6.31, the lane bytes' buffer trees 2.15 to 1.53
+   * - power-2e
+     - 2d without the power-recovery stage
+     - 138.09
+     - -4.05
+     - the stage saves 0.78 mW against power-2d: logic 13.33 to 12.68,
+       flops 7.67 to 7.54, leakage 2.360 to 2.352
+
+The plan's estimates were 7 mW for the LBR, 2 mW for the other gates and
+about 2 mW for recovery after routing. The recovery stage downsized 3,787
+cells and returned 640 from SLVT to LVT in power-2d's layout, which saved
+0.78 mW, nearly all of it in switching and internal power of the logic:
+the standard cells leak only 0.03 mW at TT. The LBR gave 3.4 mW in its own unit
+and about 0.5 mW of clock tree. The window-byte gates took 0.56 mW out of
+the packer's flops, but the gated bytes' hold multiplexers, their enable
+trees and the buffers that repair added there cost more, so power-2b is
+0.7 mW above power-2a. Between two layouts of the same design the logic's
+power moves by a few tenths of a milliwatt with the repair buffers, so a
+change below about 0.3 mW cannot be told from that noise. Smaller clock
+buffers took 0.15 mW out of the tree, which the logic gave back, so they
+were not kept.
+
+What is left after power-2d is mostly logic that loads every cycle on the
+workload by design: the capture registers and the fill pipeline (4.6 mW
+together), the compressor's lanes, the packer's placement network and the W
+path, with 5.2 mW of repair buffers and 1.7 mW of hold buffers on the same
+nets. The 132.0 mW goal is therefore open in the sign-off's configuration
+(``signoff/pending``), with the figure of run signoff-5.
 
 What was not checked, and weaknesses
 ------------------------------------

@@ -24,7 +24,7 @@ macros in the south-west corner, and the logic in between (drawn by
 |---|---|---|---|
 | 1.0 | the block as specified | commit 14fbafb, `make signoff` | [signoff-3](runs/signoff-3.rst), [release-1.0](runs/release-1.0.rst), rebuilt in [signoff-4](runs/signoff-4.rst) |
 | 1.1 | 1.0 with one functional ECO on its routed database: the idle timeout fires at or above a lowered `TIMEOUT` (interface document, section Flush and pad) | commit d6ac150, `make signoff-eco` | [eco-1](runs/eco-1.rst), [release-1.1](runs/release-1.1.rst) |
-| 2.0 | 1.1's function re-implemented from RTL for power: a circular LBR and clock gates on the register banks that idle, with a power-recovery stage after routing | the tip, `make signoff` | see Status |
+| 2.0 | 1.1's function re-implemented from RTL for power: a circular LBR and clock gates on the register banks that idle, with a power-recovery stage after routing; not released, the power goal is open | the tip, `make signoff` | [power-1](runs/power-1.rst), [signoff-5](runs/signoff-5.rst) |
 
 Each release is rebuilt from its own commit in a clean checkout with an empty
 build folder. Release 1.1 was an ECO: its RTL, model and bench changes were one
@@ -72,32 +72,32 @@ on the ECO layout.
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off. Release 1.0 passed the whole sign-off
-from a clean checkout (signoff-3, again in signoff-4) and the release bars
-(release-1.0). Release 1.1 passed its whole sign-off, frozen against 1.0's
-database included, from a clean checkout (eco-1) and the release bars
-(release-1.1). The project's own checks passed on both layouts: scan flush
-through all eight chains, four-state reset check, hold-buffer and SLVT
-shares, the skew schedule and clock report, and the hand-off models against
-the flat block. CI (`make ci`) proves the synthesized and the placed 1.0
-netlists equal to the RTL, runs the RTL's assertions in every bench run and
-proves them formally, runs release 1.1's design and bench checks on the
-patched copy, and shows the new bench run failing on the 1.0 RTL. A trial of
-`.ci/run` in a fresh clone of the release 1.1 commit with an empty HOME
-passed 16 steps in 20 min 3 s.
+Releases 1.0 and 1.1 are signed off (runs signoff-3 and eco-1, release bars
+in release-1.0 and release-1.1), and each rebuilds from its own commit.
 
-What stays open: the macros have typical-only timing views with a 10%
-derate, and their power is their Liberty figure plus the specification's
-1.5 mW and 0.5 mW, so power and IR drop are estimates. The kit has no
-sign-off DRC deck of its own, and the sign-off runs the flow's deck on 45 of
-224 windows. Hold at FF has 8.9 ps of margin in both releases, and a top
-level that reads the block flat may see a few picoseconds less. One mutant
-survives (the packer's pad enable at a word-aligned flush), which changes no
-output a test can see. The sign-off's own bench build does not enable the
-RTL's assertions, which the project's bench and proofs run. The sign-off
-allows twelve bench runs, so 1.1's new test runs as the second part of the
-dr2 run. `make lvs` of the stock flow is not used; the sign-off's own LVS
-passed.
+Release 2.0 is implemented at the tip and is not released. The power goal
+of 132.0 mW is open (`signoff/pending`): three attempts reached about
+137.3 mW on trial layouts (record power-1), against 142.1 mW for 1.1. The
+macros draw 113.6 mW that no change of the logic can move, and most of the
+rest is logic that loads every cycle on the workload by design. The whole
+sign-off of the tip, run signoff-5, is described in its record. The layout of
+commit 47c9acc, which that run rebuilds, meets setup (+28.2 ps at SS) and
+hold (+10.6 ps at FF) in the flow's own reports, passes the clock report at
+both corners and modes (insertion 212.7 / 219.1 / 196.3 ps and skew 27.5 /
+14.5 / 58.6 ps at SS for clk_core / clk_cfg / clk_mesh), keeps 1.0's LEF
+exactly (make compare-views against 1.1's views), and gives the LBR's read
+path into the control port +121.9 ps of setup slack at SS.
+
+What stays open besides the power goal: the macros have typical-only timing
+views with a 10% derate, and their power is their Liberty figure plus the
+specification's 1.5 mW and 0.5 mW, so power and IR drop are estimates. The
+kit has no sign-off DRC deck of its own, and the sign-off runs the flow's
+deck on 45 of 224 windows. One mutant survives in the sign-off's draw (the
+packer's pad enable at a word-aligned flush); the RTL now states and proves
+the property that it breaks (`byte_enable_with_write`), which the sign-off's
+bench does not run. The window-byte gates cost about as much as they save on
+the workload (record power-1). The LBR accepts only depths that are powers of
+two. `make lvs` of the stock flow is not used; the sign-off's own LVS is.
 
 ## Using it
 
@@ -111,20 +111,21 @@ notes. Run records are in [runs/](runs/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 20 minutes): sign-off's lock, design, bench, coverage and mutant checks, and release 1.1's design and bench checks on the patched copy, with its new run failing on the 1.0 RTL; the bench with the RTL's assertions, their proofs and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; and the early sign-off on the placed design |
+| `make ci` | the test command (about 20 minutes): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; and the early sign-off on the placed design |
 | `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions |
-| `make layout` | synthesis, floorplan, placement, clock tree, routing, finishing and the GDS |
+| `make assertion-proofs`, `make lbr-window-proof` | the proofs of the RTL's assertions (one for each clock gate among them), and of the circular LBR's reads against release 1.1's shifting LBR |
+| `make layout` | synthesis, floorplan, placement, clock tree, routing, power recovery, the ECO stage, finishing and the GDS |
 | `make signoff` | the whole layout, the whole sign-off and the project's own checks on the final layout (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make handoff` | GDS, LEF, Liberty and standalone SDC per mode and corner, netlist and SPEF for integration |
 | `make model-check` | the hand-off Liberty timed in a wrapper against the flat routed block, at SS and FF |
-| `make eco-bench` | release 1.1's twelve bench runs on the patched copy (`make eco-bench-case`: its new run on the 1.0 RTL, which must fail) |
-| `make eco-layout` | release 1.1's patch netlist, proved against the changed RTL, and its ECO on 1.0's final database, to the GDS |
-| `make signoff-eco` | 1.0's layout, the ECO, the sign-off of `knapweed_btu_eco` and the own checks on the ECO layout (`SIGNOFF_FLAGS` as above) |
-| `make handoff-eco`, `make compare-views` | release 1.1's hand-off views, and what changed in each against 1.0's |
+| `make power-breakdown` | the sign-off's power by class, unit, register bank and clock gate (`POWER_RUN_DIR`, `POWER_NETLIST` name another run) |
+| `make path-report` | the worst setup path between two groups of pins on the final layout, by default the LBR's read word into the control port |
 | `make skew-schedule` | signoff/skew_schedule.tsv from the final layout; `CHECK_LAYOUT_DIR` and `SKEW_SCHEDULE` name another routed layout and schedule, for it and `make clock-report` |
+| `make signoff-eco`, `make eco-bench`, `make handoff-eco`, `make compare-views` | a functional ECO on the release's final database, with `ECO_PATCH`, `ECO_REGISTERS` and `ECO_SIGNOFF_CONFIG` naming the change (release 1.1 is an example at commit d6ac150) |
 
 The project needs the installed `signoff` command (the project's sign-off),
 Verilator, Yosys, OpenROAD, KLayout and the ASAP7 kit in `$FLOW_HOME`, plus the
 team's synthesis, place-and-route, simulation and equivalence tools, which
 [tools/](tools/README.rst) names with their versions and the step each one runs.
-Release 1.1 also needs GNU patch, which applies its patch, and Z3, which proves the patch netlist.
+The proofs need SymbiYosys with ABC and Yices. The ECO rules also need GNU
+patch, which applies a change's patch, and Z3, which proves the patch netlist.
