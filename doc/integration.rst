@@ -126,9 +126,8 @@ The clock gates are inside the block and need nothing from the top: their
 test enable is ``scan_en``, which the top already drives in shift and holds
 at 0 in func. The eight scan chains are stitched by placement as before, so
 their order of flops is new. The block's
-power on the workload was about 137.3 mW at TT on the trial layouts of
-record power-1, against 142.1 mW for 1.1, of which the macros draw 113.6 mW
-as before. The figure of the final layout is in run signoff-5.
+power on the workload is 137.18 mW at TT (run signoff-5) against 142.14 mW
+for 1.1, of which the macros draw 113.58 mW as before.
 
 Constraints
 ~~~~~~~~~~~

@@ -572,8 +572,8 @@ nets with no gate between them and the clock port.
 
 The table gives each gate with its bank, its width, the conditions of its
 enable and the share of core, configuration or mesh cycles in which it was
-open on the workload run (the share of time the enable is high, from the power breakdown of trial
-power-2d in record power-1, whose netlist has the same gates and function).
+open on the workload run (the share of time the enable is high, from the power breakdown of run
+signoff-5; trial power-2d of record power-1 gave the same shares).
 
 .. list-table::
    :header-rows: 1

@@ -161,11 +161,11 @@ Each run has a short record beside this file.
      - power-1.rst
    * - signoff-5
      - 47c9acc
-     - make signoff with --record from a clean checkout: release 2.0
-     - +28.2 (flow)
+     - make signoff with --record from a clean checkout: release 2.0, OPEN on the power goal only
+     - +39.4
      - 0
-     - +10.6 (FF, flow)
+     - +5.5 (shift, FF)
      - not read
-     - see record
-     - see record
+     - 0
+     - 7,112
      - signoff-5.rst

@@ -44,49 +44,57 @@ sign-off (SIGNOFF PASS) and the project's own checks; `signoff-4` repeated it
 beside release 1.1 with the same layout and figures. `eco-1` is `make
 signoff-eco` with `--record` from a clean checkout of commit 502c31c:
 1.0 rebuilt, the ECO and its whole sign-off (SIGNOFF PASS) with the own checks
-on the ECO layout.
+on the ECO layout. `signoff-5` is `make signoff` with `--record` from a clean
+checkout of commit 47c9acc, release 2.0: every check passed but the power goal
+(SIGNOFF OPEN), and every own check passed.
 
-| target | limit (specification) | 1.0 (signoff-3) | 1.1 (eco-1) |
-|---|---|---|---|
-| setup, both modes, SS and FF, 5% OCV | met | +37.6 ps (func, SS) | +37.3 ps (func, SS) |
-| hold, both modes, SS and FF, 5% OCV | met | +8.9 ps (FF) | +8.9 ps (FF) |
-| scan_en settling in shift mode | one 10 ns shift cycle | 8.4 ns to spare | 8.4 ns to spare |
-| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 186.7 / 188.9 / 170.3 ps (SS mean) | 186.7 / 188.9 / 170.3 ps (SS mean) |
-| skew per domain, against the skew schedule | 80 ps, offsets at most 100 ps | 38.1 / 8.0 / 41.7 ps at SS, 24.5 / 6.7 / 27.2 ps at FF (signoff-4) | 38.3 / 8.1 / 41.8 ps at SS, 24.6 / 6.7 / 27.3 ps at FF |
-| hold buffers | under 10% of standard-cell area | 4.81% | 4.81% |
-| SLVT cells | at most 25% | 1.51% | 1.66% |
-| retire to ring write | at most 8 core cycles | 5 | 5 |
-| branches accepted a core cycle | 4.0 | 4.000 | 4.000 |
-| spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | 32.000 |
-| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate) | 1.60% VDD, 1.44% VSS (estimate) |
-| die area (outline fixed at RTL freeze) | at most 21,062 um2 | 21,061 um2 | 21,061 um2 (frozen) |
-| starting utilization | 52%, 1.2:1 | 51.6% | 51.6% (1.0 floorplan) |
-| standard cells | about 50,000 | 49,889 | 49,947 |
-| line and branch coverage | 90% | 99.1% and 98.6% | 99.1% and 98.6% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) |
-| hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | all ports within 5.69 to 11.07 ps |
-| ECO: frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | not applicable | unchanged but for the 79 replaced cells |
-| ECO: cells added (goal) | at most 200 | not applicable | 137 (87 from the patch, 50 from repairs) |
-| ECO: nets rerouted (goal) | at most 600 | not applicable | 464 |
+| target | limit (specification) | 1.0 (signoff-3) | 1.1 (eco-1) | 2.0 (signoff-5) |
+|---|---|---|---|---|
+| power on the workload, TT (goal of 2.0) | at most 132.0 mW | 142.13 mW (signoff-4) | 142.14 mW | **137.18 mW, open** |
+| setup, both modes, SS and FF, 5% OCV | met | +37.6 ps (func, SS) | +37.3 ps (func, SS) | +39.4 ps (func, SS) |
+| hold, both modes, SS and FF, 5% OCV | met | +8.9 ps (FF) | +8.9 ps (FF) | +9.4 ps (func, FF), +5.5 ps (shift, FF) |
+| scan_en settling in shift mode | one 10 ns shift cycle | 8.4 ns to spare | 8.4 ns to spare | 8.3 ns to spare |
+| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 186.7 / 188.9 / 170.3 ps (SS mean) | 186.7 / 188.9 / 170.3 ps (SS mean) | 212.7 / 219.1 / 196.3 ps (SS mean) |
+| skew per domain, against the skew schedule | 80 ps, offsets at most 100 ps | 38.1 / 8.0 / 41.7 ps at SS, 24.5 / 6.7 / 27.2 ps at FF (signoff-4) | 38.3 / 8.1 / 41.8 ps at SS, 24.6 / 6.7 / 27.3 ps at FF | 27.5 / 14.5 / 58.6 ps at SS, 20.6 / 9.7 / 34.3 ps at FF |
+| macro clock pins | no gate ahead, 60 ps slew | not checked | not checked | 34 of 34 on buffers alone, within 60 ps |
+| hold buffers | under 10% of standard-cell area | 4.81% | 4.81% | 8.13% |
+| SLVT cells | at most 25% | 1.51% | 1.66% | 0.94% |
+| retire to ring write | at most 8 core cycles | 5 | 5 | 5 |
+| branches accepted a core cycle | 4.0 | 4.000 | 4.000 | 4.000 |
+| spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | 32.000 | 32.000 |
+| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate) | 1.60% VDD, 1.44% VSS (estimate) | 1.58%, the worse rail (estimate) |
+| die area (outline fixed at RTL freeze) | at most 21,062 um2 | 21,061 um2 | 21,061 um2 (frozen) | 21,061 um2 (1.0's outline, ports and grid) |
+| starting utilization | 52%, 1.2:1 | 51.6% | 51.6% (1.0 floorplan) | 50.5% in 1.0's outline |
+| standard cells | about 50,000 | 49,889 | 49,947 | 52,158 |
+| line and branch coverage | 90% | 99.1% and 98.6% | 99.1% and 98.6% | 99.3% and 95.7% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) |
+| hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | all ports within 5.69 to 11.07 ps | all ports within 6.28 to 7.35 ps |
+| ECO: frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | not applicable | unchanged but for the 79 replaced cells | not applicable |
+| ECO: cells added (goal) | at most 200 | not applicable | 137 (87 from the patch, 50 from repairs) | not applicable |
+| ECO: nets rerouted (goal) | at most 600 | not applicable | 464 | not applicable |
 
 ## Status
 
 Releases 1.0 and 1.1 are signed off (runs signoff-3 and eco-1, release bars
 in release-1.0 and release-1.1), and each rebuilds from its own commit.
 
-Release 2.0 is implemented at the tip and is not released. The power goal
-of 132.0 mW is open (`signoff/pending`): three attempts reached about
-137.3 mW on trial layouts (record power-1), against 142.1 mW for 1.1. The
-macros draw 113.6 mW that no change of the logic can move, and most of the
-rest is logic that loads every cycle on the workload by design. The whole
-sign-off of the tip, run signoff-5, is described in its record. The layout of
-commit 47c9acc, which that run rebuilds, meets setup (+28.2 ps at SS) and
-hold (+10.6 ps at FF) in the flow's own reports, passes the clock report at
-both corners and modes (insertion 212.7 / 219.1 / 196.3 ps and skew 27.5 /
-14.5 / 58.6 ps at SS for clk_core / clk_cfg / clk_mesh), keeps 1.0's LEF
-exactly (make compare-views against 1.1's views), and gives the LBR's read
-path into the control port +121.9 ps of setup slack at SS.
+Release 2.0 is implemented at the tip, signed off as OPEN and not released.
+The whole sign-off from a clean checkout (signoff-5) passed every check but
+the power goal of 132.0 mW, which is open in `signoff/pending`: the block
+draws 137.18 mW on the workload, against 142.14 mW for 1.1, after three
+attempts (record power-1). The macros draw 113.6 mW that no change of the
+logic can move, and most of the rest is logic that loads every cycle on the
+workload by design. Every own check passed on the 2.0 layout: the four-state
+reset check, the scan flush through all eight chains, the layout shares, the
+skew schedule and clock report (no macro clock pin behind a gate) and the
+hand-off models. The hand-off LEF equals 1.1's, and the LBR's read path into
+the control port has +121.9 ps of setup slack at SS. Hold at FF in shift mode
+is +5.5 ps, below 1.0's +8.9 ps (record signoff-5). CI (`make ci`) proves the
+synthesized and placed netlists equal to the RTL, runs the RTL's assertions
+in every bench run and proves them, proves the circular LBR against 1.1's,
+and runs every bad case; a trial of `.ci/run` in a fresh clone passed 16
+steps in 41 min beside the sign-off run.
 
 What stays open besides the power goal: the macros have typical-only timing
 views with a 10% derate, and their power is their Liberty figure plus the
