@@ -93,8 +93,11 @@ the control port has +121.9 ps of setup slack at SS. Hold at FF in shift mode
 is +5.5 ps, below 1.0's +8.9 ps (record signoff-5). CI (`make ci`) proves the
 synthesized and placed netlists equal to the RTL, runs the RTL's assertions
 in every bench run and proves them, proves the circular LBR against 1.1's,
-and runs every bad case; a trial of `.ci/run` in a fresh clone passed 16
-steps in 41 min beside the sign-off run.
+and runs every bad case. A trial of `.ci/run` in a fresh clone of commit
+d8e3585 with an empty HOME on an otherwise idle machine passed 16 steps in
+40 min 47 s, twice the 20 minutes that CI aims at: the sign-off's bench and
+mutant checks take about 21 minutes on the gated RTL, and the fifteen
+assertion cases run two at a time beside the proofs.
 
 What stays open besides the power goal: the macros have typical-only timing
 views with a 10% derate, and their power is their Liberty figure plus the
@@ -119,7 +122,7 @@ notes. Run records are in [runs/](runs/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 20 minutes): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; and the early sign-off on the placed design |
+| `make ci` | the test command (about 40 minutes): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; and the early sign-off on the placed design |
 | `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions |
 | `make assertion-proofs`, `make lbr-window-proof` | the proofs of the RTL's assertions (one for each clock gate among them), and of the circular LBR's reads against release 1.1's shifting LBR |
 | `make layout` | synthesis, floorplan, placement, clock tree, routing, power recovery, the ECO stage, finishing and the GDS |
