@@ -4,6 +4,7 @@
     "rtl/btu_sync.sv",
     "rtl/btu_reset_sync.sv",
     "rtl/btu_clock_gate.sv",
+    "rtl/btu_macro_clock_gate.sv",
     "rtl/btu_clock_divider.sv",
     "rtl/btu_capture.sv",
     "rtl/btu_stack_ram.sv",
@@ -35,6 +36,7 @@
       "rtl/models/fakeregfile_128x64.sv",
       "rtl/models/fakeram_32x46.sv",
       "rtl/models/ICGx1_ASAP7_75t_L.sv",
+      "rtl/models/ICGx8DC_ASAP7_75t_L.sv",
       "model/btu_model_pkg.sv",
       "tb/btu_check_pkg.sv",
       "tb/btu_tb_pkg.sv",

@@ -15,7 +15,7 @@ module btu_packer (
   input  logic             flush_request,
   input  logic             write_block,
   output logic [511:0]     ring_window,
-  output logic [3:0]       ring_write,
+  output logic [3:0][3:0]  ring_macro_write,
   output logic [3:0][6:0]  ring_write_entry,
   output logic [3:0][31:0] ring_byte_enable,
   output logic [14:0]      write_pointer,
@@ -69,7 +69,10 @@ module btu_packer (
   logic [63:0]      window_load;
   logic [63:0]      window_clock;
   logic [63:0][7:0] window_hold_mask;
-  logic [3:0]       bank_write_q;
+  logic [3:0]       bank_write;
+  logic [3:0][31:0] bank_byte_enable;
+  logic [3:0][3:0]  macro_write_q;
+  logic [3:0][3:0]  byte_enable_seen;
   logic [3:0][6:0]  bank_entry_q;
   logic [3:0][31:0] bank_byte_enable_q;
   logic [14:0]      write_pointer_q;
@@ -249,9 +252,21 @@ module btu_packer (
     end
   end
 
+  // Bank writes and byte enables of the words touched
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_write[b] = (span_length != 6'd0) & (bank_distance[b] <= span_extra_words);
+      for (int k = 0; k < 32; k++) begin
+        bank_byte_enable[b][k] = window_enable[32 * (b % 2) + k] & (upper_bank[32 * (b % 2) + k] == b[1]);
+      end
+    end
+  end
+
+  // One write enable for each macro, which drives both its clock gate and
+  // its write enable pin
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      bank_write_q <= '0;
+      macro_write_q <= '0;
       bank_entry_q <= '0;
       bank_byte_enable_q <= '0;
       write_pointer_q <= '0;
@@ -259,12 +274,12 @@ module btu_packer (
       flush_done_q <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        bank_write_q[b] <= (span_length != 6'd0) & (bank_distance[b] <= span_extra_words);
         bank_entry_q[b] <= span_base[13:7] + {6'd0, 2'(b) < span_base[6:5]};
-        for (int k = 0; k < 32; k++) begin
-          bank_byte_enable_q[b][k] <= window_enable[32 * (b % 2) + k] & (upper_bank[32 * (b % 2) + k] == b[1]);
+        for (int m = 0; m < 4; m++) begin
+          macro_write_q[b][m] <= bank_write[b] & (|bank_byte_enable[b][8 * m +: 8]);
         end
       end
+      bank_byte_enable_q <= bank_byte_enable;
       write_pointer_q <= byte_pointer;
       partial_word_q <= |byte_pointer[4:0];
       flush_done_q <= span_flush;
@@ -272,7 +287,7 @@ module btu_packer (
   end
 
   assign ring_window = window_q;
-  assign ring_write = bank_write_q;
+  assign ring_macro_write = macro_write_q;
   assign ring_write_entry = bank_entry_q;
   assign ring_byte_enable = bank_byte_enable_q;
   assign write_pointer = write_pointer_q;
@@ -308,11 +323,18 @@ module btu_packer (
 
   assert property (window_byte_gate_open);
 
-  // A bank gets byte enables only in a cycle in which it writes. The check
+  // A macro gets byte enables only in a cycle in which it writes. The check
   // waits out the reset, before which both registers are unknown.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int m = 0; m < 4; m++) begin
+        byte_enable_seen[b][m] = |bank_byte_enable_q[b][8 * m +: 8];
+      end
+    end
+  end
+
   property byte_enable_with_write;
-    @(posedge clk_core) disable iff (core_reset)
-      ({|bank_byte_enable_q[3], |bank_byte_enable_q[2], |bank_byte_enable_q[1], |bank_byte_enable_q[0]} & ~bank_write_q) == 4'd0;
+    @(posedge clk_core) disable iff (core_reset) (byte_enable_seen & ~macro_write_q) == 16'd0;
   endproperty
 
   assert property (byte_enable_with_write);

@@ -37,6 +37,7 @@ module btu_return_stack (
   assign ram_address = push ? pointer : pointer - 5'd1;
 
   btu_stack_ram u_stack_ram (
+    .scan_en    (scan_en),
     .clock      (clk_core),
     .enable     (ram_enable),
     .write      (push),

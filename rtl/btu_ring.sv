@@ -3,13 +3,15 @@
 // bytes 8m to 8m+7. Banks 0 and 2 take their write data from window bytes 0 to
 // 31 and banks 1 and 3 from bytes 32 to 63, so no mux sits in front of the
 // macros. Reads run on clk_mesh, one bank at a time, and the bank of the last
-// read selects the output.
+// read selects the output. A macro's write enable is its own, so that its
+// clock gate opens only for the macros that take a byte.
 
 module btu_ring (
+  input  logic             scan_en,
   input  logic             clk_core,
   input  logic             clk_mesh,
   input  logic [511:0]     ring_window,
-  input  logic [3:0]       ring_write,
+  input  logic [3:0][3:0]  ring_macro_write,
   input  logic [3:0][6:0]  ring_write_entry,
   input  logic [3:0][31:0] ring_byte_enable,
   input  logic             ring_read,
@@ -30,8 +32,9 @@ module btu_ring (
   for (genvar b = 0; b < 4; b++) begin : g_bank
     for (genvar m = 0; m < 4; m++) begin : g_macro
       btu_ring_ram u_ram (
+        .scan_en      (scan_en),
         .write_clock  (clk_core),
-        .write_enable (ring_write[b]),
+        .write_enable (ring_macro_write[b][m]),
         .write_entry  (ring_write_entry[b]),
         .write_data   (ring_window[256 * (b % 2) + 64 * m +: 64]),
         .byte_enable  (ring_byte_enable[b][8 * m +: 8]),

@@ -236,7 +236,7 @@ module knapweed_btu #(
   logic              flush_request;
   logic              write_block;
   logic [511:0]      ring_window;
-  logic [3:0]        ring_write;
+  logic [3:0][3:0]   ring_macro_write;
   logic [3:0][6:0]   ring_write_entry;
   logic [3:0][31:0]  ring_byte_enable;
   logic [14:0]       write_pointer;
@@ -253,7 +253,7 @@ module knapweed_btu #(
     .flush_request(flush_request),
     .write_block(write_block),
     .ring_window(ring_window),
-    .ring_write(ring_write),
+    .ring_macro_write(ring_macro_write),
     .ring_write_entry(ring_write_entry),
     .ring_byte_enable(ring_byte_enable),
     .write_pointer(write_pointer),
@@ -267,10 +267,11 @@ module knapweed_btu #(
   logic [255:0]  ring_read_data;
 
   btu_ring u_ring (
+    .scan_en(scan_en),
     .clk_core(clk_core),
     .clk_mesh(clk_mesh),
     .ring_window(ring_window),
-    .ring_write(ring_write),
+    .ring_macro_write(ring_macro_write),
     .ring_write_entry(ring_write_entry),
     .ring_byte_enable(ring_byte_enable),
     .ring_read(ring_read),
