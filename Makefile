@@ -104,7 +104,7 @@ $(eval $(call layout_stage,3_cts,cts,$(LAYOUT_DIR)/2_place.odb,))
 $(eval $(call layout_stage,4_global_route,global_route,$(LAYOUT_DIR)/3_cts.odb,))
 $(eval $(call layout_stage,5_route,route,$(LAYOUT_DIR)/4_global_route.odb,))
 $(eval $(call layout_stage,5_power,power_recovery,$(LAYOUT_DIR)/5_route.odb,))
-$(eval $(call layout_stage,5_eco,eco,$(LAYOUT_DIR)/5_power.odb,))
+$(eval $(call layout_stage,5_eco,eco,$(LAYOUT_DIR)/5_power.odb,constraints/$(TOP)_shift.sdc))
 $(eval $(call layout_stage,6_final,finish,$(LAYOUT_DIR)/5_eco.odb,))
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb

@@ -25,6 +25,20 @@ proc lib_cell_of {inst} {
   return [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
 }
 
+# A macro gate drives a macro clock pin and nothing else
+proc is_macro_gate {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Clock gates beside their registers
 # A gate sees the clock earlier than its registers by the delay of the tree
 # below it, and that tree grows with the gate's distance from them. The
@@ -36,7 +50,7 @@ proc gate_distances {block} {
   set distances {}
   foreach inst [$block getInsts] {
     set lib_cell [lib_cell_of $inst]
-    if {$lib_cell eq "" || ![get_property $lib_cell is_clock_gate]} {
+    if {$lib_cell eq "" || ![get_property $lib_cell is_clock_gate] || [is_macro_gate $inst]} {
       continue
     }
     set output ""
@@ -99,29 +113,38 @@ if {$gates_moved > 0} {
   report_gate_distances "with $gates_moved moved" [gate_distances $block]
 }
 
-# Macro clock pins
-# The builder would put the macros on a tree of their own, balanced apart
-# from the registers. Each pin leaves the clock net now and gets a buffer
-# beside it on the register tree once that is built.
-set macro_clock_pins {}
+# Macro clock gates
+# Each macro clock pin has a gate of its own, which takes the place of the
+# leaf buffer that would drive the pin. The builder would put the gates on a
+# tree of their own, balanced apart from the registers, so each gate's clock
+# input leaves the clock net now and is fed from the register tree once that
+# is built. A macro clock pin on anything but its own gate stops the run.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set scope [join [lrange [split [$inst getName] .] 0 end-1] .]
   foreach pin_name {wclk rclk clk} {
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set clocks [lmap clock [get_property [get_pins [$inst getName]/$pin_name] clocks] {get_name $clock}]
-    if {[llength $clocks] != 1} {
-      error "macro pin [$inst getName]/$pin_name has clocks {$clocks}, expected one"
+    set gate [$block findInst "$scope.u_${pin_name}_gate.u_icg"]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$gate eq "NULL" || $driver eq "NULL" || [$driver getInst] ne $gate} {
+      error "macro pin [$inst getName]/$pin_name is not driven by its own gate $scope.u_${pin_name}_gate.u_icg"
     }
-    lappend macro_clock_pins [list $iterm [lindex $clocks 0]]
-    $iterm disconnect
+    set clock_input [$gate findITerm CLK]
+    set clocks [lmap clock [get_property [get_pins [$gate getName]/CLK] clocks] {get_name $clock}]
+    if {[llength $clocks] != 1} {
+      error "macro gate [$gate getName] has clocks {$clocks}, expected one"
+    }
+    lappend macro_gates [list $gate $iterm [lindex $clocks 0]]
+    $clock_input disconnect
   }
 }
-puts "clock tree: [llength $macro_clock_pins] macro clock pins held back"
+puts "clock tree: [llength $macro_gates] macro clock gates held back"
 
 # Tree
 # The clock-pin slew limit of 60 ps holds at the typical corner; we aim at
@@ -195,14 +218,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set leaf_drivers [[$driver getInst] getName] [$driver getInst]
 }
 
-# Macro clock buffers, each fed from the clock input net of the nearest leaf
-# driver whose input net has no gate between it and the port. A macro clock
-# pin loads as much as 40 register clock pins, so its buffer is of the
-# largest size the tree uses.
-set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
-foreach entry $macro_clock_pins {
-  lassign $entry iterm clock
+# Macro gates at their pins, each fed from the clock input net of the
+# nearest leaf driver whose input net has no gate between it and the port,
+# so that the gate stands where a leaf buffer would and the pin keeps a leaf's
+# arrival
+foreach entry $macro_gates {
+  lassign $entry gate iterm clock
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
   if {!$found} {
@@ -237,22 +258,12 @@ foreach entry $macro_clock_pins {
   }
 
   # At the pin; legal placement moves it to the nearest free site
-  set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$index"]
-  set output [odb::dbNet_create $block "macro_clock_net_$index"]
-  $buffer setLocation [expr {$pin_x - [$macro_buffer_master getWidth] / 2}] \
-    [expr {$pin_y - [$macro_buffer_master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  foreach buffer_iterm [$buffer getITerms] {
-    if {[$buffer_iterm isInputSignal]} {
-      $buffer_iterm connect $feed
-    } elseif {[$buffer_iterm isOutputSignal]} {
-      $buffer_iterm connect $output
-    }
-  }
-  $iterm connect $output
-  puts [format "clock tree: %s/%s on %s, fed from %s beside %s" [$inst getName] [[$iterm getMTerm] getName] \
-    [$buffer getName] [$feed getName] [$nearest getName]]
-  incr index
+  set master [$gate getMaster]
+  $gate setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $feed
+  puts [format "clock tree: %s/%s behind %s, fed from %s beside %s" [$inst getName] [[$iterm getMTerm] getName] \
+    [$gate getName] [$feed getName] [$nearest getName]]
 }
 global_connect
 detailed_placement
@@ -268,7 +279,9 @@ estimate_parasitics -placement
 # The chain is given as its cells, the one at the pins last.
 proc delay_clock_pins {group pattern buffer_cells} {
   set pins_by_net {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  set candidates [concat [all_registers -edge_triggered -clock_pins] \
+    [get_pins -quiet -of_objects [get_cells -quiet -filter "is_clock_gate == 1" *] -filter "name == CLK"]]
+  foreach pin $candidates {
     set name [get_full_name $pin]
     if {[regexp $pattern $name]} {
       dict lappend pins_by_net [get_full_name [get_nets -of_objects $pin]] $pin
@@ -291,10 +304,10 @@ proc delay_clock_pins {group pattern buffer_cells} {
 }
 delay_clock_pins delta_mode {^u_compressor\.g_lane\[[0-9]\]\.u_lane\.delta_mode_q\[[0-9]+\]\S*/CLK$} \
   {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-# A return-stack clock pin must keep under 60 ps of slew at the slow corner.
-# Behind a BUFx4 it had 63 ps, behind a BUFx5 51 ps, for 10 ps less offset.
-delay_clock_pins return_stack {^u_compressor\.g_stack\[[0-9]\]\.u_return_stack\.u_stack_ram\.u_ram/clk$} \
-  {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+# The return stacks' gates are the last stage of their chain, so that they
+# sample the stack's enable at the late edge.
+delay_clock_pins return_stack {^u_compressor\.g_stack\[[0-9]\]\.u_return_stack\.u_stack_ram\.u_clk_gate\.u_icg/CLK$} \
+  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
 detailed_placement
 estimate_parasitics -placement
 

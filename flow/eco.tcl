@@ -29,7 +29,7 @@ set drc_report $layout_dir/5_eco_drc.rpt
 # One round: repairs on the extracted wires, then the nets of new, resized
 # or moved cells lose their wires and are routed again. Returns the router's
 # violation count.
-proc eco_round {round} {
+proc eco_round {round {hold_margin 10}} {
   global block fill_masters drc_report platform_dir
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   set before {}
@@ -40,7 +40,7 @@ proc eco_round {round} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
 
   set touched {}
@@ -103,14 +103,36 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
-write_db $layout_dir/5_eco.odb
-
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage_timing "eco" $layout_dir/5_eco_timing.rpt
 utl::redirectStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [utl::redirectStringEnd]
 puts $electrical
+
+# Shift mode hold
+# The functional mode holds scan_en at 0, so the paths from the port into the
+# scan flops and the clock gates' test enables get no hold repair above. One
+# more round repairs hold with the shift mode's constraints, which time them
+# from the port at each clock. It only adds delay to paths that the
+# functional mode holds constant or that end on scan inputs, and the final
+# stage times the functional mode again. The margin is 2 ps above the
+# functional one, since sign-off read shift hold about 2 ps below this timer.
+set shift_sdc [string map {_func.sdc _shift.sdc} $sdc]
+if {$shift_sdc eq $sdc || ![file exists $shift_sdc]} {
+  error "no shift-mode constraints beside $sdc"
+}
+set_mode shift
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+puts [format "shift mode before its round: worst hold %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+set violations [eco_round shift 12]
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+puts [format "shift mode after its round: worst hold %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+report_checks -path_delay min -digits 1 -group_path_count 3 -format end >> $layout_dir/5_eco_timing.rpt
+
+write_db $layout_dir/5_eco.odb
 
 if {$violations > 0} {
   error "the ECO's detailed route left $violations violations, see $drc_report"
