@@ -26,6 +26,49 @@ foreach vt {L R SL} {
 }
 set drc_report $layout_dir/5_eco_drc.rpt
 
+# Hold buffers that the routed wires no longer need
+# Repair before routing pads hold on estimated wires and clock arrivals, and
+# on the routed design many of those buffers sit on paths with far more hold
+# slack than the margin (five buffers in front of a ring macro's mask input
+# with 92 ps at FF, in the first layout with macro gates). A hold buffer goes
+# when the hold slack at its output, less its own delay, keeps hold_keep. The
+# repair of the same round then pads whatever fell under its margin.
+proc recover_hold_buffers {hold_keep} {
+  global block
+  set names [lsort [lmap inst [$block getInsts] {
+    expr {[string match hold* [$inst getName]] ? [$inst getName] : [continue]}}]]
+  set removed 0
+  foreach name $names {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+      continue
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set values {}
+    foreach {pin property} [list $output slack_min $input arrival_min_rise $output arrival_min_rise \
+        $input arrival_min_fall $output arrival_min_fall] {
+      lappend values [get_property $pin $property]
+    }
+    lassign $values slack rise_in rise_out fall_in fall_out
+    set timed 1
+    foreach value $values {
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        set timed 0
+      }
+    }
+    if {!$timed} {
+      continue
+    }
+    set delay [expr {max($rise_out - $rise_in, $fall_out - $fall_in)}]
+    if {$slack - $delay >= $hold_keep} {
+      remove_buffers $name
+      incr removed
+    }
+  }
+  puts "hold buffer recovery: $removed of [llength $names] removed"
+}
+
 # One round: repairs on the extracted wires, then the nets of new, resized
 # or moved cells lose their wires and are routed again. Returns the router's
 # violation count.
@@ -39,6 +82,9 @@ proc eco_round {round {hold_margin 10}} {
 
   remove_fillers
   global_route -start_incremental
+  if {$round == 1} {
+    recover_hold_buffers 15.0
+  }
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -55,6 +101,12 @@ proc eco_round {round {hold_margin 10}} {
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  # Nets whose wires a removal took off
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+      dict set touched [$net getName] $net
     }
   }
   puts "eco round $round: [dict size $touched] nets rerouted"

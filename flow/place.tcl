@@ -37,11 +37,31 @@ global_connect
 set_dont_use $repair_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Macro enables
+# A macro clock gate and its macro read their enable from one net, and the
+# clock report holds them to that through buffers alone. Repair would split
+# these nets with inverter pairs, so they are left as synthesis wrote them.
+# Each has a handful of loads and most of a cycle to spare.
+set block [ord::get_db_block]
+set enable_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name {wen_in ren_in ce_in} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      incr enable_nets
+    }
+  }
+}
+puts "placement: $enable_nets macro enable pins on nets left untouched"
+
 # Fill-bus stages
 # The neighbours budget 500 ps at each edge, so the first stage stands just
 # inside the west edge and the second just inside the east edge, in strips
 # as tall as the fill pins' span.
-set block [ord::get_db_block]
 set fill_ys {}
 foreach bterm [$block getBTerms] {
   if {[string match {fill_in*} [$bterm getName]]} {
