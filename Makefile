@@ -326,11 +326,14 @@ skew-schedule-case: $(CHECKED_LAYOUT)
 	done
 
 # Clock insertion delay and skew of a routed layout, at each mode and corner,
-# against the specification's limits and its skew schedule
+# against the specification's limits and its skew schedule, and the clock
+# gate in front of each macro clock pin
 CLOCK_REPORT_DIR = $(CHECKS_DIR)/clock_report$(SCHEDULE_TAG)
-# $(1) constraints, $(2) corner, $(3) schedule
+UNGATED_MACRO_PINS ?= signoff/ungated_macro_clock_pins.tsv
+# $(1) constraints, $(2) corner, $(3) schedule, $(4) list of ungated macro
+# clock pins if not UNGATED_MACRO_PINS
 clock_report = CORNER=$(2) MODE_SDC=$(1) CHECK_LAYOUT_DIR=$(CHECK_LAYOUT_DIR) SKEW_SCHEDULE=$(3) \
-    $(call run_layout,flow/clock_report.tcl)
+    UNGATED_MACRO_PINS=$(or $(4),$(UNGATED_MACRO_PINS)) $(call run_layout,flow/clock_report.tcl)
 
 clock-report: $(CHECKED_LAYOUT)
 	@mkdir -p $(CLOCK_REPORT_DIR)
@@ -356,9 +359,11 @@ path-report: $(CHECKED_LAYOUT)
 
 # The same report with every insertion limit at 1 ps must fail on insertion.
 # Each sed case under tests/cases/clock_report edits a copy of the schedule,
-# and each Tcl case edits the design in the report's own session, leaving the
-# database as it is. The report at SS must fail for the reason that the
-# case's expect line names, as plain text.
+# or of the list of ungated macro clock pins when its name begins with
+# ungated_, and its expect line is a pattern. Each Tcl case edits the design
+# in the report's own session, leaving the database as it is, and its expect
+# line is plain text. The report at SS must fail for the reason that the
+# case's expect line names.
 CLOCK_CASES := $(sort $(wildcard tests/cases/clock_report/*.sed))
 CLOCK_DESIGN_CASES := $(sort $(wildcard tests/cases/clock_report/*.tcl))
 clock-report-case: $(CHECKED_LAYOUT)
@@ -368,10 +373,15 @@ clock-report-case: $(CHECKED_LAYOUT)
 	$(call judge_case,$$log,^FAIL: clk_core insertion,clock report func ss: pass)
 	@for case in $(CLOCK_CASES); do \
 	    name=$(CLOCK_REPORT_DIR)/$$(basename $$case .sed); \
-	    sed -f $$case $(SKEW_SCHEDULE) > $$name.tsv; \
-	    if cmp -s $(SKEW_SCHEDULE) $$name.tsv; then echo "case $$case changes nothing in $(SKEW_SCHEDULE)"; exit 1; fi; \
+	    schedule=$(SKEW_SCHEDULE); ungated=$(UNGATED_MACRO_PINS); \
+	    case $$(basename $$case) in \
+	        ungated_*) original=$$ungated; ungated=$$name.tsv ;; \
+	        *) original=$$schedule; schedule=$$name.tsv ;; \
+	    esac; \
+	    sed -f $$case $$original > $$name.tsv; \
+	    if cmp -s $$original $$name.tsv; then echo "case $$case changes nothing in $$original"; exit 1; fi; \
 	    expect=$$(sed -n 's/^# expect: //p' $$case); \
-	    if $(call clock_report,$(FUNC_SDC),ss,$$name.tsv) > $$name.log 2>&1; then echo "case $$case passed the check"; exit 1; fi; \
+	    if $(call clock_report,$(FUNC_SDC),ss,$$schedule,$$ungated) > $$name.log 2>&1; then echo "case $$case passed the check"; exit 1; fi; \
 	    grep -q -- "$$expect" $$name.log && ! grep -qx 'clock report func ss: pass' $$name.log \
 	        || { tail -n 5 $$name.log; echo "case $$case failed without: $$expect"; exit 1; }; \
 	    echo "failed as expected: $$case"; grep -m 3 '^FAIL' $$name.log; \

@@ -1,10 +1,11 @@
-# The last buffer of the return stack 1 chain at 100 ps instead of about
-# 60 ps, which delays the macro's launch past the balance of its setup slack
+# The wire from the useful-skew chain into the second return stack's gate at
+# 60 ps instead of a few, which delays the macro's launch past the balance of
+# its setup slack
 # expect: FAIL: u_compressor.g_stack\[1\].* overshoots
 
-set stage [get_cells -quiet return_stack_skew_1_stage2_*]
-if {[llength $stage] != 1} {
-  error "no single last stage on the return stack 1 chain"
+set gate_clock [get_pins {u_compressor.g_stack[1].u_return_stack.u_stack_ram.u_clk_gate.u_icg/CLK}]
+set stage [get_pins -of_objects [get_nets -of_objects $gate_clock] -filter "direction == output"]
+if {[llength $stage] != 1 || ![string match return_stack_skew_* [get_full_name $stage]]} {
+  error "the second return stack's gate is on no useful-skew chain"
 }
-set stage_name [get_full_name $stage]
-set_assigned_delay -cell -from [get_pins $stage_name/A] -to [get_pins $stage_name/Y] 100
+set_assigned_delay -net -from $stage -to $gate_clock 60
