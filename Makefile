@@ -344,18 +344,44 @@ clock-report: $(CHECKED_LAYOUT)
 	done; done; exit $$status
 
 # Worst setup path between two groups of pins on the final layout, by
-# default the LBR's read word into the control port's read data
-.PHONY: path-report
+# default the LBR's read word into the control port's read data. An empty
+# PATH_FROM takes every start.
+.PHONY: path-report path-reports
 PATH_FROM ?= u_lbr.read_data_q*/CLK
 PATH_TO ?= u_csr.rdata_q*/D
+PATH_NAME ?= lbr_read
 path-report: $(CHECKED_LAYOUT)
 	@mkdir -p $(CHECKS_DIR)
 	@for corner in ss ff; do \
-	    log=$(CHECKS_DIR)/path_report_$$corner.log; \
+	    log=$(CHECKS_DIR)/path_report_$(PATH_NAME)_$$corner.log; \
 	    PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' CORNER=$$corner MODE_SDC=$(FUNC_SDC) CHECK_LAYOUT_DIR=$(CHECK_LAYOUT_DIR) \
 	        $(call run_layout,flow/path_report.tcl) > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
 	    grep '^path report' $$log; \
 	done
+
+# The LBR read path, and the enables of the macro gates of each clock
+path-reports: $(CHECKED_LAYOUT)
+	$(MAKE) path-report
+	$(MAKE) path-report PATH_NAME=write_gates PATH_FROM= PATH_TO='u_ring.*.u_wclk_gate.u_icg/ENA'
+	$(MAKE) path-report PATH_NAME=read_gates PATH_FROM= PATH_TO='u_ring.*.u_rclk_gate.u_icg/ENA'
+	$(MAKE) path-report PATH_NAME=stack_gates PATH_FROM= PATH_TO='u_compressor.*.u_clk_gate.u_icg/ENA'
+
+# The hand-off views of this layout against those of release 1.1. The
+# abstract must be the released one byte for byte, and each timing view must
+# keep the released arcs. The case changes a copy of the abstract.
+RELEASE_VIEWS := signoff/handoff_views_1.1.tsv
+.PHONY: compare-release-views compare-release-views-case
+compare-release-views: handoff
+	@mkdir -p $(CHECKS_DIR)
+	python3 flow/compare_views.py $(RELEASE_VIEWS) $(HANDOFF_DIR) --same $(TOP).lef | tee $(CHECKS_DIR)/compare_views.log
+
+compare-release-views-case: handoff
+	@rm -rf $(CHECKS_DIR)/views-case && mkdir -p $(CHECKS_DIR)/views-case
+	@cp $(HANDOFF_DIR)/* $(CHECKS_DIR)/views-case/
+	@sed -i -f tests/cases/compare_views/lef_pin_moved.sed $(CHECKS_DIR)/views-case/$(TOP).lef
+	@python3 flow/compare_views.py $(RELEASE_VIEWS) $(CHECKS_DIR)/views-case --same $(TOP).lef \
+	    > $(CHECKS_DIR)/views-case.log 2>&1; \
+	$(call judge_case,$(CHECKS_DIR)/views-case.log,must stay as released,)
 
 # The same report with every insertion limit at 1 ps must fail on insertion.
 # Each sed case under tests/cases/clock_report edits a copy of the schedule,
@@ -606,7 +632,7 @@ signoff-early: place
 SIGNOFF_FLAGS ?=
 signoff: synth layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks skew-schedule clock-report model-check
+	$(MAKE) own-checks skew-schedule clock-report model-check path-reports compare-release-views
 
 # An ECO's sign-off on its layout, with the frozen table checked against
 # the patch, then the own checks on that layout and its RTL

@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+import hashlib
 import os
 import re
 import sys
@@ -70,11 +71,97 @@ def compare_sdc(old, new):
     return f"same commands, {changed} with new numbers, largest change {worst:.2f} ps"
 
 
+def digest(path):
+    return hashlib.sha256(open(path, "rb").read()).hexdigest()
+
+
+def arc_digest(tables):
+    text = "\n".join(sorted("\t".join(str(part) for part in key) for key in tables))
+    return hashlib.sha256(text.encode()).hexdigest()
+
+
+def write_manifest(folder):
+    """Digest of every view and the arcs of every Liberty view, as text."""
+    names = sorted(os.listdir(folder))
+    if not names:
+        sys.exit(f"compare_views: {folder} holds no view")
+    print(f"# Hand-off views of {os.path.basename(os.path.normpath(folder))}, written by flow/compare_views.py --write-manifest")
+    for name in names:
+        path = os.path.join(folder, name)
+        print(f"file\t{name}\t{digest(path)}")
+        if name.endswith(".lib"):
+            tables = liberty_tables(path)
+            if not tables:
+                sys.exit(f"compare_views: no timing table read from {path}")
+            print(f"arcs\t{name}\t{len(tables)}\t{arc_digest(tables)}")
+
+
+def read_manifest(path):
+    files = {}
+    arcs = {}
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "file" and len(fields) == 3:
+            files[fields[1]] = fields[2]
+        elif fields[0] == "arcs" and len(fields) == 4:
+            arcs[fields[1]] = (int(fields[2]), fields[3])
+        else:
+            sys.exit(f"compare_views: {path} line {number} not understood")
+    if not files:
+        sys.exit(f"compare_views: {path} names no view")
+    return files, arcs
+
+
+def compare_manifest(manifest, folder, same):
+    """Views of a run against the digests and arc lists of a release. Files in
+    same must be equal byte for byte."""
+    files, arcs = read_manifest(manifest)
+    names = sorted(os.listdir(folder))
+    if names != sorted(files):
+        sys.exit(f"compare_views: {folder} and {manifest} hold different files")
+    failed = False
+    for name in names:
+        path = os.path.join(folder, name)
+        if digest(path) == files[name]:
+            verdict = "unchanged"
+        elif name in same:
+            verdict = "CHANGED, but must stay as released"
+            failed = True
+        elif name.endswith(".lib"):
+            tables = liberty_tables(path)
+            if not tables:
+                sys.exit(f"compare_views: no timing table read from {path}")
+            if name not in arcs:
+                sys.exit(f"compare_views: {manifest} has no arcs of {name}")
+            count, released = arcs[name]
+            if arc_digest(tables) == released:
+                verdict = f"same {len(tables)} arcs, new values"
+            else:
+                verdict = f"arcs differ: {len(tables)} tables against {count} released"
+        else:
+            verdict = "changed"
+        print(f"{name}: {verdict}")
+    if failed:
+        sys.exit("compare_views: a view that must stay as released changed")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("old", help="hand-off folder of the earlier release")
-    parser.add_argument("new", help="hand-off folder of the later release")
+    parser.add_argument("old", help="hand-off folder of the earlier release, or its manifest")
+    parser.add_argument("new", nargs="?", help="hand-off folder of the later release")
+    parser.add_argument("--write-manifest", action="store_true", help="print the manifest of the folder old")
+    parser.add_argument("--same", action="append", default=[], help="a view that must be equal byte for byte")
     arguments = parser.parse_args()
+    if arguments.write_manifest:
+        write_manifest(arguments.old)
+        return
+    if arguments.new is None:
+        sys.exit("compare_views: no folder to compare")
+    if os.path.isfile(arguments.old):
+        compare_manifest(arguments.old, arguments.new, arguments.same)
+        return
     names = sorted(os.listdir(arguments.old))
     if not names or sorted(os.listdir(arguments.new)) != names:
         sys.exit("compare_views: the two folders hold different files")

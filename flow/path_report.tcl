@@ -18,15 +18,23 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 read_spef $layout_dir/6_final_$corner.spef
 
-set from_pins [get_pins -quiet $::env(PATH_FROM)]
-set to_pins [get_pins -quiet $::env(PATH_TO)]
-if {[llength $from_pins] == 0 || [llength $to_pins] == 0} {
-  error "path report: no pin matches $::env(PATH_FROM) or $::env(PATH_TO)"
+set from {}
+if {$::env(PATH_FROM) ne ""} {
+  set from_pins [get_pins -quiet $::env(PATH_FROM)]
+  if {[llength $from_pins] == 0} {
+    error "path report: no pin matches $::env(PATH_FROM)"
+  }
+  set from [list -from $from_pins]
 }
-set paths [find_timing_paths -from $from_pins -to $to_pins -path_delay max -group_path_count 1]
+set to_pins [get_pins -quiet -hierarchical $::env(PATH_TO)]
+if {[llength $to_pins] == 0} {
+  error "path report: no pin matches $::env(PATH_TO)"
+}
+set paths [find_timing_paths {*}$from -to $to_pins -path_delay max -group_path_count 1]
 if {[llength $paths] == 0} {
   error "path report: no timed path from $::env(PATH_FROM) to $::env(PATH_TO)"
 }
+set worst [lindex [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0 1]
 puts [format "path report %s: worst setup slack %.1f ps from %s to %s" $corner \
-  [get_property [lindex $paths 0] slack] $::env(PATH_FROM) $::env(PATH_TO)]
-report_checks -from $from_pins -to $to_pins -path_delay max -fields {slew cap fanout} -digits 1
+  [get_property $worst slack] [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+report_checks {*}$from -to $to_pins -path_delay max -fields {slew cap fanout} -digits 1
