@@ -871,3 +871,40 @@ power-breakdown-case:
 	    grep -q -- "$$expect" $$run.log || { tail -n 5 $$run.log; echo "case $$case failed without: $$expect"; exit 1; }; \
 	    grep 'FAIL' $$run.log; echo "failed as expected: $$case"; \
 	done
+
+# Enable shares of the macro clock pins
+# Counters bound into every ring macro and return-stack RAM count, over the
+# bench's workload run, the clock edges at which each clock pin is enabled.
+# The table fails on a run that does not pass, a pin that saw no edge or
+# fewer pins than the 16 ring macros with two clock pins each and the two
+# return stacks.
+.PHONY: enable-shares enable-shares-case
+ENABLE_SHARES_DIR ?= build/enable-shares
+ENABLE_SHARES_BIND := tests/power/enable_shares.sv
+ENABLE_SHARES_PINS := 34
+ENABLE_SHARES_CASES := $(sort $(wildcard tests/cases/enable_shares/*.log))
+enable_shares = python3 flow/enable_shares.py $(1) --out $(2) --pins $(ENABLE_SHARES_PINS)
+
+enable-shares:
+	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
+	rm -rf $(ENABLE_SHARES_DIR) && mkdir -p $(ENABLE_SHARES_DIR)
+	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $(ENABLE_SHARES_DIR)/obj \
+	    $(BENCH_FILES) $(RTL_FILES) $(ENABLE_SHARES_BIND) > $(ENABLE_SHARES_DIR)/build.log 2>&1 \
+	    || { tail -n 30 $(ENABLE_SHARES_DIR)/build.log; exit 1; }
+	@timeout 600 $(ENABLE_SHARES_DIR)/obj/V$(BENCH_TOP) +test=workload +period_ns=$(CORE_PERIOD_NS) \
+	    > $(ENABLE_SHARES_DIR)/run.log 2>&1; status=$$?; \
+	[ $$status -eq 0 ] || { tail -n 5 $(ENABLE_SHARES_DIR)/run.log; echo "the workload run ended with exit status $$status"; exit 1; }
+	$(call enable_shares,$(ENABLE_SHARES_DIR)/run.log,$(ENABLE_SHARES_DIR)/shares.tsv)
+
+# Each case is the log of a run that the table must refuse, with the reason
+# in its "expect:" line.
+enable-shares-case:
+	@[ -n "$(ENABLE_SHARES_CASES)" ] || { echo "no case under tests/cases/enable_shares"; exit 1; }
+	@mkdir -p $(ENABLE_SHARES_DIR)-cases
+	@for case in $(ENABLE_SHARES_CASES); do \
+	    name=$(ENABLE_SHARES_DIR)-cases/$$(basename $$case .log); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expect" ] || { echo "case $$case has no expect line"; exit 1; }; \
+	    if $(call enable_shares,$$case,$$name.tsv) > $$name.log 2>&1; then echo "case $$case passed the table"; exit 1; fi; \
+	    grep -qF -- "$$expect" $$name.log || { tail -n 5 $$name.log; echo "case $$case failed without: $$expect"; exit 1; }; \
+	    grep FAIL $$name.log; echo "failed as expected: $$case"; \
+	done
