@@ -26,53 +26,10 @@ foreach vt {L R SL} {
 }
 set drc_report $layout_dir/5_eco_drc.rpt
 
-# Hold buffers that the routed wires no longer need
-# Repair before routing pads hold on estimated wires and clock arrivals, and
-# on the routed design many of those buffers sit on paths with far more hold
-# slack than the margin (five buffers in front of a ring macro's mask input
-# with 92 ps at FF, in the first layout with macro gates). A hold buffer goes
-# when the hold slack at its output, less its own delay, keeps hold_keep. The
-# repair of the same round then pads whatever fell under its margin.
-proc recover_hold_buffers {hold_keep} {
-  global block
-  set names [lsort [lmap inst [$block getInsts] {
-    expr {[string match hold* [$inst getName]] ? [$inst getName] : [continue]}}]]
-  set removed 0
-  foreach name $names {
-    set cell [get_cells -quiet $name]
-    if {$cell eq ""} {
-      continue
-    }
-    set input [get_pins -of_objects $cell -filter "direction == input"]
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set values {}
-    foreach {pin property} [list $output slack_min $input arrival_min_rise $output arrival_min_rise \
-        $input arrival_min_fall $output arrival_min_fall] {
-      lappend values [get_property $pin $property]
-    }
-    lassign $values slack rise_in rise_out fall_in fall_out
-    set timed 1
-    foreach value $values {
-      if {![string is double -strict $value] || abs($value) > 1e6} {
-        set timed 0
-      }
-    }
-    if {!$timed} {
-      continue
-    }
-    set delay [expr {max($rise_out - $rise_in, $fall_out - $fall_in)}]
-    if {$slack - $delay >= $hold_keep} {
-      remove_buffers $name
-      incr removed
-    }
-  }
-  puts "hold buffer recovery: $removed of [llength $names] removed"
-}
-
 # One round: repairs on the extracted wires, then the nets of new, resized
 # or moved cells lose their wires and are routed again. Returns the router's
 # violation count.
-proc eco_round {round {hold_margin 10}} {
+proc eco_round {round {hold_margin 10} {edits {}}} {
   global block fill_masters drc_report platform_dir
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   set before {}
@@ -82,8 +39,8 @@ proc eco_round {round {hold_margin 10}} {
 
   remove_fillers
   global_route -start_incremental
-  if {$round == 1} {
-    recover_hold_buffers 15.0
+  if {$edits ne ""} {
+    $edits
   }
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -hold -hold_margin $hold_margin
@@ -101,12 +58,6 @@ proc eco_round {round {hold_margin 10}} {
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set touched [$net getName] $net
       }
-    }
-  }
-  # Nets whose wires a removal took off
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
-      dict set touched [$net getName] $net
     }
   }
   puts "eco round $round: [dict size $touched] nets rerouted"
@@ -168,8 +119,10 @@ puts $electrical
 # more round repairs hold with the shift mode's constraints, which time them
 # from the port at each clock. It only adds delay to paths that the
 # functional mode holds constant or that end on scan inputs, and the final
-# stage times the functional mode again. The margin is 2 ps above the
-# functional one, since sign-off read shift hold about 2 ps below this timer.
+# stage times the functional mode again. Its margin is the functional one: at
+# 12 ps it padded every path that the functional round had left between 10
+# and 12 ps, which cost a thousand buffers and the setup of a return-stack
+# input.
 set shift_sdc [string map {_func.sdc _shift.sdc} $sdc]
 if {$shift_sdc eq $sdc || ![file exists $shift_sdc]} {
   error "no shift-mode constraints beside $sdc"
@@ -179,7 +132,35 @@ read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 puts [format "shift mode before its round: worst hold %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
-set violations [eco_round shift 12]
+
+# scan_en trunk
+# The shift constraints time scan_en from each clock's mean arrival, so a
+# scan flop on a later branch of clk_core sees it early from the clk_cfg and
+# clk_mesh edges. That is one shortfall of some tens of picoseconds at
+# thousands of scan inputs, which a chain of buffers at the port pays once,
+# where repair would pad each branch. Stages go in until the worst hold from
+# scan_en reaches the round's margin; shift setup has nearly 10 ns to give.
+proc scan_enable_hold {} {
+  set worst 1e30
+  foreach corner {ss ff} {
+    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes $corner -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+proc scan_enable_trunk {} {
+  set stages 0
+  set net [get_nets -of_objects [get_ports scan_en]]
+  while {[scan_enable_hold] < 12.0 && $stages < 8} {
+    incr stages
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+      -buffer_name scan_enable_trunk_${stages}_ -net_name scan_enable_trunk_net_${stages}_
+  }
+  puts [format "shift mode: %d trunk stages on scan_en, worst hold from scan_en %.1f ps" $stages [scan_enable_hold]]
+}
+set violations [eco_round shift 10 scan_enable_trunk]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 puts [format "shift mode after its round: worst hold %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 report_checks -path_delay min -digits 1 -group_path_count 3 -format end >> $layout_dir/5_eco_timing.rpt

@@ -37,26 +37,7 @@ global_connect
 set_dont_use $repair_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Macro enables
-# A macro clock gate and its macro read their enable from one net, and the
-# clock report holds them to that through buffers alone. Repair would split
-# these nets with inverter pairs, so they are left as synthesis wrote them.
-# Each has a handful of loads and most of a cycle to spare.
 set block [ord::get_db_block]
-set enable_nets 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin_name {wen_in ren_in ce_in} {
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      [$iterm getNet] setDoNotTouch 1
-      incr enable_nets
-    }
-  }
-}
-puts "placement: $enable_nets macro enable pins on nets left untouched"
 
 # Fill-bus stages
 # The neighbours budget 500 ps at each edge, so the first stage stands just
@@ -107,6 +88,79 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# Macro enables
+# A macro clock gate and its macro read their enable from one net, and the
+# clock report holds them to that through buffers alone. The timing-driven
+# placer splits some of these nets with inverter pairs, which are taken out
+# again here, their loads back on the net ahead of them. Keeping the nets
+# out of placement's reach instead gave a placement that needed about a
+# fifth more hold buffers (trials gates-c and gates-f).
+proc lib_cell_is {inst property} {
+  set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  expr {$lib_cell ne "" && [get_property $lib_cell $property]}
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc drop_inverter_pairs {net} {
+  set dropped 0
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set second [$driver getInst]
+    if {[lib_cell_is $second is_buffer]} {
+      set net [input_net $second]
+      continue
+    }
+    set middle [input_net $second]
+    if {![lib_cell_is $second is_inverter] || $middle eq "NULL" || [$middle getFirstOutput] eq "NULL"} {
+      break
+    }
+    set first [[$middle getFirstOutput] getInst]
+    set outer [input_net $first]
+    if {![lib_cell_is $first is_inverter] || $outer eq "NULL" || [llength [$middle getITerms]] != 2} {
+      break
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $outer
+      }
+    }
+    odb::dbInst_destroy $second
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $net
+    odb::dbNet_destroy $middle
+    incr dropped
+    set net $outer
+  }
+  return $dropped
+}
+
+set enable_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin_name {wen_in ren_in ce_in} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm ne "NULL"} {
+        lappend enable_pins $iterm
+      }
+    }
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend enable_pins [$inst findITerm ENA]
+  }
+}
+set pairs 0
+foreach iterm $enable_pins {
+  incr pairs [drop_inverter_pairs [$iterm getNet]]
+}
+puts "placement: $pairs inverter pairs taken off the macro enable nets"
 global_connect
 
 # Checks that fail the stage
