@@ -652,7 +652,7 @@ signoff-eco: synth layout eco-layout eco-frozen-check
 # early sign-off on the placed design, and the own checks that need no routed
 # layout, each with its bad cases
 CI_ONLY := lock,design,bench,coverage,mutants
-CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases lbr-window-proof lbr-window-proof-case place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases signoff-early
+CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases lbr-window-proof lbr-window-proof-case place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases enable-shares-case signoff-early
 ci:
 	signoff lock
 	$(MAKE) -j 3 ci-function ci-assertions ci-flow
@@ -675,7 +675,7 @@ ci-bench-cases:
 CI_SIGNOFF_JOBS := 6
 ci-flow:
 	$(MAKE) place
-	$(MAKE) equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases
+	$(MAKE) equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases enable-shares-case
 	$(MAKE) signoff-early SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
 
 # Functional ECO on the routed layout of the release
