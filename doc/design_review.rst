@@ -277,3 +277,53 @@ are proved by ``make assertion-proofs``.
        test enable of every new gate.
      - The shift constraints, the sign-off's shift-mode timing and the scan
        flush through all eight chains
+   * - DR-24
+     - high
+     - A macro gate built from the smallest gate drives a 25 fF macro clock
+       pin with about 290 ps of slew and 144 ps of delay at SS. The slew
+       limits fail, every gated pin lands about 100 ps late against the
+       80 ps skew limit, and some 700 macro inputs would need about 40 ps
+       more hold delay.
+     - Handled. Each macro gate is the kit's ``ICGx8DC_ASAP7_75t_L`` in its
+       own wrapper, and the tree builder puts it at the pin in place of the
+       leaf buffer, fed from an ungated leaf net.
+     - ``make clock-report``, which reads slew, insertion and skew at SS and
+       FF on all 34 macro clock pins, and the sign-off's hold and the
+       hold-buffer share, in run signoff-6
+   * - DR-25
+     - medium
+     - The return stacks' clocks run late by the skew schedule because their
+       inputs need the time. A gate ahead of the delay chain would sample
+       ``ce_in`` at the early edge and miss, and the plan's fallback of an
+       ungated stack would fail its own clock report.
+     - Handled. The gate is the last stage of the stack's chain and is
+       listed in the skew schedule with its enable slack. A stack left
+       ungated would be named with its path in the list of ungated macro
+       clock pins, which the clock report reads. None is.
+     - ``make skew-schedule`` and its case, the gate-enable class after the
+       clock tree, and ``make clock-report`` with the list and its cases, in
+       run signoff-6
+   * - DR-26
+     - low
+     - One net drives each macro gate's enable and the macro's own enable,
+       so the RTL assertion that the gate is open whenever the macro is
+       enabled is true by construction and tests nothing after synthesis.
+     - Handled. The clock report checks on the final netlist that each
+       gate's enable pin and its macro's enable pin are driven from the
+       same net through buffers alone. Placement leaves those nets as
+       synthesis wrote them, since repair had split two of them with
+       inverter pairs in trial gates-a.
+     - ``make clock-report-case``, whose case ring_write_gate_on_read_enable
+       drives a write gate from its macro's read enable and must fail
+   * - DR-27
+     - low
+     - Balancing the gated register subtrees against the ungated sinks
+       moves each register gate's clock earlier by its subtree's delay,
+       which comes straight off its enable slack.
+     - Handled. The gate-enable class is read in every stage report. The
+       hold buffers were not brought down by that balance: on the routed
+       layout most of them sat on paths with far more hold slack than the
+       margin, so the ECO stage takes those out first (record power-2).
+     - The stage reports' gate-enable class and ``make path-reports``,
+       which gives the worst enable path of each clock's macro gates, in
+       run signoff-6

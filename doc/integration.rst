@@ -97,13 +97,15 @@ Release 2.0
 ~~~~~~~~~~~
 
 Release 2.0 has the function of 1.1, re-implemented from the RTL to draw less
-power: the LBR is a circular buffer, and register banks that do not load
-every cycle sit behind clock gates (the specification, sections Last-branch
-record and Clock gates). The outline, the macros' places, every port's layer
-and rectangle and the power grid are those of 1.0, so the abstract and the
-top's floorplan and pin assignment stay as they are. ``make handoff`` writes
-the 2.0 views into ``build/handoff``. Against 1.1's views, with the 2.0 views
-written from the layout of commit 47c9acc (the layout of run signoff-5):
+power: the LBR is a circular buffer, register banks that do not load every
+cycle sit behind clock gates, and every macro clock pin has a gate of its own,
+opened by the macro's enable (the specification, sections Last-branch record,
+Clock gates and Macro clock gates). The outline, the macros' places, every
+port's layer and rectangle and the power grid are those of 1.0, so the
+abstract and the top's floorplan and pin assignment stay as they are.
+``make handoff`` writes the 2.0 views into ``build/handoff``, and ``make
+signoff`` compares them with 1.1's (``make compare-release-views``, against
+the digests in ``signoff/handoff_views_1.1.tsv``):
 
 .. list-table::
    :header-rows: 1
@@ -112,22 +114,29 @@ written from the layout of commit 47c9acc (the layout of run signoff-5):
    * - View
      - Change from 1.1
    * - ``knapweed_btu.lef``
-     - none: outline, ports, layers and obstructions equal 1.1's
+     - none: the same file byte for byte, so outline, ports, layers and
+       obstructions are 1.1's
    * - ``knapweed_btu_MODE_CORNER.sdc``
-     - the same commands, with port budgets moved by up to 33.77 ps at SS
-       and 21.14 ps at FF, because the clock latencies differ on the new
-       tree
+     - the same commands, with new port budgets, because the clock latencies
+       differ on the new tree
    * - ``knapweed_btu_MODE_CORNER.lib``
-     - the same pins, with new timing tables, because the layout is new
+     - the same pins and arcs, with new timing tables from the new layout,
+       and the new power of the block
    * - ``knapweed_btu.v``, SPEF, GDS
      - a new netlist and layout
 
-The clock gates are inside the block and need nothing from the top: their
-test enable is ``scan_en``, which the top already drives in shift and holds
-at 0 in func. The eight scan chains are stitched by placement as before, so
-their order of flops is new. The block's
-power on the workload is 137.18 mW at TT (run signoff-5) against 142.14 mW
-for 1.1, of which the macros draw 113.58 mW as before.
+The clock gates, the macro gates among them, are inside the block and need
+nothing from the top. Their test enable is ``scan_en``, which the top already
+drives in shift and holds at 0 in func, so every gate, and every macro clock,
+is open while scan shifts. A top that runs memory tests through the block's
+macros would see each macro clocked only in the cycles in which the block
+enables it; the block has no memory built-in self-test. The eight scan chains
+are stitched by placement as before, so their order of flops is new. The
+block draws about half of 1.1's power on the workload (the figure of run
+signoff-6 is in the README), and its macros less than half of what they drew. The
+figure rests on the kit's macro views, which charge every clock edge in full:
+a production memory draws less clock power while idle, so on silicon the
+saving of the macro gates is smaller.
 
 Constraints
 ~~~~~~~~~~~

@@ -567,8 +567,8 @@ response paths, which load every cycle by construction.
 A gate sees the clock earlier than its registers by the delay of the tree
 below it, and it needs about 40 ps of enable setup at SS. Gates are placed
 at the centre of their registers, and the enable paths are reported as a
-class of their own in every stage report. Macro clock pins are fed only from
-nets with no gate between them and the clock port.
+class of their own in every stage report. A macro clock pin hangs below its
+own gate only, never below a register bank's (see Macro clock gates).
 
 The table gives each gate with its bank, its width, the conditions of its
 enable and the share of core, configuration or mesh cycles in which it was
@@ -845,6 +845,79 @@ signoff-5; trial power-2d of record power-1 gave the same shares).
      - clk_mesh
      - mesh reset, serve clear, error response
      - 0.1
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro clock pin has a gate of its own, opened by the enable that the
+macro reads, so a macro that is neither written nor read in a cycle takes no
+clock edge. The gate is the kit's ``ICGx8DC_ASAP7_75t_L`` behind
+``btu_macro_clock_gate``. A macro clock pin loads its driver with about
+25 fF, which the smallest gate would drive with about 290 ps of slew and
+144 ps of delay at SS, so the large gate (about 44 ps and 37 ps) stands at
+the pin where a leaf buffer of the tree would otherwise be, and the pin keeps
+a leaf's arrival. Its test enable is ``scan_en``, as for the register banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 6 20 9 23 8
+
+   * - Gate
+     - Count
+     - Macro pin
+     - Clock
+     - Enable
+     - Open (%)
+   * - ``u_ring.g_bank[b].g_macro[m].u_ram.u_wclk_gate``
+     - 16
+     - ``wclk`` of ring macro ``m`` of bank ``b``
+     - clk_core
+     - the macro's write enable, also its ``wen_in``: the bank writes and
+       one of the macro's eight byte enables is set
+     - 21.5 to 22.0
+   * - ``u_ring.g_bank[b].g_macro[m].u_ram.u_rclk_gate``
+     - 16
+     - ``rclk`` of ring macro ``m`` of bank ``b``
+     - clk_mesh
+     - the bank's read, also the macro's ``ren_in``
+     - 21.8
+   * - ``u_compressor.g_stack[t].u_return_stack.u_stack_ram.u_clk_gate``
+     - 2
+     - ``clk`` of thread ``t``'s return stack
+     - clk_core
+     - a push, or a pop at a depth above 0, also the stack's ``ce_in``
+     - 47.6 to 48.1
+
+The shares are those of the workload run in trial gates-a (record
+power-2), read from the sign-off's activity of the gated netlist.
+
+The packer registers one write enable for each of the sixteen ring macros.
+A macro whose eight byte enables are all low in a cycle is therefore not
+written, and it holds what it would have held with a write under an empty
+mask. A bank that is not read keeps its read data, and the bank of the last
+read still selects the output.
+
+The return stacks' clocks run about 90 ps late by the skew schedule, because
+their address and write data need that time. The gate is the last stage of
+the stack's delay chain, so it samples ``ce_in`` at the late edge, and the
+schedule gives its enable slack. A stack whose enable missed the gate's
+setup after the clock tree would stay ungated and be named, with its path,
+in the list of ungated macro clock pins (``signoff/ungated_macro_clock_pins.tsv``).
+No pin is listed.
+
+Each macro gate has an RTL assertion (``wclk_gate_open``, ``rclk_gate_open``
+and ``clk_gate_open``) that it is open at every edge at which its macro's
+enable is high. The gate and the macro read one signal in the RTL, so the
+clock report also checks the final netlist: every macro clock pin has
+exactly its own gate between it and the clock port, and each gate's enable
+pin and its macro's enable pin are driven from the same net through buffers
+alone. Placement leaves those enable nets as synthesis wrote them, so that
+repair cannot split them with inverter pairs.
+
+The power figures rest on the kit's macro views, which charge 1.345 pJ on
+every edge of each clock pin whatever the enables. A production memory draws
+less clock power while its enable is low, so on silicon a memory clock gate
+saves less than these figures show.
 
 Modes and scan
 --------------

@@ -169,3 +169,23 @@ Each run has a short record beside this file.
      - 0
      - 7,112
      - signoff-5.rst
+   * - gates-a, gates-b
+     - 4053dd8 with f2aa7b0; gates-b without the window-byte gates (trials)
+     - routed trials with ``signoff run --only power``: 70.91 and 72.09 mW
+     - +21.7 and +7.6 (flow, SS)
+     - 0
+     - +10.4 and +10.0 (flow, FF)
+     - not read
+     - 0
+     - 7,139 and 7,090 (flow)
+     - power-2.rst
+   * - gates-c to gates-h
+     - 5ec27d9, 8613ada and edits of the hold repair (trials)
+     - routed trials of the hold-buffer changes; gates-g is the flow of the release
+     - -22.4 to +26.8 (flow, SS)
+     - 0 to -31.6
+     - +9.5 to +10.1 (flow, FF)
+     - not read
+     - 0
+     - 7,132 to 7,308 (flow)
+     - power-2.rst
