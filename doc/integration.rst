@@ -131,11 +131,13 @@ drives in shift and holds at 0 in func, so every gate, and every macro clock,
 is open while scan shifts. A top that runs memory tests through the block's
 macros would see each macro clocked only in the cycles in which the block
 enables it; the block has no memory built-in self-test. The eight scan chains
-are stitched by placement as before, so their order of flops is new. The
-block draws about half of 1.1's power on the workload (the figure of run
-signoff-6 is in the README), and its macros less than half of what they drew. The
-figure rests on the kit's macro views, which charge every clock edge in full:
-a production memory draws less clock power while idle, so on silicon the
+are stitched by placement as before, so their order of flops is new. In
+run signoff-6 the block draws 70.95 mW at TT on the workload (1.1: 142.14
+mW), of which the macros draw 47.91 mW, its static IR drop is 0.92% on the
+worse rail, hold at FF is +10.3 ps in both modes, and the hand-off models
+agree with the flat block within 4.98 to 5.61 ps. Power and IR drop are
+estimates on the kit's macro views, which charge every clock edge in full: a
+production memory draws less clock power while idle, so on silicon the
 saving of the macro gates is smaller.
 
 Constraints

@@ -189,3 +189,13 @@ Each run has a short record beside this file.
      - 0
      - 7,132 to 7,308 (flow)
      - power-2.rst
+   * - signoff-6
+     - 06b6cc8
+     - make signoff with --record from a clean checkout: release 2.0 with the macro gates, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +10.3 (FF, both modes)
+     - not read
+     - 0
+     - 7,140
+     - signoff-6.rst

@@ -24,7 +24,7 @@ macros in the south-west corner, and the logic in between (drawn by
 |---|---|---|---|
 | 1.0 | the block as specified | commit 14fbafb, `make signoff` | [signoff-3](runs/signoff-3.rst), [release-1.0](runs/release-1.0.rst), rebuilt in [signoff-4](runs/signoff-4.rst) |
 | 1.1 | 1.0 with one functional ECO on its routed database: the idle timeout fires at or above a lowered `TIMEOUT` (interface document, section Flush and pad) | commit d6ac150, `make signoff-eco` | [eco-1](runs/eco-1.rst), [release-1.1](runs/release-1.1.rst) |
-| 2.0 | 1.1's function re-implemented from RTL for power: a circular LBR and clock gates on the register banks that idle, with a power-recovery stage after routing; not released, the power goal is open | the tip, `make signoff` | [power-1](runs/power-1.rst), [signoff-5](runs/signoff-5.rst) |
+| 2.0 | 1.1's function re-implemented from RTL for power: a circular LBR, clock gates on the register banks that idle and a gate at every macro clock pin, with a power-recovery stage after routing | commit a516a30, `make signoff` | [power-1](runs/power-1.rst), [power-2](runs/power-2.rst), [signoff-6](runs/signoff-6.rst), [release-2.0](runs/release-2.0.rst) |
 
 Each release is rebuilt from its own commit in a clean checkout with an empty
 build folder. Release 1.1 was an ECO: its RTL, model and bench changes were one
@@ -44,71 +44,80 @@ sign-off (SIGNOFF PASS) and the project's own checks; `signoff-4` repeated it
 beside release 1.1 with the same layout and figures. `eco-1` is `make
 signoff-eco` with `--record` from a clean checkout of commit 502c31c:
 1.0 rebuilt, the ECO and its whole sign-off (SIGNOFF PASS) with the own checks
-on the ECO layout. `signoff-5` is `make signoff` with `--record` from a clean
-checkout of commit 47c9acc, release 2.0: every check passed but the power goal
-(SIGNOFF OPEN), and every own check passed.
+on the ECO layout. `signoff-6` is `make signoff` with `--record` from a clean
+checkout of commit 06b6cc8, release 2.0: the whole sign-off (SIGNOFF PASS)
+and every own check passed. `signoff-5` was 2.0 before its macro gates.
 
-| target | limit (specification) | 1.0 (signoff-3) | 1.1 (eco-1) | 2.0 (signoff-5) |
+| target | limit (specification) | 1.0 (signoff-3) | 1.1 (eco-1) | 2.0 (signoff-6) |
 |---|---|---|---|---|
-| power on the workload, TT (goal of 2.0) | at most 132.0 mW | 142.13 mW (signoff-4) | 142.14 mW | **137.18 mW, open** |
-| setup, both modes, SS and FF, 5% OCV | met | +37.6 ps (func, SS) | +37.3 ps (func, SS) | +39.4 ps (func, SS) |
-| hold, both modes, SS and FF, 5% OCV | met | +8.9 ps (FF) | +8.9 ps (FF) | +9.4 ps (func, FF), +5.5 ps (shift, FF) |
-| scan_en settling in shift mode | one 10 ns shift cycle | 8.4 ns to spare | 8.4 ns to spare | 8.3 ns to spare |
-| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 186.7 / 188.9 / 170.3 ps (SS mean) | 186.7 / 188.9 / 170.3 ps (SS mean) | 212.7 / 219.1 / 196.3 ps (SS mean) |
-| skew per domain, against the skew schedule | 80 ps, offsets at most 100 ps | 38.1 / 8.0 / 41.7 ps at SS, 24.5 / 6.7 / 27.2 ps at FF (signoff-4) | 38.3 / 8.1 / 41.8 ps at SS, 24.6 / 6.7 / 27.3 ps at FF | 27.5 / 14.5 / 58.6 ps at SS, 20.6 / 9.7 / 34.3 ps at FF |
-| macro clock pins | no gate ahead, 60 ps slew | not checked | not checked | 34 of 34 on buffers alone, within 60 ps |
-| hold buffers | under 10% of standard-cell area | 4.81% | 4.81% | 8.13% |
-| SLVT cells | at most 25% | 1.51% | 1.66% | 0.94% |
+| power on the workload, TT (goal of 2.0) | at most 90.0 mW | 142.13 mW (signoff-4) | 142.14 mW | **70.95 mW** (estimate) |
+| setup, both modes, SS and FF, 5% OCV | met | +37.6 ps (func, SS) | +37.3 ps (func, SS) | +33.4 ps (func, SS) |
+| hold, both modes, SS and FF, 5% OCV | met | +8.9 ps (FF) | +8.9 ps (FF) | +10.3 ps (FF, func and shift) |
+| scan_en settling in shift mode | one 10 ns shift cycle | 8.4 ns to spare | 8.4 ns to spare | 8.2 ns to spare |
+| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 186.7 / 188.9 / 170.3 ps (SS mean) | 186.7 / 188.9 / 170.3 ps (SS mean) | 205.0 / 207.3 / 191.8 ps (SS mean) |
+| skew per domain, against the skew schedule | 80 ps, offsets at most 100 ps | 38.1 / 8.0 / 41.7 ps at SS, 24.5 / 6.7 / 27.2 ps at FF (signoff-4) | 38.3 / 8.1 / 41.8 ps at SS, 24.6 / 6.7 / 27.3 ps at FF | 47.6 / 12.6 / 55.1 ps at SS, 37.1 / 8.9 / 34.5 ps at FF |
+| macro clock pins | own gate only, 60 ps slew | not checked | not checked | 34 of 34 behind their own gate, 36.8 ps at worst (SS) |
+| hold buffers | under 10% of standard-cell area | 4.81% | 4.81% | 8.22% |
+| SLVT cells | at most 25% | 1.51% | 1.66% | 0.46% |
 | retire to ring write | at most 8 core cycles | 5 | 5 | 5 |
 | branches accepted a core cycle | 4.0 | 4.000 | 4.000 | 4.000 |
 | spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | 32.000 | 32.000 |
-| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate) | 1.60% VDD, 1.44% VSS (estimate) | 1.58%, the worse rail (estimate) |
+| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate) | 1.60% VDD, 1.44% VSS (estimate) | 0.92%, the worse rail (estimate) |
 | die area (outline fixed at RTL freeze) | at most 21,062 um2 | 21,061 um2 | 21,061 um2 (frozen) | 21,061 um2 (1.0's outline, ports and grid) |
 | starting utilization | 52%, 1.2:1 | 51.6% | 51.6% (1.0 floorplan) | 50.5% in 1.0's outline |
-| standard cells | about 50,000 | 49,889 | 49,947 | 52,158 |
+| standard cells | about 50,000 | 49,889 | 49,947 | 51,909 |
 | line and branch coverage | 90% | 99.1% and 98.6% | 99.1% and 98.6% | 99.3% and 95.7% |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) |
-| hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | all ports within 5.69 to 11.07 ps | all ports within 6.28 to 7.35 ps |
+| hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | all ports within 5.69 to 11.07 ps | all ports within 4.98 to 5.61 ps |
 | ECO: frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | not applicable | unchanged but for the 79 replaced cells | not applicable |
 | ECO: cells added (goal) | at most 200 | not applicable | 137 (87 from the patch, 50 from repairs) | not applicable |
 | ECO: nets rerouted (goal) | at most 600 | not applicable | 464 | not applicable |
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off (runs signoff-3 and eco-1, release bars
-in release-1.0 and release-1.1), and each rebuilds from its own commit.
+Releases 1.0, 1.1 and 2.0 are signed off (runs signoff-3, eco-1 and
+signoff-6, release bars in release-1.0, release-1.1 and release-2.0), and
+each rebuilds from its own commit.
 
-Release 2.0 is implemented at the tip, signed off as OPEN and not released.
-The whole sign-off from a clean checkout (signoff-5) passed every check but
-the power goal of 132.0 mW, which is open in `signoff/pending`: the block
-draws 137.18 mW on the workload, against 142.14 mW for 1.1, after three
-attempts (record power-1). The macros draw 113.6 mW that no change of the
-logic can move, and most of the rest is logic that loads every cycle on the
-workload by design. Every own check passed on the 2.0 layout: the four-state
-reset check, the scan flush through all eight chains, the layout shares, the
-skew schedule and clock report (no macro clock pin behind a gate) and the
-hand-off models. The hand-off LEF equals 1.1's, and the LBR's read path into
-the control port has +121.9 ps of setup slack at SS. Hold at FF in shift mode
-is +5.5 ps, below 1.0's +8.9 ps (record signoff-5). CI (`make ci`) proves the
+Release 2.0 is commit a516a30. The whole sign-off from a clean checkout
+(signoff-6) passed every check, the power goal of at most 90.0 mW among them:
+the block draws 70.95 mW on the workload, against 142.14 mW for 1.1 and
+137.18 mW for 2.0 before its macro gates (signoff-5). Record power-2 gives
+the enabled share of each macro clock on the workload (about 22% for the
+ring's write and read clocks, 48% for the stacks), the estimate from them and
+the saving of each change. The figure rests on the kit's macro views, which
+charge every clock edge in full: a production memory draws less clock power
+while its enable is low, so on silicon a memory clock gate saves less. Every
+own check passed on the 2.0 layout: the four-state reset check, the scan
+flush through all eight chains, the layout shares, the skew schedule, the
+clock report (each macro clock pin behind exactly its own gate, its enable
+read from the macro's enable net), the hand-off models, the path reports and
+the comparison of the hand-off views with 1.1's (the LEF is 1.1's byte for
+byte). Hold at FF is +10.3 ps in both modes. CI (`make ci`) proves the
 synthesized and placed netlists equal to the RTL, runs the RTL's assertions
 in every bench run and proves them, proves the circular LBR against 1.1's,
 and runs every bad case. A trial of `.ci/run` in a fresh clone of commit
-d8e3585 with an empty HOME on an otherwise idle machine passed 16 steps in
-40 min 47 s, twice the 20 minutes that CI aims at: the sign-off's bench and
-mutant checks take about 21 minutes on the gated RTL, and the fifteen
-assertion cases run two at a time beside the proofs.
+06b6cc8 with an empty HOME, beside the sign-off of signoff-6, passed 17
+steps in 42 min 37 s, twice the 20 minutes that CI aims at: the sign-off's
+bench and mutant checks take about 21 minutes on the gated RTL, and the
+seventeen assertion cases run two at a time beside the proofs. The step added
+in 2.0 (the enable-share table's bad logs) takes seconds.
 
-What stays open besides the power goal: the macros have typical-only timing
-views with a 10% derate, and their power is their Liberty figure plus the
-specification's 1.5 mW and 0.5 mW, so power and IR drop are estimates. The
-kit has no sign-off DRC deck of its own, and the sign-off runs the flow's
-deck on 45 of 224 windows. One mutant survives in the sign-off's draw (the
-packer's pad enable at a word-aligned flush); the RTL now states and proves
-the property that it breaks (`byte_enable_with_write`), which the sign-off's
-bench does not run. The window-byte gates cost about as much as they save on
-the workload (record power-1). The LBR accepts only depths that are powers of
-two. `make lvs` of the stock flow is not used; the sign-off's own LVS is.
+What stays open: the hold-buffer share, 8.22%, did not come down from
+signoff-5's 8.13%; the plan's cause (gated subtrees clocked late against the
+registers that launch into them) was not found on this layout, and the
+trials of record power-2 that took buffers out cost more elsewhere. The
+macros have typical-only timing views with a 10% derate, and their power is
+their Liberty figure plus the specification's 1.5 mW and 0.5 mW, so power and
+IR drop are estimates. The kit has no sign-off DRC deck of its own, and the
+sign-off runs the flow's deck on 45 of 224 windows. One mutant survives in
+the sign-off's draw (the packer's pad enable at a word-aligned flush); the
+RTL states and proves the property that it breaks (`byte_enable_with_write`),
+which the sign-off's bench does not run. Branch coverage is 95.7%, since the
+non-loading branch of a gated bank needs `scan_en` high. The LBR accepts only
+depths that are powers of two. `make lvs` of the stock flow is not used; the
+sign-off's own LVS is.
 
 ## Using it
 
@@ -122,15 +131,17 @@ notes. Run records are in [runs/](runs/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 40 minutes): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; and the early sign-off on the placed design |
+| `make ci` | the test command (about 43 minutes): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; the enable-share table's bad logs; and the early sign-off on the placed design |
 | `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions |
 | `make assertion-proofs`, `make lbr-window-proof` | the proofs of the RTL's assertions (one for each clock gate among them), and of the circular LBR's reads against release 1.1's shifting LBR |
 | `make layout` | synthesis, floorplan, placement, clock tree, routing, power recovery, the ECO stage, finishing and the GDS |
-| `make signoff` | the whole layout, the whole sign-off and the project's own checks on the final layout (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make signoff` | the whole layout, the whole sign-off and the project's own checks on the final layout, the path reports and the comparison of views among them (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make handoff` | GDS, LEF, Liberty and standalone SDC per mode and corner, netlist and SPEF for integration |
 | `make model-check` | the hand-off Liberty timed in a wrapper against the flat routed block, at SS and FF |
 | `make power-breakdown` | the sign-off's power by class, unit, register bank and clock gate (`POWER_RUN_DIR`, `POWER_NETLIST` name another run) |
-| `make path-report` | the worst setup path between two groups of pins on the final layout, by default the LBR's read word into the control port |
+| `make path-report`, `make path-reports` | the worst setup path between two groups of pins on the final layout, by default the LBR's read word into the control port; `path-reports` adds the enables of each clock's macro gates |
+| `make compare-release-views` | the hand-off views against release 1.1's digests (`signoff/handoff_views_1.1.tsv`): the LEF must be the same byte for byte and every Liberty view keep its arcs; `compare-release-views-case` moves a pin and must fail |
+| `make enable-shares` | the share of workload cycles in which each of the 34 macro clock pins is enabled, from the RTL bench |
 | `make skew-schedule` | signoff/skew_schedule.tsv from the final layout; `CHECK_LAYOUT_DIR` and `SKEW_SCHEDULE` name another routed layout and schedule, for it and `make clock-report` |
 | `make signoff-eco`, `make eco-bench`, `make handoff-eco`, `make compare-views` | a functional ECO on the release's final database, with `ECO_PATCH`, `ECO_REGISTERS` and `ECO_SIGNOFF_CONFIG` naming the change (release 1.1 is an example at commit d6ac150) |
 
