@@ -192,10 +192,12 @@ each get a row with the share of time they are enabled.
 What this means for release 2.0
 -------------------------------
 
-The macros' 113.57 mW cannot move. Their clock-pin energy is fixed by their
-Liberty views and by ``macro_mw`` for each instance, so the target of the
-plan (section Release 2.0) of at most 132.0 mW must come out of the 28.57 mW
-that the logic, the clock tree and the standard cells' leakage draw. That is
+This record took the macros' 113.57 mW as fixed, and that was wrong: their
+views charge the clock-pin energy on every edge, so a gate that stops the
+edges of an idle macro takes most of it out (record power-2, 65.7 mW). With
+the macros taken as fixed, the target of the plan (section Release 2.0) of
+at most 132.0 mW had to come out of the 28.57 mW that the logic, the clock
+tree and the standard cells' leakage draw. That is
 10.14 mW, or 35% of it. The plan's estimates against what the same logic
 draws in 1.1:
 
