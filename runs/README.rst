@@ -199,3 +199,13 @@ Each run has a short record beside this file.
      - 0
      - 7,140
      - signoff-6.rst
+   * - release-2.0
+     - a516a30
+     - make signoff with --release on the signoff-6 layout: SIGNOFF PASS, record 18 of 18
+     - +33.4
+     - 0
+     - +10.3 (FF, both modes)
+     - not read
+     - 0
+     - 7,140
+     - release-2.0.rst

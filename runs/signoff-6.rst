@@ -129,10 +129,15 @@ edges that did nothing, and the clock tree lost 34 leaf buffers and their
 25 fF loads. IR drop fell with the current. Skew at SS rose on clk_core,
 because the return-stack pins run 90 ps late by the schedule and the gates
 put the macro pins between 196 and 281 ps, within the 80 ps limit against the
-schedule. Hold in shift mode is back above 1.0's +8.9 ps: the worst shift
-path is now the same as func's, since a buffer at the ``scan_en`` port pays
-the shortfall that the shift constraints give ``scan_en`` against the later
-branches of clk_core.
+schedule. Hold in shift mode is back above 1.0's +8.9 ps. The worst shift
+path at FF is now a chain step between two capture registers,
+``u_capture.rec_target[142]`` to the scan input of
+``u_capture.rec_target[37]`` at +10.3 ps, which the functional mode times
+too. In signoff-5 it was ``scan_en`` into a gated LBR flop at +5.5 ps: the
+shift constraints time ``scan_en`` from the mean arrival of each clock, so
+the later branches of clk_core saw it early from the clk_cfg and clk_mesh
+edges. Three buffers at the ``scan_en`` port now pay that for every scan
+flop at once, and the ECO's shift round added 168 hold buffers.
 
 The hold-buffer share did not come down (8.22% against 8.13%). Record
 power-2 gives the trials and why the plan's cause, late gated subtrees, was
