@@ -1242,3 +1242,25 @@ the design must meet. Its workload run averages 21.95 bytes a core cycle.
      - while the ring has data and the AXI4 slave is always ready
      - at least 32.0
      - 32.000 (overload)
+
+Testbench clocks
+----------------
+
+The testbench takes both clock periods as settings: ``+period_ns`` for
+clk_core (0.943 ns when it is not given) and ``+mesh_period_ns`` for clk_mesh
+(1.25 ns when it is not given). Each period is split into a high and a low
+phase of whole picoseconds, and clk_mesh starts at a phase drawn from the
+run's seed, spread over one mesh period. The sign-off and ``make bench`` run
+each entry of the bench's run list in design.json with ``+period_ns`` set to
+the first clock's period in design.json.
+
+The clock periods of each speed grade stand in one table,
+``constraints/clock_periods.tsv``. At the default grade, the one that the
+committed files hold (``make grade-check``), every run applies 0.943 ns and
+1.25 ns: no run names a mesh period, so each takes the default. A build of
+another grade (``make grade GRADE=NAME``) writes a copy of the committed files
+in which design.json holds that grade's periods and every run of the list
+names the grade's mesh period, so that the bench, gate-level, coverage,
+mutant and power runs all apply both of the grade's periods (0.833 ns and
+1.111 ns at the 1.2 GHz grade). clk_cfg is always clk_core divided by two,
+and the scan shift runs of the bench use the same clocks as every other run.

@@ -162,7 +162,9 @@ module knapweed_btu_tb;
   real     period_ns;
   realtime core_high;
   realtime core_low;
-  realtime mesh_half;
+  real     mesh_period_ns;
+  realtime mesh_high;
+  realtime mesh_low;
   realtime mesh_start;
   real     watchdog_ns;
 
@@ -240,9 +242,9 @@ module knapweed_btu_tb;
     forever begin
       mesh_edge++;
       clk_mesh = 1'b1;
-      #(mesh_half);
+      #(mesh_high);
       clk_mesh = 1'b0;
-      #(mesh_half);
+      #(mesh_low);
     end
   endtask
 
@@ -2026,7 +2028,14 @@ module knapweed_btu_tb;
     end
     core_high = real'($rtoi(period_ns * 500.0 + 0.5)) * 1ps;
     core_low = real'($rtoi(period_ns * 1000.0 + 0.5)) * 1ps - core_high;
-    mesh_half = 625ps;
+    if (!$value$plusargs("mesh_period_ns=%f", mesh_period_ns)) begin
+      mesh_period_ns = 1.25;
+    end
+    if (mesh_period_ns < 0.1 || mesh_period_ns > 100.0) begin
+      abort_run($sformatf("+mesh_period_ns=%0f is outside 0.1 to 100 ns", mesh_period_ns));
+    end
+    mesh_high = real'($rtoi(mesh_period_ns * 500.0 + 0.5)) * 1ps;
+    mesh_low = real'($rtoi(mesh_period_ns * 1000.0 + 0.5)) * 1ps - mesh_high;
     watchdog_ns = 400000.0;
     run_name = test_name;
 
@@ -2038,7 +2047,7 @@ module knapweed_btu_tb;
     live_stream = new();
     traffic.stream = live_stream;
     traffic.shadow_compressor = live_compressor;
-    mesh_start = real'(random.below(1250)) * 1ps;
+    mesh_start = real'(random.below($rtoi(mesh_period_ns * 1000.0 + 0.5))) * 1ps;
 
     rst_core_n = 1'b0;
     rst_mesh_n = 1'b0;
@@ -2046,9 +2055,9 @@ module knapweed_btu_tb;
     scan_mode = 1'b0;
     scan_in = '0;
     fill_in = '0;
-    $display("run %s%s, seed %0d, clk_core %0.3f ns, clk_mesh 1.250 ns starting at %0.3f ns",
+    $display("run %s%s, seed %0d, clk_core %0.3f ns, clk_mesh %0.3f ns starting at %0.3f ns",
              test_name, then_name == "" ? "" : {" then ", then_name}, seed, (core_high + core_low) / 1ns,
-             mesh_start / 1ns);
+             (mesh_high + mesh_low) / 1ns, mesh_start / 1ns);
     // only a run that starts from clean_start's resets can be a second part
     if (then_name != "" && then_name != "timeout_lower") begin
       abort_run($sformatf("test %s cannot run as a second part", then_name));

@@ -1,0 +1,43 @@
+# Speed grades
+# constraints/clock_periods.tsv holds each grade's clock periods. The
+# committed files hold the default grade's (make grade-check), and
+#   make grade GRADE=1.2 GRADE_GOALS='place'
+# copies the committed files to build/grade-GRADE/src with that grade's
+# periods and makes the goals there, in the build folder build/grade-GRADE/build.
+CLOCK_PERIODS := constraints/clock_periods.tsv
+GRADE ?=
+GRADE_GOALS ?= place
+GRADE_ROOT = build/grade-$(GRADE)
+GRADE_CASES := $(sort $(wildcard tests/cases/grades/*.tsv))
+
+.PHONY: grade grade-sources grade-check grade-check-case
+grade-sources:
+	@[ -n "$(GRADE)" ] || { echo "GRADE names no grade of $(CLOCK_PERIODS)"; exit 1; }
+	python3 flow/grade_sources.py --table $(CLOCK_PERIODS) --grade $(GRADE) --out $(GRADE_ROOT)/src
+	@mkdir -p $(GRADE_ROOT)/build && ln -sfn ../build $(GRADE_ROOT)/src/build
+
+grade: grade-sources
+	$(MAKE) -C $(GRADE_ROOT)/src $(GRADE_GOALS)
+
+grade-check:
+	python3 flow/grade_sources.py --table $(CLOCK_PERIODS) --check
+
+grade-check-case:
+	@[ -n "$(GRADE_CASES)" ] || { echo "no case in tests/cases/grades"; exit 1; }
+	@for case in $(GRADE_CASES); do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if output=$$(python3 flow/grade_sources.py --table $$case --check 2>&1); then echo "case $$case passed the check"; exit 1; fi; \
+	    grep -qF -- "$$expect" <<< "$$output" || { echo "$$output"; echo "case $$case failed without: $$expect"; exit 1; }; \
+	    echo "failed as expected: $$case"; grep -m 2 FAIL <<< "$$output"; \
+	done
+
+# Trial report at a stage of this build: slack by clock, failing paths by
+# class, cells and the SLVT share at SS (flow/speed_report.tcl); at placement
+# SPEED_REPAIR=1 repairs setup with ideal clocks first.
+SPEED_STAGE ?= 2_place
+SPEED_REPAIR ?= 0
+.PHONY: speed-report
+speed-report: $(LAYOUT_DIR)/$(SPEED_STAGE).odb
+	TRIAL_STAGE=$(SPEED_STAGE) TRIAL_REPAIR=$(SPEED_REPAIR) $(call run_layout,flow/speed_report.tcl) \
+	    > $(LAYOUT_DIR)/speed_$(SPEED_STAGE).log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/speed_$(SPEED_STAGE).log; exit 1; }
+	@grep -E '^(trial|class)' $(LAYOUT_DIR)/speed_$(SPEED_STAGE).log

@@ -1,0 +1,90 @@
+# Timing of a trial at one layout stage, at the slow corner: slack by clock,
+# failing paths by class, cell area and the SLVT share. At placement it can
+# first repair setup with ideal clocks (TRIAL_REPAIR=1) and write the
+# repaired database as 2_place_repaired.odb; the flow's own stages repair
+# only once the clock trees are built. At global route the routes are made
+# again with the flow's layer settings, since the database keeps none.
+
+set sdc $::env(SDC)
+set layout_dir $::env(LAYOUT_DIR)
+set stage $::env(TRIAL_STAGE)
+set repair [expr {[info exists ::env(TRIAL_REPAIR)] && $::env(TRIAL_REPAIR) eq "1"}]
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/views.tcl
+source $flow_dir/path_classes.tcl
+
+set_thread_count 8
+
+if {$stage ni {2_place 3_cts 4_global_route}} {
+  error "TRIAL_STAGE is $stage, not 2_place, 3_cts or 4_global_route"
+}
+if {$repair && $stage ne "2_place"} {
+  error "TRIAL_REPAIR applies at placement only"
+}
+source $flow_dir/libraries.tcl
+read_db $layout_dir/$stage.odb
+if {$stage ne "2_place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc
+if {$stage ne "2_place"} {
+  set_propagated_clock [all_clocks]
+}
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+proc estimate {stage} {
+  if {$stage eq "4_global_route"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Standard cells (macros, taps and fill aside): count, area, SLVT share
+proc cell_figures {title} {
+  set count 0
+  set slvt 0
+  set area 0.0
+  set slvt_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    set cell_area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    incr count
+    set area [expr {$area + $cell_area}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+      set slvt_area [expr {$slvt_area + $cell_area}]
+    }
+  }
+  puts [format "%s: %d cells, %.1f um2, SLVT %d cells (%.2f%%), %.1f um2" \
+    $title $count $area $slvt [expr {100.0 * $slvt / $count}] $slvt_area]
+}
+
+if {$stage eq "4_global_route"} {
+  set_global_routing_layer_adjustment M2 0.40
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4 0.10
+  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M6 0.10
+  set_global_routing_layer_adjustment M7 0.20
+  global_route
+}
+estimate $stage
+set title "trial $stage"
+cell_figures "$title cells"
+report_clock_slack "$title setup ss" ss
+if {$repair} {
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+  estimate $stage
+  set title "trial $stage repaired"
+  cell_figures "$title cells"
+  report_clock_slack "$title setup ss" ss
+  write_db $layout_dir/2_place_repaired.odb
+}
+report_path_classes "$title classes ss" ss
