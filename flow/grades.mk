@@ -32,12 +32,15 @@ grade-check-case:
 	done
 
 # Trial report at a stage of this build: slack by clock, failing paths by
-# class, cells and the SLVT share at SS (flow/speed_report.tcl); at placement
+# class below SPEED_SLACK_PS, the named paths of flow/speed_paths.tsv, cells
+# and the SLVT share at SS (flow/speed_report.tcl); at placement
 # SPEED_REPAIR=1 repairs setup with ideal clocks first.
 SPEED_STAGE ?= 2_place
 SPEED_REPAIR ?= 0
+SPEED_SLACK_PS ?= 0
 .PHONY: speed-report
 speed-report: $(LAYOUT_DIR)/$(SPEED_STAGE).odb
-	TRIAL_STAGE=$(SPEED_STAGE) TRIAL_REPAIR=$(SPEED_REPAIR) $(call run_layout,flow/speed_report.tcl) \
+	TRIAL_STAGE=$(SPEED_STAGE) TRIAL_REPAIR=$(SPEED_REPAIR) TRIAL_SLACK_PS=$(SPEED_SLACK_PS) \
+	    $(call run_layout,flow/speed_report.tcl) \
 	    > $(LAYOUT_DIR)/speed_$(SPEED_STAGE).log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/speed_$(SPEED_STAGE).log; exit 1; }
-	@grep -E '^(trial|class)' $(LAYOUT_DIR)/speed_$(SPEED_STAGE).log
+	@grep -E '^(trial|class|named)' $(LAYOUT_DIR)/speed_$(SPEED_STAGE).log

@@ -1,13 +1,16 @@
-# Setup timing at the slow corner by clock and by class of failing path
+# Setup timing at the slow corner by clock, by class of path, and on named paths
 #
 # report_clock_slack prints, for each capture clock, the worst slack, the
 # total of the failing endpoints' slacks and their count. report_path_classes
-# sorts the failing endpoints (one path each) into classes by the unit or port
-# group at each end, the launch and capture clocks, and prints for each class
-# its count, worst slack, logic levels, cell and wire delay of its worst
-# path, whether a macro starts or ends it, and the first lines of that path.
+# sorts the endpoints below a slack (failing ones by default; one path each)
+# into classes by the unit or port group at each end and the launch and
+# capture clocks, and prints for each class its count, worst slack, logic
+# levels, cell and wire delay of its worst path, whether a macro is on it,
+# its most common register pairs, and the worst paths of the first classes.
 # A unit is the first level of an instance's name; a port group is the port's
-# name without its bit index. Every failing endpoint must fall into a class.
+# name without its bit index. Every endpoint must fall into a class.
+# report_named_paths prints the worst path between the ends of each row of
+# a table (flow/speed_paths.tsv).
 
 proc path_unit {pin} {
   set name [get_full_name $pin]
@@ -83,9 +86,9 @@ proc path_shape {path_end} {
   return [list $levels $cell_ps $wire_ps $macro [llength $points]]
 }
 
-proc failing_setup_ends {corner} {
+proc setup_ends_below {corner slack_ps} {
   return [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max 0]
+    -endpoint_path_count 1 -slack_max [expr {$slack_ps * 1e-12}]]
 }
 
 proc report_clock_slack {title corner} {
@@ -114,9 +117,9 @@ proc report_clock_slack {title corner} {
   }
 }
 
-proc report_path_classes {title corner {lines 12}} {
+proc report_path_classes {title corner {slack_ps 0} {lines 12}} {
   set classes [dict create]
-  set failing [failing_setup_ends $corner]
+  set failing [setup_ends_below $corner $slack_ps]
   foreach path $failing {
     set start [$path startpoint]
     set end [$path endpoint]
@@ -143,7 +146,7 @@ proc report_path_classes {title corner {lines 12}} {
   }
   set sorted [lsort -real -index 1 [lmap key [dict keys $classes] {list $key [dict get $classes $key worst]}]]
   set counted 0
-  puts "$title: [llength $failing] failing endpoints in [llength $sorted] classes"
+  puts "$title: [llength $failing] endpoints below [format %.1f $slack_ps] ps in [llength $sorted] classes"
   foreach entry $sorted {
     set key [lindex $entry 0]
     set class [dict get $classes $key]
@@ -162,12 +165,93 @@ proc report_path_classes {title corner {lines 12}} {
     }
   }
   if {$counted != [llength $failing]} {
-    error "$title: $counted of [llength $failing] failing endpoints in a class"
+    error "$title: $counted of [llength $failing] endpoints in a class"
   }
   # The worst path of each of the first classes in full
   foreach entry [lrange $sorted 0 [expr {$lines - 1}]] {
     set path [dict get $classes [lindex $entry 0] path]
     puts "path of class [join [lrange [lindex $entry 0] 0 1] { -> }]:"
+    report_checks -path_delay max -scenes $corner -from [$path startpoint] -to [$path endpoint] \
+      -fields {fanout} -digits 1 -format full
+  }
+}
+
+# One end of a named path: cell:PATTERN, pin:PATTERN, port:PATTERN or *
+proc named_end {text} {
+  if {$text eq "*"} {
+    return ""
+  }
+  if {[regexp {^cell:(.+)$} $text -> pattern]} {
+    set objects [get_cells -quiet $pattern]
+  } elseif {[regexp {^pin:(.+)$} $text -> pattern]} {
+    set objects [get_pins -quiet $pattern]
+  } elseif {[regexp {^port:(.+)$} $text -> pattern]} {
+    set objects [get_ports -quiet $pattern]
+  } else {
+    error "named path end '$text' is not cell:PATTERN, pin:PATTERN, port:PATTERN or *"
+  }
+  if {[llength $objects] == 0} {
+    error "named path end '$text' matches nothing"
+  }
+  return $objects
+}
+
+# The worst setup path of each row of a table of named paths
+proc report_named_paths {title corner table} {
+  set channel [open $table]
+  set rows {}
+  set header 0
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {!$header} {
+      if {$fields ne {name from to}} {
+        error "$table: header is not name, from, to"
+      }
+      set header 1
+      continue
+    }
+    if {[llength $fields] != 3} {
+      error "$table: cannot read the row '$line'"
+    }
+    lappend rows $fields
+  }
+  close $channel
+  if {[llength $rows] == 0} {
+    error "$table holds no named path"
+  }
+  set worst_paths {}
+  foreach row $rows {
+    lassign $row name from to
+    set arguments [list -path_delay max -scenes $corner -group_path_count 1 -endpoint_path_count 1]
+    set from_objects [named_end $from]
+    set to_objects [named_end $to]
+    if {$from_objects ne ""} {
+      lappend arguments -from $from_objects
+    }
+    if {$to_objects ne ""} {
+      lappend arguments -to $to_objects
+    }
+    set worst ""
+    foreach path [find_timing_paths {*}$arguments] {
+      if {$worst eq "" || [$path slack] < [$worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq ""} {
+      error "$title: no timed path for '$name'"
+    }
+    lassign [path_shape $worst] levels cell_ps wire_ps macro points
+    puts [format "named %s: slack %.1f ps, %d levels, cell %.1f ps, wire %.1f ps%s; %s -> %s" \
+      $name [expr {[$worst slack] * 1e12}] $levels $cell_ps $wire_ps [expr {$macro ? ", through a macro" : ""}] \
+      [get_full_name [$worst startpoint]] [get_full_name [$worst endpoint]]]
+    lappend worst_paths [list $name $worst]
+  }
+  foreach entry $worst_paths {
+    lassign $entry name path
+    puts "path named $name:"
     report_checks -path_delay max -scenes $corner -from [$path startpoint] -to [$path endpoint] \
       -fields {fanout} -digits 1 -format full
   }

@@ -4,6 +4,8 @@
 # repaired database as 2_place_repaired.odb; the flow's own stages repair
 # only once the clock trees are built. At global route the routes are made
 # again with the flow's layer settings, since the database keeps none.
+# Classes take the endpoints below TRIAL_SLACK_PS (0 if not set); the named
+# paths of flow/speed_paths.tsv are reported whatever their slack.
 
 set sdc $::env(SDC)
 set layout_dir $::env(LAYOUT_DIR)
@@ -87,4 +89,6 @@ if {$repair} {
   report_clock_slack "$title setup ss" ss
   write_db $layout_dir/2_place_repaired.odb
 }
-report_path_classes "$title classes ss" ss
+set slack_ps [expr {[info exists ::env(TRIAL_SLACK_PS)] ? $::env(TRIAL_SLACK_PS) : 0}]
+report_named_paths "$title named ss" ss $flow_dir/speed_paths.tsv
+report_path_classes "$title classes ss" ss $slack_ps
