@@ -88,7 +88,7 @@ proc path_shape {path_end} {
 
 proc setup_ends_below {corner slack_ps} {
   return [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max [expr {$slack_ps * 1e-12}]]
+    -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$slack_ps * 1e-12}]]]
 }
 
 proc report_clock_slack {title corner} {
@@ -135,7 +135,7 @@ proc report_path_classes {title corner {slack_ps 0} {lines 12}} {
     }
     set class [dict get $classes $key]
     dict incr class count
-    dict set class tns [expr {[dict get $class tns] + $slack}]
+    dict set class tns [expr {[dict get $class tns] + min(0.0, $slack)}]
     if {$slack < [dict get $class worst]} {
       dict set class worst $slack
       dict set class path $path
