@@ -33,7 +33,7 @@ THREADS := 8
 
 include tools/tools.mk
 
-.PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function ci-assertions ci-proofs ci-bench-cases ci-flow handoff clock-report clock-report-case
+.PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function handoff clock-report clock-report-case
 .PHONY: model-check model-check-case
 .PHONY: all synth equiv-synth equiv-place equiv-place-case floorplan place layout bench assertion-cases assertion-proofs assertion-proof-cases signoff-early signoff clean FORCE
 all: place
@@ -433,8 +433,11 @@ CORE_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns // empty' $(DESIGN_JSON) 2
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 # The RTL's own assertions are on in every run, as they are not in the
-# sign-off's build of the same bench.
-BENCH_FLAGS := --binary --timing --assert -Wno-fatal -j 4 --timescale $(BENCH_TIMESCALE)
+# sign-off's build of the same bench. The bench's main process becomes one
+# coroutine of about 69,000 lines of C++, which the compiler optimizes for
+# ten minutes; unoptimized, the whole bench builds in about a minute and its
+# twelve runs take about a minute more (record ci-1).
+BENCH_FLAGS := --binary --timing --assert -Wno-fatal -j 4 -CFLAGS -O0 --timescale $(BENCH_TIMESCALE)
 
 bench: $(BENCH_BINARY)
 	@jq -r '.bench.plusargs[]' $(DESIGN_JSON) | { status=0; index=0; \
@@ -461,8 +464,8 @@ $(BENCH_BINARY): $(STAMPS)/bench.sha256
 # an assertion must stop its run at that assertion, which the simulator names
 # by file and line only, so the line is looked up in the mutated copy. Any
 # other case gives the bench's error text in an "expect:" line. Case builds
-# skip the C++ optimizer, which cuts their build time to about a third, and
-# each case runs only one short run.
+# skip the C++ optimizer as the bench's do, and each case runs only one
+# short run.
 ASSERTION_DIR := build/assertion-cases
 ASSERTION_CASES := $(sort $(wildcard tests/cases/assertions/*.sed))
 
@@ -481,7 +484,7 @@ $(ASSERTION_DIR)/%: FORCE
 	    [ -n "$$line" ] || { echo "case $*: $$file holds no assertion $* and the case expects no text"; exit 1; }; \
 	    pattern="%Error: ([^ ]*/)?$$(basename $$copy):$$line: Assertion failed"; \
 	fi; \
-	verilator $(BENCH_FLAGS) -CFLAGS -O0 --top-module $(BENCH_TOP) -Mdir $@/obj $(BENCH_FILES) \
+	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $@/obj $(BENCH_FILES) \
 	    $$(printf '%s\n' $(RTL_FILES) | sed "s|^$$file\$$|$$copy|") > $@/build.log 2>&1 \
 	    || { tail -n 20 $@/build.log; echo "case $*: the bench did not build"; exit 1; }; \
 	timeout 600 $@/obj/V$(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $@/run.log 2>&1; status=$$?; \
@@ -649,34 +652,35 @@ signoff-eco: synth layout eco-layout eco-frozen-check
 # Continuous integration: sign-off's function checks, the bench with the
 # RTL's assertions, their proofs and their cases, the flow through placement
 # with its checks, equivalence of the synthesized and placed netlists, the
-# early sign-off on the placed design, and the own checks that need no routed
-# layout, each with its bad cases
+# early sign-off on the placed design, the grade table, and the own checks
+# that need no routed layout, each with its bad cases.
+# Every step starts as soon as what it needs is built, under one job server
+# of CI_JOBS slots. A sign-off run takes one slot and runs its own jobs; the
+# function checks build three benches at about one core each before their
+# runs take CI_FUNCTION_JOBS, and the early sign-off times six scenes at
+# once. The numbers keep the whole within the machine's 15 cores (record
+# ci-1 gives each step's time). The sign-off runs get no job server of make.
 CI_ONLY := lock,design,bench,coverage,mutants
-CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases lbr-window-proof lbr-window-proof-case place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases enable-shares-case signoff-early
+CI_JOBS := 7
+CI_FUNCTION_JOBS := 8
+CI_EARLY_JOBS := 6
+CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases lbr-window-proof lbr-window-proof-case place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases enable-shares-case grade-check grade-check-case signoff-early
+.PHONY: ci-steps ci-early
 ci:
 	signoff lock
-	$(MAKE) -j 3 ci-function ci-assertions ci-flow
+	$(MAKE) -j $(CI_JOBS) ci-steps
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
+# The longest steps come first, so that they start first.
+ci-steps: ci-function ci-early assertion-cases bench lbr-window-proof lbr-window-proof-case assertion-proofs \
+    assertion-proof-cases equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases \
+    reset-check reset-check-cases enable-shares-case grade-check grade-check-case
+
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_ONLY) --out build/signoff/ci
+	MAKEFLAGS= signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_ONLY) --out build/signoff/ci
 
-ci-assertions:
-	$(MAKE) -j 2 ci-proofs ci-bench-cases
-
-ci-proofs:
-	$(MAKE) assertion-proofs assertion-proof-cases
-	$(MAKE) lbr-window-proof lbr-window-proof-case
-
-ci-bench-cases:
-	$(MAKE) bench
-	$(MAKE) -j 2 assertion-cases
-
-CI_SIGNOFF_JOBS := 6
-ci-flow:
-	$(MAKE) place
-	$(MAKE) equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases enable-shares-case
-	$(MAKE) signoff-early SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+ci-early: place
+	MAKEFLAGS= signoff run $(SIGNOFF_CONFIG) -j $(CI_EARLY_JOBS) --early $(LAYOUT_DIR)/2_place.def --out build/signoff/early
 
 # Functional ECO on the routed layout of the release
 # The RTL, model and bench changes are one patch, applied to a copy of the
@@ -804,7 +808,7 @@ eco-bench-case: eco-source
 	@[ -n '$(ECO_CASE_RUNS)' ] && [ -n '$(ECO_CASE_ERROR)' ] || { echo "ECO_CASE_RUNS and ECO_CASE_ERROR name no run"; exit 1; }
 	@rm -rf $(ECO_CASE_DIR) && mkdir -p $(ECO_CASE_DIR)
 	@bench_files=$$(jq -r '.bench.files[]' $(ECO_DESIGN)); \
-	verilator $(BENCH_FLAGS) -CFLAGS -O0 --top-module $(BENCH_TOP) -Mdir $(ECO_CASE_DIR)/obj $$bench_files $(RTL_FILES) \
+	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $(ECO_CASE_DIR)/obj $$bench_files $(RTL_FILES) \
 	    > $(ECO_CASE_DIR)/build.log 2>&1 || { tail -n 20 $(ECO_CASE_DIR)/build.log; echo "the bench did not build"; exit 1; }
 	@runs='$(ECO_CASE_RUNS)'; IFS=,; index=0; for plusargs in $$runs; do \
 	    index=$$((index + 1)); log=$(ECO_CASE_DIR)/run$$index.log; \
