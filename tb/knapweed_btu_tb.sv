@@ -2031,9 +2031,6 @@ module knapweed_btu_tb;
     if (!$value$plusargs("mesh_period_ns=%f", mesh_period_ns)) begin
       mesh_period_ns = 1.25;
     end
-    if (mesh_period_ns < 0.1 || mesh_period_ns > 100.0) begin
-      abort_run($sformatf("+mesh_period_ns=%0f is outside 0.1 to 100 ns", mesh_period_ns));
-    end
     mesh_high = real'($rtoi(mesh_period_ns * 500.0 + 0.5)) * 1ps;
     mesh_low = real'($rtoi(mesh_period_ns * 1000.0 + 0.5)) * 1ps - mesh_high;
     watchdog_ns = 400000.0;
@@ -2047,6 +2044,9 @@ module knapweed_btu_tb;
     live_stream = new();
     traffic.stream = live_stream;
     traffic.shadow_compressor = live_compressor;
+    if (mesh_period_ns < 0.1 || mesh_period_ns > 100.0) begin
+      abort_run($sformatf("+mesh_period_ns=%0f is outside 0.1 to 100 ns", mesh_period_ns));
+    end
     mesh_start = real'(random.below($rtoi(mesh_period_ns * 1000.0 + 0.5))) * 1ps;
 
     rst_core_n = 1'b0;
