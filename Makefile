@@ -665,16 +665,21 @@ CI_JOBS := 7
 CI_FUNCTION_JOBS := 8
 CI_EARLY_JOBS := 6
 CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases lbr-window-proof lbr-window-proof-case place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases enable-shares-case grade-check grade-check-case signoff-early
-.PHONY: ci-steps ci-early
+.PHONY: ci-steps ci-flow ci-early
 ci:
 	signoff lock
 	$(MAKE) -j $(CI_JOBS) ci-steps
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# The longest steps come first, so that they start first.
-ci-steps: ci-function ci-early assertion-cases bench lbr-window-proof lbr-window-proof-case assertion-proofs \
-    assertion-proof-cases equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases \
-    reset-check reset-check-cases enable-shares-case grade-check grade-check-case
+# The longest steps come first, so that they start first. The flow's steps
+# run in a make of their own, which always holds one slot: among the other
+# steps, which all start at once, synthesis and placement could wait for a
+# slot for minutes (CI trial ci-10), and the early sign-off with them.
+ci-steps: ci-function ci-flow assertion-cases bench lbr-window-proof lbr-window-proof-case assertion-proofs \
+    assertion-proof-cases reset-check reset-check-cases enable-shares-case grade-check grade-check-case
+
+ci-flow:
+	$(MAKE) ci-early equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases
 
 ci-function:
 	MAKEFLAGS= signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_ONLY) --out build/signoff/ci
