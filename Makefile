@@ -671,12 +671,15 @@ ci:
 	$(MAKE) -j $(CI_JOBS) ci-steps
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# The longest steps come first, so that they start first. The flow's steps
+# The longest chains come first, so that they start first, and the
+# seventeen assertion cases fill the slots that are left. The flow's steps
 # run in a make of their own, which always holds one slot: among the other
-# steps, which all start at once, synthesis and placement could wait for a
-# slot for minutes (CI trial ci-10), and the early sign-off with them.
-ci-steps: ci-function ci-flow assertion-cases bench lbr-window-proof lbr-window-proof-case assertion-proofs \
-    assertion-proof-cases reset-check reset-check-cases enable-shares-case grade-check grade-check-case
+# steps, which all start at once, synthesis and placement waited for a slot
+# for eight minutes in CI trial ci-10, and in trial ci-11 the bench, listed
+# after the cases, started only in the thirteenth minute.
+ci-steps: ci-function ci-flow bench lbr-window-proof lbr-window-proof-case assertion-proofs \
+    assertion-proof-cases reset-check reset-check-cases enable-shares-case grade-check grade-check-case \
+    assertion-cases
 
 ci-flow:
 	$(MAKE) ci-early equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases
