@@ -44,3 +44,10 @@ speed-report: $(LAYOUT_DIR)/$(SPEED_STAGE).odb
 	    $(call run_layout,flow/speed_report.tcl) \
 	    > $(LAYOUT_DIR)/speed_$(SPEED_STAGE).log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/speed_$(SPEED_STAGE).log; exit 1; }
 	@grep -E '^(trial|class|named)' $(LAYOUT_DIR)/speed_$(SPEED_STAGE).log
+
+# Sign-off's timing checks alone on this build's routed layout, in a folder
+# of their own (a trial at another grade, not a sign-off of it)
+SPEED_SIGNOFF_ONLY ?= slack,clocks,electrical
+.PHONY: speed-signoff
+speed-signoff: synth layout
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(SPEED_SIGNOFF_ONLY) --out build/signoff/speed
