@@ -665,21 +665,24 @@ CI_JOBS := 7
 CI_FUNCTION_JOBS := 8
 CI_EARLY_JOBS := 6
 CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases lbr-window-proof lbr-window-proof-case place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases enable-shares-case grade-check grade-check-case signoff-early
-.PHONY: ci-steps ci-flow ci-early
+.PHONY: ci-steps ci-flow ci-bench ci-early
 ci:
 	signoff lock
 	$(MAKE) -j $(CI_JOBS) ci-steps
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# The longest chains come first, so that they start first, and the
-# seventeen assertion cases fill the slots that are left. The flow's steps
-# run in a make of their own, which always holds one slot: among the other
-# steps, which all start at once, synthesis and placement waited for a slot
-# for eight minutes in CI trial ci-10, and in trial ci-11 the bench, listed
-# after the cases, started only in the thirteenth minute.
-ci-steps: ci-function ci-flow bench lbr-window-proof lbr-window-proof-case assertion-proofs \
+# The flow's steps and the bench each run in a make of their own, which
+# always holds one slot; the seventeen assertion cases and the proofs share
+# the slots that are left. Make starts a waiting step in no set order: in
+# CI trial ci-10 synthesis and placement waited eight minutes for a slot,
+# and in trials ci-11 and ci-12 the bench's build waited until the cases
+# were nearly done, whether it stood after them or before them.
+ci-steps: ci-function ci-flow ci-bench lbr-window-proof lbr-window-proof-case assertion-proofs \
     assertion-proof-cases reset-check reset-check-cases enable-shares-case grade-check grade-check-case \
     assertion-cases
+
+ci-bench:
+	$(MAKE) bench
 
 ci-flow:
 	$(MAKE) ci-early equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases
