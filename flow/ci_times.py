@@ -2,7 +2,7 @@
 """Table of CI's steps from the log of flow/timed_shell.sh.
 
   ci_times.py LOG [--min SECONDS]
-  ci_times.py LOG --steps
+  ci_times.py LOG --steps TABLE
 
 Each recipe line that ran at least --min seconds (default 20) is a row:
 start and end in seconds from the first line, wall time, CPU time (user and
@@ -13,40 +13,44 @@ unreadable line fails the script.
 
 With --steps, the lines that do the work (not make's own recursive calls,
 nor the compiler lines inside the simulator's builds, which their build
-line counts) are summed into CI's steps by the patterns below: first and
-last second, wall time from the step's first start to its last end, CPU
-time and cores. A line of a second or more that no pattern takes fails the
-script.
+line counts) are summed into CI's steps by the patterns of TABLE, the
+first that matches (tools/ci_steps.tsv, since the patterns name the tools'
+commands): first and last second, wall time from the step's first start to
+its last end, CPU time and cores. A line of a second or more that no
+pattern takes, or a table that cannot be read, fails the script.
 """
 import argparse
 import re
 import sys
 
-# CI steps by the command text of the lines that do their work; first match wins
-STEPS = [
-    ("function checks (sign-off)", r"signoff run \S+ -j \d+ --only lock,design,bench,coverage,mutants"),
-    ("early sign-off", r"signoff run \S+ -j \d+ --early"),
-    ("synthesis and placement", r"gatesyn tools/synth\.tcl|laypnr -exit flow/(floorplan|place)\.tcl|trim_macro_lef"),
-    ("equivalence references", r"^gatesyn ref "),
-    ("equiv-synth", r"build/equiv-synth"),
-    ("equiv-place", r"build/equiv-place[/ )]|netlist_out\.tcl\) > build/layout/netlist_out|flow/netlist_out\.tcl"),
-    ("equiv-place-case", r"equiv-place-cases"),
-    ("floorplan-check and cases", r"check_floorplan|tests/cases/floorplan_check"),
-    ("bench build", r"^verilator .*-Mdir build/bench/obj"),
-    ("bench runs", r"jq -r '\.bench\.plusargs\[\]'"),
-    ("assertion-cases", r"^case=tests/cases/assertions/"),
-    ("assertion-proof-cases", r"^file=\$\(sed -n 's/\^# file: //p' tests/cases/assertions/"),
-    ("assertion-proofs", r"^module=\$\(sed -n 's/\^bind"),
-    ("lbr-window-proof and case", r"lbr-window-proof|tests/cases/lbr_window"),
-    ("reset-check and cases", r"reset[-_]check|RESET CHECK"),
-    ("enable-shares-case", r"enable_shares|enable-shares"),
-    ("grade-check and cases", r"grade_sources\.py"),
-    ("lock", r"^signoff lock"),
-]
 SKIP = r"^(make |\$\(MAKE\)|c\+\+ |echo |ar |g\+\+ )"
 
 
-def steps_table(rows):
+def read_steps(path):
+    """Step names and patterns, tab-separated, one a line; # starts a comment."""
+    steps = []
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                print(f"ci_times: FAIL {path}:{number}: not a step and a pattern: {line.strip()[:80]}")
+                sys.exit(1)
+            try:
+                re.compile(fields[1])
+            except re.error as error:
+                print(f"ci_times: FAIL {path}:{number}: {error}")
+                sys.exit(1)
+            steps.append((fields[0], fields[1]))
+    if not steps:
+        print(f"ci_times: FAIL {path} holds no step")
+        sys.exit(1)
+    return steps
+
+
+def steps_table(rows, steps_file):
+    STEPS = read_steps(steps_file)
     first = min(row[0] for row in rows)
     last = max(row[1] for row in rows)
     steps = {}
@@ -76,7 +80,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log")
     parser.add_argument("--min", type=float, default=20.0)
-    parser.add_argument("--steps", action="store_true")
+    parser.add_argument("--steps", metavar="TABLE", help="table of CI's steps and their patterns")
     args = parser.parse_args()
     rows = []
     with open(args.log) as log:
@@ -94,7 +98,7 @@ def main():
         print(f"ci_times: FAIL {args.log} holds no line")
         sys.exit(1)
     if args.steps:
-        steps_table(rows)
+        steps_table(rows, args.steps)
         return
     first = min(row[0] for row in rows)
     last = max(row[1] for row in rows)

@@ -209,3 +209,33 @@ Each run has a short record beside this file.
      - 0
      - 7,140
      - release-2.0.rst
+   * - ci-9 to ci-13
+     - eb30f88 to fd9e2c3
+     - CI trials, each alone on the machine: 41 min 48 s before, 11 min 41 s after
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - ci-1.rst
+   * - speed-1
+     - fd9e2c3
+     - 2.0's RTL at the 1.2 GHz grade's clocks (make grade GRADE=1.2) from a clean checkout: classes at placement, trees and global route; routed, with sign-off's slack, clocks, electrical and power checks alone (76.61 mW)
+     - +1.0 at global route (estimate), +15.0 at sign-off's slack check
+     - 0
+     - +10.6 (FF, sign-off's slack check)
+     - 27 derated (global route)
+     - not run
+     - 7,085 (final, flow)
+     - speed-1.rst
+   * - signoff-7
+     - fd9e2c3
+     - make signoff from a clean checkout after the bench's mesh period became a setting: SIGNOFF PASS, record 18 of 18, signoff-6's netlist and layout byte for byte
+     - +33.4
+     - 0
+     - +10.3 (FF, both modes)
+     - not read
+     - 0
+     - 7,140
+     - signoff-7.rst

@@ -97,12 +97,32 @@ the comparison of the hand-off views with 1.1's (the LEF is 1.1's byte for
 byte). Hold at FF is +10.3 ps in both modes. CI (`make ci`) proves the
 synthesized and placed netlists equal to the RTL, runs the RTL's assertions
 in every bench run and proves them, proves the circular LBR against 1.1's,
-and runs every bad case. A trial of `.ci/run` in a fresh clone of commit
-06b6cc8 with an empty HOME, beside the sign-off of signoff-6, passed 17
-steps in 42 min 37 s, twice the 20 minutes that CI aims at: the sign-off's
-bench and mutant checks take about 21 minutes on the gated RTL, and the
-seventeen assertion cases run two at a time beside the proofs. The step added
-in 2.0 (the enable-share table's bad logs) takes seconds.
+and runs every bad case. It now runs every step under one job server and
+builds the bench without the C++ optimizer: a trial of `.ci/run` in a fresh
+clone of commit fd9e2c3 with an empty HOME, alone on the machine, passed all
+19 steps in 11 min 41 s (trial ci-13), against 41 min 48 s before (ci-9).
+Record [ci-1](runs/ci-1.rst) gives each step's time and cores before and
+after; the sign-off's function checks, the early sign-off and the LBR
+window proof now end within a minute of each other.
+
+Release 2.0 is still the release: commit a516a30. A clean checkout of the
+tip's code (commit fd9e2c3) builds and signs off the same design: SIGNOFF
+PASS with the record check 18 of 18, signoff-6's netlist and final layout
+byte for byte, and every own check passed (run signoff-7). Since 2.0, the bench takes
+clk_mesh's period as a setting (`+mesh_period_ns`, 1.25 ns by default), the
+clock periods of each speed grade stand in one table
+(`constraints/clock_periods.tsv`), and `make grade GRADE=1.2` builds the
+committed files at the 1.2 GHz grade's clocks in a build folder of its own.
+Record [speed-1](runs/speed-1.rst) is a trial of 2.0's RTL, unchanged, at
+those clocks (clk_core 0.833 ns, clk_mesh 1.111 ns) through global route: at
+SS the worst setup slack is +1.0 ps on clk_core, +80.5 ps on clk_cfg and
++99.7 ps on clk_mesh after the flow's repair, with 5.05% SLVT cells; the
+record sorts the paths below 60 ps into classes and gives each the fix it
+needs. Taken on through routing, the grade's layout passed the sign-off's
+slack, clocks and electrical checks (setup +15.0 ps at SS, hold +10.6 ps at
+FF) and drew 76.61 mW on the workload at both of the grade's clocks, but
+nothing of the grade is signed off, and its margin rests on the return-stack
+push. The grade's RTL and floorplan plan is written from this trial.
 
 What stays open: the hold-buffer share, 8.22%, did not come down from
 signoff-5's 8.13%; the plan's cause (gated subtrees clocked late against the
@@ -131,8 +151,10 @@ notes. Run records are in [runs/](runs/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 43 minutes): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; the enable-share table's bad logs; and the early sign-off on the placed design |
-| `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions |
+| `make ci` | the test command (about 12 minutes on 15 cores): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; and the early sign-off on the placed design. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
+| `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions; each run takes `+mesh_period_ns` from design.json's run list, or 1.25 ns |
+| `make grade-check`, `make grade GRADE=1.2 GRADE_GOALS='...'` | the committed files hold the default grade's periods of `constraints/clock_periods.tsv`; a copy of the committed files at another grade's periods, built in `build/grade-GRADE/build` |
+| `make speed-report`, `make speed-signoff` | at a stage of a build (usually a grade's), setup slack by clock, the paths below `SPEED_SLACK_PS` by class and the worst path of each named risk (`flow/speed_paths.tsv`); sign-off's timing checks alone on the routed layout |
 | `make assertion-proofs`, `make lbr-window-proof` | the proofs of the RTL's assertions (one for each clock gate among them), and of the circular LBR's reads against release 1.1's shifting LBR |
 | `make layout` | synthesis, floorplan, placement, clock tree, routing, power recovery, the ECO stage, finishing and the GDS |
 | `make signoff` | the whole layout, the whole sign-off and the project's own checks on the final layout, the path reports and the comparison of views among them (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
