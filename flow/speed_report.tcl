@@ -67,13 +67,26 @@ proc cell_figures {title} {
     $title $count $area $slvt [expr {100.0 * $slvt / $count}] $slvt_area]
 }
 
+# The layer adjustments are read from the flow's global-route stage, so that
+# the two stay the same.
+proc flow_layer_adjustments {script} {
+  set channel [open $script]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^set_global_routing_layer_adjustment\s+\S+\s+\S+$} $line]} {
+      eval $line
+      incr count
+    }
+  }
+  close $channel
+  if {$count == 0} {
+    error "no layer adjustment found in $script"
+  }
+  return $count
+}
+
 if {$stage eq "4_global_route"} {
-  set_global_routing_layer_adjustment M2 0.40
-  set_global_routing_layer_adjustment M3 0.30
-  set_global_routing_layer_adjustment M4 0.10
-  set_global_routing_layer_adjustment M5 0.20
-  set_global_routing_layer_adjustment M6 0.10
-  set_global_routing_layer_adjustment M7 0.20
+  puts "trial: [flow_layer_adjustments $flow_dir/global_route.tcl] layer adjustments from global_route.tcl"
   global_route
 }
 estimate $stage
