@@ -361,3 +361,10 @@ scene), and the LBR window proof (621 s), with the assertion cases filling
 the slots beside them. The proof ran in 369 s alone in ci-9 and shares its
 two jobs with the rest here. The one-minute load average read 11 to 13 in
 the middle of ci-13.
+
+A further trial, ci-14, ran ``.ci/run`` on commit 2840da8 (records and a
+script that CI does not run added) and took 881 s (14 min 41 s), "ci: 19
+passed, 0 failed"; for about two minutes of it a trial report of eight
+threads ran beside it. Its function checks took 805 s, its LBR window proof
+835 s and its assertion cases 656 s, against 632, 621 and 482 s in ci-13,
+so on this machine CI takes about 12 to 15 minutes.

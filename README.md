@@ -100,15 +100,18 @@ in every bench run and proves them, proves the circular LBR against 1.1's,
 and runs every bad case. It now runs every step under one job server and
 builds the bench without the C++ optimizer: a trial of `.ci/run` in a fresh
 clone of commit fd9e2c3 with an empty HOME, alone on the machine, passed all
-19 steps in 11 min 41 s (trial ci-13), against 41 min 48 s before (ci-9).
+19 steps in 11 min 41 s (trial ci-13), against 41 min 48 s before (ci-9);
+a later trial with a short job beside it took 14 min 41 s (ci-14).
 Record [ci-1](runs/ci-1.rst) gives each step's time and cores before and
 after; the sign-off's function checks, the early sign-off and the LBR
 window proof now end within a minute of each other.
 
-Release 2.0 is still the release: commit a516a30. A clean checkout of the
-tip's code (commit fd9e2c3) builds and signs off the same design: SIGNOFF
-PASS with the record check 18 of 18, signoff-6's netlist and final layout
-byte for byte, and every own check passed (run signoff-7). Since 2.0, the bench takes
+Release 2.0 is still the release: commit a516a30. A clean checkout of
+commit fd9e2c3 builds and signs off the same design: SIGNOFF PASS with the
+record check 18 of 18, signoff-6's netlist and final layout byte for byte,
+and every own check passed (run signoff-7). The tip differs from fd9e2c3
+only in records, documents, the trial report's script and the CI step-time
+table, which `make signoff` does not use. Since 2.0, the bench takes
 clk_mesh's period as a setting (`+mesh_period_ns`, 1.25 ns by default), the
 clock periods of each speed grade stand in one table
 (`constraints/clock_periods.tsv`), and `make grade GRADE=1.2` builds the
@@ -137,7 +140,10 @@ RTL states and proves the property that it breaks (`byte_enable_with_write`),
 which the sign-off's bench does not run. Branch coverage is 95.7%, since the
 non-loading branch of a gated bank needs `scan_en` high. The LBR accepts only
 depths that are powers of two. `make lvs` of the stock flow is not used; the
-sign-off's own LVS is.
+sign-off's own LVS is. The 1.2 GHz grade is a trial, not a release: at its
+clocks only the sign-off's slack, clocks, electrical and power checks were
+run, none of the project's own checks, and the sign-off's clock skew figure
+rose from 52.9 to 79.6 ps there.
 
 ## Using it
 
@@ -151,7 +157,7 @@ notes. Run records are in [runs/](runs/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 12 minutes on 15 cores): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; and the early sign-off on the placed design. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
+| `make ci` | the test command (12 to 15 minutes on 15 cores): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; and the early sign-off on the placed design. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
 | `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions; each run takes `+mesh_period_ns` from design.json's run list, or 1.25 ns |
 | `make grade-check`, `make grade GRADE=1.2 GRADE_GOALS='...'` | the committed files hold the default grade's periods of `constraints/clock_periods.tsv`; a copy of the committed files at another grade's periods, built in `build/grade-GRADE/build` |
 | `make speed-report`, `make speed-signoff` | at a stage of a build (usually a grade's), setup slack by clock, the paths below `SPEED_SLACK_PS` by class and the worst path of each named risk (`flow/speed_paths.tsv`); sign-off's timing checks alone on the routed layout |
