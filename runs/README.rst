@@ -209,9 +209,9 @@ Each run has a short record beside this file.
      - 0
      - 7,140
      - release-2.0.rst
-   * - ci-9 to ci-14
-     - eb30f88 to 2840da8
-     - CI trials: 41 min 48 s before (ci-9), 11 min 41 s after (ci-13), 14 min 41 s with a short job beside it (ci-14)
+   * - ci-9 to ci-15
+     - eb30f88 to e5e8ecb
+     - CI trials: 41 min 48 s before (ci-9), 11 min 41 s after (ci-13), 14 min 41 s with a short job beside it (ci-14), 13 min 20 s alone (ci-15)
      - not timed
      - not timed
      - not timed

@@ -366,5 +366,9 @@ A further trial, ci-14, ran ``.ci/run`` on commit 2840da8 (records and a
 script that CI does not run added) and took 881 s (14 min 41 s), "ci: 19
 passed, 0 failed"; for about two minutes of it a trial report of eight
 threads ran beside it. Its function checks took 805 s, its LBR window proof
-835 s and its assertion cases 656 s, against 632, 621 and 482 s in ci-13,
-so on this machine CI takes about 12 to 15 minutes.
+835 s and its assertion cases 656 s, against 632, 621 and 482 s in ci-13.
+The last trial, ci-15, ran on commit e5e8ecb alone on the machine and took
+800 s (13 min 20 s), "ci: 19 passed, 0 failed", with 46 cases failing as
+expected and 46 proofs: function checks 717 s, LBR window proof 714 s,
+early sign-off 691 s after placement at 92 s. On this machine CI takes
+about 12 to 15 minutes.

@@ -101,7 +101,8 @@ and runs every bad case. It now runs every step under one job server and
 builds the bench without the C++ optimizer: a trial of `.ci/run` in a fresh
 clone of commit fd9e2c3 with an empty HOME, alone on the machine, passed all
 19 steps in 11 min 41 s (trial ci-13), against 41 min 48 s before (ci-9);
-a later trial with a short job beside it took 14 min 41 s (ci-14).
+later trials took 14 min 41 s with a short job beside it (ci-14) and
+13 min 20 s alone (ci-15, commit e5e8ecb).
 Record [ci-1](runs/ci-1.rst) gives each step's time and cores before and
 after; the sign-off's function checks, the early sign-off and the LBR
 window proof now end within a minute of each other.
