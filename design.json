@@ -24,8 +24,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "clk_mesh", "period_ns": 1.25, "target_ns": 1.25}
+    {"port": "clk_core", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "clk_mesh", "period_ns": 1.11, "target_ns": 1.11}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_mesh_n", "active": "low", "sync": false}],
@@ -50,18 +50,18 @@
     "timescale": "1ns/1ps",
     "seconds": 12,
     "plusargs": [
-      "+test=workload",
-      "+test=overload",
-      "+test=dr1",
-      "+test=dr2 +then=timeout_lower",
-      "+test=dr3",
-      "+test=dr4",
-      "+test=dr5",
-      "+test=dr6",
-      "+test=dr8",
-      "+test=dr9",
-      "+test=resets",
-      "+test=random"
+      "+test=workload +mesh_period_ns=1.110",
+      "+test=overload +mesh_period_ns=1.110",
+      "+test=dr1 +mesh_period_ns=1.110",
+      "+test=dr2 +then=timeout_lower +mesh_period_ns=1.110",
+      "+test=dr3 +mesh_period_ns=1.110",
+      "+test=dr4 +mesh_period_ns=1.110",
+      "+test=dr5 +mesh_period_ns=1.110",
+      "+test=dr6 +mesh_period_ns=1.110",
+      "+test=dr8 +mesh_period_ns=1.110",
+      "+test=dr9 +mesh_period_ns=1.110",
+      "+test=resets +mesh_period_ns=1.110",
+      "+test=random +mesh_period_ns=1.110"
     ]
   },
   "spec": "doc/specification.rst",

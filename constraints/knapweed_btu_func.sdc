@@ -1,7 +1,7 @@
 # knapweed_btu functional mode (times in ps, loads in fF)
 
 # Core clock
-set core_period 943
+set core_period 833
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 28.3 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -15,7 +15,7 @@ set_clock_uncertainty -setup 56.6 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [get_clocks clk_cfg]
 
 # Mesh clock
-create_clock -name clk_mesh -period 1250 [get_ports clk_mesh]
+create_clock -name clk_mesh -period 1110 [get_ports clk_mesh]
 set_clock_uncertainty -setup 37.5 [get_clocks clk_mesh]
 set_clock_uncertainty -hold 8 [get_clocks clk_mesh]
 

@@ -74,6 +74,16 @@ def design_periods(design):
     return clocks
 
 
+RUN_MESH = re.compile(r"(?:^| )\+mesh_period_ns=([0-9.]+)(?= |$)")
+
+
+def run_mesh_ps(run, bench_mesh_ps, where):
+    found = RUN_MESH.findall(run)
+    if len(found) > 1:
+        fail(f"{where}: run '{run}' gives the mesh period {len(found)} times")
+    return round(float(found[0]) * 1000) if found else bench_mesh_ps
+
+
 def check(root, table):
     rows, default = read_table(table)
     row = rows[default]
@@ -81,18 +91,22 @@ def check(root, table):
     bench = (root / BENCH).read_text()
     design = json.loads((root / DESIGN).read_text())
     clocks = design_periods(design)
+    one(BENCH_CORE, bench, BENCH)
+    bench_mesh = round(float(one(BENCH_MESH, bench, BENCH)) * 1000)
     found = {
         f"{SDC} clk_core": (int(one(SDC_CORE, sdc, SDC)), row["core"]),
         f"{SDC} clk_mesh": (int(one(SDC_MESH, sdc, SDC)), row["mesh"]),
-        f"{BENCH} default clk_core": (round(float(one(BENCH_CORE, bench, BENCH)) * 1000), row["core"]),
-        f"{BENCH} default clk_mesh": (round(float(one(BENCH_MESH, bench, BENCH)) * 1000), row["mesh"]),
     }
     for port, key in (("clk_core", "core"), ("clk_mesh", "mesh")):
         for field in ("period_ns", "target_ns"):
             found[f"{DESIGN} {port} {field}"] = (round(clocks[port][field] * 1000), row[key])
-    for run in design["bench"]["plusargs"]:
-        if "+mesh_period_ns=" in run or "+period_ns=" in run:
-            found[f"{DESIGN} run {run}"] = ("a period of its own", "none")
+    runs = design["bench"]["plusargs"]
+    if not runs:
+        fail(f"{DESIGN}: the bench has no runs")
+    for run in runs:
+        if "+period_ns=" in run:
+            found[f"{DESIGN} run '{run}' clk_core"] = ("a period of its own", "none")
+        found[f"{DESIGN} run '{run}' clk_mesh"] = (run_mesh_ps(run, bench_mesh, DESIGN), row["mesh"])
     bad = [f"{where}: {have} ps, grade {default} has {want}" for where, (have, want) in found.items() if have != want]
     for line in bad:
         print(f"grade sources: FAIL {line}")
@@ -134,8 +148,14 @@ def write(root, table, grade, out):
     for port, key in (("clk_core", "core"), ("clk_mesh", "mesh")):
         clocks[port]["period_ns"] = ns(row[key])
         clocks[port]["target_ns"] = ns(row[key])
-    if row["mesh"] != rows[default]["mesh"]:
-        design["bench"]["plusargs"] = [f"{run} +mesh_period_ns={ns(row['mesh'])}" for run in design["bench"]["plusargs"]]
+    bench_mesh = round(float(one(BENCH_MESH, (out / BENCH).read_text(), BENCH)) * 1000)
+    runs = []
+    for run in design["bench"]["plusargs"]:
+        run = RUN_MESH.sub("", run).strip()
+        if row["mesh"] != bench_mesh:
+            run = f"{run} +mesh_period_ns={row['mesh'] / 1000:.3f}"
+        runs.append(run)
+    design["bench"]["plusargs"] = runs
     (out / DESIGN).write_text(json.dumps(design, indent=2) + "\n")
     print(f"grade sources: grade {grade} ({row['core']} and {row['mesh']} ps) in {out}")
 
