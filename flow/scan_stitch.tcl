@@ -148,7 +148,7 @@ foreach domain [lsort [dict keys $units]] {
   set done 0
   set part 1
   foreach unit $ordered {
-    lappend chain {*}$unit
+    lappend chain $unit
     incr done [llength $unit]
     if {$done >= $count * $part / $parts && $part < $parts} {
       lappend chains [list $domain $chain]
@@ -158,6 +158,66 @@ foreach domain [lsort [dict keys $units]] {
   }
   lappend chains [list $domain $chain]
 }
+
+# Chain ends
+# The functional constraints time each chain's last register to its scan_out
+# port, which leaves a core register 285 ps, so each chain ends on the unit
+# of its domain placed nearest that port, taken from whichever chain holds it.
+proc port_center {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set chain_count_built [llength $chains]
+set ends {}
+for {set k 0} {$k < $chain_count_built} {incr k} {
+  set domain [lindex [lindex $chains $k] 0]
+  lassign [port_center "scan_out\[$k\]"] port_x port_y
+  set best {}
+  set best_distance 0
+  for {set other 0} {$other < $chain_count_built} {incr other} {
+    lassign [lindex $chains $other] other_domain other_units
+    if {$other_domain ne $domain} {
+      continue
+    }
+    for {set index 0} {$index < [llength $other_units]} {incr index} {
+      set unit [lindex $other_units $index]
+      if {[lsearch -exact $ends $unit] >= 0} {
+        continue
+      }
+      lassign [[lindex $unit end] getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $other $index]
+        set best_distance $distance
+      }
+    }
+  }
+  lassign $best other index
+  lassign [lindex $chains $other] other_domain other_units
+  set unit [lindex $other_units $index]
+  lset chains $other [list $other_domain [lreplace $other_units $index $index]]
+  lassign [lindex $chains $k] domain units
+  lset chains $k [list $domain [concat $units [list $unit]]]
+  lappend ends $unit
+  puts [format "scan: chain %d ends on %s, %.1f um from scan_out\[%d\]" $k \
+    [[lindex $unit end] getName] [expr {double($best_distance) / $dbu}] $k]
+}
+
+set stitched {}
+foreach entry $chains {
+  lassign $entry domain units
+  set chain {}
+  foreach unit $units {
+    lappend chain {*}$unit
+  }
+  lappend stitched [list $domain $chain]
+}
+set chains $stitched
 
 proc net_of_port {name} {
   set bterm [$::block findBTerm $name]
