@@ -320,9 +320,43 @@ foreach corner {ss ff} {
 }
 report_stage_timing "tree, before repair" $layout_dir/3_cts_unrepaired.rpt
 
+# Return-stack inputs
+# The stack macros ask 50 ps of hold at their inputs. Hold repair pads a
+# pin's whole net, so a stack input whose net also feeds registers gets a
+# buffer of its own first, and the padding then stays on the branch into the
+# macro instead of on the register path that shares the net.
+set stack_pin_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_32x46"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set others [llength [$net getBTerms]]
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && [$load isInputSignal]} {
+        incr others
+      }
+    }
+    if {$others == 0} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -buffer_name stack_input_${stack_pin_count}_ -net_name stack_input_net_${stack_pin_count}_
+    incr stack_pin_count
+  }
+}
+puts "stack inputs: $stack_pin_count pins given a buffer of their own"
+detailed_placement
+
 # Timing repair at both corners, setup first
+# Hold repair keeps 30 ps of setup slack in hand, so that it pads the short
+# branches and leaves the setup-critical paths alone.
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 30
 detailed_placement
 check_placement -verbose
 global_connect
