@@ -72,6 +72,27 @@ foreach {name pattern x1 x2} $fill_stages {
   }
 }
 
+# Stall register
+# At the grade the stall leaves the block 285 ps after the mean clock
+# arrival, so its register stands in a small region at the retire_stall pin.
+set stall_box [[$block findBTerm retire_stall] getBBox]
+set stall_y [expr {([$stall_box yMin] + [$stall_box yMax]) / 2}]
+set stall_reach [expr {int(3.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set region [odb::dbRegion_create $block stall]
+odb::dbBox_create $region [$core xMin] [expr {$stall_y - $stall_reach}] \
+  [expr {[$core xMin] + 2 * $stall_reach}] [expr {$stall_y + $stall_reach}]
+set group [odb::dbGroup_create $region stall]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match u_ring_ctrl.retire_stall_q* [$inst getName]]} {
+    $group addInst $inst
+    incr count
+  }
+}
+if {$count != 1} {
+  error "stall region holds $count registers, not 1"
+}
+
 # Global placement
 global_placement -timing_driven -density 0.6
 
