@@ -312,6 +312,27 @@ skew-schedule: $(CHECKED_LAYOUT)
 	    grep -E "^skew schedule $$corner:" $$log | tail -n 1; \
 	done
 
+# Skew schedule and clock report at the clock-tree stage, on wires estimated
+# from the placement, so that the tree is read before any routing. The
+# schedule of the tree goes to its own folder, and the clock report holds
+# the tree to it.
+TREE_CHECK_DIR := $(SKEW_DIR)-tree
+.PHONY: tree-clock-checks
+tree-clock-checks: SKEW_SCHEDULE = $(TREE_CHECK_DIR)/skew_schedule.tsv
+tree-clock-checks: $(LAYOUT_DIR)/3_cts.odb
+	@mkdir -p $(TREE_CHECK_DIR) && rm -f $(TREE_CHECK_DIR)/schedule_ss.tsv $(TREE_CHECK_DIR)/skew_schedule.tsv
+	@for corner in ss ff; do \
+	    log=$(TREE_CHECK_DIR)/schedule_$$corner.log; \
+	    LAYOUT_DB=$(LAYOUT_DIR)/3_cts.odb SPEF= $(call skew_schedule,$$corner,$(TREE_CHECK_DIR),) > $$log 2>&1 \
+	        || { grep -E '^(FAIL|Error)' $$log; tail -n 5 $$log; exit 1; }; \
+	    grep -E "^skew schedule $$corner:" $$log | tail -n 1; \
+	done
+	@status=0; for sdc in $(MODE_SDCS); do for corner in ss ff; do \
+	    log=$(TREE_CHECK_DIR)/$$(basename $$sdc .sdc)_$$corner.log; \
+	    LAYOUT_DB=$(LAYOUT_DIR)/3_cts.odb SPEF= $(call clock_report,$$sdc,$$corner,$(TREE_CHECK_DIR)/skew_schedule.tsv) > $$log 2>&1 || status=1; \
+	    grep -E '^(clock|FAIL)' $$log || { echo "FAIL: no clock report in $$log"; status=1; }; \
+	done; done; exit $$status
+
 # Each case changes the timing of the slow session, which must then fail
 SKEW_CASES := $(sort $(wildcard tests/cases/skew_schedule/*.tcl))
 skew-schedule-case: $(CHECKED_LAYOUT)
