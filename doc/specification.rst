@@ -15,7 +15,8 @@ The block also keeps the latest records uncompressed in a last-branch record
 fill bus from its west neighbour to the mesh stop in the east through two
 register stages.
 
-The block is built in ASAP7 for 1.06 GHz at SS 0.63 V 100 C and is also signed
+The block is built in ASAP7 for 1.2 GHz at SS 0.63 V 100 C (release 3.0; the
+1.06 GHz grade of release 2.0 runs on the same layout) and is also signed
 off at FF 0.77 V 0 C, with 5% OCV at both. It is implemented flat as one level,
 ``knapweed_btu``, with about 50,000 placed cells and 18 SRAM macros. A
 partition would only add a boundary through the packer-to-ring wiring, which
@@ -305,7 +306,7 @@ The burst length takes three register stages after each change of the issue
 offset, so a new AW follows at most every four mesh cycles. AW runs ahead of
 W, and up to eight bursts can be outstanding. W then carries one beat every
 mesh cycle while the ring has data and the slave is ready. That is 32 bytes a
-mesh cycle, or 24.15 bytes a core cycle. A response is registered before it
+mesh cycle, or 24.01 bytes a core cycle at the 1.2 GHz grade. A response is registered before it
 moves the committed write offset, and ``m_axi_bready`` drops for the mesh
 cycle after each response so that the next offset is ready in its register. A
 flush, a trace disable or a core reset never cuts a burst that has started.
@@ -439,22 +440,27 @@ Clocks
      - Contents
    * - clk_core
      - port ``clk_core``
-     - 0.943 ns
+     - 0.833 ns
      - 28.3 / 8 ps
      - 350 ps
      - capture, compressor, stacks, packer, ring writes, LBR, stall
    * - clk_cfg
      - ``btu_clock_divider``
-     - 1.886 ns
+     - 1.666 ns
      - 56.6 / 8 ps
      - 420 ps
      - AXI4-Lite, registers
    * - clk_mesh
      - port ``clk_mesh``
-     - 1.25 ns
+     - 1.110 ns
      - 37.5 / 8 ps
      - 350 ps
      - ring reads, spill engine, fill pipeline
+
+The periods are the 1.2 GHz grade's. Both are rounded down to the
+picosecond, so that the drain stays above 24 bytes a core cycle (section
+Speed grades). The uncertainties are 3% of the 1.06 GHz periods and stay as
+they were, 3.4% of the new periods.
 
 clk_cfg is a divide-by-2 of clk_core made by gating. A clk_core register, the
 divider enable, toggles every core cycle and enables an ICG cell
@@ -539,6 +545,87 @@ its arrival less that offset when it measures skew.
 Cells are LVT by default.
 RVT is allowed, and SLVT is used only on paths that need it, on at most 25% of
 the cells.
+
+Speed grades
+------------
+
+The same RTL and layout serve two grades. The 1.2 GHz grade of release 3.0
+is the default build and the one signed off. The 1.06 GHz grade of release
+2.0 is timed on the same layout by the sign-off's timing checks, and can be
+built from the same sources with ``make grade GRADE=1.06``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 22 20
+
+   * - Grade
+     - clk_core
+     - clk_cfg
+     - clk_mesh
+     - Drain
+     - Setup goal at SS
+   * - 1.2 (default)
+     - 0.833 ns
+     - 1.666 ns
+     - 1.110 ns
+     - 24.01 bytes a core cycle
+     - +30 ps
+   * - 1.06
+     - 0.943 ns
+     - 1.886 ns
+     - 1.250 ns
+     - 24.15 bytes a core cycle
+     - met
+
+The mesh moves with the core, so that the spill still drains more than the
+24 bytes a core cycle above which retirement may stall. At 1.111 ns the drain
+would be 23.99 bytes, so both periods are rounded down to the picosecond.
+
+The neighbours' wires do not get faster with the core, so the external delays
+stay as they are in picoseconds and the block keeps less of each cycle. The
+time left inside the block is the period less the external delay and the
+setup uncertainty, counted from the mean clock arrival at the port
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 20 20
+
+   * - Ports
+     - Clock
+     - External delay
+     - Inside, 1.2 GHz grade
+     - Inside, 1.06 GHz grade
+   * - retire bus in
+     - clk_core
+     - 425 ps
+     - 380 ps
+     - 490 ps
+   * - ``retire_stall``, ``cfg_phase`` out
+     - clk_core
+     - 520 ps
+     - 285 ps
+     - 395 ps
+   * - fill bus, each edge
+     - clk_mesh
+     - 500 ps
+     - 572 ps
+     - 712 ps
+   * - AXI4 master out
+     - clk_mesh
+     - 625 ps
+     - 447 ps
+     - 587 ps
+   * - AXI4 master in
+     - clk_mesh
+     - 560 ps
+     - 512 ps
+     - 652 ps
+   * - AXI4-Lite, each way
+     - clk_cfg
+     - 850 ps
+     - 759 ps
+     - 979 ps
 
 Clock gates
 -----------
@@ -1167,10 +1254,10 @@ Timing at the macros
 --------------------
 
 The ring macros' timing views are typical only and carry a 10% derate. The
-following budgets are therefore estimates. A ring read has 1,250 - 1.1 x 218 -
-37.5 = 973 ps from the clk_mesh edge, less the setup of the capture flop in the
-spill engine, for the 4:1 bank mux and the wire east. A ring write has 943 -
-28.3 - 1.1 x 50 = 860 ps, less the clock-to-output of the window register, for
+following budgets are therefore estimates. A ring read has 1,110 - 1.1 x 218 -
+37.5 = 833 ps from the clk_mesh edge, less the setup of the capture flop in the
+spill engine, for the 4:1 bank mux and the wire east. A ring write has 833 -
+28.3 - 1.1 x 50 = 750 ps, less the clock-to-output of the window register, for
 the write-data and mask wires. The return-stack read and compare loop rests on
 the same kind of views.
 
@@ -1197,8 +1284,8 @@ Sizes and margins
      - four packets a core cycle, never stalls
      - 4 branches and at least 32 bytes a core cycle
    * - drain
-     - one 32-byte beat a mesh cycle, 32 x 800 / 1,060
-     - 24.15 bytes a core cycle
+     - one 32-byte beat a mesh cycle, 32 x 833 / 1,110
+     - 24.01 bytes a core cycle
    * - stall headroom
      - 12 cycles x 36 bytes plus two partial words
      - 16 words
@@ -1215,9 +1302,9 @@ Sizes and margins
      - 3% of 0.63 V per rail
      - 18.9 mV
 
-Retirement stalls only when the compressed trace averages more than 24.15
+Retirement stalls only when the compressed trace averages more than 24.01
 bytes a core cycle, because the packer takes 30 bytes a cycle with room to
-spare and the spill drains 24.15. The testbench measures three figures, which
+spare and the spill drains 24.01. The testbench measures three figures, which
 the design must meet. Its workload run averages 21.95 bytes a core cycle.
 
 .. list-table::
@@ -1234,7 +1321,7 @@ the design must meet. Its workload run averages 21.95 bytes a core cycle.
      - at most 8
      - 5 (workload)
    * - ``branches_per_cycle``
-     - workload run, four records every cycle, trace averaging below 24.15
+     - workload run, four records every cycle, trace averaging below 24.01
        bytes a core cycle
      - at least 4.0
      - 4.000 (workload)
@@ -1255,12 +1342,13 @@ each entry of the bench's run list in design.json with ``+period_ns`` set to
 the first clock's period in design.json.
 
 The clock periods of each speed grade stand in one table,
-``constraints/clock_periods.tsv``. At the default grade, the one that the
-committed files hold (``make grade-check``), every run applies 0.943 ns and
-1.25 ns: no run names a mesh period, so each takes the default. A build of
-another grade (``make grade GRADE=NAME``) writes a copy of the committed files
-in which design.json holds that grade's periods and every run of the list
-names the grade's mesh period, so that the bench, gate-level, coverage,
-mutant and power runs all apply both of the grade's periods (0.833 ns and
-1.111 ns at the 1.2 GHz grade). clk_cfg is always clk_core divided by two,
-and the scan shift runs of the bench use the same clocks as every other run.
+``constraints/clock_periods.tsv``. At the default grade, 1.2 GHz, which the
+committed files hold (``make grade-check``), design.json gives clk_core
+0.833 ns and every run of the list names ``+mesh_period_ns=1.110``, so that
+the bench, gate-level, coverage, mutant and power runs all apply both of the
+grade's periods. A build of another grade (``make grade GRADE=1.06``) writes
+a copy of the committed files in which design.json holds that grade's
+periods and each run names that grade's mesh period, or none where it equals
+the testbench's own default of 1.25 ns. clk_cfg is always clk_core divided by
+two, and the scan shift runs of the bench use the same clocks as every other
+run.
