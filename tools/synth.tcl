@@ -34,6 +34,10 @@ set_keep_registers
 
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/knapweed_btu_func.sdc
+# Late paths are built for 5% more delay than layout times them with, which
+# buys faster adders and selects where placement, the tree and hold padding
+# would eat the margin.
+set_timing_derate -late 1.10
 
 file mkdir $out_dir
 file delete -force $out_dir/stages
