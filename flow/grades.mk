@@ -51,3 +51,16 @@ SPEED_SIGNOFF_ONLY ?= slack,clocks,electrical
 .PHONY: speed-signoff
 speed-signoff: synth layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(SPEED_SIGNOFF_ONLY) --out build/signoff/speed
+
+# This build's routed layout timed at another grade's clocks by the sign-off's
+# timing checks alone, so that one layout is seen to serve both grades. The
+# other grade's sources are written beside the build, read the same netlist
+# and layout, and the results go to build/signoff/grade-OTHER_GRADE.
+OTHER_GRADE ?= 1.06
+OTHER_GRADE_ROOT = build/grade-$(OTHER_GRADE)-timing
+.PHONY: other-grade-timing
+other-grade-timing: synth layout
+	python3 flow/grade_sources.py --table $(CLOCK_PERIODS) --grade $(OTHER_GRADE) --out $(OTHER_GRADE_ROOT)/src
+	ln -sfn $(abspath build) $(OTHER_GRADE_ROOT)/src/build
+	cd $(OTHER_GRADE_ROOT)/src && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(SPEED_SIGNOFF_ONLY) \
+	    --out $(abspath build/signoff/grade-$(OTHER_GRADE))
