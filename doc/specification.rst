@@ -40,7 +40,7 @@ Units
      - ``btu_capture``
      - clk_core
      - retire-bus registers at the west edge, free-running 32-bit cycle
-       counter, trace enable
+       counter with a registered carry out of its low byte, trace enable
    * - compressor
      - ``btu_compressor``, four ``btu_compress_lane``
      - clk_core
@@ -126,6 +126,14 @@ retire bus.
 A record sampled at edge 0 is in the ring at edge 5, five edges against the
 limit of eight core cycles. Two stages can be added where placed timing asks
 for them, and the stall headroom below already allows for both.
+
+The cycle count that stamps a record at edge 0 comes from a counter in two
+parts. The low byte counts on its own, and a carry register (``low_carry_q``),
+set on the edge where the low byte reaches 0xFF, lets the upper 24 bits step
+on the edge where the low byte wraps to 0. Neither add waits for the other's
+carry, and the count equals a plain 32-bit counter in every cycle, through a
+core reset, which clears the carry with the count, and through the wrap at
+2^32.
 
 At edge 1 each lane also selects the last target of its thread from the lanes
 before it in the same cycle, because the last target is updated in lane order.

@@ -18,13 +18,20 @@ module btu_capture (
 );
 
   logic [31:0] cycle_count;
+  logic        low_carry_q;
 
   // free-running cycle counter
+  // The carry out of the low byte is registered one edge early and is high
+  // exactly while the low byte reads 0xFF. The upper 24 bits then step on the
+  // edge where the low byte wraps, and neither add waits for the other.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       cycle_count <= '0;
+      low_carry_q <= 1'b0;
     end else begin
-      cycle_count <= cycle_count + 32'd1;
+      cycle_count[7:0] <= cycle_count[7:0] + 8'd1;
+      cycle_count[31:8] <= cycle_count[31:8] + {23'd0, low_carry_q};
+      low_carry_q <= (cycle_count[7:0] == 8'hfe);
     end
   end
 
