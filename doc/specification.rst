@@ -365,8 +365,14 @@ A read of window entry ``k`` selects entry ``(pointer - 1 - k) mod
 LBR_DEPTH``. The pointer moves every core cycle, so the selection is kept off
 the clk_core to clk_cfg path into the control port's read data. On every
 clk_core edge the LBR registers the selected index, from the pointer value
-that the same edge writes, together with the word number, and on the next
-edge it registers the read word. The control port looks the word up two
+that the same edge writes, and on the next edge it registers the read word.
+The index itself only picks the entry's valid bit. The word is picked by 80
+one-hot selects (``read_select_q``), one for each word number and entry,
+registered at the same edge from the same index and the word number, so no
+decode sits in the read path. One select for each entry would do as well
+logically, but it drives all 128 bits of its entry, and at the 1.2 GHz grade
+its buffer tree cost more than the decode saved. A select per word drives at
+most 32 bits. The control port looks the word up two
 clk_cfg cycles after it takes the address, so the pipeline is full by then.
 A read therefore returns the window as it stood one core cycle earlier than
 in release 1.1, which software cannot tell apart, and a frozen LBR reads the

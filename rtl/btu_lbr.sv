@@ -2,8 +2,9 @@
 // flops. We write the records of a cycle oldest first into the entries from
 // the write pointer on, through four bank buses, so each record bit drives
 // only the four entries of one bank and only written entries get a clock.
-// A read registers the entry index first and the read word one core cycle
-// later, which keeps the pointer arithmetic off the control port's path.
+// A read registers the entry index first, together with a one-hot select for
+// each entry and read word, and the read word one core cycle later. This keeps
+// the pointer arithmetic and the index decode off the control port's path.
 
 module btu_lbr #(
   parameter int LBR_DEPTH = 16
@@ -24,6 +25,7 @@ module btu_lbr #(
 );
 
   localparam int INDEX_WIDTH = $clog2(LBR_DEPTH);
+  localparam int READ_WORDS = 5;
 
   typedef struct packed {
     logic [31:0] cycle;
@@ -55,10 +57,11 @@ module btu_lbr #(
   logic                         valid_load;
   logic                         valid_clock;
 
+  lbr_index_t                   read_index;
   lbr_index_t                   read_index_q;
-  logic [2:0]                   read_word_q;
+  logic [READ_WORDS-1:0][LBR_DEPTH-1:0] read_select;
+  logic [READ_WORDS-1:0][LBR_DEPTH-1:0] read_select_q;
   logic                         read_in_range;
-  lbr_record_t                  read_record;
   logic [31:0]                  read_word;
   logic [31:0]                  read_data_q;
 
@@ -164,12 +167,23 @@ module btu_lbr #(
     end
   end
 
-  // Read index and word
+  // Read index and selects
   // The index follows the pointer value of this same edge, so the read word
-  // of the next edge shows the buffer as it stands after this one.
+  // of the next edge shows the buffer as it stands after this one. Select
+  // (w, e) is high when word w of entry e is read. There is one per word, so
+  // that each select drives at most 32 record bits where a select per entry
+  // would drive 128 and need a buffer tree as deep as the decode it saves.
+  assign read_index = pointer_next - lbr_index_t'(1) - lbr_index_t'(lbr_read_entry);
+
+  always_comb begin
+    for (int w = 0; w < READ_WORDS; w++) begin
+      read_select[w] = (lbr_read_word == 3'(w)) ? LBR_DEPTH'(1) << read_index : '0;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
-    read_index_q <= pointer_next - lbr_index_t'(1) - lbr_index_t'(lbr_read_entry);
-    read_word_q <= lbr_read_word;
+    read_index_q <= read_index;
+    read_select_q <= read_select;
   end
 
   // A short LBR reads zero beyond its depth, as the shifting one did
@@ -186,17 +200,24 @@ module btu_lbr #(
   end
 
   // Read data
-  assign read_record = entry[read_index_q];
+  function automatic logic [31:0] record_word(input lbr_record_t record, input int word);
+    case (word)
+      0: return record.source[31:0];
+      1: return {record.thread, record.branch_type, 14'd0, record.source[45:32]};
+      2: return record.target[31:0];
+      3: return {18'd0, record.target[45:32]};
+      4: return record.cycle;
+      default: return 32'd0;
+    endcase
+  endfunction
 
   always_comb begin
-    case (read_word_q)
-      3'd0: read_word = read_record.source[31:0];
-      3'd1: read_word = {read_record.thread, read_record.branch_type, 14'd0, read_record.source[45:32]};
-      3'd2: read_word = read_record.target[31:0];
-      3'd3: read_word = {18'd0, read_record.target[45:32]};
-      3'd4: read_word = read_record.cycle;
-      default: read_word = 32'd0;
-    endcase
+    read_word = '0;
+    for (int w = 0; w < READ_WORDS; w++) begin
+      for (int e = 0; e < LBR_DEPTH; e++) begin
+        read_word = read_word | ({32{read_select_q[w][e]}} & record_word(entry[e], w));
+      end
+    end
   end
 
   always_ff @(posedge clk_core) begin

@@ -128,7 +128,7 @@ module lbr_window_equal #(
   // Window of both LBRs
   // Induction needs the whole window, not only the entry that one read shows.
   // These lines name registers inside the circular LBR (pointer, valid, entry,
-  // read_index_q, read_word_q) and must follow them if they are renamed. They
+  // read_index_q, read_select_q) and must follow them if they are renamed. They
   // hold from the first edge, which resets both LBRs. The window task proves
   // them and checks no read. The read task takes them as proved and proves the
   // reads in seconds, where both together take far longer. The bounded task
@@ -142,10 +142,24 @@ module lbr_window_equal #(
 
   localparam int INDEX_WIDTH = $clog2(LBR_DEPTH);
 
+  logic [INDEX_WIDTH-1:0]         read_index;
+  logic [4:0][LBR_DEPTH-1:0]      read_select;
+
+  assign read_index = u_circular.pointer - INDEX_WIDTH'(1) - INDEX_WIDTH'(read_entry_q);
+
+  always_comb begin
+    for (int w = 0; w < 5; w++) begin
+      read_select[w] = '0;
+      if (read_word_q == 3'(w)) begin
+        read_select[w][read_index] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     if (age != 2'd0) begin
-      read_index_follows: `WINDOW_FACT (u_circular.read_index_q == u_circular.pointer - INDEX_WIDTH'(1) - INDEX_WIDTH'(read_entry_q));
-      read_word_follows: `WINDOW_FACT (u_circular.read_word_q == read_word_q);
+      read_index_follows: `WINDOW_FACT (u_circular.read_index_q == read_index);
+      read_select_follows: `WINDOW_FACT (u_circular.read_select_q == read_select);
     end
   end
 
