@@ -251,6 +251,16 @@ and registered before the compare, and ``retire_stall`` is a register too, so
 the stall rises two edges after the window register. It is also asserted while
 the core side is in reset or in a reset handshake.
 
+The stall is held in two registers that load the same value on every edge.
+The port has its own, ``retire_stall_n_q``, which holds the stall inverted.
+The kit's scan flops have only an inverted output, so that output is the stall
+itself and drives the port buffer with no other cell between, and the register
+is placed by the port on the west edge. The second register,
+``retire_stall_q``, holds the stall as it is and feeds ``STATUS.stall`` and the
+spill engine's synchronizer, so the port register drives nothing else. Core
+reset loads 1 into the stall and 0 into the port register, so the port reads
+stalled from the first reset edge on, as before.
+
 After ``retire_stall`` rises, retirement still delivers records for up to three
 cycles, and the block accepts them. From the cycle whose records take the
 occupancy to the watermark, we count at most 12 cycles of records that can

@@ -20,6 +20,7 @@ module btu_ring_ctrl (
   output logic        trace_enable,
   output logic        discontinuity,
   output logic        retire_stall,
+  output logic        core_stall,
   output logic [31:0] lost_words,
 
   // packer
@@ -101,7 +102,9 @@ module btu_ring_ctrl (
   logic [8:0]   watermark_low_q;
   logic [8:0]   watermark_clamped;
   logic         over_watermark;
+  logic         stall_next;
   logic         retire_stall_q;
+  logic         retire_stall_n_q;
   logic [31:0]  lost_words_q;
   logic [9:0]   lost_add;
   logic [9:0]   lost_add_q;
@@ -257,11 +260,20 @@ module btu_ring_ctrl (
 
   assign over_watermark = occupancy_q >= {1'b0, partial_q ? watermark_low_q : watermark_q};
 
+  // Two stall registers
+  // The port has a register of its own that holds the stall inverted. The
+  // kit's scan flops have only an inverted output, so that output is the
+  // stall itself and drives the port buffer with no inverter between. The
+  // status bit and the spill engine read the second register.
+  assign stall_next = ~quiet | over_watermark;
+
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       retire_stall_q <= 1'b1;
+      retire_stall_n_q <= 1'b0;
     end else begin
-      retire_stall_q <= ~quiet | over_watermark;
+      retire_stall_q <= stall_next;
+      retire_stall_n_q <= ~stall_next;
     end
   end
 
@@ -368,7 +380,8 @@ module btu_ring_ctrl (
 
   assign trace_enable = trace_enable_q;
   assign discontinuity = discontinuity_q;
-  assign retire_stall = retire_stall_q;
+  assign retire_stall = ~retire_stall_n_q;
+  assign core_stall = retire_stall_q;
   assign lost_words = lost_words_q;
   assign flush_request = flush_request_q;
   assign write_gray = write_gray_q;

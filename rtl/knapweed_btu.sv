@@ -102,6 +102,7 @@ module knapweed_btu #(
   logic [15:0] timeout;
   logic        trace_enable;
   logic        discontinuity;
+  logic        core_stall;
   logic [31:0] lost_words;
   logic [3:0]  lbr_read_entry;
   logic [2:0]  lbr_read_word;
@@ -149,7 +150,7 @@ module knapweed_btu #(
     .watermark(watermark),
     .timeout(timeout),
     .status_tracing(trace_enable),
-    .status_stall(retire_stall),
+    .status_stall(core_stall),
     .status_discontinuity(discontinuity),
     .lost_words(lost_words),
     .lbr_read_entry(lbr_read_entry),
@@ -300,6 +301,7 @@ module knapweed_btu #(
     .trace_enable(trace_enable),
     .discontinuity(discontinuity),
     .retire_stall(retire_stall),
+    .core_stall(core_stall),
     .lost_words(lost_words),
     .write_pointer(write_pointer),
     .partial_word(partial_word),
@@ -336,7 +338,7 @@ module knapweed_btu #(
     .core_clear_req(core_clear_req),
     .core_clear_ack(core_clear_ack),
     .flush_indication(flush_indication),
-    .retire_stall(retire_stall),
+    .retire_stall(core_stall),
     .release_gray(release_gray),
     .mesh_clear_req(mesh_clear_req),
     .mesh_clear_ack(mesh_clear_ack),
