@@ -41,7 +41,7 @@ Units
      - ``btu_capture``
      - clk_core
      - retire-bus registers at the west edge, free-running 32-bit cycle
-       counter, trace enable
+       counter with a registered carry out of its low byte, trace enable
    * - compressor
      - ``btu_compressor``, four ``btu_compress_lane``
      - clk_core
@@ -127,6 +127,14 @@ retire bus.
 A record sampled at edge 0 is in the ring at edge 5, five edges against the
 limit of eight core cycles. Two stages can be added where placed timing asks
 for them, and the stall headroom below already allows for both.
+
+The cycle count that stamps a record at edge 0 comes from a counter in two
+parts. The low byte counts on its own, and a carry register (``low_carry_q``),
+set on the edge where the low byte reaches 0xFF, lets the upper 24 bits step
+on the edge where the low byte wraps to 0. Neither add waits for the other's
+carry, and the count equals a plain 32-bit counter in every cycle, through a
+core reset, which clears the carry with the count, and through the wrap at
+2^32.
 
 At edge 1 each lane also selects the last target of its thread from the lanes
 before it in the same cycle, because the last target is updated in lane order.
@@ -244,6 +252,16 @@ and registered before the compare, and ``retire_stall`` is a register too, so
 the stall rises two edges after the window register. It is also asserted while
 the core side is in reset or in a reset handshake.
 
+The stall is held in two registers that load the same value on every edge.
+The port has its own, ``retire_stall_n_q``, which holds the stall inverted.
+The kit's scan flops have only an inverted output, so that output is the stall
+itself and drives the port buffer with no other cell between, and the register
+is placed by the port on the west edge. The second register,
+``retire_stall_q``, holds the stall as it is and feeds ``STATUS.stall`` and the
+spill engine's synchronizer, so the port register drives nothing else. Core
+reset loads 1 into the stall and 0 into the port register, so the port reads
+stalled from the first reset edge on, as before.
+
 After ``retire_stall`` rises, retirement still delivers records for up to three
 cycles, and the block accepts them. From the cycle whose records take the
 occupancy to the watermark, we count at most 12 cycles of records that can
@@ -358,8 +376,14 @@ A read of window entry ``k`` selects entry ``(pointer - 1 - k) mod
 LBR_DEPTH``. The pointer moves every core cycle, so the selection is kept off
 the clk_core to clk_cfg path into the control port's read data. On every
 clk_core edge the LBR registers the selected index, from the pointer value
-that the same edge writes, together with the word number, and on the next
-edge it registers the read word. The control port looks the word up two
+that the same edge writes, and on the next edge it registers the read word.
+The index itself only picks the entry's valid bit. The word is picked by 80
+one-hot selects (``read_select_q``), one for each word number and entry,
+registered at the same edge from the same index and the word number, so no
+decode sits in the read path. One select for each entry would do as well
+logically, but it drives all 128 bits of its entry, and at the 1.2 GHz grade
+its buffer tree cost more than the decode saved. A select per word drives at
+most 32 bits. The control port looks the word up two
 clk_cfg cycles after it takes the address, so the pipeline is full by then.
 A read therefore returns the window as it stood one core cycle earlier than
 in release 1.1, which software cannot tell apart, and a frozen LBR reads the
