@@ -84,7 +84,7 @@ odb::dbBox_create $region [$core xMin] [expr {$stall_y - $stall_reach}] \
 set group [odb::dbGroup_create $region stall]
 set count 0
 foreach inst [$block getInsts] {
-  if {[string match u_ring_ctrl.retire_stall_q* [$inst getName]]} {
+  if {[string match u_ring_ctrl.retire_stall_n_q* [$inst getName]]} {
     $group addInst $inst
     incr count
   }
