@@ -1,9 +1,10 @@
 // Packet packer for the on-block ring.
-// At edge 3 we add the four packet lengths to the 15-bit byte pointer and give
-// each lane its start in the 64-byte window. The lengths are summed outside the
-// pointer loop, so the loop itself is one 15-bit add. At edge 4 every window
-// byte picks its packet byte and loads with its own enable, next to the bank
-// writes, entries and byte enables of the up to three words touched.
+// At edge 3 we add the four packet lengths to the 15-bit byte pointer and
+// register each lane's start in the 64-byte window as a one-hot select. The
+// lengths are summed outside the pointer loop, so the loop itself is one
+// 15-bit add. At edge 4 every window byte picks its packet byte and loads
+// with the enable registered for it, next to the bank writes, entries and
+// byte enables of the up to three words touched.
 
 module btu_packer (
   input  logic        scan_en,
@@ -25,6 +26,17 @@ module btu_packer (
 
   localparam logic [7:0] PAD_BYTE = 8'hFF;
 
+  function automatic logic [7:0] rotate_one_hot(logic [7:0] value, logic [2:0] amount);
+    logic [7:0] rotated;
+    rotated = value;
+    for (int b = 0; b < 3; b++) begin
+      if (amount[b]) begin
+        rotated = (rotated << (1 << b)) | (rotated >> (8 - (1 << b)));
+      end
+    end
+    return rotated;
+  endfunction
+
   // Edge 3 inputs
   logic [3:0][3:0] length;
   logic [3:0][5:0] prefix;
@@ -35,12 +47,19 @@ module btu_packer (
   logic [5:0]      pad_length;
   logic [14:0]     pointer_sum;
   logic [14:0]     pointer_rounded;
+  logic [3:0][3:0] start_low_sum;
+  logic [3:0][7:0] start_low;
+  logic [3:0][7:0] start_high;
+  logic [3:0][63:0] lane_start_next;
+  logic [5:0]       span_length_next;
+  logic [63:0]      window_enable_next;
 
   // Edge 3 registers
   logic [14:0]      byte_pointer;
   logic             flush_pending;
   logic [3:0][8:0]  length_mask;
-  logic [3:0][5:0]  lane_start;
+  logic [3:0][63:0] lane_start_select;
+  logic [63:0]      window_enable;
   // verilator lint_off MULTIDRIVEN
   logic [3:0][71:0] lane_bytes;
   // verilator lint_on MULTIDRIVEN
@@ -53,9 +72,7 @@ module btu_packer (
   logic             span_flush;
 
   // Edge 4 placement
-  logic [3:0][63:0] start_select;
   logic [63:0]      pad_enable;
-  logic [63:0]      window_enable;
   logic [63:0][7:0] window_data;
   logic [63:0]      upper_bank;
   logic [1:0]       span_extra_words;
@@ -123,15 +140,31 @@ module btu_packer (
     end
   end
 
+  // Window byte enables
+  // The span's bytes, packets or pad, are the stream bytes from the pointer
+  // on, so each window byte's enable is a compare of its distance from the
+  // pointer with the span's length. We register it at edge 3, which keeps the
+  // window gates, the byte enables and the macro writes off the placement
+  // network at edge 4.
+  assign span_length_next = flush_apply ? pad_length : total;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      window_enable_next[i] = (6'(i) - byte_pointer[5:0]) < span_length_next;
+    end
+  end
+
   // Edge 3 lane registers, with each lane's length kept as a mask
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       length_mask <= '0;
+      window_enable <= '0;
       span_length <= '0;
       span_flush <= 1'b0;
       span_base <= '0;
     end else if (write_block) begin
       length_mask <= '0;
+      window_enable <= '0;
       span_length <= '0;
       span_flush <= 1'b0;
       span_base <= '0;
@@ -141,16 +174,34 @@ module btu_packer (
           length_mask[l][j] <= (4'(j) < length[l]);
         end
       end
-      span_length <= flush_apply ? pad_length : total;
+      window_enable <= window_enable_next;
+      span_length <= span_length_next;
       span_flush <= flush_apply;
       span_base <= byte_pointer[13:0];
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // One-hot lane starts
+  // Each start is the product of two 8-bit one-hots, for bits 5:3 and 2:0 of
+  // the pointer, each rotated by its part of the prefix sum. The carry out of
+  // the low part rotates the high one-hot by one more place. It comes from the
+  // prefix's early bits, so that rotation goes first.
+  always_comb begin
     for (int l = 0; l < 4; l++) begin
-      lane_start[l] <= byte_pointer[5:0] + prefix[l];
+      start_low_sum[l] = {1'b0, byte_pointer[2:0]} + {1'b0, prefix[l][2:0]};
+      start_low[l] = rotate_one_hot(8'd1 << byte_pointer[2:0], prefix[l][2:0]);
+      start_high[l] = rotate_one_hot(8'd1 << byte_pointer[5:3], {2'b00, start_low_sum[l][3]});
+      start_high[l] = rotate_one_hot(start_high[l], prefix[l][5:3]);
+      for (int h = 0; h < 8; h++) begin
+        for (int k = 0; k < 8; k++) begin
+          lane_start_next[l][8 * h + k] = start_high[l][h] & start_low[l][k];
+        end
+      end
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    lane_start_select <= lane_start_next;
   end
 
   // Lane bytes, one gate per byte
@@ -183,13 +234,6 @@ module btu_packer (
     end
   end
 
-  // Lane start decode
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      start_select[l] = 64'd1 << lane_start[l];
-    end
-  end
-
   // Pad bytes run from the pointer to the end of its word
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -200,12 +244,10 @@ module btu_packer (
   // Window byte i takes byte j of lane l when the lane starts at i - j
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      window_enable[i] = pad_enable[i];
       window_data[i] = pad_enable[i] ? PAD_BYTE : 8'd0;
       for (int l = 0; l < 4; l++) begin
         for (int j = 0; j < 9; j++) begin
-          window_enable[i] = window_enable[i] | (start_select[l][(i - j) & 63] & length_mask[l][j]);
-          window_data[i] = window_data[i] | ({8{start_select[l][(i - j) & 63] & length_mask[l][j]}} & lane_bytes[l][8*j +: 8]);
+          window_data[i] = window_data[i] | ({8{lane_start_select[l][(i - j) & 63] & length_mask[l][j]}} & lane_bytes[l][8*j +: 8]);
         end
       end
     end
