@@ -1,10 +1,10 @@
 // Packet packer for the on-block ring.
 // At edge 3 we add the four packet lengths to the 15-bit byte pointer and
-// register each lane's start in the 64-byte window as a one-hot select. The
-// lengths are summed outside the pointer loop, so the loop itself is one
-// 15-bit add. At edge 4 every window byte picks its packet byte and loads
-// with the enable registered for it, next to the bank writes, entries and
-// byte enables of the up to three words touched.
+// register each lane's start in the 64-byte window as a one-hot select. Only
+// the pointer's low six bits take the lengths, and their carry picks the upper
+// bits or their precomputed increment. At edge 4 every window byte picks its
+// packet byte and loads with the enable registered for it, next to the bank
+// writes, entries and byte enables of the up to three words touched.
 
 module btu_packer (
   input  logic        scan_en,
@@ -45,6 +45,8 @@ module btu_packer (
   logic            flush_wanted;
   logic            flush_apply;
   logic [5:0]      pad_length;
+  logic [6:0]      pointer_low;
+  logic [8:0]      pointer_upper_next;
   logic [14:0]     pointer_sum;
   logic [14:0]     pointer_rounded;
   logic [3:0][3:0] start_low_sum;
@@ -117,7 +119,13 @@ module btu_packer (
   assign pad_length = (6'd32 - {1'b0, byte_pointer[4:0]}) & {6{|byte_pointer[4:0]}};
 
   // Byte pointer loop
-  assign pointer_sum = byte_pointer + {9'd0, total};
+  // The lengths go into the low six bits alone, which keeps the loop's carry
+  // chain at seven bits. The sum stays below 128, so the carry out of bit 5
+  // chooses between the upper bits and their increment.
+  assign pointer_low = {1'b0, byte_pointer[5:0]} + {3'b000, length[0]} + {3'b000, length[1]}
+                       + {3'b000, length[2]} + {3'b000, length[3]};
+  assign pointer_upper_next = byte_pointer[14:6] + 9'd1;
+  assign pointer_sum = {pointer_low[6] ? pointer_upper_next : byte_pointer[14:6], pointer_low[5:0]};
   assign pointer_rounded = {byte_pointer[14:5] + {9'd0, |byte_pointer[4:0]}, 5'd0};
 
   always_ff @(posedge clk_core) begin
