@@ -53,15 +53,14 @@ module btu_packer (
   logic [3:0][7:0] start_low;
   logic [3:0][7:0] start_high;
   logic [3:0][63:0] lane_start_next;
-  logic [5:0]       span_length_next;
-  logic [63:0]      window_enable_next;
+  logic [63:0]      packet_enable_next;
 
   // Edge 3 registers
   logic [14:0]      byte_pointer;
   logic             flush_pending;
   logic [3:0][8:0]  length_mask;
   logic [3:0][63:0] lane_start_select;
-  logic [63:0]      window_enable;
+  logic [63:0]      packet_enable;
   // verilator lint_off MULTIDRIVEN
   logic [3:0][71:0] lane_bytes;
   // verilator lint_on MULTIDRIVEN
@@ -75,6 +74,7 @@ module btu_packer (
 
   // Edge 4 placement
   logic [63:0]      pad_enable;
+  logic [63:0]      window_enable;
   logic [63:0][7:0] window_data;
   logic [63:0]      upper_bank;
   logic [1:0]       span_extra_words;
@@ -90,6 +90,8 @@ module btu_packer (
   logic [63:0][7:0] window_hold_mask;
   logic [3:0]       bank_write;
   logic [3:0][31:0] bank_byte_enable;
+  logic [1:0][3:0]  pad_macro;
+  logic [3:0][3:0]  macro_write;
   logic [3:0][3:0]  macro_write_q;
   logic [3:0][3:0]  byte_enable_seen;
   logic [3:0][6:0]  bank_entry_q;
@@ -148,17 +150,14 @@ module btu_packer (
     end
   end
 
-  // Window byte enables
-  // The span's bytes, packets or pad, are the stream bytes from the pointer
-  // on, so each window byte's enable is a compare of its distance from the
-  // pointer with the span's length. We register it at edge 3, which keeps the
-  // window gates, the byte enables and the macro writes off the placement
-  // network at edge 4.
-  assign span_length_next = flush_apply ? pad_length : total;
-
+  // Packet bytes of the window
+  // A cycle's packets fill the stream bytes from the pointer on, so a window
+  // byte takes a packet byte when its distance from the pointer is below the
+  // total. We register this at edge 3, which keeps the window gates, the byte
+  // enables and the macro writes off the placement network at edge 4.
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      window_enable_next[i] = (6'(i) - byte_pointer[5:0]) < span_length_next;
+      packet_enable_next[i] = (6'(i) - byte_pointer[5:0]) < total;
     end
   end
 
@@ -166,13 +165,13 @@ module btu_packer (
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       length_mask <= '0;
-      window_enable <= '0;
+      packet_enable <= '0;
       span_length <= '0;
       span_flush <= 1'b0;
       span_base <= '0;
     end else if (write_block) begin
       length_mask <= '0;
-      window_enable <= '0;
+      packet_enable <= '0;
       span_length <= '0;
       span_flush <= 1'b0;
       span_base <= '0;
@@ -182,8 +181,8 @@ module btu_packer (
           length_mask[l][j] <= (4'(j) < length[l]);
         end
       end
-      window_enable <= window_enable_next;
-      span_length <= span_length_next;
+      packet_enable <= packet_enable_next;
+      span_length <= flush_apply ? pad_length : total;
       span_flush <= flush_apply;
       span_base <= byte_pointer[13:0];
     end
@@ -252,6 +251,7 @@ module btu_packer (
   // Window byte i takes byte j of lane l when the lane starts at i - j
   always_comb begin
     for (int i = 0; i < 64; i++) begin
+      window_enable[i] = pad_enable[i] | packet_enable[i];
       window_data[i] = pad_enable[i] ? PAD_BYTE : 8'd0;
       for (int l = 0; l < 4; l++) begin
         for (int j = 0; j < 9; j++) begin
@@ -312,6 +312,26 @@ module btu_packer (
     end
   end
 
+  // Macro writes
+  // We take a macro's write from the packet enables and from the pad's reach
+  // in its word, not from the window enables, to keep the pad compare off
+  // this path. Pad bytes lie at or above the span's base in its own block, so
+  // they belong to the bank of span_base[6].
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int m = 0; m < 4; m++) begin
+        pad_macro[h][m] = span_flush & (|span_base[4:0]) & (span_base[5] == 1'(h)) & (2'(m) >= span_base[4:3]);
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int m = 0; m < 4; m++) begin
+        macro_write[b][m] = bank_write[b] & ((|(packet_enable[32 * (b % 2) + 8 * m +: 8]
+                                                & (upper_bank[32 * (b % 2) + 8 * m +: 8] ~^ {8{b[1]}})))
+                                             | (pad_macro[b % 2][m] & (span_base[6] == b[1])));
+      end
+    end
+  end
+
   // One write enable for each macro, which drives both its clock gate and
   // its write enable pin
   always_ff @(posedge clk_core) begin
@@ -326,7 +346,7 @@ module btu_packer (
       for (int b = 0; b < 4; b++) begin
         bank_entry_q[b] <= span_base[13:7] + {6'd0, 2'(b) < span_base[6:5]};
         for (int m = 0; m < 4; m++) begin
-          macro_write_q[b][m] <= bank_write[b] & (|bank_byte_enable[b][8 * m +: 8]);
+          macro_write_q[b][m] <= macro_write[b][m];
         end
       end
       bank_byte_enable_q <= bank_byte_enable;
