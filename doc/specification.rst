@@ -177,14 +177,47 @@ The packer keeps a 15-bit byte pointer, 14 bits of byte address and a wrap bit,
 and places the packets of a cycle at consecutive stream positions in lane
 order, skipping lanes without a packet. Stream byte ``p`` lands in ring word
 ``p[13:5]`` at byte ``p[4:0]``. The pointer update, a five-operand sum, is
-the packer's tightest loop. We split it so that only one 15-bit add (pointer
-plus the cycle's total length) is in the loop, and the prefix sums for the
-four lanes are formed beside it from the registered pointer.
+the packer's tightest loop. Only the pointer's low six bits take the four
+lengths, in one seven-bit add. A cycle adds at most 36 bytes, so the carry
+out of bit 5 is 0 or 1, and it selects either the pointer's upper nine bits
+or their increment, which is formed from the register alone. The prefix sums
+for the four lanes are formed beside the loop.
+
+At edge 3 the packer also registers where each lane's packet starts in the
+64-byte window, as a one-hot select of 64 bits a lane, and which window bytes
+take a packet byte in the cycle. A start is the product of two 8-bit
+one-hots, for bits 5:3 and 2:0 of the pointer, each rotated by its part of
+the lane's prefix sum, and the carry out of the low part rotates the high
+one-hot by one more place. Window byte ``i`` takes a packet byte when
+``(i - pointer) mod 64`` is below the cycle's total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Register
+     - Bits
+     - Contents after edge 3
+   * - ``lane_start_select``
+     - 4 x 64
+     - bit ``(pointer + prefix) mod 64`` of each lane, the others 0
+   * - ``packet_enable``
+     - 64
+     - the window bytes that take a packet byte at edge 4, cleared by core
+       reset and during a reset handshake
+
+Both load every cycle and have no clock gate. The lane starts have no reset,
+because a start is read only where its lane's length mask is set.
 
 At edge 4 the placement network steers every byte into a 64-byte window
 register, where window byte ``i`` holds the stream byte ``p`` with
-``p mod 64 = i``. Window bytes 0 to 31 drive the write data of banks 0 and 2,
-and bytes 32 to 63 drive banks 1 and 3. The write data of each macro is
+``p mod 64 = i``. Window byte ``i`` takes byte ``j`` of lane ``l`` when bit
+``(i - j) mod 64`` of the lane's start is set and the packet has more than
+``j`` bytes. A window byte's gate opens on its packet enable or its pad
+enable, which comes from the span registers, and each macro's write comes
+from the packet enables and the pad's reach in its word. No start decode
+sits on these enables. Window bytes 0 to 31 drive the write data of banks 0
+and 2, and bytes 32 to 63 drive banks 1 and 3. The write data of each macro is
 therefore wired to one fixed half of the window, and no data mux sits in front
 of the macros. Three consecutive words always fall in three different banks,
 so every word that a cycle touches is written at edge 5. Byte enables are
@@ -194,8 +227,11 @@ the unit is the stall to retirement.
 
 For example, with the pointer at byte 60 a cycle of 30 bytes writes bytes 60 to
 63 of word 1 (bank 1, window bytes 60 to 63) and bytes 0 to 25 of word 2 (bank
-2, window bytes 0 to 25). A 30-byte cycle touches at most two words, and the
-write into a third word is reached only at the 36-byte sizing.
+2, window bytes 0 to 25). With packets of 9, 7, 7 and 7 bytes, the lanes start
+at window bytes 60, 5, 12 and 19. The pointer moves to byte 90: its low six
+bits come to 26 with a carry, so the upper bits take their increment. A 30-byte
+cycle touches at most two words, and the write into a third word is reached
+only at the 36-byte sizing.
 
 A flush pads the partial word with pad bytes (0xFF) and moves the pointer to
 the next word boundary, so that every record reaches memory. It is requested by
