@@ -320,7 +320,7 @@ module btu_packer (
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       for (int m = 0; m < 4; m++) begin
-        pad_macro[h][m] = span_flush & (|span_base[4:0]) & (span_base[5] == 1'(h)) & (2'(m) >= span_base[4:3]);
+        pad_macro[h][m] = span_flush & (span_base[4:0] != 5'd0) & (span_base[5] == 1'(h)) & (2'(m) >= span_base[4:3]);
       end
     end
     for (int b = 0; b < 4; b++) begin
