@@ -1,8 +1,9 @@
 // Packet packer for the on-block ring.
-// At edge 3 we add the four packet lengths to the 15-bit byte pointer and give
-// each lane its start in the 64-byte window. The lengths are summed outside the
-// pointer loop, so the loop itself is one 15-bit add. At edge 4 every window
-// byte picks its packet byte and loads with its own enable, next to the bank
+// At edge 3 we add the four packet lengths to the 15-bit byte pointer and
+// register each lane's start in the 64-byte window as a one-hot select. Only
+// the pointer's low six bits take the lengths, and their carry picks the upper
+// bits or their precomputed increment. At edge 4 every window byte picks its
+// packet byte and loads with the enable registered for it, next to the bank
 // writes, entries and byte enables of the up to three words touched.
 
 module btu_packer (
@@ -25,6 +26,17 @@ module btu_packer (
 
   localparam logic [7:0] PAD_BYTE = 8'hFF;
 
+  function automatic logic [7:0] rotate_one_hot(logic [7:0] value, logic [2:0] amount);
+    logic [7:0] rotated;
+    rotated = value;
+    for (int b = 0; b < 3; b++) begin
+      if (amount[b]) begin
+        rotated = (rotated << (1 << b)) | (rotated >> (8 - (1 << b)));
+      end
+    end
+    return rotated;
+  endfunction
+
   // Edge 3 inputs
   logic [3:0][3:0] length;
   logic [3:0][5:0] prefix;
@@ -33,14 +45,22 @@ module btu_packer (
   logic            flush_wanted;
   logic            flush_apply;
   logic [5:0]      pad_length;
+  logic [6:0]      pointer_low;
+  logic [8:0]      pointer_upper_next;
   logic [14:0]     pointer_sum;
   logic [14:0]     pointer_rounded;
+  logic [3:0][3:0] start_low_sum;
+  logic [3:0][7:0] start_low;
+  logic [3:0][7:0] start_high;
+  logic [3:0][63:0] lane_start_next;
+  logic [63:0]      packet_enable_next;
 
   // Edge 3 registers
   logic [14:0]      byte_pointer;
   logic             flush_pending;
   logic [3:0][8:0]  length_mask;
-  logic [3:0][5:0]  lane_start;
+  logic [3:0][63:0] lane_start_select;
+  logic [63:0]      packet_enable;
   // verilator lint_off MULTIDRIVEN
   logic [3:0][71:0] lane_bytes;
   // verilator lint_on MULTIDRIVEN
@@ -53,7 +73,6 @@ module btu_packer (
   logic             span_flush;
 
   // Edge 4 placement
-  logic [3:0][63:0] start_select;
   logic [63:0]      pad_enable;
   logic [63:0]      window_enable;
   logic [63:0][7:0] window_data;
@@ -71,6 +90,8 @@ module btu_packer (
   logic [63:0][7:0] window_hold_mask;
   logic [3:0]       bank_write;
   logic [3:0][31:0] bank_byte_enable;
+  logic [1:0][3:0]  pad_macro;
+  logic [3:0][3:0]  macro_write;
   logic [3:0][3:0]  macro_write_q;
   logic [3:0][3:0]  byte_enable_seen;
   logic [3:0][6:0]  bank_entry_q;
@@ -100,7 +121,13 @@ module btu_packer (
   assign pad_length = (6'd32 - {1'b0, byte_pointer[4:0]}) & {6{|byte_pointer[4:0]}};
 
   // Byte pointer loop
-  assign pointer_sum = byte_pointer + {9'd0, total};
+  // The lengths go into the low six bits alone, which keeps the loop's carry
+  // chain at seven bits. The sum stays below 128, so the carry out of bit 5
+  // chooses between the upper bits and their increment.
+  assign pointer_low = {1'b0, byte_pointer[5:0]} + {3'b000, length[0]} + {3'b000, length[1]}
+                       + {3'b000, length[2]} + {3'b000, length[3]};
+  assign pointer_upper_next = byte_pointer[14:6] + 9'd1;
+  assign pointer_sum = {pointer_low[6] ? pointer_upper_next : byte_pointer[14:6], pointer_low[5:0]};
   assign pointer_rounded = {byte_pointer[14:5] + {9'd0, |byte_pointer[4:0]}, 5'd0};
 
   always_ff @(posedge clk_core) begin
@@ -123,15 +150,28 @@ module btu_packer (
     end
   end
 
+  // Packet bytes of the window
+  // A cycle's packets fill the stream bytes from the pointer on, so a window
+  // byte takes a packet byte when its distance from the pointer is below the
+  // total. We register this at edge 3, which keeps the window gates, the byte
+  // enables and the macro writes off the placement network at edge 4.
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      packet_enable_next[i] = (6'(i) - byte_pointer[5:0]) < total;
+    end
+  end
+
   // Edge 3 lane registers, with each lane's length kept as a mask
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       length_mask <= '0;
+      packet_enable <= '0;
       span_length <= '0;
       span_flush <= 1'b0;
       span_base <= '0;
     end else if (write_block) begin
       length_mask <= '0;
+      packet_enable <= '0;
       span_length <= '0;
       span_flush <= 1'b0;
       span_base <= '0;
@@ -141,16 +181,34 @@ module btu_packer (
           length_mask[l][j] <= (4'(j) < length[l]);
         end
       end
+      packet_enable <= packet_enable_next;
       span_length <= flush_apply ? pad_length : total;
       span_flush <= flush_apply;
       span_base <= byte_pointer[13:0];
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // One-hot lane starts
+  // Each start is the product of two 8-bit one-hots, for bits 5:3 and 2:0 of
+  // the pointer, each rotated by its part of the prefix sum. The carry out of
+  // the low part rotates the high one-hot by one more place. It comes from the
+  // prefix's early bits, so that rotation goes first.
+  always_comb begin
     for (int l = 0; l < 4; l++) begin
-      lane_start[l] <= byte_pointer[5:0] + prefix[l];
+      start_low_sum[l] = {1'b0, byte_pointer[2:0]} + {1'b0, prefix[l][2:0]};
+      start_low[l] = rotate_one_hot(8'd1 << byte_pointer[2:0], prefix[l][2:0]);
+      start_high[l] = rotate_one_hot(8'd1 << byte_pointer[5:3], {2'b00, start_low_sum[l][3]});
+      start_high[l] = rotate_one_hot(start_high[l], prefix[l][5:3]);
+      for (int h = 0; h < 8; h++) begin
+        for (int k = 0; k < 8; k++) begin
+          lane_start_next[l][8 * h + k] = start_high[l][h] & start_low[l][k];
+        end
+      end
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    lane_start_select <= lane_start_next;
   end
 
   // Lane bytes, one gate per byte
@@ -183,13 +241,6 @@ module btu_packer (
     end
   end
 
-  // Lane start decode
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      start_select[l] = 64'd1 << lane_start[l];
-    end
-  end
-
   // Pad bytes run from the pointer to the end of its word
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -200,12 +251,11 @@ module btu_packer (
   // Window byte i takes byte j of lane l when the lane starts at i - j
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      window_enable[i] = pad_enable[i];
+      window_enable[i] = pad_enable[i] | packet_enable[i];
       window_data[i] = pad_enable[i] ? PAD_BYTE : 8'd0;
       for (int l = 0; l < 4; l++) begin
         for (int j = 0; j < 9; j++) begin
-          window_enable[i] = window_enable[i] | (start_select[l][(i - j) & 63] & length_mask[l][j]);
-          window_data[i] = window_data[i] | ({8{start_select[l][(i - j) & 63] & length_mask[l][j]}} & lane_bytes[l][8*j +: 8]);
+          window_data[i] = window_data[i] | ({8{lane_start_select[l][(i - j) & 63] & length_mask[l][j]}} & lane_bytes[l][8*j +: 8]);
         end
       end
     end
@@ -262,6 +312,26 @@ module btu_packer (
     end
   end
 
+  // Macro writes
+  // We take a macro's write from the packet enables and from the pad's reach
+  // in its word, not from the window enables, to keep the pad compare off
+  // this path. Pad bytes lie at or above the span's base in its own block, so
+  // they belong to the bank of span_base[6].
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int m = 0; m < 4; m++) begin
+        pad_macro[h][m] = span_flush & (span_base[4:0] != 5'd0) & (span_base[5] == 1'(h)) & (2'(m) >= span_base[4:3]);
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int m = 0; m < 4; m++) begin
+        macro_write[b][m] = bank_write[b] & ((|(packet_enable[32 * (b % 2) + 8 * m +: 8]
+                                                & (upper_bank[32 * (b % 2) + 8 * m +: 8] ~^ {8{b[1]}})))
+                                             | (pad_macro[b % 2][m] & (span_base[6] == b[1])));
+      end
+    end
+  end
+
   // One write enable for each macro, which drives both its clock gate and
   // its write enable pin
   always_ff @(posedge clk_core) begin
@@ -276,7 +346,7 @@ module btu_packer (
       for (int b = 0; b < 4; b++) begin
         bank_entry_q[b] <= span_base[13:7] + {6'd0, 2'(b) < span_base[6:5]};
         for (int m = 0; m < 4; m++) begin
-          macro_write_q[b][m] <= bank_write[b] & (|bank_byte_enable[b][8 * m +: 8]);
+          macro_write_q[b][m] <= macro_write[b][m];
         end
       end
       bank_byte_enable_q <= bank_byte_enable;
