@@ -17,7 +17,9 @@ module btu_compress_lane (
   input  logic [1:0]       delta_mode,
   output logic [1:0]       record_class,
   input  logic [15:0]      cycle_delta,
+  input  logic [1:0][45:0] stack_pending_source,
   input  logic [1:0]       stack_read_valid,
+  input  logic [1:0]       stack_read_bypass,
   input  logic [1:0][45:0] stack_read_data,
   output logic             packet_valid,
   output logic [3:0]       packet_length,
@@ -35,6 +37,9 @@ module btu_compress_lane (
   logic [2:0]  differing_bytes;
   logic [2:0]  target_count;
   logic        direct;
+  logic [45:0] pending_source;
+  logic [43:0] return_carry;
+  logic        pending_match;
 
   logic        valid_q;
   logic [45:0] target_q;
@@ -44,9 +49,12 @@ module btu_compress_lane (
   logic [2:0]  target_count_q;
   logic        compressed_q;
   logic        stack_return_q;
+  logic        pending_match_q;
 
   logic        stack_valid;
+  logic        stack_bypass;
   logic [45:0] stack_data;
+  logic        stack_match;
   logic        hit;
   logic        compressed;
   logic [2:0]  tcode;
@@ -92,6 +100,16 @@ module btu_compress_lane (
 
   assign target_count = full_target ? 3'd6 : differing_bytes;
 
+  // match against the pending push of the thread
+  // The target is tested against the pending source plus 4 without forming
+  // the sum, which would put a 44-bit carry chain on this path. Each bit
+  // gives the carry that the increment must bring into it, and every bit's
+  // carry out must equal the next bit's.
+  assign pending_source = stack_pending_source[record_thread];
+  assign return_carry = record_target[45:2] ^ pending_source[45:2];
+  assign pending_match = (record_target[1:0] == pending_source[1:0]) && return_carry[0]
+                         && (return_carry[43:1] == (pending_source[44:2] & ~record_target[44:2]));
+
   // first edge
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -109,12 +127,18 @@ module btu_compress_lane (
     target_count_q <= target_count;
     compressed_q <= direct & ~full_target;
     stack_return_q <= stack_use & (record_class == CLASS_RETURN);
+    pending_match_q <= pending_match;
   end
 
   // return-stack compare
+  // A pop that took the stack's bypass pops the pending address, which we
+  // already compared at the first edge, so no address select sits between
+  // the RAM's read data and the compare.
   assign stack_valid = stack_read_valid[thread_q];
+  assign stack_bypass = stack_read_bypass[thread_q];
   assign stack_data = stack_read_data[thread_q];
-  assign hit = stack_return_q & stack_valid & (stack_data == target_q);
+  assign stack_match = stack_bypass ? pending_match_q : (stack_data == target_q);
+  assign hit = stack_return_q & stack_valid & stack_match;
 
   // header and length
   assign compressed = compressed_q | hit;

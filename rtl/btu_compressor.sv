@@ -35,11 +35,18 @@ module btu_compressor (
   logic [3:0]       stack_use;
   logic [1:0]       thread_seen;
 
+  logic [3:0]       thread_record;
+  logic [3:0]       stack_record;
+  logic [3:0]       source_select;
+  logic [3:0]       first_stack_record;
+  logic             earlier_record;
+  logic             earlier_stack_record;
   logic [1:0]       push;
   logic [1:0]       pop;
-  logic [1:0][45:0] push_source;
-  logic [1:0][45:0] return_address;
+  logic [1:0][45:0] call_source;
+  logic [1:0][45:0] stack_pending_source;
   logic [1:0]       stack_read_valid;
+  logic [1:0]       stack_read_bypass;
   logic [1:0][45:0] stack_read_data;
 
   logic             any_valid;
@@ -105,33 +112,45 @@ module btu_compressor (
   end
 
   // stack operations, at most one per thread
+  // They are decoded for each thread straight from the capture registers,
+  // without the lane comparisons of thread against thread, because the pop
+  // ends at the stack's RAM enable and clock gate. The source select leaves
+  // out the full-target and call terms, since the source only matters with
+  // a push.
   always_comb begin
     for (int t = 0; t < 2; t++) begin
       push[t] = 1'b0;
       pop[t] = 1'b0;
-      push_source[t] = '0;
+      call_source[t] = '0;
+      earlier_record = 1'b0;
+      earlier_stack_record = 1'b0;
       for (int i = 0; i < 4; i++) begin
-        if (stack_use[i] && (rec_thread[i] == t[0])) begin
-          push[t] = push[t] | (record_class[i] == CLASS_CALL);
-          pop[t] = pop[t] | (record_class[i] == CLASS_RETURN);
-          push_source[t] = push_source[t] | rec_source[i];
-        end
+        thread_record[i] = rec_valid[i] & (rec_thread[i] == t[0]);
+        stack_record[i] = thread_record[i] & ((record_class[i] == CLASS_CALL) || (record_class[i] == CLASS_RETURN));
+        source_select[i] = stack_record[i] & ~earlier_stack_record;
+        first_stack_record[i] = source_select[i] & ~(full_target_pending[t] & ~earlier_record);
+        push[t] = push[t] | (first_stack_record[i] & (record_class[i] == CLASS_CALL));
+        pop[t] = pop[t] | (first_stack_record[i] & (record_class[i] == CLASS_RETURN));
+        call_source[t] = call_source[t] | ({46{source_select[i]}} & rec_source[i]);
+        earlier_record = earlier_record | thread_record[i];
+        earlier_stack_record = earlier_stack_record | stack_record[i];
       end
-      return_address[t] = push_source[t] + 46'd4;
     end
   end
 
   for (genvar t = 0; t < 2; t++) begin : g_stack
     btu_return_stack u_return_stack (
-      .scan_en        (scan_en),
-      .clk_core       (clk_core),
-      .core_reset     (core_reset),
-      .clear          (discontinuity),
-      .push           (push[t]),
-      .pop            (pop[t]),
-      .return_address (return_address[t]),
-      .read_valid     (stack_read_valid[t]),
-      .read_data      (stack_read_data[t])
+      .scan_en         (scan_en),
+      .clk_core        (clk_core),
+      .core_reset      (core_reset),
+      .clear           (discontinuity),
+      .push            (push[t]),
+      .pop             (pop[t]),
+      .call_source     (call_source[t]),
+      .pending_source  (stack_pending_source[t]),
+      .read_valid      (stack_read_valid[t]),
+      .read_bypass     (stack_read_bypass[t]),
+      .read_data       (stack_read_data[t])
     );
   end
 
@@ -218,23 +237,25 @@ module btu_compressor (
   // lanes
   for (genvar i = 0; i < 4; i++) begin : g_lane
     btu_compress_lane u_lane (
-      .clk_core         (clk_core),
-      .core_reset       (core_reset),
-      .record_valid     (rec_valid[i]),
-      .record_target    (rec_target[i]),
-      .record_type      (rec_type[i]),
-      .record_thread    (rec_thread[i]),
-      .previous_target  (previous_target[i]),
-      .full_target      (full_target[i]),
-      .stack_use        (stack_use[i]),
-      .delta_mode       (delta_mode[i]),
-      .record_class     (record_class[i]),
-      .cycle_delta      (cycle_delta),
-      .stack_read_valid (stack_read_valid),
-      .stack_read_data  (stack_read_data),
-      .packet_valid     (pkt_valid[i]),
-      .packet_length    (pkt_length[i]),
-      .packet_bytes     (pkt_bytes[i])
+      .clk_core              (clk_core),
+      .core_reset            (core_reset),
+      .record_valid          (rec_valid[i]),
+      .record_target         (rec_target[i]),
+      .record_type           (rec_type[i]),
+      .record_thread         (rec_thread[i]),
+      .previous_target       (previous_target[i]),
+      .full_target           (full_target[i]),
+      .stack_use             (stack_use[i]),
+      .delta_mode            (delta_mode[i]),
+      .record_class          (record_class[i]),
+      .cycle_delta           (cycle_delta),
+      .stack_pending_source (stack_pending_source),
+      .stack_read_valid      (stack_read_valid),
+      .stack_read_bypass     (stack_read_bypass),
+      .stack_read_data       (stack_read_data),
+      .packet_valid          (pkt_valid[i]),
+      .packet_length         (pkt_length[i]),
+      .packet_bytes          (pkt_bytes[i])
     );
   end
 

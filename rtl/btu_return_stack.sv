@@ -1,9 +1,10 @@
 // Return stack of one hardware thread, 32 entries in a single-port RAM.
-// A push writes the entry at the pointer and a pop reads the entry below it,
-// both issued at the edge that also moves the pointer, so the pointer never
-// waits for the compare and back-to-back returns read consecutive entries.
-// The depth count saturates at 32, and a pop at depth 0 reads nothing, so an
-// entry that was never written is never compared.
+// A push waits one cycle in the pending registers and is written at the next
+// edge, so every RAM input but the enable starts at a flop. A pop reads the
+// entry below the pointer at the edge that moves the pointer, or takes the
+// pending address when its thread pushed in the cycle before. The depth
+// saturates at 32 and a pop at depth 0 reads nothing, so an entry that was
+// never written is never compared.
 
 module btu_return_stack (
   input  logic        scan_en,
@@ -12,37 +13,47 @@ module btu_return_stack (
   input  logic        clear,
   input  logic        push,
   input  logic        pop,
-  input  logic [45:0] return_address,
+  input  logic [45:0] call_source,
+  output logic [45:0] pending_source,
   output logic        read_valid,
+  output logic        read_bypass,
   output logic [45:0] read_data
 );
 
-  logic [4:0] pointer;
-  logic [5:0] depth;
-  logic [4:0] pointer_next;
-  logic [5:0] depth_next;
-  logic       pointer_load;
-  logic       pointer_clock;
-  logic       empty;
-  logic       full;
-  logic       read;
-  logic       ram_enable;
-  logic [4:0] ram_address;
+  logic [4:0]  pointer;
+  logic [5:0]  depth;
+  logic [4:0]  pointer_next;
+  logic [5:0]  depth_next;
+  logic        pointer_load;
+  logic        pointer_clock;
+  logic        empty;
+  logic        full;
+  logic        read;
+  logic        ram_enable;
+  logic [4:0]  ram_address;
+
+  logic        pending_valid;
+  logic [45:0] pending_address;
+  logic [4:0]  pending_index;
+  logic [45:0] pending_source_next;
+  logic [4:0]  pending_index_next;
+  logic        pending_load;
+  logic        pending_clock;
 
   // RAM access
   assign empty = (depth == 6'd0);
   assign full = depth[5];
   assign read = pop & ~empty;
-  assign ram_enable = push | read;
-  assign ram_address = push ? pointer : pointer - 5'd1;
+  assign ram_enable = pending_valid | read;
+  assign ram_address = pending_valid ? pending_index : pointer - 5'd1;
 
   btu_stack_ram u_stack_ram (
     .scan_en    (scan_en),
     .clock      (clk_core),
     .enable     (ram_enable),
-    .write      (push),
+    .write      (pending_valid),
     .address    (ram_address),
-    .write_data (return_address),
+    .write_data (pending_address),
     .read_data  (read_data)
   );
 
@@ -78,13 +89,54 @@ module btu_return_stack (
     end
   end
 
-  // A discontinuity leaves the read flag alone, because a read issued at that
+  // pending push
+  // A push at a discontinuity or a core reset is dropped rather than
+  // written, because the depth is cleared at that edge and the entry could
+  // never be popped.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= push & ~clear;
+    end
+  end
+
+  assign pending_load = push;
+  assign pending_source_next = push ? call_source : pending_source;
+  assign pending_index_next = push ? pointer : pending_index;
+
+  btu_clock_gate u_pending_gate (
+    .clock       (clk_core),
+    .enable      (pending_load),
+    .test_enable (scan_en),
+    .gated_clock (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    if (pending_load) begin
+      pending_source <= pending_source_next;
+      pending_index <= pending_index_next;
+    end
+  end
+
+  // The return address is formed after the pending register, where the RAM
+  // write has a whole cycle for the carry.
+  assign pending_address = pending_source + 46'd4;
+
+  // popped entry
+  // A pop while a push is pending wants exactly the pending entry, one below
+  // the pointer, while the RAM writes that entry. The lanes have compared
+  // their targets with the pending address in the pop's own cycle, and the
+  // bypass flag tells them to take that result instead of the read data. A
+  // discontinuity leaves both flags alone, because a read issued at that
   // edge belongs to a record encoded before it.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       read_valid <= 1'b0;
+      read_bypass <= 1'b0;
     end else begin
       read_valid <= read;
+      read_bypass <= read & pending_valid;
     end
   end
 
@@ -96,5 +148,11 @@ module btu_return_stack (
   endproperty
 
   assert property (stack_pointer_gate_open);
+
+  property pending_push_gate_open;
+    @(posedge clk_core) ({pending_source_next, pending_index_next} != {pending_source, pending_index}) |-> pending_load;
+  endproperty
+
+  assert property (pending_push_gate_open);
 
 endmodule
