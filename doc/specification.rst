@@ -50,8 +50,8 @@ Units
    * - return stacks
      - two ``btu_return_stack``, each with ``btu_stack_ram``
      - clk_core
-     - one ``fakeram_32x46`` per hardware thread, pointer, depth, push, pop,
-       compare
+     - one ``fakeram_32x46`` per hardware thread, pointer, depth, pending
+       push, pop, compare
    * - packer
      - ``btu_packer``
      - clk_core
@@ -109,11 +109,12 @@ retire bus.
      - retire bus, stamped with the cycle count
    * - 1
      - compressor
-     - lanes classified, return-stack address issued, target XOR against the
-       last target of the thread
+     - lanes classified, return-stack pop issued and push made pending,
+       target XOR against the last target of the thread
    * - 2
      - compressor
-     - return-stack data compared (46 bits), packets and lengths formed
+     - pending push written into the return stack, return-stack data
+       compared (46 bits), packets and lengths formed
    * - 3
      - packer
      - prefix sums of the four lengths and the new byte pointer
@@ -143,12 +144,142 @@ of the XOR.
 
 The return stack pops on every first return of its thread, hit or miss, so the
 pointer update at edge 1 never waits for the compare at edge 2, and
-back-to-back returns read consecutive entries. A call followed one cycle later
-by a return of the same thread reads the entry just written, which the
-single-port macro allows because the write and the read fall on different
-edges. Each thread also keeps a depth count from 0 to 32 in flops. A return at
-depth 0 is a miss and reads nothing. An entry that was never written is
-therefore never compared, and the stack macros need no clearing.
+back-to-back returns read consecutive entries. Each thread also keeps a depth
+count from 0 to 32 in flops. A return at depth 0 is a miss and reads nothing.
+An entry that was never written is therefore never compared, and the stack
+macros need no clearing.
+
+Pending push and bypass
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A push is not written into the stack macro at the edge of its call. At that
+edge the stack moves its pointer and depth as before and loads the pending
+registers of its thread: the call's source address, the entry it will write
+(the pointer before the push) and the pending flag. At the next edge the
+macro writes the return address, the pending source plus 4, into the pending
+entry, with the pending flag as its write enable. The macro's write data,
+address and write enable therefore all start at flops, and the only input that still comes from the
+capture registers through logic is the macro's enable ``ce_in``, which is
+also its clock gate's enable. We decode the pop for each thread directly from
+the capture registers' valid, thread and type bits and the full-target flags,
+so that this enable has as few levels as the record allows.
+
+The stacks hold return addresses, as in release 2.0, and the adder that
+forms them sits between the pending source and the macro's write data, where
+it has most of a cycle.
+
+A pop is still issued at the edge of its return, and its lane compares the
+popped source at the next edge. When its thread pushed in the cycle before,
+the pop wants exactly the pending entry, which is one below the pointer, and
+the macro's single port is busy writing that entry at the same edge. The stack
+then reads nothing from the macro and sets its bypass flag instead, and the
+popped return address is the pending source plus 4. That source is still
+there in the next cycle, because a pop's cycle holds no push of the same thread and only a push
+loads it. Hit or miss, popped return address and depth are the same in every
+cycle as with a write of the return address at the call's own edge. A pop
+that takes the bypass shares its edge with the pending write, so the macro is
+enabled on fewer edges than release 2.0's shares in the clock gate tables
+show.
+
+To keep the bypass off the macro's read path, every lane compares its
+record's target with the pending source of its thread plus 4 already at
+edge 1 and keeps the result (``pending_match_q``). It does so without forming
+the sum, which would put a 44-bit carry chain on that path. Bits 1 and 0 of
+target and source must be equal. Above them, target XOR source at each bit
+is the carry that the increment must bring into that bit, which must be 1 at
+bit 2, and each bit's carry out (source and not target) must equal the carry
+into the next bit. At edge 2 a lane whose thread's bypass flag is set takes
+that result instead of the compare with the read data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 28 38
+
+   * - Register
+     - Bits
+     - Loaded
+     - Holds
+   * - ``pending_valid``, each stack
+     - 1
+     - every edge, cleared by core reset
+     - a push in the cycle before, without a discontinuity or core reset in
+       that cycle
+   * - ``pending_source``, each stack
+     - 46
+     - at a push, behind ``u_pending_gate``
+     - the source address of the latest call that pushed
+   * - ``pending_index``, each stack
+     - 5
+     - at a push, behind ``u_pending_gate``
+     - the entry that the latest push writes
+   * - ``read_bypass``, each stack
+     - 1
+     - every edge, cleared by core reset
+     - a pop was issued at that edge while a push was pending, so the popped
+       return address is ``pending_source`` plus 4
+   * - ``pending_match_q``, each lane
+     - 1
+     - every edge
+     - the lane's target equals the pending source of its thread plus 4, as
+       both stood before that edge
+
+At each edge the macro sees one of the following, by the pending flag and
+the pop of the cycle (a return that uses the stack at a depth above 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 12 22 26
+
+   * - Pending
+     - Pop
+     - ``ce_in``
+     - ``we_in``
+     - ``addr_in``
+     - Popped return address next cycle
+   * - 0
+     - 0
+     - 0
+     - 0
+     - pointer - 1 (unused)
+     - none
+   * - 1
+     - 0
+     - 1
+     - 1
+     - ``pending_index``
+     - none
+   * - 0
+     - 1
+     - 1
+     - 0
+     - pointer - 1
+     - the macro's read data
+   * - 1
+     - 1
+     - 1
+     - 1
+     - ``pending_index``, which equals pointer - 1
+     - ``pending_source`` plus 4
+
+For example, two calls of a thread in consecutive cycles followed by two
+returns: the second call's edge writes the first call's return address and
+makes the second call pending, the first return's edge writes the second
+call's and takes it from the bypass, and the second return's edge reads the
+first from the macro.
+A call at depth 32 wraps the pointer and leaves the depth at 32, and its
+pending entry is the oldest one, which the next edge overwrites.
+
+A call in a cycle with a discontinuity or a core reset leaves the pending flag
+at 0, so it is never written. The depth is cleared at that edge, so the entry
+could never be popped, and the macro differs from a write at the call's edge
+only in entries that no pop can reach before they are written again. A pending
+push whose write edge comes with a discontinuity or a core reset is still
+written, which is harmless for the same reason. A discontinuity leaves the
+read and bypass flags as they are at the edge of a pop, because that pop
+belongs to a record encoded before it, and a core reset clears both. Each
+thread has its own stack, pending registers and bypass, and at most one call
+or return of a thread uses the stack in a cycle, so the two threads never meet
+and no push of a thread is made pending at the edge of its pop.
 
 Packets
 -------
@@ -552,18 +683,20 @@ offsets of at most 100 ps each. Each offset is listed with its endpoints and
 the slack it bought, and rechecked for hold at FF.
 
 The schedule follows from the slack on both sides of each register. Two
-clk_core groups end the slowest paths of the block while the paths that
-leave them have slack to spare. The first is the compressor lanes'
-``delta_mode_q`` registers, which take the cycle delta from ``rec_cycle``
-and feed the header and packet length of the next stage (run skew-1: +23
-to +46 ps in, +267 ps or more out). The second is the two return-stack
-macros, whose enable, address and push come from the capture registers
-(+36 and +41 ps in, +89 and +91 ps out). The clock-tree stage puts each
-group's clock pins behind a chain of two buffers on their leaf net. In run
-signoff-3 that delays them by 45.8 to 52.5 ps (lanes) and by 84.2 and 84.4 ps
-(macros) at SS, and by 24.6 to 28.2 ps and 45.5 and 45.6 ps at FF. Hold
-repair then covers the incoming short paths. No clk_cfg or clk_mesh register
-comes within 60 ps of its period, so those clocks have no offset.
+clk_core groups end the slowest paths of the block while the paths that leave
+them have slack to spare. The first is the compressor lanes' ``delta_mode_q``
+registers, which take the cycle delta from ``rec_cycle`` and feed the header
+and packet length of the next stage (run skew-1: +23 to +46 ps in, +267 ps or
+more out). The second is the two return-stack macros, whose enable, address
+and push came from the capture registers when the schedule was set (+36 and
++41 ps in, +89 and +91 ps out). With the pending push (section Pipeline) only
+their enable still does, and the chain is kept as it is until the offset is
+derived again. The clock-tree stage puts each group's clock pins behind a
+chain of two buffers on their leaf net. In run signoff-3 that delays them by
+45.8 to 52.5 ps (lanes) and by 84.2 and 84.4 ps (macros) at SS, and by 24.6
+to 28.2 ps and 45.5 and 45.6 ps at FF. Hold repair then covers the incoming
+short paths. No clk_cfg or clk_mesh register comes within 60 ps of its
+period, so those clocks have no offset.
 
 ``make skew-schedule`` measures the schedule on the routed layout after
 extraction and writes it to ``signoff/skew_schedule.tsv``, one line per
@@ -782,6 +915,13 @@ signoff-5; trial power-2d of record power-1 gave the same shares).
      - clk_core
      - core reset, discontinuity, push, a pop at a depth above 0
      - 47.6 to 48.2
+   * - ``u_compressor.g_stack[i].u_return_stack.u_pending_gate``
+     - 2
+     - pending call source and entry of thread ``t``
+     - 51
+     - clk_core
+     - push
+     - not measured
    * - ``u_ring_ctrl.u_write_published_gate``
      - 1
      - published write pointer, binary and Gray
@@ -1032,7 +1172,8 @@ a leaf's arrival. Its test enable is ``scan_en``, as for the register banks.
      - 2
      - ``clk`` of thread ``t``'s return stack
      - clk_core
-     - a push, or a pop at a depth above 0, also the stack's ``ce_in``
+     - a pending push, or a pop at a depth above 0, also the stack's
+       ``ce_in``
      - 47.6 to 48.1
 
 The shares are those of the workload run in trial gates-a (record
@@ -1044,12 +1185,13 @@ written, and it holds what it would have held with a write under an empty
 mask. A bank that is not read keeps its read data, and the bank of the last
 read still selects the output.
 
-The return stacks' clocks run about 90 ps late by the skew schedule, because
-their address and write data need that time. The gate is the last stage of
-the stack's delay chain, so it samples ``ce_in`` at the late edge, and the
-schedule gives its enable slack. A stack whose enable missed the gate's
-setup after the clock tree would stay ungated and be named, with its path,
-in the list of ungated macro clock pins (``signoff/ungated_macro_clock_pins.tsv``).
+The return stacks' clocks run about 90 ps late by the skew schedule, which was
+set for their address and write data. Those now start at the pending
+registers, so the late edge serves only the enable. The gate is the last stage
+of the stack's delay chain, so it samples ``ce_in`` at the late edge, and the
+schedule gives its enable slack. A stack whose enable missed the gate's setup
+after the clock tree would stay ungated and be named, with its path, in the
+list of ungated macro clock pins (``signoff/ungated_macro_clock_pins.tsv``).
 No pin is listed.
 
 Each macro gate has an RTL assertion (``wclk_gate_open``, ``rclk_gate_open``
