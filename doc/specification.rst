@@ -154,26 +154,26 @@ Pending push and bypass
 
 A push is not written into the stack macro at the edge of its call. At that
 edge the stack moves its pointer and depth as before and loads the pending
-registers of its thread: the call's source address, the entry it will write
-(the pointer before the push) and the pending flag. At the next edge the
-macro writes the return address, the pending source plus 4, into the pending
-entry, with the pending flag as its write enable. The macro's write data,
+registers of its thread: the call's return address (its source plus 4), the
+entry it will write (the pointer before the push) and the pending flag. At
+the next edge the macro writes the pending address into the pending entry,
+with the pending flag as its write enable. The macro's write data,
 address and write enable therefore all start at flops, and the only input that still comes from the
 capture registers through logic is the macro's enable ``ce_in``, which is
 also its clock gate's enable. We decode the pop for each thread directly from
 the capture registers' valid, thread and type bits and the full-target flags,
 so that this enable has as few levels as the record allows.
 
-The stacks hold return addresses, as in release 2.0, and the adder that
-forms them sits between the pending source and the macro's write data, where
-it has most of a cycle.
+The stacks hold return addresses, as in release 2.0. The adder that forms
+them now ends at the pending register instead of the macro's write data, so
+it no longer shares its cycle with the macro's setup and hold padding.
 
 A pop is still issued at the edge of its return, and its lane compares the
 popped source at the next edge. When its thread pushed in the cycle before,
 the pop wants exactly the pending entry, which is one below the pointer, and
 the macro's single port is busy writing that entry at the same edge. The stack
 then reads nothing from the macro and sets its bypass flag instead, and the
-popped return address is the pending source plus 4. That source is still
+popped return address is the pending address. That address is still
 there in the next cycle, because a pop's cycle holds no push of the same thread and only a push
 loads it. Hit or miss, popped return address and depth are the same in every
 cycle as with a write of the return address at the call's own edge. A pop
@@ -182,14 +182,9 @@ enabled on fewer edges than release 2.0's shares in the clock gate tables
 show.
 
 To keep the bypass off the macro's read path, every lane compares its
-record's target with the pending source of its thread plus 4 already at
-edge 1 and keeps the result (``pending_match_q``). It does so without forming
-the sum, which would put a 44-bit carry chain on that path. Bits 1 and 0 of
-target and source must be equal. Above them, target XOR source at each bit
-is the carry that the increment must bring into that bit, which must be 1 at
-bit 2, and each bit's carry out (source and not target) must equal the carry
-into the next bit. At edge 2 a lane whose thread's bypass flag is set takes
-that result instead of the compare with the read data.
+record's target with the pending address of its thread already at edge 1 and
+keeps the result (``pending_match_q``). At edge 2 a lane whose thread's bypass
+flag is set takes that result instead of the compare with the read data.
 
 .. list-table::
    :header-rows: 1
@@ -204,10 +199,10 @@ that result instead of the compare with the read data.
      - every edge, cleared by core reset
      - a push in the cycle before, without a discontinuity or core reset in
        that cycle
-   * - ``pending_source``, each stack
+   * - ``pending_address``, each stack
      - 46
      - at a push, behind ``u_pending_gate``
-     - the source address of the latest call that pushed
+     - the return address of the latest call that pushed
    * - ``pending_index``, each stack
      - 5
      - at a push, behind ``u_pending_gate``
@@ -216,12 +211,12 @@ that result instead of the compare with the read data.
      - 1
      - every edge, cleared by core reset
      - a pop was issued at that edge while a push was pending, so the popped
-       return address is ``pending_source`` plus 4
+       return address is ``pending_address``
    * - ``pending_match_q``, each lane
      - 1
      - every edge
-     - the lane's target equals the pending source of its thread plus 4, as
-       both stood before that edge
+     - the lane's target equals the pending address of its thread, as both
+       stood before that edge
 
 At each edge the macro sees one of the following, by the pending flag and
 the pop of the cycle (a return that uses the stack at a depth above 0).
@@ -259,7 +254,7 @@ the pop of the cycle (a return that uses the stack at a depth above 0).
      - 1
      - 1
      - ``pending_index``, which equals pointer - 1
-     - ``pending_source`` plus 4
+     - ``pending_address``
 
 For example, two calls of a thread in consecutive cycles followed by two
 returns: the second call's edge writes the first call's return address and
@@ -917,7 +912,7 @@ signoff-5; trial power-2d of record power-1 gave the same shares).
      - 47.6 to 48.2
    * - ``u_compressor.g_stack[i].u_return_stack.u_pending_gate``
      - 2
-     - pending call source and entry of thread ``t``
+     - pending return address and entry of thread ``t``
      - 51
      - clk_core
      - push

@@ -17,7 +17,7 @@ module btu_compress_lane (
   input  logic [1:0]       delta_mode,
   output logic [1:0]       record_class,
   input  logic [15:0]      cycle_delta,
-  input  logic [1:0][45:0] stack_pending_source,
+  input  logic [1:0][45:0] stack_pending_address,
   input  logic [1:0]       stack_read_valid,
   input  logic [1:0]       stack_read_bypass,
   input  logic [1:0][45:0] stack_read_data,
@@ -37,8 +37,6 @@ module btu_compress_lane (
   logic [2:0]  differing_bytes;
   logic [2:0]  target_count;
   logic        direct;
-  logic [45:0] pending_source;
-  logic [43:0] return_carry;
   logic        pending_match;
 
   logic        valid_q;
@@ -101,14 +99,7 @@ module btu_compress_lane (
   assign target_count = full_target ? 3'd6 : differing_bytes;
 
   // match against the pending push of the thread
-  // The target is tested against the pending source plus 4 without forming
-  // the sum, which would put a 44-bit carry chain on this path. Each bit
-  // gives the carry that the increment must bring into it, and every bit's
-  // carry out must equal the next bit's.
-  assign pending_source = stack_pending_source[record_thread];
-  assign return_carry = record_target[45:2] ^ pending_source[45:2];
-  assign pending_match = (record_target[1:0] == pending_source[1:0]) && return_carry[0]
-                         && (return_carry[43:1] == (pending_source[44:2] & ~record_target[44:2]));
+  assign pending_match = (record_target == stack_pending_address[record_thread]);
 
   // first edge
   always_ff @(posedge clk_core) begin

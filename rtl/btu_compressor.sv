@@ -44,7 +44,8 @@ module btu_compressor (
   logic [1:0]       push;
   logic [1:0]       pop;
   logic [1:0][45:0] call_source;
-  logic [1:0][45:0] stack_pending_source;
+  logic [1:0][45:0] return_address;
+  logic [1:0][45:0] stack_pending_address;
   logic [1:0]       stack_read_valid;
   logic [1:0]       stack_read_bypass;
   logic [1:0][45:0] stack_read_data;
@@ -135,6 +136,7 @@ module btu_compressor (
         earlier_record = earlier_record | thread_record[i];
         earlier_stack_record = earlier_stack_record | stack_record[i];
       end
+      return_address[t] = call_source[t] + 46'd4;
     end
   end
 
@@ -146,8 +148,8 @@ module btu_compressor (
       .clear           (discontinuity),
       .push            (push[t]),
       .pop             (pop[t]),
-      .call_source     (call_source[t]),
-      .pending_source  (stack_pending_source[t]),
+      .return_address  (return_address[t]),
+      .pending_address (stack_pending_address[t]),
       .read_valid      (stack_read_valid[t]),
       .read_bypass     (stack_read_bypass[t]),
       .read_data       (stack_read_data[t])
@@ -249,7 +251,7 @@ module btu_compressor (
       .delta_mode            (delta_mode[i]),
       .record_class          (record_class[i]),
       .cycle_delta           (cycle_delta),
-      .stack_pending_source (stack_pending_source),
+      .stack_pending_address (stack_pending_address),
       .stack_read_valid      (stack_read_valid),
       .stack_read_bypass     (stack_read_bypass),
       .stack_read_data       (stack_read_data),

@@ -13,8 +13,8 @@ module btu_return_stack (
   input  logic        clear,
   input  logic        push,
   input  logic        pop,
-  input  logic [45:0] call_source,
-  output logic [45:0] pending_source,
+  input  logic [45:0] return_address,
+  output logic [45:0] pending_address,
   output logic        read_valid,
   output logic        read_bypass,
   output logic [45:0] read_data
@@ -33,9 +33,8 @@ module btu_return_stack (
   logic [4:0]  ram_address;
 
   logic        pending_valid;
-  logic [45:0] pending_address;
   logic [4:0]  pending_index;
-  logic [45:0] pending_source_next;
+  logic [45:0] pending_address_next;
   logic [4:0]  pending_index_next;
   logic        pending_load;
   logic        pending_clock;
@@ -102,7 +101,7 @@ module btu_return_stack (
   end
 
   assign pending_load = push;
-  assign pending_source_next = push ? call_source : pending_source;
+  assign pending_address_next = push ? return_address : pending_address;
   assign pending_index_next = push ? pointer : pending_index;
 
   btu_clock_gate u_pending_gate (
@@ -114,14 +113,10 @@ module btu_return_stack (
 
   always_ff @(posedge pending_clock) begin
     if (pending_load) begin
-      pending_source <= pending_source_next;
+      pending_address <= pending_address_next;
       pending_index <= pending_index_next;
     end
   end
-
-  // The return address is formed after the pending register, where the RAM
-  // write has a whole cycle for the carry.
-  assign pending_address = pending_source + 46'd4;
 
   // popped entry
   // A pop while a push is pending wants exactly the pending entry, one below
@@ -150,7 +145,7 @@ module btu_return_stack (
   assert property (stack_pointer_gate_open);
 
   property pending_push_gate_open;
-    @(posedge clk_core) ({pending_source_next, pending_index_next} != {pending_source, pending_index}) |-> pending_load;
+    @(posedge clk_core) ({pending_address_next, pending_index_next} != {pending_address, pending_index}) |-> pending_load;
   endproperty
 
   assert property (pending_push_gate_open);
