@@ -663,8 +663,10 @@ The divider enable is cleared by the core reset. clk_cfg stops while the core
 domain is in reset, and its first edge comes two core edges after the core
 reset ends. Which core edges carry a clk_cfg edge depends on when the reset
 ends, and a scan shift can leave either phase. The block gives the phase at its
-boundary. The output ``cfg_phase`` is the divider enable itself, high in each
-core cycle that ends in a clk_cfg edge. The AXI4-Lite master's clock controller
+boundary. The output ``cfg_phase`` equals the divider enable, high in each
+core cycle that ends in a clk_cfg edge. It comes from a copy of the enable
+register (``phase_n_q``, holding the phase inverted) placed at its pin,
+because at the 1.2 GHz grade the port leaves only 285 ps inside the block. The AXI4-Lite master's clock controller
 gates its own clk_core with it, and both sides of the port then see the same
 clk_cfg edges. The test enable of the gate is ``scan_mode``, which holds the
 gate open in test mode.

@@ -10,10 +10,12 @@ module btu_clock_divider (
   input  logic core_reset,
   input  logic scan_mode,
   output logic clk_cfg,
+  output logic enable,
   output logic cfg_phase
 );
 
   logic enable_q;
+  logic phase_n_q;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -31,6 +33,20 @@ module btu_clock_divider (
     .gated_clock(clk_cfg)
   );
 
-  assign cfg_phase = enable_q;
+  assign enable = enable_q;
+
+  // Port copy of the enable
+  // At the 1.2 GHz grade cfg_phase leaves the block 285 ps after the clock,
+  // so the port has a register of its own, placed at its pin. It holds the
+  // phase inverted, because the kit's scan flops have only an inverted output.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      phase_n_q <= 1'b1;
+    end else begin
+      phase_n_q <= enable_q;
+    end
+  end
+
+  assign cfg_phase = ~phase_n_q;
 
 endmodule

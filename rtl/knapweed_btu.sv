@@ -86,11 +86,14 @@ module knapweed_btu #(
 
   assign cfg_reset = cfg_reset_delay[2];
 
+  logic cfg_enable;
+
   btu_clock_divider u_clock_divider (
     .clk_core(clk_core),
     .core_reset(core_reset),
     .scan_mode(scan_mode),
     .clk_cfg(clk_cfg),
+    .enable(cfg_enable),
     .cfg_phase(cfg_phase)
   );
 
@@ -126,7 +129,7 @@ module knapweed_btu #(
     .core_reset(core_reset),
     .clk_cfg(clk_cfg),
     .cfg_reset(cfg_reset),
-    .cfg_phase(cfg_phase),
+    .cfg_phase(cfg_enable),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
     .s_axil_awaddr(s_axil_awaddr),
