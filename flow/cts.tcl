@@ -353,9 +353,10 @@ puts "stack inputs: $stack_pin_count pins given a buffer of their own"
 detailed_placement
 
 # Timing repair at both corners, setup first
-# Hold repair keeps 30 ps of setup slack in hand, so that it pads the short
-# branches and leaves the setup-critical paths alone.
-repair_timing -setup -setup_margin 0
+# Setup repair aims at the 30 ps that the grade must keep at sign-off, and
+# hold repair keeps that much in hand, so that it pads the short branches
+# and leaves the setup-critical paths alone.
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10 -setup_margin 30
 detailed_placement
 check_placement -verbose

@@ -45,8 +45,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $sdc
-repair_timing -setup -setup_margin 0
-# Hold repair keeps setup slack in hand, as at the tree stage.
+repair_timing -setup -setup_margin 30
+# Setup repair aims at 30 ps and hold repair keeps it, as at the tree stage.
 repair_timing -hold -hold_margin 10 -setup_margin 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/4_congestion_repaired.rpt

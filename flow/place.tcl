@@ -72,25 +72,31 @@ foreach {name pattern x1 x2} $fill_stages {
   }
 }
 
-# Stall register
-# At the grade the stall leaves the block 285 ps after the mean clock
-# arrival, so its register stands in a small region at the retire_stall pin.
-set stall_box [[$block findBTerm retire_stall] getBBox]
-set stall_y [expr {([$stall_box yMin] + [$stall_box yMax]) / 2}]
-set stall_reach [expr {int(3.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set region [odb::dbRegion_create $block stall]
-odb::dbBox_create $region [$core xMin] [expr {$stall_y - $stall_reach}] \
-  [expr {[$core xMin] + 2 * $stall_reach}] [expr {$stall_y + $stall_reach}]
-set group [odb::dbGroup_create $region stall]
-set count 0
-foreach inst [$block getInsts] {
-  if {[string match u_ring_ctrl.retire_stall_n_q* [$inst getName]]} {
-    $group addInst $inst
-    incr count
+# Port registers
+# At the grade retire_stall and cfg_phase leave the block 285 ps after the
+# mean clock arrival, so each comes from a register of its own, which stands
+# in a small region at its pin.
+set reach [expr {int(3.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach {port pattern} {
+  retire_stall u_ring_ctrl.retire_stall_n_q*
+  cfg_phase u_clock_divider.phase_n_q*
+} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $reach), [$core xMax] - $reach)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $reach), [$core yMax] - $reach)}]
+  set region [odb::dbRegion_create $block $port]
+  odb::dbBox_create $region [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]
+  set group [odb::dbGroup_create $region $port]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
   }
-}
-if {$count != 1} {
-  error "stall region holds $count registers, not 1"
+  if {$count != 1} {
+    error "region $port holds $count registers, not 1"
+  }
 }
 
 # Global placement
