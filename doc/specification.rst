@@ -679,21 +679,24 @@ Skew within each domain is at most 80 ps, apart from scheduled useful-skew
 offsets of at most 100 ps each. Each offset is listed with its endpoints and
 the slack it bought, and rechecked for hold at FF.
 
-The schedule follows from the slack on both sides of each register. Two
-clk_core groups end the slowest paths of the block while the paths that leave
-them have slack to spare. The first is the compressor lanes' ``delta_mode_q``
+The schedule follows from the slack on both sides of each register. One
+clk_core group ends some of the slowest paths of the block while the paths
+that leave it have slack to spare: the compressor lanes' ``delta_mode_q``
 registers, which take the cycle delta from ``rec_cycle`` and feed the header
-and packet length of the next stage (run skew-1: +23 to +46 ps in, +267 ps or
-more out). The second is the two return-stack macros, whose enable, address
-and push came from the capture registers when the schedule was set (+36 and
-+41 ps in, +89 and +91 ps out). With the pending push (section Pipeline) only
-their enable still does, and the chain is kept as it is until the offset is
-derived again. The clock-tree stage puts each group's clock pins behind a
-chain of two buffers on their leaf net. In run signoff-3 that delays them by
-45.8 to 52.5 ps (lanes) and by 84.2 and 84.4 ps (macros) at SS, and by 24.6
-to 28.2 ps and 45.5 and 45.6 ps at FF. Hold repair then covers the incoming
-short paths. No clk_cfg or clk_mesh register comes within 60 ps of its
-period, so those clocks have no offset.
+and packet length of the next stage. The clock-tree stage puts their clock
+pins behind a chain of two buffers on their leaf net, about 45 ps at SS
+(run s8-int3 at the tree stage: +49.6 ps in, +4.8 ps without the offset,
++245.7 ps out). Hold repair then covers the incoming short paths.
+
+Up to release 2.0 the two return-stack macros were a second group, delayed
+by about 90 ps, because their write data, address and enable came from the
+capture registers through the push logic. With the pending push (section
+Pipeline) only their enable still does, and ``make tree-clock-checks`` at
+the tree stage of the first 1.2 GHz build gave the stacks +145.8 and
++87.3 ps into their inputs and +149.7 and +152.9 ps out of their reads
+without any offset, against +57.3 and +61.6 ps out with the old chain. The
+stacks therefore take the tree's own arrival. No clk_cfg or clk_mesh register
+comes within 60 ps of its period, so those clocks have no offset.
 
 ``make skew-schedule`` measures the schedule on the routed layout after
 extraction and writes it to ``signoff/skew_schedule.tsv``, one line per

@@ -304,10 +304,10 @@ proc delay_clock_pins {group pattern buffer_cells} {
 }
 delay_clock_pins delta_mode {^u_compressor\.g_lane\[[0-9]\]\.u_lane\.delta_mode_q\[[0-9]+\]\S*/CLK$} \
   {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-# The return stacks' gates are the last stage of their chain, so that they
-# sample the stack's enable at the late edge.
-delay_clock_pins return_stack {^u_compressor\.g_stack\[[0-9]\]\.u_return_stack\.u_stack_ram\.u_clk_gate\.u_icg/CLK$} \
-  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+# The return stacks take the tree's own arrival. With the push registered,
+# their inputs kept +146 and +87 ps and their reads +150 and +153 ps at the
+# tree stage without an offset (run s8-int3), so a late clock would only
+# take from the read.
 detailed_placement
 estimate_parasitics -placement
 
