@@ -851,6 +851,7 @@ eco-frozen-check: $(ECO_PATCH_FILE)
 include tools/checks.mk
 include signoff/checks/checks.mk
 include flow/grades.mk
+include tests/grade_checks.mk
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACE_DIR) $(EQUIV_PLACE_DIR)-cases $(LAYOUT_DIR) $(BENCH_DIR)

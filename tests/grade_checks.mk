@@ -1,0 +1,64 @@
+# Checks of the 1.2 GHz grade's new structures against release 2.0
+# GRADE_RTL_DIR names the folder that holds the RTL under check, rtl by
+# default, so that a copy of a branch's files can be checked before it is
+# merged. Each proof passes only when every task ends PASS, and an undecided
+# proof or a time-out fails it.
+
+GRADE_RTL_DIR ?= rtl
+FORMAL_SVA := ^[[:space:]]*((assert|assume|cover) )?property
+
+# $(1) source, $(2) copy without concurrent assertions
+define strip_sva
+sed -E '/^[[:space:]]*property /,/^[[:space:]]*assert property/d' $(1) > $(2); \
+if grep -qE '$(FORMAL_SVA)' $(2); then echo "a concurrent assertion is left in $(2)"; exit 1; fi
+endef
+
+# Return stacks against release 2.0
+# The compressor and a renamed copy of release 2.0's compressor, lanes and
+# stacks take the same records and must give the same packets every cycle.
+# The stack task of each thread proves that both copies hold the same
+# pointer, depth and read data and the same address in every entry within
+# the depth; the packet task takes those facts and proves the packets. Each
+# case damages a copy of one stack file, and the bounded task must then end
+# FAIL on a packet.
+.PHONY: stack-proof stack-proof-case
+STACK_PROOF_DIR := build/stack-proof
+STACK_FILES := btu_stack_ram btu_return_stack btu_compress_lane btu_compressor
+STACK_PROOF_FILES := rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/ICGx8DC_ASAP7_75t_L.sv \
+    rtl/models/fakeram_32x46.sv rtl/btu_clock_gate.sv rtl/btu_macro_clock_gate.sv \
+    tests/formal/return_stack/return_stack_equal.sv tests/formal/return_stack/return_stack.sby
+STACK_CASES := $(sort $(wildcard tests/cases/return_stack/*.sed))
+
+# $(1) work folder, $(2) folder of the stack files, $(3) tasks
+define run_stack_proof
+rm -rf $(1) && mkdir -p $(1); \
+cp $(STACK_PROOF_FILES) $(1)/; \
+for name in $(STACK_FILES); do \
+    $(call strip_sva,$(2)/$$name.sv,$(1)/$$name.sv); \
+    $(call strip_sva,tests/formal/return_stack/$${name}_v2_0.sv,$(1)/$${name}_v2_0.sv); \
+done; \
+( cd $(1) && timeout 1200 sby -j 2 -f return_stack.sby $(3) > proof.log 2>&1 ); status=$$?; \
+grep -E 'DONE|failed assertion' $(1)/proof.log
+endef
+
+stack-proof:
+	@$(call run_stack_proof,$(STACK_PROOF_DIR),$(GRADE_RTL_DIR),stack_0 stack_1 packets); \
+	if [ $$status -eq 0 ] && [ $$(grep -c 'DONE (PASS' $(STACK_PROOF_DIR)/proof.log) -eq 3 ] \
+	    && ! grep 'DONE (' $(STACK_PROOF_DIR)/proof.log | grep -qv 'DONE (PASS'; then \
+	    echo "proved: return stacks against release 2.0"; \
+	else tail -n 5 $(STACK_PROOF_DIR)/proof.log; echo "return stacks not proved (exit status $$status), see $(STACK_PROOF_DIR)/proof.log"; exit 1; fi
+
+stack-proof-case: $(addprefix $(STACK_PROOF_DIR)-cases/,$(notdir $(STACK_CASES:.sed=)))
+	@[ -n "$(STACK_CASES)" ] || { echo "no case in tests/cases/return_stack"; exit 1; }
+
+$(STACK_PROOF_DIR)-cases/%: FORCE
+	@rm -rf $@.rtl && mkdir -p $@.rtl
+	@case=tests/cases/return_stack/$*.sed; name=$$(sed -n 's/^# file: //p' $$case); \
+	[ -f "$(GRADE_RTL_DIR)/$$name.sv" ] || { echo "case $* names no stack file"; exit 1; }; \
+	for other in $(STACK_FILES); do cp $(GRADE_RTL_DIR)/$$other.sv $@.rtl/; done; \
+	sed -f $$case $(GRADE_RTL_DIR)/$$name.sv > $@.rtl/$$name.sv; \
+	if cmp -s $(GRADE_RTL_DIR)/$$name.sv $@.rtl/$$name.sv; then echo "case $* changes nothing in $$name.sv"; exit 1; fi; \
+	$(call run_stack_proof,$@,$@.rtl,bounded); \
+	if [ $$status -ne 0 ] && grep -q 'DONE (FAIL' $@/proof.log && grep -q 'failed assertion .*packet_.*_equal' $@/proof.log; then \
+	    echo "failed as expected: return-stack proof with $*"; \
+	else tail -n 5 $@/proof.log; echo "case $*: the proof did not fail (exit status $$status), see $@/proof.log"; exit 1; fi
