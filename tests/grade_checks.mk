@@ -62,3 +62,39 @@ $(STACK_PROOF_DIR)-cases/%: FORCE
 	if [ $$status -ne 0 ] && grep -q 'DONE (FAIL' $@/proof.log && grep -q 'failed assertion .*packet_.*_equal' $@/proof.log; then \
 	    echo "failed as expected: return-stack proof with $*"; \
 	else tail -n 5 $@/proof.log; echo "case $*: the proof did not fail (exit status $$status), see $@/proof.log"; exit 1; fi
+
+# Cycle counter against release 2.0
+# Capture and a renamed copy of release 2.0's capture take the same inputs
+# and must give the same records and cycle stamps every cycle. The proof is
+# unbounded, so it covers the 32-bit wrap and a core reset at any count.
+.PHONY: counter-proof counter-proof-case
+COUNTER_PROOF_DIR := build/counter-proof
+COUNTER_PROOF_FILES := $(wildcard tests/formal/cycle_counter/*.sv) tests/formal/cycle_counter/cycle_counter.sby
+COUNTER_CASES := $(sort $(wildcard tests/cases/cycle_counter/*.sed))
+
+# $(1) work folder, $(2) capture source
+define run_counter_proof
+rm -rf $(1) && mkdir -p $(1); \
+cp $(COUNTER_PROOF_FILES) $(1)/; \
+$(call strip_sva,$(2),$(1)/btu_capture.sv); \
+( cd $(1) && timeout 600 sby -f cycle_counter.sby > proof.log 2>&1 ); status=$$?; \
+grep -E 'DONE|failed assertion' $(1)/proof.log
+endef
+
+counter-proof:
+	@$(call run_counter_proof,$(COUNTER_PROOF_DIR),$(GRADE_RTL_DIR)/btu_capture.sv); \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(COUNTER_PROOF_DIR)/proof.log; then \
+	    echo "proved: cycle counter against release 2.0"; \
+	else tail -n 5 $(COUNTER_PROOF_DIR)/proof.log; echo "cycle counter not proved (exit status $$status), see $(COUNTER_PROOF_DIR)/proof.log"; exit 1; fi
+
+counter-proof-case: $(addprefix $(COUNTER_PROOF_DIR)-cases/,$(notdir $(COUNTER_CASES:.sed=)))
+	@[ -n "$(COUNTER_CASES)" ] || { echo "no case in tests/cases/cycle_counter"; exit 1; }
+
+$(COUNTER_PROOF_DIR)-cases/%: FORCE
+	@mkdir -p $(dir $@)
+	@sed -f tests/cases/cycle_counter/$*.sed $(GRADE_RTL_DIR)/btu_capture.sv > $@.sv; \
+	if cmp -s $(GRADE_RTL_DIR)/btu_capture.sv $@.sv; then echo "case $* changes nothing in btu_capture.sv"; exit 1; fi; \
+	$(call run_counter_proof,$@,$@.sv); \
+	if [ $$status -ne 0 ] && grep -q 'DONE (FAIL' $@/proof.log && grep -q 'failed assertion .*rec_cycle_equal' $@/proof.log; then \
+	    echo "failed as expected: cycle counter proof with $*"; \
+	else tail -n 5 $@/proof.log; echo "case $*: the proof did not fail (exit status $$status), see $@/proof.log"; exit 1; fi
