@@ -98,3 +98,45 @@ $(COUNTER_PROOF_DIR)-cases/%: FORCE
 	if [ $$status -ne 0 ] && grep -q 'DONE (FAIL' $@/proof.log && grep -q 'failed assertion .*rec_cycle_equal' $@/proof.log; then \
 	    echo "failed as expected: cycle counter proof with $*"; \
 	else tail -n 5 $@/proof.log; echo "case $*: the proof did not fail (exit status $$status), see $@/proof.log"; exit 1; fi
+
+# Return-stack unit bench
+# The compressor and release 2.0's copy side by side under directed call and
+# return sequences on each thread and on both, then mixed traffic. The run
+# passes when its last line is UNIT PASS. Each case damages a copy of one
+# stack file and its run must end in UNIT FAIL.
+.PHONY: stack-unit-bench stack-unit-bench-case
+STACK_UNIT_DIR := build/stack-unit-bench
+STACK_UNIT_FILES := rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/ICGx8DC_ASAP7_75t_L.sv \
+    rtl/models/fakeram_32x46.sv rtl/btu_clock_gate.sv rtl/btu_macro_clock_gate.sv \
+    $(foreach name,$(STACK_FILES),tests/formal/return_stack/$(name)_v2_0.sv) tests/units/stack_unit_tb.sv
+STACK_UNIT_FLAGS := --binary --timing --assert -Wno-fatal -j 4 -CFLAGS -O0 --timescale 1ns/1ps --top-module stack_unit_tb
+STACK_UNIT_CASES := $(sort $(wildcard tests/cases/stack_unit/*.sed))
+
+# $(1) work folder, $(2) folder of the stack files
+define run_stack_unit
+rm -rf $(1)/obj && mkdir -p $(1); \
+verilator $(STACK_UNIT_FLAGS) -Mdir $(1)/obj $(STACK_UNIT_FILES) $(foreach name,$(STACK_FILES),$(2)/$(name).sv) \
+    > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; echo "the stack unit bench did not build"; exit 1; }; \
+timeout 300 $(1)/obj/Vstack_unit_tb > $(1)/run.log 2>&1; status=$$?; \
+grep -v '^- ' $(1)/run.log | tail -n 3
+endef
+
+stack-unit-bench:
+	@$(call run_stack_unit,$(STACK_UNIT_DIR),$(GRADE_RTL_DIR)); \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(STACK_UNIT_DIR)/run.log | tail -n 1)" = "UNIT PASS" ]; then \
+	    echo "pass: stack unit bench"; \
+	else echo "stack unit bench failed (exit status $$status), see $(STACK_UNIT_DIR)/run.log"; exit 1; fi
+
+stack-unit-bench-case: $(addprefix $(STACK_UNIT_DIR)-cases/,$(notdir $(STACK_UNIT_CASES:.sed=)))
+	@[ -n "$(STACK_UNIT_CASES)" ] || { echo "no case in tests/cases/stack_unit"; exit 1; }
+
+$(STACK_UNIT_DIR)-cases/%: FORCE
+	@rm -rf $@ && mkdir -p $@/rtl
+	@case=tests/cases/stack_unit/$*.sed; name=$$(sed -n 's/^# file: //p' $$case); \
+	[ -f "$(GRADE_RTL_DIR)/$$name.sv" ] || { echo "case $* names no stack file"; exit 1; }; \
+	for other in $(STACK_FILES); do cp $(GRADE_RTL_DIR)/$$other.sv $@/rtl/; done; \
+	sed -f $$case $(GRADE_RTL_DIR)/$$name.sv > $@/rtl/$$name.sv; \
+	if cmp -s $(GRADE_RTL_DIR)/$$name.sv $@/rtl/$$name.sv; then echo "case $* changes nothing in $$name.sv"; exit 1; fi; \
+	$(call run_stack_unit,$@,$@/rtl); \
+	if [ $$status -ne 0 ] && grep -qx 'UNIT FAIL' $@/run.log; then echo "failed as expected: stack unit bench with $*"; \
+	else echo "case $*: the run did not fail (exit status $$status), see $@/run.log"; exit 1; fi
