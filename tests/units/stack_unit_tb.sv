@@ -292,21 +292,26 @@ module stack_unit_tb;
   endtask
 
   task automatic sequences(input bit thread, input bit both);
-    phase = $sformatf("call then return, thread %0d%s", thread, both ? " and both" : "");
+    string who;
+    who = $sformatf("thread %0d", thread);
+    if (both) begin
+      who = {who, " and both"};
+    end
+    phase = {"call then return, ", who};
     call_then_return(thread, both);
-    phase = $sformatf("two calls then a return, thread %0d%s", thread, both ? " and both" : "");
+    phase = {"two calls then a return, ", who};
     two_calls_then_return(thread, both);
-    phase = $sformatf("call, return, return, thread %0d%s", thread, both ? " and both" : "");
+    phase = {"call, return, return, ", who};
     call_return_return(thread, both);
-    phase = $sformatf("depth 32, thread %0d%s", thread, both ? " and both" : "");
+    phase = {"depth 32, ", who};
     fill_then_drain(thread, both, 32);
-    phase = $sformatf("past depth 32, thread %0d%s", thread, both ? " and both" : "");
+    phase = {"past depth 32, ", who};
     fill_then_drain(thread, both, 35);
-    phase = $sformatf("discontinuity at a pending push, thread %0d%s", thread, both ? " and both" : "");
+    phase = {"discontinuity at a pending push, ", who};
     discontinuity_at_pending_push(thread, both);
-    phase = $sformatf("discontinuity at a return, thread %0d%s", thread, both ? " and both" : "");
+    phase = {"discontinuity at a return, ", who};
     discontinuity_at_return(thread, both);
-    phase = $sformatf("core reset mid-sequence, thread %0d%s", thread, both ? " and both" : "");
+    phase = {"core reset mid-sequence, ", who};
     reset_mid_sequence(thread, both);
     idle(2);
   endtask
