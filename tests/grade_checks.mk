@@ -140,3 +140,37 @@ $(STACK_UNIT_DIR)-cases/%: FORCE
 	$(call run_stack_unit,$@,$@/rtl); \
 	if [ $$status -ne 0 ] && grep -qx 'UNIT FAIL' $@/run.log; then echo "failed as expected: stack unit bench with $*"; \
 	else echo "case $*: the run did not fail (exit status $$status), see $@/run.log"; exit 1; fi
+
+# Mutants of the grade's new structures
+# As in assertion-cases, each case is a sed script on one RTL file with its
+# "file:", "run:" and "expect:" lines, and the locked bench must fail that
+# one run with the expected text. A mutant that the run does not catch fails
+# the target. A known survivor carries a "survivor:" line with the reason in
+# place of "expect:", and is listed on every run; should the bench ever catch
+# it, the target fails until that line is replaced.
+.PHONY: mutant-cases
+MUTANT_DIR := build/mutant-cases
+MUTANT_CASES := $(sort $(wildcard tests/cases/mutants/*.sed))
+
+mutant-cases: $(addprefix $(MUTANT_DIR)/,$(notdir $(MUTANT_CASES:.sed=)))
+	@[ -n "$(MUTANT_CASES)" ] || { echo "no case in tests/cases/mutants"; exit 1; }
+
+$(MUTANT_DIR)/%: FORCE
+	@rm -rf $@ && mkdir -p $@
+	@case=tests/cases/mutants/$*.sed; \
+	file=$$(sed -n 's/^# file: //p' $$case); plusargs=$$(sed -n 's/^# run: //p' $$case); \
+	pattern=$$(sed -n 's/^# expect: //p' $$case); survivor=$$(sed -n 's/^# survivor: //p' $$case); copy=$@/$$(basename "$$file"); \
+	[ -f "$$file" ] && [ -n "$$plusargs" ] && [ -n "$$pattern$$survivor" ] || { echo "case $* names no RTL file, run or expected text"; exit 1; }; \
+	sed -f $$case $$file > $$copy; \
+	if cmp -s $$file $$copy; then echo "case $* changes nothing in $$file"; exit 1; fi; \
+	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $@/obj $(BENCH_FILES) \
+	    $$(printf '%s\n' $(RTL_FILES) | sed "s|^$$file\$$|$$copy|") > $@/build.log 2>&1 \
+	    || { tail -n 20 $@/build.log; echo "case $*: the bench did not build"; exit 1; }; \
+	timeout 600 $@/obj/V$(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $@/run.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $@/run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $@/run.log; then \
+	    if [ -n "$$survivor" ]; then echo "survivor $* ($$plusargs): $$survivor"; exit 0; fi; \
+	    echo "survivor $*: the run passed, see $@/run.log"; exit 1; fi; \
+	if [ -n "$$survivor" ]; then echo "case $*: the run now fails, so it is no survivor: give it an expect line"; exit 1; fi; \
+	grep -m 1 -E "$$pattern" $@/run.log || { tail -n 5 $@/run.log; \
+	    echo "case $*: the run failed (exit status $$status) without: $$pattern"; exit 1; }; \
+	echo "caught: $* ($$plusargs)"
