@@ -73,11 +73,35 @@ module return_stack_equal (
     end
   end
 
+  // Early compare
+  // A lane matches its target with a call source plus 4 through the carries
+  // of the increment. The lemma task proves this for any target and source,
+  // and the other tasks take it, which spares their induction steps the same
+  // proof through an adder.
+`ifdef CHECK_LEMMA
+`define LEMMA_FACT assert
+`elsif NO_INVARIANTS
+`define LEMMA_FACT cover
+`else
+`define LEMMA_FACT assume
+`endif
+
+  for (genvar i = 0; i < 4; i++) begin : g_early
+    for (genvar t = 0; t < 2; t++) begin : g_thread
+      always_comb begin
+        pending_match_sum: `LEMMA_FACT (u_new.g_lane[i].u_lane.pending_match[t]
+            == (u_new.g_lane[i].u_lane.record_target == u_new.g_lane[i].u_lane.stack_pending_source[t] + 46'd4));
+        read_match_sum: `LEMMA_FACT (u_new.g_lane[i].u_lane.read_match[t]
+            == (u_new.g_lane[i].u_lane.target_q == u_new.g_lane[i].u_lane.stack_read_data[t] + 46'd4));
+      end
+    end
+  end
+
   // Packets
   // The packet task compares them, taking the stacks' facts as proved. The
   // stack task of each thread proves those facts alone, since a stack sees
   // only the records and the pending full targets, never a packet.
-`ifndef CHECK_STACK
+`ifndef CHECK_ALONE
   always_comb begin
     if (age != 2'd0) begin
       packet_valid_equal: assert (new_valid == old_valid);
@@ -90,6 +114,7 @@ module return_stack_equal (
 `endif
 
 `ifndef NO_INVARIANTS
+`ifndef CHECK_LEMMA
 `ifdef CHECK_STACK
 `define STACK_FACT assert
 `else
@@ -131,9 +156,40 @@ module return_stack_equal (
 
   // Stack contents
   // Address a of a stack lies (pointer - 1 - a) mod 32 below the top. Every
-  // address within the depth must hold the same return address in both
-  // copies, or a later return would compare differently. Constant addresses
+  // address within the depth must hold the call source of release 2.0's
+  // return address (that address less 4), in the RAM or, while a push is
+  // pending for it, in the pending registers. A pop that takes the bypass
+  // reads nothing, and the pending source, which no push can change in the
+  // pop's own cycle, stands for release 2.0's read data. Constant addresses
   // keep the induction step on plain bit vectors.
+  //
+  // One bit of one entry at a time
+  // Each stack task follows one bit of the sources stored at one RAM
+  // address, both chosen freely at the start and then held, since a stored
+  // source moves through both stacks whole and an entry changes only when it
+  // is written. A read is compared when it reads the followed
+  // entry. Over all choices every bit of every read is compared, so the
+  // packet task takes the facts for whole addresses and every entry.
+  logic [5:0] data_bit;
+  logic [4:0] followed;
+
+  always_ff @(posedge clk_core) begin
+    data_bit <= data_bit;
+    followed <= followed;
+  end
+
+  always_comb begin
+    data_bit_range: assume (data_bit < 6'd46);
+  end
+
+`ifdef CHECK_STACK
+`define SAME_ADDRESS(x, y) ((((x) ^ (y)) & (46'd1 << data_bit)) == 46'd0)
+`define FOLLOWED(index) ((index) == followed)
+`else
+`define SAME_ADDRESS(x, y) ((x) == (y))
+`define FOLLOWED(index) 1'b1
+`endif
+
   for (genvar t = 0; t < 2; t++) begin : g_thread
 `ifdef CHECK_STACK
     if (t == `CHECK_STACK) begin : g_checked
@@ -143,16 +199,29 @@ module return_stack_equal (
       logic [4:0]  new_pointer;
       logic [5:0]  new_depth;
       logic        new_read_valid;
+      logic        new_read_bypass;
       logic [45:0] new_read_data;
+      logic        new_pending_valid;
+      logic [4:0]  new_pending_index;
+      logic [45:0] new_pending_source;
       logic [4:0]  old_pointer;
       logic [5:0]  old_depth;
       logic        old_read_valid;
       logic [45:0] old_read_data;
+      logic [4:0]  old_read_index;
+
+      always_ff @(posedge clk_core) begin
+        old_read_index <= old_pointer - 5'd1;
+      end
 
       assign new_pointer = u_new.g_stack[t].u_return_stack.pointer;
       assign new_depth = u_new.g_stack[t].u_return_stack.depth;
       assign new_read_valid = u_new.stack_read_valid[t];
+      assign new_read_bypass = u_new.stack_read_bypass[t];
       assign new_read_data = u_new.stack_read_data[t];
+      assign new_pending_valid = u_new.g_stack[t].u_return_stack.pending_valid;
+      assign new_pending_index = u_new.g_stack[t].u_return_stack.pending_index;
+      assign new_pending_source = u_new.g_stack[t].u_return_stack.pending_source;
       assign old_pointer = u_old.g_stack[t].u_return_stack.pointer;
       assign old_depth = u_old.g_stack[t].u_return_stack.depth;
       assign old_read_valid = u_old.stack_read_valid[t];
@@ -164,29 +233,53 @@ module return_stack_equal (
           depth_equal: `STACK_FACT (new_depth == old_depth);
           depth_range: `STACK_FACT (old_depth <= 6'd32);
           read_valid_equal: `STACK_FACT (new_read_valid == old_read_valid);
-          if (old_read_valid) begin
-            read_data_equal: `STACK_FACT (new_read_data == old_read_data);
+          bypass_reads: `STACK_FACT (!new_read_bypass || new_read_valid);
+          if (old_read_valid && !new_read_bypass && `FOLLOWED(old_read_index)) begin
+            read_data_equal: `STACK_FACT (`SAME_ADDRESS(new_read_data, old_read_data - 46'd4));
+          end
+          if (old_read_valid && new_read_bypass && `FOLLOWED(old_read_index)) begin
+            bypass_data_equal: `STACK_FACT (`SAME_ADDRESS(new_pending_source, old_read_data - 46'd4));
+          end
+          if (new_pending_valid) begin
+            pending_on_top: `STACK_FACT (old_depth != 6'd0 && new_pending_index == old_pointer - 5'd1);
           end
         end
       end
 
       for (genvar a = 0; a < 32; a++) begin : g_entry
         logic [4:0]  below;
+        logic        checked;
         logic [45:0] new_entry;
         logic [45:0] old_entry;
 
         assign below = old_pointer - 5'(a + 1);
-        assign new_entry = u_new.g_stack[t].u_return_stack.u_stack_ram.u_ram.mem[a];
+        assign checked = `FOLLOWED(5'(a));
+        assign new_entry = (new_pending_valid && new_pending_index == 5'(a)) ? new_pending_source
+                           : u_new.g_stack[t].u_return_stack.u_stack_ram.u_ram.mem[a];
         assign old_entry = u_old.g_stack[t].u_return_stack.u_stack_ram.u_ram.mem[a];
 
         always_comb begin
-          if (age >= 2'd2 && 6'(below) < old_depth) begin
-            entry_equal: `STACK_FACT (new_entry == old_entry);
+          if (age >= 2'd2 && checked && 6'(below) < old_depth) begin
+            entry_equal: `STACK_FACT (`SAME_ADDRESS(new_entry, old_entry - 46'd4));
           end
         end
       end
+
+`ifndef CHECK_STACK
+      // A lane of the popping thread compared its target with the pending
+      // source at the pop's edge.
+      for (genvar i = 0; i < 4; i++) begin : g_bypass
+        always_comb begin
+          if (age >= 2'd2 && new_read_bypass && u_new.g_lane[i].u_lane.thread_q == t[0]) begin
+            bypass_compare: assert (u_new.g_lane[i].u_lane.pending_match_q
+                                    == (u_new.g_lane[i].u_lane.target_q == new_pending_source + 46'd4));
+          end
+        end
+      end
+`endif
     end
   end
+`endif
 `endif
 
 endmodule
