@@ -381,6 +381,30 @@ path-report: $(CHECKED_LAYOUT)
 	done
 
 # The LBR read path, and the enables of the macro gates of each clock
+# Resolution time of each synchronizer's first stage at SS on the final
+# layout, with the sign-off's own extracted parasitics, so it runs after the
+# sign-off. RESOLUTION_LIMIT_PS is the least time that the specification's
+# MTBF rests on.
+SYNC_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
+RESOLUTION_LIMIT_PS ?= 500
+.PHONY: sync-resolution sync-resolution-case
+sync_resolution = CHECK_LAYOUT_DIR=$(CHECK_LAYOUT_DIR) MODE_SDC=$(FUNC_SDC) SYNC_SPEF=$(SYNC_SPEF) \
+    RESOLUTION_LIMIT_PS=$(1) $(call run_layout,flow/sync_resolution.tcl)
+
+sync-resolution: $(CHECKED_LAYOUT)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call sync_resolution,$(RESOLUTION_LIMIT_PS)) > $(CHECKS_DIR)/sync_resolution.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(CHECKS_DIR)/sync_resolution.log; tail -n 3 $(CHECKS_DIR)/sync_resolution.log; exit 1; }
+	@grep -E '^sync' $(CHECKS_DIR)/sync_resolution.log
+
+# A limit above every resolution time must fail the check
+sync-resolution-case: $(CHECKED_LAYOUT)
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call sync_resolution,2000) > $(CHECKS_DIR)/sync_resolution_case.log 2>&1; then \
+	    echo "case: a 2000 ps limit passed the check"; exit 1; fi; \
+	grep -m 1 '^FAIL: sync' $(CHECKS_DIR)/sync_resolution_case.log || { tail -n 3 $(CHECKS_DIR)/sync_resolution_case.log; exit 1; }; \
+	echo "failed as expected: sync resolution with a 2000 ps limit"
+
 path-reports: $(CHECKED_LAYOUT)
 	$(MAKE) path-report
 	$(MAKE) path-report PATH_NAME=write_gates PATH_FROM= PATH_TO='u_ring.*.u_wclk_gate.u_icg/ENA'
