@@ -18,8 +18,7 @@ endef
 # stacks take the same records and must give the same packets every cycle.
 # The stack task of each thread proves that both copies hold the same
 # pointer, depth and read data and the same address in every entry within
-# the depth, one freely chosen bit of one freely chosen entry at a time. The
-# lemma task proves the lanes' early compare with the pending address, and
+# the depth, one freely chosen bit of one freely chosen entry at a time, and
 # the packet task takes all of these facts and proves the packets. Each case
 # damages a copy of one stack file, and the bounded task must then end FAIL
 # on a packet.
@@ -44,8 +43,8 @@ grep -E 'DONE|failed assertion' $(1)/proof.log
 endef
 
 stack-proof:
-	@$(call run_stack_proof,$(STACK_PROOF_DIR),$(GRADE_RTL_DIR),lemma stack_0 stack_1 packets); \
-	if [ $$status -eq 0 ] && [ $$(grep -c 'DONE (PASS' $(STACK_PROOF_DIR)/proof.log) -eq 4 ] \
+	@$(call run_stack_proof,$(STACK_PROOF_DIR),$(GRADE_RTL_DIR),stack_0 stack_1 packets); \
+	if [ $$status -eq 0 ] && [ $$(grep -c 'DONE (PASS' $(STACK_PROOF_DIR)/proof.log) -eq 3 ] \
 	    && ! grep 'DONE (' $(STACK_PROOF_DIR)/proof.log | grep -qv 'DONE (PASS'; then \
 	    echo "proved: return stacks against release 2.0"; \
 	else tail -n 5 $(STACK_PROOF_DIR)/proof.log; echo "return stacks not proved (exit status $$status), see $(STACK_PROOF_DIR)/proof.log"; exit 1; fi

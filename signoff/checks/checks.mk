@@ -45,7 +45,8 @@ reset-check:
 	$(call judge_run,$(RESET_CHECK_DIR)/run.log,RESET CHECK PASS)
 
 # Each case is a sed script for the RTL file of its own name, applied to a
-# copy in the case's folder
+# copy in the case's folder. Its run must report an unknown output, or the
+# text of its "expect:" line.
 reset-check-cases: $(addprefix $(RESET_CHECK_DIR)-cases/,$(notdir $(RESET_CASES:.sed=)))
 
 $(RESET_CHECK_DIR)-cases/%: FORCE
@@ -54,7 +55,7 @@ $(RESET_CHECK_DIR)-cases/%: FORCE
 	@if cmp -s rtl/$*.sv $@/$*.sv; then echo "case $* changes nothing in rtl/$*.sv"; exit 1; fi
 	@printf '%s\n' $(patsubst rtl/$*.sv,$@/$*.sv,$(RESET_CHECK_FILES)) > $@/files.f
 	@$(call simulate,$@/files.f,$(RESET_CHECK_TOP),$@/run.log); \
-	$(call judge_case,$@/run.log,^unknown: ,RESET CHECK PASS)
+	$(call judge_case,$@/run.log,$(or $(shell sed -n 's/^# expect: //p' tests/cases/reset_check/$*.sed),^unknown: ),RESET CHECK PASS)
 
 # Scan flush of the stitched netlist
 # Cell models come from the Liberty functions of every threshold voltage; the

@@ -146,6 +146,30 @@ module btu_reset_check_tb;
     end
   end
 
+  // Stall while the core domain is in reset
+  // The retire stage must see a stall from the second core edge of each core
+  // reset on, when the reset has passed its synchronizer and the stall
+  // register has taken it.
+  int     core_reset_edges = 0;
+  longint stall_samples = 0;
+  longint unstalled_count = 0;
+
+  always @(posedge clk_core) begin
+    core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
+  end
+
+  always @(negedge clk_core) begin
+    if (rst_core_n === 1'b0 && core_reset_edges >= 2) begin
+      stall_samples++;
+      if (retire_stall !== 1'b1) begin
+        unstalled_count++;
+        if (unstalled_count <= MAX_REPORTS) begin
+          $display("unstalled: retire_stall = %b during core reset at %t", retire_stall, $realtime);
+        end
+      end
+    end
+  end
+
   always @(negedge clk_mesh) begin
     if (mesh_checked) begin
       mesh_samples++;
@@ -353,8 +377,12 @@ module btu_reset_check_tb;
     $display("FIGURE reset_check_mesh_samples %0d", mesh_samples);
     $display("FIGURE reset_check_write_beats %0d", write_beats);
     $display("FIGURE reset_check_unknown_outputs %0d", unknown_count);
+    $display("FIGURE reset_check_stall_samples %0d", stall_samples);
     if (unknown_count != 0) begin
       $error("%0d unknown control outputs after reset", unknown_count);
+      $display("RESET CHECK FAIL");
+    end else if (unstalled_count != 0 || stall_samples == 0) begin
+      $error("retire_stall low in %0d of %0d samples during core reset", unstalled_count, stall_samples);
       $display("RESET CHECK FAIL");
     end else if (write_beats == 0 || lite_responses < 5) begin
       // wlast and the AXI4-Lite responses would then go unchecked

@@ -73,30 +73,6 @@ module return_stack_equal (
     end
   end
 
-  // Early compare
-  // A lane matches its target with a call source plus 4 through the carries
-  // of the increment. The lemma task proves this for any target and source,
-  // and the other tasks take it, which spares their induction steps the same
-  // proof through an adder.
-`ifdef CHECK_LEMMA
-`define LEMMA_FACT assert
-`elsif NO_INVARIANTS
-`define LEMMA_FACT cover
-`else
-`define LEMMA_FACT assume
-`endif
-
-  for (genvar i = 0; i < 4; i++) begin : g_early
-    for (genvar t = 0; t < 2; t++) begin : g_thread
-      always_comb begin
-        pending_match_sum: `LEMMA_FACT (u_new.g_lane[i].u_lane.pending_match[t]
-            == (u_new.g_lane[i].u_lane.record_target == u_new.g_lane[i].u_lane.stack_pending_source[t] + 46'd4));
-        read_match_sum: `LEMMA_FACT (u_new.g_lane[i].u_lane.read_match[t]
-            == (u_new.g_lane[i].u_lane.target_q == u_new.g_lane[i].u_lane.stack_read_data[t] + 46'd4));
-      end
-    end
-  end
-
   // Packets
   // The packet task compares them, taking the stacks' facts as proved. The
   // stack task of each thread proves those facts alone, since a stack sees
@@ -114,7 +90,6 @@ module return_stack_equal (
 `endif
 
 `ifndef NO_INVARIANTS
-`ifndef CHECK_LEMMA
 `ifdef CHECK_STACK
 `define STACK_FACT assert
 `else
@@ -156,17 +131,17 @@ module return_stack_equal (
 
   // Stack contents
   // Address a of a stack lies (pointer - 1 - a) mod 32 below the top. Every
-  // address within the depth must hold the call source of release 2.0's
-  // return address (that address less 4), in the RAM or, while a push is
-  // pending for it, in the pending registers. A pop that takes the bypass
-  // reads nothing, and the pending source, which no push can change in the
-  // pop's own cycle, stands for release 2.0's read data. Constant addresses
+  // address within the depth must hold release 2.0's return address, in the
+  // RAM or, while a push is pending for it, in the pending registers. A pop
+  // that takes the bypass reads nothing, and the pending address, which no
+  // push can change in the pop's own cycle, stands for release 2.0's read
+  // data. Constant addresses
   // keep the induction step on plain bit vectors.
   //
   // One bit of one entry at a time
-  // Each stack task follows one bit of the sources stored at one RAM
+  // Each stack task follows one bit of the addresses stored at one RAM
   // address, both chosen freely at the start and then held, since a stored
-  // source moves through both stacks whole and an entry changes only when it
+  // address moves through both stacks whole and an entry changes only when it
   // is written. A read is compared when it reads the followed
   // entry. Over all choices every bit of every read is compared, so the
   // packet task takes the facts for whole addresses and every entry.
@@ -203,7 +178,7 @@ module return_stack_equal (
       logic [45:0] new_read_data;
       logic        new_pending_valid;
       logic [4:0]  new_pending_index;
-      logic [45:0] new_pending_source;
+      logic [45:0] new_pending_address;
       logic [4:0]  old_pointer;
       logic [5:0]  old_depth;
       logic        old_read_valid;
@@ -221,7 +196,7 @@ module return_stack_equal (
       assign new_read_data = u_new.stack_read_data[t];
       assign new_pending_valid = u_new.g_stack[t].u_return_stack.pending_valid;
       assign new_pending_index = u_new.g_stack[t].u_return_stack.pending_index;
-      assign new_pending_source = u_new.g_stack[t].u_return_stack.pending_source;
+      assign new_pending_address = u_new.g_stack[t].u_return_stack.pending_address;
       assign old_pointer = u_old.g_stack[t].u_return_stack.pointer;
       assign old_depth = u_old.g_stack[t].u_return_stack.depth;
       assign old_read_valid = u_old.stack_read_valid[t];
@@ -235,10 +210,10 @@ module return_stack_equal (
           read_valid_equal: `STACK_FACT (new_read_valid == old_read_valid);
           bypass_reads: `STACK_FACT (!new_read_bypass || new_read_valid);
           if (old_read_valid && !new_read_bypass && `FOLLOWED(old_read_index)) begin
-            read_data_equal: `STACK_FACT (`SAME_ADDRESS(new_read_data, old_read_data - 46'd4));
+            read_data_equal: `STACK_FACT (`SAME_ADDRESS(new_read_data, old_read_data));
           end
           if (old_read_valid && new_read_bypass && `FOLLOWED(old_read_index)) begin
-            bypass_data_equal: `STACK_FACT (`SAME_ADDRESS(new_pending_source, old_read_data - 46'd4));
+            bypass_data_equal: `STACK_FACT (`SAME_ADDRESS(new_pending_address, old_read_data));
           end
           if (new_pending_valid) begin
             pending_on_top: `STACK_FACT (old_depth != 6'd0 && new_pending_index == old_pointer - 5'd1);
@@ -254,32 +229,31 @@ module return_stack_equal (
 
         assign below = old_pointer - 5'(a + 1);
         assign checked = `FOLLOWED(5'(a));
-        assign new_entry = (new_pending_valid && new_pending_index == 5'(a)) ? new_pending_source
+        assign new_entry = (new_pending_valid && new_pending_index == 5'(a)) ? new_pending_address
                            : u_new.g_stack[t].u_return_stack.u_stack_ram.u_ram.mem[a];
         assign old_entry = u_old.g_stack[t].u_return_stack.u_stack_ram.u_ram.mem[a];
 
         always_comb begin
           if (age >= 2'd2 && checked && 6'(below) < old_depth) begin
-            entry_equal: `STACK_FACT (`SAME_ADDRESS(new_entry, old_entry - 46'd4));
+            entry_equal: `STACK_FACT (`SAME_ADDRESS(new_entry, old_entry));
           end
         end
       end
 
 `ifndef CHECK_STACK
       // A lane of the popping thread compared its target with the pending
-      // source at the pop's edge.
+      // address at the pop's edge.
       for (genvar i = 0; i < 4; i++) begin : g_bypass
         always_comb begin
           if (age >= 2'd2 && new_read_bypass && u_new.g_lane[i].u_lane.thread_q == t[0]) begin
             bypass_compare: assert (u_new.g_lane[i].u_lane.pending_match_q
-                                    == (u_new.g_lane[i].u_lane.target_q == new_pending_source + 46'd4));
+                                    == (u_new.g_lane[i].u_lane.target_q == new_pending_address));
           end
         end
       end
 `endif
     end
   end
-`endif
 `endif
 
 endmodule
