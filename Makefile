@@ -709,7 +709,8 @@ CI_ONLY := lock,design,bench,coverage,mutants
 CI_JOBS := 7
 CI_FUNCTION_JOBS := 8
 CI_EARLY_JOBS := 6
-CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases lbr-window-proof lbr-window-proof-case place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases enable-shares-case grade-check grade-check-case signoff-early
+CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases lbr-window-proof lbr-window-proof-case place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases enable-shares-case grade-check grade-check-case signoff-early \
+    stack-proof stack-proof-case counter-proof counter-proof-case stack-unit-bench stack-unit-bench-case mutant-cases
 .PHONY: ci-steps ci-flow ci-bench ci-early
 ci:
 	signoff lock
@@ -724,7 +725,8 @@ ci:
 # were nearly done, whether it stood after them or before them.
 ci-steps: ci-function ci-flow ci-bench lbr-window-proof lbr-window-proof-case assertion-proofs \
     assertion-proof-cases reset-check reset-check-cases enable-shares-case grade-check grade-check-case \
-    assertion-cases
+    assertion-cases stack-proof stack-proof-case counter-proof counter-proof-case stack-unit-bench \
+    stack-unit-bench-case mutant-cases
 
 ci-bench:
 	$(MAKE) bench
