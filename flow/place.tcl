@@ -110,6 +110,25 @@ lappend unmatched {*}[read_constraints]
 # Port buffers, so that every port sees one LVT cell of known drive and load
 buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_L
 
+# The later repairs take out buffers that they find slow, a port buffer
+# among them in the first grade build (s_axil_wdata[23]), so every buffer on
+# a port net is kept as placed.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "BUFx3_ASAP7_75t_L" && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "port buffers kept: $port_buffers"
+
 # Repair and legal placement
 estimate_parasitics -placement
 repair_design

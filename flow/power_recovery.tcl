@@ -123,7 +123,8 @@ remove_fillers
 global_route -start_incremental
 
 # Candidates
-# Every cell but flops, clock gates, clock tree cells and hold buffers, with
+# Every cell but flops, clock gates, clock tree cells, hold buffers and the
+# port buffers, which stay as placed, with
 # more than setup_keep of setup slack at the slow corner. A cell may take a
 # smaller equivalent of its own threshold, or the LVT one of an SLVT cell, if
 # it is no wider, so that no neighbour has to move. The slew limit keeps
@@ -136,7 +137,8 @@ set candidates {}
 foreach cell [get_cells *] {
   if {[get_property $cell liberty_cell] eq "" || [get_property $cell is_sequential]
       || [get_property $cell is_clock_gate] || [get_property $cell is_macro]
-      || [string match hold* [get_full_name $cell]]} {
+      || [string match hold* [get_full_name $cell]]
+      || [[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
     continue
   }
   set on_clock 0
