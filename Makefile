@@ -680,7 +680,7 @@ signoff-early: place
 SIGNOFF_FLAGS ?=
 signoff: synth layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks skew-schedule clock-report model-check path-reports compare-release-views
+	$(MAKE) own-checks skew-schedule clock-report model-check path-reports compare-release-views sync-resolution
 
 # An ECO's sign-off on its layout, with the frozen table checked against
 # the patch, then the own checks on that layout and its RTL

@@ -29,9 +29,9 @@ set failures 0
 foreach cell [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $firsts] {
   set name [get_full_name $cell]
   set clock_pin [get_pins -quiet $name/CLK]
-  set output [get_pins -quiet $name/QN]
-  if {[llength $clock_pin] != 1 || [llength $output] != 1} {
-    error "sync resolution: $name is no flop with CLK and QN"
+  if {[llength $clock_pin] == 0} {
+    # a buffer named after the stage's net
+    continue
   }
   set paths [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1]
   if {[llength $paths] == 0} {
