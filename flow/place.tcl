@@ -110,9 +110,10 @@ lappend unmatched {*}[read_constraints]
 # Port buffers, so that every port sees one LVT cell of known drive and load
 buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_L
 
-# The later repairs take out buffers that they find slow, a port buffer
-# among them in the first grade build (s_axil_wdata[23]), so every buffer on
-# a port net is kept as placed.
+# The later repairs take out or rebuild cells that they find slow, and in
+# the first grade build one port's buffer, which synthesis had made and
+# buffer_ports had left alone, went into a rebuilt gate (s_axil_wdata[23]).
+# Every buffer on a port net is therefore kept as placed.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -121,7 +122,7 @@ foreach bterm [$block getBTerms] {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "BUFx3_ASAP7_75t_L" && ![$inst isDoNotTouch]} {
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       incr port_buffers
     }
