@@ -117,7 +117,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_L
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   foreach iterm [$net getITerms] {
