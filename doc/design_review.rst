@@ -17,6 +17,10 @@ DR-17 to DR-23 are findings on the plan of release 2.0, the circular LBR and
 the clock gates. The specification handles them in its sections Last-branch
 record, Clock gates and Modes and scan.
 
+DR-28 to DR-33 are findings on the plan of release 3.0, the 1.2 GHz grade.
+The specification handles them in its sections Pipeline, Packer and ring,
+Clocks and Speed grades.
+
 The last column names the testbench run that covers each row (run as
 ``test=NAME``) or the layout run or check that does. The testbench's memory
 slave also checks every AW in every run: the burst stays inside the memory
@@ -327,3 +331,73 @@ are proved by ``make assertion-proofs``.
      - The stage reports' gate-enable class and ``make path-reports``,
        which gives the worst enable path of each clock's macro gates, in
        run signoff-6
+   * - DR-28
+     - high
+     - Two new stages (a lane-length sum stage and a window select stage)
+       take retire to ring from 5 to 7 edges. In ``test=timeout_lower`` the
+       write then lands at L+7 and is logged as a pad, and the run reports no
+       ring write at L+5.
+     - Handled. No stage is added between retirement and the ring. The lane
+       starts are registered one-hot at edge 3, with the window bytes'
+       packet enables, and the byte pointer adds the lengths into its low
+       six bits and selects a precomputed upper increment, all inside edge 3.
+     - The locked testbench unchanged, every run at the grade's clocks
+       (``make bench``, 12 of 12) and the workload's
+       ``retire_to_ring_cycles`` of 5 in run signoff-8
+   * - DR-29
+     - medium
+     - ``u_capture -> scan_out`` in the functional mode is at +24.3 ps after
+       global route, and new registers re-stitch the chains and move every
+       chain end, which puts ``u_lbr -> scan_out`` at risk too.
+     - Handled. Scan stitching ends each chain on the register of its domain
+       placed nearest its ``scan_out`` pin, found by query, taken from
+       whichever chain holds it. The clk_core chains end 3 to 5 um from
+       their pins.
+     - The sign-off's slack at the grade, with the scan-out endpoints listed
+       in record speed-2
+   * - DR-30
+     - medium
+     - With the push registered, the stack's ``ce_in``, read enable and gate
+       enable still start at the capture registers, and taking the stack
+       clock back to the tree's mean leaves them about +14 ps by 2.0's
+       schedule.
+     - Handled. The pop is decoded for each thread straight from the capture
+       registers, and the pending register holds the return address, so the
+       adder ends at a flop. The skew schedule at the tree stage of the first
+       grade build then gave the stacks' inputs +145.8 and +87.3 ps and
+       their reads +149.7 and +152.9 ps without an offset, so the stacks take
+       the tree's own arrival.
+     - ``make tree-clock-checks`` in run s8-int3, the gate-enable class of
+       the stage reports and ``make path-reports`` (stack gates) in run
+       signoff-8
+   * - DR-31
+     - medium
+     - A lost-words add split into halves with a registered carry reads
+       0x00000008 for one core cycle when 16 words are added to 0x0000FFF8,
+       and a write to ``LOST_WORDS`` at that edge keeps the half-updated base.
+     - Handled. No split add. Synthesis builds late paths for a 10% late
+       derate, 5% over the layout's, and the lost-words class left the list
+       of endpoints below 60 ps at global route (run exp-derate).
+     - The sign-off's slack on the ``u_ring_ctrl`` class and the testbench's
+       ``LOST_WORDS`` checks in every run
+   * - DR-32
+     - low
+     - At 0.833 and 1.111 ns the drain is 23.99 bytes a core cycle, below the
+       24 bytes after which the requirement lets retirement stall.
+     - Handled. Both periods are rounded down to the picosecond: clk_mesh
+       1.110 ns, 24.01 bytes a core cycle. The goal is
+       ``period_clk_mesh_ns`` at most 1.110.
+     - ``make grade-check`` and its cases, the period goals, and the
+       overload run's drain figure in run signoff-8
+   * - DR-33
+     - low
+     - The sign-off's skew figure rose from 52.9 to 79.6 ps at the grade in
+       the trial, against the 80 ps target, and the project's clock report
+       was not run at the grade.
+     - Handled. The skew schedule and the clock report run at the tree stage
+       (``make tree-clock-checks``), where the first grade build showed the
+       return stacks' 90 ps chain overshooting. The grade's layout has no
+       such chain, and its clock report gives 31.2, 24.6 and 51.6 ps of skew
+       per domain at SS (run s8-full1).
+     - ``make tree-clock-checks`` in runs s8-tree and s8-int3, and the clock
+       report and the sign-off's clocks check in run signoff-8
