@@ -117,7 +117,9 @@ retire bus.
        compared (46 bits), packets and lengths formed
    * - 3
      - packer
-     - prefix sums of the four lengths and the new byte pointer
+     - new byte pointer (the lengths added into its low six bits, the
+       upper bits chosen from a precomputed increment), each lane's start
+       one-hot and the window bytes' packet enables
    * - 4
      - packer
      - bytes placed into the 64-byte window register with byte enables
@@ -126,8 +128,11 @@ retire bus.
      - masked writes into the ring words that the cycle touches
 
 A record sampled at edge 0 is in the ring at edge 5, five edges against the
-limit of eight core cycles. Two stages can be added where placed timing asks
-for them, and the stall headroom below already allows for both.
+limit of eight core cycles. The idle-timeout flush of the interface document
+(section Flush and pad) fixes the ring write at edge 5 and the pads three
+edges after the requesting cycle, so no stage may be added between
+retirement and the ring, and the 1.2 GHz grade's timing fixes each stay
+inside their stage. The stall headroom below would allow for two more.
 
 The cycle count that stamps a record at edge 0 comes from a counter in two
 parts. The low byte counts on its own, and a carry register (``low_carry_q``),
