@@ -140,6 +140,35 @@ estimates on the kit's macro views, which charge every clock edge in full: a
 production memory draws less clock power while idle, so on silicon the
 saving of the macro gates is smaller.
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is the 1.2 GHz grade of release 2.0's function: clk_core at
+0.833 ns, clk_cfg at 1.666 ns and clk_mesh at 1.110 ns. Both periods are
+rounded down to the picosecond, so that the spill drains 24.01 bytes a core
+cycle, above the 24 at which retirement may start to stall. The block is a
+drop-in for 2.0: outline, ports, pin rectangles, power grid and abstract are
+the same, and the hand-off LEF equals 1.1's and 2.0's byte for byte. Every
+packet and every cycle at the ports is 2.0's. The ring write still comes at
+edge 5 and the flush pads three edges after the requesting cycle.
+
+The external delays stay as they were in picoseconds, because the
+neighbours' wires do not get faster with the core. The top therefore keeps
+its budgets, and the block keeps less of each cycle: 380 ps from the retire
+inputs, 285 ps to ``retire_stall`` and ``cfg_phase``, 572 ps at each edge of
+the fill bus, 447 ps to and 512 ps from the AXI4 master, and 759 ps each way
+at the AXI4-Lite port (the specification, section Speed grades). The
+uncertainties stay 28.3, 56.6 and 37.5 ps with 8 ps of hold. The same layout
+also meets the 1.06 GHz grade's clocks, so a top at 2.0's clocks can take the
+3.0 views unchanged.
+
+What changed inside that a top can see: ``retire_stall`` and ``cfg_phase``
+each come from a register of their own placed at their pin, the eight scan
+chains end on the register nearest their ``scan_out`` pin (the chain order of
+flops is new), and the return stacks' clocks are no longer delayed by a
+useful-skew chain. The hand-off Liberty views are written at the grade's
+clocks.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -265,8 +294,9 @@ these two ports and ``scan_mode`` out of the comparison.
 Clocks and cfg_phase
 --------------------
 
-The block takes clk_core (1.06 GHz) on its west edge and clk_mesh (800 MHz,
-asynchronous) on its east edge, both on M4 halfway up the edge. The
+The block takes clk_core (1.2 GHz since release 3.0, 1.06 GHz before) on its
+west edge and clk_mesh (900 MHz, 800 MHz before, asynchronous) on its east
+edge, both on M4 halfway up the edge. The
 constraints assume no source latency: the port delays count from the edge at
 the block's clock pins, and the top adds its own latency to both sides. The
 trees as built have these insertion delays, as mean, least and greatest

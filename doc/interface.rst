@@ -31,13 +31,15 @@ retire-bus vector sits at the bit range given in the description.
      - 1
      -
      -
-     - Core clock, 1.06 GHz (0.943 ns).
+     - Core clock, 1.2 GHz (0.833 ns); 1.06 GHz (0.943 ns) up to release
+       2.0.
    * - ``clk_mesh``
      - in
      - 1
      -
      -
-     - Mesh clock, 800 MHz (1.25 ns), asynchronous to clk_core.
+     - Mesh clock, 900 MHz (1.110 ns); 800 MHz (1.25 ns) up to release
+       2.0. Asynchronous to clk_core.
    * - ``rst_core_n``
      - in
      - 1
