@@ -17,8 +17,8 @@ source $flow_dir/path_classes.tcl
 
 set_thread_count 8
 
-if {$stage ni {2_place 3_cts 4_global_route}} {
-  error "TRIAL_STAGE is $stage, not 2_place, 3_cts or 4_global_route"
+if {$stage ni {2_place 3_cts 4_global_route 6_final}} {
+  error "TRIAL_STAGE is $stage, not 2_place, 3_cts, 4_global_route or 6_final"
 }
 if {$repair && $stage ne "2_place"} {
   error "TRIAL_REPAIR applies at placement only"
@@ -36,8 +36,11 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The routed layout is timed on the wires extracted by the flow's last stage
 proc estimate {stage} {
-  if {$stage eq "4_global_route"} {
+  if {$stage eq "6_final"} {
+    extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+  } elseif {$stage eq "4_global_route"} {
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
