@@ -220,6 +220,77 @@ Scan chain ends. Each chain now ends on the register of its domain nearest
 its ``scan_out`` pin (3 to 5 um for the clk_core chains; 9 to 99 um with the
 nearest of the chain's own registers only, in the first form of s8-base).
 
+The final flow
+--------------
+
+Run s8-full4 is the committed flow at commit f5fdbd5, taken to GDS; the clean
+build of signoff-8 gave the same netlist and final DEF byte for byte. At the
+tree stage ``make tree-clock-checks`` passed in both modes at both corners:
+8 pins in the skew schedule (the lanes' ``delta_mode_q``, 44.8 to 47.9 ps),
+insertion 203.9, 212.6 and 171.1 ps and skew 31.4, 26.8 and 55.6 ps at SS for
+clk_core, clk_cfg and clk_mesh, every macro clock pin behind its own gate,
+38.7 ps of slew at worst. The flow's own reports at SS: tree +51.2 ps,
+global route +48.2 ps, final +36.5 ps; hold at FF +10.3 ps.
+
+Classes below 80 ps on the routed layout (``make speed-report
+SPEED_STAGE=6_final SPEED_SLACK_PS=80``, wires extracted as the flow's last
+stage does):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Class
+     - Ends
+     - WNS (ps)
+     - Worst path
+   * - lost words (u_ring_ctrl -> u_ring_ctrl)
+     - 4
+     - +36.5
+     - 20 levels, cells 646.6 ps, wires 3.8 ps
+   * - u_compressor -> u_packer
+     - 37
+     - +42.3
+     - 17 levels, cells 623.3 ps, wires 8.4 ps
+   * - cycle counter (u_capture -> u_capture)
+     - 3
+     - +43.4
+     - 18 levels, cells 600.6 ps, wires 18.8 ps
+   * - u_capture -> u_compressor
+     - 61
+     - +50.0
+     - 18 levels, cells 639.0 ps, wires 4.4 ps
+   * - u_ring_ctrl -> u_csr (clk_core -> clk_cfg)
+     - 6
+     - +50.1
+     - 18 levels, cells 572.7 ps, wires 3.4 ps
+   * - u_capture -> u_lbr
+     - 311
+     - +50.8
+     - 14 levels, cells 589.1 ps, wires 18.3 ps
+   * - stack read (u_compressor -> u_compressor)
+     - 8
+     - +52.5
+     - 10 levels, cells 456.9 ps, wires 10.4 ps, from a stack macro
+   * - packer window (u_packer -> u_packer)
+     - 148
+     - +52.5
+     - 10 levels, cells 621.3 ps, wires 24.9 ps
+   * - LBR read (u_lbr -> u_lbr)
+     - 14
+     - +59.6
+     - 9 levels, cells 554.1 ps, wires 17.6 ps
+   * - m_axi_wready -> u_spill (clk_mesh)
+     - 170
+     - +67.6
+     - 8 levels, cells 248.4 ps, wires 10.0 ps
+
+The stall output has +120.8 ps (one cell from the register to the pin), the
+byte pointer +66.7 ps, the stack pointer +90.5 ps and the stack's address and
+enable +154.5 ps. The lost-words add leads again on the routed layout: it is
+a ripple of 20 levels that synthesis still builds where its estimate sees
+time, and it is the first place to look for more margin.
+
 What failed on the way
 ----------------------
 
