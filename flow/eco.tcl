@@ -140,6 +140,9 @@ puts [format "shift mode before its round: worst hold %.1f ps" [expr {[sta::wors
 # thousands of scan inputs, which a chain of buffers at the port pays once,
 # where repair would pad each branch. Stages go in until the worst hold from
 # scan_en reaches the round's margin; shift setup has nearly 10 ns to give.
+# The first stage always goes in, because scan_en switches in shift and the
+# port must meet a buffer: at the grade the hold needed none, and the port
+# then drove the clock gates' test enables directly.
 proc scan_enable_hold {} {
   set worst 1e30
   foreach corner {ss ff} {
@@ -152,7 +155,7 @@ proc scan_enable_hold {} {
 proc scan_enable_trunk {} {
   set stages 0
   set net [get_nets -of_objects [get_ports scan_en]]
-  while {[scan_enable_hold] < 12.0 && $stages < 8} {
+  while {($stages == 0 || [scan_enable_hold] < 12.0) && $stages < 8} {
     incr stages
     set loads [get_pins -of_objects $net -filter "direction == input"]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
