@@ -113,11 +113,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_L
 # The later repairs take out or rebuild cells that they find slow, and in
 # the first grade build one port's buffer, which synthesis had made and
 # buffer_ports had left alone, went into a rebuilt gate (s_axil_wdata[23]).
-# Every buffer on a port net is therefore kept as placed.
+# Every buffer on a port net is therefore kept as placed, but for scan_en,
+# whose net the ECO stage buffers again from the port.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "scan_en"} {
     continue
   }
   foreach iterm [$net getITerms] {
