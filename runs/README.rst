@@ -239,3 +239,83 @@ Each run has a short record beside this file.
      - 0
      - 7,140
      - signoff-7.rst
+   * - s8-base
+     - bef4b3e
+     - 2.0's RTL as the default 1.2 GHz build, hold repair with a setup margin, stack inputs buffered: global route
+     - +12.1 (clk_core, trial report)
+     - 0
+     - +10.0 (FF, flow)
+     - not read
+     - not run
+     - 7,115 (global route)
+     - speed-2.rst
+   * - exp-derate
+     - 0134a2a
+     - s8-base with synthesis at a 10% late derate: global route
+     - +17.3 (trial report)
+     - 0
+     - +10.1 (FF, flow)
+     - not read
+     - not run
+     - 7,134 (global route)
+     - speed-2.rst
+   * - exp-int1
+     - b86c884 with 15e6984
+     - the RTL changes of the LBR, counter, stall, packer and stacks (pending source): global route
+     - +37.4 (trial report)
+     - 0
+     - not read
+     - not read
+     - not run
+     - 7,223 (global route)
+     - speed-2.rst
+   * - s8-int2
+     - 8c72794
+     - pending register holding the return address: global route
+     - +8.1 (cfg_phase, trial report)
+     - 0
+     - not read
+     - not read
+     - not run
+     - 7,129 (global route)
+     - speed-2.rst
+   * - s8-int3
+     - 2451fe1
+     - cfg_phase register, setup repair aimed at +30 ps: global route, tree-stage checks
+     - +33.5 (trial report)
+     - 0
+     - not read
+     - not read
+     - not run
+     - 7,135 (global route)
+     - speed-2.rst
+   * - s8-full1
+     - d343556
+     - no stack skew chain: GDS, sign-off's slack and electrical checks alone (electrical failed on a port buffer)
+     - +54.1 (flow), +63.1 (sign-off)
+     - 0
+     - +9.7 (FF, sign-off)
+     - not read
+     - not read
+     - 7,186
+     - speed-2.rst
+   * - s8-full6
+     - 013838e
+     - port buffers kept: GDS, sign-off's slack and electrical checks alone
+     - +58.3 (flow), +63.3 (sign-off)
+     - 0
+     - +9.7 (FF, sign-off)
+     - not read
+     - not read
+     - 7,204
+     - speed-2.rst
+   * - signoff-8
+     - 013838e
+     - make signoff with --record from a clean checkout, 1.2 GHz grade: SIGNOFF PASS, every own check passed; the same layout at 1.06 GHz: slack, clocks and electrical passed (+173.3)
+     - +63.3
+     - 0
+     - +9.7 (FF, both modes)
+     - not read
+     - 0
+     - 7,204
+     - signoff-8.rst

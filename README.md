@@ -7,9 +7,10 @@ sixteen register-file macros, and spills the ring over an AXI4 write master
 into a ring in memory. Retirement is stalled above a watermark, so no record is
 dropped. The block also keeps the latest 16 records in a last-branch record,
 has its registers behind an AXI4-Lite port, and carries the 288-bit L2 fill bus
-across in two register stages. It is built flat in ASAP7 for 1.06 GHz at SS
-0.63 V 100 C, with three clocks (clk_core, its divide-by-2 clk_cfg, and the
-asynchronous clk_mesh) and two modes (func and scan shift).
+across in two register stages. It is built flat in ASAP7 for 1.2 GHz at SS
+0.63 V 100 C (release 3.0; the same layout also meets release 2.0's 1.06 GHz),
+with three clocks (clk_core, its divide-by-2 clk_cfg, and the asynchronous
+clk_mesh) and two modes (func and scan shift).
 
 ![Final layout](doc/layout.png)
 
@@ -25,6 +26,7 @@ macros in the south-west corner, and the logic in between (drawn by
 | 1.0 | the block as specified | commit 14fbafb, `make signoff` | [signoff-3](runs/signoff-3.rst), [release-1.0](runs/release-1.0.rst), rebuilt in [signoff-4](runs/signoff-4.rst) |
 | 1.1 | 1.0 with one functional ECO on its routed database: the idle timeout fires at or above a lowered `TIMEOUT` (interface document, section Flush and pad) | commit d6ac150, `make signoff-eco` | [eco-1](runs/eco-1.rst), [release-1.1](runs/release-1.1.rst) |
 | 2.0 | 1.1's function re-implemented from RTL for power: a circular LBR, clock gates on the register banks that idle and a gate at every macro clock pin, with a power-recovery stage after routing | commit a516a30, `make signoff` | [power-1](runs/power-1.rst), [power-2](runs/power-2.rst), [signoff-6](runs/signoff-6.rst), [release-2.0](runs/release-2.0.rst) |
+| 3.0 | 2.0's function at a 1.2 GHz grade (clk_core 0.833 ns, clk_mesh 1.110 ns): the return stacks' push registered ahead of the macro, one-hot lane starts and a new byte-pointer add in the packer, one-hot LBR read selects, a registered carry in the cycle counter, port registers for `retire_stall` and `cfg_phase`, and the flow's repair aimed at +30 ps | commit e2028d2, `make signoff` | [speed-1](runs/speed-1.rst), [speed-2](runs/speed-2.rst), [signoff-8](runs/signoff-8.rst), [release-3.0](runs/release-3.0.rst) |
 
 Each release is rebuilt from its own commit in a clean checkout with an empty
 build folder. Release 1.1 was an ECO: its RTL, model and bench changes were one
@@ -47,104 +49,90 @@ signoff-eco` with `--record` from a clean checkout of commit 502c31c:
 on the ECO layout. `signoff-6` is `make signoff` with `--record` from a clean
 checkout of commit 06b6cc8, release 2.0: the whole sign-off (SIGNOFF PASS)
 and every own check passed. `signoff-5` was 2.0 before its macro gates.
+`signoff-8` is `make signoff` with `--record` from a clean checkout of commit
+013838e, release 3.0 at the 1.2 GHz grade: the whole sign-off (SIGNOFF PASS)
+and every own check passed.
 
-| target | limit (specification) | 1.0 (signoff-3) | 1.1 (eco-1) | 2.0 (signoff-6) |
-|---|---|---|---|---|
-| power on the workload, TT (goal of 2.0) | at most 90.0 mW | 142.13 mW (signoff-4) | 142.14 mW | **70.95 mW** (estimate) |
-| setup, both modes, SS and FF, 5% OCV | met | +37.6 ps (func, SS) | +37.3 ps (func, SS) | +33.4 ps (func, SS) |
-| hold, both modes, SS and FF, 5% OCV | met | +8.9 ps (FF) | +8.9 ps (FF) | +10.3 ps (FF, func and shift) |
-| scan_en settling in shift mode | one 10 ns shift cycle | 8.4 ns to spare | 8.4 ns to spare | 8.2 ns to spare |
-| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 186.7 / 188.9 / 170.3 ps (SS mean) | 186.7 / 188.9 / 170.3 ps (SS mean) | 205.0 / 207.3 / 191.8 ps (SS mean) |
-| skew per domain, against the skew schedule | 80 ps, offsets at most 100 ps | 38.1 / 8.0 / 41.7 ps at SS, 24.5 / 6.7 / 27.2 ps at FF (signoff-4) | 38.3 / 8.1 / 41.8 ps at SS, 24.6 / 6.7 / 27.3 ps at FF | 47.6 / 12.6 / 55.1 ps at SS, 37.1 / 8.9 / 34.5 ps at FF |
-| macro clock pins | own gate only, 60 ps slew | not checked | not checked | 34 of 34 behind their own gate, 36.8 ps at worst (SS) |
-| hold buffers | under 10% of standard-cell area | 4.81% | 4.81% | 8.22% |
-| SLVT cells | at most 25% | 1.51% | 1.66% | 0.46% |
-| retire to ring write | at most 8 core cycles | 5 | 5 | 5 |
-| branches accepted a core cycle | 4.0 | 4.000 | 4.000 | 4.000 |
-| spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | 32.000 | 32.000 |
-| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate) | 1.60% VDD, 1.44% VSS (estimate) | 0.92%, the worse rail (estimate) |
-| die area (outline fixed at RTL freeze) | at most 21,062 um2 | 21,061 um2 | 21,061 um2 (frozen) | 21,061 um2 (1.0's outline, ports and grid) |
-| starting utilization | 52%, 1.2:1 | 51.6% | 51.6% (1.0 floorplan) | 50.5% in 1.0's outline |
-| standard cells | about 50,000 | 49,889 | 49,947 | 51,909 |
-| line and branch coverage | 90% | 99.1% and 98.6% | 99.1% and 98.6% | 99.3% and 95.7% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) |
-| hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | all ports within 5.69 to 11.07 ps | all ports within 4.98 to 5.61 ps |
-| ECO: frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | not applicable | unchanged but for the 79 replaced cells | not applicable |
-| ECO: cells added (goal) | at most 200 | not applicable | 137 (87 from the patch, 50 from repairs) | not applicable |
-| ECO: nets rerouted (goal) | at most 600 | not applicable | 464 | not applicable |
+| target | limit (specification) | 1.0 (signoff-3) | 1.1 (eco-1) | 2.0 (signoff-6) | 3.0 (signoff-8) |
+|---|---|---|---|---|---|
+| power on the workload, TT (goal of 2.0) | at most 90.0 mW | 142.13 mW (signoff-4) | 142.14 mW | **70.95 mW** (estimate) | **76.98 mW** (estimate, at both grade clocks) |
+| setup, both modes, SS and FF, 5% OCV | met | +37.6 ps (func, SS) | +37.3 ps (func, SS) | +33.4 ps (func, SS) | **+63.3 ps** (func, SS, at 0.833 ns; goal +30 ps) |
+| hold, both modes, SS and FF, 5% OCV | met | +8.9 ps (FF) | +8.9 ps (FF) | +10.3 ps (FF, func and shift) | +9.7 ps (FF, func and shift) |
+| scan_en settling in shift mode | one 10 ns shift cycle | 8.4 ns to spare | 8.4 ns to spare | 8.2 ns to spare | 8.3 ns to spare |
+| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 186.7 / 188.9 / 170.3 ps (SS mean) | 186.7 / 188.9 / 170.3 ps (SS mean) | 205.0 / 207.3 / 191.8 ps (SS mean) | 199.8 / 206.7 / 165.6 ps (SS mean) |
+| skew per domain, against the skew schedule | 80 ps, offsets at most 100 ps | 38.1 / 8.0 / 41.7 ps at SS, 24.5 / 6.7 / 27.2 ps at FF (signoff-4) | 38.3 / 8.1 / 41.8 ps at SS, 24.6 / 6.7 / 27.3 ps at FF | 47.6 / 12.6 / 55.1 ps at SS, 37.1 / 8.9 / 34.5 ps at FF | 31.3 / 24.6 / 52.2 ps at SS, 25.5 / 16.2 / 48.6 ps at FF |
+| macro clock pins | own gate only, 60 ps slew | not checked | not checked | 34 of 34 behind their own gate, 36.8 ps at worst (SS) | 34 of 34 behind their own gate, 37.1 ps at worst (SS) |
+| hold buffers | under 10% of standard-cell area | 4.81% | 4.81% | 8.22% | 8.24% |
+| SLVT cells | at most 25% | 1.51% | 1.66% | 0.46% | 0.74% |
+| retire to ring write | at most 8 core cycles | 5 | 5 | 5 | 5 |
+| branches accepted a core cycle | 4.0 | 4.000 | 4.000 | 4.000 | 4.000 |
+| spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | 32.000 | 32.000 | 32.000 |
+| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate) | 1.60% VDD, 1.44% VSS (estimate) | 0.92%, the worse rail (estimate) | 0.90%, the worse rail (estimate) |
+| die area (outline fixed at RTL freeze) | at most 21,062 um2 | 21,061 um2 | 21,061 um2 (frozen) | 21,061 um2 (1.0's outline, ports and grid) | 21,061 um2 (1.0's outline, ports and grid) |
+| starting utilization | 52%, 1.2:1 | 51.6% | 51.6% (1.0 floorplan) | 50.5% in 1.0's outline | 51.1% in 1.0's outline |
+| standard cells | about 50,000 | 49,889 | 49,947 | 51,909 | 50,038 |
+| line and branch coverage | 90% | 99.1% and 98.6% | 99.1% and 98.6% | 99.3% and 95.7% | 99.3% and 95.7% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) |
+| hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | all ports within 5.69 to 11.07 ps | all ports within 4.98 to 5.61 ps | all ports within 7.82 ps |
+| ECO: frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | not applicable | unchanged but for the 79 replaced cells | not applicable | not applicable |
+| ECO: cells added (goal) | at most 200 | not applicable | 137 (87 from the patch, 50 from repairs) | not applicable | not applicable |
+| ECO: nets rerouted (goal) | at most 600 | not applicable | 464 | not applicable | not applicable |
 
 ## Status
 
-Releases 1.0, 1.1 and 2.0 are signed off (runs signoff-3, eco-1 and
-signoff-6, release bars in release-1.0, release-1.1 and release-2.0), and
-each rebuilds from its own commit.
+Releases 1.0, 1.1, 2.0 and 3.0 are signed off (runs signoff-3, eco-1,
+signoff-6 and signoff-8, release bars in release-1.0, release-1.1,
+release-2.0 and release-3.0), and each rebuilds from its own commit.
 
-Release 2.0 is commit a516a30. The whole sign-off from a clean checkout
-(signoff-6) passed every check, the power goal of at most 90.0 mW among them:
-the block draws 70.95 mW on the workload, against 142.14 mW for 1.1 and
-137.18 mW for 2.0 before its macro gates (signoff-5). Record power-2 gives
-the enabled share of each macro clock on the workload (about 22% for the
-ring's write and read clocks, 48% for the stacks), the estimate from them and
-the saving of each change. The figure rests on the kit's macro views, which
-charge every clock edge in full: a production memory draws less clock power
-while its enable is low, so on silicon a memory clock gate saves less. Every
-own check passed on the 2.0 layout: the four-state reset check, the scan
-flush through all eight chains, the layout shares, the skew schedule, the
-clock report (each macro clock pin behind exactly its own gate, its enable
-read from the macro's enable net), the hand-off models, the path reports and
-the comparison of the hand-off views with 1.1's (the LEF is 1.1's byte for
-byte). Hold at FF is +10.3 ps in both modes. CI (`make ci`) proves the
-synthesized and placed netlists equal to the RTL, runs the RTL's assertions
-in every bench run and proves them, proves the circular LBR against 1.1's,
-and runs every bad case. It now runs every step under one job server and
-builds the bench without the C++ optimizer: a trial of `.ci/run` in a fresh
-clone of commit fd9e2c3 with an empty HOME, alone on the machine, passed all
-19 steps in 11 min 41 s (trial ci-13), against 41 min 48 s before (ci-9);
-later trials took 14 min 41 s with a short job beside it (ci-14) and
-13 min 20 s alone (ci-15, commit e5e8ecb).
-Record [ci-1](runs/ci-1.rst) gives each step's time and cores before and
-after; the sign-off's function checks, the early sign-off and the LBR
-window proof now end within a minute of each other.
+Release 3.0 is the 1.2 GHz grade (clk_core 0.833 ns, clk_cfg 1.666 ns,
+clk_mesh 1.110 ns, both rounded down so that the drain stays at 24.01 bytes a
+core cycle) and the default build. It has 2.0's function, packets and port
+cycles, in 2.0's outline, pins and grid. A trial of 2.0's RTL at these
+clocks (record [speed-1](runs/speed-1.rst)) met by +15.0 ps; record
+[speed-2](runs/speed-2.rst) gives each failing class, its change and its
+slack before and after: the return address and the push registered ahead of
+the return stacks with a bypass for a return in the next cycle, the stacks'
+late clock taken out, one-hot lane starts and a new pointer add in the
+packer, one-hot LBR read selects, a registered carry in the cycle counter,
+a register of its own for `retire_stall` and `cfg_phase` at their pins, scan
+chains that end by their `scan_out` pins, hold repair that keeps 30 ps of
+setup, and synthesis for a 10% late derate. No stage was added between
+retirement and the ring (5 edges, as the locked bench checks). The whole
+sign-off from a clean checkout (signoff-8) passed every check and goal: setup
++63.3 ps at SS against the goal of +30 ps, hold +9.7 ps at FF, 76.98 mW on
+the workload at both grade clocks against 90.0 mW. Every own check passed:
+the four-state reset check (which now also holds `retire_stall` high through
+each core reset), the scan flush, the layout shares, the skew schedule, the
+clock report, the hand-off models (within 7.82 ps of the flat block), the
+path reports, the view comparison (the LEF is 1.1's and 2.0's byte for
+byte) and the synchronizers' resolution times. The same layout also passed
+the sign-off's slack, clocks and electrical checks at 2.0's 1.06 GHz clocks,
+with +173.3 ps of setup.
 
-Release 2.0 is still the release: commit a516a30. A clean checkout of
-commit fd9e2c3 builds and signs off the same design: SIGNOFF PASS with the
-record check 18 of 18, signoff-6's netlist and final layout byte for byte,
-and every own check passed (run signoff-7). The tip differs from fd9e2c3
-only in records, documents, the trial report's script and the CI step-time
-table, which `make signoff` does not use. Since 2.0, the bench takes
-clk_mesh's period as a setting (`+mesh_period_ns`, 1.25 ns by default), the
-clock periods of each speed grade stand in one table
-(`constraints/clock_periods.tsv`), and `make grade GRADE=1.2` builds the
-committed files at the 1.2 GHz grade's clocks in a build folder of its own.
-Record [speed-1](runs/speed-1.rst) is a trial of 2.0's RTL, unchanged, at
-those clocks (clk_core 0.833 ns, clk_mesh 1.111 ns) through global route: at
-SS the worst setup slack is +1.0 ps on clk_core, +80.5 ps on clk_cfg and
-+99.7 ps on clk_mesh after the flow's repair, with 5.05% SLVT cells; the
-record sorts the paths below 60 ps into classes and gives each the fix it
-needs. Taken on through routing, the grade's layout passed the sign-off's
-slack, clocks and electrical checks (setup +15.0 ps at SS, hold +10.6 ps at
-FF) and drew 76.61 mW on the workload at both of the grade's clocks, but
-nothing of the grade is signed off, and its margin rests on the return-stack
-push. The grade's RTL and floorplan plan is written from this trial.
+The grade's new structures have their own checks in CI: a proof that the
+return stacks with the pending push give release 2.0's packets for every
+sequence of calls, returns, discontinuities and resets on both threads
+(`make stack-proof`), a proof that the cycle counter equals 2.0's through
+reset and wrap (`make counter-proof`), a directed unit bench of call and
+return sequences against 2.0's compressor (`make stack-unit-bench`), and
+eight mutants of the new structures run against the locked bench (`make
+mutant-cases`), each with its bad cases.
 
-What stays open: the hold-buffer share, 8.22%, did not come down from
-signoff-5's 8.13%; the plan's cause (gated subtrees clocked late against the
-registers that launch into them) was not found on this layout, and the
-trials of record power-2 that took buffers out cost more elsewhere. The
-macros have typical-only timing views with a 10% derate, and their power is
-their Liberty figure plus the specification's 1.5 mW and 0.5 mW, so power and
-IR drop are estimates. The kit has no sign-off DRC deck of its own, and the
-sign-off runs the flow's deck on 45 of 224 windows. One mutant survives in
-the sign-off's draw (the packer's pad enable at a word-aligned flush); the
-RTL states and proves the property that it breaks (`byte_enable_with_write`),
-which the sign-off's bench does not run. Branch coverage is 95.7%, since the
-non-loading branch of a gated bank needs `scan_en` high. The LBR accepts only
-depths that are powers of two. `make lvs` of the stock flow is not used; the
-sign-off's own LVS is. The 1.2 GHz grade is a trial, not a release: at its
-clocks only the sign-off's slack, clocks, electrical and power checks were
-run, none of the project's own checks, and the sign-off's clock skew figure
-rose from 52.9 to 79.6 ps there.
+What stays open: the macros have typical-only timing views with a 10%
+derate, and their power is their Liberty figure plus the specification's
+1.5 mW and 0.5 mW, so the grade's margin, power and IR drop are estimates.
+The synchronizers' MTBF rests on the flops' resolution time constant, which
+the kit does not give (the specification, section Speed grades, states the
+figures used). The hold-buffer share is 8.24%. The kit has no sign-off DRC
+deck of its own, and the sign-off runs the flow's deck on 45 of 224 windows.
+One mutant survives in the sign-off's draw (the packer's pad enable at a
+word-aligned flush), and one of the project's own mutants survives the
+bench (the stall register's reset value), which the four-state reset check
+catches. Branch coverage is 95.7%, since the non-loading branch of a gated
+bank needs `scan_en` high. The LBR accepts only depths that are powers of
+two. `make lvs` of the stock flow is not used; the sign-off's own LVS is.
+Releases 1.0, 1.1 and 2.0 were not rebuilt in this round.
 
 ## Using it
 
@@ -158,10 +146,14 @@ notes. Run records are in [runs/](runs/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (12 to 15 minutes on 15 cores): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; and the early sign-off on the placed design. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
-| `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions; each run takes `+mesh_period_ns` from design.json's run list, or 1.25 ns |
-| `make grade-check`, `make grade GRADE=1.2 GRADE_GOALS='...'` | the committed files hold the default grade's periods of `constraints/clock_periods.tsv`; a copy of the committed files at another grade's periods, built in `build/grade-GRADE/build` |
-| `make speed-report`, `make speed-signoff` | at a stage of a build (usually a grade's), setup slack by clock, the paths below `SPEED_SLACK_PS` by class and the worst path of each named risk (`flow/speed_paths.tsv`); sign-off's timing checks alone on the routed layout |
+| `make ci` | the test command (CI_TIME on 15 cores): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; the early sign-off on the placed design; and the grade's return-stack and cycle-counter proofs, the return-stack unit bench and the mutant cases, each with its bad cases. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
+| `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions; each run takes `+mesh_period_ns` from design.json's run list (1.110 ns at the default grade), or the bench's own 1.25 ns |
+| `make grade-check`, `make grade GRADE=1.06 GRADE_GOALS='...'` | the committed files hold the default grade's (1.2) periods of `constraints/clock_periods.tsv`; a copy of the committed files at another grade's periods, built in `build/grade-GRADE/build` |
+| `make other-grade-timing` | the sign-off's slack, clocks and electrical checks on this build's routed layout at another grade's clocks (`OTHER_GRADE`, 1.06 by default) |
+| `make tree-clock-checks` | the skew schedule and the clock report at the clock-tree stage, on estimated wires, before routing |
+| `make sync-resolution` | each synchronizer's resolution time at SS with the sign-off's parasitics, against the specification's least time; `sync-resolution-case` must fail |
+| `make stack-proof`, `make counter-proof`, `make stack-unit-bench`, `make mutant-cases` | the grade's return stacks and cycle counter against release 2.0 (proofs and a directed unit bench), and the project's mutants of the grade's new structures against the bench; each with a `-case` target where it has bad cases |
+| `make speed-report`, `make speed-signoff` | at a stage of a build (`SPEED_STAGE`, up to `6_final`), setup slack by clock, the paths below `SPEED_SLACK_PS` by class and the worst path of each named risk (`flow/speed_paths.tsv`); sign-off's timing checks alone on the routed layout |
 | `make assertion-proofs`, `make lbr-window-proof` | the proofs of the RTL's assertions (one for each clock gate among them), and of the circular LBR's reads against release 1.1's shifting LBR |
 | `make layout` | synthesis, floorplan, placement, clock tree, routing, power recovery, the ECO stage, finishing and the GDS |
 | `make signoff` | the whole layout, the whole sign-off and the project's own checks on the final layout, the path reports and the comparison of views among them (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
