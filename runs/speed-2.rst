@@ -65,8 +65,13 @@ The runs
      - final +54.1 ps by the flow, +63.1 ps by the sign-off's slack check
    * - s8-full4
      - port buffers kept as placed; taken to GDS
+     - +48.2 ps (flow)
+     - final +36.5 ps by the flow
+   * - s8-full6
+     - the scan_en port always buffered, scan_en's net left free; taken to
+       GDS (the layout of signoff-8)
      - see signoff-8
-     - see signoff-8
+     - final +58.3 ps by the flow, +63.3 ps by the sign-off's slack check
 
 Runs exp-derate and exp-int1 were made in a second worktree at the commit of
 the row above with that change on top; s8-int2 and later in the main build
@@ -223,16 +228,19 @@ nearest of the chain's own registers only, in the first form of s8-base).
 The final flow
 --------------
 
-Run s8-full4 is the committed flow at commit f5fdbd5, taken to GDS; the clean
-build of signoff-8 gave the same netlist and final DEF byte for byte. At the
-tree stage ``make tree-clock-checks`` passed in both modes at both corners:
+Run s8-full4 is the flow at commit f5fdbd5, taken to GDS; a first clean
+build of signoff-8 at that commit gave the same netlist and final DEF byte
+for byte, and failed the sign-off's electrical check on the scan_en port
+(record signoff-8). Two fixes to the ECO stage and the port buffers followed,
+and the released layout is run s8-full6; its classes are in record
+signoff-8. At the tree stage of s8-full4 ``make tree-clock-checks`` passed in both modes at both corners:
 8 pins in the skew schedule (the lanes' ``delta_mode_q``, 44.8 to 47.9 ps),
 insertion 203.9, 212.6 and 171.1 ps and skew 31.4, 26.8 and 55.6 ps at SS for
 clk_core, clk_cfg and clk_mesh, every macro clock pin behind its own gate,
 38.7 ps of slew at worst. The flow's own reports at SS: tree +51.2 ps,
 global route +48.2 ps, final +36.5 ps; hold at FF +10.3 ps.
 
-Classes below 80 ps on the routed layout (``make speed-report
+Classes below 80 ps on the routed layout of s8-full4 (``make speed-report
 SPEED_STAGE=6_final SPEED_SLACK_PS=80``, wires extracted as the flow's last
 stage does):
 
@@ -287,9 +295,10 @@ stage does):
 
 The stall output has +120.8 ps (one cell from the register to the pin), the
 byte pointer +66.7 ps, the stack pointer +90.5 ps and the stack's address and
-enable +154.5 ps. The lost-words add leads again on the routed layout: it is
-a ripple of 20 levels that synthesis still builds where its estimate sees
-time, and it is the first place to look for more margin.
+enable +154.5 ps. The lost-words add led this layout: it is a ripple of 20
+levels that synthesis still builds where its estimate sees time, and it is
+the first place to look for more margin. On the released layout it has
++60.2 ps, and the stack read leads with +58.3 ps.
 
 What failed on the way
 ----------------------
