@@ -167,7 +167,18 @@ each come from a register of their own placed at their pin, the eight scan
 chains end on the register nearest their ``scan_out`` pin (the chain order of
 flops is new), and the return stacks' clocks are no longer delayed by a
 useful-skew chain. The hand-off Liberty views are written at the grade's
-clocks.
+clocks. In run signoff-8 the trees have these insertion delays and skews at
+SS (mean over every sink): clk_core 199.8 ps with 31.3 ps of skew, clk_cfg
+206.7 ps with 24.6 ps, clk_mesh 165.6 ps with 52.2 ps (at FF 114.5, 121.3
+and 93.8 ps). The block draws 76.98 mW on the workload at both grade clocks
+(an estimate on the kit's macro views), hold at FF is +9.7 ps in both modes,
+and the hand-off models agree with the flat block within 7.82 ps.
+
+Each clock-domain crossing ends on a two-flop synchronizer, as in 2.0. At
+the grade the first stages keep less of the capture clock's period to
+resolve; the specification (section Speed grades) gives each crossing's
+resolution time from the sign-off's timing and the MTBF with its
+assumptions.
 
 Constraints
 ~~~~~~~~~~~
