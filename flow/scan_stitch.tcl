@@ -162,7 +162,8 @@ foreach domain [lsort [dict keys $units]] {
 # Chain ends
 # The functional constraints time each chain's last register to its scan_out
 # port, which leaves a core register 285 ps, so each chain ends on the unit
-# of its domain placed nearest that port, taken from whichever chain holds it.
+# of its domain placed nearest that port, taken from whichever chain holds it
+# in exchange for one of its own.
 proc port_center {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -200,9 +201,28 @@ for {set k 0} {$k < $chain_count_built} {incr k} {
   lassign $best other index
   lassign [lindex $chains $other] other_domain other_units
   set unit [lindex $other_units $index]
-  lset chains $other [list $other_domain [lreplace $other_units $index $index]]
-  lassign [lindex $chains $k] domain units
-  lset chains $k [list $domain [concat $units [list $unit]]]
+  if {$other == $k} {
+    set units [concat [lreplace $other_units $index $index] [list $unit]]
+  } else {
+    # The chain gives back a unit of the same size in its place, the last
+    # one that is not another chain's end, so that the lengths stay as
+    # partitioned.
+    lassign [lindex $chains $k] domain units
+    set given -1
+    for {set back [expr {[llength $units] - 1}]} {$back >= 0} {incr back -1} {
+      set candidate [lindex $units $back]
+      if {[llength $candidate] == [llength $unit] && [lsearch -exact $ends $candidate] < 0} {
+        set given $back
+        break
+      }
+    }
+    if {$given < 0} {
+      error "scan: chain $k has no unit of [llength $unit] flops to give back"
+    }
+    lset chains $other [list $other_domain [lreplace $other_units $index $index [lindex $units $given]]]
+    set units [concat [lreplace $units $given $given] [list $unit]]
+  }
+  lset chains $k [list $domain $units]
   lappend ends $unit
   puts [format "scan: chain %d ends on %s, %.1f um from scan_out\[%d\]" $k \
     [[lindex $unit end] getName] [expr {double($best_distance) / $dbu}] $k]
