@@ -210,6 +210,21 @@ inserted; scan_en's net is now left free. Run s8-full6 (commit 013838e)
 then passed the slack and electrical checks alone (setup +63.3 ps) before
 this run was started.
 
+Found after the run
+-------------------
+
+A CI trial at commit e2028d2 (ci-16) failed the project's floorplan check on
+the same placement: ``FAIL: chains in clk_core differ in length by 6
+flops`` (its limit is 2). Stitching had ended each chain on the register
+nearest its ``scan_out`` pin by taking that register out of whichever chain
+held it, and chain 1, which gave up four, was left at 1,002 flops against
+1,008 for the other four clk_core chains. The sign-off does not trace chains,
+and the scan flush passed, so this layout keeps the miss; the longest chain,
+which sets the shift time, is 1,008 flops either way. The flow at the tip now gives back a unit
+of the same size in exchange, and its clk_core chains are 1,006 and 1,007
+flops long (``make place floorplan-check``: 130 passed). That changes the
+layout, which was not signed off again in this round.
+
 The layout
 ----------
 
