@@ -217,7 +217,7 @@ A CI trial at commit e2028d2 (ci-16) failed the project's floorplan check on
 the same placement: ``FAIL: chains in clk_core differ in length by 6
 flops`` (its limit is 2). Stitching had ended each chain on the register
 nearest its ``scan_out`` pin by taking that register out of whichever chain
-held it, and chain 1, which gave up four, was left at 1,002 flops against
+held it, and chain 1 was left at 1,002 flops against
 1,008 for the other four clk_core chains. The sign-off does not trace chains,
 and the scan flush passed, so this layout keeps the miss; the longest chain,
 which sets the shift time, is 1,008 flops either way. The flow at the tip now gives back a unit
