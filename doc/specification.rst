@@ -825,6 +825,75 @@ registers.
      - 759 ps
      - 979 ps
 
+Synchronizers at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing ends on a two-flop synchronizer (``btu_sync``, and
+``btu_reset_sync`` for the resets). The first stage has what is left of the
+capture clock's period to resolve: the period less its own clock-to-output,
+the wire and the second stage's setup. ``make sync-resolution`` takes this
+as the setup slack from each of the 42 first stages to its second stage at
+SS in the functional mode, with the sign-off's extracted parasitics, its 5%
+derate and the setup uncertainty, so each figure is a lower bound. In run
+signoff-8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - Capture clock
+     - Synchronizers
+     - Least resolution time
+     - Launch clock
+   * - clk_core
+     - ring control's release pointer (10), lost words (10) and handshakes
+       (2), the core reset
+     - 664.3 ps
+     - clk_mesh
+   * - clk_mesh
+     - spill's write pointer (10) and control (4), the settings request and
+       status acknowledge, the mesh reset
+     - 883.2 ps
+     - clk_core
+   * - clk_cfg
+     - the settings acknowledge and status request
+     - 1,500.2 ps
+     - clk_mesh
+
+The mean time between failures of one first stage is
+MTBF = exp(t_r / tau) / (T_w f_c f_d), with t_r its resolution time, f_c the
+capture clock and f_d the rate at which its input changes. We take f_d as the
+launch clock's frequency, which bounds a Gray pointer that steps once a
+launch cycle and every handshake, and add the failure rates of all 42 first
+stages. The kit gives no resolution time constant tau or window T_w for its
+flops, so the figures below take T_w = 20 ps and three values of tau:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - tau
+     - worst clk_core stage
+     - worst clk_mesh stage
+     - whole block
+   * - 10 ps
+     - 1.0e14 years
+     - 3.3e23 years
+     - 1.5e13 years
+   * - 15 ps
+     - 2.5e4 years
+     - 5.5e10 years
+     - 2.7e3 years
+   * - 20 ps
+     - 0.39 years
+     - 2.2e4 years
+     - 0.03 years
+
+The core side decides the block's figure, since it has 1.2 GHz to capture
+with and 900 MHz of data. The result turns on tau: at 10 to 15 ps two
+stages are enough by far, at 20 ps they are not. At the 1.06 GHz grade the
+core side has about 110 ps more, a factor of exp(110 / tau) in its MTBF.
+
 Clock gates
 -----------
 

@@ -119,6 +119,14 @@ return sequences against 2.0's compressor (`make stack-unit-bench`), and
 eight mutants of the new structures run against the locked bench (`make
 mutant-cases`), each with its bad cases.
 
+Release 3.0's placement misses one of the project's own scan rules: its
+clk_core chains are 1,002 and 1,008 flops long, and the floorplan check,
+which CI runs, allows 2 flops between the chains of a domain (record
+signoff-8). The sign-off does not trace chains, and the scan flush passed.
+The tip's stitching keeps the chains at 1,006 and 1,007 flops, but that
+changes the layout, which was only timed by the sign-off's slack and
+electrical checks in this round (run s8-full7), not signed off.
+
 What stays open: the macros have typical-only timing views with a 10%
 derate, and their power is their Liberty figure plus the specification's
 1.5 mW and 0.5 mW, so the grade's margin, power and IR drop are estimates.
