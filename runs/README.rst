@@ -319,3 +319,23 @@ Each run has a short record beside this file.
      - 0
      - 7,204
      - signoff-8.rst
+   * - release-3.0
+     - e2028d2
+     - make signoff with --release on the signoff-8 layout: SIGNOFF PASS, record 18 of 18, goals 8 of 8
+     - +63.3
+     - 0
+     - +9.7 (FF, both modes)
+     - not read
+     - 0
+     - 7,204
+     - release-3.0.rst
+   * - ci-16
+     - e2028d2
+     - CI trial beside the release sign-off: failed the floorplan check (clk_core chains differ by 6 flops), every other step passed or was stopped
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - signoff-8.rst
