@@ -339,3 +339,13 @@ Each run has a short record beside this file.
      - not run
      - not read
      - signoff-8.rst
+   * - s8-full7
+     - 62a29ff
+     - scan chains balanced by exchange: GDS, sign-off's slack and electrical checks alone
+     - +45.4 (flow), +50.5 (sign-off)
+     - 0
+     - +9.8 (FF, sign-off)
+     - not read
+     - not read
+     - not read
+     - signoff-8.rst

@@ -223,7 +223,9 @@ and the scan flush passed, so this layout keeps the miss; the longest chain,
 which sets the shift time, is 1,008 flops either way. The flow at the tip now gives back a unit
 of the same size in exchange, and its clk_core chains are 1,006 and 1,007
 flops long (``make place floorplan-check``: 130 passed). That changes the
-layout, which was not signed off again in this round.
+layout, which was not signed off again in this round; the sign-off's slack
+and electrical checks alone passed on it (run s8-full7, commit 62a29ff:
+setup +50.5 ps at SS, hold +9.8 ps at FF).
 
 The layout
 ----------

@@ -125,7 +125,8 @@ which CI runs, allows 2 flops between the chains of a domain (record
 signoff-8). The sign-off does not trace chains, and the scan flush passed.
 The tip's stitching keeps the chains at 1,006 and 1,007 flops, but that
 changes the layout, which was only timed by the sign-off's slack and
-electrical checks in this round (run s8-full7), not signed off.
+electrical checks in this round (run s8-full7: both passed, setup +50.5 ps
+at SS, hold +9.8 ps at FF), not signed off.
 
 What stays open: the macros have typical-only timing views with a 10%
 derate, and their power is their Liberty figure plus the specification's
