@@ -349,3 +349,13 @@ Each run has a short record beside this file.
      - not read
      - not read
      - signoff-8.rst
+   * - ci-17
+     - a0b4709
+     - CI trial beside the release sign-off: ci: 26 passed, 0 failed, in 33 min 51 s (the grade's checks last, 5.5 min after the others)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - README.rst (Status)

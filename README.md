@@ -128,6 +128,14 @@ changes the layout, which was only timed by the sign-off's slack and
 electrical checks in this round (run s8-full7: both passed, setup +50.5 ps
 at SS, hold +9.8 ps at FF), not signed off.
 
+CI runs 26 steps. Trial ci-17 (`.ci/run` in a fresh clone of commit a0b4709,
+empty HOME) passed all of them ("ci: 26 passed, 0 failed") in 33 min 51 s,
+but beside the release sign-off and a circuit simulation, on a machine
+loaded to about 25 threads; the sign-off's function checks alone took
+1,532 s there against 632 s alone in trial ci-13. The grade's proofs, unit
+bench and mutant cases ran last and ended 5.5 minutes after the other steps.
+CI's time alone was not measured in this round.
+
 What stays open: the macros have typical-only timing views with a 10%
 derate, and their power is their Liberty figure plus the specification's
 1.5 mW and 0.5 mW, so the grade's margin, power and IR drop are estimates.
@@ -155,7 +163,7 @@ notes. Run records are in [runs/](runs/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (CI_TIME on 15 cores): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; the early sign-off on the placed design; and the grade's return-stack and cycle-counter proofs, the return-stack unit bench and the mutant cases, each with its bad cases. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
+| `make ci` | the test command (33 min 51 s in trial ci-17 beside a release sign-off; 12 to 15 minutes alone before the grade's four checks were added, which were not timed alone): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; the early sign-off on the placed design; and the grade's return-stack and cycle-counter proofs, the return-stack unit bench and the mutant cases, each with its bad cases. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
 | `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions; each run takes `+mesh_period_ns` from design.json's run list (1.110 ns at the default grade), or the bench's own 1.25 ns |
 | `make grade-check`, `make grade GRADE=1.06 GRADE_GOALS='...'` | the committed files hold the default grade's (1.2) periods of `constraints/clock_periods.tsv`; a copy of the committed files at another grade's periods, built in `build/grade-GRADE/build` |
 | `make other-grade-timing` | the sign-off's slack, clocks and electrical checks on this build's routed layout at another grade's clocks (`OTHER_GRADE`, 1.06 by default) |
