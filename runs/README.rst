@@ -358,4 +358,4 @@ Each run has a short record beside this file.
      - not read
      - not run
      - not read
-     - README.rst (Status)
+     - README.md (Status)
