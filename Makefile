@@ -899,6 +899,7 @@ include tools/checks.mk
 include signoff/checks/checks.mk
 include flow/grades.mk
 include tests/grade_checks.mk
+include tests/metastability.mk
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACE_DIR) $(EQUIV_PLACE_DIR)-cases $(LAYOUT_DIR) $(BENCH_DIR)

@@ -1,0 +1,33 @@
+# Metastability of the synchronizer flops
+
+The synchronizers of the block are built from two kit flops after layout: the scan flop SDFHx1_ASAP7_75t_L (with SE low) and, in the two reset synchronizers, DFFASRHQNx1_ASAP7_75t_L (with RESETN and SETN high). We measure the resolution time constant tau and the window T_w of both from transient runs of the kit's extracted LVT cell netlist, so that the MTBF of the specification rests on measured figures.
+
+`make metastability` writes the decks under build/metastability at run time, from the kit's netlist, models and compiled BSIM-CMG model where they lie (CELL_NETLIST, MODEL_DIR and BSIMCMG_OSDI move them). It prints one line per flop and corner and ends with METASTABILITY PASS only when every run and every fit succeeded. `make metastability-case` runs the bad decks under tests/cases/metastability, which must fail.
+
+## Testbench
+
+| Item | Setting |
+| --- | --- |
+| Clock | linear ramps of 40 ps (0 to 100 %), a first edge loads the old state and the second is measured |
+| Data | linear ramp of 20 ps, rising and falling data in separate series |
+| Load | 2 fF on QN |
+| Corners | SS models at 0.63 V and 100 C (sign-off), TT models at 0.70 V and 25 C (reference) |
+| Time step | at most 0.1 ps over the whole run |
+
+The data offset dt is the time from the 50 % crossing of D to the 50 % crossing of the clock. The clock-to-output delay t_cq is taken from the clock's 50 % crossing to the last 50 % crossing of QN towards its new state, because near the balance point QN can sag towards the middle and come back. The normal delay is t_cq with the data 100 ps ahead of the clock.
+
+## Method
+
+The balance point dt0, at which the flop just fails to capture, is found by bisection down to an interval of 1e-17 s. The delay is then taken at 24 offsets dt - dt0 spaced evenly in logarithm from 1e-15 s to 1e-10 s, on the captured side. The captured runs of the bisection inside that range are used as well.
+
+In the metastable region the delay follows t_cq = t_c0 - tau ln(dt - dt0). The slope grows as the delay moves away from the normal delay, so the fit is made twice. A first least-squares fit on every point more than 5 ps past the normal delay gives a rough tau, and the result comes from the points more than three of those past the normal delay. At least 8 points must remain.
+
+The window is defined from the same line. The offset at which the fitted line meets the normal delay is one side of the window, and we take the window T_w as twice that, because data on the missed side of dt0 is assumed to leave the flop unresolved for as long as data on the captured side. The MTBF then is
+
+    MTBF = exp(t_r / tau) / (T_w f_c f_d)
+
+where t_r is the resolution time counted from the normal clock-to-output delay (the clock period less that delay and the setup time of the next stage), f_c the clock rate and f_d the rate of data changes. For each flop and corner the line reports the direction of data with the larger tau, with the window of that direction.
+
+## Limits
+
+The kit's model cards are written for BSIM-CMG 107, while the compiled model is a later release, which ignores the cards' VERSION, COREMOD, CAPMOD and NSEG. ngspice integrates with its default trapezoidal rule, because the Gear method took steps of about 20 fs on the extracted netlist and did not finish a run in 30 minutes. Device mismatch, noise and supply droop are not modelled, and the missed side of the balance point is not measured.
