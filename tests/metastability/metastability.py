@@ -34,6 +34,7 @@ LOAD_FF = 2.0
 NORMAL_OFFSET = 100.0
 
 OFFSETS = [10 ** (-15 + 5 * k / 23) for k in range(24)]
+MISSED_LIMIT = 1.01e-11
 MIN_POINTS = 8
 
 
@@ -207,46 +208,54 @@ class Series:
             raise Failure(f"{self.name}: the waveform in {folder} ends early")
         os.remove(wave)
 
-        # Delay from the clock's second edge to the last crossing towards
-        # the new state, when QN ends in that state
+        # Delay from the clock's second edge to the last 50 % crossing of QN.
+        # Near the balance point QN of some flops passes 50 % while the flop
+        # is still unresolved and comes back when it falls to the old state,
+        # so a missed run counts its last crossing in either direction.
         half = CORNERS[self.corner]["vdd"] / 2
         clock_edge = crossing(times, clock, half, EDGE - CLOCK_RAMP, True)
         if clock_edge is None:
             raise Failure(f"{self.name}: no clock edge in {folder}")
-        ends_new = output[-1] < half if self.rising else output[-1] > half
-        if not ends_new:
-            return None
-        settled = crossing(times, output, half, clock_edge, not self.rising)
-        if settled is None:
-            raise Failure(f"{self.name}: QN changed before the clock edge in {folder}")
-        return settled - clock_edge
+        captured = output[-1] < half if self.rising else output[-1] > half
+        if captured:
+            settled = crossing(times, output, half, clock_edge, not self.rising)
+            if settled is None:
+                raise Failure(f"{self.name}: QN changed before the clock edge in {folder}")
+        else:
+            settled = crossing(times, output, half, clock_edge, self.rising)
+        return captured, None if settled is None else settled - clock_edge
 
     def measure(self):
-        normal = self.simulate(NORMAL_OFFSET)
-        if normal is None:
+        captured, normal = self.simulate(NORMAL_OFFSET)
+        if not captured:
             raise Failure(f"{self.name}: data {NORMAL_OFFSET:.0f} ps ahead of the clock is not captured")
 
         # Bisection of the offset between captured and missed
-        captured, missed = NORMAL_OFFSET, -100.0
-        if self.simulate(missed) is not None:
+        early, late = NORMAL_OFFSET, -100.0
+        if self.simulate(late)[0]:
             raise Failure(f"{self.name}: data 100 ps after the clock is still captured")
-        points = []
-        while captured - missed > 1e-5:
-            middle = (captured + missed) / 2
-            delay = self.simulate(middle)
-            if delay is None:
-                missed = middle
+        runs = []
+        while early - late > 1e-5:
+            middle = (early + late) / 2
+            captured, delay = self.simulate(middle)
+            runs.append((middle, captured, delay))
+            if captured:
+                early = middle
             else:
-                captured = middle
-                points.append((middle, delay))
-        balance = missed
+                late = middle
+        balance = late
 
         for offset in OFFSETS:
-            delay = self.simulate(balance + offset * 1e12)
-            if delay is None:
-                raise Failure(f"{self.name}: data {offset:.1e} s ahead of the balance point is missed")
-            points.append((balance + offset * 1e12, delay))
-        return normal, balance, points
+            for side in (1, -1):
+                if side < 0 and offset > MISSED_LIMIT:
+                    continue
+                middle = balance + side * offset * 1e12
+                captured, delay = self.simulate(middle)
+                if captured != (side > 0):
+                    raise Failure(f"{self.name}: data {offset:.1e} s {'ahead of' if side > 0 else 'behind'} "
+                                  f"the balance point is {'missed' if side > 0 else 'captured'}")
+                runs.append((middle, captured, delay))
+        return normal, balance, runs
 
 
 def line_fit(points, normal, margin):
@@ -263,10 +272,8 @@ def line_fit(points, normal, margin):
     return slope, intercept, residual, count
 
 
-def fit(normal, balance, points):
+def fit(normal, points):
     """Delay against -ln(offset from the balance point in s), by least squares."""
-    points = [((offset - balance) * 1e-12, delay) for offset, delay in points]
-
     # The slope grows as the output leaves the normal delay, so a first fit
     # on every point 5 ps past the normal delay gives a tau, and the result
     # comes from the points at least three of those past it.
@@ -279,10 +286,30 @@ def fit(normal, balance, points):
     slope, intercept, residual, count = second
 
     # Offset from the balance point at which the fitted line meets the
-    # normal delay, on one side; the window counts both sides.
+    # normal delay
     side = math.exp((intercept - normal) / slope)
-    return {"tau": slope, "side": side * 1e12, "window": 2 * side * 1e12, "points": count,
-            "residual": residual, "margin": 3 * first[0]}
+    return {"tau": slope, "side": side * 1e12, "points": count, "residual": residual, "margin": 3 * first[0]}
+
+
+def direction_fit(normal, balance, runs):
+    """Fits of the captured and the missed side, and the window of both."""
+    sides = {}
+    for name, wanted in (("captured", True), ("missed", False)):
+        points = [(abs(offset - balance) * 1e-12, delay) for offset, captured, delay in runs
+                  if captured == wanted and delay is not None]
+        sides[name] = fit(normal, points)
+        if name == "missed":
+            crossings = len(points)
+    captured, missed = sides["captured"], sides["missed"]
+    if captured is None:
+        return None
+
+    # Where QN of a missed run never reaches 50 %, that side is taken as wide
+    # as the captured one, which can only widen the window.
+    if missed is None:
+        return dict(captured, window=2 * captured["side"], captured=captured, missed=None, crossings=crossings)
+    worst = max(captured, missed, key=lambda side: side["tau"])
+    return dict(worst, window=captured["side"] + missed["side"], captured=captured, missed=missed, crossings=crossings)
 
 
 def main():
@@ -331,10 +358,18 @@ def main():
                 failures.append(str(error))
 
     with open(os.path.join(settings.out, "points.tsv"), "w") as table:
-        table.write("series\toffset_ps\toffset_from_balance_s\tdelay_ps\n")
-        for name, (item, normal, balance, points) in sorted(results.items()):
-            for offset, delay in sorted(points):
-                table.write(f"{name}\t{offset:.9f}\t{(offset - balance) * 1e-12:.3e}\t{delay:.3f}\n")
+        table.write("series\toffset_ps\toffset_from_balance_s\tcaptured\tdelay_ps\n")
+        for name, (item, normal, balance, runs) in sorted(results.items()):
+            table.write(f"{name}\t{NORMAL_OFFSET:.9f}\t{(NORMAL_OFFSET - balance) * 1e-12:.3e}\tyes\t{normal:.3f}\n")
+            for offset, captured, delay in sorted(runs):
+                delay = "none" if delay is None else f"{delay:.3f}"
+                table.write(f"{name}\t{offset:.9f}\t{(offset - balance) * 1e-12:.3e}\t{'yes' if captured else 'no'}\t{delay}\n")
+
+    def describe(side, crossings):
+        if side is None:
+            return f"no fit, {crossings} runs with QN through 50 %"
+        return (f"tau {side['tau']:.2f} ps, {side['side']:.2f} ps wide, {side['points']} points "
+                f"from {side['margin']:.1f} ps past normal, residual {side['residual']:.2f} ps")
 
     for flop in settings.cells:
         for corner in corners:
@@ -343,17 +378,16 @@ def main():
                 name = f"{flop}_{corner}_{direction}"
                 if name not in results:
                     continue
-                item, normal, balance, points = results[name]
-                result = fit(normal, balance, points)
+                item, normal, balance, runs = results[name]
+                result = direction_fit(normal, balance, runs)
                 if result is None:
-                    failures.append(f"{name}: fewer than {MIN_POINTS} points past the normal delay")
+                    failures.append(f"{name}: fewer than {MIN_POINTS} captured points well past the normal delay")
                     continue
-                result.update(direction=direction, normal=normal, balance=balance, runs=item.runs)
+                result.update(direction=direction, normal=normal)
                 fits.append(result)
-                print(f"  {name}: tau {result['tau']:.2f} ps, window {result['window']:.2f} ps "
-                      f"(one side {result['side']:.2f} ps), normal {normal:.1f} ps, setup balance {balance:.3f} ps, "
-                      f"{result['points']} points from {result['margin']:.1f} ps past normal, "
-                      f"residual {result['residual']:.2f} ps, {item.runs} runs")
+                print(f"  {name}: normal {normal:.1f} ps, balance {balance:.3f} ps ahead of the clock, {item.runs} runs")
+                print(f"    captured side: {describe(result['captured'], None)}")
+                print(f"    missed side: {describe(result['missed'], result['crossings'])}")
             if len(fits) == 2:
                 worst = max(fits, key=lambda result: result["tau"])
                 print(f"metastability {flop} {corner}: tau {worst['tau']:.1f} ps, window {worst['window']:.1f} ps, "

@@ -14,20 +14,22 @@ The synchronizers of the block are built from two kit flops after layout: the sc
 | Corners | SS models at 0.63 V and 100 C (sign-off), TT models at 0.70 V and 25 C (reference) |
 | Time step | at most 0.1 ps over the whole run |
 
-The data offset dt is the time from the 50 % crossing of D to the 50 % crossing of the clock. The clock-to-output delay t_cq is taken from the clock's 50 % crossing to the last 50 % crossing of QN towards its new state, because near the balance point QN can sag towards the middle and come back. The normal delay is t_cq with the data 100 ps ahead of the clock.
+The data offset dt is the time from the 50 % crossing of D to the 50 % crossing of the clock. The clock-to-output delay t_cq runs from the clock's 50 % crossing to the last 50 % crossing of QN. The normal delay is t_cq with the data 100 ps ahead of the clock.
 
 ## Method
 
-The balance point dt0, at which the flop just fails to capture, is found by bisection down to an interval of 1e-17 s. The delay is then taken at 24 offsets dt - dt0 spaced evenly in logarithm from 1e-15 s to 1e-10 s, on the captured side. The captured runs of the bisection inside that range are used as well.
+The balance point dt0, at which the flop just fails to capture, is found by bisection down to an interval of 1e-17 s. The delay is then taken at 24 offsets dt - dt0 spaced evenly in logarithm from 1e-15 s to 1e-10 s on the captured side, and at the 20 of them up to 1e-11 s on the missed side. The bisection's runs inside that range are used as well.
 
-In the metastable region the delay follows t_cq = t_c0 - tau ln(dt - dt0). The slope grows as the delay moves away from the normal delay, so the fit is made twice. A first least-squares fit on every point more than 5 ps past the normal delay gives a rough tau, and the result comes from the points more than three of those past the normal delay. At least 8 points must remain.
+Both sides are needed because QN does not always stay near its old level while the flop is unresolved. QN of DFFASRHQNx1 with rising data passes 50 % about 155 ps after the clock at SS and waits near 0.1 V until the flop resolves. On the captured side its 50 % delay then stops growing below 1e-15 s, and only the missed runs, in which QN comes back through 50 %, show how long the flop stays unresolved. A missed run whose QN never reaches 50 % has no delay.
 
-The window is defined from the same line. The offset at which the fitted line meets the normal delay is one side of the window, and we take the window T_w as twice that, because data on the missed side of dt0 is assumed to leave the flop unresolved for as long as data on the captured side. The MTBF then is
+In the metastable region the delay on each side follows t_cq = t_c0 - tau ln|dt - dt0|. The slope grows as the delay moves away from the normal delay, so each side is fitted twice by least squares. A first fit on every point more than 5 ps past the normal delay gives a rough tau, and the result comes from the points more than three of those past the normal delay. The captured side must keep at least 8 points.
+
+The window is defined from the same lines. On each side, the offset at which the fitted line meets the normal delay is that side's share of the window, and T_w is the sum of both shares. Where no missed run crosses 50 %, the missed share is taken as equal to the captured one, which can only widen the window. The tau of a data direction is the larger of its two sides. The MTBF then is
 
     MTBF = exp(t_r / tau) / (T_w f_c f_d)
 
-where t_r is the resolution time counted from the normal clock-to-output delay (the clock period less that delay and the setup time of the next stage), f_c the clock rate and f_d the rate of data changes. For each flop and corner the line reports the direction of data with the larger tau, with the window of that direction.
+where t_r is the resolution time counted from the normal clock-to-output delay (the clock period less that delay and the setup time of the next stage), f_c the clock rate and f_d the rate of data changes. For each flop and corner the summary line gives the data direction with the larger tau, with the window and fit of that direction and side.
 
 ## Limits
 
-The kit's model cards are written for BSIM-CMG 107, while the compiled model is a later release, which ignores the cards' VERSION, COREMOD, CAPMOD and NSEG. ngspice integrates with its default trapezoidal rule, because the Gear method took steps of about 20 fs on the extracted netlist and did not finish a run in 30 minutes. Device mismatch, noise and supply droop are not modelled, and the missed side of the balance point is not measured.
+The kit's model cards are written for BSIM-CMG 107, while the compiled model is a later release, which ignores the cards' VERSION, COREMOD, CAPMOD and NSEG. ngspice integrates with its default trapezoidal rule, because the Gear method took steps of about 20 fs on the extracted netlist and did not finish a run in 30 minutes. Device mismatch, noise and supply droop are not modelled, and the 50 % level stands for the threshold of the next stage.
