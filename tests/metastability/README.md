@@ -30,6 +30,19 @@ The window is defined from the same lines. On each side, the offset at which the
 
 where t_r is the resolution time counted from the normal clock-to-output delay (the clock period less that delay and the setup time of the next stage), f_c the clock rate and f_d the rate of data changes. For each flop and corner the summary line gives the data direction with the larger tau, with the window and fit of that direction and side.
 
+## Results
+
+The figures below come from `make metastability` in build/metastability, which took 57 minutes with four runs at a time on a shared machine.
+
+| Flop | Corner | tau (ps) | T_w (ps) | Normal t_cq (ps) | Data | Points | Residual (ps) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| SDFHx1_ASAP7_75t_L | SS | 11.5 | 4.8 | 73.9 | rise | 15 | 0.40 |
+| SDFHx1_ASAP7_75t_L | TT | 7.0 | 2.5 | 51.2 | rise | 13 | 0.23 |
+| DFFASRHQNx1_ASAP7_75t_L | SS | 14.6 | 7.2 | 77.9 | fall | 16 | 0.70 |
+| DFFASRHQNx1_ASAP7_75t_L | TT | 9.1 | 5.2 | 55.4 | fall | 14 | 0.25 |
+
+The fitted line is slightly curved, and the slope over the deepest decade (1e-15 s to 1e-14 s) is a little larger than the fit: 11.9 ps and 7.3 ps for SDFHx1, 15.8 ps and 9.4 ps for DFFASRHQNx1 (SS and TT). An MTBF budget should take those. For DFFASRHQNx1 with rising data the captured side gives only 7.9 ps at SS, because its 50 % delay stops growing, and the missed runs cross 50 % only within 1e-16 s of the balance point, too few for a fit. Those few points rise by about 15 ps for each factor e, as with falling data, so the falling figures stand for both directions.
+
 ## Limits
 
 The kit's model cards are written for BSIM-CMG 107, while the compiled model is a later release, which ignores the cards' VERSION, COREMOD, CAPMOD and NSEG. ngspice integrates with its default trapezoidal rule, because the Gear method took steps of about 20 fs on the extracted netlist and did not finish a run in 30 minutes. Device mismatch, noise and supply droop are not modelled, and the 50 % level stands for the threshold of the next stage.
