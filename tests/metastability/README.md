@@ -32,7 +32,7 @@ where t_r is the resolution time counted from the normal clock-to-output delay (
 
 ## Results
 
-The figures below come from `make metastability` in build/metastability, which took 57 minutes with four runs at a time on a shared machine.
+The figures below come from `make metastability` in build/metastability, which took 57 minutes with four runs at a time on a machine busy with other jobs.
 
 | Flop | Corner | tau (ps) | T_w (ps) | Normal t_cq (ps) | Data | Points | Residual (ps) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
