@@ -889,6 +889,16 @@ flops, so the figures below take T_w = 20 ps and three values of tau:
      - 2.2e4 years
      - 0.03 years
 
+A circuit simulation of the kit's flops at SS 0.63 V 100 C (``make
+metastability``, tests/metastability, one run of about an hour) measured
+tau 11.9 ps and T_w 4.8 ps for the scan flop ``SDFHx1_ASAP7_75t_L`` of the
+data synchronizers (slope over the deepest decade; 11.5 ps by the whole fit)
+and 15.8 ps for the reset synchronizers' ``DFFASRHQNx1_ASAP7_75t_L``. With
+those figures the 40 data synchronizers give 1.1e10 years for the worst
+clk_core stage and 1.4e9 years for the block; the two reset synchronizers
+change only at a reset and are left out. The measurement rests on the kit's
+transistor models, without mismatch, noise or supply droop.
+
 The core side decides the block's figure, since it has 1.2 GHz to capture
 with and 900 MHz of data. The result turns on tau: at 10 to 15 ps two
 stages are enough by far, at 20 ps they are not. At the 1.06 GHz grade the
