@@ -21,6 +21,9 @@ gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Blockages/Placement" visible true
 
+# Spare clusters stand out in one highlight colour
+select -type Inst -name spare_* -highlight 0
+
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set area {}

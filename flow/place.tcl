@@ -102,6 +102,9 @@ foreach {port pattern} {
 # Global placement
 global_placement -timing_driven -density 0.6
 
+# Spare field, fixed from here on, with its flops joining the chains
+source $flow_dir/spares.tcl
+
 # Scan chains by location; the SDC then finds the clock of each scan port
 source $flow_dir/scan_stitch.tcl
 global_connect
