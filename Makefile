@@ -668,6 +668,54 @@ floorplan-check-cases: $(LAYOUT_DIR)/2_place.odb
 	    echo "failed as expected: $$case"; \
 	done
 
+# Spare field: each stage's database from placement on against the
+# placement's list, with the last one checked in full. spare-report takes
+# every stage of the checked layout, spare-report-place the placed design
+# alone. Each case damages the last database in the report's own session
+# and must fail with the text of its expect line.
+SPARE_STAGES := 2_place 3_cts 4_global_route 5_route 5_power 5_eco 6_final
+SPARE_CASES := $(sort $(wildcard tests/cases/spare_report/*.tcl))
+SPARE_REPORT_DIR = $(CHECKS_DIR)/spare_report
+.PHONY: spare-report spare-report-case spare-report-place spare-report-place-case
+
+# $(1) stages, $(2) layout folder, $(3) case script or nothing
+spare_report = CHECK_LAYOUT_DIR=$(2) SPARE_STAGES='$(1)' CHECK_CASE=$(3) $(call run_layout,flow/spare_report.tcl)
+
+# $(1) stages, $(2) layout folder, $(3) log
+define spare_report_run
+@mkdir -p $(SPARE_REPORT_DIR)
+@$(call spare_report,$(1),$(2),) > $(3) 2>&1; status=$$?; \
+grep -v -e '^read ' -e '^generated-by' $(3); \
+[ $$status -eq 0 ] && grep -qx 'SPARE REPORT PASS' $(3) || { echo "spare report failed with exit status $$status, see $(3)"; exit 1; }
+endef
+
+# $(1) stages, $(2) layout folder, $(3) log prefix
+define spare_report_cases
+@mkdir -p $(SPARE_REPORT_DIR)
+@[ -n '$(SPARE_CASES)' ] || { echo "no case in tests/cases/spare_report"; exit 1; }
+@for case in $(SPARE_CASES); do \
+    log=$(SPARE_REPORT_DIR)/$(3)_$$(basename $$case .tcl).log; \
+    expect=$$(sed -n 's/^# expect: //p' $$case); \
+    [ -n "$$expect" ] || { echo "case $$case has no expect line"; exit 1; }; \
+    if $(call spare_report,$(1),$(2),$$case) > $$log 2>&1; then echo "case $$case passed the check"; exit 1; fi; \
+    grep -q '^case: ' $$log && grep -q '^SPARE REPORT FAIL' $$log && grep '^FAIL: ' $$log | grep -qF -- "$$expect" \
+        || { tail -n 5 $$log; echo "case $$case failed without: $$expect"; exit 1; }; \
+    echo "failed as expected: $$case"; grep -m 1 -F -- "$$expect" $$log; \
+done
+endef
+
+spare-report: $(CHECKED_LAYOUT)
+	$(call spare_report_run,$(SPARE_STAGES),$(CHECK_LAYOUT_DIR),$(SPARE_REPORT_DIR)/final.log)
+
+spare-report-case: $(CHECKED_LAYOUT)
+	$(call spare_report_cases,$(SPARE_STAGES),$(CHECK_LAYOUT_DIR),final)
+
+spare-report-place: $(LAYOUT_DIR)/2_place.odb
+	$(call spare_report_run,2_place,$(LAYOUT_DIR),$(SPARE_REPORT_DIR)/place.log)
+
+spare-report-place-case: $(LAYOUT_DIR)/2_place.odb
+	$(call spare_report_cases,2_place,$(LAYOUT_DIR),place)
+
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS := 8
@@ -680,7 +728,7 @@ signoff-early: place
 SIGNOFF_FLAGS ?=
 signoff: synth layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks skew-schedule clock-report model-check path-reports compare-release-views sync-resolution
+	$(MAKE) own-checks spare-report skew-schedule clock-report model-check path-reports compare-release-views sync-resolution
 
 # An ECO's sign-off on its layout, with the frozen table checked against
 # the patch, then the own checks on that layout and its RTL
@@ -709,7 +757,7 @@ CI_ONLY := lock,design,bench,coverage,mutants
 CI_JOBS := 7
 CI_FUNCTION_JOBS := 8
 CI_EARLY_JOBS := 6
-CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases lbr-window-proof lbr-window-proof-case place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases reset-check reset-check-cases enable-shares-case grade-check grade-check-case signoff-early \
+CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases lbr-window-proof lbr-window-proof-case place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases spare-report-place spare-report-place-case reset-check reset-check-cases enable-shares-case grade-check grade-check-case signoff-early \
     stack-proof stack-proof-case counter-proof counter-proof-case stack-unit-bench stack-unit-bench-case mutant-cases
 .PHONY: ci-steps ci-flow ci-bench ci-early
 ci:
@@ -732,7 +780,8 @@ ci-bench:
 	$(MAKE) bench
 
 ci-flow:
-	$(MAKE) ci-early equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases
+	$(MAKE) ci-early equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases spare-report-place \
+	    spare-report-place-case
 
 ci-function:
 	MAKEFLAGS= signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_ONLY) --out build/signoff/ci
