@@ -163,7 +163,7 @@ notes. Run records are in [runs/](runs/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (33 min 51 s in trial ci-17 beside a release sign-off; 12 to 15 minutes alone before the grade's four checks were added, which were not timed alone): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; the early sign-off on the placed design; and the grade's return-stack and cycle-counter proofs, the return-stack unit bench and the mutant cases, each with its bad cases. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
+| `make ci` | the test command (33 min 51 s in trial ci-17 beside a release sign-off; 12 to 15 minutes alone before the grade's four checks were added, which were not timed alone): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks and the spare report on the placed design, with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; the early sign-off on the placed design; and the grade's return-stack and cycle-counter proofs, the return-stack unit bench and the mutant cases, each with its bad cases. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
 | `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions; each run takes `+mesh_period_ns` from design.json's run list (1.110 ns at the default grade), or the bench's own 1.25 ns |
 | `make grade-check`, `make grade GRADE=1.06 GRADE_GOALS='...'` | the committed files hold the default grade's (1.2) periods of `constraints/clock_periods.tsv`; a copy of the committed files at another grade's periods, built in `build/grade-GRADE/build` |
 | `make other-grade-timing` | the sign-off's slack, clocks and electrical checks on this build's routed layout at another grade's clocks (`OTHER_GRADE`, 1.06 by default) |
@@ -174,6 +174,7 @@ notes. Run records are in [runs/](runs/README.rst).
 | `make assertion-proofs`, `make lbr-window-proof` | the proofs of the RTL's assertions (one for each clock gate among them), and of the circular LBR's reads against release 1.1's shifting LBR |
 | `make layout` | synthesis, floorplan, placement, clock tree, routing, power recovery, the ECO stage, finishing and the GDS |
 | `make signoff` | the whole layout, the whole sign-off and the project's own checks on the final layout, the path reports and the comparison of views among them (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make spare-report`, `make spare-report-place` | the spare field at each stage's database from placement to the final layout (`CHECK_LAYOUT_DIR` names another layout), or on the placed design alone: clusters, spares by master and flop domain, their share of cells and area, the farthest cell from a cluster, ties, open outputs, the spare flops' clocks and chains, and each spare's master, place and FIRM status against the placement's `spares.tsv`; `spare-report-case` and `spare-report-place-case` run the bad cases of `tests/cases/spare_report`, which must fail |
 | `make handoff` | GDS, LEF, Liberty and standalone SDC per mode and corner, netlist and SPEF for integration |
 | `make model-check` | the hand-off Liberty timed in a wrapper against the flat routed block, at SS and FF |
 | `make power-breakdown` | the sign-off's power by class, unit, register bank and clock gate (`POWER_RUN_DIR`, `POWER_NETLIST` name another run) |
