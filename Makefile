@@ -698,7 +698,8 @@ define spare_report_cases
     expect=$$(sed -n 's/^# expect: //p' $$case); \
     [ -n "$$expect" ] || { echo "case $$case has no expect line"; exit 1; }; \
     if $(call spare_report,$(1),$(2),$$case) > $$log 2>&1; then echo "case $$case passed the check"; exit 1; fi; \
-    grep -q '^case: ' $$log && grep -q '^SPARE REPORT FAIL' $$log && grep '^FAIL: ' $$log | grep -qF -- "$$expect" \
+    grep -q '^case: ' $$log && grep -q '^SPARE REPORT FAIL' $$log \
+        && awk -v expect="$$expect" 'index($$0, "FAIL: ") == 1 && index($$0, expect) {found = 1} END {exit !found}' $$log \
         || { tail -n 5 $$log; echo "case $$case failed without: $$expect"; exit 1; }; \
     echo "failed as expected: $$case"; grep -m 1 -F -- "$$expect" $$log; \
 done
