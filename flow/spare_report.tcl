@@ -186,7 +186,7 @@ proc print_table {header rows {left 1}} {
       append line [format [expr {$index < $left ? "  %-*s" : "  %*s"}] $width $cell]
       incr index
     }
-    puts $line
+    puts [string trimright $line]
   }
 }
 
@@ -222,8 +222,8 @@ while {[gets $channel line] >= 0} {
           fail "unparsed item" "$spare_list:$line_number: no column $column among [join $columns {, }]"
         }
       }
-    } elseif {[regexp -nocase {pitch} $text]} {
-      lappend pitches $text
+    } elseif {[regexp -nocase {pitch(?:es)?:?\s+(.*)$} $text -> pitch_text]} {
+      lappend pitches $pitch_text
     }
     continue
   }
@@ -656,7 +656,7 @@ dict for {name inst} $spares {
 puts ""
 puts "spare field at $checked_stage of $layout_dir"
 foreach pitch $pitches {
-  puts "grid: $pitch"
+  puts "grid pitches: $pitch"
 }
 print_table {figure value} [list \
   [list clusters "[dict size $clusters] ([join [lmap {region count} $by_region {format "%d %s" $count $region}] {, }])"] \
