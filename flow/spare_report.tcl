@@ -507,7 +507,7 @@ foreach entry $cell_centres {
   }
 }
 if {$farthest_cell eq ""} {
-  fail "unparsed item" "$checked_stage holds no standard cell beside the spares"
+  fail "no cell" "$checked_stage holds no standard cell beside the spares"
   finish
 }
 
