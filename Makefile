@@ -671,20 +671,22 @@ floorplan-check-cases: $(LAYOUT_DIR)/2_place.odb
 # Spare field: each stage's database from placement on against the
 # placement's list, with the last one checked in full. spare-report takes
 # every stage of the checked layout, spare-report-place the placed design
-# alone. Each case damages the last database in the report's own session
-# and must fail with the text of its expect line.
+# alone. A Tcl case damages the last database in the report's own session,
+# a sed case edits a copy of the list, and each must fail with the text of
+# its expect line.
 SPARE_STAGES := 2_place 3_cts 4_global_route 5_route 5_power 5_eco 6_final
-SPARE_CASES := $(sort $(wildcard tests/cases/spare_report/*.tcl))
+SPARE_CASES := $(sort $(wildcard tests/cases/spare_report/*.tcl tests/cases/spare_report/*.sed))
 SPARE_REPORT_DIR = $(CHECKS_DIR)/spare_report
 .PHONY: spare-report spare-report-case spare-report-place spare-report-place-case
 
-# $(1) stages, $(2) layout folder, $(3) case script or nothing
-spare_report = CHECK_LAYOUT_DIR=$(2) SPARE_STAGES='$(1)' CHECK_CASE=$(3) $(call run_layout,flow/spare_report.tcl)
+# $(1) stages, $(2) layout folder, $(3) case script or nothing, $(4) list if not the layout's
+spare_report = CHECK_LAYOUT_DIR=$(2) SPARE_STAGES='$(1)' CHECK_CASE=$(3) SPARE_LIST=$(4) \
+    $(call run_layout,flow/spare_report.tcl)
 
 # $(1) stages, $(2) layout folder, $(3) log
 define spare_report_run
 @mkdir -p $(SPARE_REPORT_DIR)
-@$(call spare_report,$(1),$(2),) > $(3) 2>&1; status=$$?; \
+@$(call spare_report,$(1),$(2),,) > $(3) 2>&1; status=$$?; \
 grep -v -e '^read ' -e '^generated-by' $(3); \
 [ $$status -eq 0 ] && grep -qx 'SPARE REPORT PASS' $(3) || { echo "spare report failed with exit status $$status, see $(3)"; exit 1; }
 endef
@@ -694,11 +696,18 @@ define spare_report_cases
 @mkdir -p $(SPARE_REPORT_DIR)
 @[ -n '$(SPARE_CASES)' ] || { echo "no case in tests/cases/spare_report"; exit 1; }
 @for case in $(SPARE_CASES); do \
-    log=$(SPARE_REPORT_DIR)/$(3)_$$(basename $$case .tcl).log; \
+    name=$(SPARE_REPORT_DIR)/$(3)_$$(basename $${case%.*}); log=$$name.log; \
     expect=$$(sed -n 's/^# expect: //p' $$case); \
     [ -n "$$expect" ] || { echo "case $$case has no expect line"; exit 1; }; \
-    if $(call spare_report,$(1),$(2),$$case) > $$log 2>&1; then echo "case $$case passed the check"; exit 1; fi; \
-    grep -q '^case: ' $$log && grep -q '^SPARE REPORT FAIL' $$log \
+    if [ "$${case##*.}" = sed ]; then \
+        sed -f $$case $(2)/spares.tsv > $$name.tsv; \
+        if cmp -s $(2)/spares.tsv $$name.tsv; then echo "case $$case changes nothing in $(2)/spares.tsv"; exit 1; fi; \
+        script=; list=$$name.tsv; \
+    else \
+        script=$$case; list=; \
+    fi; \
+    if $(call spare_report,$(1),$(2),$$script,$$list) > $$log 2>&1; then echo "case $$case passed the check"; exit 1; fi; \
+    { [ -z "$$script" ] || grep -q '^case: ' $$log; } && grep -q '^SPARE REPORT FAIL' $$log \
         && awk -v expect="$$expect" 'index($$0, "FAIL: ") == 1 && index($$0, expect) {found = 1} END {exit !found}' $$log \
         || { tail -n 5 $$log; echo "case $$case failed without: $$expect"; exit 1; }; \
     echo "failed as expected: $$case"; grep -m 1 -F -- "$$expect" $$log; \

@@ -6,7 +6,7 @@ if {[info exists ::env(SPARE_STAGES)] && [string trim $::env(SPARE_STAGES)] ne "
   set stages $::env(SPARE_STAGES)
 }
 set spare_list $layout_dir/spares.tsv
-if {[info exists ::env(SPARE_LIST)]} {
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
   set spare_list $::env(SPARE_LIST)
 }
 set chain_file $layout_dir/scan_chains.txt
