@@ -720,6 +720,11 @@ spare-report: $(CHECKED_LAYOUT)
 spare-report-case: $(CHECKED_LAYOUT)
 	$(call spare_report_cases,$(SPARE_STAGES),$(CHECK_LAYOUT_DIR),final)
 
+# The integration notes' table of clusters, written from the placement
+.PHONY: spare-table
+spare-table: $(LAYOUT_DIR)/2_place.odb
+	python3 flow/spare_table.py $(LAYOUT_DIR)/spares.tsv $(LAYOUT_DIR)/scan_chains.txt doc/spare_clusters.rst
+
 spare-report-place: $(LAYOUT_DIR)/2_place.odb
 	$(call spare_report_run,2_place,$(LAYOUT_DIR),$(SPARE_REPORT_DIR)/place.log)
 

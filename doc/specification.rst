@@ -1536,6 +1536,164 @@ and the whole static IR-drop limit of 3% per rail applies to it, 18.9 mV at
 stack macro, 25 mW or about 40 mA in all. The cell power comes from the
 activity of the workload run of the testbench.
 
+Spare cells
+-----------
+
+A change to the function after the base layers are made must cost only
+metal and via masks, so the block carries a field of spare gates and flops
+from release 3.1 on. A metal-only change connects spares to the nets it
+needs and reroutes those nets, and every cell keeps its place.
+
+Cluster
+~~~~~~~
+
+The cluster holds what a small control change and its repairs need. We took
+the mix from two sources: the 137 cells that release 1.1's ECO added to the
+1.0 database (87 from the patch and 50 from slew, capacitance, setup and
+hold repair, run eco-1, listed again from its layout), and the cells in the
+fan-in of the control units' registers (ring control, control registers,
+configuration bridge and spill) in the 3.0 layout. Complex gates are given
+by function, since a change can build them from NAND2, NOR2 and the AOI and
+OAI forms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 22 28
+
+   * - Function
+     - 1.1 patch
+     - 1.1 repairs
+     - Control fan-in
+     - In each cluster
+   * - inverter
+     - 14
+     - 19
+     - 2,849 (40.0%)
+     - INVx1, INVx2
+   * - buffer
+     - 0
+     - 31
+     - 455 (6.4%)
+     - BUFx4, BUFx2, HB1xp67
+   * - AND-OR, OR-AND (AO, OA)
+     - 54
+     - 0
+     - 2,974 (41.7%)
+     - AO22, and AOI22 or OAI22 with NAND2 or NOR2
+   * - AND, NAND
+     - 4
+     - 0
+     - 342 (4.8%)
+     - 2 NAND2
+   * - OR, NOR
+     - 12
+     - 0
+     - 268 (3.8%)
+     - 2 NOR2
+   * - AOI, OAI
+     - 1
+     - 0
+     - 57 (0.8%)
+     - AOI22, OAI22
+   * - XOR, XNOR
+     - 2
+     - 0
+     - 82 (1.2%)
+     - XOR2x2
+   * - full adder, majority
+     - 0
+     - 0
+     - 97 (1.4%)
+     - none
+   * - flop
+     - 0
+     - 0
+     - the registers
+     - SDFHx1
+   * - tie
+     - 0
+     - 0
+     - none
+     - TIEHIx1, TIELOx1
+
+Repairs were over a third of 1.1's cells, and all of them buffers and
+inverters, so each cluster has three buffers: a BUFx4 to drive a rerouted
+net, a BUFx2, and the hold buffer HB1xp67, whose delay pads a hold miss that
+the other two would not. The flow bars the ``xp`` cells from synthesis and
+repair, but a spare is placed by name. The gates are RVT, the flavour of 77%
+of the cells and 96% of the control fan-in, so that a change has the timing
+of the logic around it. The flop is LVT, as every register is. A cluster is
+16 cells, 1.72 um2, in three rows 2.16 um wide.
+
+Each cluster has its own TIEHI and TIELO. NAND2 inputs are tied high and
+every other gate input low, and gate outputs have no net. The flop's D is
+tied low, its clock pin is a sink of the tree of the domain that most of its
+16 nearest registers use, and it is on a scan chain of that domain, so that
+a flop taken into use is already clocked, balanced and scannable. The gates
+and ties are dont_touch. The flops are not, because the tree builder stops
+on a dont_touch sink.
+
+Field
+~~~~~
+
+The clusters stand on a grid, at a pitch of 14 um over the standard-cell
+area and 10 um over the control region. The control region is every 10 um
+bin in which at least half of the registers belong to the control units,
+counted after global placement (synthesis keeps unit names on registers
+only). In run s9-full2 it is 35 bins, which lie along the east side, where
+the ring controller, control registers, bridge and spill stand, and in the
+north-west corner, where some control registers sit by the control port's
+pins.
+
+``flow/spares.tcl`` builds the field in the placement stage, right after
+global placement and before the scan chains are stitched. Each grid point
+takes the free three-row place nearest to it within 4 um, searched site by
+site and row by row around the taps. No cluster lies within 3 um of a macro
+(its pin-access strip), in a pin channel, within 1 um of the port-register
+and fill-stage regions, or within 8 um of the clock ports and the divider's
+gate, where the tree builder puts its first buffers. Every spare is FIRM, so
+the later legalizations move around it, and the repair, power-recovery, ECO
+and finishing stages leave the dont_touch cells alone. ``make spare-report``
+checks each stage's database against the placement's list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (run s9-full2)
+     - Value
+     - Planned
+   * - clusters (field, control region)
+     - 82 (56, 26)
+     - about 80
+   * - spare cells
+     - 1,312
+     - about 1,350
+   * - share of the standard cells
+     - 2.53% of 51,873
+     - 2.7%
+   * - share of the cell area
+     - 1.91%, 141.1 um2
+     - 1.7%
+   * - utilization at the end, with and without spares
+     - 60.66%, 59.95%
+     - about one point more
+   * - spare flops by domain (clk_core, clk_mesh, clk_cfg)
+     - 58, 17, 7
+     -
+   * - largest distance from a standard cell to a cluster
+     - 13.77 um
+     -
+   * - grid points without a place (under macros and keep-outs)
+     - 30
+     -
+
+The field costs no timing that we could see. The first build with it (run
+s9-full1) had +55.3 ps of setup at global route and +50.7 ps at the end, and
+the build with the final control region (run s9-full2) +52.6 and +52.5 ps,
+against +39.9 and +50.5 ps without it (run s8-full7). Placement noise is
+15 to 20 ps.
+
 Timing at the macros
 --------------------
 
