@@ -155,11 +155,12 @@ $(EQUIV_PLACE_DIR)-cases/%: $(PLACED_NETLIST) FORCE
 	@if cmp -s $(PLACED_NETLIST) $@/placed.v; then echo "case $* changes nothing in the placed netlist"; exit 1; fi
 	$(call run_equivalence_case,$@,$@/placed.v,$(SYNTH_DIR)/stages)
 
-# Folders of a functional ECO (its rules follow further down)
+# Folders of a functional ECO (its rules follow further down). The copy
+# holds the interface document too, so that a patch carries its own text.
 ECO_DIR := build/eco
 ECO_SOURCE_DIR := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv))
+ECO_SOURCES := design.json doc/interface.rst $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv))
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
