@@ -1,0 +1,159 @@
+diff -ruN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst	2026-12-27 04:53:11.511029618 +0000
++++ b/doc/interface.rst	2026-12-27 04:53:42.087660529 +0000
+@@ -510,20 +510,20 @@
+ holds the count at 0. The write pointer moves at the clock edge that writes
+ the packet's last bytes into the ring macros, and the core cycle that begins
+ at that edge is the first counting cycle, with a count of 1. The flush is
+-requested in the first counting cycle in which the count is at or above
+-``TIMEOUT``, and once for each idle period: after the request no other comes
+-until the count restarts. With ``TIMEOUT`` steady, the request comes in the
+-counting cycle in which the count equals ``TIMEOUT``. With no packets
+-arriving, the packer applies it in the next core cycle, and its pad bytes are
+-written into the ring macros three core clock edges after the edge that ends
+-the requesting cycle, so ``TIMEOUT`` plus 3 edges after the packet's own
+-write. A new ``TIMEOUT`` takes effect as section Registers says, and is
+-compared with the running count within three core cycles of taking effect
+-(the row on ``TIMEOUT`` in section Requests that meet).
+-
+-Release 1.0 requested the flush only when the count reached ``TIMEOUT``
+-exactly, so that a value written at or below a running count fired late
+-(the same row).
++requested in the counting cycle in which the count reaches ``TIMEOUT``. The
++count is 16 bits wide and stops at ``TIMEOUT``, so an idle period sees one
++request. With no packets arriving, the packer applies it in the next core
++cycle, and its pad bytes are written into the ring macros three core clock
++edges after the edge that ends the requesting cycle, so ``TIMEOUT`` plus 3
++edges after the packet's own write. A new ``TIMEOUT`` takes effect as section
++Registers says, and is compared with the running count within three core
++cycles of taking effect. A value written below a running count is reached only
++after the count has run on through 65,535 and wrapped to 0, up to 65,536 core
++cycles late (the row on ``TIMEOUT`` in section Requests that meet).
++
++Releases 1.1 to 3.1 requested the flush in the first counting cycle in which
++the count was at or above ``TIMEOUT``, so that a lowered value fired within
++three core cycles of taking effect (the same row).
+ 
+ Stream in memory
+ ~~~~~~~~~~~~~~~~
+@@ -861,17 +861,17 @@
+        takes effect.
+    * - ``TIMEOUT`` written while the idle count runs
+      - The count is not restarted, and the new value is compared with it
+-       within three core cycles of taking effect. A value at or below the
+-       count reached requests the flush in the first counting cycle in which
+-       the new value is compared, so within three core cycles of the value
+-       taking effect. A value above the count reached requests it in the
+-       cycle in which the count reaches the value. A value of 0 turns the
+-       timeout off and restarts the count, which begins again at 1 once a
+-       nonzero value takes effect. An idle period never sees a second
+-       request, whatever is written after the first. In release 1.0 a value
+-       equal to the count reached did not fire until the count restarted,
+-       and a lower value fired only after the 16-bit count wrapped, up to
+-       65,536 core cycles late.
++       within three core cycles of taking effect. A value above the count
++       reached requests the flush in the cycle in which the count reaches the
++       value. A value equal to the count reached requests it only when it is
++       compared in the cycle in which the count reaches it. Otherwise the
++       count stops at the value without a request, or runs on as it does for
++       a lower value. A lower value is reached only after the count has run
++       on through 65,535 and wrapped to 0, so its request comes up to 65,536
++       core cycles late. A value of 0 turns the timeout off and restarts the
++       count, which begins again at 1 once a nonzero value takes effect. In
++       releases 1.1 to 3.1 a value at or below the count reached requested
++       the flush in the first counting cycle in which it was compared.
+    * - ``rst_mesh_n`` during a burst
+      - The transaction is abandoned on both sides as AXI4 defines for ARESETn.
+        Its words are not released and count as lost. ``MEM_WRITE_OFFSET``
+diff -ruN a/model/btu_model_pkg.sv b/model/btu_model_pkg.sv
+--- a/model/btu_model_pkg.sv	2026-12-27 04:53:11.512772870 +0000
++++ b/model/btu_model_pkg.sv	2026-12-27 04:53:17.247272543 +0000
+@@ -339,11 +339,12 @@
+   // moved the pointer, whether packets reach the packer and whether the ring
+   // holds a partial word or words that memory has not accepted. The timer keeps
+   // the cycles that request a flush and the cycles in which the packer applies it.
++  // The count is 16 bits and stops at the TIMEOUT in force, and a request
++  // comes only in the cycle in which the count steps onto the compared value.
+   class btu_idle_timer;
+     bit [15:0]   in_force;
+     bit [15:0]   compared;
+-    int unsigned count;
+-    bit          requested;
++    bit [15:0]   count;
+     bit          pending;
+     bit          applied;
+ 
+@@ -361,8 +362,7 @@
+     function new(bit [15:0] value);
+       in_force = value;
+       compared = value;
+-      count = 0;
+-      requested = 1'b0;
++      count = '0;
+       pending = 1'b0;
+       applied = 1'b1;
+       next_force = 0;
+@@ -374,7 +374,6 @@
+       other = new(in_force);
+       other.compared = compared;
+       other.count = count;
+-      other.requested = requested;
+       other.pending = pending;
+       other.applied = applied;
+       other.write_values = write_values;
+@@ -425,20 +424,19 @@
+         apply_edges.push_back(at);
+       end
+ 
+-      // count and request, once an idle period
++      // count and request
+       counting = !placed && holding && !applied;
+-      if (!counting) begin
+-        count = 0;
+-        requested = 1'b0;
++      if (!counting || in_force == 16'd0) begin
++        count = '0;
+         return;
+       end
+-      if (in_force == 16'd0) begin
+-        count = 0;
++      if (count == in_force) begin
+         return;
+       end
++
++      // A count that has passed TIMEOUT runs on through 65,535 and 0
+       count++;
+-      if (!requested && compared != 16'd0 && count >= int'(compared)) begin
+-        requested = 1'b1;
++      if (compared != 16'd0 && count == compared) begin
+         pending = 1'b1;
+         request_edges.push_back(at);
+       end
+diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
+--- a/tb/knapweed_btu_tb.sv	2026-12-27 04:53:11.513398932 +0000
++++ b/tb/knapweed_btu_tb.sv	2026-12-27 04:53:42.086783576 +0000
+@@ -1882,7 +1882,8 @@
+ 
+   // TIMEOUT steady, lowered below a running count, set to it and just above it,
+   // raised above it, set to 0 in mid-count and back, and at 1 with a record
+-  // that reaches the packer right after the flush
++  // that reaches the packer right after the flush. A lowered value fires only
++  // after the 16-bit count wraps, so that case runs for 65,536 cycles and more.
+   task automatic test_timeout_lower();
+     longint at;
+     slave_settings(100, 100, 1, 6);
+@@ -1909,10 +1910,12 @@
+     idle_begin(19);
+     timeout_write_edge(idle_placed + 200, at);
+     timeout_write(16'd60, at);
+-    until_edge(at + 40);
++    until_edge(at + 65536 + 40);
+     idle_case_end(at, "the write");
+ 
+-    // equal to the count reached at the write and in each cycle it may take effect
++    // Equal to the count reached at the write and in each cycle it may take
++    // effect. A count that has passed the value wraps, and these cases do not
++    // wait for that.
+     for (int k = 0; k <= 3; k++) begin
+       idle_case_begin($sformatf("TIMEOUT set to the count at the write plus %0d", k), 1000);
+       idle_begin(1 + 9 * k);
