@@ -861,8 +861,16 @@ eco-bench: eco-source
 
 # The case build skips the C++ optimizer, as the assertion cases do.
 ECO_CASE_DIR := $(ECO_DIR)/bench-case
-ECO_CASE_RUNS ?=
-ECO_CASE_ERROR ?=
+ECO_NAME := $(basename $(notdir $(ECO_PATCH)))
+ECO_CASE_RUNS ?= $(ECO_CASE_RUNS_$(ECO_NAME))
+ECO_CASE_ERROR ?= $(ECO_CASE_ERROR_$(ECO_NAME))
+
+# The runs that the trial patches of the spare field change, and the error
+# that each gives on the release RTL
+ECO_CASE_RUNS_spare_a := +test=dr2 +then=timeout_lower +mesh_period_ns=1.110
+ECO_CASE_ERROR_spare_a := TIMEOUT lowered below the count: pad writes
+ECO_CASE_RUNS_spare_b := +test=dr9 +then=lbr_missed +mesh_period_ns=1.110
+ECO_CASE_ERROR_spare_b := STATUS.lbr_missed reads 0, expected 1
 eco-bench-case: eco-source
 	@[ -n '$(ECO_CASE_RUNS)' ] && [ -n '$(ECO_CASE_ERROR)' ] || { echo "ECO_CASE_RUNS and ECO_CASE_ERROR name no run"; exit 1; }
 	@rm -rf $(ECO_CASE_DIR) && mkdir -p $(ECO_CASE_DIR)
