@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-27 04:53:11.511029618 +0000
-+++ b/doc/interface.rst	2026-12-27 04:53:42.087660529 +0000
+--- a/doc/interface.rst
++++ b/doc/interface.rst
 @@ -510,20 +510,20 @@
  holds the count at 0. The write pointer moves at the clock edge that writes
  the packet's last bytes into the ring macros, and the core cycle that begins
@@ -66,8 +66,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - The transaction is abandoned on both sides as AXI4 defines for ARESETn.
         Its words are not released and count as lost. ``MEM_WRITE_OFFSET``
 diff -ruN a/model/btu_model_pkg.sv b/model/btu_model_pkg.sv
---- a/model/btu_model_pkg.sv	2026-12-27 04:53:11.512772870 +0000
-+++ b/model/btu_model_pkg.sv	2026-12-27 04:53:17.247272543 +0000
+--- a/model/btu_model_pkg.sv
++++ b/model/btu_model_pkg.sv
 @@ -339,11 +339,12 @@
    // moved the pointer, whether packets reach the packer and whether the ring
    // holds a partial word or words that memory has not accepted. The timer keeps
@@ -129,10 +129,67 @@ diff -ruN a/model/btu_model_pkg.sv b/model/btu_model_pkg.sv
          pending = 1'b1;
          request_edges.push_back(at);
        end
+diff -ruN a/rtl/btu_ring_ctrl.sv b/rtl/btu_ring_ctrl.sv
+--- a/rtl/btu_ring_ctrl.sv
++++ b/rtl/btu_ring_ctrl.sv
+@@ -314,15 +314,13 @@
+   // Flush requests: control write, trace disable, idle timeout. The timeout
+   // also runs while complete words wait for a 512-byte boundary, since the
+   // spill would otherwise hold them until more trace arrives. The count is
+-  // idle_q + 1, so the request comes in the first counting cycle in which
+-  // the count is at or above TIMEOUT, also after TIMEOUT is lowered below a
+-  // running count. The request sends idle_q to all ones, which counting
+-  // never reaches, and it holds there, so no second request comes until
+-  // the count restarts.
++  // idle_q + 1, so the request comes in the counting cycle in which the
++  // count reaches TIMEOUT. The count then holds at TIMEOUT; one lowered below
++  // a running count is reached only after the count wraps.
+   assign moved = write_pointer != last_pointer_q;
+   assign waiting = quiet & ~flush_flag_q & (partial_word | (occupancy != 10'd0));
+   assign count_enable = waiting & ~moved & (timeout != 16'd0);
+-  assign timeout_fire = count_enable & (idle_q >= timeout_last_q) & (idle_q != 16'hffff);
++  assign timeout_fire = count_enable & (idle_q == timeout_last_q);
+ 
+   always_ff @(posedge clk_core) begin
+     if (core_reset) begin
+@@ -338,16 +336,14 @@
+     end
+   end
+ 
+-  // Idle count, held at TIMEOUT or all ones while counting
+-  assign idle_load = core_reset | ~count_enable | timeout_fire | ((idle_q != timeout) & (idle_q != 16'hffff));
++  // Idle count, held at TIMEOUT while counting
++  assign idle_load = core_reset | ~count_enable | (idle_q != timeout);
+ 
+   always_comb begin
+     idle_next = idle_q;
+     if (core_reset || !count_enable) begin
+       idle_next = '0;
+-    end else if (timeout_fire) begin
+-      idle_next = 16'hffff;
+-    end else if ((idle_q != timeout) && (idle_q != 16'hffff)) begin
++    end else if (idle_q != timeout) begin
+       idle_next = idle_q + 16'd1;
+     end
+   end
 diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
---- a/tb/knapweed_btu_tb.sv	2026-12-27 04:53:11.513398932 +0000
-+++ b/tb/knapweed_btu_tb.sv	2026-12-27 04:53:42.086783576 +0000
-@@ -1882,7 +1882,8 @@
+--- a/tb/knapweed_btu_tb.sv
++++ b/tb/knapweed_btu_tb.sv
+@@ -1864,6 +1864,13 @@
+       report_error($sformatf("%s: pad writes%s expected at %s edges from %s %0d", idle_case, text,
+                              idle_model.allowed(origin), origin_name, origin));
+     end
++
++    // The stream model padded the word when the case began, so a case that
++    // ends without a flush gets one from the control port.
++    if (pads.size() == 0) begin
++      flush_now();
++      cycles(30);
++    end
+     check_ring_bytes(idle_case);
+   endtask
+ 
+@@ -1882,7 +1889,8 @@
  
    // TIMEOUT steady, lowered below a running count, set to it and just above it,
    // raised above it, set to 0 in mid-count and back, and at 1 with a record
@@ -142,7 +199,7 @@ diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
    task automatic test_timeout_lower();
      longint at;
      slave_settings(100, 100, 1, 6);
-@@ -1909,10 +1910,12 @@
+@@ -1909,10 +1917,12 @@
      idle_begin(19);
      timeout_write_edge(idle_placed + 200, at);
      timeout_write(16'd60, at);
