@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-27 04:53:11.533728392 +0000
-+++ b/design.json	2026-12-27 04:55:26.055852166 +0000
+--- a/design.json
++++ b/design.json
 @@ -59,7 +59,7 @@
        "+test=dr5 +mesh_period_ns=1.110",
        "+test=dr6 +mesh_period_ns=1.110",
@@ -11,8 +11,8 @@ diff -ruN a/design.json b/design.json
        "+test=random +mesh_period_ns=1.110"
      ]
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-27 04:53:11.533858332 +0000
-+++ b/doc/interface.rst	2026-12-27 04:55:36.417369921 +0000
+--- a/doc/interface.rst
++++ b/doc/interface.rst
 @@ -615,7 +615,8 @@
       - ``STATUS``
       - RO, W1C
@@ -53,14 +53,14 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  (which it does only while ``STATUS.tracing`` reads 1), except while
 -``CTRL.lbr_freeze`` is set. The core reset clears it.
 +``CTRL.lbr_freeze`` is set. Such a record sets ``STATUS.lbr_missed``, which
-+stays set until software writes 1 to it or a core reset. The core reset
++stays set until software writes 1 to it or the core is reset. The core reset
 +clears the LBR.
  
  .. list-table::
     :header-rows: 1
 diff -ruN a/model/btu_model_pkg.sv b/model/btu_model_pkg.sv
---- a/model/btu_model_pkg.sv	2026-12-27 04:53:11.535800320 +0000
-+++ b/model/btu_model_pkg.sv	2026-12-27 04:54:58.441446964 +0000
+--- a/model/btu_model_pkg.sv
++++ b/model/btu_model_pkg.sv
 @@ -539,6 +539,87 @@
      endfunction
    endclass
@@ -149,21 +149,126 @@ diff -ruN a/model/btu_model_pkg.sv b/model/btu_model_pkg.sv
    // Decoder: rebuilds records from the stream and the program image, the way
    // a trace decoder follows the binary. Direct branches and return-stack hits
    // carry no target, so it keeps its own return stacks and last targets.
+diff -ruN a/rtl/btu_csr.sv b/rtl/btu_csr.sv
+--- a/rtl/btu_csr.sv
++++ b/rtl/btu_csr.sv
+@@ -64,7 +64,9 @@
+   input  logic        spill_error,
+   input  logic [31:0] error_offset,
+   input  logic [1:0]  error_resp,
+-  input  logic        mesh_ready
++  input  logic        mesh_ready,
++  input  logic        status_lbr_missed,
++  output logic        lbr_missed_clear
+ );
+ 
+   localparam logic [31:0] ID_VALUE = 32'h4B42_0001;
+@@ -566,6 +568,7 @@
+ 
+   assign discontinuity_event = discontinuity_held | status_discontinuity;
+   assign discontinuity_clear = write_status & write_data[3];
++  assign lbr_missed_clear = write_status & write_data[5];
+ 
+   always_ff @(posedge clk_cfg) begin
+     if (cfg_reset) begin
+@@ -619,7 +622,7 @@
+         read_value = {29'd0, ctrl_freeze_q, 1'b0, ctrl_enable_q};
+       end
+       ADDR_STATUS: begin
+-        read_value = {27'd0, mesh_ready, discontinuity_sticky, spill_error, status_stall, status_tracing};
++        read_value = {26'd0, status_lbr_missed, mesh_ready, discontinuity_sticky, spill_error, status_stall, status_tracing};
+       end
+       ADDR_WATERMARK: begin
+         read_value = {23'd0, watermark_q};
+diff -ruN a/rtl/btu_lbr.sv b/rtl/btu_lbr.sv
+--- a/rtl/btu_lbr.sv
++++ b/rtl/btu_lbr.sv
+@@ -21,7 +21,9 @@
+   input  logic [31:0]      rec_cycle,
+   input  logic [3:0]       lbr_read_entry,
+   input  logic [2:0]       lbr_read_word,
+-  output logic [31:0]      lbr_read_data
++  output logic [31:0]      lbr_read_data,
++  input  logic             missed_clear,
++  output logic             missed
+ );
+ 
+   localparam int INDEX_WIDTH = $clog2(LBR_DEPTH);
+@@ -64,6 +66,7 @@
+   logic                         read_in_range;
+   logic [31:0]                  read_word;
+   logic [31:0]                  read_data_q;
++  logic                         missed_q;
+ 
+   // Records taken this cycle
+   assign take = rec_valid & {4{~lbr_freeze}};
+@@ -240,4 +243,15 @@
+ 
+   assert property (lbr_valid_gate_open);
+ 
++  // Records offered while frozen, sticky until a core reset or a clear
++  always_ff @(posedge clk_core) begin
++    if (core_reset || missed_clear) begin
++      missed_q <= 1'b0;
++    end else if (lbr_freeze && (rec_valid != 4'd0)) begin
++      missed_q <= 1'b1;
++    end
++  end
++
++  assign missed = missed_q;
++
+ endmodule
+diff -ruN a/rtl/knapweed_btu.sv b/rtl/knapweed_btu.sv
+--- a/rtl/knapweed_btu.sv
++++ b/rtl/knapweed_btu.sv
+@@ -101,6 +101,8 @@
+   logic        ctrl_enable;
+   logic        flush_pulse;
+   logic        lbr_freeze;
++  logic        lbr_missed;
++  logic        lbr_missed_clear;
+   logic [8:0]  watermark;
+   logic [15:0] timeout;
+   logic        trace_enable;
+@@ -168,7 +170,9 @@
+     .spill_error(spill_error),
+     .error_offset(error_offset),
+     .error_resp(error_resp),
+-    .mesh_ready(mesh_ready)
++    .mesh_ready(mesh_ready),
++    .status_lbr_missed(lbr_missed),
++    .lbr_missed_clear(lbr_missed_clear)
+   );
+ 
+   // Capture
+@@ -233,7 +237,9 @@
+     .rec_cycle(rec_cycle),
+     .lbr_read_entry(lbr_read_entry),
+     .lbr_read_word(lbr_read_word),
+-    .lbr_read_data(lbr_read_data)
++    .lbr_read_data(lbr_read_data),
++    .missed_clear(lbr_missed_clear),
++    .missed(lbr_missed)
+   );
+ 
+   // Packer
 diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
---- a/tb/knapweed_btu_tb.sv	2026-12-27 04:53:11.536284377 +0000
-+++ b/tb/knapweed_btu_tb.sv	2026-12-27 04:55:26.055168183 +0000
-@@ -207,6 +207,10 @@
+--- a/tb/knapweed_btu_tb.sv
++++ b/tb/knapweed_btu_tb.sv
+@@ -207,6 +207,12 @@
    bit        idle_packer_at [longint];
    btu_idle_timeout idle_model;
  
 +  // STATUS.lbr_missed and the records it has been told of
 +  btu_lbr_missed missed_model;
 +  int        missed_record_next = 0;
++  int        missed_reads = 0;
++  int        missed_reads_set = 0;
 +
    // Ring reads against the beats of the bursts presented on AW
    longint    ring_words_read = 0;
    longint    ring_words_due = 0;
-@@ -1977,6 +1981,130 @@
+@@ -1977,6 +1983,134 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -212,6 +317,8 @@ diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
 +    if (value[31:6] != '0) begin
 +      report_error($sformatf("%s: STATUS reads %h, bits 31:6 are not 0", what, value));
 +    end
++    missed_reads++;
++    missed_reads_set += int'(want);
 +  endtask
 +
 +  task automatic lbr_missed_clear();
@@ -287,6 +394,8 @@ diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
 +    lbr_freeze(1'b0);
 +    lbr_missed_clear();
 +    lbr_missed_check("the clearing write after the core reset", 1'b0);
++    $display("note [%s]: %0d STATUS reads checked, %0d of them with lbr_missed set", run_name, missed_reads,
++             missed_reads_set);
 +    run_slots(300);
 +  endtask
 +
@@ -294,7 +403,7 @@ diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
  
    task automatic run_test(string name);
      if (name == "workload") begin
-@@ -2005,6 +2133,8 @@
+@@ -2005,6 +2139,8 @@
        test_random();
      end else if (name == "timeout_lower") begin
        test_timeout_lower();
@@ -303,7 +412,7 @@ diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
      end else begin
        abort_run($sformatf("unknown test %s", name));
      end
-@@ -2059,7 +2189,7 @@
+@@ -2059,7 +2195,7 @@
               test_name, then_name == "" ? "" : {" then ", then_name}, seed, (core_high + core_low) / 1ns,
               (mesh_high + mesh_low) / 1ns, mesh_start / 1ns);
      // only a run that starts from clean_start's resets can be a second part
