@@ -202,16 +202,19 @@ diff -ruN a/rtl/btu_lbr.sv b/rtl/btu_lbr.sv
  
    // Records taken this cycle
    assign take = rec_valid & {4{~lbr_freeze}};
-@@ -240,4 +243,15 @@
+@@ -240,4 +243,18 @@
  
    assert property (lbr_valid_gate_open);
  
-+  // Records offered while frozen, sticky until a core reset or a clear
++  // Records offered while frozen, sticky until a core reset or a clear. A
++  // record in a clearing cycle keeps the flag, as for STATUS.discontinuity.
 +  always_ff @(posedge clk_core) begin
-+    if (core_reset || missed_clear) begin
++    if (core_reset) begin
 +      missed_q <= 1'b0;
 +    end else if (lbr_freeze && (rec_valid != 4'd0)) begin
 +      missed_q <= 1'b1;
++    end else if (missed_clear) begin
++      missed_q <= 1'b0;
 +    end
 +  end
 +
