@@ -155,11 +155,12 @@ $(EQUIV_PLACE_DIR)-cases/%: $(PLACED_NETLIST) FORCE
 	@if cmp -s $(PLACED_NETLIST) $@/placed.v; then echo "case $* changes nothing in the placed netlist"; exit 1; fi
 	$(call run_equivalence_case,$@,$@/placed.v,$(SYNTH_DIR)/stages)
 
-# Folders of a functional ECO (its rules follow further down)
+# Folders of a functional ECO (its rules follow further down). The copy
+# holds the interface document too, so that a patch carries its own text.
 ECO_DIR := build/eco
 ECO_SOURCE_DIR := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv))
+ECO_SOURCES := design.json doc/interface.rst $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv))
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
@@ -924,8 +925,16 @@ eco-bench: eco-source
 
 # The case build skips the C++ optimizer, as the assertion cases do.
 ECO_CASE_DIR := $(ECO_DIR)/bench-case
-ECO_CASE_RUNS ?=
-ECO_CASE_ERROR ?=
+ECO_NAME := $(basename $(notdir $(ECO_PATCH)))
+ECO_CASE_RUNS ?= $(ECO_CASE_RUNS_$(ECO_NAME))
+ECO_CASE_ERROR ?= $(ECO_CASE_ERROR_$(ECO_NAME))
+
+# The runs that the trial patches of the spare field change, and the error
+# that each gives on the release RTL
+ECO_CASE_RUNS_spare_a := +test=dr2 +then=timeout_lower +mesh_period_ns=1.110
+ECO_CASE_ERROR_spare_a := TIMEOUT lowered below the count: pad writes
+ECO_CASE_RUNS_spare_b := +test=dr9 +then=lbr_missed +mesh_period_ns=1.110
+ECO_CASE_ERROR_spare_b := STATUS.lbr_missed reads 0, expected 1
 eco-bench-case: eco-source
 	@[ -n '$(ECO_CASE_RUNS)' ] && [ -n '$(ECO_CASE_ERROR)' ] || { echo "ECO_CASE_RUNS and ECO_CASE_ERROR name no run"; exit 1; }
 	@rm -rf $(ECO_CASE_DIR) && mkdir -p $(ECO_CASE_DIR)
