@@ -29,6 +29,7 @@ set cluster_cells {
   aoi22   AOI22x1_ASAP7_75t_R zero
   oai22   OAI22x1_ASAP7_75t_R zero
   xor2    XOR2x2_ASAP7_75t_R  zero
+  xnor2   XNOR2x2_ASAP7_75t_R zero
   ao22    AO22x1_ASAP7_75t_R  zero
   buf_0   BUFx4_ASAP7_75t_R   zero
   buf_1   BUFx2_ASAP7_75t_R   zero
@@ -38,14 +39,15 @@ set cluster_cells {
   tielo   TIELOx1_ASAP7_75t_R {}
 }
 set field_pitch 14.0
-set control_pitch 10.0
+set control_pitch 7.0
+set control_bin 10.0
 set control_units {u_ring_ctrl.* u_csr.* u_cfg_bridge.* u_spill.*}
 
 # Control region
-# Bins of the dense pitch in which at least half of the registers belong to
+# Bins of 10 um in which at least half of the registers belong to
 # the control units. Synthesis keeps unit names on registers only, so gates
 # cannot be counted.
-set bin [dbu $control_pitch]
+set bin [dbu $control_bin]
 set bin_registers {}
 set bin_control {}
 foreach inst [$block getInsts] {
