@@ -132,7 +132,15 @@ diff -ruN a/model/btu_model_pkg.sv b/model/btu_model_pkg.sv
 diff -ruN a/rtl/btu_ring_ctrl.sv b/rtl/btu_ring_ctrl.sv
 --- a/rtl/btu_ring_ctrl.sv
 +++ b/rtl/btu_ring_ctrl.sv
-@@ -314,15 +314,13 @@
+@@ -123,6 +123,7 @@
+   logic         count_enable;
+   logic [15:0]  idle_q;
+   logic [15:0]  idle_next;
++  logic [15:0]  idle_data;
+   logic         idle_load;
+   logic         idle_clock;
+   logic [15:0]  timeout_last_q;
+@@ -314,15 +315,13 @@
    // Flush requests: control write, trace disable, idle timeout. The timeout
    // also runs while complete words wait for a 512-byte boundary, since the
    // spill would otherwise hold them until more trace arrives. The count is
@@ -142,8 +150,8 @@ diff -ruN a/rtl/btu_ring_ctrl.sv b/rtl/btu_ring_ctrl.sv
 -  // never reaches, and it holds there, so no second request comes until
 -  // the count restarts.
 +  // idle_q + 1, so the request comes in the counting cycle in which the
-+  // count reaches TIMEOUT. The count then holds at TIMEOUT; one lowered below
-+  // a running count is reached only after the count wraps.
++  // count reaches TIMEOUT. The count then holds at TIMEOUT, and a value
++  // lowered below a running count is reached only after the count wraps.
    assign moved = write_pointer != last_pointer_q;
    assign waiting = quiet & ~flush_flag_q & (partial_word | (occupancy != 10'd0));
    assign count_enable = waiting & ~moved & (timeout != 16'd0);
@@ -152,7 +160,7 @@ diff -ruN a/rtl/btu_ring_ctrl.sv b/rtl/btu_ring_ctrl.sv
  
    always_ff @(posedge clk_core) begin
      if (core_reset) begin
-@@ -338,16 +336,14 @@
+@@ -338,16 +337,14 @@
      end
    end
  
@@ -172,6 +180,32 @@ diff -ruN a/rtl/btu_ring_ctrl.sv b/rtl/btu_ring_ctrl.sv
        idle_next = idle_q + 16'd1;
      end
    end
+@@ -359,9 +356,13 @@
+     .gated_clock (idle_clock)
+   );
+ 
++  // The gate holds the count, so the flops take the next value without the
++  // hold term, which keeps the compare with TIMEOUT off their inputs
++  assign idle_data = (core_reset || !count_enable) ? 16'd0 : idle_q + 16'd1;
++
+   always_ff @(posedge idle_clock) begin
+     if (idle_load) begin
+-      idle_q <= idle_next;
++      idle_q <= idle_data;
+     end
+   end
+ 
+@@ -410,4 +411,10 @@
+ 
+   assert property (idle_gate_open);
+ 
++  property idle_data_next;
++    @(posedge clk_core) idle_load |-> (idle_data == idle_next);
++  endproperty
++
++  assert property (idle_data_next);
++
+ endmodule
 diff -ruN a/tb/knapweed_btu_tb.sv b/tb/knapweed_btu_tb.sv
 --- a/tb/knapweed_btu_tb.sv
 +++ b/tb/knapweed_btu_tb.sv
