@@ -180,6 +180,18 @@ resolve; the specification (section Speed grades) gives each crossing's
 resolution time from the sign-off's timing and the MTBF with its
 assumptions.
 
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 is release 3.0's function, outline, pins, grid and clocks with a
+field of spare cells, built again from RTL. Its scan chains are balanced
+within one flop in each domain, where 3.0's clk_core chains differed by six.
+The hand-off LEF is 3.0's byte for byte. The chains are longer by the spare
+flops, which sit on them in placement order, so a top that reads chain
+lengths or the flop order from 3.0's netlist takes them again from 3.1's
+(section Scan). Section Spare field says where the spares are and how a
+metal-only change is made on them.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -428,6 +440,45 @@ and 83.0 ps of hold slack at FF. The scan ports take 425 ps on the way in and
 520 ps on the way out in both modes, counted from the clock of the register at
 their end of the chain. ``scan_mode`` is a static test setting and changes
 only while the clocks stand still.
+
+Spare field
+-----------
+
+The block carries 106 clusters of 17 spare cells, so that a later change
+to the function can be made in metal and via masks alone (the
+specification, section Spare cells). Each cluster holds two NAND2x1, two
+NOR2x1, an INVx1 and an INVx2, an AOI22x1, an OAI22x1, an XOR2x2 and an
+XNOR2x2, an AO22x1, a BUFx4, a BUFx2, a HB1xp67 hold buffer (all RVT), an
+SDFHx1 scan flop (LVT), and a TIEHI and a TIELO of its own. The clusters
+stand 14 um apart over the standard-cell area and 7 um apart over the
+control region along the east side. Spare instances are named
+``spare_NNN_ROLE`` (``spare_017_nand2_0``, ``spare_017_flop``), and the tie
+nets ``spare_NNN_one`` and ``spare_NNN_zero``.
+
+Every spare gate input is on its cluster's tie net and every gate output is
+open. A spare flop's D is tied low, its clock pin is a sink of the tree of
+the domain given in the table below, and it sits on that domain's scan chain
+at the place given, so it shifts and captures zero like any other flop. The
+spares are FIRM and the gates dont_touch, and ``make spare-report`` checks
+every stage's database and the final one against the placement's list.
+
+A metal-only change is written as a patch of the RTL, model, bench and
+interface document, as release 1.1's was, and made by
+``make signoff-eco-metal ECO_PATCH=eco/NAME.patch ECO_REGISTERS='...'
+ECO_SIGNOFF_CONFIG=signoff/knapweed_btu_eco_metal.toml``. Synthesis of the
+patched RTL is limited to the spare masters, the patch is proved equal to
+it at each named register, and ``flow/eco_metal.tcl`` wires the patch onto
+free spares of the release's final database (a new register onto a spare
+flop of its clock domain), takes the replaced cells' outputs off, and routes
+the touched nets incrementally. The stage stops if any cell, place,
+orientation or fill differs from the release. The sign-off then checks that
+only metal and via layers changed (frozen with base layers, placement, ports,
+pins and outline), equivalence with the resynthesized and the patched RTL,
+slack, electrical rules, routing, DRC and LVS, and the project's clock
+report and scan flush run on the ECO's layout. The run record spare-1 gives
+two trial changes made so.
+
+.. include:: spare_clusters.rst
 
 Supplies and power
 ------------------

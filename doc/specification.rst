@@ -1599,7 +1599,7 @@ OAI forms.
      - 2
      - 0
      - 82 (1.2%)
-     - XOR2x2
+     - XOR2x2, XNOR2x2
    * - full adder, majority
      - 0
      - 0
@@ -1623,7 +1623,7 @@ the other two would not. The flow bars the ``xp`` cells from synthesis and
 repair, but a spare is placed by name. The gates are RVT, the flavour of 77%
 of the cells and 96% of the control fan-in, so that a change has the timing
 of the logic around it. The flop is LVT, as every register is. A cluster is
-16 cells, 1.72 um2, in three rows 2.16 um wide.
+17 cells, 1.88 um2, in three rows 2.38 um wide.
 
 Each cluster has its own TIEHI and TIELO. NAND2 inputs are tied high and
 every other gate input low, and gate outputs have no net. The flop's D is
@@ -1637,10 +1637,10 @@ Field
 ~~~~~
 
 The clusters stand on a grid, at a pitch of 14 um over the standard-cell
-area and 10 um over the control region. The control region is every 10 um
+area and 7 um over the control region. The control region is every 10 um
 bin in which at least half of the registers belong to the control units,
 counted after global placement (synthesis keeps unit names on registers
-only). In run s9-full2 it is 35 bins, which lie along the east side, where
+only). In run s9-full3 it is 35 bins, which lie along the east side, where
 the ring controller, control registers, bridge and spill stand, and in the
 north-west corner, where some control registers sit by the control port's
 pins.
@@ -1660,39 +1660,47 @@ checks each stage's database against the placement's list.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure (run s9-full2)
+   * - Figure (run s9-full3)
      - Value
-     - Planned
+     - Estimate
    * - clusters (field, control region)
-     - 82 (56, 26)
+     - 106 (54, 52)
      - about 80
    * - spare cells
-     - 1,312
+     - 1,802
      - about 1,350
    * - share of the standard cells
-     - 2.53% of 51,873
+     - 3.44% of 52,330
      - 2.7%
    * - share of the cell area
-     - 1.91%, 141.1 um2
+     - 2.68%, 199.4 um2
      - 1.7%
    * - utilization at the end, with and without spares
-     - 60.66%, 59.95%
+     - 60.88%, 59.87%
      - about one point more
    * - spare flops by domain (clk_core, clk_mesh, clk_cfg)
-     - 58, 17, 7
+     - 57, 40, 9
      -
    * - largest distance from a standard cell to a cluster
-     - 13.77 um
+     - 15.4 um
      -
    * - grid points without a place (under macros and keep-outs)
-     - 30
+     - 40
      -
 
+The field was first laid out at a 10 um pitch over the control region, with
+one XOR2 in the cluster. The first trial of a metal-only change (the idle
+timeout's compare taken back to release 1.0's, run record spare-1) needed 32
+XOR2 and about 90 NAND2 and NOR2 around the ring controller, where that field
+gave 8 clusters within 20 um. It used spares up to 77 um from their nets and
+missed setup by 1.77 ns. The XNOR2 and the denser control pitch brought the
+farthest spare to 36 um, at the cost of 24 more clusters than planned.
+
 The field costs no timing that we could see. The first build with it (run
-s9-full1) had +55.3 ps of setup at global route and +50.7 ps at the end, and
-the build with the final control region (run s9-full2) +52.6 and +52.5 ps,
-against +39.9 and +50.5 ps without it (run s8-full7). Placement noise is
-15 to 20 ps.
+s9-full1) had +55.3 ps of setup at global route and +50.7 ps at the end, the
+first field with the final control region (run s9-full2) +52.6 and +52.5 ps,
+and the final field (run s9-full3) +41.8 and +50.9 ps, against +39.9 and
++50.5 ps without a field (run s8-full7). Placement noise is 15 to 20 ps.
 
 Timing at the macros
 --------------------
