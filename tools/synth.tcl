@@ -17,12 +17,34 @@ foreach lib $::env(SLOW_LIB_FILES) {
 # DFFASRHQNx1 stays allowed: the reset synchronizers and the AXI4-Lite
 # handshake flops need its asynchronous pins, and they stay off the chains.
 # The small *xp* and *x1p* cells are barred here as in the layout flow.
-set_dont_use {
+set dont_use {
     DFFHQx4_* DFFLQ*
     *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
     SDF*
     *x1p*_ASAP7* *xp*_ASAP7*
 }
+
+# Cells of a metal-only change
+# SYNTH_CELLS, where set, lists the only cells that may be used (patterns),
+# so that the changed logic maps onto the spare cells' masters. Every other
+# cell of the libraries is barred.
+if {[info exists ::env(SYNTH_CELLS)] && [string trim $::env(SYNTH_CELLS)] ne ""} {
+    foreach cell [get_lib_cells *] {
+        set name [file tail [get_full_name $cell]]
+        set allowed 0
+        foreach pattern $::env(SYNTH_CELLS) {
+            if {[string match $pattern $name]} {
+                set allowed 1
+                break
+            }
+        }
+        if {!$allowed} {
+            lappend dont_use $name
+        }
+    }
+    puts "synthesis: [llength $::env(SYNTH_CELLS)] cell patterns allowed, [llength $dont_use] cells or patterns barred"
+}
+set_dont_use -quiet $dont_use
 
 # Registers as written
 # Each register keeps its source name and stored polarity, also the constant
