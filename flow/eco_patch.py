@@ -33,6 +33,7 @@ class Cell:
         self.state = None
         self.next_state = None
         self.sequential = False
+        self.enable_pins = []
 
 
 def open_text(path):
@@ -85,6 +86,8 @@ def read_liberty(paths):
                 match = re.match(r"function\s*:\s*\"([^\"]*)\"", line)
                 if match and depth == pin_depth + 1:
                     pin_function = match.group(1)
+                if re.match(r"clock_gate_enable_pin\s*:\s*true", line) and depth == pin_depth + 1:
+                    cell.enable_pins.append(pin)
             depth += line.count("{") - line.count("}")
             if pin is not None and depth <= pin_depth:
                 if pin_direction == "input":
@@ -349,7 +352,7 @@ def random_word(key):
 class Simulation:
     """Values of every net from random values of ports, register states and macro outputs."""
 
-    def __init__(self, netlist, cells, held):
+    def __init__(self, netlist, cells, held, ignore=()):
         self.netlist = netlist
         self.cells = cells
         self.held = held
@@ -358,6 +361,7 @@ class Simulation:
         self.values = {}
         self.level = {}
         self.registers = {}
+        self.gates = {}
         self.functions = {}
         for bit in netlist.inputs:
             self.driver[bit] = ("port", bit)
@@ -377,8 +381,12 @@ class Simulation:
                         self.driver[net] = ("cell", instance, pin_bit)
                     else:
                         self.loads.setdefault(net, []).append((instance, pin_bit))
+            if any(fnmatch.fnmatchcase(instance, pattern) for pattern in ignore):
+                continue
             if cell.sequential and cell.state and cell.next_state:
                 self.registers[register_key(instance)] = instance
+            if cell.enable_pins:
+                self.gates[instance] = list(cell.enable_pins)
 
     def source(self, key):
         if key not in self.values:
@@ -475,6 +483,12 @@ class Simulation:
             if name in connections and connections[name] and name not in self.held:
                 level = max(level, self.level.get(connections[name][0], 0))
         return eval(code, {"MASK": MASK}, scope) & MASK, level + 1
+
+    def point_value(self, point):
+        instance, pin = point
+        if pin is None:
+            return self.next_state(instance)
+        return self.cell_input(instance, pin)
 
     def next_state(self, instance):
         master, connections = self.netlist.instances[instance]
@@ -579,6 +593,15 @@ class Simulation:
         symbols = self.pin_symbols(instance, prefix)
         return smt_function(cell.next_state, symbols)
 
+    def smt_point(self, point, prefix, lines, declared):
+        instance, pin = point
+        if pin is None:
+            return self.smt_next_state(instance, prefix, lines, declared)
+        master, connections = self.netlist.instances[instance]
+        if pin in self.held or pin not in connections or not connections[pin]:
+            return "false" if not self.held.get(pin) else "true"
+        return self.smt_net(connections[pin][0], prefix, lines, declared)
+
     def macro_inputs(self):
         points = {}
         for instance, (master, connections) in self.netlist.instances.items():
@@ -604,14 +627,15 @@ def add_vector(vector):
 
 
 def prove(pairs, timeout_s):
-    """For each pair of (simulation, register instance, prefix), whether the
-    two next states can differ, and a distinguishing assignment of sources."""
+    """For each pair of (simulation, point, prefix), whether the two values
+    can differ, and a distinguishing assignment of sources. A point is a
+    register's next state (instance, None) or a cell input (instance, pin)."""
     lines = ["(set-option :produce-models true)"]
     declared = set()
     terms = []
-    for (sim_a, instance_a, prefix_a), (sim_b, instance_b, prefix_b) in pairs:
-        term_a = sim_a.smt_next_state(instance_a, prefix_a, lines, declared)
-        term_b = sim_b.smt_next_state(instance_b, prefix_b, lines, declared)
+    for (sim_a, point_a, prefix_a), (sim_b, point_b, prefix_b) in pairs:
+        term_a = sim_a.smt_point(point_a, prefix_a, lines, declared)
+        term_b = sim_b.smt_point(point_b, prefix_b, lines, declared)
         terms.append((term_a, term_b))
     for term_a, term_b in terms:
         lines += ["(push 1)", f"(assert (not (= {term_a} {term_b})))", "(check-sat)", "(get-model)", "(pop 1)"]
@@ -638,8 +662,41 @@ def prove(pairs, timeout_s):
     return answers
 
 
-def build_patch(old, new, old_simulation, new_simulation, cells, changed, prefix, held):
-    """Copies the new cone of each changed register back to nets of equal value."""
+def clock_root(old, new, new_simulation, cells, net, register):
+    """The layout's net for a new register's clock: the port or the output
+    of a cell that the layout holds under the same name, through buffers."""
+    for _ in range(100):
+        driver = new_simulation.driver.get(net)
+        if driver is None:
+            break
+        if driver[0] == "port":
+            if net in old.inputs:
+                return net
+            break
+        if driver[0] == "alias":
+            net = driver[1]
+            continue
+        instance, pin = driver[1], driver[2]
+        if instance in old.instances:
+            bits = old.instances[instance][1].get(pin.split("[")[0])
+            if bits:
+                return bits[0]
+            break
+        master, connections = new.instances[instance]
+        cell = cells[master]
+        function = cell.outputs.get(pin.split("[")[0])
+        if cell.sequential or len(cell.inputs) != 1 or function != cell.inputs[0]:
+            fail(f"the clock of new register {register} comes from {instance} ({master}), "
+                 f"which the layout does not hold and which is no buffer")
+        net = connections[cell.inputs[0]][0]
+    fail(f"the clock of new register {register} reaches no port or cell of the layout")
+
+
+def build_patch(old, new, old_simulation, new_simulation, cells, changed, prefix, held,
+                changed_gates=(), added_registers=()):
+    """Copies the new cone of each changed register and clock-gate enable
+    back to nets of equal value. New registers are added under their own
+    names, with the clock of the layout's net at the root of theirs."""
     by_value = {}
     for net in list(old_simulation.driver) + list(old_simulation.loads):
         old_simulation.net(net)
@@ -674,7 +731,13 @@ def build_patch(old, new, old_simulation, new_simulation, cells, changed, prefix
         instance, pin = driver[1], driver[2]
         master, connections = new.instances[instance]
         if cells[master].sequential:
-            fail(f"the new net {net} comes from register {instance}, which does not match the layout")
+            if register_key(instance) not in added_registers:
+                fail(f"the new net {net} comes from register {instance}, which does not match the layout")
+            name = f"{prefix}net_{len(new_nets)}"
+            new_nets[net] = name
+            add_register(instance)
+            added[instance][pin] = name
+            return name
         name = f"{prefix}net_{len(new_nets)}"
         new_nets[net] = name
         if instance not in added:
@@ -688,11 +751,34 @@ def build_patch(old, new, old_simulation, new_simulation, cells, changed, prefix
         added[instance][pin] = name
         return name
 
+    def add_register(instance):
+        if instance in added:
+            return
+        master, connections = new.instances[instance]
+        cell = cells[master]
+        added[instance] = {}
+        for cell_pin, bits in connections.items():
+            for pin_bit, bit in pin_bits(cell_pin, bits):
+                if pin_bit in cell.inputs and pin_bit != "CLK":
+                    added[instance][pin_bit] = map_net(bit)
+        if "CLK" not in connections or not connections["CLK"]:
+            fail(f"new register {instance} has no clock")
+        added[instance]["CLK"] = clock_root(old, new, new_simulation, cells, connections["CLK"][0], instance)
+        order.append(instance)
+        registers.add(instance)
+
+    registers = set()
+    for key in added_registers:
+        add_register(new_simulation.registers[key])
+
     reconnect = []
     for key in changed:
         new_instance = new_simulation.registers[key]
         master, connections = new.instances[new_instance]
         reconnect.append((old_simulation.registers[key], "D", map_net(connections["D"][0])))
+    for instance, pin in changed_gates:
+        master, connections = new.instances[instance]
+        reconnect.append((instance, pin, map_net(connections[pin][0])))
 
     # Cells of the layout left without loads
     loads = {net: [load for load in items if load[0] != "alias"] for net, items in old_simulation.loads.items()}
@@ -704,6 +790,9 @@ def build_patch(old, new, old_simulation, new_simulation, cells, changed, prefix
         for pin, net in pins.items():
             if not net.startswith(prefix):
                 loads.setdefault(net, []).append(("added", pin))
+    for instance, pin, net in reconnect:
+        if not net.startswith(prefix):
+            loads.setdefault(net, []).append(("moved", pin))
     port_nets = set(old.outputs)
     removed = []
     candidates = [net for net, items in loads.items() if not items]
@@ -729,7 +818,7 @@ def build_patch(old, new, old_simulation, new_simulation, cells, changed, prefix
                 if not loads[net_in]:
                     candidates.append(net_in)
 
-    names = {instance: f"{prefix}{index}" for index, instance in enumerate(order)}
+    names = {instance: instance if instance in registers else f"{prefix}{index}" for index, instance in enumerate(order)}
     patch = {"removed": sorted(removed), "added": [], "reconnect": reconnect, "reused": len(reused)}
     for instance in order:
         master, _ = new.instances[instance]
@@ -757,7 +846,11 @@ def main():
     parser.add_argument("--lib", action="append", required=True, help="Liberty file (repeat)")
     parser.add_argument("--hold", action="append", default=[], help="NET=0|1 held in the old netlist")
     parser.add_argument("--registers", action="append", required=True,
-                        help="pattern of the registers whose next state the change may alter (repeat)")
+                        help="pattern of the registers or clock gates that the change may alter or add (repeat)")
+    parser.add_argument("--ignore", action="append", default=[],
+                        help="pattern of layout cells that the new netlist lacks, such as spare cells (repeat)")
+    parser.add_argument("--cells", default="",
+                        help="masters that the patch may add, separated by spaces; any master if empty")
     parser.add_argument("--prefix", default="eco_", help="prefix of new cell and net names")
     parser.add_argument("--patch", required=True, help="patch to write, one command a line")
     parser.add_argument("--rounds", type=int, default=8, help="proof rounds before giving up")
@@ -773,22 +866,36 @@ def main():
     held_pins = {"SE": 0}
     old = Netlist(arguments.old)
     new = Netlist(arguments.new)
-    old_simulation = Simulation(old, cells, {**held, **held_pins})
-    new_simulation = Simulation(new, cells, held_pins)
 
-    # Registers, outputs and macro inputs: only the named registers may change
+    def simulations():
+        return (Simulation(old, cells, {**held, **held_pins}, arguments.ignore),
+                Simulation(new, cells, held_pins))
+
+    def named(key):
+        return any(fnmatch.fnmatchcase(key, pattern) for pattern in arguments.registers)
+
+    old_simulation, new_simulation = simulations()
+
+    # Registers, clock gates, outputs and macro inputs: only the named ones
+    # may change, and a new register must be named
     old_keys = set(old_simulation.registers)
     new_keys = set(new_simulation.registers)
-    if old_keys != new_keys:
-        only_old = sorted(old_keys - new_keys)[:5]
-        only_new = sorted(new_keys - old_keys)[:5]
-        fail(f"the register sets differ: only in the layout {only_old}, only in the new netlist {only_new}")
-    named = sorted(key for key in new_keys if any(fnmatch.fnmatchcase(key, pattern) for pattern in arguments.registers))
-    if not named:
-        fail(f"no register matches {arguments.registers}")
-    others = [key for key in sorted(new_keys - set(named))
-              if old_simulation.next_state(old_simulation.registers[key])
+    if old_keys - new_keys:
+        fail(f"registers of the layout are missing from the new netlist, such as {sorted(old_keys - new_keys)[:5]}")
+    added_registers = sorted(new_keys - old_keys)
+    if [key for key in added_registers if not named(key)]:
+        fail(f"new registers are not named, such as {[key for key in added_registers if not named(key)][:5]}")
+    registers = sorted(key for key in old_keys if named(key))
+    others = [key for key in sorted(old_keys) if not named(key)
+              and old_simulation.next_state(old_simulation.registers[key])
               != new_simulation.next_state(new_simulation.registers[key])]
+    if set(old_simulation.gates) != set(new_simulation.gates):
+        fail(f"the clock gates differ: {sorted(set(old_simulation.gates) ^ set(new_simulation.gates))[:5]}")
+    gate_points = [(instance, pin) for instance, pins in sorted(old_simulation.gates.items()) for pin in pins
+                   if pin not in held_pins]
+    gates = [point for point in gate_points if named(point[0])]
+    others += [f"{instance}/{pin}" for instance, pin in gate_points if not named(instance)
+               and old_simulation.point_value((instance, pin)) != new_simulation.point_value((instance, pin))]
     outputs = [bit for bit in new.outputs if bit in old.outputs and not bit.startswith("scan_out")]
     others += [bit for bit in outputs if old_simulation.net(bit) != new_simulation.net(bit)]
     old_macro = old_simulation.macro_inputs()
@@ -797,25 +904,37 @@ def main():
                and old_simulation.net(old_macro[point]) != new_simulation.net(new_macro[point])]
     if others:
         fail(f"the change reaches {len(others)} points outside the named registers, such as {others[:5]}")
-    answers = prove([((old_simulation, old_simulation.registers[key], "old"),
-                      (new_simulation, new_simulation.registers[key], "new")) for key in named],
+    if not registers and not gates and not added_registers:
+        fail(f"no register or clock gate matches {arguments.registers}")
+    answers = prove([((old_simulation, (old_simulation.registers[key], None), "old"),
+                      (new_simulation, (new_simulation.registers[key], None), "new")) for key in registers]
+                    + [((old_simulation, point, "old"), (new_simulation, point, "new")) for point in gates],
                     arguments.proof_timeout)
-    changed = [key for key, (differs, _) in zip(named, answers) if differs]
-    print(f"eco patch: {len(named)} named registers, {len(changed)} change: {', '.join(changed)}")
-    if not changed:
+    changed = [key for key, (differs, _) in zip(registers, answers) if differs]
+    changed_gates = [point for point, (differs, _) in zip(gates, answers[len(registers):]) if differs]
+    print(f"eco patch: {len(registers)} named registers, {len(changed)} change: {', '.join(changed)}")
+    if gates:
+        print(f"eco patch: {len(gates)} named clock-gate enables, {len(changed_gates)} change: "
+              f"{', '.join(instance + '/' + pin for instance, pin in changed_gates)}")
+    if added_registers:
+        print(f"eco patch: {len(added_registers)} new registers: {', '.join(added_registers)}")
+    if not changed and not changed_gates and not added_registers:
         fail("no named register changes")
 
     # Patch rounds: a distinguishing assignment joins the simulation
     for round_number in range(1, arguments.rounds + 1):
-        patch = build_patch(old, new, old_simulation, new_simulation, cells, changed, arguments.prefix, held)
+        patch = build_patch(old, new, old_simulation, new_simulation, cells, changed, arguments.prefix, held,
+                            changed_gates, added_registers)
         if arguments.check_case:
             exec(open(arguments.check_case).read(), {"patch": patch})
         check = patched_netlist(arguments.old, patch)
-        check_simulation = Simulation(check, cells, {**held, **held_pins})
-        answers = prove([((check_simulation, check_simulation.registers[key], "patched"),
-                          (new_simulation, new_simulation.registers[key], "new")) for key in changed],
-                        arguments.proof_timeout)
-        wrong = [(key, vector) for key, (differs, vector) in zip(changed, answers) if differs]
+        check_simulation = Simulation(check, cells, {**held, **held_pins}, arguments.ignore)
+        points = [((check_simulation.registers[key], None), (new_simulation.registers[key], None), key)
+                  for key in changed + added_registers]
+        points += [(point, point, f"{point[0]}/{point[1]}") for point in changed_gates]
+        answers = prove([((check_simulation, patched, "patched"), (new_simulation, point, "new"))
+                         for patched, point, _ in points], arguments.proof_timeout)
+        wrong = [(label, vector) for (_, _, label), (differs, vector) in zip(points, answers) if differs]
         print(f"eco patch round {round_number}: {len(patch['added'])} cells added, {len(patch['removed'])} removed, "
               f"{patch['reused']} nets of the layout reused, {len(wrong)} registers differ")
         if not wrong:
@@ -823,23 +942,28 @@ def main():
         if arguments.check_case:
             fail(f"the patch differs from the new netlist at {wrong[0][0]}")
         add_vector(wrong[0][1])
-        old_simulation = Simulation(old, cells, {**held, **held_pins})
-        new_simulation = Simulation(new, cells, held_pins)
+        old_simulation, new_simulation = simulations()
     else:
         fail(f"the patch still differs after {arguments.rounds} rounds, at {wrong[0][0]}")
+
+    allowed = set(arguments.cells.split())
+    foreign = sorted({master for _, master, _ in patch["added"] if allowed and master not in allowed})
+    if foreign:
+        fail(f"the patch adds cells of masters outside the allowed ones: {', '.join(foreign)}")
 
     with open(arguments.patch, "w") as handle:
         handle.write(f"# Generated by flow/eco_patch.py from {arguments.old} and {arguments.new}\n")
         for instance in patch["removed"]:
             handle.write(f"remove {{{instance}}}\n")
         for name, master, pins in patch["added"]:
-            handle.write(f"add {name} {master}\n")
+            handle.write(f"add {{{name}}} {master}\n")
             for pin, net in pins:
-                handle.write(f"connect {name} {pin} {{{net}}}\n")
+                handle.write(f"connect {{{name}}} {pin} {{{net}}}\n")
         for instance, pin, net in patch["reconnect"]:
             handle.write(f"reconnect {{{instance}}} {pin} {{{net}}}\n")
-    print(f"eco patch: proved equal to the new netlist at the {len(changed)} changed registers; "
-          f"{len(patch['added'])} cells added, {len(patch['removed'])} removed, {len(patch['reconnect'])} register inputs moved")
+    print(f"eco patch: proved equal to the new netlist at the {len(changed)} changed registers, "
+          f"{len(changed_gates)} clock-gate enables and {len(added_registers)} new registers; "
+          f"{len(patch['added'])} cells added, {len(patch['removed'])} removed, {len(patch['reconnect'])} inputs moved")
 
 
 if __name__ == "__main__":
