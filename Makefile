@@ -156,7 +156,7 @@ $(EQUIV_PLACE_DIR)-cases/%: $(PLACED_NETLIST) FORCE
 	$(call run_equivalence_case,$@,$@/placed.v,$(SYNTH_DIR)/stages)
 
 # Folders of a functional ECO (its rules follow further down)
-ECO_DIR := build/eco
+ECO_DIR ?= build/eco
 ECO_SOURCE_DIR := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv))
@@ -756,7 +756,8 @@ ECO_SKEW_SCHEDULE ?= signoff/skew_schedule_eco.tsv
 ECO_FROZEN ?= signoff/$(TOP)_eco.frozen.toml
 ECO_FROZEN_REASON ?= the cells that the patch replaces, in the fan-in of the changed registers
 ECO_TARGETS := eco-source eco-synth eco-patch eco-patch-case eco-layout eco-frozen eco-frozen-check handoff-eco \
-    signoff-eco eco-bench eco-bench-case compare-views
+    signoff-eco eco-bench eco-bench-case compare-views eco-metal-synth eco-metal-patch eco-metal-patch-case \
+    eco-metal-layout eco-metal-case signoff-eco-metal
 ifneq ($(filter $(ECO_TARGETS),$(MAKECMDGOALS)),)
 ifeq ($(ECO_PATCH),)
 $(error ECO_PATCH names no patch: an ECO target needs ECO_PATCH=eco/NAME.patch and ECO_REGISTERS)
@@ -894,6 +895,144 @@ eco-frozen-check: $(ECO_PATCH_FILE)
 	@$(call eco_frozen,$<) > $(ECO_DIR)/frozen.toml
 	@cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || { diff $(ECO_FROZEN) $(ECO_DIR)/frozen.toml | head; \
 	    echo "FAIL: $(ECO_FROZEN) does not match the patch; make eco-frozen"; exit 1; }
+
+# Metal-only ECO on the spare field of the release
+# The changed RTL is synthesized onto the spare cells' masters alone, with
+# the flop as the DFFHQNx1 that placement swaps to the spare's SDFHx1, and
+# the cells that the RTL instantiates. The patch is proved as for eco-patch
+# and must name only spare masters. flow/eco_metal.tcl then wires it onto
+# free spares of the release's final database, and only metal and via
+# layers change. As for the ECO above, an ECO names its patch, registers
+# (new ones included) and sign-off configuration:
+#   make signoff-eco-metal ECO_PATCH=eco/NAME.patch ECO_REGISTERS='u_unit.reg_q*' \
+#       ECO_SIGNOFF_CONFIG=signoff/knapweed_btu_NAME.toml
+# A release layout copied from another build folder is taken as it is with
+# make -o build/layout/6_final.odb.
+ECO_METAL_DIR := $(ECO_DIR)/metal
+ECO_METAL_SYNTH_DIR := $(ECO_METAL_DIR)/synth
+ECO_METAL_NETLIST := $(ECO_METAL_SYNTH_DIR)/$(TOP).v
+ECO_METAL_PATCH_FILE := $(ECO_METAL_DIR)/patch.txt
+ECO_METAL_LAYOUT_DIR := $(ECO_METAL_DIR)/layout
+ECO_METAL_FROZEN ?= signoff/$(TOP)_eco_metal.frozen.toml
+ECO_METAL_CASES := $(sort $(wildcard tests/cases/eco_metal/*.tcl))
+ECO_METAL_PATCH_CASES := $(sort $(wildcard tests/cases/eco_metal_patch/*.py))
+SPARE_TABLE := $(LAYOUT_DIR)/spares.tsv
+SPARE_MASTERS = $(shell awk '$$4 ~ /_ASAP7_75t_/ && $$2 !~ /^tie/ {print $$4}' $(SPARE_TABLE) 2>/dev/null \
+    | sed 's/^SDFH/DFFHQN/' | sort -u)
+ECO_KEPT_CELLS := DFFASRHQNx1_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx8DC_ASAP7_75t_L TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R \
+    fakeregfile_128x64 fakeram_32x46
+.PHONY: eco-metal-synth eco-metal-patch eco-metal-patch-case eco-metal-layout eco-metal-case eco-metal-frozen \
+    eco-metal-frozen-check signoff-eco-metal
+
+$(STAMPS)/eco-metal-synth.sha256: FORCE $(ECO_DESIGN) $(LAYOUT_DIR)/6_final.odb
+	$(call update_stamp,$(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIB_FILES),'$(SYNTH_VERSION)' '$(SPARE_MASTERS)')
+
+eco-metal-synth: $(ECO_METAL_NETLIST)
+
+$(ECO_METAL_NETLIST): $(STAMPS)/eco-metal-synth.sha256
+	@mkdir -p $(ECO_METAL_SYNTH_DIR)
+	@[ -n '$(SPARE_MASTERS)' ] || { echo "$(SPARE_TABLE) names no spare master: the release has no spare field"; exit 1; }
+	SYNTH_CELLS='$(SPARE_MASTERS) $(ECO_KEPT_CELLS)' $(RUN_SYNTH) $(ECO_METAL_SYNTH_DIR) $(ECO_RTL_FILES) \
+	    2>&1 | tee $(ECO_METAL_SYNTH_DIR)/synth.log
+
+eco_metal_patch = python3 flow/eco_patch.py --old $(LAYOUT_DIR)/6_final.v --new $(ECO_METAL_NETLIST) \
+    $(addprefix --lib ,$(SLOW_LIB_FILES)) --hold scan_en=0 $(foreach register,$(ECO_REGISTERS),--registers '$(register)') \
+    --ignore 'spare_*' --cells '$(SPARE_MASTERS)' --prefix $(ECO_PREFIX) --patch $(1) $(if $(2),--check-case $(2))
+
+$(STAMPS)/eco-metal-patch.sha256: FORCE $(ECO_METAL_NETLIST) $(LAYOUT_DIR)/6_final.odb
+	$(call update_stamp,$(LAYOUT_DIR)/6_final.v $(ECO_METAL_NETLIST) flow/eco_patch.py $(SLOW_LIB_FILES),\
+	    '$(shell z3 --version)' '$(ECO_REGISTERS)' '$(SPARE_MASTERS)')
+
+eco-metal-patch: $(ECO_METAL_PATCH_FILE)
+
+$(ECO_METAL_PATCH_FILE): $(STAMPS)/eco-metal-patch.sha256
+	$(call eco_metal_patch,$@,) 2>&1 | tee $(ECO_METAL_DIR)/patch.log
+
+# Each case damages the patch before its proof, which must then fail
+eco-metal-patch-case: $(ECO_METAL_NETLIST) $(LAYOUT_DIR)/6_final.odb
+	@[ -n "$(ECO_METAL_PATCH_CASES)" ] || { echo "no case under tests/cases/eco_metal_patch"; exit 1; }
+	@for case in $(ECO_METAL_PATCH_CASES); do \
+	    log=$(ECO_METAL_DIR)/case_$$(basename $$case .py).log; expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if $(call eco_metal_patch,$(ECO_METAL_DIR)/case.txt,$$case) > $$log 2>&1; then echo "case $$case passed the proof"; exit 1; fi; \
+	    grep -q "$$expect" $$log || { tail -n 5 $$log; echo "case $$case failed without: $$expect"; exit 1; }; \
+	    grep -E '^(case|FAIL)' $$log; echo "failed as expected: $$case"; \
+	done
+
+# The patch on the release's final database, then the usual finish and GDS
+# $(1) layout folder, $(2) case script or nothing
+eco_metal = ECO_LAYOUT_DIR=$(1) ECO_PATCH=$(ECO_METAL_PATCH_FILE) CHECK_CASE=$(2) $(call run_layout,flow/eco_metal.tcl)
+
+$(STAMPS)/eco-metal.sha256: FORCE $(ECO_METAL_PATCH_FILE)
+	$(call update_stamp,$(LAYOUT_DIR)/6_final.odb $(ECO_METAL_PATCH_FILE) $(FUNC_SDC) flow/eco_metal.tcl $(LAYOUT_COMMON),'$(LAYOUT_VERSION)')
+
+$(ECO_METAL_LAYOUT_DIR)/5_eco.odb: $(STAMPS)/eco-metal.sha256
+	@mkdir -p $(ECO_METAL_LAYOUT_DIR)
+	$(call eco_metal,$(ECO_METAL_LAYOUT_DIR),) 2>&1 | tee $(ECO_METAL_LAYOUT_DIR)/eco_metal.log
+
+$(STAMPS)/eco-metal-finish.sha256: FORCE $(ECO_METAL_LAYOUT_DIR)/5_eco.odb
+	$(call update_stamp,$(ECO_METAL_LAYOUT_DIR)/5_eco.odb $(FUNC_SDC) flow/finish.tcl $(LAYOUT_COMMON),'$(LAYOUT_VERSION)')
+
+$(ECO_METAL_LAYOUT_DIR)/6_final.odb: $(STAMPS)/eco-metal-finish.sha256
+	$(call run_layout,flow/finish.tcl,$(ECO_METAL_LAYOUT_DIR)) 2>&1 | tee $(ECO_METAL_LAYOUT_DIR)/finish.log
+
+$(STAMPS)/eco-metal-gds.sha256: FORCE $(ECO_METAL_LAYOUT_DIR)/6_final.odb
+	$(call update_stamp,$(ECO_METAL_LAYOUT_DIR)/6_final.def flow/stream_gds.py,'$(shell python3 -c "import klayout; print(klayout.__version__)" 2>/dev/null)')
+
+$(ECO_METAL_LAYOUT_DIR)/6_final.gds: $(STAMPS)/eco-metal-gds.sha256
+	python3 flow/stream_gds.py $(ECO_METAL_LAYOUT_DIR)/6_final.def $@ --platform $(FLOW_HOME)/platforms/asap7 \
+	    --macro fakeregfile_128x64 --macro fakeram_32x46 2>&1 | tee $(ECO_METAL_LAYOUT_DIR)/gds.log
+
+# A spare flop taken into use stays on its chain, so the chains are the
+# release's
+$(ECO_METAL_LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/6_final.odb $(ECO_METAL_LAYOUT_DIR)/6_final.odb
+	cp $(LAYOUT_DIR)/scan_chains.txt $@
+
+eco-metal-layout: $(ECO_METAL_LAYOUT_DIR)/6_final.gds $(ECO_METAL_LAYOUT_DIR)/scan_chains.txt
+
+# Each case edits the patch, the mapping or the database in the stage's own
+# session, which must then stop for the reason in its expect line
+eco-metal-case: $(ECO_METAL_PATCH_FILE)
+	@[ -n "$(ECO_METAL_CASES)" ] || { echo "no case under tests/cases/eco_metal"; exit 1; }
+	@for case in $(ECO_METAL_CASES); do \
+	    folder=$(ECO_METAL_DIR)/cases/$$(basename $$case .tcl); rm -rf $$folder && mkdir -p $$folder; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expect" ] || { echo "case $$case has no expect line"; exit 1; }; \
+	    if $(call eco_metal,$$folder,$$case) > $$folder/eco_metal.log 2>&1; then echo "case $$case passed the stage"; exit 1; fi; \
+	    grep -q '^case: ' $$folder/eco_metal.log && grep -qF -- "$$expect" $$folder/eco_metal.log \
+	        || { tail -n 5 $$folder/eco_metal.log; echo "case $$case failed without: $$expect"; exit 1; }; \
+	    grep -m 3 -E '^(case|FAIL)' $$folder/eco_metal.log; grep -m 1 -F -- "$$expect" $$folder/eco_metal.log; \
+	    echo "failed as expected: $$case"; \
+	done
+
+# The sign-off's frozen table: every base layer, the placement, the ports
+# and pins and the outline as in the release's final DEF
+eco_metal_frozen = { echo "\# Generated by make eco-metal-frozen"; \
+    echo "[frozen]"; echo 'start = "$(LAYOUT_DIR)/6_final.def"'; \
+    echo 'keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]'; }
+
+eco-metal-frozen:
+	@$(eco_metal_frozen) > $(ECO_METAL_FROZEN)
+	@echo "wrote $(ECO_METAL_FROZEN)"
+
+eco-metal-frozen-check:
+	@mkdir -p $(ECO_METAL_DIR)
+	@$(eco_metal_frozen) > $(ECO_METAL_DIR)/frozen.toml
+	@cmp -s $(ECO_METAL_DIR)/frozen.toml $(ECO_METAL_FROZEN) || { diff $(ECO_METAL_FROZEN) $(ECO_METAL_DIR)/frozen.toml | head; \
+	    echo "FAIL: $(ECO_METAL_FROZEN) is out of date; make eco-metal-frozen"; exit 1; }
+
+# Sign-off of the metal-only ECO: the logic, timing, routing and deck
+# checks and the goals on its layout, then the clock report and scan flush
+# there. Each change gets its own folders, named after its patch; two
+# changes can be worked on side by side with their own ECO_DIR.
+ECO_NAME ?= $(basename $(notdir $(ECO_PATCH)))
+ECO_METAL_ONLY ?= frozen,equiv,rtl,slack,electrical,routing,drc,lvs,goals
+ECO_METAL_CHECKS := CHECKS_DIR=build/checks-$(ECO_NAME) CHECK_LAYOUT_DIR=$(ECO_METAL_LAYOUT_DIR) \
+    RTL_FILES='$(ECO_RTL_FILES)'
+signoff-eco-metal: eco-metal-layout eco-metal-frozen-check
+	@[ -n '$(ECO_SIGNOFF_CONFIG)' ] || { echo "ECO_SIGNOFF_CONFIG names no sign-off configuration"; exit 1; }
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_DIR) -D change=$(ECO_NAME) -j $(SIGNOFF_JOBS) \
+	    --only $(ECO_METAL_ONLY) --out build/signoff/$(ECO_NAME) $(SIGNOFF_FLAGS)
+	$(MAKE) clock-report scan-flush $(ECO_METAL_CHECKS)
 
 include tools/checks.mk
 include signoff/checks/checks.mk

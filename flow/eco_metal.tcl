@@ -1,0 +1,691 @@
+# Metal-only ECO on the final database of a release: the patch's cells on
+# unused spare cells, wired and routed on metal and via layers alone
+
+set sdc $::env(SDC)
+set start_dir $::env(LAYOUT_DIR)
+set eco_dir $::env(ECO_LAYOUT_DIR)
+set patch_file $::env(ECO_PATCH)
+set check_case [expr {[info exists ::env(CHECK_CASE)] ? $::env(CHECK_CASE) : ""}]
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/views.tcl
+source $flow_dir/stage_report.tcl
+
+set_thread_count 8
+set stage_start [clock seconds]
+
+source $flow_dir/libraries.tcl
+read_db $start_dir/6_final.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "the patch names $name, which the database does not hold"
+  }
+  return $inst
+}
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc run_case {stage} {
+  global check_case
+  if {$check_case ne ""} {
+    set ::case_stage $stage
+    uplevel #0 [list source $check_case]
+  }
+}
+
+# Base layers
+# Every instance with its master, place, orientation and status, fill and
+# taps included. The stage fails if any of it differs from the start.
+proc base_layers {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+proc check_base_layers {start when} {
+  set now [base_layers]
+  set differences {}
+  dict for {name item} $start {
+    if {![dict exists $now $name]} {
+      lappend differences "$name removed"
+    } elseif {[dict get $now $name] ne $item} {
+      lappend differences "$name was {$item}, is {[dict get $now $name]}"
+    }
+  }
+  dict for {name item} $now {
+    if {![dict exists $start $name]} {
+      lappend differences "$name added"
+    }
+  }
+  if {[llength $differences] > 0} {
+    foreach line [lrange $differences 0 9] {
+      puts "FAIL: base layer: $line"
+    }
+    error "[llength $differences] base-layer differences $when"
+  }
+  puts "eco metal: base layers unchanged $when ([dict size $now] instances)"
+}
+
+set start_cells [base_layers]
+
+# Patch
+set channel [open $patch_file]
+set lines [split [read $channel] "\n"]
+close $channel
+set removed {}
+set added {}
+set connects {}
+set reconnects {}
+foreach line $lines {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  switch -- [lindex $line 0] {
+    remove {
+      lappend removed [lindex $line 1]
+    }
+    add {
+      dict set added [lindex $line 1] [lindex $line 2]
+    }
+    connect {
+      lappend connects [lrange $line 1 3]
+    }
+    reconnect {
+      lappend reconnects [lrange $line 1 3]
+    }
+    default {
+      error "$patch_file: unparsed line: $line"
+    }
+  }
+}
+run_case patch
+
+# Spare cells
+# A spare is free while its inputs are on its cluster's tie nets and its
+# output is open; a flop is free while its D is on the cluster's low tie.
+# Tie cells are never used.
+proc tie_net {net} {
+  return [expr {$net ne "NULL" && [regexp {^spare_\d+_(one|zero)$} [$net getName]]}]
+}
+
+proc is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isSequential]} {
+      if {$pin eq "D" && ![tie_net $net]} {
+        return 0
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        return 0
+      }
+    } elseif {![tie_net $net]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock root: up through buffers and inverters to a port or another driver
+proc clock_root {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set master [$driver getMaster]
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[$master isSequential] || [llength $inputs] != 1 || ![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      return [$net getName]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  error "no clock root within 64 stages"
+}
+
+set spares {}
+set free {}
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(.+)$} [$inst getName] -> cluster role]} {
+    continue
+  }
+  incr spare_count
+  if {[string match tie* $role]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set domain ""
+  if {[[$inst getMaster] isSequential]} {
+    set domain [clock_root [[$inst findITerm CLK] getNet]]
+  }
+  dict set spares [$inst getName] [list $inst $master [center $inst] $domain]
+  if {[is_free $inst]} {
+    dict lappend free $master [$inst getName]
+  }
+}
+if {$spare_count == 0} {
+  error "the database holds no spare cells"
+}
+set free_count 0
+foreach master [dict keys $free] {
+  incr free_count [llength [dict get $free $master]]
+}
+puts "eco metal: $spare_count spare cells, $free_count free gates and flops"
+
+# Where each added cell's neighbours are
+# Each net of an added cell gives a group of places, and the cost of a
+# spare is the sum over its groups of the distance to the nearest place: a
+# layout net's pins (the router may join the new pin anywhere on the net),
+# the registers and gates whose inputs the patch moves onto an output, and
+# the spares of the other added cells on a net between them.
+set net_of {}
+set pins_of {}
+foreach item $connects {
+  lassign $item name pin net_name
+  if {![dict exists $added $name]} {
+    error "the patch connects $name, which it does not add"
+  }
+  dict lappend pins_of $name [list $pin $net_name]
+}
+set moved_to {}
+foreach item $reconnects {
+  lassign $item name pin net_name
+  dict lappend moved_to $net_name [center [find_inst $name]]
+}
+set driver_of {}
+set loads_of {}
+dict for {name pins} $pins_of {
+  foreach item $pins {
+    lassign $item pin net_name
+    set mterm [[[ord::get_db] findMaster [dict get $added $name]] findMTerm $pin]
+    if {$mterm eq "NULL"} {
+      error "[dict get $added $name] has no pin $pin"
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      dict set driver_of $net_name $name
+    } else {
+      dict lappend loads_of $net_name $name
+    }
+  }
+}
+
+set net_places {}
+proc layout_net_places {net_name} {
+  global net_places
+  if {[dict exists $net_places $net_name]} {
+    return [dict get $net_places $net_name]
+  }
+  set net [find_net $net_name]
+  if {$net eq "NULL"} {
+    error "the patch connects to $net_name, which the database does not hold"
+  }
+  set places {}
+  foreach iterm [$net getITerms] {
+    lappend places [center [$iterm getInst]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $places] == 0} {
+    error "$net_name has no pin in the database"
+  }
+  dict set net_places $net_name $places
+  return $places
+}
+
+proc anchors {name} {
+  global pins_of driver_of loads_of moved_to chosen spares added
+  set groups {}
+  foreach item [dict get $pins_of $name] {
+    lassign $item pin net_name
+    if {[dict exists $driver_of $net_name] && [dict get $driver_of $net_name] eq $name} {
+      if {[dict exists $moved_to $net_name]} {
+        foreach place [dict get $moved_to $net_name] {
+          lappend groups [list $place]
+        }
+      }
+      if {[dict exists $loads_of $net_name]} {
+        foreach other [dict get $loads_of $net_name] {
+          if {[dict exists $chosen $other]} {
+            lappend groups [list [lindex [dict get $spares [dict get $chosen $other]] 2]]
+          }
+        }
+      }
+    } elseif {[dict exists $driver_of $net_name]} {
+      set other [dict get $driver_of $net_name]
+      if {[dict exists $chosen $other]} {
+        lappend groups [list [lindex [dict get $spares [dict get $chosen $other]] 2]]
+      }
+    } elseif {$pin ne "CLK"} {
+      lappend groups [layout_net_places $net_name]
+    }
+  }
+  return $groups
+}
+
+# Distance to each group's nearest place: the sum, and the largest
+proc distances {spare groups} {
+  global spares
+  lassign [lindex [dict get $spares $spare] 2] x y
+  set total 0
+  set longest 0
+  foreach group $groups {
+    set nearest ""
+    foreach place $group {
+      lassign $place other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    incr total $nearest
+    set longest [expr {max($longest, $nearest)}]
+  }
+  return [list $total $longest]
+}
+
+# Spare master of an added cell: the same master, and SDFH for DFFHQN,
+# the flop that placement swaps to its scan twin
+proc spare_master {master} {
+  return [string map {DFFHQN SDFH} $master]
+}
+
+proc clock_domain {name} {
+  global pins_of
+  foreach item [dict get $pins_of $name] {
+    lassign $item pin net_name
+    if {$pin eq "CLK"} {
+      set net [find_net $net_name]
+      if {$net eq "NULL"} {
+        error "the clock $net_name of $name is not in the database"
+      }
+      return [clock_root $net]
+    }
+  }
+  error "the patch gives $name no clock"
+}
+
+proc candidates {name} {
+  global added free spares owner
+  set master [spare_master [dict get $added $name]]
+  if {![dict exists $free $master]} {
+    error "no spare cell of master $master for $name"
+  }
+  set result {}
+  foreach spare [dict get $free $master] {
+    if {[dict exists $owner $spare] && [dict get $owner $spare] ne $name} {
+      continue
+    }
+    lappend result $spare
+  }
+  if {[string match SDFH* $master]} {
+    set domain [clock_domain $name]
+    set in_domain {}
+    foreach spare $result {
+      if {[lindex [dict get $spares $spare] 3] eq $domain} {
+        lappend in_domain $spare
+      }
+    }
+    if {[llength $in_domain] == 0} {
+      error "no unused spare flop on the clock domain of $domain for $name"
+    }
+    return $in_domain
+  }
+  if {[llength $result] == 0} {
+    error "no unused spare cell of master $master left for $name ([llength [dict get $free $master]] in the field)"
+  }
+  return $result
+}
+
+proc best_spare {name} {
+  set groups [anchors $name]
+  set best ""
+  set best_cost 0
+  foreach spare [candidates $name] {
+    set value [lindex [distances $spare $groups] 0]
+    if {$best eq "" || $value < $best_cost} {
+      set best $spare
+      set best_cost $value
+    }
+  }
+  return $best
+}
+
+# Mapping: in patch order, then three passes that move each cell to the
+# best free spare with all its neighbours placed
+set chosen {}
+set owner {}
+foreach name [dict keys $added] {
+  set spare [best_spare $name]
+  dict set chosen $name $spare
+  dict set owner $spare $name
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set moves 0
+  foreach name [dict keys $added] {
+    set spare [best_spare $name]
+    if {$spare ne [dict get $chosen $name]} {
+      dict unset owner [dict get $chosen $name]
+      dict set chosen $name $spare
+      dict set owner $spare $name
+      incr moves
+    }
+  }
+  if {$moves == 0} {
+    break
+  }
+}
+run_case mapping
+
+# Each spare once, free at the start, of the cell's master
+set used {}
+dict for {name spare} $chosen {
+  if {[dict exists $used $spare]} {
+    error "spare $spare is used twice, for [dict get $used $spare] and $name"
+  }
+  dict set used $spare $name
+  if {![dict exists $spares $spare]} {
+    error "$spare is not a spare cell"
+  }
+  set master [spare_master [dict get $added $name]]
+  if {[lsearch -exact [dict get $free $master] $spare] < 0} {
+    error "spare $spare is not a free spare of master $master"
+  }
+}
+
+set reach {}
+dict for {name spare} $chosen {
+  lappend reach [expr {[lindex [distances $spare [anchors $name]] 1] / double($dbu)}]
+}
+set by_master {}
+dict for {name spare} $chosen {
+  dict incr by_master [lindex [dict get $spares $spare] 1]
+}
+puts "eco metal: [dict size $chosen] cells mapped onto spares: $by_master"
+puts [format "eco metal: farthest net of a used spare, %.1f um away at worst (median over spares %.1f um)" \
+  [tcl::mathfunc::max 0 {*}$reach] [lindex [lsort -real $reach] [expr {[llength $reach] / 2}]]]
+
+# Edits
+# Spare gates and their tie nets are dont_touch, which the database
+# enforces on every connection, so each is cleared for its edit and set
+# again afterwards.
+set touched {}
+proc touch {net} {
+  global touched
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] $net
+  }
+}
+
+proc reconnect_iterm {iterm net} {
+  set old [$iterm getNet]
+  set inst [$iterm getInst]
+  set inst_flag [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {$old ne "NULL"} {
+    touch $old
+    set old_flag [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $old_flag
+  }
+  if {$net ne "NULL"} {
+    set net_flag [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $net_flag
+    touch $net
+  }
+  $inst setDoNotTouch $inst_flag
+}
+
+global_route -start_incremental
+
+# A new register takes over the spare flop's QN net, which stays on the
+# scan chain
+set aliases {}
+dict for {name spare} $chosen {
+  set inst [lindex [dict get $spares $spare] 0]
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach item [dict get $pins_of $name] {
+    lassign $item pin net_name
+    if {$pin eq "QN"} {
+      set qn [[$inst findITerm QN] getNet]
+      if {$qn eq "NULL"} {
+        error "spare flop $spare has no QN net"
+      }
+      dict set aliases $net_name $qn
+    }
+  }
+}
+
+proc patch_net {net_name} {
+  global aliases block
+  if {[dict exists $aliases $net_name]} {
+    return [dict get $aliases $net_name]
+  }
+  set net [find_net $net_name]
+  if {$net eq "NULL"} {
+    if {![string match "eco*_net_*" $net_name]} {
+      error "the patch connects to $net_name, which the database does not hold"
+    }
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType SIGNAL
+  }
+  return $net
+}
+
+foreach item $connects {
+  lassign $item name pin net_name
+  set spare [dict get $chosen $name]
+  set inst [lindex [dict get $spares $spare] 0]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "spare $spare has no pin $pin for $name"
+  }
+  if {$pin eq "CLK"} {
+    continue
+  }
+  if {$pin eq "QN" && [dict exists $aliases $net_name]} {
+    continue
+  }
+  reconnect_iterm $iterm [patch_net $net_name]
+}
+foreach item $reconnects {
+  lassign $item name pin net_name
+  set iterm [[find_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "$name has no pin $pin"
+  }
+  reconnect_iterm $iterm [patch_net $net_name]
+}
+
+# Removed cells stay placed. A cell whose output has no load left comes
+# off that net; one that still drives other removed cells keeps its output,
+# so that their inputs do not float.
+set taken_off 0
+set kept_driving 0
+foreach name $removed {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        if {[lsearch -exact $removed [plain [[$other getInst] getName]]] < 0} {
+          error "$name still drives [[$other getInst] getName]/[[$other getMTerm] getName]"
+        }
+        incr loads
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      error "$name still drives a port"
+    }
+    if {$loads > 0} {
+      incr kept_driving
+      continue
+    }
+    reconnect_iterm $iterm NULL
+    incr taken_off
+  }
+}
+set emptied 0
+foreach name [dict keys $touched] {
+  set net [dict get $touched $name]
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched $name
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "eco metal: [llength $removed] cells out of use ($taken_off outputs taken off, $kept_driving left on dead inputs),\
+ [llength $reconnects] inputs moved, $emptied nets emptied"
+run_case edits
+check_base_layers $start_cells "after the edits"
+
+# Routing of the touched nets
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set drc_report $eco_dir/5_eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+puts "eco metal: [dict size $touched] nets touched, $violations routing violations"
+run_case layout
+check_base_layers $start_cells "after routing"
+
+write_db $eco_dir/5_eco.odb
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_timing "eco metal" $eco_dir/5_eco_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Repair that a new placement would need
+# A trial repair on the touched nets, never written, counts the buffers
+# and resized cells that timing, slew and capacitance would take. Against
+# each new buffer stand the free spare buffers within 15 and 30 um, which
+# a further metal change could wire in.
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -global_routing
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+set repair_cells 0
+set resized 0
+set near 0
+set far 0
+set spare_buffers {}
+dict for {master names} $free {
+  if {[regexp {^(BUF|HB)} $master]} {
+    foreach spare $names {
+      if {[lsearch -exact [dict values $chosen] $spare] < 0} {
+        lappend spare_buffers [lindex [dict get $spares $spare] 2]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+    continue
+  }
+  incr repair_cells
+  lassign [center $inst] x y
+  set within 0
+  foreach place $spare_buffers {
+    lassign $place spare_x spare_y
+    set distance [expr {(abs($x - $spare_x) + abs($y - $spare_y)) / double($dbu)}]
+    if {$distance <= 15.0} {
+      incr near
+      set within 15
+      break
+    } elseif {$distance <= 30.0} {
+      set within 30
+    }
+  }
+  if {$within == 30} {
+    incr far
+  }
+}
+puts "eco metal repair: $repair_cells cells and $resized resizes needed; [llength $spare_buffers] free spare buffers,\
+ $near of the new cells with one within 15 um, $far more within 30 um"
+puts "eco metal: [expr {[clock seconds] - $stage_start}] s"
+if {$violations > 0} {
+  error "the ECO's detailed route left $violations violations, see $drc_report"
+}
