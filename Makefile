@@ -159,7 +159,7 @@ $(EQUIV_PLACE_DIR)-cases/%: $(PLACED_NETLIST) FORCE
 ECO_DIR ?= build/eco
 ECO_SOURCE_DIR := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv))
+ECO_SOURCES := design.json doc/interface.rst $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv))
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v

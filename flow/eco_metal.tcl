@@ -222,7 +222,9 @@ puts "eco metal: $spare_count spare cells, $free_count free gates and flops"
 # spare is the sum over its groups of the distance to the nearest place: a
 # layout net's pins (the router may join the new pin anywhere on the net),
 # the registers and gates whose inputs the patch moves onto an output, and
-# the spares of the other added cells on a net between them.
+# the spares of the other added cells on a net between them. A register or
+# gate input counts three times, because the last stage's wire ends the
+# path where the setup check is.
 set net_of {}
 set pins_of {}
 foreach item $connects {
@@ -254,6 +256,71 @@ dict for {name pins} $pins_of {
   }
 }
 
+# Copies of a layout signal
+# Repair and hold buffering left many signals as buffer trees, whose nets
+# all carry the same value. The patch names one of them, and a spare input
+# takes the one with a pin nearest to it, so that no tree's root is loaded
+# from far away.
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isSequential] && [regexp {^(BUF|HB)} [$master getName]]
+    && ![string match spare_* [$inst getName]]}]
+}
+
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set trees {}
+proc buffer_tree {net} {
+  global trees
+  if {[dict exists $trees [$net getName]]} {
+    return [dict get $trees [$net getName]]
+  }
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [driver_of_net $net]
+    if {$driver eq "" || ![is_buffer $driver]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  foreach item $nets {
+    dict set trees [$item getName] $nets
+  }
+  return $nets
+}
+
+proc net_places {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    lappend places [center [$iterm getInst]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $places
+}
+
 set net_places {}
 proc layout_net_places {net_name} {
   global net_places
@@ -265,20 +332,30 @@ proc layout_net_places {net_name} {
     error "the patch connects to $net_name, which the database does not hold"
   }
   set places {}
-  foreach iterm [$net getITerms] {
-    lappend places [center [$iterm getInst]]
-  }
-  foreach bterm [$net getBTerms] {
-    foreach pin [$bterm getBPins] {
-      set box [$pin getBBox]
-      lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
+  foreach copy [buffer_tree $net] {
+    lappend places {*}[net_places $copy]
   }
   if {[llength $places] == 0} {
     error "$net_name has no pin in the database"
   }
   dict set net_places $net_name $places
   return $places
+}
+
+proc nearest_copy {net place} {
+  lassign $place x y
+  set best $net
+  set best_distance ""
+  foreach copy [buffer_tree $net] {
+    foreach other [net_places $copy] {
+      set distance [expr {abs($x - [lindex $other 0]) + abs($y - [lindex $other 1])}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
 }
 
 proc anchors {name} {
@@ -289,23 +366,23 @@ proc anchors {name} {
     if {[dict exists $driver_of $net_name] && [dict get $driver_of $net_name] eq $name} {
       if {[dict exists $moved_to $net_name]} {
         foreach place [dict get $moved_to $net_name] {
-          lappend groups [list $place]
+          lappend groups [list 3 [list $place]]
         }
       }
       if {[dict exists $loads_of $net_name]} {
         foreach other [dict get $loads_of $net_name] {
           if {[dict exists $chosen $other]} {
-            lappend groups [list [lindex [dict get $spares [dict get $chosen $other]] 2]]
+            lappend groups [list 1 [list [lindex [dict get $spares [dict get $chosen $other]] 2]]]
           }
         }
       }
     } elseif {[dict exists $driver_of $net_name]} {
       set other [dict get $driver_of $net_name]
       if {[dict exists $chosen $other]} {
-        lappend groups [list [lindex [dict get $spares [dict get $chosen $other]] 2]]
+        lappend groups [list 1 [list [lindex [dict get $spares [dict get $chosen $other]] 2]]]
       }
     } elseif {$pin ne "CLK"} {
-      lappend groups [layout_net_places $net_name]
+      lappend groups [list 1 [layout_net_places $net_name]]
     }
   }
   return $groups
@@ -318,15 +395,16 @@ proc distances {spare groups} {
   set total 0
   set longest 0
   foreach group $groups {
+    lassign $group weight places
     set nearest ""
-    foreach place $group {
+    foreach place $places {
       lassign $place other_x other_y
       set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
       if {$nearest eq "" || $distance < $nearest} {
         set nearest $distance
       }
     }
-    incr total $nearest
+    incr total [expr {$weight * $nearest}]
     set longest [expr {max($longest, $nearest)}]
   }
   return [list $total $longest]
@@ -539,7 +617,11 @@ foreach item $connects {
   if {$pin eq "QN" && [dict exists $aliases $net_name]} {
     continue
   }
-  reconnect_iterm $iterm [patch_net $net_name]
+  set net [patch_net $net_name]
+  if {[$iterm isInputSignal] && ![string match eco* $net_name]} {
+    set net [nearest_copy $net [lindex [dict get $spares $spare] 2]]
+  }
+  reconnect_iterm $iterm $net
 }
 foreach item $reconnects {
   lassign $item name pin net_name
@@ -593,6 +675,190 @@ foreach name [dict keys $touched] {
 }
 puts "eco metal: [llength $removed] cells out of use ($taken_off outputs taken off, $kept_driving left on dead inputs),\
  [llength $reconnects] inputs moved, $emptied nets emptied"
+
+# Drive repair by spare buffers
+# The spare gates are the weakest of their kind and lie tens of microns
+# apart, so a net of many loads gets one free spare BUFx4 for every six
+# loads, each by the middle of its group. A layout net that gains loads far
+# from its own pins, or three or more, reaches them through a spare buffer
+# by its own pin nearest to them, so that the release's driver and paths
+# see one short stub more.
+proc free_buffer {place} {
+  global free owner spares
+  set best ""
+  set best_distance 0
+  foreach master {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    if {![dict exists $free $master]} {
+      continue
+    }
+    foreach spare [dict get $free $master] {
+      if {[dict exists $owner $spare]} {
+        continue
+      }
+      lassign [lindex [dict get $spares $spare] 2] x y
+      set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $spare
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare buffer left"
+  }
+  dict set owner $best buffer
+  return $best
+}
+
+proc middle {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [center [$iterm getInst]] item_x item_y
+    incr x $item_x
+    incr y $item_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set buffer_nets 0
+proc buffer_loads {net loads place} {
+  global spares block buffer_nets buffers
+  set spare [free_buffer $place]
+  set inst [lindex [dict get $spares $spare] 0]
+  set output [odb::dbNet_create $block "eco_buffer_net_$buffer_nets"]
+  incr buffer_nets
+  $output setSigType SIGNAL
+  reconnect_iterm [$inst findITerm A] $net
+  reconnect_iterm [$inst findITerm Y] $output
+  foreach iterm $loads {
+    reconnect_iterm $iterm $output
+  }
+  lappend buffers $spare
+  return $spare
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Groups of at most six loads, by location, a few rounds of k-means
+proc load_groups {loads} {
+  set count [expr {([llength $loads] + 5) / 6}]
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [center [$a getInst]] 0] - [lindex [center [$b getInst]] 0]}}}} $loads]
+  set groups {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend groups [lrange $sorted [expr {$index * 6}] [expr {$index * 6 + 5}]]
+  }
+  for {set round 0} {$round < 5} {incr round} {
+    set middles {}
+    foreach group $groups {
+      if {[llength $group] > 0} {
+        lappend middles [middle $group]
+      }
+    }
+    set groups [lrepeat [llength $middles] {}]
+    foreach iterm $loads {
+      lassign [center [$iterm getInst]] x y
+      set best 0
+      set best_distance ""
+      set index 0
+      foreach place $middles {
+        set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+        if {[llength [lindex $groups $index]] < 6 && ($best_distance eq "" || $distance < $best_distance)} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset groups $best [concat [lindex $groups $best] [list $iterm]]
+    }
+  }
+  return $groups
+}
+
+set buffers {}
+set spare_insts {}
+dict for {name spare} $chosen {
+  dict set spare_insts [[lindex [dict get $spares $spare] 0] getName] 1
+}
+
+# Layout nets with new loads
+set new_loads {}
+dict for {name spare} $chosen {
+  set inst [lindex [dict get $spares $spare] 0]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match eco_* [$net getName]] || [tie_net $net]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {CLK SE SI}} {
+      continue
+    }
+    dict lappend new_loads [$net getName] $iterm
+  }
+}
+set isolated 0
+dict for {net_name loads} $new_loads {
+  set net [find_net $net_name]
+  set own {}
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $loads $iterm] < 0} {
+      lappend own [center [$iterm getInst]]
+    }
+  }
+  lassign [middle $loads] x y
+  set nearest ""
+  set branch [list $x $y]
+  foreach place $own {
+    set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set branch $place
+    }
+  }
+  if {[llength $loads] >= 3 || ($nearest ne "" && $nearest > 20 * $dbu)} {
+    buffer_loads $net $loads $branch
+    incr isolated
+  }
+}
+
+# Nets of the added cells with more than six loads
+set split 0
+foreach name [dict keys $touched] {
+  set net [dict get $touched $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  if {$driver eq "" || ![dict exists $spare_insts $driver]} {
+    continue
+  }
+  set loads [input_loads $net]
+  if {[llength $loads] <= 6} {
+    continue
+  }
+  foreach group [load_groups $loads] {
+    if {[llength $group] > 0} {
+      buffer_loads $net $group [middle $group]
+    }
+  }
+  incr split
+}
+puts "eco metal: [llength $buffers] spare buffers wired in, $isolated layout nets reached through one, $split nets split by load"
+
 run_case edits
 check_base_layers $start_cells "after the edits"
 
@@ -626,13 +892,24 @@ report_stage_timing "eco metal" $eco_dir/5_eco_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair that a new placement would need
-# A trial repair on the touched nets, never written, counts the buffers
-# and resized cells that timing, slew and capacitance would take. Against
+# A trial repair on the touched nets and their cells, never written, counts
+# the buffers and resized cells that timing, slew and capacitance would take. Against
 # each new buffer stand the free spare buffers within 15 and 30 um, which
 # a further metal change could wire in.
+set on_touched {}
+foreach net [dict values $touched] {
+  foreach iterm [$net getITerms] {
+    dict set on_touched [[$iterm getInst] getName] 1
+  }
+}
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
     $net setDoNotTouch 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $on_touched [$inst getName]]} {
+    $inst setDoNotTouch 1
   }
 }
 estimate_parasitics -global_routing
@@ -651,7 +928,7 @@ set spare_buffers {}
 dict for {master names} $free {
   if {[regexp {^(BUF|HB)} $master]} {
     foreach spare $names {
-      if {[lsearch -exact [dict values $chosen] $spare] < 0} {
+      if {![dict exists $owner $spare]} {
         lappend spare_buffers [lindex [dict get $spares $spare] 2]
       }
     }
