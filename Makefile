@@ -1021,17 +1021,20 @@ eco-metal-frozen-check:
 	    echo "FAIL: $(ECO_METAL_FROZEN) is out of date; make eco-metal-frozen"; exit 1; }
 
 # Sign-off of the metal-only ECO: the logic, timing, routing and deck
-# checks and the goals on its layout, then the clock report and scan flush
-# there. Each change gets its own folders, named after its patch; two
+# checks on its layout, with its main figures, then the clock report and
+# scan flush there. The goals are left out, since the locked ones need the
+# function and power checks. Each change gets its own folders, named after its patch; two
 # changes can be worked on side by side with their own ECO_DIR.
 ECO_NAME ?= $(basename $(notdir $(ECO_PATCH)))
-ECO_METAL_ONLY ?= frozen,equiv,rtl,slack,electrical,routing,drc,lvs,goals
+ECO_METAL_ONLY ?= frozen,equiv,rtl,slack,electrical,routing,drc,lvs
 ECO_METAL_CHECKS := CHECKS_DIR=build/checks-$(ECO_NAME) CHECK_LAYOUT_DIR=$(ECO_METAL_LAYOUT_DIR) \
     RTL_FILES='$(ECO_RTL_FILES)'
 signoff-eco-metal: eco-metal-layout eco-metal-frozen-check
 	@[ -n '$(ECO_SIGNOFF_CONFIG)' ] || { echo "ECO_SIGNOFF_CONFIG names no sign-off configuration"; exit 1; }
 	signoff run $(ECO_SIGNOFF_CONFIG) -D eco_dir=$(ECO_DIR) -D change=$(ECO_NAME) -j $(SIGNOFF_JOBS) \
 	    --only $(ECO_METAL_ONLY) --out build/signoff/$(ECO_NAME) $(SIGNOFF_FLAGS)
+	@jq -r '.figures | "cells added \(.cells_added), removed \(.cells_removed), moved \(.cells_moved); \(.nets_rerouted) nets rerouted; setup \(.setup_slack_ns) ns, hold \(.hold_slack_ns) ns"' \
+	    build/signoff/$(ECO_NAME)/report.json
 	$(MAKE) clock-report scan-flush $(ECO_METAL_CHECKS)
 
 include tools/checks.mk

@@ -537,11 +537,13 @@ puts [format "eco metal: farthest net of a used spare, %.1f um away at worst (me
 # again afterwards.
 set touched {}
 proc touch {net} {
-  global touched
+  global touched unrouted
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     dict set touched [$net getName] $net
+    dict set unrouted [$net getName] $net
   }
 }
+set unrouted {}
 
 proc reconnect_iterm {iterm net} {
   set old [$iterm getNet]
@@ -669,6 +671,7 @@ foreach name [dict keys $touched] {
   set net [dict get $touched $name]
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     dict unset touched $name
+    dict unset unrouted $name
     odb::dbNet_destroy $net
     incr emptied
   }
@@ -858,36 +861,87 @@ foreach name [dict keys $touched] {
   incr split
 }
 puts "eco metal: [llength $buffers] spare buffers wired in, $isolated layout nets reached through one, $split nets split by load"
+set drive_buffers [llength $buffers]
 
 run_case edits
 check_base_layers $start_cells "after the edits"
 
-# Routing of the touched nets
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-set drc_report $eco_dir/5_eco_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
+# Routing of the nets touched since the last route
+proc route_touched {} {
+  global unrouted eco_dir
+  foreach net [dict values $unrouted] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  close $channel
+  set unrouted {}
+  global_route -end_incremental
+  set drc_report $eco_dir/5_eco_drc.rpt
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $channel
+  }
+  return $violations
 }
+
+set violations [route_touched]
 puts "eco metal: [dict size $touched] nets touched, $violations routing violations"
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Slew repair on the routed wires
+# A touched net whose slew at SS exceeds 290 ps at any pin gets a free
+# spare BUFx4 by its driver, which drives the net's loads, and the
+# changed nets are routed again, for up to three rounds. The target stays
+# below the sign-off's 320 ps limit, whose extraction differs a little.
+set slew_target 290.0
+for {set round 1} {$round <= 3} {incr round} {
+  set slow {}
+  foreach net [dict values $touched] {
+    if {[$net getSigType] ne "SIGNAL" || [tie_net $net]} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver ne "" && $worst > $slew_target} {
+      lappend slow [list $net $driver $worst]
+    }
+  }
+  if {[llength $slow] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach item $slow {
+    lassign $item net driver worst
+    set loads [input_loads $net]
+    puts [format "eco metal slew round %d: %s at %.0f ps, %d loads" $round [$net getName] $worst [llength $loads]]
+    buffer_loads $net $loads [center [$driver getInst]]
+  }
+  set violations [route_touched]
+  puts "eco metal slew round $round: [llength $slow] nets buffered, $violations routing violations"
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
 run_case layout
 check_base_layers $start_cells "after routing"
 
 write_db $eco_dir/5_eco.odb
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage_timing "eco metal" $eco_dir/5_eco_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -960,6 +1014,7 @@ foreach inst [$block getInsts] {
     incr far
   }
 }
+puts "eco metal: [llength $buffers] spare buffers in all, [expr {[llength $buffers] - $drive_buffers}] of them for slew"
 puts "eco metal repair: $repair_cells cells and $resized resizes needed; [llength $spare_buffers] free spare buffers,\
  $near of the new cells with one within 15 um, $far more within 30 um"
 puts "eco metal: [expr {[clock seconds] - $stage_start}] s"
