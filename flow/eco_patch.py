@@ -693,10 +693,12 @@ def clock_root(old, new, new_simulation, cells, net, register):
 
 
 def build_patch(old, new, old_simulation, new_simulation, cells, changed, prefix, held,
-                changed_gates=(), added_registers=()):
+                changed_gates=(), added_registers=(), inverter=None):
     """Copies the new cone of each changed register and clock-gate enable
     back to nets of equal value. New registers are added under their own
-    names, with the clock of the layout's net at the root of theirs."""
+    names, with the clock of the layout's net at the root of theirs. With
+    an inverter (master, input pin, output pin), a net whose complement the
+    layout holds becomes that net through one inverter."""
     by_value = {}
     for net in list(old_simulation.driver) + list(old_simulation.loads):
         old_simulation.net(net)
@@ -713,6 +715,7 @@ def build_patch(old, new, old_simulation, new_simulation, cells, changed, prefix
     new_nets = {}
     reused = {}
     order = []
+    masters = {}
 
     def map_net(net):
         if net in new_nets:
@@ -725,6 +728,14 @@ def build_patch(old, new, old_simulation, new_simulation, cells, changed, prefix
         if value in by_value:
             reused[net] = by_value[value]
             return reused[net]
+        if inverter and (~value & MASK) in by_value:
+            name = f"{prefix}net_{len(new_nets)}"
+            new_nets[net] = name
+            instance = f"inverted:{net}"
+            masters[instance] = inverter[0]
+            added[instance] = {inverter[1]: by_value[~value & MASK], inverter[2]: name}
+            order.append(instance)
+            return name
         driver = new_simulation.driver.get(net)
         if driver is None or driver[0] != "cell":
             fail(f"the new net {net} has no match in the layout and no gate to copy")
@@ -821,7 +832,7 @@ def build_patch(old, new, old_simulation, new_simulation, cells, changed, prefix
     names = {instance: instance if instance in registers else f"{prefix}{index}" for index, instance in enumerate(order)}
     patch = {"removed": sorted(removed), "added": [], "reconnect": reconnect, "reused": len(reused)}
     for instance in order:
-        master, _ = new.instances[instance]
+        master = masters.get(instance) or new.instances[instance][0]
         patch["added"].append((names[instance], master, sorted(added[instance].items())))
     return patch
 
@@ -921,10 +932,20 @@ def main():
     if not changed and not changed_gates and not added_registers:
         fail("no named register changes")
 
+    # The smallest allowed inverter, for nets whose complement the layout holds
+    inverter = None
+    for master in sorted(arguments.cells.split()):
+        cell = cells.get(master)
+        if cell and not cell.sequential and len(cell.inputs) == 1 and len(cell.outputs) == 1:
+            pin, function = next(iter(cell.outputs.items()))
+            if function and re.sub(r"[\s()]", "", function) == f"!{cell.inputs[0]}":
+                inverter = (master, cell.inputs[0], pin)
+                break
+
     # Patch rounds: a distinguishing assignment joins the simulation
     for round_number in range(1, arguments.rounds + 1):
         patch = build_patch(old, new, old_simulation, new_simulation, cells, changed, arguments.prefix, held,
-                            changed_gates, added_registers)
+                            changed_gates, added_registers, inverter)
         if arguments.check_case:
             exec(open(arguments.check_case).read(), {"patch": patch})
         check = patched_netlist(arguments.old, patch)
