@@ -899,10 +899,11 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 # Slew repair on the routed wires
 # A touched net whose slew at SS exceeds 290 ps at any pin gets a free
 # spare BUFx4 by its driver, which drives the net's loads, and the
-# changed nets are routed again, for up to three rounds. The target stays
+# changed nets are routed again, for up to three rounds. What is left over
+# is listed for the sign-off's electrical check to judge. The target stays
 # below the sign-off's 320 ps limit, whose extraction differs a little.
 set slew_target 290.0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   set slow {}
   foreach net [dict values $touched] {
     if {[$net getSigType] ne "SIGNAL" || [tie_net $net]} {
@@ -927,6 +928,14 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[llength $slow] == 0} {
     break
   }
+  if {$round == 4} {
+    foreach item $slow {
+      lassign $item net driver worst
+      puts [format "eco metal: %s still at %.0f ps of slew" [$net getName] $worst]
+    }
+    puts "eco metal: [llength $slow] nets over 290 ps of slew after three rounds"
+    break
+  }
   global_route -start_incremental
   foreach item $slow {
     lassign $item net driver worst
@@ -946,10 +955,10 @@ report_stage_timing "eco metal" $eco_dir/5_eco_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair that a new placement would need
-# A trial repair on the touched nets and their cells, never written, counts
-# the buffers and resized cells that timing, slew and capacitance would take. Against
-# each new buffer stand the free spare buffers within 15 and 30 um, which
-# a further metal change could wire in.
+# A trial repair on the touched nets and their cells, never written,
+# counts the buffers and resized cells that timing, slew and capacitance
+# would take. Against each new buffer stand the free spare buffers within
+# 15 and 30 um, which a further metal change could wire in.
 set on_touched {}
 foreach net [dict values $touched] {
   foreach iterm [$net getITerms] {
