@@ -359,3 +359,23 @@ Each run has a short record beside this file.
      - not run
      - not read
      - README.md (Status)
+   * - spare-1 (trial B)
+     - fcd81f1
+     - metal-only ECO on the 3.1 database of build s9, a new sticky status bit on a spare flop: frozen, equiv, rtl, slack, electrical, routing, drc and lvs PASS
+     - +45.2
+     - 0
+     - +9.9 (FF)
+     - not read (incremental route of the touched nets)
+     - 0
+     - not read
+     - spare-1.rst
+   * - spare-1 (trial A)
+     - fcd81f1
+     - metal-only ECO on the same database, the idle compare of 1.0: slack and electrical FAIL, the rest PASS; a listed miss
+     - -2127.0
+     - -22240
+     - +9.9 (FF)
+     - not read (incremental route of the touched nets)
+     - 0
+     - not read
+     - spare-1.rst
