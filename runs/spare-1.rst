@@ -177,9 +177,9 @@ for 196 more cells where 118 spare buffers remain. The timing figures
 come from the stage's own reports.
 
 A change of this size needs a cluster with more NOR2 and XOR2 gates or a
-finer pitch around the ring controller, or it must give up the 1.2 GHz
-grade for the idle counter, which is the issue's call for the field. The
-stage and its checks serve it otherwise. The sign-off of attempt 4 failed
+finer pitch around the ring controller. Without that, it can only go in
+with a new placement. The stage and its checks work for it in every other
+respect. The sign-off of attempt 4 failed
 on slack and slew alone. The frozen check found no cell added, removed,
 resized or moved, with 1,197 nets rerouted, and the equivalence, routing
 and deck checks passed::
@@ -217,5 +217,5 @@ What was not checked
 - Trial A left 8 pins over the slew limit after the stage's three rounds
   of slew repair, with no word from the stage. The stage lists such nets
   since commit 252918d, which changes nothing else.
-- The bench ran on the patched RTL in the trials' own branch, not on the ECO
-  netlists here.
+- The bench ran on the patched RTL by the trial patches' own runs, not on
+  the ECO netlists here.
