@@ -21,6 +21,10 @@ DR-28 to DR-33 are findings on the plan of release 3.0, the 1.2 GHz grade.
 The specification handles them in its sections Pipeline, Packer and ring,
 Clocks and Speed grades.
 
+DR-34 to DR-36 are findings on the plan of release 3.1, the spare field and
+its trials. The specification handles them in its section Spare cells, and
+the run record spare-1 gives the trials.
+
 The last column names the testbench run that covers each row (run as
 ``test=NAME``) or the layout run or check that does. The testbench's memory
 slave also checks every AW in every run: the burst stays inside the memory
@@ -401,3 +405,46 @@ are proved by ``make assertion-proofs``.
        per domain at SS (run s8-full1).
      - ``make tree-clock-checks`` in runs s8-tree and s8-int3, and the clock
        report and the sign-off's clocks check in run signoff-8
+   * - DR-34
+     - high
+     - A trial judged by the frozen check alone passes a patch taken from the
+       timeout compare's cone only. Since 2.0 the idle count has its own
+       clock gate, whose enable holds the count below ``TIMEOUT`` and short
+       of all ones, so with a count of 100 and ``TIMEOUT`` written as 50 the
+       count stops at 0xFFFF and never fires. A mapping made too slow by the
+       distance between spares passes the frozen check too.
+     - Handled. Each trial is signed off by an ECO configuration with the
+       release's limits: frozen (base layers, placement, ports, pins,
+       outline), equivalence with the resynthesized and the patched RTL,
+       slack at SS and FF in both modes, electrical, routing, DRC and LVS,
+       then the clock report and the scan flush. The trial's patch names the
+       gate's enable among the points it changes, and its bench run
+       ``timeout_lower`` expects the late request after the wrap.
+     - The trials' sign-off records in run record spare-1
+   * - DR-35
+     - medium
+     - A trial that needs no new register and lies in the dense control
+       region takes no spare flop into use, builds no synchronous reset from
+       spare gates, proves no spare flop equal to an RTL register, and never
+       tries the 14 um field, where a 16-bit compare needs XOR2 from
+       clusters about 32 um apart.
+     - Handled. Trial B adds ``STATUS.lbr_missed``, a sticky register in the
+       LBR with a synchronous reset and a write-one-to-clear, whose flop is
+       a spare in the 14 um field and whose read goes through the control
+       registers. Trial A showed the XOR2 shortage in the control region as
+       well, so each cluster also has an XNOR2 and the control pitch is
+       7 um.
+     - Trial B's sign-off (equivalence at the new register, clock report,
+       scan flush) in run record spare-1
+   * - DR-36
+     - medium
+     - The cluster was sized from the 87 cells of 1.1's patch, while 1.1's
+       ECO added 137, 50 of them slew, capacitance, setup and hold repairs.
+       A metal-only change can add none, and one buffer a cluster gives
+       about 14 within 15 um of the ring controller against the 50 that 1.1
+       used.
+     - Handled. The cluster is sized from all 137 cells and has three
+       buffers (BUFx4, BUFx2 and the HB1xp67 hold buffer). The ECO stage
+       counts the repair cells that a new placement would need against the
+       free spare buffers within 15 and 30 um.
+     - The repair counts of both trials in run record spare-1
