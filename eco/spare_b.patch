@@ -163,7 +163,16 @@ diff -ruN a/rtl/btu_csr.sv b/rtl/btu_csr.sv
  );
  
    localparam logic [31:0] ID_VALUE = 32'h4B42_0001;
-@@ -566,6 +568,7 @@
+@@ -186,6 +188,8 @@
+   logic        mem_write_offset_load;
+   logic        mem_write_offset_clock;
+   logic [31:0] rdata_next;
++  (* keep *) logic [31:0] rdata_base;
++  logic        lbr_missed_read;
+   logic        rdata_load;
+   logic        rdata_clock;
+ 
+@@ -566,6 +570,7 @@
  
    assign discontinuity_event = discontinuity_held | status_discontinuity;
    assign discontinuity_clear = write_status & write_data[3];
@@ -171,15 +180,30 @@ diff -ruN a/rtl/btu_csr.sv b/rtl/btu_csr.sv
  
    always_ff @(posedge clk_cfg) begin
      if (cfg_reset) begin
-@@ -619,7 +622,7 @@
-         read_value = {29'd0, ctrl_freeze_q, 1'b0, ctrl_enable_q};
-       end
-       ADDR_STATUS: begin
--        read_value = {27'd0, mesh_ready, discontinuity_sticky, spill_error, status_stall, status_tracing};
-+        read_value = {26'd0, status_lbr_missed, mesh_ready, discontinuity_sticky, spill_error, status_stall, status_tracing};
-       end
-       ADDR_WATERMARK: begin
-         read_value = {23'd0, watermark_q};
+@@ -663,14 +668,20 @@
+   end
+ 
+   always_comb begin
+-    rdata_next = rdata_q;
++    rdata_base = rdata_q;
+     if (cfg_reset) begin
+-      rdata_next = '0;
++      rdata_base = '0;
+     end else if (state == READ_LOOKUP) begin
+-      rdata_next = read_value;
++      rdata_base = read_value;
+     end
+   end
+ 
++  // STATUS.lbr_missed joins the read data behind the select of the other
++  // registers, which is kept as it was, so that the bit adds one gate to
++  // the read path
++  assign lbr_missed_read = !cfg_reset && (state == READ_LOOKUP) && (read_address == ADDR_STATUS) && status_lbr_missed;
++  assign rdata_next = rdata_base | {26'd0, lbr_missed_read, 5'd0};
++
+   assign rdata_load = cfg_reset | (state == READ_LOOKUP);
+ 
+   btu_clock_gate u_rdata_gate (
 diff -ruN a/rtl/btu_lbr.sv b/rtl/btu_lbr.sv
 --- a/rtl/btu_lbr.sv
 +++ b/rtl/btu_lbr.sv

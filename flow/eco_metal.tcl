@@ -358,6 +358,32 @@ proc nearest_copy {net place} {
   return $best
 }
 
+# Pull of a layout signal on its new loads: one, and up to four more as
+# its setup slack at SS falls below 300 ps, so that a late signal keeps the
+# gates that it now feeds close to its driver, and an early one does not
+# draw them away
+set net_weights {}
+proc net_weight {net_name} {
+  global net_weights
+  if {[dict exists $net_weights $net_name]} {
+    return [dict get $net_weights $net_name]
+  }
+  set weight 1.0
+  set driver [[find_net $net_name] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set pins [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {[llength $pins] == 0} {
+      set pins [get_pins -quiet [string map {[ \\[ ] \\]} [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+    }
+    set slack [expr {[llength $pins] == 1 ? [get_property $pins slack_max] : ""}]
+    if {[string is double -strict $slack]} {
+      set weight [expr {1.0 + 4.0 * min(1.0, max(0.0, (300.0 - $slack) / 300.0))}]
+    }
+  }
+  dict set net_weights $net_name $weight
+  return $weight
+}
+
 proc anchors {name} {
   global pins_of driver_of loads_of moved_to chosen spares added
   set groups {}
@@ -382,7 +408,7 @@ proc anchors {name} {
         lappend groups [list 1 [list [lindex [dict get $spares [dict get $chosen $other]] 2]]]
       }
     } elseif {$pin ne "CLK"} {
-      lappend groups [list 1 [layout_net_places $net_name]]
+      lappend groups [list [net_weight $net_name] [layout_net_places $net_name]]
     }
   }
   return $groups
@@ -392,7 +418,7 @@ proc anchors {name} {
 proc distances {spare groups} {
   global spares
   lassign [lindex [dict get $spares $spare] 2] x y
-  set total 0
+  set total 0.0
   set longest 0
   foreach group $groups {
     lassign $group weight places
@@ -404,7 +430,7 @@ proc distances {spare groups} {
         set nearest $distance
       }
     }
-    incr total [expr {$weight * $nearest}]
+    set total [expr {$total + $weight * $nearest}]
     set longest [expr {max($longest, $nearest)}]
   }
   return [list $total $longest]
@@ -478,7 +504,9 @@ proc best_spare {name} {
 }
 
 # Mapping: in patch order, then three passes that move each cell to the
-# best free spare with all its neighbours placed
+# best free spare with all its neighbours placed. The slack of the layout's
+# signals comes from the routed wires.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set chosen {}
 set owner {}
 foreach name [dict keys $added] {
