@@ -359,9 +359,79 @@ Each run has a short record beside this file.
      - not run
      - not read
      - README.md (Status)
-   * - spare-1 (trial B)
+   * - s9-full1
+     - 75b1e9b (area criterion)
+     - first spare field, 75 clusters of 16 cells: whole flow, sign-off's slack and electrical checks
+     - +55.3 (global route), +50.7 (flow, final)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - not read
+     - not read
+     - specification, section Spare cells
+   * - s9-full2
+     - 75b1e9b
+     - field with the control region by registers, 82 clusters; whole sign-off of commit ced9098 from a clean checkout: SIGNOFF PASS, 28 passed
+     - +52.6 (global route), +52.5 (flow, final)
+     - 0
+     - +10.0 (FF, flow)
+     - 0
+     - not read
+     - not read
+     - specification, section Spare cells
+   * - s9-full3
+     - 28fe049
+     - final field, 106 clusters of 17 cells (XNOR2, 7 um control pitch): whole flow, spare report PASS at every stage
+     - +41.8 (global route), +50.9 (flow, final)
+     - 0
+     - +10.0 (FF, flow)
+     - 0
+     - not read
+     - 7,436.6 (signoff-9)
+     - specification, section Spare cells
+   * - signoff-9
+     - 28fe049
+     - release 3.1: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, empty build: SIGNOFF PASS, 28 passed, goals 8 of 8, every own check passed
+     - +55.0 (func SS, sign-off)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - clean
+     - 7,436.6
+     - signoff-9.rst
+   * - spare1-a
+     - cc9df40
+     - trial A, attempt 4, on the final field: frozen, equiv, rtl, electrical, routing, drc, lvs PASS, slack FAIL; a listed miss
+     - -373.0 (func SS)
+     - -4,829
+     - +11.4 (FF)
+     - 0
+     - clean
+     - not read
+     - spare-1.rst
+   * - spare1-b
+     - e4eff6e
+     - trial B's first mapping on the final field: slack FAIL at SS, the rest PASS
+     - -16.7 (func SS)
+     - -16.7
+     - +11.4 (FF)
+     - 0
+     - clean
+     - not read
+     - spare-1.rst
+   * - spare1-b5
+     - ebf111c
+     - trial B on the final field, read bit behind the kept select, mapping weighed by slack: the ECO configuration's eight checks PASS, clock report and scan flush pass
+     - +40.8 (func SS)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - clean
+     - not read
+     - spare-1.rst
+   * - spare-1 (trial B, first field)
      - fcd81f1
-     - metal-only ECO on the 3.1 database of build s9, a new sticky status bit on a spare flop: frozen, equiv, rtl, slack, electrical, routing, drc and lvs PASS
+     - metal-only ECO on the first field's database (run s9-full1, not released), a new sticky status bit on a spare flop: frozen, equiv, rtl, slack, electrical, routing, drc and lvs PASS
      - +45.2
      - 0
      - +9.9 (FF)
@@ -369,9 +439,9 @@ Each run has a short record beside this file.
      - 0
      - not read
      - spare-1.rst
-   * - spare-1 (trial A)
+   * - spare-1 (trial A, first field)
      - fcd81f1
-     - metal-only ECO on the same database, the idle compare of 1.0: slack and electrical FAIL, the rest PASS; a listed miss
+     - metal-only ECO on the same database, the idle compare of 1.0 (attempt 2): slack and electrical FAIL, the rest PASS
      - -2127.0
      - -22240
      - +9.9 (FF)
