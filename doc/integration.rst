@@ -192,6 +192,14 @@ lengths or the flop order from 3.0's netlist takes them again from 3.1's
 (section Scan). Section Spare field says where the spares are and how a
 metal-only change is made on them.
 
+In run signoff-9 the trees have these insertion delays and skews at SS
+(mean over every sink): clk_core 202.6 ps with 25.0 ps of skew, clk_cfg
+211.8 ps with 19.0 ps, clk_mesh 161.1 ps with 58.0 ps (at FF 116.3, 122.4
+and 92.8 ps). The block draws 77.35 mW on the workload at both grade clocks
+(an estimate on the kit's macro views), setup at SS is +55.0 ps and hold at
+FF +11.4 ps in both modes, and the hand-off models agree with the flat block
+within 8.74 ps. Every port and its cycles are 3.0's.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -411,7 +419,7 @@ The block has eight scan chains of scan flops, stitched by placement, each
 within one clock domain. The reset synchronizers and the five AXI4-Lite
 handshake registers have asynchronous clears and stay off the chains.
 
-.. list-table:: Chains of the signoff-3 layout
+.. list-table:: Chains of the signoff-9 layout (release 3.1)
    :header-rows: 1
 
    * - Chain
@@ -419,13 +427,16 @@ handshake registers have asynchronous clears and stay off the chains.
      - Flops
    * - 0
      - clk_cfg
-     - 409
+     - 418
    * - 1 to 5
      - clk_core
-     - 898 or 899 each
+     - 1,018 or 1,019 each
    * - 6 and 7
      - clk_mesh
-     - 984 each
+     - 1,004 each
+
+The chains hold the spare flops of their domain (section Spare field), and
+each ends on the register of its domain nearest its ``scan_out`` pin.
 
 A chain runs from ``scan_in[i]`` to ``scan_out[i]``. In shift mode
 ``scan_mode`` is 1, every clock runs at 10 ns (100 MHz) with 300 ps of setup

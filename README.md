@@ -8,7 +8,7 @@ into a ring in memory. Retirement is stalled above a watermark, so no record is
 dropped. The block also keeps the latest 16 records in a last-branch record,
 has its registers behind an AXI4-Lite port, and carries the 288-bit L2 fill bus
 across in two register stages. It is built flat in ASAP7 for 1.2 GHz at SS
-0.63 V 100 C (release 3.0; the same layout also meets release 2.0's 1.06 GHz),
+0.63 V 100 C (release 3.1; the same layout also meets release 2.0's 1.06 GHz),
 with three clocks (clk_core, its divide-by-2 clk_cfg, and the asynchronous
 clk_mesh) and two modes (func and scan shift).
 
@@ -17,7 +17,9 @@ clk_mesh) and two modes (func and scan shift).
 The picture shows the routed block, 158.5 x 132.8 um: the ring macros in two
 bands along the north and south edges with their pin channels, the return-stack
 macros in the south-west corner, and the logic in between (drawn by
-`make readme-picture`).
+`make readme-picture`). Since release 3.1 the logic holds a field of 106
+clusters of spare cells for metal-only changes, drawn in
+[runs/spare-field.png](runs/spare-field.png).
 
 ## Releases
 
@@ -27,6 +29,7 @@ macros in the south-west corner, and the logic in between (drawn by
 | 1.1 | 1.0 with one functional ECO on its routed database: the idle timeout fires at or above a lowered `TIMEOUT` (interface document, section Flush and pad) | commit d6ac150, `make signoff-eco` | [eco-1](runs/eco-1.rst), [release-1.1](runs/release-1.1.rst) |
 | 2.0 | 1.1's function re-implemented from RTL for power: a circular LBR, clock gates on the register banks that idle and a gate at every macro clock pin, with a power-recovery stage after routing | commit a516a30, `make signoff` | [power-1](runs/power-1.rst), [power-2](runs/power-2.rst), [signoff-6](runs/signoff-6.rst), [release-2.0](runs/release-2.0.rst) |
 | 3.0 | 2.0's function at a 1.2 GHz grade (clk_core 0.833 ns, clk_mesh 1.110 ns): the return stacks' push registered ahead of the macro, one-hot lane starts and a new byte-pointer add in the packer, one-hot LBR read selects, a registered carry in the cycle counter, port registers for `retire_stall` and `cfg_phase`, and the flow's repair aimed at +30 ps | commit e2028d2, `make signoff` | [speed-1](runs/speed-1.rst), [speed-2](runs/speed-2.rst), [signoff-8](runs/signoff-8.rst), [release-3.0](runs/release-3.0.rst) |
+| 3.1 | 3.0's function, outline, pins, grid and clocks with a field of 1,802 spare cells (106 clusters of 17: gates, buffers, a scan flop and ties) for metal-only changes, scan chains balanced within one flop, and a metal-only ECO stage tried with two changes | commit @@RELEASE@@, `make signoff` | [signoff-9](runs/signoff-9.rst), [spare-1](runs/spare-1.rst), [release-3.1](runs/release-3.1.rst) |
 
 Each release is rebuilt from its own commit in a clean checkout with an empty
 build folder. Release 1.1 was an ECO: its RTL, model and bench changes were one
@@ -51,39 +54,74 @@ checkout of commit 06b6cc8, release 2.0: the whole sign-off (SIGNOFF PASS)
 and every own check passed. `signoff-5` was 2.0 before its macro gates.
 `signoff-8` is `make signoff` with `--record` from a clean checkout of commit
 013838e, release 3.0 at the 1.2 GHz grade: the whole sign-off (SIGNOFF PASS)
-and every own check passed.
+and every own check passed. `signoff-9` is the same for commit 28fe049,
+release 3.1 with the spare field.
 
-| target | limit (specification) | 1.0 (signoff-3) | 1.1 (eco-1) | 2.0 (signoff-6) | 3.0 (signoff-8) |
-|---|---|---|---|---|---|
-| power on the workload, TT (goal of 2.0) | at most 90.0 mW | 142.13 mW (signoff-4) | 142.14 mW | **70.95 mW** (estimate) | **76.98 mW** (estimate, at both grade clocks) |
-| setup, both modes, SS and FF, 5% OCV | met | +37.6 ps (func, SS) | +37.3 ps (func, SS) | +33.4 ps (func, SS) | **+63.3 ps** (func, SS, at 0.833 ns; goal +30 ps) |
-| hold, both modes, SS and FF, 5% OCV | met | +8.9 ps (FF) | +8.9 ps (FF) | +10.3 ps (FF, func and shift) | +9.7 ps (FF, func and shift) |
-| scan_en settling in shift mode | one 10 ns shift cycle | 8.4 ns to spare | 8.4 ns to spare | 8.2 ns to spare | 8.3 ns to spare |
-| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 186.7 / 188.9 / 170.3 ps (SS mean) | 186.7 / 188.9 / 170.3 ps (SS mean) | 205.0 / 207.3 / 191.8 ps (SS mean) | 199.8 / 206.7 / 165.6 ps (SS mean) |
-| skew per domain, against the skew schedule | 80 ps, offsets at most 100 ps | 38.1 / 8.0 / 41.7 ps at SS, 24.5 / 6.7 / 27.2 ps at FF (signoff-4) | 38.3 / 8.1 / 41.8 ps at SS, 24.6 / 6.7 / 27.3 ps at FF | 47.6 / 12.6 / 55.1 ps at SS, 37.1 / 8.9 / 34.5 ps at FF | 31.3 / 24.6 / 52.2 ps at SS, 25.5 / 16.2 / 48.6 ps at FF |
-| macro clock pins | own gate only, 60 ps slew | not checked | not checked | 34 of 34 behind their own gate, 36.8 ps at worst (SS) | 34 of 34 behind their own gate, 37.1 ps at worst (SS) |
-| hold buffers | under 10% of standard-cell area | 4.81% | 4.81% | 8.22% | 8.24% |
-| SLVT cells | at most 25% | 1.51% | 1.66% | 0.46% | 0.74% |
-| retire to ring write | at most 8 core cycles | 5 | 5 | 5 | 5 |
-| branches accepted a core cycle | 4.0 | 4.000 | 4.000 | 4.000 | 4.000 |
-| spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | 32.000 | 32.000 | 32.000 |
-| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate) | 1.60% VDD, 1.44% VSS (estimate) | 0.92%, the worse rail (estimate) | 0.90%, the worse rail (estimate) |
-| die area (outline fixed at RTL freeze) | at most 21,062 um2 | 21,061 um2 | 21,061 um2 (frozen) | 21,061 um2 (1.0's outline, ports and grid) | 21,061 um2 (1.0's outline, ports and grid) |
-| starting utilization | 52%, 1.2:1 | 51.6% | 51.6% (1.0 floorplan) | 50.5% in 1.0's outline | 51.1% in 1.0's outline |
-| standard cells | about 50,000 | 49,889 | 49,947 | 51,909 | 50,038 |
-| line and branch coverage | 90% | 99.1% and 98.6% | 99.1% and 98.6% | 99.3% and 95.7% | 99.3% and 95.7% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) |
-| hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | all ports within 5.69 to 11.07 ps | all ports within 4.98 to 5.61 ps | all ports within 7.82 ps |
-| ECO: frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | not applicable | unchanged but for the 79 replaced cells | not applicable | not applicable |
-| ECO: cells added (goal) | at most 200 | not applicable | 137 (87 from the patch, 50 from repairs) | not applicable | not applicable |
-| ECO: nets rerouted (goal) | at most 600 | not applicable | 464 | not applicable | not applicable |
+| target | limit (specification) | 1.0 (signoff-3) | 1.1 (eco-1) | 2.0 (signoff-6) | 3.0 (signoff-8) | 3.1 (signoff-9) |
+|---|---|---|---|---|---|---|
+| power on the workload, TT (goal of 2.0) | at most 90.0 mW | 142.13 mW (signoff-4) | 142.14 mW | **70.95 mW** (estimate) | **76.98 mW** (estimate, at both grade clocks) | **77.35 mW** (estimate, at both grade clocks) |
+| setup, both modes, SS and FF, 5% OCV | met | +37.6 ps (func, SS) | +37.3 ps (func, SS) | +33.4 ps (func, SS) | **+63.3 ps** (func, SS, at 0.833 ns; goal +30 ps) | **+55.0 ps** (func, SS, at 0.833 ns; goal +30 ps) |
+| hold, both modes, SS and FF, 5% OCV | met | +8.9 ps (FF) | +8.9 ps (FF) | +10.3 ps (FF, func and shift) | +9.7 ps (FF, func and shift) | +11.4 ps (FF, func and shift) |
+| scan_en settling in shift mode | one 10 ns shift cycle | 8.4 ns to spare | 8.4 ns to spare | 8.2 ns to spare | 8.3 ns to spare | 8.2 ns to spare |
+| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 186.7 / 188.9 / 170.3 ps (SS mean) | 186.7 / 188.9 / 170.3 ps (SS mean) | 205.0 / 207.3 / 191.8 ps (SS mean) | 199.8 / 206.7 / 165.6 ps (SS mean) | 202.6 / 211.8 / 161.1 ps (SS mean) |
+| skew per domain, against the skew schedule | 80 ps, offsets at most 100 ps | 38.1 / 8.0 / 41.7 ps at SS, 24.5 / 6.7 / 27.2 ps at FF (signoff-4) | 38.3 / 8.1 / 41.8 ps at SS, 24.6 / 6.7 / 27.3 ps at FF | 47.6 / 12.6 / 55.1 ps at SS, 37.1 / 8.9 / 34.5 ps at FF | 31.3 / 24.6 / 52.2 ps at SS, 25.5 / 16.2 / 48.6 ps at FF | 25.0 / 19.0 / 58.0 ps at SS, 20.6 / 11.7 / 56.1 ps at FF |
+| macro clock pins | own gate only, 60 ps slew | not checked | not checked | 34 of 34 behind their own gate, 36.8 ps at worst (SS) | 34 of 34 behind their own gate, 37.1 ps at worst (SS) | 34 of 34 behind their own gate, 37.3 ps at worst (SS) |
+| hold buffers | under 10% of standard-cell area | 4.81% | 4.81% | 8.22% | 8.24% | 8.48% |
+| SLVT cells | at most 25% | 1.51% | 1.66% | 0.46% | 0.74% | 0.78% |
+| retire to ring write | at most 8 core cycles | 5 | 5 | 5 | 5 | 5 |
+| branches accepted a core cycle | 4.0 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 |
+| spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | 32.000 | 32.000 | 32.000 | 32.000 |
+| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate) | 1.60% VDD, 1.44% VSS (estimate) | 0.92%, the worse rail (estimate) | 0.90%, the worse rail (estimate) | @@IR@@ |
+| die area (outline fixed at RTL freeze) | at most 21,062 um2 | 21,061 um2 | 21,061 um2 (frozen) | 21,061 um2 (1.0's outline, ports and grid) | 21,061 um2 (1.0's outline, ports and grid) | 21,061 um2 (1.0's outline, ports and grid) |
+| starting utilization | 52%, 1.2:1 | 51.6% | 51.6% (1.0 floorplan) | 50.5% in 1.0's outline | 51.1% in 1.0's outline | 51.1% in 1.0's outline |
+| standard cells | about 50,000 | 49,889 | 49,947 | 51,909 | 50,038 | 52,330 (50,528 without the 1,802 spares) |
+| line and branch coverage | 90% | 99.1% and 98.6% | 99.1% and 98.6% | 99.3% and 95.7% | 99.3% and 95.7% | @@COV@@ |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | @@MUT@@ |
+| DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) |
+| hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | all ports within 5.69 to 11.07 ps | all ports within 4.98 to 5.61 ps | all ports within 7.82 ps | all ports within 8.74 ps |
+| ECO: frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | not applicable | unchanged but for the 79 replaced cells | not applicable | not applicable | not applicable |
+| ECO: cells added (goal) | at most 200 | not applicable | 137 (87 from the patch, 50 from repairs) | not applicable | not applicable | not applicable |
+| ECO: nets rerouted (goal) | at most 600 | not applicable | 464 | not applicable | not applicable | not applicable |
 
 ## Status
 
-Releases 1.0, 1.1, 2.0 and 3.0 are signed off (runs signoff-3, eco-1,
-signoff-6 and signoff-8, release bars in release-1.0, release-1.1,
-release-2.0 and release-3.0), and each rebuilds from its own commit.
+Releases 1.0, 1.1, 2.0, 3.0 and 3.1 are signed off (runs signoff-3, eco-1,
+signoff-6, signoff-8 and signoff-9, release bars in release-1.0,
+release-1.1, release-2.0, release-3.0 and release-3.1), and each rebuilds
+from its own commit.
+
+Release 3.1 is 3.0's function, outline, pins, grid and clocks with a field
+of spare cells, so that a change found after the base layers are made
+costs only metal and via masks (the specification, section Spare cells,
+and the integration notes, section Spare field). The placement stage lays
+106 clusters of 17 cells on a 14 um grid over the standard-cell area and a
+7 um grid over the control region: two NAND2, two NOR2, two inverters,
+AOI22, OAI22, XOR2, XNOR2, AO22, three buffers, a scan flop on the clock
+tree and a scan chain of its domain, and the cluster's own ties. The
+spares are 3.44% of the cells and 2.68% of the cell area; utilization ends
+at 60.88% against 59.87% without them, and no standard cell is more than
+15.4 um from a cluster. `make spare-report` checks every spare at each
+stage's database and runs in the sign-off and, on the placed design, in CI.
+The whole sign-off from a clean checkout (signoff-9) passed every check and
+goal: setup +55.0 ps at SS against the goal of +30 ps, hold +11.4 ps at FF,
+77.35 mW on the workload. Every own check passed, the LEF is 3.0's byte for
+byte, and the scan chains are within one flop in each domain, which closes
+3.0's scan item.
+
+The metal-only ECO stage (`make signoff-eco-metal`, `flow/eco_metal.tcl`)
+was tried with two scratch changes on the release's database (record
+[spare-1](runs/spare-1.rst)). A sticky status bit in the LBR read by the
+control port (trial B) went onto a spare flop in the 14 um field and 20
+spare gates, rerouted 89 nets, and passed every check of its ECO
+configuration (frozen base layers and placement, equivalence with the
+resynthesized and the patched RTL, slack, electrical, routing, DRC, LVS)
+with +40.8 ps of setup, and the clock report and scan flush. Taking the
+idle timeout's compare back to release 1.0's (trial A) needs about 120
+spare gates around the ring controller. It took the field from a 10 um to a
+7 um pitch over the control region and an XNOR2 into each cluster, and the
+miss from over 2 ns to 373 ps, but it still misses setup at SS after five
+attempts and stays a listed miss; every other check of its configuration
+passed.
 
 Release 3.0 is the 1.2 GHz grade (clk_core 0.833 ns, clk_cfg 1.666 ns,
 clk_mesh 1.110 ns, both rounded down so that the drain stays at 24.01 bytes a
@@ -122,26 +160,17 @@ mutant-cases`), each with its bad cases.
 Release 3.0's placement misses one of the project's own scan rules: its
 clk_core chains are 1,002 and 1,008 flops long, and the floorplan check,
 which CI runs, allows 2 flops between the chains of a domain (record
-signoff-8). The sign-off does not trace chains, and the scan flush passed.
-The tip's stitching keeps the chains at 1,006 and 1,007 flops, but that
-changes the layout, which was only timed by the sign-off's slack and
-electrical checks in this round (run s8-full7: both passed, setup +50.5 ps
-at SS, hold +9.8 ps at FF), not signed off.
+signoff-8), so CI failed on 3.0's release commit. Release 3.1's chains are
+1,018 and 1,019 (clk_core), 1,004 (clk_mesh) and 418 (clk_cfg) flops long.
 
-CI runs 26 steps. Trial ci-17 (`.ci/run` in a fresh clone of commit a0b4709,
-empty HOME) passed all of them ("ci: 26 passed, 0 failed") in 33 min 51 s,
-but beside the release sign-off and a circuit simulation, on a machine
-loaded to about 25 threads; the sign-off's function checks alone took
-1,532 s there against 632 s alone in trial ci-13. The grade's proofs, unit
-bench and mutant cases ran last and ended 5.5 minutes after the other steps.
-CI's time alone was not measured in this round.
+@@CI@@
 
 What stays open: the macros have typical-only timing views with a 10%
 derate, and their power is their Liberty figure plus the specification's
 1.5 mW and 0.5 mW, so the grade's margin, power and IR drop are estimates.
 The synchronizers' MTBF rests on the flops' resolution time constant, which
 the kit does not give (the specification, section Speed grades, states the
-figures used). The hold-buffer share is 8.24%. The kit has no sign-off DRC
+figures used). The hold-buffer share is 8.48%. The kit has no sign-off DRC
 deck of its own, and the sign-off runs the flow's deck on 45 of 224 windows.
 One mutant survives in the sign-off's draw (the packer's pad enable at a
 word-aligned flush), and one of the project's own mutants survives the
@@ -149,7 +178,14 @@ bench (the stall register's reset value), which the four-state reset check
 catches. Branch coverage is 95.7%, since the non-loading branch of a gated
 bank needs `scan_en` high. The LBR accepts only depths that are powers of
 two. `make lvs` of the stock flow is not used; the sign-off's own LVS is.
-Releases 1.0, 1.1 and 2.0 were not rebuilt in this round.
+The metal-only ECO of a change of trial A's size (about 120 gates around
+the ring controller) does not meet timing on the field: it would need
+stronger or closer spares, or a new placement. The ECO stage maps cells
+onto spares by distance and slack and repairs only with spare buffers; it
+never pads hold, and cells that a change leaves without use stay on live
+nets. The trials were signed off by their ECO configuration's checks alone
+(the sign-off calls that partial), not by the function, power and area
+checks. Releases 1.0, 1.1, 2.0 and 3.0 were not rebuilt in this round.
 
 ## Using it
 
@@ -175,6 +211,8 @@ notes. Run records are in [runs/](runs/README.rst).
 | `make layout` | synthesis, floorplan, placement, clock tree, routing, power recovery, the ECO stage, finishing and the GDS |
 | `make signoff` | the whole layout, the whole sign-off and the project's own checks on the final layout, the path reports and the comparison of views among them (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make spare-report`, `make spare-report-place` | the spare field at each stage's database from placement to the final layout (`CHECK_LAYOUT_DIR` names another layout), or on the placed design alone: clusters, spares by master and flop domain, their share of cells and area, the farthest cell from a cluster, ties, open outputs, the spare flops' clocks and chains, and each spare's master, place and FIRM status against the placement's `spares.tsv`; `spare-report-case` and `spare-report-place-case` run the bad cases of `tests/cases/spare_report`, which must fail |
+| `make signoff-eco-metal`, `make eco-metal-layout`, `make eco-metal-case`, `make eco-metal-patch-case` | a metal-only change on the release's final database: synthesis onto the spare masters, the proved patch, the spares wired in and the touched nets routed on metal and via layers, then the ECO configuration's sign-off (`signoff/knapweed_btu_eco_metal.toml`, frozen base layers) and the clock report and scan flush on its layout; `ECO_PATCH`, `ECO_REGISTERS`, `ECO_SIGNOFF_CONFIG` and `ECO_DIR` name the change (trials `eco/spare_a.patch` and `eco/spare_b.patch`, record spare-1); the case targets run bad cases that must fail |
+| `make spare-table` | the integration notes' table of spare clusters (`doc/spare_clusters.rst`) from the placement |
 | `make handoff` | GDS, LEF, Liberty and standalone SDC per mode and corner, netlist and SPEF for integration |
 | `make model-check` | the hand-off Liberty timed in a wrapper against the flat routed block, at SS and FF |
 | `make power-breakdown` | the sign-off's power by class, unit, register bank and clock gate (`POWER_RUN_DIR`, `POWER_NETLIST` name another run) |
