@@ -82,34 +82,7 @@ proc input_of {inst} {
   return NULL
 }
 
-# Clock domain of a clock pin: the port at the root of its tree through
-# buffers and clock gates, or clk_cfg behind the divider's gate
-proc clock_domain {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return unknown
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      if {[string match *clock_divider* [$inst getName]]} {
-        return clk_cfg
-      }
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[is_buffer $inst]} {
-      set net [input_of $inst]
-    } else {
-      return unknown
-    }
-  }
-  return unknown
-}
+source [file join [file dirname [file normalize [info script]]] clock_domains.tcl]
 
 # The port or flop output that drives a net through buffers
 proc source_of {net} {
