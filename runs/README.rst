@@ -449,3 +449,33 @@ Each run has a short record beside this file.
      - 0
      - not read
      - spare-1.rst
+   * - release-3.1
+     - aba6e24
+     - ``make signoff SIGNOFF_FLAGS=--release`` on the signoff-9 layout, no layout stage rebuilt: SIGNOFF PASS, 29 passed, record 18 of 18, goals 8 of 8; own checks passed; the same layout at 1.06 GHz: slack, clocks, electrical PASS
+     - +55.0 (func SS); +165.0 at 1.06 GHz
+     - 0
+     - +11.4 (FF)
+     - 0
+     - clean
+     - 7,436.6
+     - release-3.1.rst
+   * - ci-18
+     - aba6e24
+     - CI trial beside the release sign-off: ci: 28 passed, 0 failed, in 26 min 29 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - release-3.1.rst
+   * - ci-19
+     - aba6e24
+     - CI alone on an idle machine, fresh clone, empty HOME: ci: 28 passed, 0 failed, in 20 min 51 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - release-3.1.rst

@@ -29,7 +29,7 @@ clusters of spare cells for metal-only changes, drawn in
 | 1.1 | 1.0 with one functional ECO on its routed database: the idle timeout fires at or above a lowered `TIMEOUT` (interface document, section Flush and pad) | commit d6ac150, `make signoff-eco` | [eco-1](runs/eco-1.rst), [release-1.1](runs/release-1.1.rst) |
 | 2.0 | 1.1's function re-implemented from RTL for power: a circular LBR, clock gates on the register banks that idle and a gate at every macro clock pin, with a power-recovery stage after routing | commit a516a30, `make signoff` | [power-1](runs/power-1.rst), [power-2](runs/power-2.rst), [signoff-6](runs/signoff-6.rst), [release-2.0](runs/release-2.0.rst) |
 | 3.0 | 2.0's function at a 1.2 GHz grade (clk_core 0.833 ns, clk_mesh 1.110 ns): the return stacks' push registered ahead of the macro, one-hot lane starts and a new byte-pointer add in the packer, one-hot LBR read selects, a registered carry in the cycle counter, port registers for `retire_stall` and `cfg_phase`, and the flow's repair aimed at +30 ps | commit e2028d2, `make signoff` | [speed-1](runs/speed-1.rst), [speed-2](runs/speed-2.rst), [signoff-8](runs/signoff-8.rst), [release-3.0](runs/release-3.0.rst) |
-| 3.1 | 3.0's function, outline, pins, grid and clocks with a field of 1,802 spare cells (106 clusters of 17: gates, buffers, a scan flop and ties) for metal-only changes, scan chains balanced within one flop, and a metal-only ECO stage tried with two changes | commit @@RELEASE@@, `make signoff` | [signoff-9](runs/signoff-9.rst), [spare-1](runs/spare-1.rst), [release-3.1](runs/release-3.1.rst) |
+| 3.1 | 3.0's function, outline, pins, grid and clocks with a field of 1,802 spare cells (106 clusters of 17: gates, buffers, a scan flop and ties) for metal-only changes, scan chains balanced within one flop, and a metal-only ECO stage tried with two changes | commit aba6e24, `make signoff` | [signoff-9](runs/signoff-9.rst), [spare-1](runs/spare-1.rst), [release-3.1](runs/release-3.1.rst) |
 
 Each release is rebuilt from its own commit in a clean checkout with an empty
 build folder. Release 1.1 was an ECO: its RTL, model and bench changes were one
@@ -71,12 +71,12 @@ release 3.1 with the spare field.
 | retire to ring write | at most 8 core cycles | 5 | 5 | 5 | 5 | 5 |
 | branches accepted a core cycle | 4.0 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 |
 | spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | 32.000 | 32.000 | 32.000 | 32.000 |
-| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate) | 1.60% VDD, 1.44% VSS (estimate) | 0.92%, the worse rail (estimate) | 0.90%, the worse rail (estimate) | @@IR@@ |
+| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate) | 1.60% VDD, 1.44% VSS (estimate) | 0.92%, the worse rail (estimate) | 0.90%, the worse rail (estimate) | 0.91%, the worse rail (estimate) |
 | die area (outline fixed at RTL freeze) | at most 21,062 um2 | 21,061 um2 | 21,061 um2 (frozen) | 21,061 um2 (1.0's outline, ports and grid) | 21,061 um2 (1.0's outline, ports and grid) | 21,061 um2 (1.0's outline, ports and grid) |
 | starting utilization | 52%, 1.2:1 | 51.6% | 51.6% (1.0 floorplan) | 50.5% in 1.0's outline | 51.1% in 1.0's outline | 51.1% in 1.0's outline |
 | standard cells | about 50,000 | 49,889 | 49,947 | 51,909 | 50,038 | 52,330 (50,528 without the 1,802 spares) |
-| line and branch coverage | 90% | 99.1% and 98.6% | 99.1% and 98.6% | 99.3% and 95.7% | 99.3% and 95.7% | @@COV@@ |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | @@MUT@@ |
+| line and branch coverage | 90% | 99.1% and 98.6% | 99.1% and 98.6% | 99.3% and 95.7% | 99.3% and 95.7% | 99.3% and 95.7% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) |
 | hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | all ports within 5.69 to 11.07 ps | all ports within 4.98 to 5.61 ps | all ports within 7.82 ps | all ports within 8.74 ps |
 | ECO: frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | not applicable | unchanged but for the 79 replaced cells | not applicable | not applicable | not applicable |
@@ -163,7 +163,13 @@ which CI runs, allows 2 flops between the chains of a domain (record
 signoff-8), so CI failed on 3.0's release commit. Release 3.1's chains are
 1,018 and 1,019 (clk_core), 1,004 (clk_mesh) and 418 (clk_cfg) flops long.
 
-@@CI@@
+CI runs 28 steps. On release 3.1's commit aba6e24, `.ci/run` in a fresh
+clone with an empty HOME passed all of them ("ci: 28 passed, 0 failed") in
+20 min 51 s alone on an idle machine (trial ci-19; 20 min 42 s from the
+first step to the last), and in 26 min 29 s beside the release sign-off
+(trial ci-18). In ci-19 the sign-off's function checks took 816 s, the
+early sign-off 972 s, the LBR window proof 1,124 s, and the grade's mutant
+cases, which wait for the assertion cases' slots, ended last at 1,242 s.
 
 What stays open: the macros have typical-only timing views with a 10%
 derate, and their power is their Liberty figure plus the specification's
@@ -199,7 +205,7 @@ notes. Run records are in [runs/](runs/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (33 min 51 s in trial ci-17 beside a release sign-off; 12 to 15 minutes alone before the grade's four checks were added, which were not timed alone): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks and the spare report on the placed design, with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; the early sign-off on the placed design; and the grade's return-stack and cycle-counter proofs, the return-stack unit bench and the mutant cases, each with its bad cases. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
+| `make ci` | the test command (20 min 51 s alone in trial ci-19, 26 min 29 s beside a release sign-off in ci-18): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks and the spare report on the placed design, with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; the early sign-off on the placed design; and the grade's return-stack and cycle-counter proofs, the return-stack unit bench and the mutant cases, each with its bad cases. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
 | `make bench` | the twelve testbench runs in Verilator, with the RTL's assertions; each run takes `+mesh_period_ns` from design.json's run list (1.110 ns at the default grade), or the bench's own 1.25 ns |
 | `make grade-check`, `make grade GRADE=1.06 GRADE_GOALS='...'` | the committed files hold the default grade's (1.2) periods of `constraints/clock_periods.tsv`; a copy of the committed files at another grade's periods, built in `build/grade-GRADE/build` |
 | `make other-grade-timing` | the sign-off's slack, clocks and electrical checks on this build's routed layout at another grade's clocks (`OTHER_GRADE`, 1.06 by default) |
