@@ -384,10 +384,10 @@ path-report: $(CHECKED_LAYOUT)
 # The LBR read path, and the enables of the macro gates of each clock
 # Resolution time of each synchronizer's first stage at SS on the final
 # layout, with the sign-off's own extracted parasitics, so it runs after the
-# sign-off. RESOLUTION_LIMIT_PS is the least time that the specification's
-# MTBF rests on.
+# sign-off. RESOLUTION_LIMIT_PS is the least time on which the
+# specification's MTBF rests (section Synchronizers at the grade).
 SYNC_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
-RESOLUTION_LIMIT_PS ?= 500
+RESOLUTION_LIMIT_PS ?= 664.3
 .PHONY: sync-resolution sync-resolution-case
 sync_resolution = CHECK_LAYOUT_DIR=$(CHECK_LAYOUT_DIR) MODE_SDC=$(FUNC_SDC) SYNC_SPEF=$(SYNC_SPEF) \
     RESOLUTION_LIMIT_PS=$(1) $(call run_layout,flow/sync_resolution.tcl)
