@@ -35,6 +35,7 @@ include tools/tools.mk
 
 .PHONY: picture readme-picture congestion floorplan-check floorplan-check-cases ci ci-function handoff clock-report clock-report-case
 .PHONY: model-check model-check-case
+.PHONY: reset-structure reset-structure-case
 .PHONY: all synth equiv-synth equiv-place equiv-place-case floorplan place layout bench assertion-cases assertion-proofs assertion-proof-cases signoff-early signoff clean FORCE
 all: place
 
@@ -667,6 +668,35 @@ floorplan-check-cases: $(LAYOUT_DIR)/2_place.odb
 	    if $(call check_floorplan,$$case) > $$log 2>&1; then echo "case $$case passed the check"; exit 1; fi; \
 	    grep -qF "$$expect" $$log || { echo "case $$case failed without: $$expect"; tail -n 5 $$log; exit 1; }; \
 	    echo "failed as expected: $$case"; \
+	done
+
+# Reset structure of the synthesized netlist, and the check's own bad cases
+RESET_STRUCTURE_DIR = $(CHECKS_DIR)/reset_structure
+RESET_STRUCTURE_CASES := $(sort $(wildcard tests/cases/reset_structure/*.tcl))
+reset_structure = NETLIST=$(NETLIST) SDC=$(FUNC_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CHECK_CASE=$(1) \
+    openroad -no_splash -no_init -exit flow/reset_structure.tcl
+
+reset-structure: $(NETLIST) $(TRIMMED_LEF)
+	@mkdir -p $(RESET_STRUCTURE_DIR)
+	@$(call reset_structure,) > $(RESET_STRUCTURE_DIR)/check.log 2>&1; status=$$?; \
+	grep -E '^(synchronizer|rule|FAIL|RESET STRUCTURE)' $(RESET_STRUCTURE_DIR)/check.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(RESET_STRUCTURE_DIR)/check.log)" != "RESET STRUCTURE PASS" ]; then \
+	    grep -q '^RESET STRUCTURE' $(RESET_STRUCTURE_DIR)/check.log || tail -n 5 $(RESET_STRUCTURE_DIR)/check.log; \
+	    echo "reset structure failed, see $(RESET_STRUCTURE_DIR)/check.log"; exit 1; fi
+
+# Each case alters the netlist in the check's own session, which must then
+# fail with the text of its expect line
+reset-structure-case: $(NETLIST) $(TRIMMED_LEF)
+	@[ -n "$(RESET_STRUCTURE_CASES)" ] || { echo "no case under tests/cases/reset_structure"; exit 1; }
+	@mkdir -p $(RESET_STRUCTURE_DIR)-cases
+	@for case in $(RESET_STRUCTURE_CASES); do \
+	    log=$(RESET_STRUCTURE_DIR)-cases/$$(basename $$case .tcl).log; \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$expect" ] || { echo "case $$case has no expect line"; exit 1; }; \
+	    if $(call reset_structure,$$case) > $$log 2>&1; then echo "case $$case passed the check"; exit 1; fi; \
+	    grep -q '^case: ' $$log && grep -qF -- "$$expect" $$log && ! grep -qx 'RESET STRUCTURE PASS' $$log \
+	        || { tail -n 5 $$log; echo "case $$case failed without: $$expect"; exit 1; }; \
+	    grep -m 1 '^case: ' $$log; grep -m 1 -F -- "$$expect" $$log; echo "failed as expected: $$case"; \
 	done
 
 # Spare field: each stage's database from placement on against the
