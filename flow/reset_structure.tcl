@@ -111,11 +111,11 @@ proc breakdown {pins} {
 }
 
 set violations 0
-proc violation {message pins} {
+proc violation {rule message pins} {
   incr ::violations
-  puts "FAIL: $message"
+  puts "FAIL: rule $rule: $message"
   foreach pin $pins {
-    puts "  [get_full_name $pin] ([pin_role $pin])"
+    puts "  rule $rule: [get_full_name $pin] ([pin_role $pin])"
   }
 }
 
@@ -159,7 +159,7 @@ foreach {port domain} $reset_ports {
   set first [lsearch -all -inline -regexp [dict keys $chain] {(^|[./])first_stage}]
   set second [lsearch -all -inline -regexp [dict keys $chain] {(^|[./])second_stage}]
   if {[llength $first] != 1 || [llength $second] != 1} {
-    violation "rule 3: $port starts no asynchronous chain of one first and one second stage\
+    violation 3 "$port starts no asynchronous chain of one first and one second stage\
       (first: [join $first {, }]; second: [join $second {, }])" {}
     continue
   }
@@ -230,7 +230,7 @@ foreach name [lsort [dict keys $async_flops]] {
 puts "rule 1: [dict size $async_flops] flops with an asynchronous set or clear on a signal,\
   [llength $refused] of their pins on flops outside the allowed list"
 if {[llength $refused] > 0} {
-  violation "rule 1: [llength $refused] asynchronous set or clear pins on flops outside the allowed list" $refused
+  violation 1 "[llength $refused] asynchronous set or clear pins on flops outside the allowed list" $refused
 }
 
 # Rule 2: a reset port reaches its synchronous first stage's data input and
@@ -251,7 +251,7 @@ foreach {port domain} $reset_ports {
   }
   puts "rule 2: $port reaches [dict size $endpoints] pins, [llength $refused] not allowed"
   if {[llength $refused] > 0} {
-    violation "rule 2: $port reaches pins other than its synchronous first stage and asynchronous\
+    violation 2 "$port reaches pins other than its synchronous first stage and asynchronous\
       pins of allowed flops: [breakdown $refused]" $refused
   }
 }
@@ -278,7 +278,7 @@ dict for {domain chain} $chains {
   puts "rule 3: $domain asynchronous chain [get_full_name $second] reaches [dict size $endpoints] pins,\
     $cleared asynchronous pins of allowed flops"
   if {[llength $refused] > 0} {
-    violation "rule 3: $domain from the asynchronous chain reaches pins other than asynchronous\
+    violation 3 "$domain from the asynchronous chain reaches pins other than asynchronous\
       pins of allowed flops: [breakdown $refused]" $refused
   }
 }
@@ -294,7 +294,7 @@ dict for {name cell} $copies {
   }
   puts "rule 4: $name drives [join [lsort [dict keys $endpoints]] {, }]"
   if {[llength $refused] > 0} {
-    violation "rule 4: AXI4 copy $name reaches pins other than output ports: [breakdown $refused]" $refused
+    violation 4 "AXI4 copy $name reaches pins other than output ports: [breakdown $refused]" $refused
   }
 }
 dict for {name cell} $handshakes {
