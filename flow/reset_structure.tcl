@@ -90,22 +90,22 @@ proc breakdown {pins} {
   foreach pin $pins {
     set role [pin_role $pin]
     if {[$pin is_top_level_port]} {
-      dict incr kinds "output ports"
+      dict incr kinds "output port"
     } elseif {[is_flop_data $pin]} {
-      dict incr kinds "flop data inputs"
+      dict incr kinds "flop data input"
     } elseif {[string match "data input of *" $role]} {
-      dict incr kinds "macro inputs"
+      dict incr kinds "macro input"
     } elseif {[string match "asynchronous *" $role]} {
-      dict incr kinds "asynchronous pins"
+      dict incr kinds "asynchronous pin"
     } elseif {[string match "clock of *" $role]} {
-      dict incr kinds "clock pins"
+      dict incr kinds "clock pin"
     } else {
-      dict incr kinds "other inputs"
+      dict incr kinds "other input"
     }
   }
   set parts {}
   dict for {kind count} $kinds {
-    lappend parts "$count $kind"
+    lappend parts "$count $kind[expr {$count == 1 ? "" : "s"}]"
   }
   return [join $parts {, }]
 }
@@ -121,7 +121,6 @@ proc violation {rule message pins} {
 
 # Flops with an asynchronous set or clear pin on anything but a tie cell
 set async_flops [dict create]
-set cells [dict create]
 dict for {name pin} $async_pins {
   set net [get_nets -quiet -of_objects $pin]
   set constant 0
@@ -134,7 +133,6 @@ dict for {name pin} $async_pins {
   }
   if {!$constant} {
     dict lappend async_flops [cell_name $pin] $pin
-    dict set cells [cell_name $pin] [$pin instance]
   }
 }
 
@@ -213,24 +211,26 @@ foreach port [concat $handshake_ports $copy_ports] {
       dict set handshakes $name $cell
     } else {
       dict set allowed $name "AXI4 copy of $port"
-      dict set copies $name $cell
+      dict set copies $name [list $cell $port]
     }
   }
 }
 
 # Rule 1: asynchronous set or clear on allowed flops only
 set refused {}
+set outside 0
 foreach name [lsort [dict keys $async_flops]] {
   if {[dict exists $allowed $name]} {
     puts "rule 1: allowed $name, [dict get $allowed $name]"
   } else {
+    incr outside
     lappend refused {*}[dict get $async_flops $name]
   }
 }
 puts "rule 1: [dict size $async_flops] flops with an asynchronous set or clear on a signal,\
-  [llength $refused] of their pins on flops outside the allowed list"
-if {[llength $refused] > 0} {
-  violation 1 "[llength $refused] asynchronous set or clear pins on flops outside the allowed list" $refused
+  $outside outside the allowed list"
+if {$outside > 0} {
+  violation 1 "asynchronous set or clear on flops outside the allowed list: [breakdown $refused]" $refused
 }
 
 # Rule 2: a reset port reaches its synchronous first stage's data input and
@@ -283,23 +283,30 @@ dict for {domain chain} $chains {
   }
 }
 
-# Rule 4: the AXI4 copies drive their output ports alone
-dict for {name cell} $copies {
+# Rule 4: each AXI4 copy drives its own output port alone
+dict for {name copy} $copies {
+  lassign $copy cell port
   set endpoints [fanout_endpoints [output_pins $cell]]
   set refused {}
   dict for {pin_name pin} $endpoints {
-    if {![$pin is_top_level_port]} {
+    if {$pin_name ne $port} {
       lappend refused $pin
     }
   }
   puts "rule 4: $name drives [join [lsort [dict keys $endpoints]] {, }]"
   if {[llength $refused] > 0} {
-    violation 4 "AXI4 copy $name reaches pins other than output ports: [breakdown $refused]" $refused
+    violation 4 "AXI4 copy $name reaches pins other than $port: [breakdown $refused]" $refused
   }
 }
 dict for {name cell} $handshakes {
   set endpoints [fanout_endpoints [output_pins $cell]]
-  puts "rule 4: allowed $name, reaches [dict size $endpoints] pins of the control port"
+  set clocks {}
+  dict for {pin_name pin} $endpoints {
+    if {![$pin is_top_level_port]} {
+      lappend clocks {*}[clocks_of [$pin instance]]
+    }
+  }
+  puts "rule 4: allowed $name, reaches [dict size $endpoints] pins, flops on [join [lsort -unique $clocks] {, }]"
 }
 
 # Rule 5: flops with the domain reset in their data cone
@@ -318,7 +325,7 @@ dict for {domain source} $domain_resets {
 }
 
 if {$violations > 0} {
-  puts "RESET STRUCTURE FAIL: $violations violations"
+  puts "RESET STRUCTURE FAIL: $violations violation[expr {$violations == 1 ? "" : "s"}]"
   exit 1
 }
 puts "RESET STRUCTURE PASS"
