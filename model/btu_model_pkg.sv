@@ -36,6 +36,10 @@ package btu_model_pkg;
 
   localparam bit [7:0] PAD = 8'hff;
 
+  // After a mesh reset the stream goes on with two whole words of PAD bytes,
+  // which occur nowhere else
+  localparam int MARKER_BYTES = 64;
+
   function automatic bit [1:0] class_of(bit [2:0] kind);
     case (kind)
       3'd0, 3'd2: return 2'd0;

@@ -387,6 +387,14 @@ package btu_check_pkg;
       last_index = -1;
     endfunction
 
+    // After marker words: the next packet must open a new segment
+    function void restart();
+      in_segment = 1'b0;
+      expected.delete();
+      expected_position = 0;
+      last_index = -1;
+    endfunction
+
     // Records that must be in the trace but were not decoded
     function int missing();
       int count;
@@ -433,6 +441,11 @@ package btu_check_pkg;
     longint         position;
     int             pad_run;
 
+    // two whole words of PAD bytes mark the restart after a mesh reset
+    bit             blank_held;
+    int             markers;
+    string          label;
+
     // window of the cycle offset after each core reset
     longint         offset_low;
     longint         offset_high;
@@ -457,6 +470,9 @@ package btu_check_pkg;
       alignments_forked = 0;
       position = 0;
       pad_run = 0;
+      blank_held = 1'b0;
+      markers = 0;
+      label = "";
       offset_low = 0;
       offset_high = 0;
       timeout = 4096;
@@ -470,14 +486,14 @@ package btu_check_pkg;
 
     function void stop(int next);
       if (!halted) begin
-        $display("BENCH ERROR [%s]: trace checking stops here (next record %0d of %0d, epoch byte %0d)",
-                 run_name, next, records.size(), position);
+        $display("BENCH ERROR [%s]: %strace checking stops here (next record %0d of %0d, epoch byte %0d)",
+                 run_name, label, next, records.size(), position);
       end
       halted = 1'b1;
     endfunction
 
     function void fail(string text);
-      report_error(text);
+      report_error({label, text});
       stop(alignments[0].next);
     endfunction
 
@@ -503,11 +519,11 @@ package btu_check_pkg;
       end
       if (open.size() == 0) begin
         foreach (alignments[0].errors[i]) begin
-          report_error(alignments[0].errors[i]);
+          report_error({label, alignments[0].errors[i]});
         end
         if (alignments_forked > 0) begin
-          $display("BENCH ERROR [%s]: every open alignment of the trace failed (%0d other starts tried in this run)",
-                   run_name, alignments_forked);
+          $display("BENCH ERROR [%s]: %severy open alignment of the trace failed (%0d other starts tried in this run)",
+                   run_name, label, alignments_forked);
         end
         stop(alignments[0].next);
         open.push_back(alignments[0]);
@@ -560,15 +576,54 @@ package btu_check_pkg;
                        index, r.cycle, r.lane, r.thread, r.kind, r.source, r.target, records[index].accept);
     endfunction
 
-    // Bytes committed to memory, in stream order
+    // Whole words of the memory ring, in stream order. A blank word (all PAD)
+    // is held back until the next word shows whether it starts a marker.
     function void push_bytes(bit [7:0] data [$]);
       if (halted) begin
         return;
       end
-      foreach (data[i]) begin
-        buffer.push_back(data[i]);
+      for (int w = 0; w + 32 <= data.size(); w += 32) begin
+        bit blank;
+        blank = 1'b1;
+        for (int i = 0; i < 32; i++) begin
+          if (data[w + i] != PAD) begin
+            blank = 1'b0;
+          end
+        end
+        if (blank && blank_held) begin
+          blank_held = 1'b0;
+          marker();
+          continue;
+        end
+        if (blank_held) begin
+          repeat (32) buffer.push_back(PAD);
+          blank_held = 1'b0;
+        end
+        if (blank) begin
+          blank_held = 1'b1;
+          continue;
+        end
+        for (int i = 0; i < 32; i++) begin
+          buffer.push_back(data[w + i]);
+        end
       end
       parse();
+    endfunction
+
+    // Marker words: the packet not yet finished is dropped, and the stream
+    // goes on at the next word with a discontinuity
+    function void marker();
+      parse();
+      if (halted) begin
+        return;
+      end
+      markers++;
+      position += buffer.size() + MARKER_BYTES;
+      buffer.delete();
+      pad_run = 0;
+      foreach (alignments[i]) begin
+        alignments[i].restart();
+      end
     endfunction
 
     function void parse();
@@ -631,6 +686,7 @@ package btu_check_pkg;
       buffer.delete();
       position = 0;
       pad_run = 0;
+      blank_held = 1'b0;
     endfunction
 
     // Records that must be in the trace but were not decoded, for the alignment that lacks most
