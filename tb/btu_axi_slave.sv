@@ -40,6 +40,9 @@ module btu_axi_slave
   bit         aw_pending;
   int         aw_tag;
   bit         reset_seen;
+  int         sink_bursts;
+  int         sink_lasts;
+  int         sink_responses;
 
   always @(negedge rst_mesh_n) begin
     reset_seen = 1'b1;
@@ -175,7 +178,7 @@ module btu_axi_slave
     bit aw_taken;
     bit w_taken;
 
-    if (!rst_mesh_n || reset_seen) begin
+    if (!rst_mesh_n || reset_seen || slave_mode == SLAVE_OFF) begin
       address_queue.delete();
       response_queue.delete();
       beat_data.delete();
@@ -191,6 +194,35 @@ module btu_axi_slave
       s_wvalid = 1'b0;
       s_bready = 1'b0;
       reset_seen = !rst_mesh_n;
+      sink_bursts = 0;
+      sink_lasts = 0;
+      sink_responses = 0;
+      return;
+    end
+
+    // before the bench knows the block's state: take every burst and answer OKAY
+    if (slave_mode == SLAVE_SINK) begin
+      if (bvalid && s_bready) begin
+        bvalid = 1'b0;
+        sink_responses++;
+      end
+      if (s_awvalid && awready) begin
+        sink_bursts++;
+      end
+      if (s_wvalid && wready && s_wlast) begin
+        sink_lasts++;
+      end
+      awready = 1'b1;
+      wready = 1'b1;
+      if (!bvalid && sink_responses < sink_bursts && sink_responses < sink_lasts) begin
+        bvalid = 1'b1;
+        bresp = 2'b00;
+      end
+      #100ps;
+      s_awvalid = awvalid;
+      s_wvalid = wvalid;
+      s_wlast = wlast;
+      s_bready = bready;
       return;
     end
 
@@ -230,10 +262,16 @@ module btu_axi_slave
     end else begin
       wready = random.percent(w_ready_percent);
     end
-    if (!bvalid && response_queue.size() > 0 && response_queue[0].due <= mesh_edge) begin
+    if (!bvalid && response_queue.size() > 0 && response_queue[0].due <= mesh_edge && (!b_hold || b_pass > 0)) begin
       btu_burst b;
       b = response_queue[0];
       b.resp = 2'b00;
+      if (b_hold) begin
+        b_pass--;
+      end
+      if (b_force.size() > 0) begin
+        b.resp = b_force.pop_front();
+      end
       if (b.tag == error_count_axi && inject_after.size() > 0 && b.number >= inject_after[0]) begin
         b.resp = inject_resp.pop_front();
         void'(inject_after.pop_front());
@@ -292,6 +330,9 @@ module btu_axi_slave
     aw_pending = 1'b0;
     aw_tag = 0;
     reset_seen = 1'b0;
+    sink_bursts = 0;
+    sink_lasts = 0;
+    sink_responses = 0;
     forever begin
       @(posedge clk_mesh);
       #50ps;

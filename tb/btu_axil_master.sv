@@ -165,7 +165,7 @@ module btu_axil_master
   task automatic step();
     bit edge_is_cfg;
     bit changed;
-    if (!rst_core_n) begin
+    if (!rst_core_n || core_unknown) begin
       // a started transfer is lost; a request not yet started waits for the reset to end
       if (busy) begin
         busy = 1'b0;

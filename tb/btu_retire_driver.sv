@@ -127,6 +127,9 @@ module btu_retire_driver
         lbr = MUST_NOT;
       end
       scoreboard.add_cycle(lanes, accept, lbr, generation);
+      if (reader != null) begin
+        reader.add_cycle(lanes, accept, lbr, generation);
+      end
       records_driven += lanes.size();
       busy_cycles++;
       last_busy_edge = core_edge + 1;

@@ -301,6 +301,7 @@ package btu_tb_pkg;
   btu_random     random;
   btu_traffic    traffic;
   btu_checker    scoreboard;
+  btu_checker    reader;
 
   // Retirement
   int            accept_mode = MUST_NOT;
@@ -351,6 +352,13 @@ package btu_tb_pkg;
   longint        read_offset_latest = 0;
 
   // AXI4 slave settings
+  localparam int SLAVE_NORMAL = 0;
+  localparam int SLAVE_OFF = 1;
+  localparam int SLAVE_SINK = 2;
+  int            slave_mode = SLAVE_NORMAL;
+  bit            b_hold = 1'b0;
+  int            b_pass = 0;
+  bit [1:0]      b_force [$];
   int            aw_ready_percent = 100;
   int            w_ready_percent = 100;
   int            b_delay_low = 2;
@@ -379,6 +387,10 @@ package btu_tb_pkg;
   int            burst_lengths [17];
   int            beats_in_burst = 0;
   longint        last_aw_edge = 0;
+
+  // Domains whose power-up state no reset has cleared yet
+  bit            core_unknown = 1'b0;
+  bit            mesh_unknown = 1'b0;
 
   // Drain measurement window (mesh edges)
   bit            drain_on = 1'b0;
