@@ -157,6 +157,7 @@ module knapweed_btu_tb;
   // Run settings
   string   test_name;
   string   then_name;
+  string   then_parts [$];
   bit      second_part = 1'b0;
   longint  seed;
   real     period_ns;
@@ -206,6 +207,9 @@ module knapweed_btu_tb;
   bit        idle_placed_at [longint];
   bit        idle_packer_at [longint];
   btu_idle_timeout idle_model;
+
+  // Reset and handshake moments
+  realtime   mesh_fell_at = 0;
 
   // Ring reads against the beats of the bursts presented on AW
   longint    ring_words_read = 0;
@@ -815,9 +819,18 @@ module knapweed_btu_tb;
   task automatic mesh_assert();
     @(posedge clk_mesh);
     #(real'(100 + random.below(1000)) * 1ps);
+    mesh_fall();
+    mesh_epoch_end();
+  endtask
+
+  task automatic mesh_fall();
     generation++;
     reset_event = 1'b1;
     rst_mesh_n = 1'b0;
+    mesh_fell_at = $realtime;
+  endtask
+
+  task automatic mesh_epoch_end();
     // the memory slave drops what was not committed at its next edge
     @(posedge clk_mesh);
     #100ps;
@@ -1977,6 +1990,50 @@ module knapweed_btu_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Reset tests
+
+  // rst_mesh_n falls 1 to 500 ps after AWVALID or WVALID rose; the port's
+  // valids and BREADY must be low 1 ps after the fall
+  task automatic test_reset_outputs();
+    slave_settings(85, 80, 2, 12);
+    if (!second_part) begin
+      power_on(1'b0);
+    end
+    start_trace(48'h0000_0093_0000, 16, 384, 4096);
+    profile(0, 2, 4, 90);
+    run_slots(800);
+    for (int k = 0; k < 16; k++) begin
+      realtime rose;
+      longint edge_at;
+      int delay;
+      traffic_slots = 1000000;
+      traffic_on = 1'b1;
+      cycles(random.range(100, 400));
+      @(posedge m_axi_awvalid or posedge m_axi_wvalid);
+      rose = $realtime;
+      edge_at = mesh_edge;
+      delay = 1 + random.below(500);
+      #(real'(delay) * 1ps);
+      if (mesh_edge != edge_at) begin
+        report_error("internal: a clk_mesh edge between the valid and the reset");
+      end
+      mesh_fall();
+      #1ps;
+      if (m_axi_awvalid || m_axi_wvalid || m_axi_bready) begin
+        report_error($sformatf("m_axi_awvalid %b m_axi_wvalid %b m_axi_bready %b 1 ps after rst_mesh_n fell, %0d ps after a valid rose at %0.3f ns",
+                               m_axi_awvalid, m_axi_wvalid, m_axi_bready, delay, rose / 1ns));
+      end
+      mesh_epoch_end();
+      mesh_release(7, random.below(1240));
+      wait_handshake("a mesh reset after a valid rose");
+      epoch_probe_base = probe();
+      epoch_commit_base = commit_total;
+      run_slots(200);
+    end
+    run_slots(300);
+  endtask
+
+  // ------------------------------------------------------------------
 
   task automatic run_test(string name);
     if (name == "workload") begin
@@ -2005,6 +2062,8 @@ module knapweed_btu_tb;
       test_random();
     end else if (name == "timeout_lower") begin
       test_timeout_lower();
+    end else if (name == "reset_outputs") begin
+      test_reset_outputs();
     end else begin
       abort_run($sformatf("unknown test %s", name));
     end
@@ -2016,6 +2075,21 @@ module knapweed_btu_tb;
     end
     if (!$value$plusargs("then=%s", then_name)) begin
       then_name = "";
+    end
+    begin
+      string part;
+      part = "";
+      foreach (then_name[i]) begin
+        if (then_name[i] == ",") begin
+          then_parts.push_back(part);
+          part = "";
+        end else begin
+          part = {part, string'(then_name[i])};
+        end
+      end
+      if (part != "") begin
+        then_parts.push_back(part);
+      end
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -2059,8 +2133,10 @@ module knapweed_btu_tb;
              test_name, then_name == "" ? "" : {" then ", then_name}, seed, (core_high + core_low) / 1ns,
              (mesh_high + mesh_low) / 1ns, mesh_start / 1ns);
     // only a run that starts from clean_start's resets can be a second part
-    if (then_name != "" && then_name != "timeout_lower") begin
-      abort_run($sformatf("test %s cannot run as a second part", then_name));
+    foreach (then_parts[i]) begin
+      if (!(then_parts[i] inside {"timeout_lower", "reset_outputs"})) begin
+        abort_run($sformatf("test %s cannot run as a second part", then_parts[i]));
+      end
     end
 
     fork
@@ -2076,11 +2152,11 @@ module knapweed_btu_tb;
     join_none
 
     run_test(test_name);
-    if (then_name != "") begin
+    foreach (then_parts[i]) begin
       clean_start();
-      run_name = then_name;
+      run_name = then_parts[i];
       second_part = 1'b1;
-      run_test(then_name);
+      run_test(then_parts[i]);
     end
     finish_run();
   end
