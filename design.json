@@ -57,7 +57,7 @@
       "+test=dr3 +mesh_period_ns=1.110",
       "+test=dr4 +mesh_period_ns=1.110",
       "+test=dr5 +mesh_period_ns=1.110",
-      "+test=dr6 +then=reset_outputs +mesh_period_ns=1.110",
+      "+test=dr6 +then=mesh_decode,reset_outputs +mesh_period_ns=1.110",
       "+test=dr8 +mesh_period_ns=1.110",
       "+test=dr9 +mesh_period_ns=1.110",
       "+test=resets +mesh_period_ns=1.110",

@@ -525,6 +525,13 @@ module knapweed_btu_tb;
                                (sw_read + 32 * k) % ring_size));
         break;
       end
+      if (reader != null) begin
+        bit [7:0] bytes [$];
+        for (int i = 0; i < 32; i++) begin
+          bytes.push_back(memory[word][8*i +: 8]);
+        end
+        reader.push_bytes(bytes);
+      end
     end
     sw_consumed += advance;
     sw_read = longint'(value);
@@ -598,6 +605,9 @@ module knapweed_btu_tb;
     ctrl_value[0] = 1'b0;
     write_reg(REG_CTRL, ctrl_value);
     scoreboard.add_flush(lite_write_edge);
+    if (reader != null) begin
+      reader.add_flush(lite_write_edge);
+    end
     void'(live_stream.flush());
     cycles(4);
     accept_mode = MUST_NOT;
@@ -607,6 +617,9 @@ module knapweed_btu_tb;
   task automatic flush_now();
     write_reg(REG_CTRL, ctrl_value | 32'h2);
     scoreboard.add_flush(lite_write_edge);
+    if (reader != null) begin
+      reader.add_flush(lite_write_edge);
+    end
     void'(live_stream.flush());
   endtask
 
@@ -1992,6 +2005,41 @@ module knapweed_btu_tb;
   // ------------------------------------------------------------------
   // Reset tests
 
+  // Software reads the memory ring in order and decodes it across mesh resets,
+  // restarting at the marker words alone
+  task automatic test_mesh_decode();
+    int resets;
+    slave_settings(90, 95, 2, 12);
+    sw_interval = 20;
+    if (!second_part) begin
+      power_on(1'b0);
+    end
+    reader = new(image);
+    reader.label = "software decode: ";
+    reader.offset_low = scoreboard.offset_low;
+    reader.offset_high = scoreboard.offset_high;
+    reader.timeout = 0;
+    start_trace(48'h0000_0071_0000, 16, 384, 0);
+    profile(0, 1, 4, 90);
+    traffic_slots = 1000000;
+    traffic_on = 1'b1;
+    resets = 12;
+    for (int k = 0; k < resets; k++) begin
+      cycles(random.range(800, 2000));
+      mesh_reset(8, random.below(1240), 1'b0);
+    end
+    cycles(800);
+    drain_run();
+    reader.final_check();
+    $display("note [%s]: %0d packets decoded in software order, %0d marker pairs for %0d mesh resets, %0d records dropped",
+             run_name, reader.packets_checked, reader.markers, resets, reader.records_skipped);
+    if (reader.markers != resets) begin
+      report_error($sformatf("software decode: %0d marker pairs in the memory ring after %0d mesh resets", reader.markers,
+                             resets));
+    end
+    reader = null;
+  endtask
+
   // rst_mesh_n falls 1 to 500 ps after AWVALID or WVALID rose; the port's
   // valids and BREADY must be low 1 ps after the fall
   task automatic test_reset_outputs();
@@ -2062,6 +2110,8 @@ module knapweed_btu_tb;
       test_random();
     end else if (name == "timeout_lower") begin
       test_timeout_lower();
+    end else if (name == "mesh_decode") begin
+      test_mesh_decode();
     end else if (name == "reset_outputs") begin
       test_reset_outputs();
     end else begin
@@ -2134,7 +2184,7 @@ module knapweed_btu_tb;
              (mesh_high + mesh_low) / 1ns, mesh_start / 1ns);
     // only a run that starts from clean_start's resets can be a second part
     foreach (then_parts[i]) begin
-      if (!(then_parts[i] inside {"timeout_lower", "reset_outputs"})) begin
+      if (!(then_parts[i] inside {"timeout_lower", "mesh_decode", "reset_outputs"})) begin
         abort_run($sformatf("test %s cannot run as a second part", then_parts[i]));
       end
     end
