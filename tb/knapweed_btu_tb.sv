@@ -2081,6 +2081,63 @@ module knapweed_btu_tb;
     run_slots(300);
   endtask
 
+  // Stream that ends a few complete words past a 512-byte boundary, which the
+  // spill holds back with the timeout off
+  task automatic words_below_boundary(int words);
+    longint target;
+    target = (live_stream.position / 512 + 1) * 512 + 32 * words;
+    traffic.busy_percent = 100;
+    while (live_stream.position < target - 40) begin
+      run_slots(4);
+    end
+    reach_offset(1 + random.below(30));
+    quiet(300);
+  endtask
+
+  // A mesh reset asserted 0 to 9 core edges after a core reset's release,
+  // inside that reset's handshake: LOST_WORDS reads 0
+  task automatic test_lost_overlap();
+    slave_settings(100, 100, 2, 8);
+    if (!second_part) begin
+      power_on(1'b0);
+    end
+    start_trace(48'h0000_00c4_0000, 14, 384, 0);
+    profile(0, 1, 4, 100);
+    run_slots(300);
+    for (int k = 0; k < 30; k++) begin
+      int after;
+      int words;
+      bit [31:0] value;
+      after = k % 10;
+      words = 2 + random.below(10);
+      words_below_boundary(words);
+      core_assert();
+      core_release(6, random.below(900));
+      if (after == 0) begin
+        #(real'(1 + random.below(200)) * 1ps);
+      end else begin
+        cycles(after);
+        #(real'(random.below(800)) * 1ps);
+      end
+      mesh_fall();
+      mesh_epoch_end();
+      mesh_release(7, random.below(1240));
+      wait_handshake("a mesh reset in a core reset's handshake");
+      epoch_after_core_reset();
+      read_reg(REG_LOST_WORDS, value);
+      if (value != 0) begin
+        report_error($sformatf("LOST_WORDS reads %0d after a mesh reset asserted %0d core edges after the core reset's release (%0d complete words held in the ring), expected 0",
+                               value, after, words));
+        write_reg(REG_LOST_WORDS, 32'h0);
+      end
+      configure(setting_base, setting_size_log2, setting_watermark, setting_timeout);
+      trace_on();
+      sw_on = 1'b1;
+      profile(k % 3, 1, 4, 100);
+      run_slots(100);
+    end
+  endtask
+
   // ------------------------------------------------------------------
 
   task automatic run_test(string name);
@@ -2114,6 +2171,8 @@ module knapweed_btu_tb;
       test_mesh_decode();
     end else if (name == "reset_outputs") begin
       test_reset_outputs();
+    end else if (name == "lost_overlap") begin
+      test_lost_overlap();
     end else begin
       abort_run($sformatf("unknown test %s", name));
     end
@@ -2184,7 +2243,7 @@ module knapweed_btu_tb;
              (mesh_high + mesh_low) / 1ns, mesh_start / 1ns);
     // only a run that starts from clean_start's resets can be a second part
     foreach (then_parts[i]) begin
-      if (!(then_parts[i] inside {"timeout_lower", "mesh_decode", "reset_outputs"})) begin
+      if (!(then_parts[i] inside {"timeout_lower", "mesh_decode", "reset_outputs", "lost_overlap"})) begin
         abort_run($sformatf("test %s cannot run as a second part", then_parts[i]));
       end
     end
