@@ -59,7 +59,7 @@
       "+test=dr5 +then=lost_overlap +mesh_period_ns=1.110",
       "+test=dr6 +then=mesh_decode,reset_outputs +mesh_period_ns=1.110",
       "+test=dr8 +mesh_period_ns=1.110",
-      "+test=dr9 +mesh_period_ns=1.110",
+      "+test=dr9 +then=mesh_ready +mesh_period_ns=1.110",
       "+test=resets +mesh_period_ns=1.110",
       "+test=random +mesh_period_ns=1.110"
     ]

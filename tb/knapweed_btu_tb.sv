@@ -210,6 +210,16 @@ module knapweed_btu_tb;
 
   // Reset and handshake moments
   realtime   mesh_fell_at = 0;
+  realtime   stall_fell_at = 0;
+
+  // Register reads issued back to back during resets
+  bit        watch_on = 1'b0;
+  bit        watch_busy = 1'b0;
+  bit [11:0] watch_addresses [$];
+  bit [11:0] watch_address [$];
+  bit [31:0] watch_value [$];
+  realtime   watch_issued [$];
+  realtime   watch_done [$];
 
   // Ring reads against the beats of the bursts presented on AW
   longint    ring_words_read = 0;
@@ -2005,6 +2015,92 @@ module knapweed_btu_tb;
   // ------------------------------------------------------------------
   // Reset tests
 
+  task automatic stall_edges();
+    forever begin
+      @(negedge retire_stall);
+      stall_fell_at = $realtime;
+    end
+  endtask
+
+  // Reads the watched registers in turn, back to back, while watch_on is set
+  task automatic register_watch();
+    int k;
+    watch_busy = 1'b1;
+    k = 0;
+    while (watch_on) begin
+      bit [31:0] value;
+      bit ok;
+      realtime issued;
+      while (lite_lock) begin
+        @(posedge clk_core);
+      end
+      issued = $realtime;
+      lite(0, watch_addresses[k], '0, '0, watch_addresses[k], value, ok);
+      if (ok) begin
+        watch_address.push_back(watch_addresses[k]);
+        watch_value.push_back(value);
+        watch_issued.push_back(issued);
+        watch_done.push_back($realtime);
+      end
+      k = (k + 1) % watch_addresses.size();
+    end
+    watch_busy = 1'b0;
+  endtask
+
+  task automatic watch_start(bit [11:0] addresses [$]);
+    watch_addresses = addresses;
+    watch_address.delete();
+    watch_value.delete();
+    watch_issued.delete();
+    watch_done.delete();
+    watch_on = 1'b1;
+    fork
+      register_watch();
+    join_none
+    #1ps;
+  endtask
+
+  task automatic watch_stop();
+    watch_on = 1'b0;
+    while (watch_busy) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // STATUS.mesh_ready over the reads issued from issued_from and done after
+  // done_from: 0 in every read done before quiet_until, never 1 together with
+  // the stall of a handshake, and never back to 0 once it has read 1
+  function automatic int mesh_ready_check(string what, realtime issued_from, realtime done_from, realtime quiet_until);
+    bit seen_ready;
+    int judged;
+    seen_ready = 1'b0;
+    judged = 0;
+    foreach (watch_value[i]) begin
+      bit ready;
+      bit stall;
+      string when;
+      if (watch_issued[i] < issued_from || watch_done[i] <= done_from) begin
+        continue;
+      end
+      judged++;
+      ready = watch_value[i][4];
+      stall = watch_value[i][1];
+      when = $sformatf("read issued at %0.3f ns, done at %0.3f ns", watch_issued[i] / 1ns, watch_done[i] / 1ns);
+      if (ready && watch_done[i] <= quiet_until) begin
+        report_error($sformatf("%s: STATUS reads %h (%s), mesh_ready 1 before the handshake ended at %0.3f ns",
+                               what, watch_value[i], when, quiet_until / 1ns));
+      end else if (ready && stall) begin
+        report_error($sformatf("%s: STATUS reads %h (%s), mesh_ready 1 together with the stall", what,
+                               watch_value[i], when));
+      end else if (seen_ready && !ready) begin
+        report_error($sformatf("%s: STATUS reads %h (%s), mesh_ready back to 0 after it read 1", what,
+                               watch_value[i], when));
+      end
+      seen_ready |= ready;
+    end
+    return judged;
+  endfunction
+
   // Software reads the memory ring in order and decodes it across mesh resets,
   // restarting at the marker words alone
   task automatic test_mesh_decode();
@@ -2138,6 +2234,78 @@ module knapweed_btu_tb;
     end
   endtask
 
+  // STATUS.mesh_ready read back to back through core resets with a burst
+  // response held, and through mesh resets of 8 to 11 and 30 to 40 cycles
+  task automatic test_mesh_ready();
+    int judged;
+    slave_settings(100, 100, 2, 8);
+    if (!second_part) begin
+      power_on(1'b0);
+    end
+    start_trace(48'h0000_0e00_0000, 20, 384, 4096);
+    profile(0, 1, 4, 90);
+    run_slots(500);
+
+    // The stall and mesh_ready disagree in a window of about one read, so
+    // the core resets are many.
+    judged = 0;
+    for (int k = 0; k < 144; k++) begin
+      int guard;
+      realtime released;
+      traffic_slots = 1000000;
+      traffic_on = 1'b1;
+      cycles(random.range(20, 80));
+      b_hold = 1'b1;
+      b_pass = 0;
+      guard = 0;
+      while (outstanding == 0 && guard < 4000) begin
+        cycles(1);
+        guard++;
+      end
+      cycles(random.below(8));
+      watch_start('{REG_STATUS});
+      core_assert();
+      core_release(6, random.below(900));
+      released = $realtime;
+      mesh_cycles(k % 24);
+      b_hold = 1'b0;
+      wait_handshake("a core reset with a response held");
+      cycles(40);
+      watch_stop();
+      judged += mesh_ready_check($sformatf("core reset %0d, response held %0d clk_mesh cycles", k, k % 24), 0,
+                                 released, stall_fell_at);
+      epoch_after_core_reset();
+      configure(setting_base, setting_size_log2, setting_watermark, setting_timeout);
+      trace_on();
+      sw_on = 1'b1;
+      run_slots(40);
+    end
+
+    for (int k = 0; k < 16; k++) begin
+      int length;
+      realtime fell;
+      realtime released;
+      length = (k % 2 == 0) ? random.range(8, 11) : random.range(30, 40);
+      traffic_slots = 1000000;
+      traffic_on = 1'b1;
+      cycles(random.range(100, 400));
+      watch_start('{REG_STATUS});
+      mesh_assert();
+      fell = mesh_fell_at;
+      mesh_release(length - 1, random.below(1240));
+      released = $realtime;
+      wait_handshake("a mesh reset");
+      cycles(40);
+      watch_stop();
+      judged += mesh_ready_check($sformatf("mesh reset %0d of %0d clk_mesh cycles, released at %0.3f ns", k, length,
+                                           released / 1ns), fell + 10ns, 0, stall_fell_at);
+      epoch_probe_base = probe();
+      epoch_commit_base = commit_total;
+      run_slots(200);
+    end
+    $display("note [%s]: %0d STATUS reads judged", run_name, judged);
+  endtask
+
   // ------------------------------------------------------------------
 
   task automatic run_test(string name);
@@ -2173,6 +2341,8 @@ module knapweed_btu_tb;
       test_reset_outputs();
     end else if (name == "lost_overlap") begin
       test_lost_overlap();
+    end else if (name == "mesh_ready") begin
+      test_mesh_ready();
     end else begin
       abort_run($sformatf("unknown test %s", name));
     end
@@ -2243,7 +2413,8 @@ module knapweed_btu_tb;
              (mesh_high + mesh_low) / 1ns, mesh_start / 1ns);
     // only a run that starts from clean_start's resets can be a second part
     foreach (then_parts[i]) begin
-      if (!(then_parts[i] inside {"timeout_lower", "mesh_decode", "reset_outputs", "lost_overlap"})) begin
+      if (!(then_parts[i] inside {"timeout_lower", "mesh_decode", "reset_outputs", "lost_overlap",
+                                  "mesh_ready"})) begin
         abort_run($sformatf("test %s cannot run as a second part", then_parts[i]));
       end
     end
@@ -2257,6 +2428,7 @@ module knapweed_btu_tb;
       ring_write_log();
       idle_follow();
       software();
+      stall_edges();
       watchdog();
     join_none
 
