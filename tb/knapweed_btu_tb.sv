@@ -2306,6 +2306,86 @@ module knapweed_btu_tb;
     $display("note [%s]: %0d STATUS reads judged", run_name, judged);
   endtask
 
+  // An error response, later responses held, a core reset; the error
+  // registers read 0 through the handshake, also when the error response to a
+  // burst of before the reset arrives during it
+  task automatic test_error_reset();
+    int judged;
+    slave_settings(100, 100, 2, 8);
+    if (!second_part) begin
+      power_on(1'b0);
+    end
+    start_trace(48'h0000_0f20_0000, 16, 384, 4096);
+    profile(1, 2, 4, 100);
+    run_slots(500);
+    judged = 0;
+    for (int k = 0; k < 34; k++) begin
+      int guard;
+      int late;
+      bit during;
+      bit [1:0] resp;
+      realtime released;
+      late = k;
+      during = (k % 2 == 1);
+      resp = random.below(2) == 1 ? 2'b11 : 2'b10;
+      traffic_slots = 1000000;
+      traffic_on = 1'b1;
+      cycles(random.range(40, 160));
+      b_hold = 1'b1;
+      b_pass = 0;
+      guard = 0;
+      while (outstanding < 3 && guard < 4000) begin
+        cycles(1);
+        guard++;
+      end
+      if (!during) begin
+        int errors_before;
+        errors_before = error_count_axi;
+        b_force.push_back(resp);
+        b_pass = 1;
+        guard = 0;
+        while (error_count_axi == errors_before && guard < 4000) begin
+          cycles(1);
+          guard++;
+        end
+        cycles(random.below(20));
+      end
+      watch_start('{REG_STATUS, REG_ERROR_OFFSET, REG_ERROR_RESP});
+      core_assert();
+      core_release(6, random.below(900));
+      released = $realtime;
+      mesh_cycles(late);
+      if (during) begin
+        b_force.push_back(resp);
+      end
+      b_hold = 1'b0;
+      wait_handshake("a core reset with responses held");
+      cycles(30);
+      watch_stop();
+      foreach (watch_value[i]) begin
+        bit bad;
+        if (watch_done[i] <= released) begin
+          continue;
+        end
+        judged++;
+        bad = (watch_address[i] == REG_STATUS) ? watch_value[i][2] : (watch_value[i] != 0);
+        if (bad) begin
+          report_error($sformatf("register %h reads %h at %0.3f ns, %0.3f ns after the core reset's release (error %s the reset, responses held %0d clk_mesh cycles after the release), expected no error",
+                                 watch_address[i], watch_value[i], watch_done[i] / 1ns, (watch_done[i] - released) / 1ns,
+                                 during ? "during" : "before", late));
+        end
+      end
+      restart_count = error_count_axi;
+      b_force.delete();
+      epoch_after_core_reset();
+      configure(setting_base, setting_size_log2, setting_watermark, setting_timeout);
+      trace_on();
+      sw_on = 1'b1;
+      run_slots(100);
+    end
+    $display("note [%s]: %0d error register reads judged, %0d error responses", run_name, judged, error_count_axi);
+  endtask
+
   // ------------------------------------------------------------------
 
   task automatic run_test(string name);
@@ -2343,6 +2423,8 @@ module knapweed_btu_tb;
       test_lost_overlap();
     end else if (name == "mesh_ready") begin
       test_mesh_ready();
+    end else if (name == "error_reset") begin
+      test_error_reset();
     end else begin
       abort_run($sformatf("unknown test %s", name));
     end
@@ -2413,8 +2495,8 @@ module knapweed_btu_tb;
              (mesh_high + mesh_low) / 1ns, mesh_start / 1ns);
     // only a run that starts from clean_start's resets can be a second part
     foreach (then_parts[i]) begin
-      if (!(then_parts[i] inside {"timeout_lower", "mesh_decode", "reset_outputs", "lost_overlap",
-                                  "mesh_ready"})) begin
+      if (!(then_parts[i] inside {"timeout_lower", "mesh_decode", "reset_outputs", "lost_overlap", "mesh_ready",
+                                  "error_reset"})) begin
         abort_run($sformatf("test %s cannot run as a second part", then_parts[i]));
       end
     end
