@@ -158,6 +158,8 @@ module knapweed_btu_tb;
   string   test_name;
   string   then_name;
   string   then_parts [$];
+  string   powerup_order;
+  bit      powered_up = 1'b0;
   bit      second_part = 1'b0;
   longint  seed;
   real     period_ns;
@@ -349,7 +351,7 @@ module knapweed_btu_tb;
       #20ps;
       reads = longint'(btu_probe_pkg::ring_macro_reads) - macro_reads;
       macro_reads = longint'(btu_probe_pkg::ring_macro_reads);
-      if (!rst_mesh_n) begin
+      if (!rst_mesh_n || mesh_unknown) begin
         aw_open = 1'b0;
         ring_words_dropped += ring_words_due - ring_words_read;
         ring_words_due = ring_words_read;
@@ -726,6 +728,10 @@ module knapweed_btu_tb;
     int order;
     int core_offset;
     int mesh_offset;
+    // a power-up phase has already brought the block up through both resets
+    if (powered_up) begin
+      return;
+    end
     rst_core_n = 1'b0;
     rst_mesh_n = 1'b0;
     scan_en = 1'b0;
@@ -2101,6 +2107,94 @@ module knapweed_btu_tb;
     return judged;
   endfunction
 
+  task automatic core_pulse(int length);
+    @(posedge clk_core);
+    #(real'(random.below(800)) * 1ps);
+    generation++;
+    reset_event = 1'b1;
+    rst_core_n = 1'b0;
+    core_unknown = 1'b0;
+    cycles(length);
+    #(real'(random.below(800)) * 1ps);
+    rst_core_n = 1'b1;
+    scoreboard.core_reset_released(core_edge + 1);
+  endtask
+
+  task automatic mesh_pulse(int length);
+    @(posedge clk_mesh);
+    #(real'(100 + random.below(900)) * 1ps);
+    rst_mesh_n = 1'b0;
+    mesh_fell_at = $realtime;
+    mesh_unknown = 1'b0;
+    mesh_cycles(length);
+    #(real'(random.below(1000)) * 1ps);
+    rst_mesh_n = 1'b1;
+  endtask
+
+  // AWVALID from the first clk_mesh edge after the mesh reset until rst_core_n falls
+  task automatic no_burst_before_core_reset();
+    @(posedge clk_mesh);
+    while (rst_core_n) begin
+      #100ps;
+      if (m_axi_awvalid) begin
+        report_error($sformatf("power-up, mesh reset first: m_axi_awvalid high (AWADDR %h, AWLEN %0d) after the mesh reset and before rst_core_n was asserted",
+                               m_axi_awaddr, m_axi_awlen));
+        break;
+      end
+      @(posedge clk_mesh);
+    end
+  endtask
+
+  // Both reset pins high from time zero with the block's flops and macros in
+  // any state, then a reset of each domain in the given order. No output is
+  // judged before the reset of its domain has acted.
+  task automatic power_up(string order);
+    string what;
+    what = {"power-up, ", order == "core_first" ? "core" : "mesh", " reset first"};
+    core_unknown = 1'b1;
+    mesh_unknown = 1'b1;
+    slave_mode = SLAVE_OFF;
+    rst_core_n = 1'b1;
+    rst_mesh_n = 1'b1;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    cycles(random.range(4, 40));
+    if (order == "core_first") begin
+      core_pulse(9);
+      cycles(random.range(20, 200));
+      mesh_pulse(9);
+      slave_mode = SLAVE_NORMAL;
+    end else begin
+      fork
+        begin
+          wait (!rst_mesh_n);
+          slave_mode = SLAVE_SINK;
+          no_burst_before_core_reset();
+        end
+      join_none
+      mesh_pulse(9);
+      mesh_cycles(random.range(200, 2000));
+      core_pulse(9);
+    end
+    cycles(4);
+    wait_stall_low(what);
+    wait_mesh_ready();
+    wait_stall_low(what);
+    reset_event = 1'b0;
+    handshake_pending = 1'b0;
+    slave_mode = SLAVE_NORMAL;
+    expect_reg(REG_LOST_WORDS, 32'h0, 32'hffffffff, {"LOST_WORDS after ", what});
+    expect_reg(REG_WRITE_OFFSET, 32'h0, 32'hffffffff, {"MEM_WRITE_OFFSET after ", what});
+    epoch_probe_base = probe();
+    read_lbr_depth();
+
+    // the first burst must go to offset 0 and every burst inside the ring
+    start_trace(48'h0000_5a71_0000, 16, 384, 4096);
+    profile(0, 1, 4, 90);
+    run_slots(800);
+    quiet(30);
+  endtask
+
   // Software reads the memory ring in order and decodes it across mesh resets,
   // restarting at the marker words alone
   task automatic test_mesh_decode();
@@ -2452,6 +2546,9 @@ module knapweed_btu_tb;
         then_parts.push_back(part);
       end
     end
+    if (!$value$plusargs("powerup=%s", powerup_order)) begin
+      powerup_order = "";
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
       foreach (test_name[i]) begin
@@ -2484,14 +2581,21 @@ module knapweed_btu_tb;
     end
     mesh_start = real'(random.below($rtoi(mesh_period_ns * 1000.0 + 0.5))) * 1ps;
 
-    rst_core_n = 1'b0;
-    rst_mesh_n = 1'b0;
+    // a power-up phase starts with both reset pins high
+    rst_core_n = powerup_order != "";
+    rst_mesh_n = powerup_order != "";
+    core_unknown = powerup_order != "";
+    mesh_unknown = powerup_order != "";
+    if (powerup_order != "") begin
+      slave_mode = SLAVE_OFF;
+    end
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
     fill_in = '0;
-    $display("run %s%s, seed %0d, clk_core %0.3f ns, clk_mesh %0.3f ns starting at %0.3f ns",
-             test_name, then_name == "" ? "" : {" then ", then_name}, seed, (core_high + core_low) / 1ns,
+    $display("run %s%s%s, seed %0d, clk_core %0.3f ns, clk_mesh %0.3f ns starting at %0.3f ns",
+             test_name, then_name == "" ? "" : {" then ", then_name},
+             powerup_order == "" ? "" : {" after power-up ", powerup_order}, seed, (core_high + core_low) / 1ns,
              (mesh_high + mesh_low) / 1ns, mesh_start / 1ns);
     // only a run that starts from clean_start's resets can be a second part
     foreach (then_parts[i]) begin
@@ -2499,6 +2603,9 @@ module knapweed_btu_tb;
                                   "error_reset"})) begin
         abort_run($sformatf("test %s cannot run as a second part", then_parts[i]));
       end
+    end
+    if (!(powerup_order inside {"", "core_first", "mesh_first"})) begin
+      abort_run($sformatf("+powerup=%s is neither core_first nor mesh_first", powerup_order));
     end
 
     fork
@@ -2514,7 +2621,19 @@ module knapweed_btu_tb;
       watchdog();
     join_none
 
-    run_test(test_name);
+    // the power-up phase comes first, and a run of test powerup has no other
+    if (powerup_order != "") begin
+      run_name = {"powerup ", powerup_order};
+      power_up(powerup_order);
+      if (test_name != "powerup") begin
+        clean_start();
+        powered_up = 1'b1;
+      end
+      run_name = test_name;
+    end
+    if (test_name != "powerup") begin
+      run_test(test_name);
+    end
     foreach (then_parts[i]) begin
       clean_start();
       run_name = then_parts[i];
