@@ -53,3 +53,11 @@ LAYOUT_VERSION := $(shell laypnr --version)
 # $(1) script, run from the project root, $(2) layout folder if not LAYOUT_DIR
 run_layout = NETLIST=$(NETLIST) SDC=$(FUNC_SDC) LAYOUT_DIR=$(or $(2),$(LAYOUT_DIR)) \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 laypnr -exit $(1)
+
+# Bench from a random two-state start state of the block
+# $(1) file list, $(2) state number, $(3) log, $(4) plusargs
+# The RTL's assertions are dropped, since they would judge the state before
+# reset; the bench's own checks stay.
+simulate_random_start = timeout 300 poppy sim -f $(1) --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) \
+    --threads 1 --build-threads 1 --seed $(2) --two-state=random:$(2) --two-state-module $(TOP) \
+    --two-state-no-assert $(4) > $(3) 2>&1
