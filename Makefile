@@ -504,6 +504,35 @@ $(BENCH_BINARY): $(STAMPS)/bench.sha256
 	    -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
+# Power-up from random start states
+# The bench's power-up phases run alone (+test=powerup), each from
+# POWERUP_STATES random start states of the block and with the bench's seed
+# set to the state's number. A run passes as a run of the bench does, and
+# the target fails on any run that does not.
+POWERUP_DIR := build/powerup-random
+POWERUP_STATES ?= 200
+POWERUP_JOBS ?= 4
+POWERUP_ORDERS := core_first mesh_first
+MESH_PERIOD_NS := $(shell jq -r '.clocks[1].period_ns // empty' $(DESIGN_JSON) 2>/dev/null)
+POWERUP_LOGS := $(foreach order,$(POWERUP_ORDERS),$(foreach state,$(shell seq 1 $(POWERUP_STATES)),$(POWERUP_DIR)/$(order)-$(state).log))
+.PHONY: powerup-random powerup-runs
+
+powerup-random:
+	@rm -rf $(POWERUP_DIR) && mkdir -p $(POWERUP_DIR)
+	@printf '%s\n' $(abspath $(BENCH_FILES) $(RTL_FILES)) > $(POWERUP_DIR)/files.f
+	@$(MAKE) --no-print-directory -j $(POWERUP_JOBS) powerup-runs
+	@failed=0; for log in $(POWERUP_LOGS); do \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	        failed=$$((failed + 1)); echo "FAIL  $$log: $$(grep -m 1 'BENCH ERROR' $$log | cut -c 1-200)"; fi; \
+	done; echo "$$failed of $(words $(POWERUP_LOGS)) power-up runs failed"; [ $$failed -eq 0 ]
+
+powerup-runs: $(POWERUP_LOGS)
+
+$(POWERUP_DIR)/%.log:
+	@order=$$(echo $* | cut -d- -f1); state=$$(echo $* | cut -d- -f2); \
+	$(call simulate_random_start,$(POWERUP_DIR)/files.f,$$state,$@,+test=powerup +powerup=$$order +seed=$$state \
+	    +mesh_period_ns=$(MESH_PERIOD_NS) +period_ns=$(CORE_PERIOD_NS)) || true
+
 # RTL assertions and the bench's own checks, each seen to fail a run on a
 # mutated copy of an RTL file. A case is a sed script with the file in its
 # "file:" line and the run's plusargs in its "run:" line. A case named after
