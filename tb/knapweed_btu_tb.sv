@@ -157,6 +157,9 @@ module knapweed_btu_tb;
   // Run settings
   string   test_name;
   string   then_name;
+  string   then_parts [$];
+  string   powerup_order;
+  bit      powered_up = 1'b0;
   bit      second_part = 1'b0;
   longint  seed;
   real     period_ns;
@@ -206,6 +209,19 @@ module knapweed_btu_tb;
   bit        idle_placed_at [longint];
   bit        idle_packer_at [longint];
   btu_idle_timeout idle_model;
+
+  // Reset and handshake moments
+  realtime   mesh_fell_at = 0;
+  realtime   stall_fell_at = 0;
+
+  // Register reads issued back to back during resets
+  bit        watch_on = 1'b0;
+  bit        watch_busy = 1'b0;
+  bit [11:0] watch_addresses [$];
+  bit [11:0] watch_address [$];
+  bit [31:0] watch_value [$];
+  realtime   watch_issued [$];
+  realtime   watch_done [$];
 
   // Ring reads against the beats of the bursts presented on AW
   longint    ring_words_read = 0;
@@ -335,7 +351,7 @@ module knapweed_btu_tb;
       #20ps;
       reads = longint'(btu_probe_pkg::ring_macro_reads) - macro_reads;
       macro_reads = longint'(btu_probe_pkg::ring_macro_reads);
-      if (!rst_mesh_n) begin
+      if (!rst_mesh_n || mesh_unknown) begin
         aw_open = 1'b0;
         ring_words_dropped += ring_words_due - ring_words_read;
         ring_words_due = ring_words_read;
@@ -521,6 +537,13 @@ module knapweed_btu_tb;
                                (sw_read + 32 * k) % ring_size));
         break;
       end
+      if (reader != null) begin
+        bit [7:0] bytes [$];
+        for (int i = 0; i < 32; i++) begin
+          bytes.push_back(memory[word][8*i +: 8]);
+        end
+        reader.push_bytes(bytes);
+      end
     end
     sw_consumed += advance;
     sw_read = longint'(value);
@@ -594,6 +617,9 @@ module knapweed_btu_tb;
     ctrl_value[0] = 1'b0;
     write_reg(REG_CTRL, ctrl_value);
     scoreboard.add_flush(lite_write_edge);
+    if (reader != null) begin
+      reader.add_flush(lite_write_edge);
+    end
     void'(live_stream.flush());
     cycles(4);
     accept_mode = MUST_NOT;
@@ -603,6 +629,9 @@ module knapweed_btu_tb;
   task automatic flush_now();
     write_reg(REG_CTRL, ctrl_value | 32'h2);
     scoreboard.add_flush(lite_write_edge);
+    if (reader != null) begin
+      reader.add_flush(lite_write_edge);
+    end
     void'(live_stream.flush());
   endtask
 
@@ -699,6 +728,10 @@ module knapweed_btu_tb;
     int order;
     int core_offset;
     int mesh_offset;
+    // a power-up phase has already brought the block up through both resets
+    if (powered_up) begin
+      return;
+    end
     rst_core_n = 1'b0;
     rst_mesh_n = 1'b0;
     scan_en = 1'b0;
@@ -815,9 +848,18 @@ module knapweed_btu_tb;
   task automatic mesh_assert();
     @(posedge clk_mesh);
     #(real'(100 + random.below(1000)) * 1ps);
+    mesh_fall();
+    mesh_epoch_end();
+  endtask
+
+  task automatic mesh_fall();
     generation++;
     reset_event = 1'b1;
     rst_mesh_n = 1'b0;
+    mesh_fell_at = $realtime;
+  endtask
+
+  task automatic mesh_epoch_end();
     // the memory slave drops what was not committed at its next edge
     @(posedge clk_mesh);
     #100ps;
@@ -1977,6 +2019,468 @@ module knapweed_btu_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Reset tests
+
+  task automatic stall_edges();
+    forever begin
+      @(negedge retire_stall);
+      stall_fell_at = $realtime;
+    end
+  endtask
+
+  // Reads the watched registers in turn, back to back, while watch_on is set
+  task automatic register_watch();
+    int k;
+    watch_busy = 1'b1;
+    k = 0;
+    while (watch_on) begin
+      bit [31:0] value;
+      bit ok;
+      realtime issued;
+      while (lite_lock) begin
+        @(posedge clk_core);
+      end
+      issued = $realtime;
+      lite(0, watch_addresses[k], '0, '0, watch_addresses[k], value, ok);
+      if (ok) begin
+        watch_address.push_back(watch_addresses[k]);
+        watch_value.push_back(value);
+        watch_issued.push_back(issued);
+        watch_done.push_back($realtime);
+      end
+      k = (k + 1) % watch_addresses.size();
+    end
+    watch_busy = 1'b0;
+  endtask
+
+  task automatic watch_start(bit [11:0] addresses [$]);
+    watch_addresses = addresses;
+    watch_address.delete();
+    watch_value.delete();
+    watch_issued.delete();
+    watch_done.delete();
+    watch_on = 1'b1;
+    fork
+      register_watch();
+    join_none
+    #1ps;
+  endtask
+
+  task automatic watch_stop();
+    watch_on = 1'b0;
+    while (watch_busy) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // STATUS.mesh_ready over the reads issued from issued_from and done after
+  // done_from: 0 in every read done before quiet_until, never 1 together with
+  // the stall of a handshake, and never back to 0 once it has read 1
+  function automatic int mesh_ready_check(string what, realtime issued_from, realtime done_from, realtime quiet_until);
+    bit seen_ready;
+    int judged;
+    seen_ready = 1'b0;
+    judged = 0;
+    foreach (watch_value[i]) begin
+      bit ready;
+      bit stall;
+      string when;
+      if (watch_issued[i] < issued_from || watch_done[i] <= done_from) begin
+        continue;
+      end
+      judged++;
+      ready = watch_value[i][4];
+      stall = watch_value[i][1];
+      when = $sformatf("read issued at %0.3f ns, done at %0.3f ns", watch_issued[i] / 1ns, watch_done[i] / 1ns);
+      if (ready && watch_done[i] <= quiet_until) begin
+        report_error($sformatf("%s: STATUS reads %h (%s), mesh_ready 1 before the handshake ended at %0.3f ns",
+                               what, watch_value[i], when, quiet_until / 1ns));
+      end else if (ready && stall) begin
+        report_error($sformatf("%s: STATUS reads %h (%s), mesh_ready 1 together with the stall", what,
+                               watch_value[i], when));
+      end else if (seen_ready && !ready) begin
+        report_error($sformatf("%s: STATUS reads %h (%s), mesh_ready back to 0 after it read 1", what,
+                               watch_value[i], when));
+      end
+      seen_ready |= ready;
+    end
+    return judged;
+  endfunction
+
+  task automatic core_pulse(int length);
+    @(posedge clk_core);
+    #(real'(random.below(800)) * 1ps);
+    generation++;
+    reset_event = 1'b1;
+    rst_core_n = 1'b0;
+    core_unknown = 1'b0;
+    cycles(length);
+    #(real'(random.below(800)) * 1ps);
+    rst_core_n = 1'b1;
+    scoreboard.core_reset_released(core_edge + 1);
+  endtask
+
+  task automatic mesh_pulse(int length);
+    @(posedge clk_mesh);
+    #(real'(100 + random.below(900)) * 1ps);
+    rst_mesh_n = 1'b0;
+    mesh_fell_at = $realtime;
+    mesh_unknown = 1'b0;
+    mesh_cycles(length);
+    #(real'(random.below(1000)) * 1ps);
+    rst_mesh_n = 1'b1;
+  endtask
+
+  // AWVALID from the first clk_mesh edge after the mesh reset until rst_core_n falls
+  task automatic no_burst_before_core_reset();
+    @(posedge clk_mesh);
+    while (rst_core_n) begin
+      #100ps;
+      if (m_axi_awvalid) begin
+        report_error($sformatf("power-up, mesh reset first: m_axi_awvalid high (AWADDR %h, AWLEN %0d) after the mesh reset and before rst_core_n was asserted",
+                               m_axi_awaddr, m_axi_awlen));
+        break;
+      end
+      @(posedge clk_mesh);
+    end
+  endtask
+
+  // Both reset pins high from time zero with the block's flops and macros in
+  // any state, then a reset of each domain in the given order. No output is
+  // judged before the reset of its domain has acted.
+  task automatic power_up(string order);
+    string what;
+    what = {"power-up, ", order == "core_first" ? "core" : "mesh", " reset first"};
+    core_unknown = 1'b1;
+    mesh_unknown = 1'b1;
+    slave_mode = SLAVE_OFF;
+    rst_core_n = 1'b1;
+    rst_mesh_n = 1'b1;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    cycles(random.range(4, 40));
+    if (order == "core_first") begin
+      core_pulse(9);
+      cycles(random.range(20, 200));
+      mesh_pulse(9);
+      slave_mode = SLAVE_NORMAL;
+    end else begin
+      fork
+        begin
+          wait (!rst_mesh_n);
+          slave_mode = SLAVE_SINK;
+          no_burst_before_core_reset();
+        end
+      join_none
+      mesh_pulse(9);
+      mesh_cycles(random.range(200, 2000));
+      core_pulse(9);
+    end
+    cycles(4);
+    wait_stall_low(what);
+    wait_mesh_ready();
+    wait_stall_low(what);
+    reset_event = 1'b0;
+    handshake_pending = 1'b0;
+    slave_mode = SLAVE_NORMAL;
+    expect_reg(REG_LOST_WORDS, 32'h0, 32'hffffffff, {"LOST_WORDS after ", what});
+    expect_reg(REG_WRITE_OFFSET, 32'h0, 32'hffffffff, {"MEM_WRITE_OFFSET after ", what});
+    epoch_probe_base = probe();
+    read_lbr_depth();
+
+    // the first burst must go to offset 0 and every burst inside the ring
+    start_trace(48'h0000_5a71_0000, 16, 384, 4096);
+    profile(0, 1, 4, 90);
+    run_slots(800);
+    quiet(30);
+  endtask
+
+  // Software reads the memory ring in order and decodes it across mesh resets,
+  // restarting at the marker words alone
+  task automatic test_mesh_decode();
+    int resets;
+    slave_settings(90, 95, 2, 12);
+    sw_interval = 20;
+    if (!second_part) begin
+      power_on(1'b0);
+    end
+    reader = new(image);
+    reader.label = "software decode: ";
+    reader.offset_low = scoreboard.offset_low;
+    reader.offset_high = scoreboard.offset_high;
+    reader.timeout = 0;
+    start_trace(48'h0000_0071_0000, 16, 384, 0);
+    profile(0, 1, 4, 90);
+    traffic_slots = 1000000;
+    traffic_on = 1'b1;
+    resets = 12;
+    for (int k = 0; k < resets; k++) begin
+      cycles(random.range(800, 2000));
+      mesh_reset(8, random.below(1240), 1'b0);
+    end
+    cycles(800);
+    drain_run();
+    reader.final_check();
+    $display("note [%s]: %0d packets decoded in software order, %0d marker pairs for %0d mesh resets, %0d records dropped",
+             run_name, reader.packets_checked, reader.markers, resets, reader.records_skipped);
+    if (reader.markers != resets) begin
+      report_error($sformatf("software decode: %0d marker pairs in the memory ring after %0d mesh resets", reader.markers,
+                             resets));
+    end
+    reader = null;
+  endtask
+
+  // rst_mesh_n falls 1 to 500 ps after AWVALID or WVALID rose; the port's
+  // valids and BREADY must be low 1 ps after the fall
+  task automatic test_reset_outputs();
+    slave_settings(85, 80, 2, 12);
+    if (!second_part) begin
+      power_on(1'b0);
+    end
+    start_trace(48'h0000_0093_0000, 16, 384, 4096);
+    profile(0, 2, 4, 90);
+    run_slots(800);
+    for (int k = 0; k < 16; k++) begin
+      realtime rose;
+      longint edge_at;
+      int delay;
+      traffic_slots = 1000000;
+      traffic_on = 1'b1;
+      cycles(random.range(100, 400));
+      @(posedge m_axi_awvalid or posedge m_axi_wvalid);
+      rose = $realtime;
+      edge_at = mesh_edge;
+      delay = 1 + random.below(500);
+      #(real'(delay) * 1ps);
+      if (mesh_edge != edge_at) begin
+        report_error("internal: a clk_mesh edge between the valid and the reset");
+      end
+      mesh_fall();
+      #1ps;
+      if (m_axi_awvalid || m_axi_wvalid || m_axi_bready) begin
+        report_error($sformatf("m_axi_awvalid %b m_axi_wvalid %b m_axi_bready %b 1 ps after rst_mesh_n fell, %0d ps after a valid rose at %0.3f ns",
+                               m_axi_awvalid, m_axi_wvalid, m_axi_bready, delay, rose / 1ns));
+      end
+      mesh_epoch_end();
+      mesh_release(7, random.below(1240));
+      wait_handshake("a mesh reset after a valid rose");
+      epoch_probe_base = probe();
+      epoch_commit_base = commit_total;
+      run_slots(200);
+    end
+    run_slots(300);
+  endtask
+
+  // Stream that ends a few complete words past a 512-byte boundary, which the
+  // spill holds back with the timeout off
+  task automatic words_below_boundary(int words);
+    longint target;
+    target = (live_stream.position / 512 + 1) * 512 + 32 * words;
+    traffic.busy_percent = 100;
+    while (live_stream.position < target - 40) begin
+      run_slots(4);
+    end
+    reach_offset(1 + random.below(30));
+    quiet(300);
+  endtask
+
+  // A mesh reset asserted 0 to 9 core edges after a core reset's release,
+  // inside that reset's handshake: LOST_WORDS reads 0
+  task automatic test_lost_overlap();
+    slave_settings(100, 100, 2, 8);
+    if (!second_part) begin
+      power_on(1'b0);
+    end
+    start_trace(48'h0000_00c4_0000, 14, 384, 0);
+    profile(0, 1, 4, 100);
+    run_slots(300);
+    for (int k = 0; k < 30; k++) begin
+      int after;
+      int words;
+      bit [31:0] value;
+      after = k % 10;
+      words = 2 + random.below(10);
+      words_below_boundary(words);
+      core_assert();
+      core_release(6, random.below(900));
+      if (after == 0) begin
+        #(real'(1 + random.below(200)) * 1ps);
+      end else begin
+        cycles(after);
+        #(real'(random.below(800)) * 1ps);
+      end
+      mesh_fall();
+      mesh_epoch_end();
+      mesh_release(7, random.below(1240));
+      wait_handshake("a mesh reset in a core reset's handshake");
+      epoch_after_core_reset();
+      read_reg(REG_LOST_WORDS, value);
+      if (value != 0) begin
+        report_error($sformatf("LOST_WORDS reads %0d after a mesh reset asserted %0d core edges after the core reset's release (%0d complete words held in the ring), expected 0",
+                               value, after, words));
+        write_reg(REG_LOST_WORDS, 32'h0);
+      end
+      configure(setting_base, setting_size_log2, setting_watermark, setting_timeout);
+      trace_on();
+      sw_on = 1'b1;
+      profile(k % 3, 1, 4, 100);
+      run_slots(100);
+    end
+  endtask
+
+  // STATUS.mesh_ready read back to back through core resets with a burst
+  // response held, and through mesh resets of 8 to 11 and 30 to 40 cycles
+  task automatic test_mesh_ready();
+    int judged;
+    slave_settings(100, 100, 2, 8);
+    if (!second_part) begin
+      power_on(1'b0);
+    end
+    start_trace(48'h0000_0e00_0000, 20, 384, 4096);
+    profile(0, 1, 4, 90);
+    run_slots(500);
+
+    // The stall and mesh_ready disagree in a window of about one read, so
+    // the core resets are many.
+    judged = 0;
+    for (int k = 0; k < 144; k++) begin
+      int guard;
+      realtime released;
+      traffic_slots = 1000000;
+      traffic_on = 1'b1;
+      cycles(random.range(20, 80));
+      b_hold = 1'b1;
+      b_pass = 0;
+      guard = 0;
+      while (outstanding == 0 && guard < 4000) begin
+        cycles(1);
+        guard++;
+      end
+      cycles(random.below(8));
+      watch_start('{REG_STATUS});
+      core_assert();
+      core_release(6, random.below(900));
+      released = $realtime;
+      mesh_cycles(k % 24);
+      b_hold = 1'b0;
+      wait_handshake("a core reset with a response held");
+      cycles(40);
+      watch_stop();
+      judged += mesh_ready_check($sformatf("core reset %0d, response held %0d clk_mesh cycles", k, k % 24), 0,
+                                 released, stall_fell_at);
+      epoch_after_core_reset();
+      configure(setting_base, setting_size_log2, setting_watermark, setting_timeout);
+      trace_on();
+      sw_on = 1'b1;
+      run_slots(40);
+    end
+
+    for (int k = 0; k < 16; k++) begin
+      int length;
+      realtime fell;
+      realtime released;
+      length = (k % 2 == 0) ? random.range(8, 11) : random.range(30, 40);
+      traffic_slots = 1000000;
+      traffic_on = 1'b1;
+      cycles(random.range(100, 400));
+      watch_start('{REG_STATUS});
+      mesh_assert();
+      fell = mesh_fell_at;
+      mesh_release(length - 1, random.below(1240));
+      released = $realtime;
+      wait_handshake("a mesh reset");
+      cycles(40);
+      watch_stop();
+      judged += mesh_ready_check($sformatf("mesh reset %0d of %0d clk_mesh cycles, released at %0.3f ns", k, length,
+                                           released / 1ns), fell + 10ns, 0, stall_fell_at);
+      epoch_probe_base = probe();
+      epoch_commit_base = commit_total;
+      run_slots(200);
+    end
+    $display("note [%s]: %0d STATUS reads judged", run_name, judged);
+  endtask
+
+  // An error response, later responses held, a core reset; the error
+  // registers read 0 through the handshake, also when the error response to a
+  // burst of before the reset arrives during it
+  task automatic test_error_reset();
+    int judged;
+    slave_settings(100, 100, 2, 8);
+    if (!second_part) begin
+      power_on(1'b0);
+    end
+    start_trace(48'h0000_0f20_0000, 16, 384, 4096);
+    profile(1, 2, 4, 100);
+    run_slots(500);
+    judged = 0;
+    for (int k = 0; k < 34; k++) begin
+      int guard;
+      int late;
+      bit during;
+      bit [1:0] resp;
+      realtime released;
+      late = k;
+      during = (k % 2 == 1);
+      resp = random.below(2) == 1 ? 2'b11 : 2'b10;
+      traffic_slots = 1000000;
+      traffic_on = 1'b1;
+      cycles(random.range(40, 160));
+      b_hold = 1'b1;
+      b_pass = 0;
+      guard = 0;
+      while (outstanding < 3 && guard < 4000) begin
+        cycles(1);
+        guard++;
+      end
+      if (!during) begin
+        int errors_before;
+        errors_before = error_count_axi;
+        b_force.push_back(resp);
+        b_pass = 1;
+        guard = 0;
+        while (error_count_axi == errors_before && guard < 4000) begin
+          cycles(1);
+          guard++;
+        end
+        cycles(random.below(20));
+      end
+      watch_start('{REG_STATUS, REG_ERROR_OFFSET, REG_ERROR_RESP});
+      core_assert();
+      core_release(6, random.below(900));
+      released = $realtime;
+      mesh_cycles(late);
+      if (during) begin
+        b_force.push_back(resp);
+      end
+      b_hold = 1'b0;
+      wait_handshake("a core reset with responses held");
+      cycles(30);
+      watch_stop();
+      foreach (watch_value[i]) begin
+        bit bad;
+        if (watch_done[i] <= released) begin
+          continue;
+        end
+        judged++;
+        bad = (watch_address[i] == REG_STATUS) ? watch_value[i][2] : (watch_value[i] != 0);
+        if (bad) begin
+          report_error($sformatf("register %h reads %h at %0.3f ns, %0.3f ns after the core reset's release (error %s the reset, responses held %0d clk_mesh cycles after the release), expected no error",
+                                 watch_address[i], watch_value[i], watch_done[i] / 1ns, (watch_done[i] - released) / 1ns,
+                                 during ? "during" : "before", late));
+        end
+      end
+      restart_count = error_count_axi;
+      b_force.delete();
+      epoch_after_core_reset();
+      configure(setting_base, setting_size_log2, setting_watermark, setting_timeout);
+      trace_on();
+      sw_on = 1'b1;
+      run_slots(100);
+    end
+    $display("note [%s]: %0d error register reads judged, %0d error responses", run_name, judged, error_count_axi);
+  endtask
+
+  // ------------------------------------------------------------------
 
   task automatic run_test(string name);
     if (name == "workload") begin
@@ -2005,6 +2509,16 @@ module knapweed_btu_tb;
       test_random();
     end else if (name == "timeout_lower") begin
       test_timeout_lower();
+    end else if (name == "mesh_decode") begin
+      test_mesh_decode();
+    end else if (name == "reset_outputs") begin
+      test_reset_outputs();
+    end else if (name == "lost_overlap") begin
+      test_lost_overlap();
+    end else if (name == "mesh_ready") begin
+      test_mesh_ready();
+    end else if (name == "error_reset") begin
+      test_error_reset();
     end else begin
       abort_run($sformatf("unknown test %s", name));
     end
@@ -2016,6 +2530,24 @@ module knapweed_btu_tb;
     end
     if (!$value$plusargs("then=%s", then_name)) begin
       then_name = "";
+    end
+    begin
+      string part;
+      part = "";
+      foreach (then_name[i]) begin
+        if (then_name[i] == ",") begin
+          then_parts.push_back(part);
+          part = "";
+        end else begin
+          part = {part, string'(then_name[i])};
+        end
+      end
+      if (part != "") begin
+        then_parts.push_back(part);
+      end
+    end
+    if (!$value$plusargs("powerup=%s", powerup_order)) begin
+      powerup_order = "";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -2049,18 +2581,31 @@ module knapweed_btu_tb;
     end
     mesh_start = real'(random.below($rtoi(mesh_period_ns * 1000.0 + 0.5))) * 1ps;
 
-    rst_core_n = 1'b0;
-    rst_mesh_n = 1'b0;
+    // a power-up phase starts with both reset pins high
+    rst_core_n = powerup_order != "";
+    rst_mesh_n = powerup_order != "";
+    core_unknown = powerup_order != "";
+    mesh_unknown = powerup_order != "";
+    if (powerup_order != "") begin
+      slave_mode = SLAVE_OFF;
+    end
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
     fill_in = '0;
-    $display("run %s%s, seed %0d, clk_core %0.3f ns, clk_mesh %0.3f ns starting at %0.3f ns",
-             test_name, then_name == "" ? "" : {" then ", then_name}, seed, (core_high + core_low) / 1ns,
+    $display("run %s%s%s, seed %0d, clk_core %0.3f ns, clk_mesh %0.3f ns starting at %0.3f ns",
+             test_name, then_name == "" ? "" : {" then ", then_name},
+             powerup_order == "" ? "" : {" after power-up ", powerup_order}, seed, (core_high + core_low) / 1ns,
              (mesh_high + mesh_low) / 1ns, mesh_start / 1ns);
     // only a run that starts from clean_start's resets can be a second part
-    if (then_name != "" && then_name != "timeout_lower") begin
-      abort_run($sformatf("test %s cannot run as a second part", then_name));
+    foreach (then_parts[i]) begin
+      if (!(then_parts[i] inside {"timeout_lower", "mesh_decode", "reset_outputs", "lost_overlap", "mesh_ready",
+                                  "error_reset"})) begin
+        abort_run($sformatf("test %s cannot run as a second part", then_parts[i]));
+      end
+    end
+    if (!(powerup_order inside {"", "core_first", "mesh_first"})) begin
+      abort_run($sformatf("+powerup=%s is neither core_first nor mesh_first", powerup_order));
     end
 
     fork
@@ -2072,15 +2617,28 @@ module knapweed_btu_tb;
       ring_write_log();
       idle_follow();
       software();
+      stall_edges();
       watchdog();
     join_none
 
-    run_test(test_name);
-    if (then_name != "") begin
+    // the power-up phase comes first, and a run of test powerup has no other
+    if (powerup_order != "") begin
+      run_name = {"powerup ", powerup_order};
+      power_up(powerup_order);
+      if (test_name != "powerup") begin
+        clean_start();
+        powered_up = 1'b1;
+      end
+      run_name = test_name;
+    end
+    if (test_name != "powerup") begin
+      run_test(test_name);
+    end
+    foreach (then_parts[i]) begin
       clean_start();
-      run_name = then_name;
+      run_name = then_parts[i];
       second_part = 1'b1;
-      run_test(then_name);
+      run_test(then_parts[i]);
     end
     finish_run();
   end
