@@ -3,7 +3,8 @@
 // The slave latches AW, W and AR independently and then runs one transaction
 // at a time, a complete write ahead of a read. Every output of the port comes
 // from a register. The handshake registers also clear asynchronously with
-// core_reset, because clk_cfg is stopped while the core side is in reset.
+// the core reset's asynchronous chain, because clk_cfg is stopped while the
+// core side is in reset.
 // Settings reach the core side as plain wires, since
 // clk_cfg is a gated copy of clk_core, and reach the mesh side through the
 // configuration crossing.
@@ -14,6 +15,7 @@ module btu_csr #(
   input  logic        scan_en,
   input  logic        clk_core,
   input  logic        core_reset,
+  input  logic        core_reset_async,
   input  logic        clk_cfg,
   input  logic        cfg_reset,
   input  logic        cfg_phase,
@@ -286,8 +288,8 @@ module btu_csr #(
 
   // Handshake outputs. These few registers stay off the scan chains, since
   // the kit has no scan flop with an asynchronous reset.
-  always_ff @(posedge clk_cfg or posedge core_reset) begin
-    if (core_reset) begin
+  always_ff @(posedge clk_cfg or posedge core_reset_async) begin
+    if (core_reset_async) begin
       awready_q <= 1'b0;
       wready_q <= 1'b0;
       arready_q <= 1'b0;

@@ -11,6 +11,7 @@ module btu_spill (
   input  logic        scan_en,
   input  logic          clk_mesh,
   input  logic          mesh_reset,
+  input  logic          mesh_reset_async,
 
   // from the core side
   input  logic [9:0]    write_gray,
@@ -184,6 +185,8 @@ module btu_spill (
 
   // AW channel
   logic         awvalid_q;
+  logic         awvalid_next;
+  logic         awvalid_port_q;
   logic [47:0]  awaddr_q;
   logic [7:0]   awlen_q;
 
@@ -195,6 +198,9 @@ module btu_spill (
   logic         read_inflight_q;
   logic         read_last_q;
   logic         wvalid_q;
+  logic         wvalid_next;
+  logic         wlast_next;
+  logic         wvalid_port_q;
   logic [255:0] wdata_q;
   logic         wlast_q;
   logic         output_free;
@@ -211,6 +217,8 @@ module btu_spill (
 
   // B channel
   logic         bready_q;
+  logic         bready_next;
+  logic         bready_port_q;
   logic         response;
   logic         response_q;
   logic [1:0]   response_resp_q;
@@ -473,14 +481,19 @@ module btu_spill (
   end
 
   // AW channel
-  always_ff @(posedge clk_mesh) begin
+  always_comb begin
+    awvalid_next = awvalid_q;
     if (mesh_reset) begin
-      awvalid_q <= 1'b0;
+      awvalid_next = 1'b0;
     end else if (start_burst) begin
-      awvalid_q <= 1'b1;
+      awvalid_next = 1'b1;
     end else if (m_axi_awready) begin
-      awvalid_q <= 1'b0;
+      awvalid_next = 1'b0;
     end
+  end
+
+  always_ff @(posedge clk_mesh) begin
+    awvalid_q <= awvalid_next;
   end
 
   always_comb begin
@@ -585,19 +598,26 @@ module btu_spill (
   assign skid_pop = output_free & (skid_count_q != 2'd0);
   assign skid_push = read_inflight_q & ~(output_free & (skid_count_q == 2'd0));
 
-  always_ff @(posedge clk_mesh) begin
+  always_comb begin
+    wvalid_next = wvalid_q;
+    wlast_next = wlast_q;
     if (mesh_reset) begin
-      wvalid_q <= 1'b0;
-      wlast_q <= 1'b0;
+      wvalid_next = 1'b0;
+      wlast_next = 1'b0;
     end else if (output_free) begin
       if (skid_count_q != 2'd0) begin
-        wvalid_q <= 1'b1;
-        wlast_q <= skid_last_q[skid_head_q];
+        wvalid_next = 1'b1;
+        wlast_next = skid_last_q[skid_head_q];
       end else begin
-        wvalid_q <= read_inflight_q;
-        wlast_q <= read_last_q;
+        wvalid_next = read_inflight_q;
+        wlast_next = read_last_q;
       end
     end
+  end
+
+  always_ff @(posedge clk_mesh) begin
+    wvalid_q <= wvalid_next;
+    wlast_q <= wlast_next;
   end
 
   always_comb begin
@@ -666,15 +686,18 @@ module btu_spill (
   // the offsets, and bready drops for the cycle after each one, so that the
   // next block of the write offset is always ready in its register.
   assign response = m_axi_bvalid & bready_q;
+  assign bready_next = ~mesh_reset & ~response;
+
+  always_ff @(posedge clk_mesh) begin
+    bready_q <= bready_next;
+  end
 
   always_ff @(posedge clk_mesh) begin
     if (mesh_reset) begin
-      bready_q <= 1'b0;
       response_q <= 1'b0;
       push_q <= '0;
       pop_q <= '0;
     end else begin
-      bready_q <= ~response;
       response_q <= response;
       push_q <= push_q + {3'd0, start_burst};
       pop_q <= pop_q + {3'd0, response};
@@ -881,13 +904,32 @@ module btu_spill (
   assign status_error_resp = error_resp_q;
   assign status_ready = configured_q & (own_state == OWN_IDLE) & (serve_state == SERVE_IDLE) & ~core_req_sync;
 
-  assign m_axi_awvalid = awvalid_q;
+  // AXI4 port copies
+  // The three handshake outputs must fall as soon as rst_mesh_n falls, so
+  // they have port registers of their own, cleared by the asynchronous chain,
+  // that load the same values as the internal ones. They drive only the
+  // ports, because no clocked logic may read a signal that changes between
+  // edges, and like the other asynchronously cleared flops they stay off the
+  // scan chains.
+  always_ff @(posedge clk_mesh or posedge mesh_reset_async) begin
+    if (mesh_reset_async) begin
+      awvalid_port_q <= 1'b0;
+      wvalid_port_q <= 1'b0;
+      bready_port_q <= 1'b0;
+    end else begin
+      awvalid_port_q <= awvalid_next;
+      wvalid_port_q <= wvalid_next;
+      bready_port_q <= bready_next;
+    end
+  end
+
+  assign m_axi_awvalid = awvalid_port_q;
   assign m_axi_awaddr = awaddr_q;
   assign m_axi_awlen = awlen_q;
-  assign m_axi_wvalid = wvalid_q;
+  assign m_axi_wvalid = wvalid_port_q;
   assign m_axi_wdata = wdata_q;
   assign m_axi_wlast = wlast_q;
-  assign m_axi_bready = bready_q;
+  assign m_axi_bready = bready_port_q;
 
   // Published pointer moves one Gray bit at most, apart from a handshake clear
   property release_gray_single_step;
@@ -898,7 +940,7 @@ module btu_spill (
 
   // Every burst stays inside its 512-byte block
   property burst_inside_block;
-    @(posedge clk_mesh) disable iff (mesh_reset) m_axi_awvalid |-> ({1'b0, m_axi_awaddr[8:5]} + {1'b0, m_axi_awlen[3:0]} <= 5'd15);
+    @(posedge clk_mesh) disable iff (mesh_reset) awvalid_q |-> ({1'b0, awaddr_q[8:5]} + {1'b0, awlen_q[3:0]} <= 5'd15);
   endproperty
 
   assert property (burst_inside_block);

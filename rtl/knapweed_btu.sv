@@ -61,7 +61,9 @@ module knapweed_btu #(
 
   // Resets and clk_cfg
   logic core_reset;
+  logic core_reset_async;
   logic mesh_reset;
+  logic mesh_reset_async;
   logic cfg_reset;
   logic [2:0] cfg_reset_delay;
   logic clk_cfg;
@@ -69,13 +71,15 @@ module knapweed_btu #(
   btu_reset_sync u_core_reset_sync (
     .clock(clk_core),
     .reset_n_in(rst_core_n),
-    .reset_out(core_reset)
+    .reset_out(core_reset),
+    .reset_async_out(core_reset_async)
   );
 
   btu_reset_sync u_mesh_reset_sync (
     .clock(clk_mesh),
     .reset_n_in(rst_mesh_n),
-    .reset_out(mesh_reset)
+    .reset_out(mesh_reset),
+    .reset_async_out(mesh_reset_async)
   );
 
   // cfg_reset trails core_reset by three clk_core cycles, so that the cfg
@@ -127,6 +131,7 @@ module knapweed_btu #(
     .scan_en(scan_en),
     .clk_core(clk_core),
     .core_reset(core_reset),
+    .core_reset_async(core_reset_async),
     .clk_cfg(clk_cfg),
     .cfg_reset(cfg_reset),
     .cfg_phase(cfg_enable),
@@ -337,6 +342,7 @@ module knapweed_btu #(
     .scan_en(scan_en),
     .clk_mesh(clk_mesh),
     .mesh_reset(mesh_reset),
+    .mesh_reset_async(mesh_reset_async),
     .write_gray(write_gray),
     .core_clear_req(core_clear_req),
     .core_clear_ack(core_clear_ack),

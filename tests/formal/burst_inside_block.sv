@@ -30,7 +30,7 @@ endmodule
 bind btu_spill burst_block_proof u_burst_inside_block (
   .clock   (clk_mesh),
   .reset   (mesh_reset),
-  .awvalid (m_axi_awvalid),
-  .word    (m_axi_awaddr[8:5]),
-  .length  (m_axi_awlen[3:0])
+  .awvalid (awvalid_q),
+  .word    (awaddr_q[8:5]),
+  .length  (awlen_q[3:0])
 );
