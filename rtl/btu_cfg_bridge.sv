@@ -11,6 +11,7 @@ module btu_cfg_bridge (
   input  logic         cfg_reset,
   input  logic         clk_mesh,
   input  logic         mesh_reset,
+  input  logic         core_settled,
 
   // clk_cfg, from the registers
   input  logic [47:12] mem_base,
@@ -81,6 +82,7 @@ module btu_cfg_bridge (
   logic         status_ack_q;
   logic         status_take;
   logic         status_seen_q;
+  logic         status_clear;
   logic [29:5]  write_offset_cfg_q;
   logic         error_cfg_q;
   logic [29:5]  error_offset_cfg_q;
@@ -305,17 +307,27 @@ module btu_cfg_bridge (
   // Status capture on clk_cfg
   assign status_take = status_req_sync & ~status_ack_q;
 
-  // The first status after a cfg reset can have been loaded before the mesh
-  // side saw the core-side clear, so it is acknowledged and dropped.
+  // Status is kept at its reset values while the core side is in reset, in a
+  // handshake of either side or in its settle. The first status after that
+  // can have been loaded before the mesh side finished its part, so it is
+  // acknowledged and dropped.
+  assign status_clear = cfg_reset | ~core_settled;
+
   always_ff @(posedge clk_cfg) begin
     if (cfg_reset) begin
       status_ack_q <= 1'b0;
-      status_seen_q <= 1'b0;
     end else if (status_take) begin
       status_ack_q <= 1'b1;
-      status_seen_q <= 1'b1;
     end else if (!status_req_sync) begin
       status_ack_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (status_clear) begin
+      status_seen_q <= 1'b0;
+    end else if (status_take) begin
+      status_seen_q <= 1'b1;
     end
   end
 
@@ -325,7 +337,7 @@ module btu_cfg_bridge (
     error_offset_cfg_next = error_offset_cfg_q;
     error_resp_cfg_next = error_resp_cfg_q;
     mesh_ready_cfg_next = mesh_ready_cfg_q;
-    if (cfg_reset) begin
+    if (status_clear) begin
       write_offset_cfg_next = '0;
       error_cfg_next = 1'b0;
       error_offset_cfg_next = '0;
@@ -340,7 +352,7 @@ module btu_cfg_bridge (
     end
   end
 
-  assign cfg_status_load = cfg_reset | (status_take & status_seen_q);
+  assign cfg_status_load = status_clear | (status_take & status_seen_q);
 
   btu_clock_gate u_cfg_status_gate (
     .clock       (clk_cfg),
@@ -363,7 +375,8 @@ module btu_cfg_bridge (
   assign spill_error = error_cfg_q;
   assign error_offset = {2'd0, error_offset_cfg_q, 5'd0};
   assign error_resp = error_resp_cfg_q;
-  assign mesh_ready = mesh_ready_cfg_q;
+  // Not ready also in the clk_cfg cycle in which the core side leaves its settled state
+  assign mesh_ready = mesh_ready_cfg_q & core_settled;
 
   // Each gate is open whenever its bank would change
   property bridge_hold_settings_gate_open;

@@ -22,6 +22,7 @@ module btu_ring_ctrl (
   output logic        retire_stall,
   output logic        core_stall,
   output logic [31:0] lost_words,
+  output logic        core_settled,
 
   // packer
   input  logic [14:0] write_pointer,
@@ -47,7 +48,14 @@ module btu_ring_ctrl (
   // tracing stops, so the flush that follows a disable waits this many cycles.
   localparam int DISABLE_FLUSH_DELAY = 8;
 
+  // A mesh reset whose pin falls before our handshake ends shows up as a mesh
+  // request within 9 core edges (four clk_mesh edges to the request, three
+  // core edges through the synchronizer, 6.9 ns). The count from the mesh
+  // side waits 12 core edges (10 ns) after the handshake before it is added.
+  localparam logic [3:0] LOST_WINDOW = 4'd12;
+
   typedef enum logic [1:0] {
+    CLEAR_WAIT,
     CLEAR_REQUEST,
     CLEAR_ACK_LOW,
     CLEAR_IDLE
@@ -84,6 +92,7 @@ module btu_ring_ctrl (
   logic         request_done;
   logic         mesh_request_seen;
   logic         publish_clear;
+  logic         settled_q;
 
   // Pointers and occupancy
   logic [9:0]   release_words_q;
@@ -108,6 +117,11 @@ module btu_ring_ctrl (
   logic [31:0]  lost_words_q;
   logic [9:0]   lost_add;
   logic [9:0]   lost_add_q;
+  logic         count_take_q;
+  logic [9:0]   lost_pending_q;
+  logic         lost_drop_q;
+  logic [3:0]   lost_window_q;
+  logic         pending_add;
 
   // Trace enable, flush and timeout
   logic         trace_enable_q;
@@ -141,7 +155,7 @@ module btu_ring_ctrl (
     .data_out ({mesh_req_sync, mesh_ack_sync})
   );
 
-  // Held stable by the mesh side from before its acknowledge until the next clear
+  // Loaded by the mesh side only with its acknowledge, and taken one edge after the acknowledge
   btu_sync #(.WIDTH(10)) u_lost_sync (
     .clock    (clk_core),
     .data_in  (mesh_lost_words),
@@ -157,8 +171,13 @@ module btu_ring_ctrl (
   assign mesh_request_seen = mesh_req_sync & ~core_ack_q;
   assign publish_clear = request_acked | mesh_request_seen;
 
+  // A new request waits for the mesh side's acknowledge to be low, so that a
+  // stale acknowledge cannot end it at once
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
+      clear_state <= CLEAR_WAIT;
+      core_req_q <= 1'b0;
+    end else if ((clear_state == CLEAR_WAIT) && !mesh_ack_sync) begin
       clear_state <= CLEAR_REQUEST;
       core_req_q <= 1'b1;
     end else if (request_acked) begin
@@ -192,13 +211,25 @@ module btu_ring_ctrl (
 
   assign write_block = ~quiet;
 
+  // No handshake of either side and the settle done, read by the status
+  // registers on clk_cfg
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      settled_q <= 1'b0;
+    end else begin
+      settled_q <= quiet;
+    end
+  end
+
   // Release pointer from the mesh side
   always_ff @(posedge clk_core) begin
     release_words_q <= gray_to_binary(release_gray_sync);
   end
 
-  // Published write pointer, cleared only inside a handshake
-  assign publish_step = quiet & (published_q != write_pointer[14:5]);
+  // Published write pointer, cleared only inside a handshake. It stops on
+  // the first edge of a core reset, to publish nothing written after the pin
+  // fell.
+  assign publish_step = quiet & ~core_reset & (published_q != write_pointer[14:5]);
 
   assign write_published_load = publish_clear | publish_step;
 
@@ -277,11 +308,42 @@ module btu_ring_ctrl (
     end
   end
 
+  // Count from the mesh side
+  // It is taken one edge after the acknowledge is first seen high, when every
+  // bit has crossed, and held as pending. It is added once the handshake has
+  // ended and the window has run out, and dropped if a mesh request (a mesh
+  // reset) has reached us since the core reset.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      count_take_q <= 1'b0;
+      lost_pending_q <= '0;
+      lost_drop_q <= 1'b0;
+      lost_window_q <= '0;
+    end else begin
+      count_take_q <= request_acked;
+      if (count_take_q) begin
+        lost_pending_q <= mesh_lost_sync;
+      end
+      if (mesh_req_sync) begin
+        lost_drop_q <= 1'b1;
+      end
+      if (request_done) begin
+        lost_window_q <= LOST_WINDOW;
+      end else if (lost_window_q != 4'd0) begin
+        lost_window_q <= lost_window_q - 4'd1;
+      end
+    end
+  end
+
+  assign pending_add = (lost_window_q == 4'd1) & ~lost_drop_q & ~mesh_req_sync;
+
+  // Our own occupancy is counted only once the window is over, so that
+  // resets that meet count nothing
   always_comb begin
-    if (mesh_request_seen && live) begin
+    if (mesh_request_seen && live && (lost_window_q == 4'd0)) begin
       lost_add = occupancy_words;
-    end else if (request_done) begin
-      lost_add = mesh_lost_sync;
+    end else if (pending_add) begin
+      lost_add = lost_pending_q;
     end else begin
       lost_add = '0;
     end
@@ -383,6 +445,7 @@ module btu_ring_ctrl (
   assign retire_stall = ~retire_stall_n_q;
   assign core_stall = retire_stall_q;
   assign lost_words = lost_words_q;
+  assign core_settled = settled_q;
   assign flush_request = flush_request_q;
   assign write_gray = write_gray_q;
   assign core_clear_req = core_req_q;

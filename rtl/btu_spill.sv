@@ -69,6 +69,7 @@ module btu_spill (
   } serve_state_t;
 
   typedef enum logic [1:0] {
+    OWN_WAIT,
     OWN_REQUEST,
     OWN_ACK_LOW,
     OWN_IDLE
@@ -293,7 +294,7 @@ module btu_spill (
   assign pointer_live = ~busy & (pointer_settle_q == 2'd0);
   assign outstanding_zero = (push_q == pop_q) & ~response_q;
   assign serve_clear = (serve_state == SERVE_DRAIN) & outstanding_zero;
-  assign own_acked = (own_state == OWN_REQUEST) & core_ack_sync;
+  assign own_acked = (own_state == OWN_REQUEST) & core_ack_sync & ~mesh_reset;
   assign publish_clear = serve_clear | own_acked;
 
   // A core-side reset: finish every started burst, then clear and acknowledge
@@ -307,7 +308,7 @@ module btu_spill (
         SERVE_IDLE: begin
           if (core_req_sync) begin
             serve_state <= SERVE_DRAIN;
-            serve_counted_q <= (own_state == OWN_IDLE) & (pointer_settle_q == 2'd0);
+            serve_counted_q <= (own_state == OWN_IDLE) & (pointer_settle_q == 2'd0) & configured_q;
           end
         end
         SERVE_DRAIN: begin
@@ -329,17 +330,17 @@ module btu_spill (
     end
   end
 
-  // Words lost to a core-side reset, counted when the drain ends
+  // Words lost to a core-side reset, counted when the drain ends. The count
+  // has no reset and loads only with the acknowledge, so it never changes
+  // while the core side can take it.
   always_comb begin
     mesh_lost_next = mesh_lost_q;
-    if (mesh_reset) begin
-      mesh_lost_next = '0;
-    end else if (serve_clear) begin
+    if (serve_clear) begin
       mesh_lost_next = serve_counted_q ? write_words_q - release_q : 10'd0;
     end
   end
 
-  assign mesh_lost_load = mesh_reset | serve_clear;
+  assign mesh_lost_load = serve_clear;
 
   btu_clock_gate u_mesh_lost_gate (
     .clock       (clk_mesh),
@@ -354,14 +355,26 @@ module btu_spill (
     end
   end
 
-  // A mesh-side reset: ask the core side to clear, then clear our own published pointer
+  // A mesh-side reset: ask the core side to clear, then clear our own
+  // published pointer. The request rises already in the reset, so that the
+  // core side learns of it early, but only once the core side's acknowledge
+  // is low. A request raised is held through the rest of the reset.
   always_ff @(posedge clk_mesh) begin
-    if (mesh_reset) begin
-      own_state <= OWN_REQUEST;
-      mesh_req_q <= 1'b1;
-    end else if (own_acked) begin
-      own_state <= OWN_ACK_LOW;
-      mesh_req_q <= 1'b0;
+    if (own_state == OWN_REQUEST) begin
+      if (own_acked) begin
+        own_state <= OWN_ACK_LOW;
+        mesh_req_q <= 1'b0;
+      end else begin
+        mesh_req_q <= 1'b1;
+      end
+    end else if (mesh_reset || (own_state == OWN_WAIT)) begin
+      if (core_ack_sync) begin
+        own_state <= OWN_WAIT;
+        mesh_req_q <= 1'b0;
+      end else begin
+        own_state <= OWN_REQUEST;
+        mesh_req_q <= 1'b1;
+      end
     end else if ((own_state == OWN_ACK_LOW) && !core_ack_sync) begin
       own_state <= OWN_IDLE;
     end

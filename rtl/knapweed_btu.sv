@@ -111,6 +111,7 @@ module knapweed_btu #(
   logic        discontinuity;
   logic        core_stall;
   logic [31:0] lost_words;
+  logic        core_settled;
   logic [3:0]  lbr_read_entry;
   logic [2:0]  lbr_read_word;
   logic [31:0] lbr_read_data;
@@ -311,6 +312,7 @@ module knapweed_btu #(
     .retire_stall(retire_stall),
     .core_stall(core_stall),
     .lost_words(lost_words),
+    .core_settled(core_settled),
     .write_pointer(write_pointer),
     .partial_word(partial_word),
     .flush_done(flush_done),
@@ -386,6 +388,7 @@ module knapweed_btu #(
     .cfg_reset(cfg_reset),
     .clk_mesh(clk_mesh),
     .mesh_reset(mesh_reset),
+    .core_settled(core_settled),
     .mem_base(mem_base),
     .mem_size_log2(mem_size_log2),
     .mem_read_offset(mem_read_offset),
