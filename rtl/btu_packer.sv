@@ -15,6 +15,8 @@ module btu_packer (
   input  logic [3:0][71:0] pkt_bytes,
   input  logic             flush_request,
   input  logic             write_block,
+  input  logic             marker_start,
+  input  logic             marker_write,
   output logic [511:0]     ring_window,
   output logic [3:0][3:0]  ring_macro_write,
   output logic [3:0][6:0]  ring_write_entry,
@@ -71,6 +73,7 @@ module btu_packer (
   logic [13:0]      span_base;
   logic [5:0]       span_length;
   logic             span_flush;
+  logic             marker_fill;
 
   // Edge 4 placement
   logic [63:0]      pad_enable;
@@ -134,7 +137,7 @@ module btu_packer (
     if (core_reset) begin
       byte_pointer <= '0;
     end else if (write_block) begin
-      byte_pointer <= '0;
+      byte_pointer <= {8'd0, marker_start, 6'd0};
     end else if (flush_apply) begin
       byte_pointer <= pointer_rounded;
     end else begin
@@ -169,12 +172,14 @@ module btu_packer (
       span_length <= '0;
       span_flush <= 1'b0;
       span_base <= '0;
+      marker_fill <= 1'b0;
     end else if (write_block) begin
       length_mask <= '0;
       packet_enable <= '0;
-      span_length <= '0;
+      span_length <= marker_write ? 6'd63 : 6'd0;
       span_flush <= 1'b0;
       span_base <= '0;
+      marker_fill <= marker_write;
     end else begin
       for (int l = 0; l < 4; l++) begin
         for (int j = 0; j < 9; j++) begin
@@ -185,6 +190,7 @@ module btu_packer (
       span_length <= flush_apply ? pad_length : total;
       span_flush <= flush_apply;
       span_base <= byte_pointer[13:0];
+      marker_fill <= 1'b0;
     end
   end
 
@@ -241,10 +247,13 @@ module btu_packer (
     end
   end
 
-  // Pad bytes run from the pointer to the end of its word
+  // Pad bytes run from the pointer to the end of its word. The marker after
+  // a mesh reset pads the whole window, words 0 and 1 of the ring, with the
+  // span at byte 0. Its length of 63 reaches the second word (64 does not
+  // fit the span length).
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      pad_enable[i] = span_flush & (|span_base[4:0]) & (1'(i >> 5) == span_base[5]) & (5'(i) >= span_base[4:0]);
+      pad_enable[i] = (span_flush & (|span_base[4:0]) & (1'(i >> 5) == span_base[5]) & (5'(i) >= span_base[4:0])) | marker_fill;
     end
   end
 
@@ -320,7 +329,7 @@ module btu_packer (
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       for (int m = 0; m < 4; m++) begin
-        pad_macro[h][m] = span_flush & (span_base[4:0] != 5'd0) & (span_base[5] == 1'(h)) & (2'(m) >= span_base[4:3]);
+        pad_macro[h][m] = (span_flush & (span_base[4:0] != 5'd0) & (span_base[5] == 1'(h)) & (2'(m) >= span_base[4:3])) | marker_fill;
       end
     end
     for (int b = 0; b < 4; b++) begin
@@ -394,7 +403,8 @@ module btu_packer (
   assert property (window_byte_gate_open);
 
   // A macro gets byte enables only in a cycle in which it writes. The check
-  // waits out the reset, before which both registers are unknown.
+  // waits out the reset, before which both registers are unknown, and so is
+  // the reset itself for its first two edges.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int m = 0; m < 4; m++) begin
@@ -404,7 +414,7 @@ module btu_packer (
   end
 
   property byte_enable_with_write;
-    @(posedge clk_core) disable iff (core_reset) (byte_enable_seen & ~macro_write_q) == 16'd0;
+    @(posedge clk_core) disable iff (core_reset !== 1'b0) (byte_enable_seen & ~macro_write_q) == 16'd0;
   endproperty
 
   assert property (byte_enable_with_write);

@@ -30,6 +30,8 @@ module btu_ring_ctrl (
   input  logic        flush_done,
   output logic        flush_request,
   output logic        write_block,
+  output logic        marker_start,
+  output logic        marker_write,
 
   // toward the mesh side
   output logic [9:0]  write_gray,
@@ -93,6 +95,9 @@ module btu_ring_ctrl (
   logic         mesh_request_seen;
   logic         publish_clear;
   logic         settled_q;
+  logic         marker_begin;
+  logic         marker_q;
+  logic [1:0]   marker_delay_q;
 
   // Pointers and occupancy
   logic [9:0]   release_words_q;
@@ -210,6 +215,31 @@ module btu_ring_ctrl (
   end
 
   assign write_block = ~quiet;
+
+  // Pad marker after a mesh reset
+  // Once we acknowledge a mesh request, the packer writes ring words 0 and 1
+  // as pad and holds its pointer at byte 64 until the handshake and settle
+  // are over. The write comes two edges after the acknowledge, behind the
+  // last packer write in flight. A mesh request that meets our own handshake
+  // writes no marker, since the stream then restarts at memory offset 0.
+  assign marker_begin = mesh_request_seen & (clear_state == CLEAR_IDLE);
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      marker_q <= 1'b0;
+      marker_delay_q <= '0;
+    end else begin
+      if (marker_begin) begin
+        marker_q <= 1'b1;
+      end else if (quiet) begin
+        marker_q <= 1'b0;
+      end
+      marker_delay_q <= {marker_delay_q[0], marker_begin};
+    end
+  end
+
+  assign marker_start = marker_q;
+  assign marker_write = marker_delay_q[1];
 
   // No handshake of either side and the settle done, read by the status
   // registers on clk_cfg
@@ -458,6 +488,13 @@ module btu_ring_ctrl (
   endproperty
 
   assert property (write_gray_single_step);
+
+  // Nothing is added to the lost words while a mesh request is seen outside a live cycle
+  property lost_apart_from_mesh_request;
+    @(posedge clk_core) (mesh_req_sync && !live) |-> (lost_add == 10'd0);
+  endproperty
+
+  assert property (lost_apart_from_mesh_request);
 
   // Published write pointer and its Gray code
   property write_published_gate_open;

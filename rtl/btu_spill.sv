@@ -333,14 +333,14 @@ module btu_spill (
   // Words lost to a core-side reset, counted when the drain ends. The count
   // has no reset and loads only with the acknowledge, so it never changes
   // while the core side can take it.
+  assign mesh_lost_load = serve_clear & ~mesh_reset;
+
   always_comb begin
     mesh_lost_next = mesh_lost_q;
-    if (serve_clear) begin
+    if (mesh_lost_load) begin
       mesh_lost_next = serve_counted_q ? write_words_q - release_q : 10'd0;
     end
   end
-
-  assign mesh_lost_load = serve_clear;
 
   btu_clock_gate u_mesh_lost_gate (
     .clock       (clk_mesh),
@@ -957,6 +957,13 @@ module btu_spill (
   endproperty
 
   assert property (burst_inside_block);
+
+  // The count changes only on the edge that raises the acknowledge
+  property mesh_lost_steady;
+    @(posedge clk_mesh) disable iff (mesh_reset) (mesh_lost_q != $past(mesh_lost_q)) |-> mesh_ack_q && !$past(mesh_ack_q);
+  endproperty
+
+  assert property (mesh_lost_steady);
 
   // Each gate is open whenever its bank would change
   property spill_mesh_lost_gate_open;

@@ -245,6 +245,8 @@ module knapweed_btu #(
   // Packer
   logic              flush_request;
   logic              write_block;
+  logic              marker_start;
+  logic              marker_write;
   logic [511:0]      ring_window;
   logic [3:0][3:0]   ring_macro_write;
   logic [3:0][6:0]   ring_write_entry;
@@ -262,6 +264,8 @@ module knapweed_btu #(
     .pkt_bytes(pkt_bytes),
     .flush_request(flush_request),
     .write_block(write_block),
+    .marker_start(marker_start),
+    .marker_write(marker_write),
     .ring_window(ring_window),
     .ring_macro_write(ring_macro_write),
     .ring_write_entry(ring_write_entry),
@@ -318,6 +322,8 @@ module knapweed_btu #(
     .flush_done(flush_done),
     .flush_request(flush_request),
     .write_block(write_block),
+    .marker_start(marker_start),
+    .marker_write(marker_write),
     .write_gray(write_gray),
     .core_clear_req(core_clear_req),
     .core_clear_ack(core_clear_ack),
