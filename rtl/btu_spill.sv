@@ -120,6 +120,7 @@ module btu_spill (
   logic         pointer_live;
   logic         serve_clear;
   logic         own_acked;
+  logic         own_request_in_reset;
   logic         publish_clear;
 
   // Ring pointers, in words with a wrap bit
@@ -358,23 +359,19 @@ module btu_spill (
   // A mesh-side reset: ask the core side to clear, then clear our own
   // published pointer. The request rises already in the reset, so that the
   // core side learns of it early, but only once the core side's acknowledge
-  // is low. A request raised is held through the rest of the reset.
+  // is low, and then stays up for the rest of the reset.
+  assign own_request_in_reset = mesh_req_q | ~core_ack_sync;
+
   always_ff @(posedge clk_mesh) begin
-    if (own_state == OWN_REQUEST) begin
-      if (own_acked) begin
-        own_state <= OWN_ACK_LOW;
-        mesh_req_q <= 1'b0;
-      end else begin
-        mesh_req_q <= 1'b1;
-      end
-    end else if (mesh_reset || (own_state == OWN_WAIT)) begin
-      if (core_ack_sync) begin
-        own_state <= OWN_WAIT;
-        mesh_req_q <= 1'b0;
-      end else begin
-        own_state <= OWN_REQUEST;
-        mesh_req_q <= 1'b1;
-      end
+    if (mesh_reset) begin
+      own_state <= own_request_in_reset ? OWN_REQUEST : OWN_WAIT;
+      mesh_req_q <= own_request_in_reset;
+    end else if ((own_state == OWN_WAIT) && !core_ack_sync) begin
+      own_state <= OWN_REQUEST;
+      mesh_req_q <= 1'b1;
+    end else if (own_acked) begin
+      own_state <= OWN_ACK_LOW;
+      mesh_req_q <= 1'b0;
     end else if ((own_state == OWN_ACK_LOW) && !core_ack_sync) begin
       own_state <= OWN_IDLE;
     end
