@@ -12,6 +12,7 @@ module btu_cfg_bridge (
   input  logic         clk_mesh,
   input  logic         mesh_reset,
   input  logic         core_settled,
+  input  logic         settings_armed,
 
   // clk_cfg, from the registers
   input  logic [47:12] mem_base,
@@ -143,8 +144,9 @@ module btu_cfg_bridge (
     .data_out (status_ack_sync)
   );
 
-  // Settings request, raised again as soon as the acknowledge has fallen
-  assign settings_send = ~settings_req_q & ~settings_ack_sync;
+  // Settings request, raised again as soon as the acknowledge has fallen,
+  // and only once the core side has been reset
+  assign settings_send = ~settings_req_q & ~settings_ack_sync & settings_armed;
 
   always_ff @(posedge clk_cfg) begin
     if (cfg_reset) begin

@@ -94,6 +94,8 @@ module btu_ring_ctrl (
   logic         request_done;
   logic         mesh_request_seen;
   logic         publish_clear;
+  logic         core_reset_q;
+  logic         request_in_reset;
   logic         settled_q;
   logic         marker_begin;
   logic         marker_q;
@@ -168,20 +170,30 @@ module btu_ring_ctrl (
   );
 
   // Clear handshakes
-  assign busy = (clear_state != CLEAR_IDLE) | mesh_req_sync | core_ack_q;
+  // The handshake of a core reset lasts until its lost words are counted
+  assign busy = (clear_state != CLEAR_IDLE) | mesh_req_sync | core_ack_q | (lost_window_q != 4'd0);
   assign live = (clear_state == CLEAR_IDLE) & ~core_ack_q & (settle_q == 2'd0);
   assign quiet = ~busy & (settle_q == 2'd0);
-  assign request_acked = (clear_state == CLEAR_REQUEST) & mesh_ack_sync;
+  assign request_acked = (clear_state == CLEAR_REQUEST) & mesh_ack_sync & ~core_reset;
   assign request_done = (clear_state == CLEAR_ACK_LOW) & ~mesh_ack_sync;
   assign mesh_request_seen = mesh_req_sync & ~core_ack_q;
   assign publish_clear = request_acked | mesh_request_seen;
 
   // A new request waits for the mesh side's acknowledge to be low, so that a
-  // stale acknowledge cannot end it at once
+  // stale acknowledge cannot end it at once. The request rises already in
+  // the reset, so that the mesh side stops bursts early. On the first edge of
+  // a reset it follows the acknowledge alone, which drops a request left from
+  // before, and later in the reset a raised request stays up.
+  assign request_in_reset = ~mesh_ack_sync | (core_req_q & core_reset_q);
+
+  always_ff @(posedge clk_core) begin
+    core_reset_q <= core_reset;
+  end
+
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      clear_state <= CLEAR_WAIT;
-      core_req_q <= 1'b0;
+      clear_state <= request_in_reset ? CLEAR_REQUEST : CLEAR_WAIT;
+      core_req_q <= request_in_reset;
     end else if ((clear_state == CLEAR_WAIT) && !mesh_ack_sync) begin
       clear_state <= CLEAR_REQUEST;
       core_req_q <= 1'b1;
@@ -368,9 +380,11 @@ module btu_ring_ctrl (
   assign pending_add = (lost_window_q == 4'd1) & ~lost_drop_q & ~mesh_req_sync;
 
   // Our own occupancy is counted only once the window is over, so that
-  // resets that meet count nothing
+  // resets that meet count nothing. An occupancy above the ring's 512 words
+  // and a partial one comes only from a release pointer that a mesh side
+  // never reset has published, and is not counted.
   always_comb begin
-    if (mesh_request_seen && live && (lost_window_q == 4'd0)) begin
+    if (mesh_request_seen && live && (lost_window_q == 4'd0) && (occupancy_words <= 10'd513)) begin
       lost_add = occupancy_words;
     end else if (pending_add) begin
       lost_add = lost_pending_q;

@@ -121,6 +121,7 @@ module btu_spill (
   logic         serve_clear;
   logic         own_acked;
   logic         own_request_in_reset;
+  logic         mesh_reset_q;
   logic         publish_clear;
 
   // Ring pointers, in words with a wrap bit
@@ -359,8 +360,14 @@ module btu_spill (
   // A mesh-side reset: ask the core side to clear, then clear our own
   // published pointer. The request rises already in the reset, so that the
   // core side learns of it early, but only once the core side's acknowledge
-  // is low, and then stays up for the rest of the reset.
-  assign own_request_in_reset = mesh_req_q | ~core_ack_sync;
+  // is low. On the first edge of a reset it follows the acknowledge alone,
+  // which drops a request left from before, and later in the reset a raised
+  // request stays up.
+  assign own_request_in_reset = ~core_ack_sync | (mesh_req_q & mesh_reset_q);
+
+  always_ff @(posedge clk_mesh) begin
+    mesh_reset_q <= mesh_reset;
+  end
 
   always_ff @(posedge clk_mesh) begin
     if (mesh_reset) begin
@@ -778,14 +785,21 @@ module btu_spill (
         write_offset_next = write_word_sum[4] ? {write_block_next, 4'd0} : {write_offset_q[24:4], write_word_sum[3:0]};
       end
     end
+    // Our own handshake clears the ring pointers once more. They are already
+    // 0 after a reset, and only a state never reset can hold other values.
+    if (own_acked) begin
+      issue_word_next = '0;
+      fetch_next = '0;
+      release_next = '0;
+    end
   end
 
   // An error rewind moves the issue word, the fetch pointer and the issue
   // offset back without a burst or a ring read, and their gates must open
   // for rewind_done as well.
-  assign issue_word_load = state_clear | (~reload & (rewind_done | start_burst));
-  assign fetch_load = state_clear | (~reload & (rewind_done | ring_read));
-  assign release_load = state_clear | (~reload & ~rewind_done & release_now);
+  assign issue_word_load = state_clear | own_acked | (~reload & (rewind_done | start_burst));
+  assign fetch_load = state_clear | own_acked | (~reload & (rewind_done | ring_read));
+  assign release_load = state_clear | own_acked | (~reload & ~rewind_done & release_now);
   assign issue_offset_load = state_clear | reload | rewind_done | start_burst;
   assign write_offset_load = state_clear | reload | (~rewind_done & release_now);
 

@@ -90,6 +90,24 @@ module knapweed_btu #(
 
   assign cfg_reset = cfg_reset_delay[2];
 
+  // Settings reach the mesh side only after a core reset that has lasted
+  // seven edges, so that a mesh side never loads registers that have not
+  // been reset. Neither a random key nor a random run of reset edges at
+  // power-up is likely, and together they arm about once in 40 power-ups.
+  localparam logic [7:0] SETTINGS_KEY = 8'hA5;
+
+  logic [6:0] reset_run_q;
+  logic [7:0] settings_key_q;
+  logic       settings_armed_q;
+
+  always_ff @(posedge clk_core) begin
+    reset_run_q <= {reset_run_q[5:0], core_reset};
+    if (&reset_run_q) begin
+      settings_key_q <= SETTINGS_KEY;
+    end
+    settings_armed_q <= (settings_key_q == SETTINGS_KEY);
+  end
+
   logic cfg_enable;
 
   btu_clock_divider u_clock_divider (
@@ -395,6 +413,7 @@ module knapweed_btu #(
     .clk_mesh(clk_mesh),
     .mesh_reset(mesh_reset),
     .core_settled(core_settled),
+    .settings_armed(settings_armed_q),
     .mem_base(mem_base),
     .mem_size_log2(mem_size_log2),
     .mem_read_offset(mem_read_offset),
