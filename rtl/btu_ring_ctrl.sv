@@ -22,6 +22,7 @@ module btu_ring_ctrl (
   output logic        retire_stall,
   output logic        core_stall,
   output logic [31:0] lost_words,
+  output logic        core_settled,
 
   // packer
   input  logic [14:0] write_pointer,
@@ -29,6 +30,8 @@ module btu_ring_ctrl (
   input  logic        flush_done,
   output logic        flush_request,
   output logic        write_block,
+  output logic        marker_start,
+  output logic        marker_write,
 
   // toward the mesh side
   output logic [9:0]  write_gray,
@@ -47,7 +50,14 @@ module btu_ring_ctrl (
   // tracing stops, so the flush that follows a disable waits this many cycles.
   localparam int DISABLE_FLUSH_DELAY = 8;
 
+  // A mesh reset whose pin falls before our handshake ends shows up as a mesh
+  // request within 9 core edges (four clk_mesh edges to the request, three
+  // core edges through the synchronizer, 6.9 ns). The count from the mesh
+  // side waits 12 core edges (10 ns) after the handshake before it is added.
+  localparam logic [3:0] LOST_WINDOW = 4'd12;
+
   typedef enum logic [1:0] {
+    CLEAR_WAIT,
     CLEAR_REQUEST,
     CLEAR_ACK_LOW,
     CLEAR_IDLE
@@ -84,6 +94,12 @@ module btu_ring_ctrl (
   logic         request_done;
   logic         mesh_request_seen;
   logic         publish_clear;
+  logic         core_reset_q;
+  logic         request_in_reset;
+  logic         settled_q;
+  logic         marker_begin;
+  logic         marker_q;
+  logic [1:0]   marker_delay_q;
 
   // Pointers and occupancy
   logic [9:0]   release_words_q;
@@ -108,6 +124,11 @@ module btu_ring_ctrl (
   logic [31:0]  lost_words_q;
   logic [9:0]   lost_add;
   logic [9:0]   lost_add_q;
+  logic         count_take_q;
+  logic [9:0]   lost_pending_q;
+  logic         lost_drop_q;
+  logic [3:0]   lost_window_q;
+  logic         pending_add;
 
   // Trace enable, flush and timeout
   logic         trace_enable_q;
@@ -141,7 +162,7 @@ module btu_ring_ctrl (
     .data_out ({mesh_req_sync, mesh_ack_sync})
   );
 
-  // Held stable by the mesh side from before its acknowledge until the next clear
+  // Loaded by the mesh side only with its acknowledge, and taken one edge after the acknowledge
   btu_sync #(.WIDTH(10)) u_lost_sync (
     .clock    (clk_core),
     .data_in  (mesh_lost_words),
@@ -149,16 +170,31 @@ module btu_ring_ctrl (
   );
 
   // Clear handshakes
-  assign busy = (clear_state != CLEAR_IDLE) | mesh_req_sync | core_ack_q;
+  // The handshake of a core reset lasts until its lost words are counted
+  assign busy = (clear_state != CLEAR_IDLE) | mesh_req_sync | core_ack_q | (lost_window_q != 4'd0);
   assign live = (clear_state == CLEAR_IDLE) & ~core_ack_q & (settle_q == 2'd0);
   assign quiet = ~busy & (settle_q == 2'd0);
-  assign request_acked = (clear_state == CLEAR_REQUEST) & mesh_ack_sync;
+  assign request_acked = (clear_state == CLEAR_REQUEST) & mesh_ack_sync & ~core_reset;
   assign request_done = (clear_state == CLEAR_ACK_LOW) & ~mesh_ack_sync;
   assign mesh_request_seen = mesh_req_sync & ~core_ack_q;
   assign publish_clear = request_acked | mesh_request_seen;
 
+  // A new request waits for the mesh side's acknowledge to be low, so that a
+  // stale acknowledge cannot end it at once. The request rises already in
+  // the reset, so that the mesh side stops bursts early. On the first edge of
+  // a reset it follows the acknowledge alone, which drops a request left from
+  // before, and later in the reset a raised request stays up.
+  assign request_in_reset = ~mesh_ack_sync | (core_req_q & core_reset_q);
+
+  always_ff @(posedge clk_core) begin
+    core_reset_q <= core_reset;
+  end
+
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
+      clear_state <= request_in_reset ? CLEAR_REQUEST : CLEAR_WAIT;
+      core_req_q <= request_in_reset;
+    end else if ((clear_state == CLEAR_WAIT) && !mesh_ack_sync) begin
       clear_state <= CLEAR_REQUEST;
       core_req_q <= 1'b1;
     end else if (request_acked) begin
@@ -192,13 +228,50 @@ module btu_ring_ctrl (
 
   assign write_block = ~quiet;
 
+  // Pad marker after a mesh reset
+  // Once we acknowledge a mesh request, the packer writes ring words 0 and 1
+  // as pad and holds its pointer at byte 64 until the handshake and settle
+  // are over. The write comes two edges after the acknowledge, behind the
+  // last packer write in flight. A mesh request that meets our own handshake
+  // writes no marker, since the stream then restarts at memory offset 0.
+  assign marker_begin = mesh_request_seen & (clear_state == CLEAR_IDLE);
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      marker_q <= 1'b0;
+      marker_delay_q <= '0;
+    end else begin
+      if (marker_begin) begin
+        marker_q <= 1'b1;
+      end else if (quiet) begin
+        marker_q <= 1'b0;
+      end
+      marker_delay_q <= {marker_delay_q[0], marker_begin};
+    end
+  end
+
+  assign marker_start = marker_q;
+  assign marker_write = marker_delay_q[1];
+
+  // No handshake of either side and the settle done, read by the status
+  // registers on clk_cfg
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      settled_q <= 1'b0;
+    end else begin
+      settled_q <= quiet;
+    end
+  end
+
   // Release pointer from the mesh side
   always_ff @(posedge clk_core) begin
     release_words_q <= gray_to_binary(release_gray_sync);
   end
 
-  // Published write pointer, cleared only inside a handshake
-  assign publish_step = quiet & (published_q != write_pointer[14:5]);
+  // Published write pointer, cleared only inside a handshake. It stops on
+  // the first edge of a core reset, to publish nothing written after the pin
+  // fell.
+  assign publish_step = quiet & ~core_reset & (published_q != write_pointer[14:5]);
 
   assign write_published_load = publish_clear | publish_step;
 
@@ -277,11 +350,44 @@ module btu_ring_ctrl (
     end
   end
 
+  // Count from the mesh side
+  // It is taken one edge after the acknowledge is first seen high, when every
+  // bit has crossed, and held as pending. It is added once the handshake has
+  // ended and the window has run out, and dropped if a mesh request (a mesh
+  // reset) has reached us since the core reset.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      count_take_q <= 1'b0;
+      lost_pending_q <= '0;
+      lost_drop_q <= 1'b0;
+      lost_window_q <= '0;
+    end else begin
+      count_take_q <= request_acked;
+      if (count_take_q) begin
+        lost_pending_q <= mesh_lost_sync;
+      end
+      if (mesh_req_sync) begin
+        lost_drop_q <= 1'b1;
+      end
+      if (request_done) begin
+        lost_window_q <= LOST_WINDOW;
+      end else if (lost_window_q != 4'd0) begin
+        lost_window_q <= lost_window_q - 4'd1;
+      end
+    end
+  end
+
+  assign pending_add = (lost_window_q == 4'd1) & ~lost_drop_q & ~mesh_req_sync;
+
+  // Our own occupancy is counted only once the window is over, so that
+  // resets that meet count nothing. An occupancy above the ring's 512 words
+  // and a partial one comes only from a release pointer that a mesh side
+  // never reset has published, and is not counted.
   always_comb begin
-    if (mesh_request_seen && live) begin
+    if (mesh_request_seen && live && (lost_window_q == 4'd0) && (occupancy_words <= 10'd513)) begin
       lost_add = occupancy_words;
-    end else if (request_done) begin
-      lost_add = mesh_lost_sync;
+    end else if (pending_add) begin
+      lost_add = lost_pending_q;
     end else begin
       lost_add = '0;
     end
@@ -383,6 +489,7 @@ module btu_ring_ctrl (
   assign retire_stall = ~retire_stall_n_q;
   assign core_stall = retire_stall_q;
   assign lost_words = lost_words_q;
+  assign core_settled = settled_q;
   assign flush_request = flush_request_q;
   assign write_gray = write_gray_q;
   assign core_clear_req = core_req_q;
@@ -395,6 +502,13 @@ module btu_ring_ctrl (
   endproperty
 
   assert property (write_gray_single_step);
+
+  // Nothing is added to the lost words while a mesh request is seen outside a live cycle
+  property lost_apart_from_mesh_request;
+    @(posedge clk_core) (mesh_req_sync && !live) |-> (lost_add == 10'd0);
+  endproperty
+
+  assert property (lost_apart_from_mesh_request);
 
   // Published write pointer and its Gray code
   property write_published_gate_open;

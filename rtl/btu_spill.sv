@@ -11,6 +11,7 @@ module btu_spill (
   input  logic        scan_en,
   input  logic          clk_mesh,
   input  logic          mesh_reset,
+  input  logic          mesh_reset_async,
 
   // from the core side
   input  logic [9:0]    write_gray,
@@ -68,6 +69,7 @@ module btu_spill (
   } serve_state_t;
 
   typedef enum logic [1:0] {
+    OWN_WAIT,
     OWN_REQUEST,
     OWN_ACK_LOW,
     OWN_IDLE
@@ -118,6 +120,8 @@ module btu_spill (
   logic         pointer_live;
   logic         serve_clear;
   logic         own_acked;
+  logic         own_request_in_reset;
+  logic         mesh_reset_q;
   logic         publish_clear;
 
   // Ring pointers, in words with a wrap bit
@@ -184,6 +188,8 @@ module btu_spill (
 
   // AW channel
   logic         awvalid_q;
+  logic         awvalid_next;
+  logic         awvalid_port_q;
   logic [47:0]  awaddr_q;
   logic [7:0]   awlen_q;
 
@@ -195,6 +201,9 @@ module btu_spill (
   logic         read_inflight_q;
   logic         read_last_q;
   logic         wvalid_q;
+  logic         wvalid_next;
+  logic         wlast_next;
+  logic         wvalid_port_q;
   logic [255:0] wdata_q;
   logic         wlast_q;
   logic         output_free;
@@ -211,6 +220,8 @@ module btu_spill (
 
   // B channel
   logic         bready_q;
+  logic         bready_next;
+  logic         bready_port_q;
   logic         response;
   logic         response_q;
   logic [1:0]   response_resp_q;
@@ -285,7 +296,7 @@ module btu_spill (
   assign pointer_live = ~busy & (pointer_settle_q == 2'd0);
   assign outstanding_zero = (push_q == pop_q) & ~response_q;
   assign serve_clear = (serve_state == SERVE_DRAIN) & outstanding_zero;
-  assign own_acked = (own_state == OWN_REQUEST) & core_ack_sync;
+  assign own_acked = (own_state == OWN_REQUEST) & core_ack_sync & ~mesh_reset;
   assign publish_clear = serve_clear | own_acked;
 
   // A core-side reset: finish every started burst, then clear and acknowledge
@@ -299,7 +310,7 @@ module btu_spill (
         SERVE_IDLE: begin
           if (core_req_sync) begin
             serve_state <= SERVE_DRAIN;
-            serve_counted_q <= (own_state == OWN_IDLE) & (pointer_settle_q == 2'd0);
+            serve_counted_q <= (own_state == OWN_IDLE) & (pointer_settle_q == 2'd0) & configured_q;
           end
         end
         SERVE_DRAIN: begin
@@ -321,17 +332,17 @@ module btu_spill (
     end
   end
 
-  // Words lost to a core-side reset, counted when the drain ends
+  // Words lost to a core-side reset, counted when the drain ends. The count
+  // has no reset and loads only with the acknowledge, so it never changes
+  // while the core side can take it.
+  assign mesh_lost_load = serve_clear & ~mesh_reset;
+
   always_comb begin
     mesh_lost_next = mesh_lost_q;
-    if (mesh_reset) begin
-      mesh_lost_next = '0;
-    end else if (serve_clear) begin
+    if (mesh_lost_load) begin
       mesh_lost_next = serve_counted_q ? write_words_q - release_q : 10'd0;
     end
   end
-
-  assign mesh_lost_load = mesh_reset | serve_clear;
 
   btu_clock_gate u_mesh_lost_gate (
     .clock       (clk_mesh),
@@ -346,9 +357,23 @@ module btu_spill (
     end
   end
 
-  // A mesh-side reset: ask the core side to clear, then clear our own published pointer
+  // A mesh-side reset: ask the core side to clear, then clear our own
+  // published pointer. The request rises already in the reset, so that the
+  // core side learns of it early, but only once the core side's acknowledge
+  // is low. On the first edge of a reset it follows the acknowledge alone,
+  // which drops a request left from before, and later in the reset a raised
+  // request stays up.
+  assign own_request_in_reset = ~core_ack_sync | (mesh_req_q & mesh_reset_q);
+
+  always_ff @(posedge clk_mesh) begin
+    mesh_reset_q <= mesh_reset;
+  end
+
   always_ff @(posedge clk_mesh) begin
     if (mesh_reset) begin
+      own_state <= own_request_in_reset ? OWN_REQUEST : OWN_WAIT;
+      mesh_req_q <= own_request_in_reset;
+    end else if ((own_state == OWN_WAIT) && !core_ack_sync) begin
       own_state <= OWN_REQUEST;
       mesh_req_q <= 1'b1;
     end else if (own_acked) begin
@@ -473,14 +498,19 @@ module btu_spill (
   end
 
   // AW channel
-  always_ff @(posedge clk_mesh) begin
+  always_comb begin
+    awvalid_next = awvalid_q;
     if (mesh_reset) begin
-      awvalid_q <= 1'b0;
+      awvalid_next = 1'b0;
     end else if (start_burst) begin
-      awvalid_q <= 1'b1;
+      awvalid_next = 1'b1;
     end else if (m_axi_awready) begin
-      awvalid_q <= 1'b0;
+      awvalid_next = 1'b0;
     end
+  end
+
+  always_ff @(posedge clk_mesh) begin
+    awvalid_q <= awvalid_next;
   end
 
   always_comb begin
@@ -585,19 +615,26 @@ module btu_spill (
   assign skid_pop = output_free & (skid_count_q != 2'd0);
   assign skid_push = read_inflight_q & ~(output_free & (skid_count_q == 2'd0));
 
-  always_ff @(posedge clk_mesh) begin
+  always_comb begin
+    wvalid_next = wvalid_q;
+    wlast_next = wlast_q;
     if (mesh_reset) begin
-      wvalid_q <= 1'b0;
-      wlast_q <= 1'b0;
+      wvalid_next = 1'b0;
+      wlast_next = 1'b0;
     end else if (output_free) begin
       if (skid_count_q != 2'd0) begin
-        wvalid_q <= 1'b1;
-        wlast_q <= skid_last_q[skid_head_q];
+        wvalid_next = 1'b1;
+        wlast_next = skid_last_q[skid_head_q];
       end else begin
-        wvalid_q <= read_inflight_q;
-        wlast_q <= read_last_q;
+        wvalid_next = read_inflight_q;
+        wlast_next = read_last_q;
       end
     end
+  end
+
+  always_ff @(posedge clk_mesh) begin
+    wvalid_q <= wvalid_next;
+    wlast_q <= wlast_next;
   end
 
   always_comb begin
@@ -666,15 +703,18 @@ module btu_spill (
   // the offsets, and bready drops for the cycle after each one, so that the
   // next block of the write offset is always ready in its register.
   assign response = m_axi_bvalid & bready_q;
+  assign bready_next = ~mesh_reset & ~response;
+
+  always_ff @(posedge clk_mesh) begin
+    bready_q <= bready_next;
+  end
 
   always_ff @(posedge clk_mesh) begin
     if (mesh_reset) begin
-      bready_q <= 1'b0;
       response_q <= 1'b0;
       push_q <= '0;
       pop_q <= '0;
     end else begin
-      bready_q <= ~response;
       response_q <= response;
       push_q <= push_q + {3'd0, start_burst};
       pop_q <= pop_q + {3'd0, response};
@@ -745,14 +785,21 @@ module btu_spill (
         write_offset_next = write_word_sum[4] ? {write_block_next, 4'd0} : {write_offset_q[24:4], write_word_sum[3:0]};
       end
     end
+    // Our own handshake clears the ring pointers once more. They are already
+    // 0 after a reset, and only a state never reset can hold other values.
+    if (own_acked) begin
+      issue_word_next = '0;
+      fetch_next = '0;
+      release_next = '0;
+    end
   end
 
   // An error rewind moves the issue word, the fetch pointer and the issue
   // offset back without a burst or a ring read, and their gates must open
   // for rewind_done as well.
-  assign issue_word_load = state_clear | (~reload & (rewind_done | start_burst));
-  assign fetch_load = state_clear | (~reload & (rewind_done | ring_read));
-  assign release_load = state_clear | (~reload & ~rewind_done & release_now);
+  assign issue_word_load = state_clear | own_acked | (~reload & (rewind_done | start_burst));
+  assign fetch_load = state_clear | own_acked | (~reload & (rewind_done | ring_read));
+  assign release_load = state_clear | own_acked | (~reload & ~rewind_done & release_now);
   assign issue_offset_load = state_clear | reload | rewind_done | start_burst;
   assign write_offset_load = state_clear | reload | (~rewind_done & release_now);
 
@@ -881,13 +928,32 @@ module btu_spill (
   assign status_error_resp = error_resp_q;
   assign status_ready = configured_q & (own_state == OWN_IDLE) & (serve_state == SERVE_IDLE) & ~core_req_sync;
 
-  assign m_axi_awvalid = awvalid_q;
+  // AXI4 port copies
+  // The three handshake outputs must fall as soon as rst_mesh_n falls, so
+  // they have port registers of their own, cleared by the asynchronous chain,
+  // that load the same values as the internal ones. They drive only the
+  // ports, because no clocked logic may read a signal that changes between
+  // edges, and like the other asynchronously cleared flops they stay off the
+  // scan chains.
+  always_ff @(posedge clk_mesh or posedge mesh_reset_async) begin
+    if (mesh_reset_async) begin
+      awvalid_port_q <= 1'b0;
+      wvalid_port_q <= 1'b0;
+      bready_port_q <= 1'b0;
+    end else begin
+      awvalid_port_q <= awvalid_next;
+      wvalid_port_q <= wvalid_next;
+      bready_port_q <= bready_next;
+    end
+  end
+
+  assign m_axi_awvalid = awvalid_port_q;
   assign m_axi_awaddr = awaddr_q;
   assign m_axi_awlen = awlen_q;
-  assign m_axi_wvalid = wvalid_q;
+  assign m_axi_wvalid = wvalid_port_q;
   assign m_axi_wdata = wdata_q;
   assign m_axi_wlast = wlast_q;
-  assign m_axi_bready = bready_q;
+  assign m_axi_bready = bready_port_q;
 
   // Published pointer moves one Gray bit at most, apart from a handshake clear
   property release_gray_single_step;
@@ -898,10 +964,17 @@ module btu_spill (
 
   // Every burst stays inside its 512-byte block
   property burst_inside_block;
-    @(posedge clk_mesh) disable iff (mesh_reset) m_axi_awvalid |-> ({1'b0, m_axi_awaddr[8:5]} + {1'b0, m_axi_awlen[3:0]} <= 5'd15);
+    @(posedge clk_mesh) disable iff (mesh_reset) awvalid_q |-> ({1'b0, awaddr_q[8:5]} + {1'b0, awlen_q[3:0]} <= 5'd15);
   endproperty
 
   assert property (burst_inside_block);
+
+  // The count changes only on the edge that raises the acknowledge
+  property mesh_lost_steady;
+    @(posedge clk_mesh) disable iff (mesh_reset) (mesh_lost_q != $past(mesh_lost_q)) |-> mesh_ack_q && !$past(mesh_ack_q);
+  endproperty
+
+  assert property (mesh_lost_steady);
 
   // Each gate is open whenever its bank would change
   property spill_mesh_lost_gate_open;

@@ -61,7 +61,9 @@ module knapweed_btu #(
 
   // Resets and clk_cfg
   logic core_reset;
+  logic core_reset_async;
   logic mesh_reset;
+  logic mesh_reset_async;
   logic cfg_reset;
   logic [2:0] cfg_reset_delay;
   logic clk_cfg;
@@ -69,13 +71,15 @@ module knapweed_btu #(
   btu_reset_sync u_core_reset_sync (
     .clock(clk_core),
     .reset_n_in(rst_core_n),
-    .reset_out(core_reset)
+    .reset_out(core_reset),
+    .reset_async_out(core_reset_async)
   );
 
   btu_reset_sync u_mesh_reset_sync (
     .clock(clk_mesh),
     .reset_n_in(rst_mesh_n),
-    .reset_out(mesh_reset)
+    .reset_out(mesh_reset),
+    .reset_async_out(mesh_reset_async)
   );
 
   // cfg_reset trails core_reset by three clk_core cycles, so that the cfg
@@ -85,6 +89,24 @@ module knapweed_btu #(
   end
 
   assign cfg_reset = cfg_reset_delay[2];
+
+  // Settings reach the mesh side only after a core reset that has lasted
+  // seven edges, so that a mesh side never loads registers that have not
+  // been reset. Neither a random key nor a random run of reset edges at
+  // power-up is likely, and together they arm about once in 40 power-ups.
+  localparam logic [7:0] SETTINGS_KEY = 8'hA5;
+
+  logic [6:0] reset_run_q;
+  logic [7:0] settings_key_q;
+  logic       settings_armed_q;
+
+  always_ff @(posedge clk_core) begin
+    reset_run_q <= {reset_run_q[5:0], core_reset};
+    if (&reset_run_q) begin
+      settings_key_q <= SETTINGS_KEY;
+    end
+    settings_armed_q <= (settings_key_q == SETTINGS_KEY);
+  end
 
   logic cfg_enable;
 
@@ -107,6 +129,7 @@ module knapweed_btu #(
   logic        discontinuity;
   logic        core_stall;
   logic [31:0] lost_words;
+  logic        core_settled;
   logic [3:0]  lbr_read_entry;
   logic [2:0]  lbr_read_word;
   logic [31:0] lbr_read_data;
@@ -127,6 +150,7 @@ module knapweed_btu #(
     .scan_en(scan_en),
     .clk_core(clk_core),
     .core_reset(core_reset),
+    .core_reset_async(core_reset_async),
     .clk_cfg(clk_cfg),
     .cfg_reset(cfg_reset),
     .cfg_phase(cfg_enable),
@@ -239,6 +263,8 @@ module knapweed_btu #(
   // Packer
   logic              flush_request;
   logic              write_block;
+  logic              marker_start;
+  logic              marker_write;
   logic [511:0]      ring_window;
   logic [3:0][3:0]   ring_macro_write;
   logic [3:0][6:0]   ring_write_entry;
@@ -256,6 +282,8 @@ module knapweed_btu #(
     .pkt_bytes(pkt_bytes),
     .flush_request(flush_request),
     .write_block(write_block),
+    .marker_start(marker_start),
+    .marker_write(marker_write),
     .ring_window(ring_window),
     .ring_macro_write(ring_macro_write),
     .ring_write_entry(ring_write_entry),
@@ -306,11 +334,14 @@ module knapweed_btu #(
     .retire_stall(retire_stall),
     .core_stall(core_stall),
     .lost_words(lost_words),
+    .core_settled(core_settled),
     .write_pointer(write_pointer),
     .partial_word(partial_word),
     .flush_done(flush_done),
     .flush_request(flush_request),
     .write_block(write_block),
+    .marker_start(marker_start),
+    .marker_write(marker_write),
     .write_gray(write_gray),
     .core_clear_req(core_clear_req),
     .core_clear_ack(core_clear_ack),
@@ -337,6 +368,7 @@ module knapweed_btu #(
     .scan_en(scan_en),
     .clk_mesh(clk_mesh),
     .mesh_reset(mesh_reset),
+    .mesh_reset_async(mesh_reset_async),
     .write_gray(write_gray),
     .core_clear_req(core_clear_req),
     .core_clear_ack(core_clear_ack),
@@ -380,6 +412,8 @@ module knapweed_btu #(
     .cfg_reset(cfg_reset),
     .clk_mesh(clk_mesh),
     .mesh_reset(mesh_reset),
+    .core_settled(core_settled),
+    .settings_armed(settings_armed_q),
     .mem_base(mem_base),
     .mem_size_log2(mem_size_log2),
     .mem_read_offset(mem_read_offset),
