@@ -90,19 +90,24 @@ module knapweed_btu #(
 
   assign cfg_reset = cfg_reset_delay[2];
 
-  // Settings reach the mesh side only after a core reset that has lasted
-  // seven edges, so that a mesh side never loads registers that have not
-  // been reset. Neither a random key nor a random run of reset edges at
-  // power-up is likely, and together they arm about once in 40 power-ups.
-  localparam logic [7:0] SETTINGS_KEY = 8'hA5;
+  // Settings reach the mesh side only after a core reset, so that a mesh
+  // side never loads registers that have not been reset. The reset writes an
+  // opening value into the key, and the first edge after four more reset
+  // edges with that value turns it into the key. A random power-up state
+  // drives the domain reset for two edges at most, so it arms only if it
+  // already holds the key or the opening value, about once in 60,000.
+  localparam logic [15:0] SETTINGS_OPENING = 16'h5AC3;
+  localparam logic [15:0] SETTINGS_KEY = 16'hA53C;
 
-  logic [6:0] reset_run_q;
-  logic [7:0] settings_key_q;
-  logic       settings_armed_q;
+  logic [3:0]  reset_run_q;
+  logic [15:0] settings_key_q;
+  logic        settings_armed_q;
 
   always_ff @(posedge clk_core) begin
-    reset_run_q <= {reset_run_q[5:0], core_reset};
-    if (&reset_run_q) begin
+    reset_run_q <= {reset_run_q[2:0], core_reset && (settings_key_q == SETTINGS_OPENING)};
+    if (core_reset) begin
+      settings_key_q <= SETTINGS_OPENING;
+    end else if ((&reset_run_q) && (settings_key_q == SETTINGS_OPENING)) begin
       settings_key_q <= SETTINGS_KEY;
     end
     settings_armed_q <= (settings_key_q == SETTINGS_KEY);
