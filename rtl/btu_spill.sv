@@ -487,10 +487,15 @@ module btu_spill (
   assign issue_allowed = configured_q & pointer_live & ~error_q & ~rewind_q & (issue_hold_q == 2'd0) & ~awvalid_q & ~queue_full;
   assign start_burst = issue_allowed & burst_ok_q;
 
+  // The length takes three stages from the synchronized write pointer, and
+  // the pointer's bits can settle an edge apart from the handshake's level.
+  // The hold therefore also runs for three cycles once the pointer is live,
+  // so that the first burst after a handshake is sized from the cleared
+  // pointer and never sends ring words of the old stream.
   always_ff @(posedge clk_mesh) begin
     if (mesh_reset) begin
       issue_hold_q <= 2'd3;
-    end else if (start_burst || rewind_done || serve_clear || reload) begin
+    end else if (start_burst || rewind_done || serve_clear || reload || !pointer_live) begin
       issue_hold_q <= 2'd3;
     end else if (issue_hold_q != 2'd0) begin
       issue_hold_q <= issue_hold_q - 2'd1;
