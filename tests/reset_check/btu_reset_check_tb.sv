@@ -147,9 +147,9 @@ module btu_reset_check_tb;
   end
 
   // Stall while the core domain is in reset
-  // The retire stage must see a stall from the second core edge of each core
-  // reset on, when the reset has passed its synchronizer and the stall
-  // register has taken it.
+  // The retire stage must see a stall from the third core edge of each core
+  // reset on: two edges for the domain reset's sampling flops, and one for
+  // the stall register to take it.
   int     core_reset_edges = 0;
   longint stall_samples = 0;
   longint unstalled_count = 0;
@@ -159,7 +159,7 @@ module btu_reset_check_tb;
   end
 
   always @(negedge clk_core) begin
-    if (rst_core_n === 1'b0 && core_reset_edges >= 2) begin
+    if (rst_core_n === 1'b0 && core_reset_edges >= 3) begin
       stall_samples++;
       if (retire_stall !== 1'b1) begin
         unstalled_count++;
