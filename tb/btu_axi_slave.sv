@@ -283,10 +283,11 @@ module btu_axi_slave
     // design outputs once they have settled on ours
     #100ps;
     // a valid must hold with stable payload until it is taken
-    if (s_awvalid && !aw_taken && (!awvalid || awaddr != s_awaddr || awlen != s_awlen)) begin
+    // A mesh reset that falls in this wait clears the valids at once, as AXI4 allows.
+    if (rst_mesh_n && s_awvalid && !aw_taken && (!awvalid || awaddr != s_awaddr || awlen != s_awlen)) begin
       report_error("AWVALID dropped or AW payload changed before AWREADY");
     end
-    if (s_wvalid && !w_taken && (!wvalid || wdata != s_wdata || wlast != s_wlast)) begin
+    if (rst_mesh_n && s_wvalid && !w_taken && (!wvalid || wdata != s_wdata || wlast != s_wlast)) begin
       report_error("WVALID dropped or W payload changed before WREADY");
     end
 

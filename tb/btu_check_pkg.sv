@@ -171,6 +171,8 @@ package btu_check_pkg;
     function void find_start(btu_decoded_t d, output btu_start_t starts [$]);
       int max_generation;
       longint candidate;
+      longint low;
+      longint high;
       starts.delete();
       max_generation = owner.records.size() > 0 ? owner.records[owner.records.size() - 1].generation : 0;
       for (int j = next; j < owner.records.size(); j++) begin
@@ -187,16 +189,17 @@ package btu_check_pkg;
           continue;
         end
         candidate = offset;
-        if (offset_known) begin
+        if (offset_known && owner.after_last_release(r.cycle)) begin
           if (16'(r.cycle - offset) != d.cycle) begin
             continue;
           end
         end else begin
+          owner.offset_window(r.cycle, low, high);
           candidate = r.cycle - longint'(d.cycle);
-          while (candidate + 65536 <= owner.offset_high) begin
+          while (candidate + 65536 <= high) begin
             candidate += 65536;
           end
-          if (candidate < owner.offset_low || candidate > owner.offset_high) begin
+          if (candidate < low || candidate > high) begin
             continue;
           end
         end
@@ -290,7 +293,7 @@ package btu_check_pkg;
     // First packet after a discontinuity, taken as the record of one start
     function void take_start(btu_start_t start, btu_packet_t packet, btu_decoded_t d, longint packet_start, int pads);
       offset = start.offset;
-      offset_known = 1'b1;
+      offset_known = owner.after_last_release(owner.records[start.index].record.cycle);
       check_pads(pads, packet_start, start.index);
       records_skipped += start.index - next;
       discontinuities++;
@@ -449,6 +452,7 @@ package btu_check_pkg;
     // window of the cycle offset after each core reset
     longint         offset_low;
     longint         offset_high;
+    longint         releases [$];
 
     // flush requests (core edges) and the idle timeout in force
     longint         flush_edges [$];
@@ -543,10 +547,29 @@ package btu_check_pkg;
     function void core_reset_released(longint at);
       offset_low = at - 1;
       offset_high = at + 12;
+      releases.push_back(at);
       foreach (alignments[i]) begin
         alignments[i].core_reset_released();
       end
       lbr_floor = records.size();
+    endfunction
+
+    // Offset window of a record, from the last core reset released before it.
+    // A burst held over a core reset is decoded only after the next release.
+    function void offset_window(longint at, output longint low, output longint high);
+      low = offset_low;
+      high = offset_high;
+      for (int i = releases.size() - 1; i >= 0; i--) begin
+        if (releases[i] - 1 <= at) begin
+          low = releases[i] - 1;
+          high = releases[i] + 12;
+          return;
+        end
+      end
+    endfunction
+
+    function bit after_last_release(longint at);
+      return releases.size() == 0 || releases[releases.size() - 1] - 1 <= at;
     endfunction
 
     function void add_cycle(btu_record_t lanes [$], int accept, int lbr, int generation);
