@@ -112,3 +112,8 @@ set async_inputs [get_ports {rst_core_n rst_mesh_n scan_mode}]
 set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 # Their removal and hold have no reference edge at the pin.
 set_false_path -hold -from $async_inputs
+# Each reset is also sampled by two plain flops in its domain, which give the
+# domain reset. The pin is timed against that clock so that the bound above
+# applies to their data inputs.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_mesh [get_ports rst_mesh_n]

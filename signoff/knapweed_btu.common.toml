@@ -67,15 +67,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
-reason = "core reset, asynchronous at the pin, released through a two-stage synchronizer"
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_core_reset_sync.sample_first_stage"]
+reason = "core reset, asynchronous at the pin: two stages set by the pin and released on the second edge clear the port handshake registers, and two stages that sample the pin give the domain its reset, asserted and released on a clock edge"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_mesh_n"]
-to = ["u_mesh_reset_sync.first_stage", "u_mesh_reset_sync.second_stage"]
-reason = "mesh reset, asynchronous at the pin, released through a two-stage synchronizer"
+to = ["u_mesh_reset_sync.first_stage", "u_mesh_reset_sync.second_stage", "u_mesh_reset_sync.sample_first_stage"]
+reason = "mesh reset, asynchronous at the pin: two stages set by the pin and released on the second edge clear the AXI4 port copies, and two stages that sample the pin give the domain its reset, asserted and released on a clock edge"
 
 # In shift mode scan_en is free, so a capture cycle can see a reset released
 # through the same synchronizers
@@ -83,15 +83,15 @@ reason = "mesh reset, asynchronous at the pin, released through a two-stage sync
 scheme = "reset"
 modes = ["shift"]
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
-reason = "core reset in test mode, released through the core domain's two-stage synchronizer"
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_core_reset_sync.sample_first_stage"]
+reason = "core reset in test mode, through the core domain's two synchronizers"
 
 [[crossing]]
 scheme = "reset"
 modes = ["shift"]
 from = ["rst_mesh_n"]
-to = ["u_mesh_reset_sync.first_stage", "u_mesh_reset_sync.second_stage"]
-reason = "mesh reset in test mode, released through the mesh domain's two-stage synchronizer"
+to = ["u_mesh_reset_sync.first_stage", "u_mesh_reset_sync.second_stage", "u_mesh_reset_sync.sample_first_stage"]
+reason = "mesh reset in test mode, through the mesh domain's two synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,7 +111,7 @@ reason = "levels that only start bursts early; a sample one edge late delays a b
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_spill.mesh_lost_q"]
-reason = "lost-word count held stable while the mesh acknowledge is up, read by the core side when it falls"
+reason = "lost-word count loaded on the edge that raises the mesh acknowledge and at no other time, not even by a mesh reset (assertion mesh_lost_steady, proved); the core side takes it one edge after it first sees the acknowledge high"
 
 [[crossing]]
 scheme = "synchroniser"
