@@ -803,7 +803,7 @@ signoff-early: place
 SIGNOFF_FLAGS ?=
 signoff: synth layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks spare-report skew-schedule clock-report model-check path-reports compare-release-views sync-resolution
+	$(MAKE) own-checks reset-structure spare-report skew-schedule clock-report model-check path-reports compare-release-views sync-resolution
 
 # An ECO's sign-off on its layout, with the frozen table checked against
 # the patch, then the own checks on that layout and its RTL
@@ -820,8 +820,9 @@ signoff-eco: synth layout eco-layout eco-frozen-check
 # Continuous integration: sign-off's function checks, the bench with the
 # RTL's assertions, their proofs and their cases, the flow through placement
 # with its checks, equivalence of the synthesized and placed netlists, the
-# early sign-off on the placed design, the grade table, and the own checks
-# that need no routed layout, each with its bad cases.
+# early sign-off on the placed design, the grade table, the own checks that
+# need no routed layout (the reset structure among them), each with its bad
+# cases, and the power-up phases from random start states.
 # Every step starts as soon as what it needs is built, under one job server
 # of CI_JOBS slots. A sign-off run takes one slot and runs its own jobs; the
 # function checks build three benches at about one core each before their
@@ -833,7 +834,8 @@ CI_JOBS := 7
 CI_FUNCTION_JOBS := 8
 CI_EARLY_JOBS := 6
 CI_STEPS := function bench assertion-cases assertion-proofs assertion-proof-cases lbr-window-proof lbr-window-proof-case place equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases spare-report-place spare-report-place-case reset-check reset-check-cases enable-shares-case grade-check grade-check-case signoff-early \
-    stack-proof stack-proof-case counter-proof counter-proof-case stack-unit-bench stack-unit-bench-case mutant-cases
+    stack-proof stack-proof-case counter-proof counter-proof-case stack-unit-bench stack-unit-bench-case mutant-cases \
+    reset-structure reset-structure-case powerup-random
 .PHONY: ci-steps ci-flow ci-bench ci-early
 ci:
 	signoff lock
@@ -849,14 +851,14 @@ ci:
 ci-steps: ci-function ci-flow ci-bench lbr-window-proof lbr-window-proof-case assertion-proofs \
     assertion-proof-cases reset-check reset-check-cases enable-shares-case grade-check grade-check-case \
     assertion-cases stack-proof stack-proof-case counter-proof counter-proof-case stack-unit-bench \
-    stack-unit-bench-case mutant-cases
+    stack-unit-bench-case mutant-cases powerup-random
 
 ci-bench:
 	$(MAKE) bench
 
 ci-flow:
 	$(MAKE) ci-early equiv-synth equiv-place equiv-place-case floorplan-check floorplan-check-cases spare-report-place \
-	    spare-report-place-case
+	    spare-report-place-case reset-structure reset-structure-case
 
 ci-function:
 	MAKEFLAGS= signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_ONLY) --out build/signoff/ci
