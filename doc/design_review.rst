@@ -25,6 +25,12 @@ DR-34 to DR-36 are findings on the plan of release 3.1, the spare field and
 its trials. The specification handles them in its section Spare cells, and
 the run record spare-1 gives the trials.
 
+DR-37 to DR-45 are faults of release 3.1's resets and crossings, each shown by
+a failing case against its RTL, and one in the synchronizer check. The
+specification handles them in its sections Resets, Resets of one domain
+alone, Control and Synchronizers at the grade, and the run record resets-1
+gives the cases before and after.
+
 The last column names the testbench run that covers each row (run as
 ``test=NAME``) or the layout run or check that does. The testbench's memory
 slave also checks every AW in every run: the burst stays inside the memory
@@ -448,3 +454,86 @@ are proved by ``make assertion-proofs``.
        counts the repair cells that a new placement would need against the
        free spare buffers within 15 and 30 um.
      - The repair counts of both trials in run record spare-1
+   * - DR-37
+     - high
+     - After a mesh reset alone the stream went on from the last committed
+       write offset, a word boundary, so the old stream's bytes could end
+       inside a packet, and a decoder read the new stream's first bytes as
+       its rest and lost everything after the reset.
+     - Handled. The new stream follows two whole words of pad bytes, which
+       occur nowhere else, and a decoder that meets them drops its unfinished
+       packet (interface document, section Stream in memory).
+     - ``test=dr6`` (mesh_decode: software decoding of the memory ring across
+       12 mesh resets)
+   * - DR-38
+     - high
+     - Power-up with one reset before the other kept random state: each side
+       took a stale acknowledge as the end of its new handshake, the
+       registers took a committed offset from a mesh side never reset, and
+       the mesh side loaded unreset settings and sent bursts before the core
+       reset.
+     - Handled. A request starts only against a low acknowledge, the status
+       is taken only while the core side is settled, the mesh side counts
+       only with loaded settings, and the settings cross only once a core
+       reset has armed a 16-bit key. A mesh side whose random state equals a
+       running one stays indistinguishable.
+     - ``test=dr1`` and ``test=dr8`` with ``+powerup``, and ``make
+       powerup-random`` (200 random starts in each order)
+   * - DR-39
+     - high
+     - The domain resets were set asynchronously by the pin, so their rise
+       reached the flops at no particular edge, and a register group (the
+       packer's bank entry, write and byte enables) could reset in part and
+       misdirect a ring write.
+     - Handled. The domain reset samples the pin on two plain flops, and the
+       asynchronous chains clear only the port registers that must fall at
+       once.
+     - ``make reset-structure`` and its five cases
+   * - DR-40
+     - medium
+     - ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` fell only at
+       the next clk_mesh edge after ``rst_mesh_n`` fell.
+     - Handled. Port registers of their own, cleared by the mesh reset's
+       asynchronous chain, drive the three ports and nothing else.
+     - ``test=dr6`` (reset_outputs)
+   * - DR-41
+     - medium
+     - A mesh reset a few core cycles after a core reset's release left the
+       core reset's count in ``LOST_WORDS``, and a mesh reset could clear the
+       count while the core side was still sampling it.
+     - Handled. The count loads only with the acknowledge, the core side
+       takes it one edge after it sees the acknowledge and adds it after a
+       window that any earlier mesh reset reaches.
+     - ``test=dr5`` (lost_overlap), assertions ``mesh_lost_steady`` and
+       ``lost_apart_from_mesh_request`` with their proofs
+   * - DR-42
+     - medium
+     - ``STATUS.mesh_ready`` read 1 during a mesh reset, during a core
+       reset's handshake and before a mesh reset's handshake ended.
+     - Handled. The bit is ANDed with the core side's settled state, which
+       the mesh side's request reaches while it is still in reset.
+     - ``test=dr9`` (mesh_ready)
+   * - DR-43
+     - medium
+     - The error registers read the old error during a core reset's
+       handshake.
+     - Handled. The status fields keep their reset values until the core
+       side has settled and one transfer has passed.
+     - ``test=dr4`` (error_reset)
+   * - DR-44
+     - medium
+     - The synchronizer check's limit (500 ps) was below the 664.3 ps on
+       which the specification's MTBF rests, a factor of about a million in
+       MTBF.
+     - Handled. The limit is 664.3 ps, and the specification gives the
+       delivered layout's figures.
+     - ``make sync-resolution`` in run signoff-10
+   * - DR-45
+     - low
+     - The first burst after a handshake could be sized from the write
+       pointer before its clear, because the length pipeline is three stages
+       deep and the pointer's bits can settle an edge after the handshake
+       level. Found by reading, not by a run.
+     - Handled. A burst starts no sooner than three cycles after the pointer is
+       live.
+     - none (no run shows the race)

@@ -308,8 +308,8 @@ in both modes and at both corners. The top needs none of the following.
    * - ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``
      - read by nothing, because the registers are 32-bit words
    * - ``rst_core_n``, ``rst_mesh_n`` (hold)
-     - the resets assert asynchronously and release through a synchronizer,
-       so there is no removal or hold check at the pin
+     - each reset is sampled by a synchronizer in its domain and sets a second
+       one asynchronously, so there is no removal or hold check at the pin
    * - mesh crossings
      - the maximum delays from clock to clock bound paths inside the block
        only; the model check matched every port within its tolerance, so no
@@ -387,9 +387,11 @@ Resets
 ``rst_core_n`` and ``rst_mesh_n`` are active low, may assert asynchronously,
 and are synchronized inside the block. Each must be held low for at least
 eight cycles of its own clock, and that clock must run during those cycles.
-The two need no order. Asserted together, they clear everything, and the
+The two need no order, also at power-up, when every flop holds a random value
+until its own reset. Asserted together, they clear everything, and the
 handshakes that follow the release have nothing to send or count, so
-``LOST_WORDS`` stays 0.
+``LOST_WORDS`` stays 0. The spill engine sends nothing before the first core
+reset, because the memory ring's settings cross to it only after one.
 
 Either reset may be pulsed alone. The block then empties its trace ring with a
 handshake between the two domains after release and holds ``retire_stall``
@@ -397,7 +399,9 @@ asserted until the handshake ends. The words that the reset costs are counted
 in ``LOST_WORDS``, which is not exact (specification, Resets of one domain
 alone). After a mesh reset alone
 the spill engine starts again only once it has the memory ring's settings from
-the control registers, and ``STATUS.mesh_ready`` tells software when.
+the control registers, and ``STATUS.mesh_ready`` tells software when. The
+stream in memory then goes on after two words of pad bytes, which tell a
+decoder where the cut is (interface document, section Stream in memory).
 
 ``rst_mesh_n`` is the ARESETn of the AXI4 write port, and the mesh stop must
 take the same signal as the ARESETn of its side of the port. A mesh reset then
@@ -409,15 +413,19 @@ cuts a burst for any other reason.
 reset with it. The block's ready and valid outputs on that port clear
 asynchronously as soon as ``rst_core_n`` falls, so a transaction in progress
 is abandoned, and a master that is not reset would wait for its response
-forever. The readies rise again one clk_cfg cycle after the block's internal
-cfg reset ends, which is three clk_core cycles after its core reset ends.
+forever. The readies rise again at the first clk_cfg edge after the block's
+internal cfg reset ends, the sixth clk_core edge after the first one that
+samples ``rst_core_n`` high. ``rst_mesh_n`` clears ``m_axi_awvalid``,
+``m_axi_wvalid`` and ``m_axi_bready`` as soon as it falls.
 
 Scan
 ----
 
 The block has eight scan chains of scan flops, stitched by placement, each
-within one clock domain. The reset synchronizers and the five AXI4-Lite
-handshake registers have asynchronous clears and stay off the chains.
+within one clock domain. The reset synchronizers' asynchronous chains, the
+five AXI4-Lite handshake registers and the port registers of
+``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` have asynchronous
+clears and stay off the chains.
 
 .. list-table:: Chains of the signoff-9 layout (release 3.1)
    :header-rows: 1
@@ -609,8 +617,9 @@ where it has one.
      - absent
      - the port never reads
 
-The block starts a new burst on AW at most every four clk_mesh cycles and
-keeps up to eight bursts outstanding. It drops ``m_axi_bready`` for one cycle
+The block presents each AW at least four clk_mesh cycles after it presented
+the previous one, however long ``m_axi_awready`` holds it, and keeps up to
+eight bursts outstanding. It drops ``m_axi_bready`` for one cycle
 after each response it takes, so it takes at most one response every two
 clk_mesh cycles. With 16-beat bursts this costs no bandwidth, and the drain
 stays at one beat every clk_mesh cycle. The slave may return OKAY or EXOKAY

@@ -415,7 +415,9 @@ The length of a packet is ``1 + D + T``, with ``T`` = 0 when tcode is 7.
      - 30
 
 The byte 0xFF is a pad byte and is never a header, because a packet with dmode
-3 always carries a full target. A decoder skips pad bytes.
+3 always carries a full target. A decoder skips pad bytes. Two whole words of
+them mark the place where a mesh reset cut the stream (section Stream in
+memory).
 
 Cycle delta
 ~~~~~~~~~~~
@@ -511,8 +513,10 @@ holds the count at 0. The write pointer moves at the clock edge that writes
 the packet's last bytes into the ring macros, and the core cycle that begins
 at that edge is the first counting cycle, with a count of 1. The flush is
 requested in the first counting cycle in which the count is at or above
-``TIMEOUT``, and once for each idle period: after the request no other comes
-until the count restarts. With ``TIMEOUT`` steady, the request comes in the
+``TIMEOUT``, and once for each idle period. A core cycle that ends with an
+edge that moves the write pointer, by packets or by pads, is not a counting
+cycle, so no request comes in it. After a request no other comes until the
+count restarts. With ``TIMEOUT`` steady, the request comes in the
 counting cycle in which the count equals ``TIMEOUT``. With no packets
 arriving, the packer applies it in the next core cycle, and its pad bytes are
 written into the ring macros three core clock edges after the edge that ends
@@ -530,10 +534,20 @@ Stream in memory
 
 The byte stream goes to the memory ring in 32-byte words, in order, byte ``k``
 of a word at ``m_axi_wdata[8*k +: 8]`` and at address offset ``k`` in the beat.
-After a core reset the first word goes to offset 0, and after a mesh reset the
-stream goes on from the last committed write offset. Software reads the words
+After a core reset the first word goes to offset 0. Software reads the words
 from ``MEM_READ_OFFSET`` up to ``MEM_WRITE_OFFSET``, every one of which has
 been written.
+
+After a mesh reset alone the stream goes on from the last committed write
+offset with two words of pad bytes, and the word after them begins with the
+new stream's first packet, a discontinuity packet (dmode 3). The old stream's
+committed bytes can end inside a packet whose last bytes were lost with the
+ring. Two whole words of pad bytes appear nowhere else in the stream, because
+a flush pads only the rest of a word that holds a packet byte, and a packet
+is at most nine bytes with a header that is never a pad byte. A decoder that
+reaches two such words drops the packet it has not finished and goes on at
+the word after them. A mesh reset that meets a core reset's handshake writes
+no pad words, since the stream then restarts at offset 0.
 
 AXI4 write master
 -----------------
@@ -549,8 +563,11 @@ engine.
 
 The W beats follow the order of the bursts on AW. AW can run up to eight
 bursts ahead of their responses, and no W beat of a burst is sent before its
-AW. A new AW follows at most every four clk_mesh cycles. ``m_axi_wlast`` marks
-the last beat of each burst. All transactions have the same (absent) ID, so
+AW: ``m_axi_wvalid`` never rises before the burst's ``m_axi_awvalid``, and its
+beats can be taken before the AW is accepted. Each AW is first presented at
+least four clk_mesh cycles after the previous one was, however long
+``m_axi_awready`` holds it. ``m_axi_wlast`` marks the last beat of each
+burst. All transactions have the same (absent) ID, so
 responses return in order. ``m_axi_bready`` is low for one cycle after each
 response that it takes. A response with ``m_axi_bresp[1]`` set (SLVERR or
 DECERR) is an error. OKAY and EXOKAY both complete the burst. The bits of
@@ -565,21 +582,26 @@ AXI4-Lite slave
 
 The port has 12-bit byte addresses and 32-bit data, and runs on clk_cfg. The
 slave takes one transaction at a time, and every output comes from a register.
-It accepts no new address or data until the response of the current transaction
-has been taken. ``s_axil_bvalid`` rises one clk_cfg cycle after the later of AW
-and W is taken, and ``s_axil_rvalid`` two clk_cfg cycles after AR is taken. AW
-and W may arrive in either order or together, and the write takes place when
-both have arrived. When a write (AW and W) and a read (AR) are both valid, the
-write goes first, and the read returns the written value. Bytes whose
-``s_axil_wstrb`` bit is 0 are left unchanged. Reads of unmapped addresses
+It latches AW, W and AR each on its own. ``s_axil_bvalid`` rises one clk_cfg
+cycle after the later of AW and W is taken, and ``s_axil_rvalid`` two clk_cfg
+cycles after AR is taken. AW and W may arrive in either order or together, and
+the write takes place when both have arrived. When AW, W and AR are all valid
+in a cycle in which the slave is idle, it takes all three. The write goes
+first, the read returns the written value, and ``s_axil_rvalid`` rises two
+clk_cfg cycles after the write's response is taken. Otherwise the slave
+accepts no new address or data until the response of the current transaction
+has been taken. Bytes whose ``s_axil_wstrb`` bit is 0 are left unchanged. Reads of unmapped addresses
 return 0, writes to them are ignored, and every response is OKAY. The port has
 no PROT signals.
 
 Every ready and valid output of the port is cleared asynchronously when
-``rst_core_n`` falls and stays low until one clk_cfg cycle after ``cfg_reset``
-falls, when the readies rise. ``cfg_reset`` follows the core reset by three
-clk_core cycles at both ends, and clk_cfg stops from the first clk_core edge
-of the core reset until two clk_core edges after it ends. A transaction in
+``rst_core_n`` falls. The readies rise at the first clk_cfg edge after
+``cfg_reset`` falls, which is the sixth clk_core edge after the first one that
+samples ``rst_core_n`` high, and ``cfg_phase`` is first high in the core cycle
+that ends at the fourth. ``cfg_reset`` follows the block's core reset by three
+clk_core cycles at both ends. clk_cfg stops after the third clk_core edge that
+follows the fall of ``rst_core_n``, and restarts at the fourth clk_core edge
+after the first one that samples ``rst_core_n`` high. A transaction in
 progress when ``rst_core_n`` falls is abandoned, so the master must be reset
 with it. An access that is waiting when the reset ends is accepted once the
 readies rise, and never earlier.
@@ -620,7 +642,8 @@ clk_mesh, for the first burst whose length is decided after that.
      - ``WATERMARK``
      - RW
      - 384
-     - [8:0] stall watermark in words
+     - [8:0] stall watermark in words: ``retire_stall`` is asserted while the
+       occupancy, complete and partial words, is at or above the value in use
    * - 0x010
      - ``TIMEOUT``
      - RW
@@ -645,7 +668,8 @@ clk_mesh, for the first burst whose length is decided after that.
      - ``MEM_WRITE_OFFSET``
      - RO
      - 0
-     - [31:0] committed write offset in bytes
+     - [31:0] committed write offset in bytes, 0 to the ring size less 32.
+       It wraps to 0 at the end of the ring and otherwise never moves back
    * - 0x024
      - ``MEM_READ_OFFSET``
      - RW
@@ -655,7 +679,8 @@ clk_mesh, for the first burst whose length is decided after that.
      - ``ERROR_OFFSET``
      - RO
      - 0
-     - [31:0] offset of the failing burst in bytes
+     - [31:0] offset of the failing burst in bytes, 0 to the ring size less
+       32
    * - 0x02C
      - ``ERROR_RESP``
      - RO
@@ -716,7 +741,8 @@ clk_mesh, for the first burst whose length is decided after that.
      - W1C
      - Set by an error response. Writing 1 clears it and restarts the spill.
        The bit can read 1 for tens of nanoseconds after the write, while the
-       clear crosses to clk_mesh and back. Cleared by a core reset.
+       clear crosses to clk_mesh and back. Cleared by a core reset, and 0 in
+       every read from the core reset until its handshake ends.
    * - 3
      - discontinuity
      - W1C
@@ -725,7 +751,9 @@ clk_mesh, for the first burst whose length is decided after that.
      - mesh_ready
      - RO
      - The mesh side is out of reset, no reset handshake of either side is
-       running, and it has loaded the memory-ring settings.
+       running, and it has loaded the memory-ring settings. Reads 0 from 8 ns
+       after ``rst_mesh_n`` falls (four clk_mesh and four clk_core cycles at
+       most) and from the fall of ``rst_core_n``.
 
 The value in use of ``WATERMARK`` is clamped to 32 to 480 words, and that of
 ``MEM_SIZE`` to 12 to 30. Both registers read back the value written. The
@@ -742,14 +770,19 @@ alone. Packets still in the pipeline are discarded without being counted.
 
 - After a core reset, the register (cleared by the reset) takes the complete
   words that the mesh side had seen published and had not released by an OKAY
-  response, when the acknowledge of the handshake falls. Complete words not
-  yet published to the mesh side and the partial word are not counted.
+  response, 12 core cycles after the core side sees the acknowledge of the
+  handshake fall. Complete words not yet published to the mesh side and the
+  partial word are not counted.
 - After a mesh reset, the core side adds its occupancy when it acknowledges.
   That is every complete or partial word that the synchronized release
   pointer does not show as released. Words released shortly before the reset
-  are still counted, so the figure can be high by up to one burst (16 words).
+  are still counted, so the figure can be high by up to eight bursts (128
+  words).
 - A side that is itself in a handshake, or in the three cycles after one,
-  counts nothing, so overlapping resets leave ``LOST_WORDS`` at 0.
+  counts nothing, so overlapping resets leave ``LOST_WORDS`` at 0. A core
+  reset's count is dropped when a mesh request reaches the core side before
+  it is added, which covers every ``rst_mesh_n`` that falls before the core
+  side sees the acknowledge fall, or up to two core cycles after.
 
 A write with any ``s_axil_wstrb`` bit set clears the whole register, whatever
 its data. A write with no strobe bit set leaves it unchanged.
@@ -807,7 +840,9 @@ Requests that meet
    * - Case
      - Outcome
    * - AXI4-Lite write and read valid together
-     - The write goes first. The read returns the written value.
+     - With the slave idle, AW, W and AR are taken in one cycle. The write
+       goes first, ``s_axil_rvalid`` rises two clk_cfg cycles after the
+       write's response is taken, and the read returns the written value.
    * - AW and W in different cycles
      - The write takes place when the second arrives. Either order is
        accepted.
@@ -883,12 +918,18 @@ Requests that meet
      - The outstanding responses are collected, then the error state clears
        with the ring. ``STATUS.error``, ``ERROR_OFFSET`` and ``ERROR_RESP``
        read 0.
+   * - ``rst_mesh_n`` while the spill is stopped by an error
+     - The error state clears with the mesh side, and the spill starts again
+       without a clear. ``STATUS.error``, ``ERROR_OFFSET`` and ``ERROR_RESP``
+       read 0 once ``STATUS.mesh_ready`` reads 1.
    * - ``rst_core_n`` during an AXI4-Lite transaction
      - The transaction is abandoned, and the master is reset with it.
    * - AXI4-Lite access in the first cycle after ``rst_core_n`` rises
      - Not accepted until the readies rise. Registers then read their
        reset values, ``STATUS.stall`` reads 1 and ``STATUS.mesh_ready`` reads 0
-       until the handshake ends.
+       until the handshake ends. ``STATUS.error``, ``ERROR_OFFSET`` and
+       ``ERROR_RESP`` read 0 until then too, also when an error response to a
+       burst started before the reset arrives during the handshake.
    * - AXI4-Lite access in the first cycle after ``rst_mesh_n`` rises
      - Accepted as usual. ``MEM_WRITE_OFFSET`` reads the last committed
        offset and ``STATUS.mesh_ready`` reads 0 until the handshake and the
@@ -900,9 +941,22 @@ Requests that meet
    * - ``rst_core_n`` during the handshake of a mesh reset, or
        ``rst_mesh_n`` during the handshake of a core reset
      - Both handshakes complete. The memory-ring offsets restart at 0, as
-       after a core reset alone, and ``LOST_WORDS`` reads 0.
+       after a core reset alone, with no pad words, and ``LOST_WORDS`` reads 0.
+       For this row a core reset's handshake lasts until the core side sees
+       the acknowledge fall, and two core cycles more (section Registers).
+   * - ``rst_core_n`` and ``rst_mesh_n`` at power-up, in either order, from
+       any state
+     - After both handshakes ``LOST_WORDS`` and ``MEM_WRITE_OFFSET`` read 0,
+       and the stream starts at offset 0, with two pad words when the mesh
+       reset comes after the core reset's handshake. No burst leaves before
+       the first core reset, but from a state that already holds the
+       settings key (the specification, section Resets of one domain alone,
+       gives the odds).
    * - Records while a reset or a handshake runs
-     - Not accepted and not in the LBR. A discontinuity follows.
+     - Not accepted and not in the LBR. A discontinuity follows. Records
+       sampled up to seven clk_core edges after ``rst_mesh_n`` falls (nine
+       when a synchronizer resolves an edge late) can still be accepted. They
+       enter the LBR, and their packets are discarded with the ring.
    * - Flush requested during a handshake
      - Ignored, because the ring is emptied.
    * - Two calls or returns of one thread in one cycle

@@ -303,7 +303,9 @@ A discontinuity (trace enable rising, or the end of a reset handshake) clears
 the compressor's history, which is the last targets, the stack depths and the
 cycle reference. The first packet after it carries the low 16 bits of the
 cycle count, and each thread's first packet after it carries a full target, so
-a decoder can start at any discontinuity.
+a decoder can start at any discontinuity. A mesh reset also cuts the stream in
+memory, and two words of pad bytes after the cut lead the decoder to the new
+stream's first packet.
 
 Packer and ring
 ---------------
@@ -381,7 +383,10 @@ holds it pending until then, because padding beside a full cycle of packets
 could run past the 64-byte window. A flush therefore never completes two words
 in one cycle. A flush at a word boundary writes nothing. While a reset
 handshake runs, the packer holds its pointer at 0 and drops its packets and any
-pending flush.
+pending flush. In the handshake of a mesh reset it then writes ring words 0
+and 1 as pad, through the pad path with a span of the whole window, and holds
+its pointer at byte 64. Both come from the handshake's hold of the pointer,
+so the pointer's add gains no input.
 
 Every flush, padded or not, raises a flush indication. This level crosses to
 clk_mesh and lets the spill engine send the complete words without waiting for
@@ -427,7 +432,8 @@ is placed by the port on the west edge. The second register,
 ``retire_stall_q``, holds the stall as it is and feeds ``STATUS.stall`` and the
 spill engine's synchronizer, so the port register drives nothing else. Core
 reset loads 1 into the stall and 0 into the port register, so the port reads
-stalled from the first reset edge on, as before.
+stalled from the third clk_core edge after ``rst_core_n`` falls, the first
+edge of the domain reset.
 
 After ``retire_stall`` rises, retirement still delivers records for up to three
 cycles, and the block accepts them. From the cycle whose records take the
@@ -501,7 +507,10 @@ Errors
 
 An SLVERR or DECERR response sets the sticky ``STATUS.error`` and records the
 failing burst's offset in ``ERROR_OFFSET`` and its response in ``ERROR_RESP``.
-No new burst starts. The responses of the bursts already issued are collected,
+No new burst starts after the clk_mesh edge that follows the one that takes
+the response. A burst started at either edge is sent and its response
+collected, none of its words is released, and it is sent again after the
+restart. The responses of the bursts already issued are collected,
 and none of their words are released, even on OKAY. The fetch pointer then goes
 back to the release pointer and the issue offset to the committed write offset,
 which are both the start of the failing burst. Writing 1 to ``STATUS.error``
@@ -511,7 +520,8 @@ which are still in the ring, and the bursts that followed it are sent again
 too. The clear crosses to clk_mesh and the bit returns through the status
 crossing, so ``STATUS.error`` can read 1 for tens of nanoseconds after the
 write. A core reset clears the error state, ``ERROR_OFFSET`` and
-``ERROR_RESP`` inside its handshake.
+``ERROR_RESP`` inside its handshake, and the registers read 0 from the core
+reset on, also for an error response that arrives during the handshake.
 
 While the spill is stopped nothing is released, so the on-block ring fills and
 retirement stalls. No record is lost, however long software takes.
@@ -609,12 +619,22 @@ committed write offset, and the error clear) cross to clk_mesh through
 offset and response, and readiness) returns the same way. Each direction is a
 request and acknowledge handshake that starts again as soon as the last one
 ends, so each side keeps getting the other's current values. An error clear
-rides in exactly one transfer. The registers keep the committed write offset
-only from transfers that report the mesh side ready, so after a mesh reset
-they still hold the last committed offset. The spill engine takes its settings
-from the second transfer after a mesh reset, because the first can have left
-before the registers held that offset. After a core reset the registers drop
-the first status transfer, which can predate the mesh side's clear.
+rides in exactly one transfer. Settings start to cross only once a core reset
+has armed them (section Resets of one domain alone).
+
+The registers take the status only while the core side is settled, with no
+handshake of either side running and its three cycles after one done. At
+other times they hold its reset values, and they drop the first transfer after
+the core side settles again, because it can have left the mesh side before
+the handshake's clear. ``STATUS.mesh_ready`` is the last bit taken ANDed with
+the core side's settled state, a clk_core register that clk_cfg reads as a
+synchronous pair. It therefore reads 0 from the core reset on, and from the
+moment the mesh side's clear request reaches the core side, which it does
+while the mesh side is still in reset. The registers keep the committed write
+offset only from transfers that report the mesh side ready, so after a mesh
+reset they still hold the last committed offset. The spill engine takes its
+settings from the second transfer after a mesh reset, because the first can
+have left before the registers held that offset.
 
 Clocks
 ------
@@ -1318,8 +1338,9 @@ follows clk_core at the scan clock. The gates of the register banks take
 the capture cycle each bank loads under its own enable. The flops are scan flops (``SDFHx*``),
 which have no asynchronous reset. The logic uses synchronous resets taken
 from each domain's reset synchronizer. The exceptions are the reset
-synchronizers and the five AXI4-Lite handshake registers (section Resets),
-which have asynchronous clears and stay off the chains. There are eight
+synchronizers' asynchronous chains, the five AXI4-Lite handshake registers
+and the three AXI4 port registers (section Resets), which have asynchronous
+clears and stay off the chains. There are eight
 chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Each chain stays within one
 clock domain, is stitched by placement after a first global placement, and
 never ends on the first stage of a synchronizer. In the RTL ``scan_in`` is
@@ -1355,27 +1376,33 @@ Resets
      - spill engine, ring read side, AXI4 port
      - 8 clk_mesh cycles
 
-Both resets assert asynchronously at the pin and release through a two-stage
-synchronizer (``btu_reset_sync``) in their domain on its second edge. The
-resulting active-high resets, ``core_reset`` and ``mesh_reset``, are used
-synchronously by every other flop. The cfg domain uses ``cfg_reset``, which is
-``core_reset`` delayed by three more clk_core registers, so that clk_cfg flops
-see it on their first edge after the divider restarts.
+Each reset pin is sampled in its domain by two plain flops (``btu_reset_sync``),
+whose output is the domain reset, ``core_reset`` or ``mesh_reset``. It is an
+ordinary register output, so every flop that uses it, which is every other
+flop, sees it on the same clock edge and is reset on the next one. It rises
+two clock edges after the pin falls and falls two edges after the pin rises,
+one edge later for either when the pin changes too close to the first edge.
+The cfg domain uses ``cfg_reset``, which is ``core_reset`` delayed by three
+more clk_core registers, so that clk_cfg flops see it on their first edge
+after the divider restarts.
 
-The AXI4-Lite handshake outputs (``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid``) come from
-registers that ``core_reset`` clears asynchronously, because clk_cfg stops
-while the core side is in reset. ``cfg_reset`` also clears them synchronously,
-and the readies rise one clk_cfg cycle after it falls. We first gated these
-outputs with ``cfg_reset``. That put a clk_core register on each port path
-with one core period against the 850 ps budget, and the first placement
-missed it by 57 ps. While ``mesh_reset`` is asserted ``m_axi_awvalid``,
-``m_axi_wvalid`` and ``m_axi_bready`` are low. The fill pipeline has no
-reset.
+A few outputs must go low as soon as the pin falls. Each reset synchronizer
+therefore also has an asynchronous chain, two flops that the pin sets at once
+and that release on the same edge as the domain reset. The core reset's chain
+clears the AXI4-Lite handshake registers (``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
+``s_axil_rvalid``), because clk_cfg stops while the core side is in reset.
+``cfg_reset`` also clears them synchronously, and the readies rise at the
+first clk_cfg edge after it falls. The mesh reset's chain clears the port
+registers of ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready``, so that
+all three are low from the fall of ``rst_mesh_n``, as AXI4 asks of a master in
+reset. Each of these three loads the same value as the register that the
+spill engine reads, and drives only its port, so no clocked logic samples a
+signal that changes between edges. The fill pipeline has no reset.
 
-The logic itself would need fewer cycles. A reset of any length sets the
-synchronizer at once and holds the domain reset for two edges after release,
-and every pipeline stage clears on one edge of a synchronous reset. The longest
+The logic itself would need fewer cycles. A reset seen by two sampling edges
+holds the domain reset for two edges after release, and every pipeline stage
+clears on one edge of a synchronous reset. The longest
 chain is ``cfg_reset``, which outlasts ``core_reset`` by three core cycles and
 so covers the first clk_cfg edge, two core edges after release. We specify
 eight cycles of each reset's own clock, which leaves margin over these five
@@ -1400,23 +1427,44 @@ A core reset alone (``rst_core_n`` pulsed while clk_mesh runs) goes in this
 order:
 
 1. The core and cfg logic and the registers reset. The core side holds
-   ``retire_stall`` asserted, writes nothing into the ring, and raises its
-   clear request, a level that crosses into clk_mesh.
+   ``retire_stall`` asserted and writes nothing into the ring. A ring write
+   already registered when the reset reaches the packer, at the third
+   clk_core edge after ``rst_core_n`` falls, still takes place. A word that
+   the writes complete by the second edge can still be published and counts
+   in ``LOST_WORDS`` unless it is sent, and a word completed later is neither
+   published nor counted. Once it sees
+   the mesh side's acknowledge low, which it normally is, it raises its clear
+   request, a level that crosses into clk_mesh. It does so already in the
+   reset, so that the mesh side stops starting bursts early. A request never
+   starts against an acknowledge that is still high, which would end it at
+   once.
 2. The mesh side stops starting bursts and reports not ready. Every burst that
    has started is sent in full and its response collected. The ring words it
    sends cannot be overwritten, because the core side writes nothing.
 3. The mesh side clears its fetch and release pointers, its published release
    pointer, its error state with ``ERROR_OFFSET`` and ``ERROR_RESP``, and the
    issue and committed write offsets (to 0, matching the reset value of
-   ``MEM_READ_OFFSET``). It holds the count of complete words it had seen
-   published and that were not released, and raises its acknowledge.
-4. On the acknowledge the core side clears its published write pointer and
-   drops its request. The mesh side drops its acknowledge when the request
-   falls, and the core side takes the held count into ``LOST_WORDS`` when it
-   sees the acknowledge fall.
-5. Each side waits three of its own cycles before it uses a synchronized
-   pointer again. The core side then marks a discontinuity and releases the
-   stall.
+   ``MEM_READ_OFFSET``). It loads the count of complete words it had seen
+   published and that were not released into a register that changes at no
+   other time, and raises its acknowledge on the same edge.
+4. One edge after the core side first sees the acknowledge, every bit of the
+   count has crossed, and it takes the count as pending. It clears its
+   published write pointer and drops its request, and the mesh side drops its
+   acknowledge when the request falls.
+5. The core side waits 12 core cycles after it sees the acknowledge fall. It
+   then adds the pending count to ``LOST_WORDS``, unless a mesh request has
+   reached it since the core reset, and waits three more cycles before it
+   marks a discontinuity and releases the stall. The mesh side waits three of
+   its own cycles before it uses the synchronized pointer again, and three
+   more before it starts a burst, so that the burst length, which takes three
+   register stages from that pointer, comes from the cleared pointer.
+
+A mesh request reaches the core side within nine core cycles of the fall of
+``rst_mesh_n`` (four clk_mesh and three clk_core cycles at most, 6.9 ns). The
+12 cycles of step 5 therefore cover a mesh reset whose pin falls before the
+core side sees the acknowledge fall, and up to two core cycles after it. With
+no burst outstanding, a core reset alone releases the stall at the 24th
+clk_core edge after the first one that samples ``rst_core_n`` high.
 
 A mesh reset alone (``rst_mesh_n`` pulsed while clk_core runs) goes in this
 order:
@@ -1424,13 +1472,19 @@ order:
 1. The spill engine and the ring read side reset, and the AXI4 port goes idle.
    ``rst_mesh_n`` is also the port's ARESETn, shared with the mesh stop, so
    both sides abandon any transaction as AXI4 defines.
-2. On leaving reset the mesh side raises its clear request and starts no
-   burst.
+2. At the first edge of its domain reset, the third clk_mesh edge after the
+   pin falls, the mesh side raises its clear request, once it sees the core
+   side's acknowledge low, and it starts no burst. The core side stalls while
+   the mesh side is still in reset.
 3. The core side asserts ``retire_stall`` and stops writing into the ring. It
    adds its occupancy (the complete and partial words that its synchronized
    release pointer does not yet show as released) to ``LOST_WORDS``, clears
    its published write pointer and acknowledges. The packer's pointer goes to
-   0, and packets still in the pipeline are dropped.
+   0, and packets still in the pipeline are dropped. Two edges after the
+   acknowledge the packer writes ring words 0 and 1 as pad and holds its
+   pointer at byte 64, so that the new stream begins with two words of pad
+   (the interface document, section Stream in memory, gives the rule that a
+   decoder follows).
 4. On the acknowledge the mesh side clears its published release pointer and
    drops its request. The core side drops its acknowledge when the request
    falls.
@@ -1438,19 +1492,42 @@ order:
    discontinuity and releases the stall. The mesh side loads the memory-ring
    base, size and read offset and the last committed write offset from the
    second settings transfer after the reset (section Control). Only then does
-   it report ready in ``STATUS.mesh_ready`` and start bursts, so the
-   memory-ring offsets agree across the reset.
+   it report ready and start bursts, so the memory-ring offsets agree across
+   the reset, and its first burst sends the two pad words at the last
+   committed write offset.
 
 When both resets are asserted together everything clears, both handshakes run
 after release with nothing to send or count, and ``LOST_WORDS`` stays 0. A
 side counts no words while it is itself in a handshake, so a reset of one
-domain during the other's handshake adds nothing either.
+domain during the other's handshake adds nothing either. A mesh request that
+meets the core side's own handshake writes no pad words, because the stream
+then restarts at offset 0.
+
+At power-up every flop holds a random value until its domain is reset, and
+the two resets may come in either order. A side therefore never takes a
+handshake from a stale acknowledge (step 1), the mesh side counts lost words
+only once it has loaded its settings since its own reset, and the core side
+ignores an occupancy above the ring's 513 words, which only a release pointer
+published by a mesh side that was never reset can give. The settings do not
+cross to the mesh side at all until a core reset has armed them. A 16-bit key
+register holds the arming: each edge of the core reset writes an opening
+value into it, and the first edge after four more reset edges that saw that
+value turns it into the key. A random state drives the domain reset for two
+edges at most, so it arms only when it already holds the key or the opening
+value, about once in 60,000 power-ups. Until then the mesh side, which starts
+bursts only with loaded settings, sends nothing, so no burst leaves before the
+core side has been reset. A mesh side whose random state equals that of a
+running, configured one cannot be told apart from one by any logic, and such
+a state can still give a count after a core reset that comes first. In run
+resets-1, 500 random power-ups in each order (``make powerup-random``) gave
+none.
 
 Records that retire while a reset or a handshake runs are not traced and do not
 enter the LBR. The discontinuity packet that follows tells the decoder.
 ``LOST_WORDS`` is not exact. After a mesh reset it includes the partial word
-and can overstate by about one burst, because released words reach the core
-side one word per mesh cycle. After a core reset it leaves out the partial word
+and can overstate by up to eight bursts (128 words), because released words
+reach the core side one word per mesh cycle while responses can release a
+burst every other mesh cycle. After a core reset it leaves out the partial word
 and complete words that had not yet crossed to the mesh side. The rules that
 verification checks are in the interface document, section Requests that meet.
 
