@@ -1,5 +1,2 @@
-# AWVALID keeps its register value through the mesh reset
-/if (mesh_reset) begin/{
-n
-s/awvalid_q <= 1'b0;/awvalid_q <= awvalid_q;/
-}
+# AWVALID's port register keeps its value through the mesh reset
+s/awvalid_port_q <= 1'b0;/awvalid_port_q <= awvalid_port_q;/
