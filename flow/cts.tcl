@@ -218,10 +218,45 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set leaf_drivers [[$driver getInst] getName] [$driver getInst]
 }
 
+# Input arrival of each leaf driver whose input net has no gate between it
+# and the port, and the median of each clock's. The builder can hang a few
+# leaf drivers one level deeper, below another leaf, for a small group of
+# far sinks (the spare flops of a domain), and those make poor feeds.
+set feed_arrivals {}
+set clock_feed_arrivals {}
+dict for {name driver} $leaf_drivers {
+  foreach driver_iterm [$driver getITerms] {
+    set net [$driver_iterm getNet]
+    if {![$driver_iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet $name/[[$driver_iterm getMTerm] getName]]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set clock [get_name [lindex $clocks 0]]
+    if {![dict exists $ungated_nets $clock [$net getName]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    dict set feed_arrivals $name $arrival
+    dict lappend clock_feed_arrivals $clock $arrival
+  }
+}
+set feed_limits {}
+dict for {clock arrivals} $clock_feed_arrivals {
+  set sorted [lsort -real $arrivals]
+  dict set feed_limits $clock [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] + 10.0}]
+}
+
 # Macro gates at their pins, each fed from the clock input net of the
-# nearest leaf driver whose input net has no gate between it and the port,
-# so that the gate stands where a leaf buffer would and the pin keeps a leaf's
-# arrival
+# nearest leaf driver whose input net has no gate between it and the port
+# and whose input arrives within 10 ps of the clock's median, so that the
+# gate stands where a leaf buffer would and the pin keeps a leaf's arrival.
+# A feed net takes four macro gates at most: ten gates along one band of
+# macros on a single feed slowed it by about 60 ps (run signoff-10).
+set feed_gates {}
 foreach entry $macro_gates {
   lassign $entry gate iterm clock
   set inst [$iterm getInst]
@@ -242,7 +277,9 @@ foreach entry $macro_gates {
         set driver_feed $net
       }
     }
-    if {$driver_feed eq ""} {
+    if {$driver_feed eq "" || ![dict exists $feed_arrivals $name]
+        || [dict get $feed_arrivals $name] > [dict get $feed_limits $clock]
+        || ([dict exists $feed_gates [$driver_feed getName]] && [dict get $feed_gates [$driver_feed getName]] >= 4)} {
       continue
     }
     lassign [$driver getLocation] x y
@@ -262,11 +299,108 @@ foreach entry $macro_gates {
   $gate setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
   $gate setPlacementStatus PLACED
   [$gate findITerm CLK] connect $feed
+  dict incr feed_gates [$feed getName]
   puts [format "clock tree: %s/%s behind %s, fed from %s beside %s" [$inst getName] [[$iterm getMTerm] getName] \
     [$gate getName] [$feed getName] [$nearest getName]]
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# Leaf buffers on a late branch
+# The builder can hang a leaf buffer below another leaf for a small group of
+# far sinks (a domain's spare flops), a level later than the rest: 85 ps
+# after clk_mesh's mean in run signoff-10. A leaf buffer whose registers
+# arrive more than 35 ps after their clock's mean takes its input from the
+# feed net of the nearest leaf driver whose input arrives within 10 ps of the
+# median and that is fed from another net, so that it stands at the level of
+# the other leaves.
+set register_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1} {
+    dict lappend register_arrivals [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
+  }
+}
+set refed 0
+dict for {name driver} $leaf_drivers {
+  if {![get_property [lib_cell_of $driver] is_buffer]} {
+    continue
+  }
+  set input ""
+  set output ""
+  foreach driver_iterm [$driver getITerms] {
+    if {[$driver_iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$driver_iterm isOutputSignal]} {
+      set output [$driver_iterm getNet]
+    } elseif {[$driver_iterm isInputSignal]} {
+      set input $driver_iterm
+    }
+  }
+  if {$input eq "" || $output eq ""} {
+    continue
+  }
+  set clock ""
+  set sink_arrival ""
+  foreach load [$output getITerms] {
+    set load_inst [$load getInst]
+    if {![$load isInputSignal] || ![[$load_inst getMaster] isSequential]} {
+      continue
+    }
+    set load_pin [get_pins [$load_inst getName]/[[$load getMTerm] getName]]
+    set load_clocks [get_property $load_pin clocks]
+    if {[llength $load_clocks] == 1} {
+      set clock [get_name [lindex $load_clocks 0]]
+      set sink_arrival [get_property $load_pin arrival_max_rise]
+      break
+    }
+  }
+  if {$clock eq "" || ![dict exists $register_arrivals $clock] || ![dict exists $feed_limits $clock]} {
+    continue
+  }
+  set values [dict get $register_arrivals $clock]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {$sink_arrival <= $mean + 35.0} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set feed ""
+  set best 0
+  dict for {other_name other} $leaf_drivers {
+    if {$other_name eq $name || ![dict exists $feed_arrivals $other_name]
+        || [dict get $feed_arrivals $other_name] > [dict get $feed_limits $clock]} {
+      continue
+    }
+    set other_feed ""
+    foreach other_iterm [$other getITerms] {
+      set net [$other_iterm getNet]
+      if {[$other_iterm isInputSignal] && $net ne "NULL" && [dict exists $ungated_nets $clock [$net getName]]} {
+        set other_feed $net
+      }
+    }
+    if {$other_feed eq "" || $other_feed eq $output || $other_feed eq [$input getNet]} {
+      continue
+    }
+    lassign [$other getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$feed eq "" || $distance < $best} {
+      set feed $other_feed
+      set best $distance
+    }
+  }
+  if {$feed eq ""} {
+    continue
+  }
+  set old_net [$input getNet]
+  $input disconnect
+  $input connect $feed
+  puts [format "clock tree: %s fed from %s, was %s (its registers %.1f ps against a mean of %.1f)" \
+    $name [$feed getName] [$old_net getName] $sink_arrival $mean]
+  incr refed
+}
+puts "clock tree: $refed leaf buffers moved up from a late branch"
 estimate_parasitics -placement
 
 # Useful skew
