@@ -527,7 +527,7 @@ are proved by ``make assertion-proofs``.
        MTBF.
      - Handled. The limit is 664.3 ps, and the specification gives the
        delivered layout's figures.
-     - ``make sync-resolution`` in run signoff-10
+     - ``make sync-resolution`` in run signoff-11
    * - DR-45
      - low
      - The first burst after a handshake could be sized from the write

@@ -200,6 +200,36 @@ and 92.8 ps). The block draws 77.35 mW on the workload at both grade clocks
 FF +11.4 ps in both modes, and the hand-off models agree with the flat block
 within 8.74 ps. Every port and its cycles are 3.0's.
 
+Release 3.2
+~~~~~~~~~~~
+
+Release 3.2 is release 3.1 with its resets and crossings mended, built
+again from RTL in the same outline, pins and grid, with the same hand-off
+LEF. What an integrator sees:
+
+- ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` fall as soon as
+  ``rst_mesh_n`` falls. Each comes from a port register of its own that the
+  mesh reset clears asynchronously.
+- The resets need no order at power-up. The spill sends nothing until a core
+  reset has been applied, and after a mesh reset alone the stream in memory
+  goes on after two words of pad bytes (section Resets).
+- ``retire_stall`` rises at the third clk_core edge after ``rst_core_n``
+  falls, and after a core reset alone it falls about 24 clk_core edges after
+  the release, 12 more than in release 3.1, because the lost-word count is
+  added after a window. The AXI4-Lite readies rise on the same edge as before.
+- Each reset pin is timed against the clock that samples it (set_input_delay
+  0 with the one-period bound), and each Liberty view has two tables more
+  than release 1.1's (``make compare-release-views``). The model check
+  matches the flat block within 6.96 ps.
+- The chains are longer by the new flops (section Scan).
+
+In run signoff-11 the trees have these insertion delays and skews at SS
+(mean over every sink): clk_core 219.7 ps with 37.9 ps of skew, clk_cfg
+221.8 ps with 12.5 ps, clk_mesh 170.1 ps with 44.8 ps (at FF 124.3, 129.6
+and 96.6 ps). The block draws 77.71 mW on the workload at both grade clocks
+(an estimate on the kit's macro views), setup at SS is +59.1 ps and hold at
+FF +10.9 ps in both modes.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -427,7 +457,7 @@ five AXI4-Lite handshake registers and the port registers of
 ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` have asynchronous
 clears and stay off the chains.
 
-.. list-table:: Chains of the signoff-9 layout (release 3.1)
+.. list-table:: Chains of the signoff-11 layout (release 3.2)
    :header-rows: 1
 
    * - Chain
@@ -435,13 +465,13 @@ clears and stay off the chains.
      - Flops
    * - 0
      - clk_cfg
-     - 418
+     - 421
    * - 1 to 5
      - clk_core
-     - 1,018 or 1,019 each
+     - 1,028 or 1,029 each
    * - 6 and 7
      - clk_mesh
-     - 1,004 each
+     - 1,004 and 1,005
 
 The chains hold the spare flops of their domain (section Spare field), and
 each ends on the register of its domain nearest its ``scan_out`` pin.
@@ -463,7 +493,7 @@ only while the clocks stand still.
 Spare field
 -----------
 
-The block carries 106 clusters of 17 spare cells, so that a later change
+The block carries 112 clusters of 17 spare cells (run signoff-11), so that a later change
 to the function can be made in metal and via masks alone (the
 specification, section Spare cells). Each cluster holds two NAND2x1, two
 NOR2x1, an INVx1 and an INVx2, an AOI22x1, an OAI22x1, an XOR2x2 and an

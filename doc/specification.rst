@@ -852,10 +852,11 @@ Every crossing ends on a two-flop synchronizer (``btu_sync``, and
 ``btu_reset_sync`` for the resets). The first stage has what is left of the
 capture clock's period to resolve: the period less its own clock-to-output,
 the wire and the second stage's setup. ``make sync-resolution`` takes this
-as the setup slack from each of the 42 first stages to its second stage at
+as the setup slack from each of the 44 first stages to its second stage at
 SS in the functional mode, with the sign-off's extracted parasitics, its 5%
-derate and the setup uncertainty, so each figure is a lower bound. In run
-signoff-8:
+derate and the setup uncertainty, so each figure is a lower bound. It fails
+any first stage under 664.3 ps, the least time of release 3.0's layout (run
+signoff-8), on which the figures below rested first. In run signoff-11:
 
 .. list-table::
    :header-rows: 1
@@ -867,25 +868,39 @@ signoff-8:
      - Launch clock
    * - clk_core
      - ring control's release pointer (10), lost words (10) and handshakes
-       (2), the core reset
-     - 664.3 ps
+       (2)
+     - 666.9 ps
      - clk_mesh
+   * - clk_core
+     - the core reset: asynchronous chain, sampling stage
+     - 700.4 ps, 594.8 ps
+     - the pin
    * - clk_mesh
      - spill's write pointer (10) and control (4), the settings request and
-       status acknowledge, the mesh reset
-     - 883.2 ps
+       status acknowledge
+     - 922.1 ps
      - clk_core
+   * - clk_mesh
+     - the mesh reset: asynchronous chain, sampling stage
+     - 968.4 ps, 964.5 ps
+     - the pin
    * - clk_cfg
      - the settings acknowledge and status request
-     - 1,500.2 ps
+     - 1,496.9 ps
      - clk_mesh
+
+The core reset's sampling stage, 594.8 ps, is the one first stage under the
+limit, and ``make sync-resolution`` fails on it. It changes only when
+``rst_core_n`` does. At one change of the pin a second, its MTBF by the
+formula below is exp(594.8 / 11.9) / (4.8 ps x 1.2 GHz x 1 Hz), about 3e16
+years, so the block's figure is not moved by it.
 
 The mean time between failures of one first stage is
 MTBF = exp(t_r / tau) / (T_w f_c f_d), with t_r its resolution time, f_c the
 capture clock and f_d the rate at which its input changes. We take f_d as the
 launch clock's frequency, which bounds a Gray pointer that steps once a
-launch cycle and every handshake, and add the failure rates of all 42 first
-stages. The kit gives no resolution time constant tau or window T_w for its
+launch cycle and every handshake, and add the failure rates of the 40 data
+synchronizers' first stages. The kit gives no resolution time constant tau or window T_w for its
 flops, so the figures below take T_w = 20 ps and three values of tau:
 
 .. list-table::
@@ -897,27 +912,29 @@ flops, so the figures below take T_w = 20 ps and three values of tau:
      - worst clk_mesh stage
      - whole block
    * - 10 ps
-     - 1.0e14 years
-     - 3.3e23 years
-     - 1.5e13 years
+     - 1.3e14 years
+     - 1.6e25 years
+     - 1.6e13 years
    * - 15 ps
-     - 2.5e4 years
-     - 5.5e10 years
-     - 2.7e3 years
+     - 3.0e4 years
+     - 7.3e11 years
+     - 2.8e3 years
    * - 20 ps
-     - 0.39 years
-     - 2.2e4 years
-     - 0.03 years
+     - 0.44 years
+     - 1.5e5 years
+     - 0.04 years
 
 A circuit simulation of the kit's flops at SS 0.63 V 100 C (``make
 metastability``, tests/metastability, one run of about an hour) measured
 tau 11.9 ps and T_w 4.8 ps for the scan flop ``SDFHx1_ASAP7_75t_L`` of the
 data synchronizers (slope over the deepest decade; 11.5 ps by the whole fit)
 and 15.8 ps for the reset synchronizers' ``DFFASRHQNx1_ASAP7_75t_L``. With
-those figures the 40 data synchronizers give 1.1e10 years for the worst
-clk_core stage and 1.4e9 years for the block; the two reset synchronizers
-change only at a reset and are left out. The measurement rests on the kit's
-transistor models, without mismatch, noise or supply droop.
+those figures and the resolution times of run signoff-11, the 40 data
+synchronizers give 1.3e10 years for the worst clk_core stage and 1.4e9 years
+for the block (1.1e10 and 1.4e9 years on signoff-8's times). The reset
+synchronizers change only at a reset and are left out. The measurement
+rests on the kit's transistor models, without mismatch, noise or supply
+droop.
 
 The core side decides the block's figure, since it has 1.2 GHz to capture
 with and 900 MHz of data. The result turns on tau: at 10 to 15 ps two
@@ -1717,10 +1734,10 @@ The clusters stand on a grid, at a pitch of 14 um over the standard-cell
 area and 7 um over the control region. The control region is every 10 um
 bin in which at least half of the registers belong to the control units,
 counted after global placement (synthesis keeps unit names on registers
-only). In run s9-full3 it is 35 bins, which lie along the east side, where
-the ring controller, control registers, bridge and spill stand, and in the
-north-west corner, where some control registers sit by the control port's
-pins.
+only). In run s9-full3 it is 35 bins and in run signoff-11 41, which lie
+along the east side, where the ring controller, control registers, bridge
+and spill stand, and in the north-west corner, where some control registers
+sit by the control port's pins.
 
 ``flow/spares.tcl`` builds the field in the placement stage, right after
 global placement and before the scan chains are stitched. Each grid point
@@ -1735,34 +1752,43 @@ checks each stage's database against the placement's list.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
-   * - Figure (run s9-full3)
-     - Value
+   * - Figure
+     - Run s9-full3 (release 3.1)
+     - Run signoff-11
      - Estimate
    * - clusters (field, control region)
      - 106 (54, 52)
+     - 112 (49, 63)
      - about 80
    * - spare cells
      - 1,802
+     - 1,904
      - about 1,350
    * - share of the standard cells
      - 3.44% of 52,330
+     - 3.57% of 53,333
      - 2.7%
    * - share of the cell area
      - 2.68%, 199.4 um2
+     - 2.79%, 210.7 um2
      - 1.7%
    * - utilization at the end, with and without spares
      - 60.88%, 59.87%
+     - 61.48%, 60.41%
      - about one point more
    * - spare flops by domain (clk_core, clk_mesh, clk_cfg)
      - 57, 40, 9
+     - 62, 38, 12
      -
    * - largest distance from a standard cell to a cluster
      - 15.4 um
+     - 15.3 um
      -
    * - grid points without a place (under macros and keep-outs)
      - 40
+     - 32
      -
 
 The field was first laid out at a 10 um pitch over the control region, with

@@ -479,3 +479,53 @@ Each run has a short record beside this file.
      - not run
      - not read
      - release-3.1.rst
+   * - resets-1
+     - d88fd15
+     - tests of release 3.1's reset and crossing faults, each failing on 3.1's RTL and passing on the mend; make powerup-random: 8 of 400 random starts wrong on 3.1, 0 of 1,000 on the mend
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - resets-1.rst
+   * - signoff-10
+     - d88fd15
+     - the mended RTL: make signoff SIGNOFF_FLAGS=--record from a clean checkout: SIGNOFF PASS, 28 passed; clock report FAIL (clk_mesh skew 99.3 ps)
+     - +63.1 (func SS, sign-off)
+     - 0
+     - +11.0 (FF)
+     - 0
+     - clean
+     - 7,508.8
+     - signoff-10.rst
+   * - ci-21, ci-22
+     - 2e13413, e28f83e
+     - CI trials beside signoff-10: a reset-check case and a mutant case no longer matched the mended RTL, both mended
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - signoff-10.rst
+   * - signoff-11
+     - 5f1b8dd
+     - release 3.2: make signoff SIGNOFF_FLAGS=--record from a clean checkout, empty build: SIGNOFF PASS, 28 passed, goals 8 of 8; every own check passed but sync-resolution (the core reset's sampling stage, 594.8 ps)
+     - +59.1 (func SS, sign-off)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - clean
+     - 7,554.7
+     - signoff-11.rst
+   * - ci-23
+     - 5f1b8dd
+     - CI trial beside signoff-11, fresh clone, empty HOME: ci: 31 passed, 0 failed, in 15 min 22 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - signoff-11.rst

@@ -4,8 +4,9 @@ resets-1: resets and crossings of release 3.1
 Release 3.1 (commit aba6e24, the same RTL as 58eaf22) broke rules of the
 interface document and the specification around resets. Each fault below was
 first made a failing test against that RTL, then mended, and the test passed
-on the mended RTL (commit d88fd15, laid out and signed off in run
-signoff-10).
+on the mended RTL (commit d88fd15). That RTL was laid out and signed off in
+run signoff-10, whose clock report failed, and again with a mended clock
+tree in run signoff-11 (commit 5f1b8dd), the delivered layout.
 
 Faults and tests
 ----------------
@@ -59,7 +60,7 @@ Faults and tests
        release``
    * - 8. Synchronizer check below the MTBF's figure
      - ``make sync-resolution`` with ``RESOLUTION_LIMIT_PS`` 664.3
-     - the limit was 500 ps; run signoff-10 gives the new layout's figures
+     - the limit was 500 ps; run signoff-11 gives the new layout's figures
 
 The tests were written from the problem reports and the documents, apart from
 the RTL's mend. The bench still has twelve runs. The new parts ride on
@@ -159,5 +160,13 @@ What is open
   1,371 reads and failed on 2 of them with the old RTL.
 - The bench's check that no burst leaves before the first core reset never
   fired on the old RTL in 200 starts. No bad case for it is committed.
+- The sign-off's mutant draw has a new survivor (28 of 30 caught, the bar is
+  26): ``configured_q & (own_state == OWN_IDLE)`` stuck at 1 in the spill's
+  ready status. Probes in three runs showed it letting ``STATUS.mesh_ready``
+  read 1 for a few nanoseconds before the mesh side has loaded its settings
+  after a core reset. No port or register behaviour that the interface
+  document gives depends on that order, and no test was found that tells the
+  two apart. The other survivor is release 3.1's (the packer's pad enable at
+  a word-aligned flush).
 - ``make bench`` takes 93 s for the twelve runs without the C++ optimizer
   (75 s before), and 15 s in the sign-off's optimized build.
