@@ -529,3 +529,13 @@ Each run has a short record beside this file.
      - not run
      - not read
      - signoff-11.rst
+   * - ci-24
+     - 3129201
+     - CI trial on the records' commit beside the 1.06 GHz timing, fresh clone, empty HOME: ci: 31 passed, 0 failed, in 14 min 52 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - signoff-11.rst

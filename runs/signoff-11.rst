@@ -106,6 +106,10 @@ Against release 3.1
      - not read
      - 7,471
 
+``make other-grade-timing`` then timed the same layout at release 2.0's
+clocks (0.943 and 1.250 ns): ``PASS  slack``, ``PASS  electrical``, ``PASS
+clocks``, setup +169.1 ps and hold +10.9 ps.
+
 The clock-tree stage moved three leaf buffers up a level
 (``clkbuf_leaf_17_clk_mesh`` from below ``clknet_leaf_2``, and two clk_core
 leaves) and spread the macro gates so that no feed carries more than four.

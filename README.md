@@ -8,7 +8,7 @@ into a ring in memory. Retirement is stalled above a watermark, so no record is
 dropped. The block also keeps the latest 16 records in a last-branch record,
 has its registers behind an AXI4-Lite port, and carries the 288-bit L2 fill bus
 across in two register stages. It is built flat in ASAP7 for 1.2 GHz at SS
-0.63 V 100 C (release 3.2; release 3.1's layout also met release 2.0's 1.06 GHz),
+0.63 V 100 C (release 3.2; the same layout also meets release 2.0's 1.06 GHz),
 with three clocks (clk_core, its divide-by-2 clk_cfg, and the asynchronous
 clk_mesh) and two modes (func and scan shift).
 
@@ -122,7 +122,9 @@ failed the project's clock report (clk_mesh skew 99.3 ps against 80 ps), from
 a late branch that the tree builder made for four spare flops and ten macro
 gates fed from one net; the clock-tree stage now moves such leaves up a
 level and spreads the macro gates, and run signoff-11 has 37.9, 12.5 and
-44.8 ps of skew at SS, setup +59.1 ps and hold +10.9 ps. The synchronizer
+44.8 ps of skew at SS, setup +59.1 ps and hold +10.9 ps. At release 2.0's
+1.06 GHz clocks (`make other-grade-timing`) the same layout passed the
+sign-off's slack, clocks and electrical checks with +169.1 ps of setup. The synchronizer
 check now holds every first stage to 664.3 ps, the time on which the
 specification's MTBF rests. All 40 data synchronizers meet it (666.9 ps at
 least, 1.4e9 years for the block), but the core reset's new sampling stage
@@ -206,7 +208,8 @@ CI runs 31 steps: release 3.1's 28, the reset structure check and its cases,
 and the power-up runs from 200 random starts in each order. On commit
 5f1b8dd, `.ci/run` in a fresh clone with an empty HOME passed all of them
 ("ci: 31 passed, 0 failed") in 15 min 22 s from the first step to the last,
-beside the sign-off of run signoff-11 (trial ci-23). Its longest steps were
+beside the sign-off of run signoff-11 (trial ci-23), and on the records'
+commit 3129201 in 14 min 52 s beside the 1.06 GHz timing (trial ci-24). Its longest steps were
 the sign-off's function checks (853 s), the mutant cases (ending at 922 s)
 and the LBR window proof (779 s). On release 3.1's commit aba6e24 CI took
 20 min 51 s alone (trial ci-19).
@@ -237,8 +240,7 @@ onto spares by distance and slack and repairs only with spare buffers; it
 never pads hold, and cells that a change leaves without use stay on live
 nets. The trials were signed off by their ECO configuration's checks alone
 (the sign-off calls that partial), not by the function, power and area
-checks. Release 3.2's layout was not timed at the 1.06 GHz grade. Releases
-1.0 to 3.1 were not rebuilt in this round.
+checks. Releases 1.0 to 3.1 were not rebuilt in this round.
 
 ## Using it
 
