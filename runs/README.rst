@@ -539,3 +539,13 @@ Each run has a short record beside this file.
      - not run
      - not read
      - signoff-11.rst
+   * - release-3.2
+     - 3129201
+     - the release bars on the signoff-11 layout, no stage rebuilt: SIGNOFF PASS, 29 passed, record 18 of 18; own checks as in signoff-11
+     - +59.1 (func SS, sign-off)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - clean
+     - 7,554.7
+     - release-3.2.rst

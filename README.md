@@ -30,7 +30,7 @@ field of spare cells for metal-only changes, 112 clusters in release 3.2;
 | 2.0 | 1.1's function re-implemented from RTL for power: a circular LBR, clock gates on the register banks that idle and a gate at every macro clock pin, with a power-recovery stage after routing | commit a516a30, `make signoff` | [power-1](runs/power-1.rst), [power-2](runs/power-2.rst), [signoff-6](runs/signoff-6.rst), [release-2.0](runs/release-2.0.rst) |
 | 3.0 | 2.0's function at a 1.2 GHz grade (clk_core 0.833 ns, clk_mesh 1.110 ns): the return stacks' push registered ahead of the macro, one-hot lane starts and a new byte-pointer add in the packer, one-hot LBR read selects, a registered carry in the cycle counter, port registers for `retire_stall` and `cfg_phase`, and the flow's repair aimed at +30 ps | commit e2028d2, `make signoff` | [speed-1](runs/speed-1.rst), [speed-2](runs/speed-2.rst), [signoff-8](runs/signoff-8.rst), [release-3.0](runs/release-3.0.rst) |
 | 3.1 | 3.0's function, outline, pins, grid and clocks with a field of 1,802 spare cells (106 clusters of 17: gates, buffers, a scan flop and ties) for metal-only changes, scan chains balanced within one flop, and a metal-only ECO stage tried with two changes | commit aba6e24, `make signoff` | [signoff-9](runs/signoff-9.rst), [spare-1](runs/spare-1.rst), [release-3.1](runs/release-3.1.rst) |
-| 3.2 | 3.1 with its resets and crossings mended, laid out again from synthesis in 3.1's outline, pins and grid: domain resets asserted on a clock edge, AXI4 outputs low from the fall of `rst_mesh_n`, handshakes that never start against a stale acknowledge, status taken only while the core side is settled, the lost-word count taken steady and added after a window, two pad words after a mesh reset, the settings armed by a core reset; and a clock-tree stage that keeps macro gates and far spare flops off late branches | commit 5f1b8dd, `make signoff` | [resets-1](runs/resets-1.rst), [signoff-10](runs/signoff-10.rst), [signoff-11](runs/signoff-11.rst) |
+| 3.2 | 3.1 with its resets and crossings mended, laid out again from synthesis in 3.1's outline, pins and grid: domain resets asserted on a clock edge, AXI4 outputs low from the fall of `rst_mesh_n`, handshakes that never start against a stale acknowledge, status taken only while the core side is settled, the lost-word count taken steady and added after a window, two pad words after a mesh reset, the settings armed by a core reset; and a clock-tree stage that keeps macro gates and far spare flops off late branches | commit 5f1b8dd, `make signoff` | [resets-1](runs/resets-1.rst), [signoff-10](runs/signoff-10.rst), [signoff-11](runs/signoff-11.rst), [release-3.2](runs/release-3.2.rst) |
 
 Each release is rebuilt from its own commit in a clean checkout with an empty
 build folder. Release 1.1 was an ECO: its RTL, model and bench changes were one
@@ -99,8 +99,9 @@ Releases 1.0, 1.1, 2.0, 3.0 and 3.1 are signed off (runs signoff-3, eco-1,
 signoff-6, signoff-8 and signoff-9, release bars in release-1.0,
 release-1.1, release-2.0, release-3.0 and release-3.1), and each rebuilds
 from its own commit. Release 3.2 is signed off by run signoff-11 (SIGNOFF
-PASS, 28 passed, goals 8 of 8); its release bars (`--release`) were not run,
-and one own check fails, as below.
+PASS, 28 passed, goals 8 of 8) and passed the release bars on the same
+layout (release-3.2: SIGNOFF PASS, 29 passed, record 18 of 18); one of the
+project's own checks fails on it, as below.
 
 Release 3.2 mends release 3.1's resets and crossings (record
 [resets-1](runs/resets-1.rst)). Each fault was first a failing test on 3.1's
