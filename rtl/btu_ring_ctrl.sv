@@ -11,6 +11,7 @@ module btu_ring_ctrl (
   input  logic        scan_en,
   input  logic        clk_core,
   input  logic        core_reset,
+  input  logic        reset_armed,
 
   // settings and status
   input  logic        ctrl_enable,
@@ -232,9 +233,10 @@ module btu_ring_ctrl (
   // Once we acknowledge a mesh request, the packer writes ring words 0 and 1
   // as pad and holds its pointer at byte 64 until the handshake and settle
   // are over. The write comes two edges after the acknowledge, behind the
-  // last packer write in flight. A mesh request that meets our own handshake
-  // writes no marker, since the stream then restarts at memory offset 0.
-  assign marker_begin = mesh_request_seen & (clear_state == CLEAR_IDLE);
+  // last packer write in flight. A mesh request that meets our own handshake,
+  // its lost-word window or its settle writes no marker, since the stream
+  // then restarts at memory offset 0.
+  assign marker_begin = mesh_request_seen & live & (lost_window_q == 4'd0);
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -354,7 +356,9 @@ module btu_ring_ctrl (
   // It is taken one edge after the acknowledge is first seen high, when every
   // bit has crossed, and held as pending. It is added once the handshake has
   // ended and the window has run out, and dropped if a mesh request (a mesh
-  // reset) has reached us since the core reset.
+  // reset) has reached us since the core reset. A core reset that began with
+  // the settings key not armed is the first since power-up, so its count can
+  // only come from a mesh side that was never reset, and is dropped too.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       count_take_q <= 1'b0;
@@ -377,7 +381,7 @@ module btu_ring_ctrl (
     end
   end
 
-  assign pending_add = (lost_window_q == 4'd1) & ~lost_drop_q & ~mesh_req_sync;
+  assign pending_add = (lost_window_q == 4'd1) & ~lost_drop_q & ~mesh_req_sync & reset_armed;
 
   // Our own occupancy is counted only once the window is over, so that
   // resets that meet count nothing. An occupancy above the ring's 512 words

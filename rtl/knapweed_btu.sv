@@ -113,6 +113,16 @@ module knapweed_btu #(
     settings_armed_q <= (settings_key_q == SETTINGS_KEY);
   end
 
+  // Whether the core reset began with the key armed, held through the reset
+  // while the key holds the opening value
+  logic reset_armed_q;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      reset_armed_q <= (settings_key_q == SETTINGS_KEY) | (reset_armed_q & (settings_key_q == SETTINGS_OPENING));
+    end
+  end
+
   logic cfg_enable;
 
   btu_clock_divider u_clock_divider (
@@ -330,6 +340,7 @@ module knapweed_btu #(
     .scan_en(scan_en),
     .clk_core(clk_core),
     .core_reset(core_reset),
+    .reset_armed(reset_armed_q),
     .ctrl_enable(ctrl_enable),
     .flush_pulse(flush_pulse),
     .watermark(watermark),
