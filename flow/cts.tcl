@@ -254,8 +254,37 @@ dict for {clock arrivals} $clock_feed_arrivals {
 # nearest leaf driver whose input net has no gate between it and the port
 # and whose input arrives within 10 ps of the clock's median, so that the
 # gate stands where a leaf buffer would and the pin keeps a leaf's arrival.
-# A feed net takes four macro gates at most: ten gates along one band of
-# macros on a single feed slowed it by about 60 ps (run signoff-10).
+# A feed net takes four macro gates at most, or the clock's gates shared
+# evenly where it has too few such nets: ten gates along one band of macros
+# on a single feed slowed it by about 60 ps (run signoff-10).
+set clock_feed_nets {}
+dict for {name arrival} $feed_arrivals {
+  set driver [dict get $leaf_drivers $name]
+  foreach driver_iterm [$driver getITerms] {
+    set net [$driver_iterm getNet]
+    if {![$driver_iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet $name/[[$driver_iterm getMTerm] getName]]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    if {$arrival <= [dict get $feed_limits $clock]} {
+      dict set clock_feed_nets $clock [$net getName] 1
+    }
+  }
+}
+set clock_gate_counts {}
+foreach entry $macro_gates {
+  dict incr clock_gate_counts [lindex $entry 2]
+}
+set feed_caps {}
+dict for {clock count} $clock_gate_counts {
+  set nets [expr {[dict exists $clock_feed_nets $clock] ? [dict size [dict get $clock_feed_nets $clock]] : 0}]
+  if {$nets == 0} {
+    error "clock $clock has no leaf driver to feed its macro gates"
+  }
+  dict set feed_caps $clock [expr {max(4, ($count + $nets - 1) / $nets)}]
+  puts "clock tree: $clock feeds $count macro gates from $nets nets, [dict get $feed_caps $clock] a net at most"
+}
 set feed_gates {}
 foreach entry $macro_gates {
   lassign $entry gate iterm clock
@@ -279,7 +308,8 @@ foreach entry $macro_gates {
     }
     if {$driver_feed eq "" || ![dict exists $feed_arrivals $name]
         || [dict get $feed_arrivals $name] > [dict get $feed_limits $clock]
-        || ([dict exists $feed_gates [$driver_feed getName]] && [dict get $feed_gates [$driver_feed getName]] >= 4)} {
+        || ([dict exists $feed_gates [$driver_feed getName]]
+            && [dict get $feed_gates [$driver_feed getName]] >= [dict get $feed_caps $clock])} {
       continue
     }
     lassign [$driver getLocation] x y
