@@ -61,7 +61,8 @@
       "+test=dr8 +powerup=mesh_first +mesh_period_ns=1.110",
       "+test=dr9 +then=mesh_ready +mesh_period_ns=1.110",
       "+test=resets +mesh_period_ns=1.110",
-      "+test=random +mesh_period_ns=1.110"
+      "+test=random +mesh_period_ns=1.110",
+      "+test=powerup +powerup=core_first_configured +mesh_period_ns=1.110"
     ]
   },
   "spec": "doc/specification.rst",
