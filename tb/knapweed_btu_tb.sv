@@ -2403,6 +2403,113 @@ module knapweed_btu_tb;
     end
   endtask
 
+  // A mesh reset falling 0 to 9 core edges after a core reset's release,
+  // early or late in the core cycle. The stream restarts at offset 0 with no
+  // pad words, and LOST_WORDS reads 0. Nothing is traced before the flush,
+  // which lets the spill send any complete words, so pad words left in the
+  // ring reach memory and move MEM_WRITE_OFFSET.
+  task automatic test_overlap_pads();
+    int high_ps;
+    int period_ps;
+    int padded;
+    slave_settings(100, 100, 2, 8);
+    if (!second_part) begin
+      power_on(1'b0);
+    end
+    high_ps = $rtoi(core_high / 1ps);
+    period_ps = $rtoi((core_high + core_low) / 1ps);
+    start_trace(48'h0000_00d8_0000, 16, 384, 0);
+    profile(0, 1, 4, 100);
+    run_slots(300);
+    padded = 0;
+    for (int k = 0; k < 20; k++) begin
+      int after;
+      bit late;
+      int release_ps;
+      int fall_ps;
+      string phase;
+      string when;
+      bit [31:0] value;
+      longint word;
+      int guard;
+      after = k / 2;
+      late = k % 2 == 1;
+      phase = "early";
+      if (late) begin
+        phase = "late";
+      end
+      when = $sformatf("mesh reset falling %0d core edges after the core reset's release, %s in the cycle", after, phase);
+      quiet(40);
+
+      // rst_mesh_n falls while clk_core is high (early) or low (late)
+      core_assert();
+      release_ps = 10 + random.below(high_ps / 2);
+      core_release(6, release_ps);
+      if (late) begin
+        fall_ps = high_ps + 10 + random.below(period_ps - high_ps - 20);
+      end else if (after == 0) begin
+        fall_ps = release_ps + 1 + random.below(high_ps - release_ps - 11);
+      end else begin
+        fall_ps = 10 + random.below(high_ps - 20);
+      end
+      if (after == 0) begin
+        #(real'(fall_ps - release_ps) * 1ps);
+      end else begin
+        cycles(after);
+        #(real'(fall_ps) * 1ps);
+      end
+      mesh_fall();
+      mesh_epoch_end();
+      mesh_release(7, random.below(1240));
+      wait_handshake("a mesh reset in a core reset's handshake");
+      epoch_after_core_reset();
+      memory.delete();
+
+      read_reg(REG_LOST_WORDS, value);
+      if (value != 0) begin
+        report_error($sformatf("LOST_WORDS reads %0d, %s, expected 0", value, when));
+        write_reg(REG_LOST_WORDS, 32'h0);
+      end
+
+      // nothing traced, then a flush at a word boundary
+      configure(setting_base, setting_size_log2, setting_watermark, setting_timeout);
+      wait_mesh_ready();
+      live_restart();
+      trace_on();
+      flush_now();
+      cycles(150);
+      read_reg(REG_WRITE_OFFSET, value);
+      if (value != 0) begin
+        report_error($sformatf("MEM_WRITE_OFFSET reads %h after a flush with nothing traced, %s, expected 0", value,
+                               when));
+      end
+
+      // the first word in memory opens the new stream with a discontinuity packet
+      sw_on = 1'b1;
+      profile(k % 3, 1, 4, 100);
+      run_slots(150);
+      quiet(30);
+      flush_now();
+      guard = 0;
+      while (commit_total < 64 && guard < 4000) begin
+        cycles(1);
+        guard++;
+      end
+      word = longint'(ring_base >> 5);
+      if (!memory.exists(word) || !memory.exists(word + 1)) begin
+        report_error($sformatf("no trace at memory-ring offset 0 after the restart, %s", when));
+      end else if (memory[word] == {256{1'b1}} && memory[word + 1] == {256{1'b1}}) begin
+        report_error($sformatf("the memory ring begins with two words of pad bytes, %s, expected the new stream at offset 0",
+                               when));
+        padded++;
+      end else if (memory[word][7:6] != 2'd3) begin
+        report_error($sformatf("the memory ring begins with byte %h, %s, expected a discontinuity packet", memory[word][7:0],
+                               when));
+      end
+    end
+    $display("note [%s]: pad words at offset 0 after %0d of 20 mesh resets in a core reset's handshake", run_name, padded);
+  endtask
+
   // STATUS.mesh_ready read back to back through core resets with a burst
   // response held, and through mesh resets of 8 to 11 and 30 to 40 cycles
   task automatic test_mesh_ready();
@@ -2590,6 +2697,8 @@ module knapweed_btu_tb;
       test_reset_outputs();
     end else if (name == "lost_overlap") begin
       test_lost_overlap();
+    end else if (name == "overlap_pads") begin
+      test_overlap_pads();
     end else if (name == "mesh_ready") begin
       test_mesh_ready();
     end else if (name == "error_reset") begin
@@ -2674,8 +2783,8 @@ module knapweed_btu_tb;
              (mesh_high + mesh_low) / 1ns, mesh_start / 1ns);
     // only a run that starts from clean_start's resets can be a second part
     foreach (then_parts[i]) begin
-      if (!(then_parts[i] inside {"timeout_lower", "mesh_decode", "reset_outputs", "lost_overlap", "mesh_ready",
-                                  "error_reset"})) begin
+      if (!(then_parts[i] inside {"timeout_lower", "mesh_decode", "reset_outputs", "lost_overlap", "overlap_pads",
+                                  "mesh_ready", "error_reset"})) begin
         abort_run($sformatf("test %s cannot run as a second part", then_parts[i]));
       end
     end
