@@ -509,11 +509,13 @@ $(BENCH_BINARY): $(STAMPS)/bench.sha256
 # The bench's power-up phases run alone (+test=powerup), each from
 # POWERUP_STATES random start states of the block and with the bench's seed
 # set to the state's number. A run passes as a run of the bench does, and
-# the target fails on any run that does not.
+# the target fails on any run that does not. core_first_configured sets the
+# handshake and pointer registers itself, so its runs vary only the rest of
+# the state, which the bench's own run starts at zero.
 POWERUP_DIR := build/powerup-random
 POWERUP_STATES ?= 200
 POWERUP_JOBS ?= 4
-POWERUP_ORDERS := core_first mesh_first
+POWERUP_ORDERS := core_first mesh_first core_first_configured
 MESH_PERIOD_NS := $(shell jq -r '.clocks[1].period_ns // empty' $(DESIGN_JSON) 2>/dev/null)
 POWERUP_LOGS := $(foreach order,$(POWERUP_ORDERS),$(foreach state,$(shell seq 1 $(POWERUP_STATES)),$(POWERUP_DIR)/$(order)-$(state).log))
 .PHONY: powerup-random powerup-runs
