@@ -2145,12 +2145,87 @@ module knapweed_btu_tb;
     end
   endtask
 
+  // Power-up state of a mesh side never reset that reads as configured, with
+  // both handshakes idle, a write pointer of 0 and a release pointer of 40.
+  // The core reset that comes first must not count those 40 words.
+  // The registers are set at time 0, before the first clock edge, and keep
+  // the value until their own logic loads them. Verilator takes plain writes.
+  // Other simulators can warn about a second writer of an always_ff register,
+  // so there each one is forced and released at once. In Verilator, forces
+  // would slow every run of the bench by a quarter to a third.
+  // The core side's handshake is set idle too, because from the simulator's
+  // zero state it would start one at once and clear the pointers before the
+  // core reset. The core side is left in its settle, in which the packer
+  // drops the packets of a random start state, and the spill in its burst
+  // hold, so that no burst holds the handshake open until the mesh reset,
+  // which counts nothing.
+`ifdef VERILATOR
+  `define BTU_PIN(target, value) target = value;
+`else
+  `define BTU_PIN(target, value) force target = value; release target;
+`endif
+
+  task automatic configured_mesh_state();
+    // neither domain in reset
+    `BTU_PIN(dut.u_core_reset_sync.sample_first_stage, 1'b0)
+    `BTU_PIN(dut.u_core_reset_sync.sample_second_stage, 1'b0)
+    `BTU_PIN(dut.u_mesh_reset_sync.sample_first_stage, 1'b0)
+    `BTU_PIN(dut.u_mesh_reset_sync.sample_second_stage, 1'b0)
+
+    // core side: settling after a handshake, nothing published
+    `BTU_PIN(dut.u_ring_ctrl.u_handshake_sync.first_stage, '0)
+    `BTU_PIN(dut.u_ring_ctrl.u_handshake_sync.second_stage, '0)
+    `BTU_PIN(dut.u_ring_ctrl.clear_state, dut.u_ring_ctrl.CLEAR_IDLE)
+    `BTU_PIN(dut.u_ring_ctrl.core_req_q, 1'b0)
+    `BTU_PIN(dut.u_ring_ctrl.core_ack_q, 1'b0)
+    `BTU_PIN(dut.u_ring_ctrl.core_reset_q, 1'b0)
+    `BTU_PIN(dut.u_ring_ctrl.settle_q, 2'd3)
+    `BTU_PIN(dut.u_ring_ctrl.lost_window_q, '0)
+    `BTU_PIN(dut.u_ring_ctrl.marker_q, 1'b0)
+    `BTU_PIN(dut.u_ring_ctrl.published_q, '0)
+    `BTU_PIN(dut.u_ring_ctrl.write_gray_q, '0)
+
+    // mesh side: configured, both handshakes idle
+    `BTU_PIN(dut.u_spill.u_control_sync.first_stage, '0)
+    `BTU_PIN(dut.u_spill.u_control_sync.second_stage, '0)
+    `BTU_PIN(dut.u_spill.serve_state, dut.u_spill.SERVE_IDLE)
+    `BTU_PIN(dut.u_spill.mesh_ack_q, 1'b0)
+    `BTU_PIN(dut.u_spill.own_state, dut.u_spill.OWN_IDLE)
+    `BTU_PIN(dut.u_spill.mesh_req_q, 1'b0)
+    `BTU_PIN(dut.u_spill.mesh_reset_q, 1'b0)
+    `BTU_PIN(dut.u_spill.pointer_settle_q, '0)
+    `BTU_PIN(dut.u_spill.load_count_q, 2'd2)
+    `BTU_PIN(dut.u_spill.configured_q, 1'b1)
+
+    // mesh side: write pointer 0, release pointer 40, no burst
+    `BTU_PIN(dut.u_spill.u_write_sync.first_stage, '0)
+    `BTU_PIN(dut.u_spill.u_write_sync.second_stage, '0)
+    `BTU_PIN(dut.u_spill.write_words_q, '0)
+    `BTU_PIN(dut.u_spill.issue_word_q, '0)
+    `BTU_PIN(dut.u_spill.fetch_q, '0)
+    `BTU_PIN(dut.u_spill.release_q, 10'd40)
+    `BTU_PIN(dut.u_spill.published_q, '0)
+    `BTU_PIN(dut.u_spill.release_gray_q, '0)
+    `BTU_PIN(dut.u_spill.push_q, '0)
+    `BTU_PIN(dut.u_spill.pop_q, '0)
+    `BTU_PIN(dut.u_spill.response_q, 1'b0)
+    `BTU_PIN(dut.u_spill.issue_hold_q, 2'd3)
+    `BTU_PIN(dut.u_spill.awvalid_q, 1'b0)
+    `BTU_PIN(dut.u_spill.error_q, 1'b0)
+    `BTU_PIN(dut.u_spill.rewind_q, 1'b0)
+  endtask
+
+`undef BTU_PIN
+
   // Both reset pins high from time zero with the block's flops and macros in
   // any state, then a reset of each domain in the given order. No output is
   // judged before the reset of its domain has acted.
   task automatic power_up(string order);
     string what;
-    what = {"power-up, ", order == "core_first" ? "core" : "mesh", " reset first"};
+    what = {"power-up, ", order == "mesh_first" ? "mesh" : "core", " reset first"};
+    if (order == "core_first_configured") begin
+      what = {what, ", mesh side configured"};
+    end
     core_unknown = 1'b1;
     mesh_unknown = 1'b1;
     slave_mode = SLAVE_OFF;
@@ -2159,7 +2234,7 @@ module knapweed_btu_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     cycles(random.range(4, 40));
-    if (order == "core_first") begin
+    if (order != "mesh_first") begin
       core_pulse(9);
       cycles(random.range(20, 200));
       mesh_pulse(9);
@@ -2326,6 +2401,113 @@ module knapweed_btu_tb;
       profile(k % 3, 1, 4, 100);
       run_slots(100);
     end
+  endtask
+
+  // A mesh reset falling 0 to 9 core edges after a core reset's release,
+  // early or late in the core cycle. The stream restarts at offset 0 with no
+  // pad words, and LOST_WORDS reads 0. Nothing is traced before the flush,
+  // which lets the spill send any complete words, so pad words left in the
+  // ring reach memory and move MEM_WRITE_OFFSET.
+  task automatic test_overlap_pads();
+    int high_ps;
+    int period_ps;
+    int padded;
+    slave_settings(100, 100, 2, 8);
+    if (!second_part) begin
+      power_on(1'b0);
+    end
+    high_ps = $rtoi(core_high / 1ps);
+    period_ps = $rtoi((core_high + core_low) / 1ps);
+    start_trace(48'h0000_00d8_0000, 16, 384, 0);
+    profile(0, 1, 4, 100);
+    run_slots(300);
+    padded = 0;
+    for (int k = 0; k < 20; k++) begin
+      int after;
+      bit late;
+      int release_ps;
+      int fall_ps;
+      string phase;
+      string when;
+      bit [31:0] value;
+      longint word;
+      int guard;
+      after = k / 2;
+      late = k % 2 == 1;
+      phase = "early";
+      if (late) begin
+        phase = "late";
+      end
+      when = $sformatf("mesh reset falling %0d core edges after the core reset's release, %s in the cycle", after, phase);
+      quiet(40);
+
+      // rst_mesh_n falls while clk_core is high (early) or low (late)
+      core_assert();
+      release_ps = 10 + random.below(high_ps / 2);
+      core_release(6, release_ps);
+      if (late) begin
+        fall_ps = high_ps + 10 + random.below(period_ps - high_ps - 20);
+      end else if (after == 0) begin
+        fall_ps = release_ps + 1 + random.below(high_ps - release_ps - 11);
+      end else begin
+        fall_ps = 10 + random.below(high_ps - 20);
+      end
+      if (after == 0) begin
+        #(real'(fall_ps - release_ps) * 1ps);
+      end else begin
+        cycles(after);
+        #(real'(fall_ps) * 1ps);
+      end
+      mesh_fall();
+      mesh_epoch_end();
+      mesh_release(7, random.below(1240));
+      wait_handshake("a mesh reset in a core reset's handshake");
+      epoch_after_core_reset();
+      memory.delete();
+
+      read_reg(REG_LOST_WORDS, value);
+      if (value != 0) begin
+        report_error($sformatf("LOST_WORDS reads %0d, %s, expected 0", value, when));
+        write_reg(REG_LOST_WORDS, 32'h0);
+      end
+
+      // nothing traced, then a flush at a word boundary
+      configure(setting_base, setting_size_log2, setting_watermark, setting_timeout);
+      wait_mesh_ready();
+      live_restart();
+      trace_on();
+      flush_now();
+      cycles(150);
+      read_reg(REG_WRITE_OFFSET, value);
+      if (value != 0) begin
+        report_error($sformatf("MEM_WRITE_OFFSET reads %h after a flush with nothing traced, %s, expected 0", value,
+                               when));
+      end
+
+      // the first word in memory opens the new stream with a discontinuity packet
+      sw_on = 1'b1;
+      profile(k % 3, 1, 4, 100);
+      run_slots(150);
+      quiet(30);
+      flush_now();
+      guard = 0;
+      while (commit_total < 64 && guard < 4000) begin
+        cycles(1);
+        guard++;
+      end
+      word = longint'(ring_base >> 5);
+      if (!memory.exists(word) || !memory.exists(word + 1)) begin
+        report_error($sformatf("no trace at memory-ring offset 0 after the restart, %s", when));
+      end else if (memory[word] == {256{1'b1}} && memory[word + 1] == {256{1'b1}}) begin
+        report_error($sformatf("the memory ring begins with two words of pad bytes, %s, expected the new stream at offset 0",
+                               when));
+        padded++;
+      end else if (memory[word][7:6] != 2'd3) begin
+        report_error($sformatf("the memory ring begins with byte %h, %s, expected a discontinuity packet", memory[word][7:0],
+                               when));
+      end
+    end
+    $display("note [%s]: pad words at offset 0 after %0d of 20 mesh resets in a core reset's handshake", run_name, padded);
   endtask
 
   // STATUS.mesh_ready read back to back through core resets with a burst
@@ -2515,6 +2697,8 @@ module knapweed_btu_tb;
       test_reset_outputs();
     end else if (name == "lost_overlap") begin
       test_lost_overlap();
+    end else if (name == "overlap_pads") begin
+      test_overlap_pads();
     end else if (name == "mesh_ready") begin
       test_mesh_ready();
     end else if (name == "error_reset") begin
@@ -2599,13 +2783,16 @@ module knapweed_btu_tb;
              (mesh_high + mesh_low) / 1ns, mesh_start / 1ns);
     // only a run that starts from clean_start's resets can be a second part
     foreach (then_parts[i]) begin
-      if (!(then_parts[i] inside {"timeout_lower", "mesh_decode", "reset_outputs", "lost_overlap", "mesh_ready",
-                                  "error_reset"})) begin
+      if (!(then_parts[i] inside {"timeout_lower", "mesh_decode", "reset_outputs", "lost_overlap", "overlap_pads",
+                                  "mesh_ready", "error_reset"})) begin
         abort_run($sformatf("test %s cannot run as a second part", then_parts[i]));
       end
     end
-    if (!(powerup_order inside {"", "core_first", "mesh_first"})) begin
-      abort_run($sformatf("+powerup=%s is neither core_first nor mesh_first", powerup_order));
+    if (!(powerup_order inside {"", "core_first", "mesh_first", "core_first_configured"})) begin
+      abort_run($sformatf("+powerup=%s is not core_first, mesh_first or core_first_configured", powerup_order));
+    end
+    if (powerup_order == "core_first_configured") begin
+      configured_mesh_state();
     end
 
     fork
