@@ -486,8 +486,15 @@ BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 # twelve runs take about a minute more (record ci-1).
 BENCH_FLAGS := --binary --timing --assert -Wno-fatal -j 4 -CFLAGS -O0 --timescale $(BENCH_TIMESCALE)
 
+# Runs that set RTL registers at power-up, from a module bound into the
+# bench. A netlist keeps none of those names, so these runs are the
+# project's own and not in design.json, whose bench the sign-off also runs
+# on the netlists.
+BENCH_STATE_FILES := tb/btu_powerup_state.sv
+BENCH_STATE_RUNS := +test=powerup +powerup=core_first_configured +mesh_period_ns=1.110
+
 bench: $(BENCH_BINARY)
-	@jq -r '.bench.plusargs[]' $(DESIGN_JSON) | { status=0; index=0; \
+	@{ jq -r '.bench.plusargs[]' $(DESIGN_JSON); printf '%s\n' '$(BENCH_STATE_RUNS)'; } | { status=0; index=0; \
 	while read -r plusargs; do \
 	    index=$$((index + 1)); log=$(BENCH_DIR)/run$$index.log; \
 	    timeout 600 $(BENCH_BINARY) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
@@ -496,13 +503,13 @@ bench: $(BENCH_BINARY)
 	done; exit $$status; }
 
 $(STAMPS)/bench.sha256: FORCE
-	$(call update_stamp,$(BENCH_FILES) $(RTL_FILES) $(DESIGN_JSON),'$(shell verilator --version)' '$(BENCH_FLAGS)')
+	$(call update_stamp,$(BENCH_FILES) $(BENCH_STATE_FILES) $(RTL_FILES) $(DESIGN_JSON),'$(shell verilator --version)' '$(BENCH_FLAGS)')
 
 $(BENCH_BINARY): $(STAMPS)/bench.sha256
 	@test -n "$(BENCH_TOP)" || { echo "design.json names no bench"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) \
-	    -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	    -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) $(BENCH_STATE_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
 # Power-up from random start states
@@ -522,7 +529,7 @@ POWERUP_LOGS := $(foreach order,$(POWERUP_ORDERS),$(foreach state,$(shell seq 1 
 
 powerup-random:
 	@rm -rf $(POWERUP_DIR) && mkdir -p $(POWERUP_DIR)
-	@printf '%s\n' $(abspath $(BENCH_FILES) $(RTL_FILES)) > $(POWERUP_DIR)/files.f
+	@printf '%s\n' $(abspath $(BENCH_FILES) $(BENCH_STATE_FILES) $(RTL_FILES)) > $(POWERUP_DIR)/files.f
 	@$(MAKE) --no-print-directory -j $(POWERUP_JOBS) powerup-runs
 	@failed=0; for log in $(POWERUP_LOGS); do \
 	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
@@ -562,7 +569,7 @@ $(ASSERTION_DIR)/%: FORCE
 	    [ -n "$$line" ] || { echo "case $*: $$file holds no assertion $* and the case expects no text"; exit 1; }; \
 	    pattern="%Error: ([^ ]*/)?$$(basename $$copy):$$line: Assertion failed"; \
 	fi; \
-	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $@/obj $(BENCH_FILES) \
+	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $@/obj $(BENCH_FILES) $(BENCH_STATE_FILES) \
 	    $$(printf '%s\n' $(RTL_FILES) | sed "s|^$$file\$$|$$copy|") > $@/build.log 2>&1 \
 	    || { tail -n 20 $@/build.log; echo "case $*: the bench did not build"; exit 1; }; \
 	timeout 600 $@/obj/V$(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $@/run.log 2>&1; status=$$?; \

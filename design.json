@@ -62,7 +62,6 @@
       "+test=dr9 +then=mesh_ready +mesh_period_ns=1.110",
       "+test=resets +mesh_period_ns=1.110",
       "+test=random +mesh_period_ns=1.110",
-      "+test=powerup +powerup=core_first_configured +mesh_period_ns=1.110",
       "+test=overlap_pads +mesh_period_ns=1.110"
     ]
   },

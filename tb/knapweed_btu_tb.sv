@@ -2145,78 +2145,6 @@ module knapweed_btu_tb;
     end
   endtask
 
-  // Power-up state of a mesh side never reset that reads as configured, with
-  // both handshakes idle, a write pointer of 0 and a release pointer of 40.
-  // The core reset that comes first must not count those 40 words.
-  // The registers are set at time 0, before the first clock edge, and keep
-  // the value until their own logic loads them. Verilator takes plain writes.
-  // Other simulators can warn about a second writer of an always_ff register,
-  // so there each one is forced and released at once. In Verilator, forces
-  // would slow every run of the bench by a quarter to a third.
-  // The core side's handshake is set idle too, because from the simulator's
-  // zero state it would start one at once and clear the pointers before the
-  // core reset. The core side is left in its settle, in which the packer
-  // drops the packets of a random start state, and the spill in its burst
-  // hold, so that no burst holds the handshake open until the mesh reset,
-  // which counts nothing.
-`ifdef VERILATOR
-  `define BTU_PIN(target, value) target = value;
-`else
-  `define BTU_PIN(target, value) force target = value; release target;
-`endif
-
-  task automatic configured_mesh_state();
-    // neither domain in reset
-    `BTU_PIN(dut.u_core_reset_sync.sample_first_stage, 1'b0)
-    `BTU_PIN(dut.u_core_reset_sync.sample_second_stage, 1'b0)
-    `BTU_PIN(dut.u_mesh_reset_sync.sample_first_stage, 1'b0)
-    `BTU_PIN(dut.u_mesh_reset_sync.sample_second_stage, 1'b0)
-
-    // core side: settling after a handshake, nothing published
-    `BTU_PIN(dut.u_ring_ctrl.u_handshake_sync.first_stage, '0)
-    `BTU_PIN(dut.u_ring_ctrl.u_handshake_sync.second_stage, '0)
-    `BTU_PIN(dut.u_ring_ctrl.clear_state, dut.u_ring_ctrl.CLEAR_IDLE)
-    `BTU_PIN(dut.u_ring_ctrl.core_req_q, 1'b0)
-    `BTU_PIN(dut.u_ring_ctrl.core_ack_q, 1'b0)
-    `BTU_PIN(dut.u_ring_ctrl.core_reset_q, 1'b0)
-    `BTU_PIN(dut.u_ring_ctrl.settle_q, 2'd3)
-    `BTU_PIN(dut.u_ring_ctrl.lost_window_q, '0)
-    `BTU_PIN(dut.u_ring_ctrl.marker_q, 1'b0)
-    `BTU_PIN(dut.u_ring_ctrl.published_q, '0)
-    `BTU_PIN(dut.u_ring_ctrl.write_gray_q, '0)
-
-    // mesh side: configured, both handshakes idle
-    `BTU_PIN(dut.u_spill.u_control_sync.first_stage, '0)
-    `BTU_PIN(dut.u_spill.u_control_sync.second_stage, '0)
-    `BTU_PIN(dut.u_spill.serve_state, dut.u_spill.SERVE_IDLE)
-    `BTU_PIN(dut.u_spill.mesh_ack_q, 1'b0)
-    `BTU_PIN(dut.u_spill.own_state, dut.u_spill.OWN_IDLE)
-    `BTU_PIN(dut.u_spill.mesh_req_q, 1'b0)
-    `BTU_PIN(dut.u_spill.mesh_reset_q, 1'b0)
-    `BTU_PIN(dut.u_spill.pointer_settle_q, '0)
-    `BTU_PIN(dut.u_spill.load_count_q, 2'd2)
-    `BTU_PIN(dut.u_spill.configured_q, 1'b1)
-
-    // mesh side: write pointer 0, release pointer 40, no burst
-    `BTU_PIN(dut.u_spill.u_write_sync.first_stage, '0)
-    `BTU_PIN(dut.u_spill.u_write_sync.second_stage, '0)
-    `BTU_PIN(dut.u_spill.write_words_q, '0)
-    `BTU_PIN(dut.u_spill.issue_word_q, '0)
-    `BTU_PIN(dut.u_spill.fetch_q, '0)
-    `BTU_PIN(dut.u_spill.release_q, 10'd40)
-    `BTU_PIN(dut.u_spill.published_q, '0)
-    `BTU_PIN(dut.u_spill.release_gray_q, '0)
-    `BTU_PIN(dut.u_spill.push_q, '0)
-    `BTU_PIN(dut.u_spill.pop_q, '0)
-    `BTU_PIN(dut.u_spill.response_q, 1'b0)
-    `BTU_PIN(dut.u_spill.issue_hold_q, 2'd3)
-    `BTU_PIN(dut.u_spill.awvalid_q, 1'b0)
-    `BTU_PIN(dut.u_spill.error_q, 1'b0)
-    `BTU_PIN(dut.u_spill.rewind_q, 1'b0)
-  endtask
-
-`undef BTU_PIN
-
   // Both reset pins high from time zero with the block's flops and macros in
   // any state, then a reset of each domain in the given order. No output is
   // judged before the reset of its domain has acted.
@@ -2234,6 +2162,9 @@ module knapweed_btu_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     cycles(random.range(4, 40));
+    if (order == "core_first_configured" && !btu_probe_pkg::configured_state_set) begin
+      abort_run("+powerup=core_first_configured needs the bench built with its power-up state module");
+    end
     if (order != "mesh_first") begin
       core_pulse(9);
       cycles(random.range(20, 200));
@@ -2764,6 +2695,10 @@ module knapweed_btu_tb;
       abort_run($sformatf("+mesh_period_ns=%0f is outside 0.1 to 100 ns", mesh_period_ns));
     end
     mesh_start = real'(random.below($rtoi(mesh_period_ns * 1000.0 + 0.5))) * 1ps;
+    // a power-up state set at time 0 must come ahead of every clock edge
+    if (powerup_order == "core_first_configured" && mesh_start == 0) begin
+      mesh_start = 1ps;
+    end
 
     // a power-up phase starts with both reset pins high
     rst_core_n = powerup_order != "";
@@ -2790,9 +2725,6 @@ module knapweed_btu_tb;
     end
     if (!(powerup_order inside {"", "core_first", "mesh_first", "core_first_configured"})) begin
       abort_run($sformatf("+powerup=%s is not core_first, mesh_first or core_first_configured", powerup_order));
-    end
-    if (powerup_order == "core_first_configured") begin
-      configured_mesh_state();
     end
 
     fork
