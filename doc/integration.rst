@@ -443,9 +443,8 @@ cuts a burst for any other reason.
 reset with it. The block's ready and valid outputs on that port clear
 asynchronously as soon as ``rst_core_n`` falls, so a transaction in progress
 is abandoned, and a master that is not reset would wait for its response
-forever. The readies rise again at the first clk_cfg edge after the block's
-internal cfg reset ends, the sixth clk_core edge after the first one that
-samples ``rst_core_n`` high. ``rst_mesh_n`` clears ``m_axi_awvalid``,
+forever. The readies rise again at e1 + 5 (e1 as the interface document
+defines it, section AXI4-Lite slave). ``rst_mesh_n`` clears ``m_axi_awvalid``,
 ``m_axi_wvalid`` and ``m_axi_bready`` as soon as it falls.
 
 Scan

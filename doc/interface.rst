@@ -415,9 +415,9 @@ The length of a packet is ``1 + D + T``, with ``T`` = 0 when tcode is 7.
      - 30
 
 The byte 0xFF is a pad byte and is never a header, because a packet with dmode
-3 always carries a full target. A decoder skips pad bytes. Two whole words of
-them mark the place where a mesh reset cut the stream (section Stream in
-memory).
+3 always carries a full target. A decoder skips pad bytes. A run of whole
+words of them can mark the place where a mesh reset cut the stream (section
+Stream in memory).
 
 Cycle delta
 ~~~~~~~~~~~
@@ -542,12 +542,12 @@ After a mesh reset alone the stream goes on from the last committed write
 offset with two words of pad bytes, and the word after them begins with the
 new stream's first packet, a discontinuity packet (dmode 3). The old stream's
 committed bytes can end inside a packet whose last bytes were lost with the
-ring. Two whole words of pad bytes appear nowhere else in the stream, because
-a flush pads only the rest of a word that holds a packet byte, and a packet
-is at most nine bytes with a header that is never a pad byte. A decoder that
-reaches two such words drops the packet it has not finished and goes on at
-the word after them. A mesh reset that meets a core reset's handshake writes
-no pad words, since the stream then restarts at offset 0.
+ring. The pad words of mesh resets come in pairs and end a run of whole words
+of pad bytes. A decoder that reaches such a run inside a packet drops the
+packet if the run has an even number of words, and otherwise ends the packet
+in the run's first word. It goes on at the word after the run. A mesh reset
+that meets a core reset's handshake writes no pad words, since the stream
+then restarts at offset 0.
 
 AXI4 write master
 -----------------
@@ -595,13 +595,13 @@ return 0, writes to them are ignored, and every response is OKAY. The port has
 no PROT signals.
 
 Every ready and valid output of the port is cleared asynchronously when
-``rst_core_n`` falls. The readies rise at the first clk_cfg edge after
-``cfg_reset`` falls, which is the sixth clk_core edge after the first one that
-samples ``rst_core_n`` high, and ``cfg_phase`` is first high in the core cycle
-that ends at the fourth. ``cfg_reset`` follows the block's core reset by three
-clk_core cycles at both ends. clk_cfg stops after the third clk_core edge that
-follows the fall of ``rst_core_n``, and restarts at the fourth clk_core edge
-after the first one that samples ``rst_core_n`` high. A transaction in
+``rst_core_n`` falls. The edges after a core reset are counted from e1, the
+first clk_core edge that samples ``rst_core_n`` high. clk_cfg stops after the
+third clk_core edge that follows the fall of ``rst_core_n``, and its first
+edge after the reset is e1 + 3, which ends the first core cycle with
+``cfg_phase`` high. The readies rise at e1 + 5, the first clk_cfg edge after
+``cfg_reset`` falls. ``cfg_reset`` follows the block's core reset by three
+clk_core cycles at both ends. A transaction in
 progress when ``rst_core_n`` falls is abandoned, so the master must be reset
 with it. An access that is waiting when the reset ends is accepted once the
 readies rise, and never earlier.

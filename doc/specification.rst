@@ -855,8 +855,7 @@ the wire and the second stage's setup. ``make sync-resolution`` takes this
 as the setup slack from each of the 44 first stages to its second stage at
 SS in the functional mode, with the sign-off's extracted parasitics, its 5%
 derate and the setup uncertainty, so each figure is a lower bound. It fails
-any first stage under 664.3 ps, the least time of release 3.0's layout (run
-signoff-8), on which the figures below rested first. In run signoff-11:
+any first stage under 664.3 ps. In run signoff-11:
 
 .. list-table::
    :header-rows: 1
@@ -931,7 +930,7 @@ data synchronizers (slope over the deepest decade; 11.5 ps by the whole fit)
 and 15.8 ps for the reset synchronizers' ``DFFASRHQNx1_ASAP7_75t_L``. With
 those figures and the resolution times of run signoff-11, the 40 data
 synchronizers give 1.3e10 years for the worst clk_core stage and 1.4e9 years
-for the block (1.1e10 and 1.4e9 years on signoff-8's times). The reset
+for the block. The reset
 synchronizers change only at a reset and are left out. The measurement
 rests on the kit's transistor models, without mismatch, noise or supply
 droop.
@@ -1480,8 +1479,9 @@ A mesh request reaches the core side within nine core cycles of the fall of
 ``rst_mesh_n`` (four clk_mesh and three clk_core cycles at most, 6.9 ns). The
 12 cycles of step 5 therefore cover a mesh reset whose pin falls before the
 core side sees the acknowledge fall, and up to two core cycles after it. With
-no burst outstanding, a core reset alone releases the stall at the 24th
-clk_core edge after the first one that samples ``rst_core_n`` high.
+no burst outstanding, a core reset alone releases the stall at e1 + 23 or
+e1 + 24, by the phase of clk_mesh (e1 as the interface document defines it,
+section AXI4-Lite slave).
 
 A mesh reset alone (``rst_mesh_n`` pulsed while clk_core runs) goes in this
 order:
