@@ -31,6 +31,11 @@ specification handles them in its sections Resets, Resets of one domain
 alone, Control and Synchronizers at the grade, and the run record resets-1
 gives the cases before and after.
 
+DR-46 and DR-47 are faults of release 3.2's resets, each shown by a failing
+test against its RTL. The specification handles them in its section Resets
+of one domain alone, and the run record resets-2 gives the cases before and
+after.
+
 The last column names the testbench run that covers each row (run as
 ``test=NAME``) or the layout run or check that does. The testbench's memory
 slave also checks every AW in every run: the burst stays inside the memory
@@ -537,3 +542,22 @@ are proved by ``make assertion-proofs``.
      - Handled. A burst starts no sooner than three cycles after the pointer is
        live.
      - none (no run shows the race)
+   * - DR-46
+     - medium
+     - After a power-up with the core reset first, a mesh side that was never
+       reset but read as configured answered the core reset's handshake with
+       a count, and ``LOST_WORDS`` read 984 after both handshakes.
+     - Handled. The core side drops the count of a core reset that began
+       with the settings key not armed, which only the first core reset
+       since power-up does.
+     - ``make bench``, run ``test=powerup +powerup=core_first_configured``
+       (the power-up state set by the RTL runs' own module), and ``make
+       powerup-random``
+   * - DR-47
+     - low
+     - A mesh reset that met a core reset's handshake could write its two pad
+       words at offset 0, because they started on any mesh request seen with
+       the clear handshake idle, also in the lost-word window and the settle.
+     - Handled. The pad words start only once the core side has released
+       the stall, under the same condition as the occupancy count.
+     - ``test=overlap_pads``

@@ -546,8 +546,8 @@ ring. The pad words of mesh resets come in pairs and end a run of whole words
 of pad bytes. A decoder that reaches such a run inside a packet drops the
 packet if the run has an even number of words, and otherwise ends the packet
 in the run's first word. It goes on at the word after the run. A mesh reset
-that meets a core reset's handshake writes no pad words, since the stream
-then restarts at offset 0.
+whose request reaches the core side while it still holds the stall after a
+core reset writes no pad words, since the stream then restarts at offset 0.
 
 AXI4 write master
 -----------------
@@ -948,10 +948,10 @@ Requests that meet
        any state
      - After both handshakes ``LOST_WORDS`` and ``MEM_WRITE_OFFSET`` read 0,
        and the stream starts at offset 0, with two pad words when the mesh
-       reset comes after the core reset's handshake. No burst leaves before
-       the first core reset, but from a state that already holds the
-       settings key (the specification, section Resets of one domain alone,
-       gives the odds).
+       reset's request reaches the core side after it releases the stall.
+       No burst leaves before the first core reset. A state that already
+       holds the settings key or its opening value is the exception (the
+       specification, section Resets of one domain alone, gives the odds).
    * - Records while a reset or a handshake runs
      - Not accepted and not in the LBR. A discontinuity follows. Records
        sampled up to seven clk_core edges after ``rst_mesh_n`` falls (nine

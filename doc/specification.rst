@@ -1469,7 +1469,8 @@ order:
    acknowledge when the request falls.
 5. The core side waits 12 core cycles after it sees the acknowledge fall. It
    then adds the pending count to ``LOST_WORDS``, unless a mesh request has
-   reached it since the core reset, and waits three more cycles before it
+   reached it since the core reset or the reset began with the settings key
+   not armed (below), and waits three more cycles before it
    marks a discontinuity and releases the stall. The mesh side waits three of
    its own cycles before it uses the synchronized pointer again, and three
    more before it starts a burst, so that the burst length, which takes three
@@ -1517,8 +1518,8 @@ When both resets are asserted together everything clears, both handshakes run
 after release with nothing to send or count, and ``LOST_WORDS`` stays 0. A
 side counts no words while it is itself in a handshake, so a reset of one
 domain during the other's handshake adds nothing either. A mesh request that
-meets the core side's own handshake writes no pad words, because the stream
-then restarts at offset 0.
+reaches the core side before it releases the stall after a core reset writes
+no pad words, because the stream then restarts at offset 0.
 
 At power-up every flop holds a random value until its domain is reset, and
 the two resets may come in either order. A side therefore never takes a
@@ -1534,10 +1535,13 @@ edges at most, so it arms only when it already holds the key or the opening
 value, about once in 60,000 power-ups. Until then the mesh side, which starts
 bursts only with loaded settings, sends nothing, so no burst leaves before the
 core side has been reset. A mesh side whose random state equals that of a
-running, configured one cannot be told apart from one by any logic, and such
-a state can still give a count after a core reset that comes first. In run
-resets-1, 500 random power-ups in each order (``make powerup-random``) gave
-none.
+running, configured one cannot be told apart from one by any logic, and it
+can report a count to the first core reset. That reset began with the key not
+armed, which a register beside the key records for each core reset, so the
+core side drops the count, since nothing can have been traced before it. Only a state that already holds the key or the opening value can
+still give such a count. In run resets-2, 200 random power-ups in each order
+and 200 in which the bench also set a configured mesh side's registers
+(``make powerup-random``) gave none.
 
 Records that retire while a reset or a handshake runs are not traced and do not
 enter the LBR. The discontinuity packet that follows tells the decoder.

@@ -549,3 +549,13 @@ Each run has a short record beside this file.
      - clean
      - 7,554.7
      - release-3.2.rst
+   * - resets-2
+     - 60cc7b4
+     - tests of release 3.2's two reset faults, each failing on 3.2's RTL and passing on the mend; make powerup-random: 200 of 600 random starts wrong on 3.2 (every configured start), 0 of 600 on the mend
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - resets-2.rst
