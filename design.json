@@ -56,13 +56,12 @@
       "+test=dr2 +then=timeout_lower +mesh_period_ns=1.110",
       "+test=dr3 +mesh_period_ns=1.110",
       "+test=dr4 +then=error_reset +mesh_period_ns=1.110",
-      "+test=dr5 +then=lost_overlap +mesh_period_ns=1.110",
+      "+test=dr5 +then=lost_overlap,overlap_pads +mesh_period_ns=1.110",
       "+test=dr6 +then=mesh_decode,reset_outputs +mesh_period_ns=1.110",
       "+test=dr8 +powerup=mesh_first +mesh_period_ns=1.110",
       "+test=dr9 +then=mesh_ready +mesh_period_ns=1.110",
       "+test=resets +mesh_period_ns=1.110",
-      "+test=random +mesh_period_ns=1.110",
-      "+test=overlap_pads +mesh_period_ns=1.110"
+      "+test=random +mesh_period_ns=1.110"
     ]
   },
   "spec": "doc/specification.rst",
