@@ -560,4 +560,4 @@ are proved by ``make assertion-proofs``.
        the clear handshake idle, also in the lost-word window and the settle.
      - Handled. The pad words start only once the core side has released
        the stall, under the same condition as the occupancy count.
-     - ``test=overlap_pads``
+     - ``test=dr5`` (overlap_pads)

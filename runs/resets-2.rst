@@ -29,9 +29,9 @@ Faults and tests
        3, and in 200 of 200 random starts
    * - 2. A mesh reset that meets a core reset's handshake writes two pad
        words at offset 0
-     - ``test=overlap_pads``: 20 rounds, ``rst_mesh_n`` falling 0 to 9
-       clk_core edges after ``rst_core_n`` rises, early and late in the
-       cycle; ``LOST_WORDS``, then ``MEM_WRITE_OFFSET`` after a flush with
+     - ``test=dr5``, part overlap_pads: 20 rounds, ``rst_mesh_n`` falling
+       0 to 9 clk_core edges after ``rst_core_n`` rises, early and late in
+       the cycle; ``LOST_WORDS``, then ``MEM_WRITE_OFFSET`` after a flush with
        nothing traced, then the first words in memory
      - ``MEM_WRITE_OFFSET reads 00000040 after a flush with nothing traced,
        mesh reset falling 4 core edges after the core reset's release``,
@@ -80,9 +80,12 @@ side before it releases the stall after a core reset writes no pad words.
      - 200 in each order, 200 configured
      - 0
 
-``make bench`` on the mended RTL: the thirteen design.json runs and the
-configured power-up run pass. On release 3.2's RTL the twelve older runs
-pass and the two new ones fail.
+``make bench`` on the mended RTL: the twelve design.json runs and the
+configured power-up run pass. On release 3.2's RTL the configured power-up
+run fails and so does ``dr5`` (26 errors, all in part overlap_pads); the
+other eleven pass. The sweep first ran as a thirteenth design.json run, and
+the sign-off's design check failed on it ("bench/runs: 13 runs (at most
+12)"), so it became a second part of ``dr5``.
 
 What is open
 ------------

@@ -256,7 +256,7 @@ notes. Run records are in [runs/](runs/README.rst).
 | command | what it does |
 |---|---|
 | `make ci` | the test command (15 min 22 s beside a sign-off in trial ci-23; 20 min 51 s alone in ci-19 before the last three steps were added): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks and the spare report on the placed design, with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; the early sign-off on the placed design; the grade's return-stack and cycle-counter proofs, the return-stack unit bench and the mutant cases, each with its bad cases; the reset structure check and its cases; and the power-up runs from random starts. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
-| `make bench` | the thirteen testbench runs of design.json in Verilator, with the RTL's assertions, and the project's own run that sets a configured mesh side's power-up state from `tb/btu_powerup_state.sv` (`BENCH_STATE_RUNS`; a netlist keeps none of the registers it names, so the sign-off does not run it); each run takes `+mesh_period_ns` from its plusargs (1.110 ns at the default grade), or the bench's own 1.25 ns |
+| `make bench` | the twelve testbench runs of design.json in Verilator, with the RTL's assertions, and the project's own run that sets a configured mesh side's power-up state from `tb/btu_powerup_state.sv` (`BENCH_STATE_RUNS`; a netlist keeps none of the registers it names, so the sign-off does not run it); each run takes `+mesh_period_ns` from its plusargs (1.110 ns at the default grade), or the bench's own 1.25 ns |
 | `make grade-check`, `make grade GRADE=1.06 GRADE_GOALS='...'` | the committed files hold the default grade's (1.2) periods of `constraints/clock_periods.tsv`; a copy of the committed files at another grade's periods, built in `build/grade-GRADE/build` |
 | `make other-grade-timing` | the sign-off's slack, clocks and electrical checks on this build's routed layout at another grade's clocks (`OTHER_GRADE`, 1.06 by default) |
 | `make tree-clock-checks` | the skew schedule and the clock report at the clock-tree stage, on estimated wires, before routing |
