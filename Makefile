@@ -100,8 +100,8 @@ $(TRIMMED_LEF): $(KIT_LEF_DIR)/fakeregfile_128x64.lef flow/trim_macro_lef.py
 	python3 flow/trim_macro_lef.py $< $@
 
 $(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST) $(TRIMMED_LEF),flow/pdn.tcl))
-$(eval $(call layout_stage,2_place,place,$(LAYOUT_DIR)/1_floorplan.odb,flow/scan_swap.tcl flow/scan_stitch.tcl flow/clock_domains.tcl flow/spares.tcl))
-$(eval $(call layout_stage,3_cts,cts,$(LAYOUT_DIR)/2_place.odb,))
+$(eval $(call layout_stage,2_place,place,$(LAYOUT_DIR)/1_floorplan.odb,flow/scan_swap.tcl flow/scan_stitch.tcl flow/clock_domains.tcl flow/spares.tcl flow/sync_pairs.tcl))
+$(eval $(call layout_stage,3_cts,cts,$(LAYOUT_DIR)/2_place.odb,flow/sync_pairs.tcl))
 $(eval $(call layout_stage,4_global_route,global_route,$(LAYOUT_DIR)/3_cts.odb,))
 $(eval $(call layout_stage,5_route,route,$(LAYOUT_DIR)/4_global_route.odb,))
 $(eval $(call layout_stage,5_power,power_recovery,$(LAYOUT_DIR)/5_route.odb,))

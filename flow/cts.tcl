@@ -431,6 +431,25 @@ dict for {name driver} $leaf_drivers {
   incr refed
 }
 puts "clock tree: $refed leaf buffers moved up from a late branch"
+
+# Synchronizers on one clock net
+# Each first stage takes its clock from the net of its second stage, which
+# stands beside it since placement, so that both see the same edge. On
+# another leaf a first stage lost 38 ps of its resolution time to an earlier
+# second stage (run signoff-12), or would need hold buffers before a later one.
+source $flow_dir/sync_pairs.tcl
+set reclocked 0
+foreach pair [sync_pairs $block] {
+  lassign $pair first second
+  set first_clock [$first findITerm CLK]
+  set second_net [[$second findITerm CLK] getNet]
+  if {$second_net ne "NULL" && [$first_clock getNet] ne $second_net} {
+    $first_clock disconnect
+    $first_clock connect $second_net
+    incr reclocked
+  }
+}
+puts "clock tree: $reclocked synchronizer first stages clocked from their second stage's net"
 estimate_parasitics -placement
 
 # Useful skew

@@ -102,6 +102,24 @@ foreach {port pattern} {
 # Global placement
 global_placement -timing_driven -density 0.6
 
+# Synchronizers
+# Each first stage stands beside its second stage, with the inverter between
+# them, so that it keeps nearly the whole period to resolve, and the
+# clock-tree stage clocks both from one net. The placer had pulled the core
+# reset's sampling stage 85 um toward its pin (run signoff-12: 528.3 ps
+# against the 664.3 ps on which the MTBF rests).
+source $flow_dir/sync_pairs.tcl
+set pairs [sync_pairs $block]
+foreach pair $pairs {
+  lassign $pair first second between
+  lassign [$second getLocation] x y
+  $first setLocation [expr {$x - [[$first getMaster] getWidth]}] $y
+  foreach inst $between {
+    $inst setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
+  }
+}
+puts "placement: [llength $pairs] synchronizer first stages beside their second stages"
+
 # Spare field, fixed from here on, with its flops joining the chains
 source $flow_dir/spares.tcl
 
