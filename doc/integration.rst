@@ -230,6 +230,32 @@ and 96.6 ps). The block draws 77.71 mW on the workload at both grade clocks
 (an estimate on the kit's macro views), setup at SS is +59.1 ps and hold at
 FF +10.9 ps in both modes.
 
+Release 3.3
+~~~~~~~~~~~
+
+Release 3.3 is release 3.2 with two reset faults mended, built again from
+RTL in the same outline, pins and grid, with the same hand-off LEF. Every
+port and its cycles are 3.2's, but for these:
+
+- After a power-up with the core reset first, ``LOST_WORDS`` reads 0 also
+  when the mesh side's random state reads as that of a configured one.
+- A mesh reset whose request reaches the core side while it holds the stall
+  after a core reset writes no pad words, and the stream restarts at offset
+  0 (interface document, section Stream in memory).
+- Each synchronizer's first stage stands beside its second stage on one
+  clock net, and every first stage has at least 689.6 ps to resolve
+  (specification, section Synchronizers at the grade).
+- The spare field has 108 clusters, and the chains hold 418 (clk_cfg),
+  1,028 (clk_core) and 1,005 (clk_mesh) flops each (section Scan).
+
+In run signoff-13 the trees have these insertion delays and skews at SS
+(mean over every sink): clk_core 208.6 ps with 26.2 ps of skew, clk_cfg
+221.0 ps with 19.4 ps, clk_mesh 171.4 ps with 69.9 ps (at FF 119.2, 127.8
+and 95.7 ps). The block draws 77.25 mW on the workload at both grade clocks
+(an estimate on the kit's macro views), setup at SS is +43.0 ps and hold at
+FF +9.5 ps in both modes, and the hand-off models agree with the flat block
+within 11.28 ps.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -456,7 +482,7 @@ five AXI4-Lite handshake registers and the port registers of
 ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` have asynchronous
 clears and stay off the chains.
 
-.. list-table:: Chains of the signoff-11 layout (release 3.2)
+.. list-table:: Chains of the signoff-13 layout (release 3.3)
    :header-rows: 1
 
    * - Chain
@@ -464,13 +490,13 @@ clears and stay off the chains.
      - Flops
    * - 0
      - clk_cfg
-     - 421
+     - 418
    * - 1 to 5
      - clk_core
-     - 1,028 or 1,029 each
+     - 1,028 each
    * - 6 and 7
      - clk_mesh
-     - 1,004 and 1,005
+     - 1,005 each
 
 The chains hold the spare flops of their domain (section Spare field), and
 each ends on the register of its domain nearest its ``scan_out`` pin.
@@ -492,7 +518,7 @@ only while the clocks stand still.
 Spare field
 -----------
 
-The block carries 112 clusters of 17 spare cells (run signoff-11), so that a later change
+The block carries 108 clusters of 17 spare cells (run signoff-13), so that a later change
 to the function can be made in metal and via masks alone (the
 specification, section Spare cells). Each cluster holds two NAND2x1, two
 NOR2x1, an INVx1 and an INVx2, an AOI22x1, an OAI22x1, an XOR2x2 and an

@@ -855,7 +855,9 @@ the wire and the second stage's setup. ``make sync-resolution`` takes this
 as the setup slack from each of the 44 first stages to its second stage at
 SS in the functional mode, with the sign-off's extracted parasitics, its 5%
 derate and the setup uncertainty, so each figure is a lower bound. It fails
-any first stage under 664.3 ps. In run signoff-11:
+any first stage under 664.3 ps. The placement puts each first stage beside
+its second stage, and the clock tree clocks both from one net, so that a
+pair loses no time to wire or skew. In run signoff-13:
 
 .. list-table::
    :header-rows: 1
@@ -868,31 +870,25 @@ any first stage under 664.3 ps. In run signoff-11:
    * - clk_core
      - ring control's release pointer (10), lost words (10) and handshakes
        (2)
-     - 666.9 ps
+     - 689.6 ps
      - clk_mesh
    * - clk_core
      - the core reset: asynchronous chain, sampling stage
-     - 700.4 ps, 594.8 ps
+     - 697.5 ps, 690.0 ps
      - the pin
    * - clk_mesh
      - spill's write pointer (10) and control (4), the settings request and
        status acknowledge
-     - 922.1 ps
+     - 956.8 ps
      - clk_core
    * - clk_mesh
      - the mesh reset: asynchronous chain, sampling stage
-     - 968.4 ps, 964.5 ps
+     - 969.5 ps, 957.5 ps
      - the pin
    * - clk_cfg
      - the settings acknowledge and status request
-     - 1,496.9 ps
+     - 1,500.7 ps
      - clk_mesh
-
-The core reset's sampling stage, 594.8 ps, is the one first stage under the
-limit, and ``make sync-resolution`` fails on it. It changes only when
-``rst_core_n`` does. At one change of the pin a second, its MTBF by the
-formula below is exp(594.8 / 11.9) / (4.8 ps x 1.2 GHz x 1 Hz), about 3e16
-years, so the block's figure is not moved by it.
 
 The mean time between failures of one first stage is
 MTBF = exp(t_r / tau) / (T_w f_c f_d), with t_r its resolution time, f_c the
@@ -911,25 +907,25 @@ flops, so the figures below take T_w = 20 ps and three values of tau:
      - worst clk_mesh stage
      - whole block
    * - 10 ps
-     - 1.3e14 years
-     - 1.6e25 years
-     - 1.6e13 years
+     - 1.3e15 years
+     - 5.2e26 years
+     - 7.1e13 years
    * - 15 ps
-     - 3.0e4 years
-     - 7.3e11 years
-     - 2.8e3 years
+     - 1.4e5 years
+     - 7.4e12 years
+     - 6.9e3 years
    * - 20 ps
-     - 0.44 years
-     - 1.5e5 years
-     - 0.04 years
+     - 1.4 years
+     - 8.8e5 years
+     - 0.07 years
 
 A circuit simulation of the kit's flops at SS 0.63 V 100 C (``make
 metastability``, tests/metastability, one run of about an hour) measured
 tau 11.9 ps and T_w 4.8 ps for the scan flop ``SDFHx1_ASAP7_75t_L`` of the
 data synchronizers (slope over the deepest decade; 11.5 ps by the whole fit)
 and 15.8 ps for the reset synchronizers' ``DFFASRHQNx1_ASAP7_75t_L``. With
-those figures and the resolution times of run signoff-11, the 40 data
-synchronizers give 1.3e10 years for the worst clk_core stage and 1.4e9 years
+those figures and the resolution times of run signoff-13, the 40 data
+synchronizers give 9.0e10 years for the worst clk_core stage and 4.7e9 years
 for the block. The reset
 synchronizers change only at a reset and are left out. The measurement
 rests on the kit's transistor models, without mismatch, noise or supply
@@ -1738,7 +1734,7 @@ The clusters stand on a grid, at a pitch of 14 um over the standard-cell
 area and 7 um over the control region. The control region is every 10 um
 bin in which at least half of the registers belong to the control units,
 counted after global placement (synthesis keeps unit names on registers
-only). In run s9-full3 it is 35 bins and in run signoff-11 41, which lie
+only). In run s9-full3 it is 35 bins and in run signoff-13 36, which lie
 along the east side, where the ring controller, control registers, bridge
 and spill stand, and in the north-west corner, where some control registers
 sit by the control port's pins.
@@ -1760,31 +1756,31 @@ checks each stage's database against the placement's list.
 
    * - Figure
      - Run s9-full3 (release 3.1)
-     - Run signoff-11
+     - Run signoff-13
      - Estimate
    * - clusters (field, control region)
      - 106 (54, 52)
-     - 112 (49, 63)
+     - 108 (53, 55)
      - about 80
    * - spare cells
      - 1,802
-     - 1,904
+     - 1,836
      - about 1,350
    * - share of the standard cells
      - 3.44% of 52,330
-     - 3.57% of 53,333
+     - 3.53% of 52,052
      - 2.7%
    * - share of the cell area
      - 2.68%, 199.4 um2
-     - 2.79%, 210.7 um2
+     - 2.74%, 203.1 um2
      - 1.7%
    * - utilization at the end, with and without spares
      - 60.88%, 59.87%
-     - 61.48%, 60.41%
+     - 60.77%, 59.74%
      - about one point more
    * - spare flops by domain (clk_core, clk_mesh, clk_cfg)
      - 57, 40, 9
-     - 62, 38, 12
+     - 60, 39, 9
      -
    * - largest distance from a standard cell to a cluster
      - 15.4 um
@@ -1792,7 +1788,7 @@ checks each stage's database against the placement's list.
      -
    * - grid points without a place (under macros and keep-outs)
      - 40
-     - 32
+     - 35
      -
 
 The field was first laid out at a 10 um pitch over the control region, with

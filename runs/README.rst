@@ -559,3 +559,53 @@ Each run has a short record beside this file.
      - not run
      - not read
      - resets-2.rst
+   * - signoff-12
+     - 7835746
+     - the mended RTL, laid out again: make signoff SIGNOFF_FLAGS=--record from a clean checkout: SIGNOFF PASS, 28 passed; sync resolution FAIL (2 first stages under 664.3 ps: 528.3 and 639.3 ps)
+     - +59.2 (func SS, sign-off)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - clean
+     - 7,465.7
+     - signoff-12.rst
+   * - ci-26
+     - 502acec
+     - CI trial beside signoff-12, fresh clone, empty HOME: assertion-proof-cases failed (a case that no longer matched its line)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - signoff-12.rst
+   * - ci-27
+     - 7ec701a
+     - CI trial beside signoff-12, fresh clone, empty HOME: ci: 31 passed, 0 failed, in 21 min 38 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - signoff-12.rst
+   * - signoff-13
+     - 56d4799
+     - release 3.3: make signoff SIGNOFF_FLAGS=--record from a clean checkout: SIGNOFF PASS, 28 passed, goals 8 of 8; every own check passes (sync resolution 0 of 44 under 664.3 ps); at 1.06 GHz slack, clocks and electrical pass (+153.0 ps)
+     - +43.0 (func SS, sign-off)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - clean
+     - 7,414.5
+     - signoff-13.rst
+   * - ci-28
+     - 56d4799
+     - CI trial beside signoff-13, fresh clone, empty HOME: ci: 31 passed, 0 failed, in 19 min 54 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - signoff-13.rst
