@@ -8,7 +8,7 @@ into a ring in memory. Retirement is stalled above a watermark, so no record is
 dropped. The block also keeps the latest 16 records in a last-branch record,
 has its registers behind an AXI4-Lite port, and carries the 288-bit L2 fill bus
 across in two register stages. It is built flat in ASAP7 for 1.2 GHz at SS
-0.63 V 100 C (release 3.2; the same layout also meets release 2.0's 1.06 GHz),
+0.63 V 100 C (release 3.3; the same layout also meets release 2.0's 1.06 GHz),
 with three clocks (clk_core, its divide-by-2 clk_cfg, and the asynchronous
 clk_mesh) and two modes (func and scan shift).
 
@@ -17,8 +17,8 @@ clk_mesh) and two modes (func and scan shift).
 The picture shows the routed block, 158.5 x 132.8 um: the ring macros in two
 bands along the north and south edges with their pin channels, the return-stack
 macros in the south-west corner, and the logic in between (drawn by
-`make readme-picture`, release 3.2). Since release 3.1 the logic holds a
-field of spare cells for metal-only changes, 112 clusters in release 3.2;
+`make readme-picture`, release 3.3). Since release 3.1 the logic holds a
+field of spare cells for metal-only changes, 108 clusters in release 3.3;
 [runs/spare-field.png](runs/spare-field.png) draws release 3.1's.
 
 ## Releases
@@ -31,6 +31,7 @@ field of spare cells for metal-only changes, 112 clusters in release 3.2;
 | 3.0 | 2.0's function at a 1.2 GHz grade (clk_core 0.833 ns, clk_mesh 1.110 ns): the return stacks' push registered ahead of the macro, one-hot lane starts and a new byte-pointer add in the packer, one-hot LBR read selects, a registered carry in the cycle counter, port registers for `retire_stall` and `cfg_phase`, and the flow's repair aimed at +30 ps | commit e2028d2, `make signoff` | [speed-1](runs/speed-1.rst), [speed-2](runs/speed-2.rst), [signoff-8](runs/signoff-8.rst), [release-3.0](runs/release-3.0.rst) |
 | 3.1 | 3.0's function, outline, pins, grid and clocks with a field of 1,802 spare cells (106 clusters of 17: gates, buffers, a scan flop and ties) for metal-only changes, scan chains balanced within one flop, and a metal-only ECO stage tried with two changes | commit aba6e24, `make signoff` | [signoff-9](runs/signoff-9.rst), [spare-1](runs/spare-1.rst), [release-3.1](runs/release-3.1.rst) |
 | 3.2 | 3.1 with its resets and crossings mended, laid out again from synthesis in 3.1's outline, pins and grid: domain resets asserted on a clock edge, AXI4 outputs low from the fall of `rst_mesh_n`, handshakes that never start against a stale acknowledge, status taken only while the core side is settled, the lost-word count taken steady and added after a window, two pad words after a mesh reset, the settings armed by a core reset; and a clock-tree stage that keeps macro gates and far spare flops off late branches | commit 5f1b8dd, `make signoff` | [resets-1](runs/resets-1.rst), [signoff-10](runs/signoff-10.rst), [signoff-11](runs/signoff-11.rst), [release-3.2](runs/release-3.2.rst) |
+| 3.3 | 3.2 with two reset faults mended, laid out again from synthesis in 3.1's outline, pins and grid: a core reset that began with the settings key not armed adds no count from the mesh side, and a mesh reset whose request reaches the core side while it holds the stall after a core reset writes no pad words; and placement and clock-tree stages that put each synchronizer's first stage beside its second stage on one clock net | commit 56d4799, `make signoff` | [resets-2](runs/resets-2.rst), [signoff-12](runs/signoff-12.rst), [signoff-13](runs/signoff-13.rst), [release-3.3](runs/release-3.3.rst) |
 
 Each release is rebuilt from its own commit in a clean checkout with an empty
 build folder. Release 1.1 was an ECO: its RTL, model and bench changes were one
@@ -39,8 +40,9 @@ ECO stage on 1.0's final database, signed off with a frozen table against it.
 The idle-timeout change is part of the sources since 2.0. The ECO rules stay
 for the next change on the release database: `make signoff-eco` takes the
 patch, the registers it may change and its sign-off configuration as
-`ECO_PATCH`, `ECO_REGISTERS` and `ECO_SIGNOFF_CONFIG`. Release 3.2 was laid
-out again from synthesis, so no ECO is part of its build or of CI. The
+`ECO_PATCH`, `ECO_REGISTERS` and `ECO_SIGNOFF_CONFIG`. Releases 3.2 and 3.3
+were laid out again from synthesis, so no ECO is part of their build or of
+CI. The
 functional ECO of release 1.1 runs at commit d6ac150, and the metal-only ECO
 stage with its trials (`eco/spare_a.patch`, `eco/spare_b.patch`,
 `signoff/knapweed_btu_eco_metal.toml`), whose patches are against release
@@ -63,35 +65,36 @@ and every own check passed. `signoff-5` was 2.0 before its macro gates.
 and every own check passed. `signoff-9` is the same for commit 28fe049,
 release 3.1 with the spare field. `signoff-11` is the same for commit
 5f1b8dd, release 3.2: the whole sign-off passed (SIGNOFF PASS) and every own
-check but the synchronizer check, which fails on the core reset's new
-sampling stage (below).
+check but the synchronizer check, which failed on the core reset's sampling
+stage. `signoff-13` is the same for commit 56d4799, release 3.3: the whole
+sign-off and every own check passed.
 
-| target | limit (specification) | 1.0 (signoff-3) | 1.1 (eco-1) | 2.0 (signoff-6) | 3.0 (signoff-8) | 3.1 (signoff-9) | 3.2 (signoff-11) |
-|---|---|---|---|---|---|---|---|
-| power on the workload, TT (goal of 2.0) | at most 90.0 mW | 142.13 mW (signoff-4) | 142.14 mW | **70.95 mW** (estimate) | **76.98 mW** (estimate, at both grade clocks) | **77.35 mW** (estimate, at both grade clocks) | **77.71 mW** (estimate, at both grade clocks) |
-| setup, both modes, SS and FF, 5% OCV | met | +37.6 ps (func, SS) | +37.3 ps (func, SS) | +33.4 ps (func, SS) | **+63.3 ps** (func, SS, at 0.833 ns; goal +30 ps) | **+55.0 ps** (func, SS, at 0.833 ns; goal +30 ps) | **+59.1 ps** (func, SS, at 0.833 ns; goal +30 ps) |
-| hold, both modes, SS and FF, 5% OCV | met | +8.9 ps (FF) | +8.9 ps (FF) | +10.3 ps (FF, func and shift) | +9.7 ps (FF, func and shift) | +11.4 ps (FF, func and shift) | +10.9 ps (FF, func and shift) |
-| scan_en settling in shift mode | one 10 ns shift cycle | 8.4 ns to spare | 8.4 ns to spare | 8.2 ns to spare | 8.3 ns to spare | 8.2 ns to spare | 8.2 ns to spare |
-| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 186.7 / 188.9 / 170.3 ps (SS mean) | 186.7 / 188.9 / 170.3 ps (SS mean) | 205.0 / 207.3 / 191.8 ps (SS mean) | 199.8 / 206.7 / 165.6 ps (SS mean) | 202.6 / 211.8 / 161.1 ps (SS mean) | 219.7 / 221.8 / 170.1 ps (SS mean) |
-| skew per domain, against the skew schedule | 80 ps, offsets at most 100 ps | 38.1 / 8.0 / 41.7 ps at SS, 24.5 / 6.7 / 27.2 ps at FF (signoff-4) | 38.3 / 8.1 / 41.8 ps at SS, 24.6 / 6.7 / 27.3 ps at FF | 47.6 / 12.6 / 55.1 ps at SS, 37.1 / 8.9 / 34.5 ps at FF | 31.3 / 24.6 / 52.2 ps at SS, 25.5 / 16.2 / 48.6 ps at FF | 25.0 / 19.0 / 58.0 ps at SS, 20.6 / 11.7 / 56.1 ps at FF | 37.9 / 12.5 / 44.8 ps at SS, 24.6 / 11.7 / 38.1 ps at FF |
-| macro clock pins | own gate only, 60 ps slew | not checked | not checked | 34 of 34 behind their own gate, 36.8 ps at worst (SS) | 34 of 34 behind their own gate, 37.1 ps at worst (SS) | 34 of 34 behind their own gate, 37.3 ps at worst (SS) | 34 of 34 behind their own gate, 36.7 ps at worst (SS) |
-| hold buffers | under 10% of standard-cell area | 4.81% | 4.81% | 8.22% | 8.24% | 8.48% | 8.79% |
-| SLVT cells | at most 25% | 1.51% | 1.66% | 0.46% | 0.74% | 0.78% | 0.91% |
-| retire to ring write | at most 8 core cycles | 5 | 5 | 5 | 5 | 5 | 5 |
-| branches accepted a core cycle | 4.0 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 |
-| spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | 32.000 | 32.000 | 32.000 | 32.000 | 32.000 |
-| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate) | 1.60% VDD, 1.44% VSS (estimate) | 0.92%, the worse rail (estimate) | 0.90%, the worse rail (estimate) | 0.91%, the worse rail (estimate) | 0.90%, the worse rail (estimate) |
-| die area (outline fixed at RTL freeze) | at most 21,062 um2 | 21,061 um2 | 21,061 um2 (frozen) | 21,061 um2 (1.0's outline, ports and grid) | 21,061 um2 (1.0's outline, ports and grid) | 21,061 um2 (1.0's outline, ports and grid) | 21,061 um2 (1.0's outline, ports and grid) |
-| starting utilization | 52%, 1.2:1 | 51.6% | 51.6% (1.0 floorplan) | 50.5% in 1.0's outline | 51.1% in 1.0's outline | 51.1% in 1.0's outline | 51.3% in 1.0's outline |
-| standard cells | about 50,000 | 49,889 | 49,947 | 51,909 | 50,038 | 52,330 (50,528 without the 1,802 spares) | 53,333 (51,429 without the 1,904 spares) |
-| line and branch coverage | 90% | 99.1% and 98.6% | 99.1% and 98.6% | 99.3% and 95.7% | 99.3% and 95.7% | 99.3% and 95.7% | 99.4% and 97.5% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) |
-| hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | all ports within 5.69 to 11.07 ps | all ports within 4.98 to 5.61 ps | all ports within 7.82 ps | all ports within 8.74 ps | all ports within 6.96 ps |
-| least synchronizer resolution time, SS | 664.3 ps, the time the MTBF rests on | not measured | not measured | not measured | 664.3 ps | not read (0 of 42 under 500 ps) | **594.8 ps** (the core reset's sampling stage; data synchronizers 666.9 ps) |
-| ECO: frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | not applicable | unchanged but for the 79 replaced cells | not applicable | not applicable | not applicable | not applicable |
-| ECO: cells added (goal) | at most 200 | not applicable | 137 (87 from the patch, 50 from repairs) | not applicable | not applicable | not applicable | not applicable |
-| ECO: nets rerouted (goal) | at most 600 | not applicable | 464 | not applicable | not applicable | not applicable | not applicable |
+| target | limit (specification) | 1.0 (signoff-3) | 1.1 (eco-1) | 2.0 (signoff-6) | 3.0 (signoff-8) | 3.1 (signoff-9) | 3.2 (signoff-11) | 3.3 (signoff-13) |
+|---|---|---|---|---|---|---|---|---|
+| power on the workload, TT (goal of 2.0) | at most 90.0 mW | 142.13 mW (signoff-4) | 142.14 mW | **70.95 mW** (estimate) | **76.98 mW** (estimate, at both grade clocks) | **77.35 mW** (estimate, at both grade clocks) | **77.71 mW** (estimate, at both grade clocks) | **77.25 mW** (estimate, at both grade clocks) |
+| setup, both modes, SS and FF, 5% OCV | met | +37.6 ps (func, SS) | +37.3 ps (func, SS) | +33.4 ps (func, SS) | **+63.3 ps** (func, SS, at 0.833 ns; goal +30 ps) | **+55.0 ps** (func, SS, at 0.833 ns; goal +30 ps) | **+59.1 ps** (func, SS, at 0.833 ns; goal +30 ps) | **+43.0 ps** (func, SS, at 0.833 ns; goal +30 ps) |
+| hold, both modes, SS and FF, 5% OCV | met | +8.9 ps (FF) | +8.9 ps (FF) | +10.3 ps (FF, func and shift) | +9.7 ps (FF, func and shift) | +11.4 ps (FF, func and shift) | +10.9 ps (FF, func and shift) | +9.5 ps (FF, func and shift) |
+| scan_en settling in shift mode | one 10 ns shift cycle | 8.4 ns to spare | 8.4 ns to spare | 8.2 ns to spare | 8.3 ns to spare | 8.2 ns to spare | 8.2 ns to spare | 8.2 ns to spare |
+| insertion delay, clk_core / clk_cfg / clk_mesh | 350 / 420 / 350 ps | 186.7 / 188.9 / 170.3 ps (SS mean) | 186.7 / 188.9 / 170.3 ps (SS mean) | 205.0 / 207.3 / 191.8 ps (SS mean) | 199.8 / 206.7 / 165.6 ps (SS mean) | 202.6 / 211.8 / 161.1 ps (SS mean) | 219.7 / 221.8 / 170.1 ps (SS mean) | 208.6 / 221.0 / 171.4 ps (SS mean) |
+| skew per domain, against the skew schedule | 80 ps, offsets at most 100 ps | 38.1 / 8.0 / 41.7 ps at SS, 24.5 / 6.7 / 27.2 ps at FF (signoff-4) | 38.3 / 8.1 / 41.8 ps at SS, 24.6 / 6.7 / 27.3 ps at FF | 47.6 / 12.6 / 55.1 ps at SS, 37.1 / 8.9 / 34.5 ps at FF | 31.3 / 24.6 / 52.2 ps at SS, 25.5 / 16.2 / 48.6 ps at FF | 25.0 / 19.0 / 58.0 ps at SS, 20.6 / 11.7 / 56.1 ps at FF | 37.9 / 12.5 / 44.8 ps at SS, 24.6 / 11.7 / 38.1 ps at FF | 26.2 / 19.4 / 69.9 ps at SS, 21.9 / 11.6 / 55.0 ps at FF |
+| macro clock pins | own gate only, 60 ps slew | not checked | not checked | 34 of 34 behind their own gate, 36.8 ps at worst (SS) | 34 of 34 behind their own gate, 37.1 ps at worst (SS) | 34 of 34 behind their own gate, 37.3 ps at worst (SS) | 34 of 34 behind their own gate, 36.7 ps at worst (SS) | 34 of 34 behind their own gate, 38.4 ps at worst (SS) |
+| hold buffers | under 10% of standard-cell area | 4.81% | 4.81% | 8.22% | 8.24% | 8.48% | 8.79% | 7.60% |
+| SLVT cells | at most 25% | 1.51% | 1.66% | 0.46% | 0.74% | 0.78% | 0.91% | 0.89% |
+| retire to ring write | at most 8 core cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
+| branches accepted a core cycle | 4.0 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 |
+| spill drain while the ring has data | 32 bytes a mesh cycle | 32.000 | 32.000 | 32.000 | 32.000 | 32.000 | 32.000 | 32.000 |
+| static IR drop per rail | 3% | 1.60% VDD, 1.44% VSS (estimate) | 1.60% VDD, 1.44% VSS (estimate) | 0.92%, the worse rail (estimate) | 0.90%, the worse rail (estimate) | 0.91%, the worse rail (estimate) | 0.90%, the worse rail (estimate) | 0.90%, the worse rail (estimate) |
+| die area (outline fixed at RTL freeze) | at most 21,062 um2 | 21,061 um2 | 21,061 um2 (frozen) | 21,061 um2 (1.0's outline, ports and grid) | 21,061 um2 (1.0's outline, ports and grid) | 21,061 um2 (1.0's outline, ports and grid) | 21,061 um2 (1.0's outline, ports and grid) | 21,061 um2 (1.0's outline, ports and grid) |
+| starting utilization | 52%, 1.2:1 | 51.6% | 51.6% (1.0 floorplan) | 50.5% in 1.0's outline | 51.1% in 1.0's outline | 51.1% in 1.0's outline | 51.3% in 1.0's outline | 51.2% in 1.0's outline |
+| standard cells | about 50,000 | 49,889 | 49,947 | 51,909 | 50,038 | 52,330 (50,528 without the 1,802 spares) | 53,333 (51,429 without the 1,904 spares) | 52,052 (50,216 without the 1,836 spares) |
+| line and branch coverage | 90% | 99.1% and 98.6% | 99.1% and 98.6% | 99.3% and 95.7% | 99.3% and 95.7% | 99.3% and 95.7% | 99.4% and 97.5% | 99.4% and 97.5% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| DRC, LVS, routing, antennas | clean | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) | clean (no antenna rules in the kit) |
+| hand-off timing models against the flat block | within the derived tolerance | all ports within 5.70 to 11.06 ps | all ports within 5.69 to 11.07 ps | all ports within 4.98 to 5.61 ps | all ports within 7.82 ps | all ports within 8.74 ps | all ports within 6.96 ps | all ports within 11.28 ps |
+| least synchronizer resolution time, SS | 664.3 ps, the time the MTBF rests on | not measured | not measured | not measured | 664.3 ps | not read (0 of 42 under 500 ps) | **594.8 ps** (the core reset's sampling stage; data synchronizers 666.9 ps) | **689.6 ps** (0 of 44 first stages under the limit) |
+| ECO: frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | not applicable | unchanged but for the 79 replaced cells | not applicable | not applicable | not applicable | not applicable | not applicable |
+| ECO: cells added (goal) | at most 200 | not applicable | 137 (87 from the patch, 50 from repairs) | not applicable | not applicable | not applicable | not applicable | not applicable |
+| ECO: nets rerouted (goal) | at most 600 | not applicable | 464 | not applicable | not applicable | not applicable | not applicable | not applicable |
 
 ## Status
 
@@ -100,8 +103,33 @@ signoff-6, signoff-8 and signoff-9, release bars in release-1.0,
 release-1.1, release-2.0, release-3.0 and release-3.1), and each rebuilds
 from its own commit. Release 3.2 is signed off by run signoff-11 (SIGNOFF
 PASS, 28 passed, goals 8 of 8) and passed the release bars on the same
-layout (release-3.2: SIGNOFF PASS, 29 passed, record 18 of 18); one of the
-project's own checks fails on it, as below.
+layout (release-3.2: SIGNOFF PASS, 29 passed, record 18 of 18); the
+project's synchronizer check failed on it, as below. Release 3.3 is signed
+off by run signoff-13 (SIGNOFF PASS, 28 passed, goals 8 of 8), and every
+one of the project's own checks passed on it.
+
+Release 3.3 mends two reset faults of release 3.2 (record
+[resets-2](runs/resets-2.rst)), each first a failing test on 3.2's RTL.
+After a power-up with the core reset first, a mesh side that was never
+reset but read as configured answered the core reset's handshake with a
+count, and `LOST_WORDS` read 984; the core side now drops the count of a
+core reset that began with the settings key not armed. A mesh reset that
+met a core reset's handshake could write two pad words at offset 0; they now
+start only once the core side has released the stall. The configured
+power-up state is set by a module bound into the bench in the project's own
+runs (`make bench`, `make powerup-random`), because it names RTL registers
+that the netlists do not keep and the sign-off runs the bench on them too;
+the pad-word sweep is a part of run `dr5`. Nothing else changes at the
+ports. The first layout of the mended RTL (run signoff-12) passed the
+sign-off but two synchronizer first stages had less than 664.3 ps (528.3 ps
+for the core reset's sampling stage, 639.3 ps for a handshake stage). The
+placement stage now puts each first stage beside its second stage, and the
+clock-tree stage clocks both from one net: in run signoff-13 every first
+stage has 689.6 ps or more, and the block's MTBF by the specification's
+measured figures is 4.7e9 years. Setup at SS is +43.0 ps (goal +30 ps),
+hold +9.5 ps, clk_mesh skew 69.9 ps of 80 ps. At release 2.0's 1.06 GHz
+clocks (`make other-grade-timing`) the same layout passed the sign-off's
+slack, clocks and electrical checks with +153.0 ps of setup.
 
 Release 3.2 mends release 3.1's resets and crossings (record
 [resets-1](runs/resets-1.rst)). Each fault was first a failing test on 3.1's
@@ -206,22 +234,20 @@ signoff-8), so CI failed on 3.0's release commit. Release 3.1's chains are
 1,018 and 1,019 (clk_core), 1,004 (clk_mesh) and 418 (clk_cfg) flops long.
 
 CI runs 31 steps: release 3.1's 28, the reset structure check and its cases,
-and the power-up runs from 200 random starts in each order. On commit
-5f1b8dd, `.ci/run` in a fresh clone with an empty HOME passed all of them
-("ci: 31 passed, 0 failed") in 15 min 22 s from the first step to the last,
-beside the sign-off of run signoff-11 (trial ci-23), and on the records'
-commit 3129201 in 14 min 52 s beside the 1.06 GHz timing (trial ci-24). Its longest steps were
-the sign-off's function checks (853 s), the mutant cases (ending at 922 s)
-and the LBR window proof (779 s). On release 3.1's commit aba6e24 CI took
-20 min 51 s alone (trial ci-19).
+and the power-up runs from 200 random starts in each order and 200 in the
+configured phase. On commit 56d4799, `.ci/run` in a fresh clone with an
+empty HOME passed all of them ("ci: 31 passed, 0 failed") in 19 min 54 s
+from the first step to the last, beside the sign-off of run signoff-13
+(trial ci-28). Its longest steps were the sign-off's function checks
+(1,153 s), the mutant cases (ending at 1,194 s) and the LBR window proof
+(1,039 s).
 
 What stays open: the macros have typical-only timing views with a 10%
 derate, and their power is their Liberty figure plus the specification's
 1.5 mW and 0.5 mW, so the grade's margin, power and IR drop are estimates.
 The synchronizers' MTBF rests on the flops' resolution time constant, which
 the kit does not give (the specification, section Synchronizers at the
-grade, states the figures used), and the core reset's sampling stage misses
-the check's 664.3 ps (594.8 ps). The hold-buffer share is 8.79%. The kit has no sign-off DRC
+grade, states the figures used). The hold-buffer share is 7.60%. The kit has no sign-off DRC
 deck of its own, and the sign-off runs the flow's deck on 45 of 224 windows.
 Two mutants survive in the sign-off's draw (the packer's pad enable at a
 word-aligned flush, and, new in 3.2, the spill's ready status without its
@@ -230,9 +256,12 @@ few nanoseconds early after a core reset and was not told apart by any
 test), and one of the project's own mutants survives the bench (the stall
 register's reset value), which the four-state reset check catches. Branch
 coverage is 97.5%, since the non-loading branch of a gated bank needs
-`scan_en` high. A random power-up state that holds the settings key or
-equals a running mesh side is not told apart by the logic (about once in
-60,000 power-ups for the key). The LBR accepts only depths that are powers of
+`scan_en` high. A random power-up state that already holds the settings key
+or its opening value can still arm at power-up and then take a count from a
+mesh side that was never reset (about once in 60,000 power-ups for the key).
+The configured power-up run names RTL registers, so the sign-off does not run
+it, and it has no four-state form. clk_mesh's skew is 69.9 ps of the 80 ps
+allowed, with its macro read-clock gates eight to a feed net. The LBR accepts only depths that are powers of
 two. `make lvs` of the stock flow is not used; the sign-off's own LVS is.
 The metal-only ECO of a change of trial A's size (about 120 gates around
 the ring controller) does not meet timing on the field: it would need
@@ -241,7 +270,7 @@ onto spares by distance and slack and repairs only with spare buffers; it
 never pads hold, and cells that a change leaves without use stay on live
 nets. The trials were signed off by their ECO configuration's checks alone
 (the sign-off calls that partial), not by the function, power and area
-checks. Releases 1.0 to 3.1 were not rebuilt in this round.
+checks. Releases 1.0 to 3.2 were not rebuilt in this round.
 
 ## Using it
 
@@ -255,7 +284,7 @@ notes. Run records are in [runs/](runs/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (15 min 22 s beside a sign-off in trial ci-23; 20 min 51 s alone in ci-19 before the last three steps were added): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks and the spare report on the placed design, with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; the early sign-off on the placed design; the grade's return-stack and cycle-counter proofs, the return-stack unit bench and the mutant cases, each with its bad cases; the reset structure check and its cases; and the power-up runs from random starts. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
+| `make ci` | the test command (19 min 54 s beside a sign-off in trial ci-28): sign-off's lock, design, bench, coverage and mutant checks; the bench with the RTL's assertions, their proofs, the LBR window proof and their bad cases; the flow through placement with its checks; equivalence of the synthesized and the placed netlists with a bad case; the floorplan and reset checks and the spare report on the placed design, with their bad cases; the enable-share table's bad logs; the grade table's check and its bad cases; the early sign-off on the placed design; the grade's return-stack and cycle-counter proofs, the return-stack unit bench and the mutant cases, each with its bad cases; the reset structure check and its cases; and the power-up runs from random starts. `CI_TIMES_LOG=FILE .ci/run` logs each step's time, which `flow/ci_times.py FILE --steps tools/ci_steps.tsv` tabulates |
 | `make bench` | the twelve testbench runs of design.json in Verilator, with the RTL's assertions, and the project's own run that sets a configured mesh side's power-up state from `tb/btu_powerup_state.sv` (`BENCH_STATE_RUNS`; a netlist keeps none of the registers it names, so the sign-off does not run it); each run takes `+mesh_period_ns` from its plusargs (1.110 ns at the default grade), or the bench's own 1.25 ns |
 | `make grade-check`, `make grade GRADE=1.06 GRADE_GOALS='...'` | the committed files hold the default grade's (1.2) periods of `constraints/clock_periods.tsv`; a copy of the committed files at another grade's periods, built in `build/grade-GRADE/build` |
 | `make other-grade-timing` | the sign-off's slack, clocks and electrical checks on this build's routed layout at another grade's clocks (`OTHER_GRADE`, 1.06 by default) |
