@@ -609,3 +609,23 @@ Each run has a short record beside this file.
      - not run
      - not read
      - signoff-13.rst
+   * - release-3.3
+     - e8e7d50
+     - the release bars on the signoff-13 layout, no stage rebuilt: SIGNOFF PASS, 29 passed, record 18 of 18
+     - +43.0 (func SS, sign-off)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - clean
+     - 7,414.5
+     - release-3.3.rst
+   * - ci-29
+     - ac9b774
+     - CI trial beside release-3.3, fresh clone, empty HOME: ci: 31 passed, 0 failed, in 22 min 57 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - release-3.3.rst

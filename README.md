@@ -105,8 +105,9 @@ from its own commit. Release 3.2 is signed off by run signoff-11 (SIGNOFF
 PASS, 28 passed, goals 8 of 8) and passed the release bars on the same
 layout (release-3.2: SIGNOFF PASS, 29 passed, record 18 of 18); the
 project's synchronizer check failed on it, as below. Release 3.3 is signed
-off by run signoff-13 (SIGNOFF PASS, 28 passed, goals 8 of 8), and every
-one of the project's own checks passed on it.
+off by run signoff-13 (SIGNOFF PASS, 28 passed, goals 8 of 8), every one
+of the project's own checks passed on it, and it passed the release bars on
+the same layout (release-3.3: SIGNOFF PASS, 29 passed, record 18 of 18).
 
 Release 3.3 mends two reset faults of release 3.2 (record
 [resets-2](runs/resets-2.rst)), each first a failing test on 3.2's RTL.
@@ -240,7 +241,8 @@ empty HOME passed all of them ("ci: 31 passed, 0 failed") in 19 min 54 s
 from the first step to the last, beside the sign-off of run signoff-13
 (trial ci-28). Its longest steps were the sign-off's function checks
 (1,153 s), the mutant cases (ending at 1,194 s) and the LBR window proof
-(1,039 s).
+(1,039 s). On the README's commit ac9b774 it passed again in 22 min 57 s
+beside the release run (trial ci-29).
 
 What stays open: the macros have typical-only timing views with a 10%
 derate, and their power is their Liberty figure plus the specification's
