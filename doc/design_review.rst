@@ -558,6 +558,8 @@ are proved by ``make assertion-proofs``.
      - A mesh reset that met a core reset's handshake could write its two pad
        words at offset 0, because they started on any mesh request seen with
        the clear handshake idle, also in the lost-word window and the settle.
-     - Handled. The pad words start only once the core side has released
-       the stall, under the same condition as the occupancy count.
+     - Handled. The pad words start only once the core side's handshake,
+       lost-word window and settle are over, under the same condition as the
+       occupancy count (the interface document, section Stream in memory,
+       says where that line lies against the stall).
      - ``test=dr5`` (overlap_pads)

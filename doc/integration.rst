@@ -239,9 +239,9 @@ port and its cycles are 3.2's, but for these:
 
 - After a power-up with the core reset first, ``LOST_WORDS`` reads 0 also
   when the mesh side's random state reads as that of a configured one.
-- A mesh reset whose request reaches the core side while it holds the stall
-  after a core reset writes no pad words, and the stream restarts at offset
-  0 (interface document, section Stream in memory).
+- A mesh reset that meets the stall after a core reset writes its pad words
+  only in the case that the interface document, section Stream in memory,
+  gives; otherwise the stream restarts at offset 0 without them.
 - Each synchronizer's first stage stands beside its second stage on one
   clock net, and every first stage has at least 689.6 ps to resolve
   (specification, section Synchronizers at the grade).

@@ -546,8 +546,11 @@ ring. The pad words of mesh resets come in pairs and end a run of whole words
 of pad bytes. A decoder that reaches such a run inside a packet drops the
 packet if the run has an even number of words, and otherwise ends the packet
 in the run's first word. It goes on at the word after the run. A mesh reset
-whose request reaches the core side while it still holds the stall after a
-core reset writes no pad words, since the stream then restarts at offset 0.
+whose request reaches the core side before the last cycle of the stall after
+a core reset writes no pad words, since the stream then restarts at offset 0.
+One whose request reaches it in that cycle, which ends at the edge that would
+release the stall, writes them, and the stall then stays high until the mesh
+reset's handshake ends.
 
 AXI4 write master
 -----------------
@@ -948,7 +951,8 @@ Requests that meet
        any state
      - After both handshakes ``LOST_WORDS`` and ``MEM_WRITE_OFFSET`` read 0,
        and the stream starts at offset 0, with two pad words when the mesh
-       reset's request reaches the core side after it releases the stall.
+       reset's request reaches the core side in the last cycle of the core
+       reset's stall or later (section Stream in memory).
        No burst leaves before the first core reset. A state that already
        holds the settings key or its opening value is the exception (the
        specification, section Resets of one domain alone, gives the odds).

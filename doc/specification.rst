@@ -1466,11 +1466,14 @@ order:
 5. The core side waits 12 core cycles after it sees the acknowledge fall. It
    then adds the pending count to ``LOST_WORDS``, unless a mesh request has
    reached it since the core reset or the reset began with the settings key
-   not armed (below), and waits three more cycles before it
-   marks a discontinuity and releases the stall. The mesh side waits three of
-   its own cycles before it uses the synchronized pointer again, and three
-   more before it starts a burst, so that the burst length, which takes three
-   register stages from that pointer, comes from the cleared pointer.
+   not armed (below), and waits three more cycles before it marks a
+   discontinuity. It releases the stall at the next edge, which ends the
+   stall's last cycle, unless a mesh request reaches it in that cycle (the
+   interface document, section Stream in memory, gives what such a mesh reset
+   writes). The mesh side waits three of its own cycles before it uses the
+   synchronized pointer again, and three more before it starts a burst, so
+   that the burst length, which takes three register stages from that
+   pointer, comes from the cleared pointer.
 
 A mesh request reaches the core side within nine core cycles of the fall of
 ``rst_mesh_n`` (four clk_mesh and three clk_core cycles at most, 6.9 ns). The
@@ -1513,9 +1516,7 @@ order:
 When both resets are asserted together everything clears, both handshakes run
 after release with nothing to send or count, and ``LOST_WORDS`` stays 0. A
 side counts no words while it is itself in a handshake, so a reset of one
-domain during the other's handshake adds nothing either. A mesh request that
-reaches the core side before it releases the stall after a core reset writes
-no pad words, because the stream then restarts at offset 0.
+domain during the other's handshake adds nothing either.
 
 At power-up every flop holds a random value until its domain is reset, and
 the two resets may come in either order. A side therefore never takes a

@@ -64,8 +64,8 @@ since power-up, and the core side drops its pending count, because nothing
 can have been traced before it. The pad words of a mesh reset now start only
 on a mesh request that the core side sees with its handshake, the 12-cycle
 lost-word window and the three settle cycles all over, the same condition
-under which it counts its occupancy. A mesh request that reaches the core
-side before it releases the stall after a core reset writes no pad words.
+under which it counts its occupancy. The interface document, section Stream
+in memory, says where that line lies against the stall.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,7 @@ field of spare cells for metal-only changes, 108 clusters in release 3.3;
 | 3.0 | 2.0's function at a 1.2 GHz grade (clk_core 0.833 ns, clk_mesh 1.110 ns): the return stacks' push registered ahead of the macro, one-hot lane starts and a new byte-pointer add in the packer, one-hot LBR read selects, a registered carry in the cycle counter, port registers for `retire_stall` and `cfg_phase`, and the flow's repair aimed at +30 ps | commit e2028d2, `make signoff` | [speed-1](runs/speed-1.rst), [speed-2](runs/speed-2.rst), [signoff-8](runs/signoff-8.rst), [release-3.0](runs/release-3.0.rst) |
 | 3.1 | 3.0's function, outline, pins, grid and clocks with a field of 1,802 spare cells (106 clusters of 17: gates, buffers, a scan flop and ties) for metal-only changes, scan chains balanced within one flop, and a metal-only ECO stage tried with two changes | commit aba6e24, `make signoff` | [signoff-9](runs/signoff-9.rst), [spare-1](runs/spare-1.rst), [release-3.1](runs/release-3.1.rst) |
 | 3.2 | 3.1 with its resets and crossings mended, laid out again from synthesis in 3.1's outline, pins and grid: domain resets asserted on a clock edge, AXI4 outputs low from the fall of `rst_mesh_n`, handshakes that never start against a stale acknowledge, status taken only while the core side is settled, the lost-word count taken steady and added after a window, two pad words after a mesh reset, the settings armed by a core reset; and a clock-tree stage that keeps macro gates and far spare flops off late branches | commit 5f1b8dd, `make signoff` | [resets-1](runs/resets-1.rst), [signoff-10](runs/signoff-10.rst), [signoff-11](runs/signoff-11.rst), [release-3.2](runs/release-3.2.rst) |
-| 3.3 | 3.2 with two reset faults mended, laid out again from synthesis in 3.1's outline, pins and grid: a core reset that began with the settings key not armed adds no count from the mesh side, and a mesh reset whose request reaches the core side while it holds the stall after a core reset writes no pad words; and placement and clock-tree stages that put each synchronizer's first stage beside its second stage on one clock net | commit 56d4799, `make signoff` | [resets-2](runs/resets-2.rst), [signoff-12](runs/signoff-12.rst), [signoff-13](runs/signoff-13.rst), [release-3.3](runs/release-3.3.rst) |
+| 3.3 | 3.2 with two reset faults mended, laid out again from synthesis in 3.1's outline, pins and grid: a core reset that began with the settings key not armed adds no count from the mesh side, and a mesh reset that meets a core reset's handshake, lost-word window or settle writes no pad words (the interface document, section Stream in memory, gives the line); and placement and clock-tree stages that put each synchronizer's first stage beside its second stage on one clock net | commit 56d4799, `make signoff` | [resets-2](runs/resets-2.rst), [signoff-12](runs/signoff-12.rst), [signoff-13](runs/signoff-13.rst), [release-3.3](runs/release-3.3.rst) |
 
 Each release is rebuilt from its own commit in a clean checkout with an empty
 build folder. Release 1.1 was an ECO: its RTL, model and bench changes were one
@@ -116,7 +116,9 @@ reset but read as configured answered the core reset's handshake with a
 count, and `LOST_WORDS` read 984; the core side now drops the count of a
 core reset that began with the settings key not armed. A mesh reset that
 met a core reset's handshake could write two pad words at offset 0; they now
-start only once the core side has released the stall. The configured
+start only once the core side's handshake, lost-word window and settle are
+over (the interface document, section Stream in memory, says where that line
+lies against the stall). The configured
 power-up state is set by a module bound into the bench in the project's own
 runs (`make bench`, `make powerup-random`), because it names RTL registers
 that the netlists do not keep and the sign-off runs the bench on them too;
